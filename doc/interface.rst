@@ -1,0 +1,228 @@
+.. ============================================================================
+.. interface.rst - ports, registers and report format
+.. ============================================================================
+
+======================
+Interface of cell_search
+======================
+
+1. Top-Level Ports
+==================
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the following table.
+
+=============  =====  =====  ============================================
+Port           Dir    Width  Description
+=============  =====  =====  ============================================
+clk_core       in     1      137 MHz core clock; test_clk in scan shift
+rst_n          in     1      reset of clk_core, clk_div2 and clk_div4, low
+clk_adc        in     1      30.72 MHz sample clock
+rst_adc_n      in     1      reset of clk_adc, low
+pclk           in     1      50 MHz APB clock
+presetn        in     1      reset of pclk, low
+test_mode      in     1      1 in scan shift: gates open, clock muxes on
+                             clk_core, resets from their ports
+scan_en        in     1      scan shift enable
+scan_in        in     20     scan chain inputs
+scan_out       out    20     scan chain outputs
+=============  =====  =====  ============================================
+
+1.2 ADC
+-------
+
+Each channel c (0 to 3) has the ports below, sampled on the rising edge
+of ``clk_adc``.
+
+=============  =====  =====  ============================================
+Port           Dir    Width  Description
+=============  =====  =====  ============================================
+adcC_i         in     12     I, two's complement
+adcC_q         in     12     Q, two's complement
+adcC_valid     in     1      the sample on adcC_i and adcC_q is valid
+=============  =====  =====  ============================================
+
+A sample is taken on every edge with ``adcC_valid`` high. The sample
+rate is 30.72 Msps, one valid sample per ``clk_adc`` cycle. While
+``rst_adc_n`` or ``rst_n`` is asserted, or until the FIFO read side has
+left reset, samples are dropped.
+
+1.3 Report stream
+-----------------
+
+The report stream runs on ``rpt_clk``, which is ``clk_div2`` forwarded.
+Outputs change after the rising edge of ``rpt_clk`` and the receiver
+samples them on its next rising edge.
+
+=============  =====  =====  ============================================
+Port           Dir    Width  Description
+=============  =====  =====  ============================================
+rpt_clk        out    1      clk_div2 forwarded
+rpt_data       out    32     report word
+rpt_valid      out    1      rpt_data holds a word
+rpt_last       out    1      the word is the last of the report
+rpt_ready      in     1      the receiver takes the word
+=============  =====  =====  ============================================
+
+A word is transferred on each rising edge of ``rpt_clk`` with both
+``rpt_valid`` and ``rpt_ready`` high. Once ``rpt_valid`` is high, it and
+``rpt_data`` hold until the transfer. ``rpt_valid`` is low while
+``rst_n`` is asserted.
+
+1.4 APB
+-------
+
+The APB slave follows the AMBA APB protocol with wait states and error
+response, 32-bit data and a 12-bit byte address.
+
+=============  =====  =====  ============================================
+Port           Dir    Width  Description
+=============  =====  =====  ============================================
+paddr          in     12     byte address, bits 1:0 ignored
+psel           in     1      select
+penable        in     1      access phase
+pwrite         in     1      1 for write
+pwdata         in     32     write data
+prdata         out    32     read data, valid with pready
+pready         out    1      end of the access phase
+pslverr        out    1      error, valid with pready
+=============  =====  =====  ============================================
+
+2. Registers
+============
+
+2.1 Register map
+----------------
+
+The registers are listed in the following table. Registers marked pclk
+answer in the first access cycle (no wait state). Registers marked div2
+lie behind the ``clk_div2`` crossing: the access waits for the request
+and acknowledge handshake (typically 12 to 16 ``pclk`` cycles) and ends
+with ``pslverr`` if the search logic is in reset.
+
+=======  ===========  ====  ======  ============================================
+Offset   Name         Dom   Access  Description
+=======  ===========  ====  ======  ============================================
+0x000    ID           pclk  RO      0x4C435331
+0x004    CONTROL      div2  WO      bit 0 START
+0x008    CONFIG       pclk  RW      search configuration
+0x00C    STATUS       div2  RO      search status
+0x010    HYPOTHESES   div2  RO      completed hypotheses since START
+0x100    REPORT[0]    div2  RO      report word 0
+...      ...          ...   ...     ...
+0x170    REPORT[28]   div2  RO      report word 28
+=======  ===========  ====  ======  ============================================
+
+Any other address, and a write to a read-only register, ends with
+``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
+
+2.2 CONFIG
+----------
+
+The fields of CONFIG are given in the following table.
+
+=======  ==============  =====  ===========================================
+Bits     Field           Reset  Description
+=======  ==============  =====  ===========================================
+2:0      half_frames     0      N - 1, half frames accumulated (1 to 8)
+7:4      channel_enable  0xF    partitions taking part
+12:8     energy_shift    11     right shift of the PSS energy
+20:16    lag_shift       13     right shift of the long-lag metric
+=======  ==============  =====  ===========================================
+
+Other bits read 0. CONFIG is copied to the ``clk_div2`` side at START;
+writing it later does not affect a running search.
+
+2.3 CONTROL
+-----------
+
+Writing 1 to START starts a search when STATUS.busy is 0. While busy is
+1, the write is taken and ignored. A START write and a search's end in
+the same ``clk_div2`` cycle: the search ends first and the new search
+then starts. START with channel_enable = 0 starts nothing.
+
+2.4 STATUS
+----------
+
+The fields of STATUS are given in the following table. Bits 2 to 11 are
+cleared at START and then held until the next START.
+
+=======  ===========  ===============================================
+Bits     Field        Description
+=======  ===========  ===============================================
+0        busy         a search or its report stream is running
+1        done         a report is held in REPORT
+2        saturation   an accumulation add saturated
+3        adc_reset    rst_adc_n ended the search
+7:4      overflow     FIFO overflow, one bit per channel
+11:8     late         late hypothesis, one bit per channel
+=======  ===========  ===============================================
+
+2.5 HYPOTHESES
+--------------
+
+HYPOTHESES counts the hypotheses that the top has combined since the
+last START, one for each global hypothesis number g of the accumulation.
+It reaches 9,600 N at the end of the accumulation.
+
+3. Report
+=========
+
+3.1 Words
+---------
+
+A report has 29 words, streamed in order and held in REPORT[0] to
+REPORT[28]. It is sent at the end of every search, also when
+``rst_adc_n`` ended it.
+
+=====  ==========================================================
+Word   Contents
+=====  ==========================================================
+0      header
+1      timing
+2      pass results
+3      offsets
+4      long-lag peak
+5-12   root 25 candidates, rank 0 (largest) to 7
+13-20  root 29 candidates, rank 0 to 7
+21-28  root 34 candidates, rank 0 to 7
+=====  ==========================================================
+
+3.2 Fields
+----------
+
+The fields of each word are given in the following table. Root codes
+are 0 for 25, 1 for 29 and 2 for 34. Unused bits are 0.
+
+=====  =======  ==============  ===============================================
+Word   Bits     Field           Description
+=====  =======  ==============  ===============================================
+0      31:24    sync            0xA5
+0      23:22    root            root of the decision
+0      21       agree           a candidate lies at the long-lag peak
+0      20       timing_valid    both passes' peaks lie inside their offsets
+0      19       saturation      as STATUS
+0      18       adc_reset       as STATUS
+0      17:14    overflow        as STATUS
+0      13:10    late            as STATUS
+0      9:6      channel_enable  from CONFIG at START
+0      5:3      half_frames     N - 1
+1      31:18    coarse          h_c
+1      17:0     timing          T, 0 to 153,599
+2      27       pass2_valid     0 < k_2 < 31
+2      26       pass1_valid     0 < k_1 < 31
+2      25:21    k1              peak offset of pass 1
+2      20:16    k2              peak offset of pass 2
+2      15:0     phase           phi at the peak of pass 2
+3      24:16    offset1         o_1, signed
+3      8:0      offset2         o_2, signed
+4      31:14    lag_metric      largest summed long-lag metric
+4      13:0     lag_index       h_lag
+5-28   31:30    root            root code
+5-28   29:16    index           hypothesis h
+5-28   15:0     energy          accumulated energy
+=====  =======  ==============  ===============================================
+
+When ``rst_adc_n`` ended the search, words 1 to 28 are 0.
