@@ -128,8 +128,8 @@ Bits     Field           Reset  Description
 =======  ==============  =====  ===========================================
 2:0      half_frames     0      N - 1, half frames accumulated (1 to 8)
 7:4      channel_enable  0xF    partitions taking part
-12:8     energy_shift    11     right shift of the PSS energy
-20:16    lag_shift       13     right shift of the long-lag metric
+12:8     energy_shift    14     right shift of the PSS energy
+20:16    lag_shift       16     right shift of the long-lag metric
 =======  ==============  =====  ===========================================
 
 Other bits read 0. CONFIG is copied to the ``clk_div2`` side at START;

@@ -363,10 +363,16 @@ Pass result
   fractional frequency offset is -phi / 65,536 subcarrier spacings.
 
 Start of a pass
-  The top sends g_s = g_last + 136, where g_last is the position of the
-  latest long-lag metric received from the lowest enabled partition.
-  Every partition is then at least two hypotheses ahead of the pass's
-  first window, so all begin with the same prefix.
+  Pass 1 starts at g_s = 9,600 N + 256 and pass 2 at g_s = 9,600 N +
+  10,256. A request reaches every partition while its latest long-lag
+  position g_last is at most g_s - 136, which puts the partition at
+  least two hypotheses ahead of the pass's first window, so all
+  partitions begin with the same prefix. The decision is ready a few
+  positions after the last hypothesis of the accumulation (g_last about
+  9,600 N), and pass 1's sums at most about 9,760 positions after its
+  start, so both requests leave about 100 positions of margin. A request later than that sets the
+  partition's late status and the pass still starts at the first grid
+  prefix after the partition's position.
 
 Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate

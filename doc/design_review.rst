@@ -1,0 +1,189 @@
+.. ============================================================================
+.. design_review.rst - review findings and their coverage
+.. ============================================================================
+
+=============
+Design Review
+=============
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the
+design's own hazards. Each finding below gives the failing case, its
+severity, the fix and the test or run that covers it. The entries
+DR-1 to DR-13 come from the first review of the plan and SR-1 to SR-5
+from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A coherent 128-tap PSS sum at a frequency offset of 0.6 to 1.0
+       subcarrier loses 38 to 45 dB at the true position and peaks 50 to
+       70 decimated samples away, so the coarse position misses every
+       prefix.
+     - high
+     - The coarse position is the summed long-lag peak. The PSS
+       correlator sums four coherent 32-tap segments non-coherently and
+       gives the root near that peak, with a flag on disagreement.
+     - Model cases and bench runs ``cfo07`` and ``cfo10``: four
+       antennas, one root, offsets of 0.7 and 1.0 subcarrier.
+   * - DR-2
+     - A search started right after reset reads window and long-lag
+       words never written, and the long-lag sum needs the sample 9,728
+       back.
+     - high
+     - Both SRAMs are written from reset, the long-lag ring holds 9,730
+       samples, and hypotheses begin 9,728 decimated samples after
+       sample zero.
+     - Bench run ``reset_core``: START in the first cycle after
+       ``rst_n`` ends, report equal to the model with no X.
+   * - DR-3
+     - ``rst_n`` alone after START replays a search from the ``pclk``
+       request toggle, ``presetn`` alone changes the configuration under
+       a running search, and an APB access during ``rst_n`` hangs.
+     - high
+     - Each reset is synchronized into the far side of every handshake,
+       the ``clk_div2`` side copies the configuration at START, and APB
+       answers ``pslverr`` while the search logic is in reset.
+     - Bench runs ``reset_core`` and ``reset_apb``, each with an APB
+       access in the first ``pclk`` cycle after release.
+   * - DR-4
+     - ``rst_adc_n`` alone resets only the FIFO write pointer, so the
+       read side re-reads old samples, and ``rst_n`` alone lets the FIFO
+       overflow.
+     - high
+     - Both FIFO sides reset when either domain resets, writes stop while
+       the read side is in reset, and an ADC reset ends a search with a
+       status bit.
+     - Bench run ``reset_adc``; FIFO unit test with each reset alone at
+       several pointer phases.
+   * - DR-5
+     - A ``clk_div2`` output with a 7.3 ns budget read on ``clk_core``
+       can lock to the wrong parity.
+     - high
+     - ``clk_div2`` is forwarded as ``rpt_clk`` and the stream is timed
+       against it.
+     - Sign-off timing of ``rpt_*`` against ``rpt_clk``; bench run
+       ``backpressure`` with the receiver on ``rpt_clk``.
+   * - DR-6
+     - Trunks balanced only to the partition pins leave the top's
+       ``clk_div2`` sinks about 2 ns early against a 0.7 ns skew limit.
+     - high
+     - Every synchronous sink at either level is balanced to one die-wide
+       target latency.
+     - Flat timing script: arrival spread of all sinks, hold on
+       ``ctl_*``, ``rst_*`` and the energy capture.
+   * - DR-7
+     - Three gates at the clock port leave 4.3 ns of unshared tree per
+       clock, so derates alone make 0.43 ns of skew on every crossing.
+     - high
+     - One ``clk_core`` trunk to a gate set at each partition and one at
+       the top, with enables from one counter through equal pipelines.
+     - Flat timing with derates; bench run ``divider`` and the divider
+       phase simulation after reset and after scan shift.
+   * - DR-8
+     - Writing four samples per window word delays three hypotheses in
+       four past the 80-cycle energy latency.
+     - medium
+     - Each sample is written into its own lane with the bit mask, and a
+       hypothesis completes within 68 core cycles.
+     - RTL assertion in ``pss_correlator`` on every hypothesis, with the
+       ADC clock offset so that 68- and 72-cycle intervals occur.
+   * - DR-9
+     - Prefix windows centred on 16h miss the chain's delay of about 20
+       samples, so every residual timing sits on the window edge.
+     - medium
+     - Position h stands for full-rate sample 16h - 20 (specification,
+       Section 4.2).
+     - Model case and bench run ``prefix``: peak strictly inside the
+       offsets, position exact.
+   * - DR-10
+     - A step-1 pass covers only plus or minus 16 samples, and a channel
+       with its strongest path at 96 samples puts the peak outside.
+     - medium
+     - Two passes, step 8 over plus or minus 128, then step 1 around the
+       first result, with edge peaks reported as not valid.
+     - Model case and bench run ``multipath``: four paths, the last
+       strongest.
+   * - DR-11
+     - A faster clock reading a slower one without phase information
+       stores each decimated sample four times.
+     - medium
+     - The slower side toggles a flag with each word and the reader acts
+       on the change.
+     - RTL assertions: one window write and one long-lag input per
+       decimated sample, one capture per prefix word at the top.
+   * - DR-12
+     - Four channels over eight half frames need 21 bits, and 16-bit
+       saturating words make the peak and its neighbours tie.
+     - medium
+     - The four-channel sum is shifted right by 2 + ceil(log2 N) before a
+       saturating add, with a saturation status bit.
+     - Model case and bench run ``fullscale8``.
+   * - DR-13
+     - The first outline gives 45% utilization by its own estimate, or
+       59% with scan, tree and repair growth.
+     - medium
+     - The outline is derived again from the measured area of the first
+       placed netlist at 1:1.5.
+     - Floorplan check in CI after placement; measured utilization of the
+       routed partition.
+   * - SR-1
+     - The long-lag metric is flat over the PSS symbol and its prefix
+       (137 coherent products, ten equal positions). The first maximum
+       lies nine positions before the PSS peak, so a window of plus or
+       minus two misses the true candidate in most searches.
+     - high
+     - The root and coarse position come from the best candidate from
+       h_lag - 2 to h_lag + 11, and pass 1 is centred on it.
+     - Model check of the plateau and the window; bench runs
+       ``prefix`` and ``workload``.
+   * - SR-2
+     - ``presetn`` or ``rst_adc_n`` alone clears far-side copies of a
+       toggle or pointer asynchronously and at slightly different times,
+       so running logic in another domain sees a false request or goes
+       metastable.
+     - high
+     - Foreign resets are synchronized with a stretched, synchronous
+       assertion and clear only the crossing state. Toggle and pointer
+       synchronizers are two stages longer than the reset synchronizer.
+     - Bench runs ``reset_apb`` and ``reset_adc``; FIFO and APB unit
+       tests with each reset alone mid-traffic.
+   * - SR-3
+     - ``rst_n`` alone releases the partitions' ADC-side logic one cycle
+       apart, and START can fall at any of 16 decimation phases, so
+       channels are combined one hypothesis apart.
+     - high
+     - Sample zero restarts the decimation phase and the sample count in
+       every partition, and hypotheses begin 9,728 decimated samples
+       after it.
+     - Bench run ``reset_core`` (four channels after ``rst_n`` alone,
+       report equal to the model); CIC and half-band unit test of the
+       restart.
+   * - SR-4
+     - Partitions compare the prefix position with their own sample
+       counts, which differ by a sample, so they can start the prefix
+       pass one prefix apart.
+     - medium
+     - Each pass starts at a fixed global hypothesis g_s sent well ahead,
+       and every partition begins at the first grid prefix after it.
+     - Bench runs (every report equal to the model); cyclic-prefix unit
+       test.
+   * - SR-5
+     - 24-bit prefix sums over 70 prefixes wrap at normal signal levels
+       (20.6 million at 12 dB below full scale).
+     - medium
+     - The partition accumulates all 70 prefixes and sends one set of 32
+       sums of 30 bits.
+     - Bench run ``fullscale8`` and the cyclic-prefix unit test at full
+       scale.
