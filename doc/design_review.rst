@@ -12,8 +12,9 @@ Design Review
 The architecture was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, clock and power plans, and the
-design's own hazards. Each finding below gives the failing case, its
-severity, the fix and the test or run that covers it. The entries
+design's own hazards. The findings are listed in the following table,
+each with its failing case, its severity, the fix and the test or run
+that covers it. The entries
 DR-1 to DR-13 come from the first review of the plan and SR-1 to SR-5
 from a second one.
 
@@ -35,8 +36,8 @@ from a second one.
      - The coarse position is the summed long-lag peak. The PSS
        correlator sums four coherent 32-tap segments non-coherently and
        gives the root near that peak, with a flag on disagreement.
-     - Model cases and bench runs ``cfo07`` and ``cfo10``: four
-       antennas, one root, offsets of 0.7 and 1.0 subcarrier.
+     - Model cases and bench runs ``cfo07`` and ``cfo10``, with four
+       antennas, one root and offsets of 0.7 and 1.0 subcarrier.
    * - DR-2
      - A search started right after reset reads window and long-lag
        words never written, and the long-lag sum needs the sample 9,728
@@ -45,8 +46,8 @@ from a second one.
      - Both SRAMs are written from reset, the long-lag ring holds 9,730
        samples, and hypotheses begin 9,728 decimated samples after
        sample zero.
-     - Bench run ``reset_core``: START in the first cycle after
-       ``rst_n`` ends, report equal to the model with no X.
+     - Bench run ``reset_core``, with START in the first cycle after
+       ``rst_n`` ends and a report equal to the model with no X.
    * - DR-3
      - ``rst_n`` alone after START replays a search from the ``pclk``
        request toggle, ``presetn`` alone changes the configuration under
@@ -65,15 +66,15 @@ from a second one.
      - Both FIFO sides reset when either domain resets, writes stop while
        the read side is in reset, and an ADC reset ends a search with a
        status bit.
-     - Bench run ``reset_adc``; FIFO unit test with each reset alone at
-       several pointer phases.
+     - Bench run ``reset_adc`` and the FIFO unit test with each reset
+       alone at several pointer phases.
    * - DR-5
      - A ``clk_div2`` output with a 7.3 ns budget read on ``clk_core``
        can lock to the wrong parity.
      - high
      - ``clk_div2`` is forwarded as ``rpt_clk`` and the stream is timed
        against it.
-     - Sign-off timing of ``rpt_*`` against ``rpt_clk``; bench run
+     - Sign-off timing of ``rpt_*`` against ``rpt_clk``, and bench run
        ``backpressure`` with the receiver on ``rpt_clk``.
    * - DR-6
      - Trunks balanced only to the partition pins leave the top's
@@ -81,15 +82,15 @@ from a second one.
      - high
      - Every synchronous sink at either level is balanced to one die-wide
        target latency.
-     - Flat timing script: arrival spread of all sinks, hold on
-       ``ctl_*``, ``rst_*`` and the energy capture.
+     - Flat timing script, which measures the arrival spread of all
+       sinks and hold on ``ctl_*``, ``rst_*`` and the energy capture.
    * - DR-7
      - Three gates at the clock port leave 4.3 ns of unshared tree per
        clock, so derates alone make 0.43 ns of skew on every crossing.
      - high
      - One ``clk_core`` trunk to a gate set at each partition and one at
        the top, with enables from one counter through equal pipelines.
-     - Flat timing with derates; bench run ``divider`` and the divider
+     - Flat timing with derates, bench run ``divider``, and the divider
        phase simulation after reset and after scan shift.
    * - DR-8
      - Writing four samples per window word delays three hypotheses in
@@ -103,17 +104,17 @@ from a second one.
      - Prefix windows centred on 16h miss the chain's delay of about 20
        samples, so every residual timing sits on the window edge.
      - medium
-     - Position h stands for full-rate sample 16h - 20 (specification,
-       Section 4.2).
-     - Model case and bench run ``prefix``: peak strictly inside the
-       offsets, position exact.
+     - Position h stands for full-rate sample 16h - 20 ("LTE Cell
+       Searcher (cell_search)", Section 4.2).
+     - Model case and bench run ``prefix``, with the peak strictly inside
+       the offsets and the position exact.
    * - DR-10
      - A step-1 pass covers only plus or minus 16 samples, and a channel
        with its strongest path at 96 samples puts the peak outside.
      - medium
      - Two passes, step 8 over plus or minus 128, then step 1 around the
        first result, with edge peaks reported as not valid.
-     - Model case and bench run ``multipath``: four paths, the last
+     - Model case and bench run ``multipath``, with four paths, the last
        strongest.
    * - DR-11
      - A faster clock reading a slower one without phase information
@@ -121,8 +122,8 @@ from a second one.
      - medium
      - The slower side toggles a flag with each word and the reader acts
        on the change.
-     - RTL assertions: one window write and one long-lag input per
-       decimated sample, one capture per prefix word at the top.
+     - RTL assertions of one window write and one long-lag input per
+       decimated sample, and of one capture per prefix word at the top.
    * - DR-12
      - Four channels over eight half frames need 21 bits, and 16-bit
        saturating words make the peak and its neighbours tie.
@@ -136,8 +137,8 @@ from a second one.
      - medium
      - The outline is derived again from the measured area of the first
        placed netlist at 1:1.5.
-     - Floorplan check in CI after placement; measured utilization of the
-       routed partition.
+     - Floorplan check in CI after placement, and the measured
+       utilization of the routed partition.
    * - SR-1
      - The long-lag metric is flat over the PSS symbol and its prefix
        (137 coherent products, ten equal positions). The first maximum
@@ -168,8 +169,8 @@ from a second one.
        every partition, and hypotheses begin 9,728 decimated samples
        after it.
      - Bench run ``reset_core`` (four channels after ``rst_n`` alone,
-       report equal to the model); CIC and half-band unit test of the
-       restart.
+       report equal to the model) and the CIC and half-band unit test of
+       the restart.
    * - SR-4
      - Partitions compare the prefix position with their own sample
        counts, which differ by a sample, so they can start the prefix
@@ -177,8 +178,8 @@ from a second one.
      - medium
      - Each pass starts at a fixed global hypothesis g_s sent well ahead,
        and every partition begins at the first grid prefix after it.
-     - Bench runs (every report equal to the model); cyclic-prefix unit
-       test.
+     - Bench runs (every report equal to the model) and the
+       cyclic-prefix unit test.
    * - SR-5
      - 24-bit prefix sums over 70 prefixes wrap at normal signal levels
        (20.6 million at 12 dB below full scale).

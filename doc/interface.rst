@@ -2,9 +2,9 @@
 .. interface.rst - ports, registers and report format
 .. ============================================================================
 
-======================
+========================
 Interface of cell_search
-======================
+========================
 
 1. Top-Level Ports
 ==================
@@ -17,14 +17,15 @@ The clock, reset and test ports are listed in the following table.
 =============  =====  =====  ============================================
 Port           Dir    Width  Description
 =============  =====  =====  ============================================
-clk_core       in     1      137 MHz core clock; test_clk in scan shift
+clk_core       in     1      137 MHz core clock, test_clk in scan shift
 rst_n          in     1      reset of clk_core, clk_div2 and clk_div4, low
 clk_adc        in     1      30.72 MHz sample clock
 rst_adc_n      in     1      reset of clk_adc, low
 pclk           in     1      50 MHz APB clock
 presetn        in     1      reset of pclk, low
-test_mode      in     1      1 in scan shift: gates open, clock muxes on
-                             clk_core, resets from their ports
+test_mode      in     1      1 in scan shift, which opens the gates, puts
+                             the clock muxes on clk_core and takes the
+                             resets from their ports
 scan_en        in     1      scan shift enable
 scan_in        in     20     scan chain inputs
 scan_out       out    20     scan chain outputs
@@ -54,7 +55,8 @@ left reset, samples are dropped.
 
 The report stream runs on ``rpt_clk``, which is ``clk_div2`` forwarded.
 Outputs change after the rising edge of ``rpt_clk`` and the receiver
-samples them on its next rising edge.
+samples them on its next rising edge. The ports are listed in the
+following table.
 
 =============  =====  =====  ============================================
 Port           Dir    Width  Description
@@ -75,7 +77,8 @@ A word is transferred on each rising edge of ``rpt_clk`` with both
 -------
 
 The APB slave follows the AMBA APB protocol with wait states and error
-response, 32-bit data and a 12-bit byte address.
+response, 32-bit data and a 12-bit byte address. The ports are listed in
+the following table.
 
 =============  =====  =====  ============================================
 Port           Dir    Width  Description
@@ -98,22 +101,21 @@ pslverr        out    1      error, valid with pready
 
 The registers are listed in the following table. Registers marked pclk
 answer in the first access cycle (no wait state). Registers marked div2
-lie behind the ``clk_div2`` crossing: the access waits for the request
-and acknowledge handshake (typically 12 to 16 ``pclk`` cycles) and ends
-with ``pslverr`` if the search logic is in reset.
+lie behind the ``clk_div2`` crossing. An access to one of them waits for
+the request and acknowledge handshake (typically 12 to 16 ``pclk``
+cycles) and ends with ``pslverr`` if the search logic is in reset.
 
-=======  ===========  ====  ======  ============================================
-Offset   Name         Dom   Access  Description
-=======  ===========  ====  ======  ============================================
-0x000    ID           pclk  RO      0x4C435331
-0x004    CONTROL      div2  WO      bit 0 START
-0x008    CONFIG       pclk  RW      search configuration
-0x00C    STATUS       div2  RO      search status
-0x010    HYPOTHESES   div2  RO      completed hypotheses since START
-0x100    REPORT[0]    div2  RO      report word 0
-...      ...          ...   ...     ...
-0x170    REPORT[28]   div2  RO      report word 28
-=======  ===========  ====  ======  ============================================
+===========  ===========  ====  ======  ========================================
+Offset       Name         Dom   Access  Description
+===========  ===========  ====  ======  ========================================
+0x000        ID           pclk  RO      0x4C435331
+0x004        CONTROL      div2  WO      bit 0 START
+0x008        CONFIG       pclk  RW      search configuration
+0x00C        STATUS       div2  RO      search status
+0x010        HYPOTHESES   div2  RO      completed hypotheses since START
+0x100 + 4i   REPORT[i]    div2  RO      report word i, for i = 0 to 28
+                                        (0x100 to 0x170)
+===========  ===========  ====  ======  ========================================
 
 Any other address, and a write to a read-only register, ends with
 ``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
@@ -132,16 +134,16 @@ Bits     Field           Reset  Description
 20:16    lag_shift       16     right shift of the long-lag metric
 =======  ==============  =====  ===========================================
 
-Other bits read 0. CONFIG is copied to the ``clk_div2`` side at START;
-writing it later does not affect a running search.
+Other bits read 0. CONFIG is copied to the ``clk_div2`` side at START,
+and writing it later does not affect a running search.
 
 2.3 CONTROL
 -----------
 
 Writing 1 to START starts a search when STATUS.busy is 0. While busy is
-1, the write is taken and ignored. A START write and a search's end in
-the same ``clk_div2`` cycle: the search ends first and the new search
-then starts. START with channel_enable = 0 starts nothing.
+1, the write is taken and ignored. When a START write and the end of a
+search fall in the same ``clk_div2`` cycle, the search ends first and the
+new search then starts. START with channel_enable = 0 starts nothing.
 
 2.4 STATUS
 ----------
@@ -175,7 +177,7 @@ It reaches 9,600 N at the end of the accumulation.
 
 A report has 29 words, streamed in order and held in REPORT[0] to
 REPORT[28]. It is sent at the end of every search, also when
-``rst_adc_n`` ended it.
+``rst_adc_n`` ended it. The words are listed in the following table.
 
 =====  ==========================================================
 Word   Contents
@@ -201,7 +203,8 @@ Word   Bits     Field           Description
 =====  =======  ==============  ===============================================
 0      31:24    sync            0xA5
 0      23:22    root            root of the decision
-0      21       agree           a candidate lies at the long-lag peak
+0      21       agree           a candidate lies in the decision window
+                                around the long-lag peak
 0      20       timing_valid    both passes' peaks lie inside their offsets
 0      19       saturation      as STATUS
 0      18       adc_reset       as STATUS

@@ -22,7 +22,7 @@ follows "LTE Sector Search and Initial Synchronization", Sections IV.A and
 IV.B, and "Cell Search Procedures in LTE Systems", Sections II and III.
 
 The block is built on IHP SG13G2 with one 1.2 V supply. It holds
-16 single-port SRAMs: three in each partition and four at the top.
+16 single-port SRAMs, three in each partition and four at the top.
 
 2. Clocks
 =========
@@ -77,15 +77,16 @@ runs on ``test_clk``.
 Every path between clk_core, clk_div2 and clk_div4 is timed at its real
 edge relation. No false path and no multicycle path is set among them.
 
-* A slower clock reading a faster one: the source holds its data and its
-  valid for at least one period of the slower clock. A partition holds
-  ``energy_valid`` and the energies for exactly two ``clk_core`` cycles,
-  so exactly one ``clk_div2`` edge captures them.
-* A faster clock reading a slower one: the source toggles a flag with
-  each new word and holds the word until the next toggle. The reader
-  registers the flag and the word on every one of its own edges and takes
-  the registered word when the registered flag differs from its previous
-  value. Each word is taken exactly once.
+Where a slower clock reads a faster one, the source holds its data and
+its valid for at least one period of the slower clock. A partition holds
+``energy_valid`` and the energies for exactly two ``clk_core`` cycles, so
+exactly one ``clk_div2`` edge captures them.
+
+Where a faster clock reads a slower one, the source toggles a flag with
+each new word and holds the word until the next toggle. The reader
+registers the flag and the word on every one of its own edges and takes
+the registered word when the registered flag differs from its previous
+value. Each word is taken exactly once.
 
 2.4 Asynchronous crossings
 --------------------------
@@ -112,7 +113,8 @@ its synchronizer, so no false word or request is seen.
 3.1 Reset ports
 ---------------
 
-Three reset ports are asserted low and asynchronously.
+The three reset ports in the following table are asserted low and
+asynchronously.
 
 =========  ==========================================================
 Port       Domain
@@ -139,7 +141,7 @@ asynchronously by a foreign reset.
 -------------------------------
 
 ``rst_n`` alone
-  Every clk_core, clk_div2 and clk_div4 register is reset: a running
+  Every clk_core, clk_div2 and clk_div4 register is reset. A running
   search ends without a report, and the report stream drops ``rpt_valid``.
   The FIFO write side is cleared too and drops ADC samples until the read
   side has left reset. The APB configuration registers keep their values.
@@ -226,9 +228,9 @@ stands for full-rate position u = 16g.
 
 The phases of a search are:
 
-1. History: 9,728 decimated samples (5.07 ms) after sample zero.
-2. Accumulation: N half frames of hypotheses.
-3. Decision: coarse position and root (Section 4.8).
+1. History of 9,728 decimated samples (5.07 ms) after sample zero.
+2. Accumulation over N half frames of hypotheses.
+3. Decision on the coarse position and the root (Section 4.8).
 4. Cyclic-prefix pass 1, at a step of 8 samples.
 5. Cyclic-prefix pass 2, at a step of 1 sample around the first result.
 6. Report.
@@ -253,7 +255,7 @@ subcarriers -31 to -1 and 1 to 31, taken to the time domain at 1.92 Msps:
 
 Each root is quantized to 4-bit signed I and Q,
 a_u[k] = round(7 Re(z_u[k]) / M_u) and b_u[k] = round(7 Im(z_u[k]) / M_u),
-with M_u the largest |Re| or |Im| of z_u and rounding half away from zero.
+with M_u the largest \|Re\| or \|Im\| of z_u and rounding half away from zero.
 Roots 29 and 34 are complex conjugates, so a_34 = a_29 and b_34 = -b_29,
 and one set of four real products serves both.
 
@@ -266,9 +268,8 @@ Q of x8[n + k]:
 
   E = min(65535, (sum over s of R_s^2 + I_s^2) >> energy_shift)
 
-E is the 16-bit energy of each root. ``LANES`` lanes per root process
-``LANES`` taps per ``clk_core`` cycle, so a hypothesis takes 128 / LANES
-cycles plus one window write. The three energies of a hypothesis leave
+E is the 16-bit energy of each root. The cycles that a hypothesis takes
+are given in Section 5.2. The three energies of a hypothesis leave
 the partition at most 80 ``clk_core`` cycles after its last sample is
 written. A hypothesis that cannot start before the next sample arrives
 sets the partition's late status.
@@ -341,7 +342,7 @@ Long-lag peak
 Decision
   The coarse position h_c and the root come from the candidate with the
   largest energy among the 24 whose h lies from h_lag - 2 to h_lag + 11
-  (modulo 9,600); on a tie the lower root, then the lower rank, wins.
+  (modulo 9,600). On a tie the lower root, then the lower rank, wins.
   ``agree`` is then 1. If no candidate lies there, h_c = h_lag, the root is
   that of the largest candidate overall, and ``agree`` is 0. The long-lag
   metric is flat over the PSS symbol and its cyclic prefix, ten positions
@@ -370,11 +371,442 @@ Start of a pass
   partitions begin with the same prefix. The decision is ready a few
   positions after the last hypothesis of the accumulation (g_last about
   9,600 N), and pass 1's sums at most about 9,760 positions after its
-  start, so both requests leave about 100 positions of margin. A request later than that sets the
-  partition's late status and the pass still starts at the first grid
-  prefix after the partition's position.
+  start, so both requests leave about 100 positions of margin. A request
+  later than that sets the partition's late status, and the pass still
+  starts at the first grid prefix after the partition's position.
 
 Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate
   sample number, from sample zero and modulo a half frame, of the first
   sample of the PSS symbol's useful part, with o_2 = o_0 + k_2 from pass 2.
+
+5. Sizing
+=========
+
+5.1 Correlator lanes
+--------------------
+
+The size parameter ``LANES`` in ``channel_pkg`` sets the number of PSS
+correlator lanes per root. It is planned as 2, and any value from 2 to 4
+is accepted. Each lane takes one tap per ``clk_core`` cycle, so a
+hypothesis takes 128 / LANES cycles, rounded up, plus one window write.
+
+A partition is estimated at 17,000 cells and the top's own logic at
+14,000. The first synthesis counts the cells, and ``LANES`` is then set
+within its range to come nearest 17,000 cells per partition. If the
+design is still off the estimate, the estimate is corrected. Logic is
+never added or removed to reach a size.
+
+5.2 Cycle budgets
+-----------------
+
+A decimated sample lasts 520.8 ns. New samples come from ``clk_div4``
+logic, so they reach the correlators 68 or 72 ``clk_core`` cycles apart,
+and a hypothesis must complete within the shorter interval. The cycle
+counts are given in the following table.
+
+=================================  ========  ==========================
+Work                               Clock     Cycles
+=================================  ========  ==========================
+Decimated sample                   clk_core  68 or 72, 71.35 on average
+Hypothesis, LANES = 2              clk_core  64 + 1 = 65
+Hypothesis, LANES = 3              clk_core  43 + 1 = 44
+Hypothesis, LANES = 4              clk_core  32 + 1 = 33
+Four decimated samples             clk_div2  about 143
+Accumulation of four hypotheses    clk_div2  2
+=================================  ========  ==========================
+
+For every four hypotheses the accumulator reads and writes one word of
+each root, which is 6 SRAM accesses. The three words lie in three
+different SRAMs (Section 6.3), so the accesses take one read cycle and
+one write cycle.
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+The block uses three single-port SRAMs of the IHP SG13G2 kit, each 64
+bits wide with a bit mask. Their sizes and their read access times at
+the slow corner, from the kit's Liberty views, are given in the
+following table.
+
+==================================  =================  ===========
+Kit macro                           Size (um)          Read access
+==================================  =================  ===========
+RM_IHPSG13_1P_64x64_c2_bm_bist      784.48 x 64.36     5.2 ns
+RM_IHPSG13_1P_1024x64_c2_bm_bist    784.48 x 336.46    7.3 ns
+RM_IHPSG13_1P_2048x64_c2_bm_bist    784.48 x 626.7     9.0 ns
+==================================  =================  ===========
+
+Every macro has its signal pins along its south edge in R0. Read data
+appears one cycle after the clock edge and goes straight into a
+register. The macros are used only through the wrappers ``sram_64x64``,
+``sram_1024x64`` and ``sram_2048x64``. Each wrapper ties ``A_DLY`` high
+and holds the BIST port idle (``A_BIST_EN`` and every other ``A_BIST_*``
+input at 0), so the macro always serves its functional port.
+
+6.2 Instances
+-------------
+
+The instances are used as the following table shows.
+
+==================  =========  =====  =======  ========  =======================================
+Unit                Level      Count  Macro    Clock     Contents
+==================  =========  =====  =======  ========  =======================================
+window_buffer       channel    4      64x64    clk_core  decimated samples x8 (Section 4.4)
+cp_correlator       channel    4      1024x64  clk_div4  last 4,096 full-rate samples v
+lag_correlator      channel    4      2048x64  clk_div2  ring of decimated samples x6 (Section 4.6)
+energy_accumulator  top        4      2048x64  clk_div2  accumulated energies, 7,200 of 8,192
+                                                         words
+==================  =========  =====  =======  ========  =======================================
+
+Like the window (Section 4.4), the long-lag SRAM is written
+continuously from reset.
+
+6.3 Word layouts
+----------------
+
+Each word holds several samples or energies in lanes, as the following
+table shows. In a sample lane, I lies in the upper half and Q in the
+lower half.
+
+===========  =====================  ======================  =========================
+Memory       Lanes per word         Lane l                  Write
+===========  =====================  ======================  =========================
+window       4 samples, 8-bit I/Q   Section 4.4             one lane, with the bit mask
+prefix       4 samples, 8-bit I/Q   bits 16l + 15 to 16l    whole word, after lane 3
+long-lag     5 samples, 6-bit I/Q   bits 12l + 11 to 12l    one lane, with the bit mask
+accumulator  4 energies, 16 bits    bits 16l + 15 to 16l    whole word
+===========  =====================  ======================  =========================
+
+Consecutive samples fill lanes 0 upwards and then the next word. The
+prefix ring wraps after 1,024 words, so the sample 2,048 positions back
+lies 512 words away. The long-lag ring wraps after 1,946 words, and bits
+63 to 60 of its words are never written.
+
+The four accumulator SRAMs form one space of 8,192 words. The energy of
+hypothesis h and root code r (0 for 25, 1 for 29, 2 for 34) lies in lane
+h mod 4 of word a = 2,400 r + floor(h / 4). Bits 12 and 11 of a select
+the SRAM and bits 10 to 0 the address in it. For any h the three roots'
+words lie in three different SRAMs.
+
+7. Floorplan
+============
+
+7.1 Utilization
+---------------
+
+Utilization is the standard-cell area over the core area less the area
+that the SRAMs and their halos block, measured on the routed layout
+without fill. The partitions are sized for a utilization of 52%. Every
+SRAM keeps a halo of 10 um.
+
+7.2 Partition outline
+---------------------
+
+The first outline assumes that the cells estimated in Section 5.1, at
+25 um2 each, are the final placed area of a partition, after scan, clock
+tree and repair. The
+macros stand flush with the west core edge, so each halo lies inside
+the core on three sides. The core area is derived in the following
+table.
+
+==========================================  ==========
+Part                                        Area (um2)
+==========================================  ==========
+Standard cells, 17,000 x 25 um2             425,000
+Rows for them at 52% utilization            817,310
+SRAMs (64x64, 1024x64 and 2048x64)          806,070
+Halos                                       57,940
+Core                                        1,681,320
+==========================================  ==========
+
+At 1:1.5 the core is 1,059 um wide and 1,588 um tall. A margin of about
+10 um on each side holds the pins and the ends of the rows, so a
+partition measures about 1,079 um by 1,611 um. The outline is derived
+again from the measured area of the first placed netlist, with the
+growth that the clock tree and repair add.
+
+7.3 Partition bands
+-------------------
+
+Each SRAM needs a band of logic along its pin edge. The macros therefore
+form a column against the west core edge, and logic bands run across the
+full width between them. The following table gives the bands from south
+to north. Heights include the halos.
+
+=============  ============  ==============================================
+Band           Height (um)   Contents
+=============  ============  ==============================================
+South logic    150           ADC pins, adc_capture, sample_fifo, CIC and
+                             half-band, cp_correlator
+1024x64, R0    336.46        pins face the south band
+Halos          20            between the two large SRAMs
+2048x64, MX    626.7         pins face the middle band
+Middle logic   220           lag_correlator, pss_correlator
+64x64, R0      64.36         pins face the middle band
+North logic    about 170     clock_gates, output registers,
+                             channel_control, north pins
+=============  ============  ==============================================
+
+The bands up to the 64x64 take 1,417.5 um of the 1,588 um core height,
+and the north band takes the remainder, of which 10 um is the 64x64's
+halo. East of the column, a strip of 264 um (1,059 um less the 784.48 um
+macros and their 10 um halo) joins the south and middle bands. When the
+outline is derived again, the north band keeps at least 60 um of rows
+and the east strip at least 200 um.
+
+7.4 Die
+-------
+
+The four partitions sit side by side along the south edge, from
+``u_channel0`` in the west to ``u_channel3`` in the east. The top's logic
+and SRAMs lie north of them. The die size is derived in the following
+table.
+
+=========  ==================================================  =========
+Direction  Parts                                               Size (um)
+=========  ==================================================  =========
+Width      20 um edge, four partitions of 1,079 um, three      4,476
+           channels of 40 um, 20 um edge
+Height     20 um strip for the ADC pins and the clk_adc tree,  2,498
+           partition 1,611 um, top logic band 200 um,
+           2048x64 row with halos 647 um, 20 um edge
+=========  ==================================================  =========
+
+The die is therefore about 4,480 um by 2,500 um. The channels between
+partitions are at most 40 um wide.
+
+The top logic band lies along the partitions' north edges, with the
+energy capture registers of each channel above its partition. The four
+2048x64 SRAMs lie north of the band in R0 with their pins facing it, two
+west and two east of a central gap. The gap, about 1,120 um wide, holds
+``apb_regs``, ``search_control`` and ``report_stream`` under their
+north-edge pins. An east corridor of 100 um carries the ``clk_core``
+trunk from the northeast corner down to the logic band.
+
+The band's height is set by wiring rather than area. About 390 signals
+cross the middle of the band (the 162 result bits of two partitions and
+about 70 control, enable and reset bits that run to all four), and
+200 um gives 476 tracks on each of Metal3 and Metal5. The top's own
+14,000 cells (350,000 um2) fill about 22% of the band and the central
+gap together.
+
+7.5 Pin edges
+-------------
+
+The ports lie on the edges given in the following table.
+
+=========  =====================================  ====================================
+Level      Ports                                  Edge
+=========  =====================================  ====================================
+top        adc0_* to adc3_*                       south, each group under its partition
+top        clk_adc, rst_adc_n                     south, in the centre channel
+top        rpt_*, APB                             north
+top        test_mode, scan_en, scan_in, scan_out  north, east half
+top        clk_core, rst_n                        northeast corner
+channel    clk_adc, rst_adc_n, adc_start,         south
+           adc_i, adc_q, adc_valid
+channel    every other port                       north
+=========  =====================================  ====================================
+
+8. Clock Tree Budget
+====================
+
+The ``clk_core`` trunk delivers the same latency to the clock pins of
+the four partitions. Every sink of the three synchronous clocks, in the
+partitions and at the top, is balanced to one die-wide target, so the
+top's own registers and SRAMs are given the partition pin latency plus
+the partition's internal latency. The limits and their shares at the
+slow corner are given in the following table.
+
+===============  ======  =======================================================
+Figure           Limit   Share
+===============  ======  =======================================================
+Insertion delay  5.1 ns  top trunk 2.5 ns, partition 2.0 ns, margin 0.6 ns
+Skew             0.7 ns  top between partition pins 0.15 ns, partition 0.3 ns,
+                         top sinks against partition sinks 0.15 ns,
+                         margin 0.1 ns
+===============  ======  =======================================================
+
+Insertion delay is counted from a clock port to any flop or SRAM. Skew
+is counted within and between the three synchronous clocks, die-wide,
+and is measured on the flat layout as the spread of clock arrivals at
+the sinks. Timing adds derates of 5% on the tree after the last shared
+cell, about 0.15 ns on the 1.5 ns of tree inside a partition. A
+partition balances its three trees to one target latency, because its
+``clk_core`` sinks lie near its north pins and its ``clk_div4`` sinks
+1.4 mm away in the south band.
+
+9. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid is given by
+level in the following table.
+
+=========  ==================================================================
+Level      Grid
+=========  ==================================================================
+channel    Metal1 rails along the rows, TopMetal1 stripes that are the
+           partition's supply pins, and Metal5 straps across the Metal4
+           supply pins of each SRAM, joined to the TopMetal1 stripes
+top        Metal1 rails, Metal5 and TopMetal1 grid outside the partitions,
+           and TopMetal2 straps over the whole die, which join the
+           partitions' TopMetal1 pins
+=========  ==================================================================
+
+The static IR-drop limit is 3% of the supply per rail. The drops of the
+two levels add, so each level is allowed 1.5% (18 mV).
+
+10. Routing
+===========
+
+The routing layers of each level are given in the following table.
+
+=========  =========================  ============================
+Level      Signals                    Power only
+=========  =========================  ============================
+channel    Metal1 to Metal5           TopMetal1
+top        Metal1 to TopMetal1, over  TopMetal2
+           the top's own area
+=========  =========================  ============================
+
+The top routes no signal over a partition.
+
+11. Scan
+========
+
+Every register is a scan flop. Each partition has four chains and the
+top four, 20 in all, on ``scan_in[19:0]`` and ``scan_out[19:0]``. The
+chains are assigned to the ports as the following table shows.
+
+=================  ===============================  ============================
+Level              Ports                            Chains
+=================  ===============================  ============================
+top                scan_in[3:0], scan_out[3:0]      4
+u_channel0 to 3    scan_in[4c+7:4c+4] and           4 in each, one for each of
+                   scan_out[4c+7:4c+4], channel c   clk_core, clk_div2,
+                                                    clk_div4 and clk_adc
+=================  ===============================  ============================
+
+Each chain stays within one clock tree, and no chain ends on the first
+stage of a synchronizer.
+
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``test_clk`` runs
+at 25 MHz on the ``clk_core`` port. The test enable opens every clock
+gate, so the dividers are bypassed, and the two clock multiplexers put
+the ``clk_adc`` and ``pclk`` roots on ``clk_core``. The synchronized
+resets follow their ports (Section 3.1). When ``test_mode`` returns to 0,
+the enable pipelines bring both dividers back in phase with
+``clk_core``.
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+The self-checking testbench ``tb/cell_search_tb.sv`` is written from
+this specification and "Interface of cell_search". It drives the four
+ADC channels from the stimulus of ``tests/cases``, receives the report
+on ``rpt_clk`` and compares it with the report that the reference model
+expects. It tests each partition where it stands (``dut.u_channel0`` to
+``dut.u_channel3``). The plusarg ``+test=NAME`` selects one of the runs
+in the following table.
+
+============  ==============================================================
+Run           Purpose
+============  ==============================================================
+workload      sustained search over two half frames, which counts the
+              hypotheses combined in one half frame of input and gives
+              the activity for power
+reset_core    START in the first cycle after ``rst_n`` ends, ``rst_n``
+              alone in mid-traffic, and an APB access in the first
+              ``pclk`` cycle after release
+reset_adc     ``rst_adc_n`` alone during searches at several FIFO pointer
+              phases, then a full search
+reset_apb     ``presetn`` alone during a search with channels 0, 2 and 3
+backpressure  report stream with ``rpt_ready`` held low at times
+cfo07         frequency offset of 0.7 subcarrier (DR-1)
+cfo10         frequency offset of 1.0 subcarrier (DR-1)
+prefix        residual timing of exactly 0 (DR-9)
+multipath     four paths, the strongest at 96 samples (DR-10)
+fullscale8    full-scale cell over eight half frames (DR-12)
+divider       divider phase after reset, after a second reset and after
+              scan shift (DR-7)
+registers     register map, error responses and accesses while ``rst_n``
+              is asserted
+============  ==============================================================
+
+12.2 Reference model and unit tests
+-----------------------------------
+
+The reference model in ``model/`` computes the expected reports with the
+integer arithmetic of Section 4. It writes the stimulus tables, the case
+files and the expected reports in ``tests/cases``, and its own checks
+confirm that those files equal its output. Unit tests under
+``tests/units/<unit>/`` exercise single units (for example the FIFO,
+the decimators, the long-lag correlator and the accumulator). Each runs
+once as written, where it must pass, and once with a spoiled expected
+value, where it must fail.
+
+12.3 Assertions
+---------------
+
+The RTL carries the assertions in the following table.
+
+=====  =============================  ========================================
+Item   Unit                           Property
+=====  =============================  ========================================
+DR-8   pss_correlator                 the energies of every hypothesis leave
+                                      within the latency of Section 4.5
+DR-11  channel_control,               each decimated sample is taken once
+       energy_combiner, cp_combiner   by the window and the long-lag
+                                      correlator, and each partition word
+                                      is captured once at the top
+=====  =============================  ========================================
+
+12.4 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured in
+``signoff/`` for ``channel`` and for ``cell_search``. Its limits stand in
+``signoff/channel.limits.toml`` and ``signoff/cell_search.limits.toml``.
+It runs the testbench on RTL and netlists with coverage and mutants, and
+checks equivalence, clock-domain crossings, timing in both modes at the
+slow and fast corners, electrical rules, the layout, the power grid,
+IR drop, DRC and LVS. Every landing runs the lock, design and testbench
+checks, and the early checks of each level on its placed or synthesized
+design.
+
+12.5 Own checks
+---------------
+
+The targets that ``signoff`` does not measure are covered by the
+project's own scripts in the following table. They are planned and
+have not been run.
+
+=========================  =================================================
+Script                     Check
+=========================  =================================================
+Scan shift simulation      a pattern shifted through every chain at
+                           test_clk arrives intact
+Four-state simulation      in Icarus, no control output is unknown after
+                           reset
+Flat timing                both levels' netlists and parasitics timed as
+                           one design, with every path among the three
+                           synchronous clocks at its real edge relation,
+                           and hold on ctl_*, rst_* and the energy capture
+Insertion delay and skew   Section 8, measured die-wide on the flat layout
+Utilization and channels   each routed partition and the channel widths,
+                           against Sections 7.1 and 7.4
+IR drop                    the two levels' drops added, against Section 9
+Divider phase simulation   both dividers in phase with clk_core after reset
+                           and after leaving scan shift
+Floorplan check in CI      the placed design and the flow's settings
+                           against Sections 7, 10 and 11 (utilization,
+                           halos, pin edges, macro orientation, chains and
+                           routing layers)
+=========================  =================================================
