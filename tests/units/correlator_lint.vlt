@@ -1,0 +1,12 @@
+// ============================================================================
+// correlator_lint.vlt - lint waivers for the correlator unit tests
+// ============================================================================
+
+`verilator_config
+// kit SRAM models: module name differs from the file name, A_DLY has no model
+lint_off -rule DECLFILENAME -file "*/sg13g2_sram/verilog/*"
+lint_off -rule UNUSEDSIGNAL -file "*/sg13g2_sram/verilog/*"
+// each unit uses part of the partition package
+lint_off -rule UNUSEDPARAM -file "*rtl/channel/channel_pkg.sv"
+// bits 63:60 of a long-lag SRAM word hold no lane
+lint_off -rule UNUSEDSIGNAL -file "*rtl/channel/lag_correlator.sv" -match "*sram_read_data*"
