@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile - synthesis, physical stages and checks of both levels
+# ============================================================================
+#
+# Each stage writes build/LEVEL/STAGE.odb (synthesis: build/LEVEL/synth.v)
+# and reruns only when the content of its inputs changes (flow/stage.sh).
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS   := 8
+OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
+GUI       := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+STAGE     := flow/stage.sh
+
+COMMON_TCL    := flow/common.tcl
+CHANNEL_RTL   := rtl/channel/channel_pkg.sv \
+                 $(sort $(filter-out %/channel_pkg.sv,$(wildcard rtl/channel/*.sv))) \
+                 $(sort $(wildcard rtl/common/*.sv))
+TOP_RTL       := rtl/channel/channel_pkg.sv rtl/channel/channel.sv \
+                 $(sort $(wildcard rtl/top/*.sv)) \
+                 $(sort $(wildcard rtl/common/*.sv))
+CHANNEL_VIEWS := build/channel/views
+
+.PHONY: all channel cell_search
+all: channel cell_search
+channel: channel-place
+cell_search: cell_search-place
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth-channel synth-cell_search
+
+synth-channel:
+	$(STAGE) build/channel/synth.v $(CHANNEL_RTL) flow/channel/config.mk \
+	    constraints/channel_func.sdc flow/synth.sh -- flow/synth.sh channel
+
+synth-cell_search:
+	$(STAGE) build/cell_search/synth.v $(TOP_RTL) flow/cell_search/config.mk \
+	    constraints/cell_search_func.sdc flow/synth.sh -- flow/synth.sh cell_search
+
+# ============================================================================
+# Physical stages, one rule set for each level
+# ============================================================================
+
+# $(1): level, $(2): extra inputs of every stage (views of hardened blocks)
+define physical_stages
+
+LEVEL_TCL_$(1) := $(COMMON_TCL) flow/$(1)/settings.tcl $(wildcard constraints/$(1)_*.sdc) $(2)
+
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-timing $(1)-image $(1)-check
+
+$(1)-floorplan: synth-$(1)
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/floorplan.odb build/$(1)/synth.v $$(LEVEL_TCL_$(1)) \
+	    flow/$(1)/floorplan.tcl -- $(OPENROAD) flow/$(1)/floorplan.tcl
+
+$(1)-scan: $(1)-floorplan
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/scan.odb build/$(1)/floorplan.odb $$(LEVEL_TCL_$(1)) \
+	    flow/scan.tcl -- $(OPENROAD) flow/scan.tcl
+
+$(1)-pdn: $(1)-scan
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/pdn.odb build/$(1)/scan.odb $$(LEVEL_TCL_$(1)) \
+	    flow/$(1)/pdn.tcl -- $(OPENROAD) flow/$(1)/pdn.tcl
+
+$(1)-place: $(1)-pdn
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/place.odb build/$(1)/pdn.odb $$(LEVEL_TCL_$(1)) \
+	    flow/place.tcl -- $(OPENROAD) flow/place.tcl
+	$(MAKE) $(1)-timing $(1)-image
+
+$(1)-timing:
+	for mode in func shift; do \
+	    FLOW_LEVEL=$(1) FLOW_MODE=$$$$mode $(STAGE) build/$(1)/place_timing_$$$$mode.txt \
+	        build/$(1)/place.odb $$(LEVEL_TCL_$(1)) flow/timing.tcl -- $(OPENROAD) flow/timing.tcl || exit 1; \
+	done
+
+$(1)-image:
+	FLOW_LEVEL=$(1) FLOW_STAGE=place $(STAGE) build/$(1)/place.png build/$(1)/place.odb \
+	    flow/image.tcl -- $(GUI) flow/image.tcl
+
+$(1)-check:
+	FLOW_LEVEL=$(1) $(OPENROAD) flow/check_floorplan.tcl
+
+endef
+
+$(eval $(call physical_stages,channel,))
+$(eval $(call physical_stages,cell_search,$(CHANNEL_VIEWS)/channel.lef))
+
+# The top reads the placed partition through its abstract
+cell_search-floorplan: channel-views
+
+# ============================================================================
+# Views of the placed partition, one session for each corner
+# ============================================================================
+
+.PHONY: channel-views
+
+channel-views: channel-place
+	for corner in slow typ fast; do \
+	    FLOW_LEVEL=channel FLOW_CORNER=$$corner $(STAGE) $(CHANNEL_VIEWS)/channel_$$corner.lib \
+	        build/channel/place.odb $(LEVEL_TCL_channel) flow/views.tcl -- $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+.PHONY: early-channel early-cell_search
+
+early-channel: channel-place
+	signoff run signoff/channel.toml --early build/channel/place.odb --out build/signoff-early-channel
+
+early-cell_search: cell_search-place
+	signoff run signoff/cell_search.toml --early build/cell_search/place.odb --out build/signoff-early-cell_search

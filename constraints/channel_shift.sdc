@@ -1,0 +1,51 @@
+# ============================================================================
+# channel_shift.sdc - channel partition constraints, scan shift
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The tester's clock arrives on both clock ports; the top's clock muxes
+# select clk_core for the clk_adc root in test mode
+create_clock -name test_clk -period 40.0 [get_ports {clk_core clk_adc}]
+
+# Uncertainty, setup 3% of the period
+set_clock_uncertainty -setup 1.2  [get_clocks test_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks test_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift: every clock gate open, every flop takes its scan input
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+# Clock ports get no driving cell, so the block's timing views leave the
+# driver to the top's own clock tree
+set data_inputs [get_ports -filter "direction == input" {adc_* ctl_* div*_enable rst_* scan_in*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ports, 40% of the test clock period outside
+# ----------------------------------------------------------------------------
+
+set test_outside [at_mean_arrival test_clk]
+set_input_delay  {*}$test_outside -max 16.0 $data_inputs
+set_input_delay  {*}$test_outside -min 0.0  $data_inputs
+set_output_delay {*}$test_outside -max 16.0 [all_outputs]
+set_output_delay {*}$test_outside -min 0.0  [all_outputs]

@@ -1,0 +1,93 @@
+# ============================================================================
+# settings.tcl - channel partition outline, macros, pins and layers
+# ============================================================================
+
+set design_name channel
+
+# Memories and hardened blocks
+set sram_masters {
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_2048x64_c2_bm_bist
+}
+set block_views {}
+
+# Constraints by mode
+set sdc_file(func)  constraints/channel_func.sdc
+set sdc_file(shift) constraints/channel_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Outline, um
+# ----------------------------------------------------------------------------
+
+# 1:1.5, sized from the scan netlist's cell area with 15% growth for the
+# clock tree and repair, at the specification's utilization
+set die_width   1240.32
+set die_height  1860.60
+set core_margin {10.08 11.34}
+
+# ----------------------------------------------------------------------------
+# Macro column against the west edge, south to north
+# ----------------------------------------------------------------------------
+
+# Each entry: master, side its pins face, space below it (um, from the core
+# edge or from the macro below, halos included)
+set macro_column {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist  S  430.0
+    RM_IHPSG13_1P_2048x64_c2_bm_bist  N   20.0
+    RM_IHPSG13_1P_64x64_c2_bm_bist    S  280.0
+}
+set sram_halo       10.0
+set north_band_min  60.0
+set east_strip_min  200.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Region and port patterns; a port takes the first region that matches it
+set pin_regions {
+    bottom:*  {clk_adc rst_adc_n adc_start adc_i* adc_q* adc_valid}
+    top:*     {*}
+}
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+set pin_corner_avoidance  20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# One chain for each clock tree, by the instance or port that drives the
+# flops' clock net: clk_core, clk_div2, clk_div4 and clk_adc
+set scan_chain_roots {
+    u_clock_gates/*core*
+    u_clock_gates/*div2*
+    u_clock_gates/*div4*
+    clk_adc
+}
+set scan_strip_width 40.0
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+
+set signal_layers     {Metal2 Metal5}
+set route_adjustment  0.3
+set supply_pin_layer  TopMetal1
+
+# Straps: layer, width, pitch, offset (um). Metal1 rails run the same way as
+# Metal5, so the cells reach TopMetal1 directly; Metal5 serves the SRAMs.
+set rail_width        0.44
+set core_straps {
+    TopMetal1  3.6  50.40  25.20
+}
+set macro_strap_metal5 {2.0 20.16 10.08}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Standard-cell area over core area less macro area
+set utilization_max 52.0
+set place_density   0.62
