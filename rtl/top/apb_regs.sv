@@ -112,8 +112,8 @@ module apb_regs (
         if (!rst_pclk_n) begin
             config_half_frames    <= 3'd0;
             config_channel_enable <= 4'hF;
-            config_energy_shift   <= 5'd11;
-            config_lag_shift      <= 5'd13;
+            config_energy_shift   <= 5'd14;
+            config_lag_shift      <= 5'd16;
         end else if (accept && select_config && pwrite) begin
             config_half_frames    <= pwdata[2:0];
             config_channel_enable <= pwdata[7:4];

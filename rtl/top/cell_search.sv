@@ -605,18 +605,18 @@ module cell_search (
         // clk_div2 reads the clk_div4 prefix sums: the word holds between
         // toggles and each toggle brings the next offset, one capture each
         assert property (@(posedge div2_clock) disable iff (!rst_div2_n)
-                         !$changed(cp_valid[c])
-                         |-> $stable(cp_offset[c]) && $stable(cp_real[c])
-                             && $stable(cp_imag[c]));
+                         ($changed(cp_valid[c])
+                          || ($stable(cp_offset[c]) && $stable(cp_real[c])
+                              && $stable(cp_imag[c]))));
 
         assert property (@(posedge div2_clock) disable iff (!rst_div2_n)
-                         $changed(cp_valid[c])
-                         |-> cp_offset[c] == $past(cp_offset[c]) + 5'd1
-                             || cp_offset[c] == 5'd0);
+                         (!$changed(cp_valid[c])
+                          || cp_offset[c] == $past(cp_offset[c]) + 5'd1
+                          || cp_offset[c] == 5'd0));
 
         // clk_div2 reads the clk_core energies, held for one clk_div2 edge
         assert property (@(posedge div2_clock) disable iff (!rst_div2_n)
-                         energy_valid[c] |=> !energy_valid[c]);
+                         (!energy_valid[c] || !$past(energy_valid[c])));
     end
 
 endmodule

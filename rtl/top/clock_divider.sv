@@ -94,26 +94,19 @@ module clock_divider (
     end
 
     // gate enables against the counter, from two cycles after scan shift
-    property divided_edges;
-        @(posedge core_clock) disable iff (!rst_n || test_mode)
-        !$past(test_mode) && !$past(test_mode, 2)
-        |-> div2_top == phase[0] && div4_top == (phase == 2'd3);
-    endproperty
+    assert property (@(posedge core_clock) disable iff (!rst_n || test_mode)
+                     ($past(test_mode) || $past(test_mode, 2)
+                      || (div2_top == phase[0] && div4_top == (phase == 2'd3))));
 
     // every clk_div4 edge is a clk_div2 edge
-    property div4_within_div2;
-        @(posedge core_clock) disable iff (!rst_n || test_mode)
-        !$past(test_mode) && !$past(test_mode, 2)
-        |-> !div4_top || div2_top;
-    endproperty
-
-    assert property (divided_edges);
-    assert property (div4_within_div2);
+    assert property (@(posedge core_clock) disable iff (!rst_n || test_mode)
+                     ($past(test_mode) || $past(test_mode, 2)
+                      || !div4_top || div2_top));
 
     // the partitions' gates open on the same edges as the top's
     for (genvar c = 0; c < 4; c++) begin : g_partition_check
         assert property (@(posedge core_clock) disable iff (!rst_n)
-                         div2_enable[c] == div2_top && div4_enable[c] == div4_top);
+                         (div2_enable[c] == div2_top && div4_enable[c] == div4_top));
     end
 
 endmodule

@@ -140,12 +140,32 @@ module search_control
             state <= STREAM;
         end else begin
             case (state)
-                SEARCH:     state <= decided ? PASS1 : SEARCH;
-                PASS1:      state <= pass1_done ? PASS2 : PASS1;
-                PASS2:      state <= pass2_done ? TIMING_SUM : PASS2;
-                TIMING_SUM: state <= TIMING_WRAP;
-                STREAM:     state <= stream_done ? IDLE : STREAM;
-                default:    state <= IDLE;
+                SEARCH: begin
+                    if (decided) begin
+                        state <= PASS1;
+                    end
+                end
+                PASS1: begin
+                    if (pass1_done) begin
+                        state <= PASS2;
+                    end
+                end
+                PASS2: begin
+                    if (pass2_done) begin
+                        state <= TIMING_SUM;
+                    end
+                end
+                TIMING_SUM: begin
+                    state <= TIMING_WRAP;
+                end
+                STREAM: begin
+                    if (stream_done) begin
+                        state <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
             endcase
         end
     end

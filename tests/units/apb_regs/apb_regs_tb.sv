@@ -5,7 +5,7 @@
 module apb_regs_tb;
 
     localparam logic [31:0] ID_VALUE     = 32'h4C43_5331;
-    localparam logic [31:0] CONFIG_RESET = 32'h000D_0BF0;
+    localparam logic [31:0] CONFIG_RESET = 32'h0010_0EF0;
 
     // ========================================================================
     // Clocks, resets and the unit
