@@ -1,0 +1,5 @@
+`verilator_config
+// kit SRAM model, not project code
+lint_off -file "*/sg13g2_sram/verilog/*"
+// channel_pkg constants serve the other channel units too
+lint_off -rule UNUSEDPARAM -file "*rtl/channel/channel_pkg.sv"
