@@ -1,0 +1,115 @@
+# ============================================================================
+# cell_search.toml - sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/cell_search.limits.toml"
+design  = "design.json"
+
+# The flow writes these; none exists before the first build.
+[files]
+synth = "build/cell_search/synth/1_synth.v"
+odb   = "build/cell_search/final/cell_search.odb"
+gds   = "build/cell_search/final/cell_search.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# kit SRAMs, at both levels since the partition holds two of them
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# hardened partition, views from its own flow
+[[macro]]
+name = "channel"
+lef  = "build/channel/abstract/channel.lef"
+gds  = "build/channel/final/channel.gds"
+lib  = { slow = "build/channel/abstract/channel_slow.lib", typical = "build/channel/abstract/channel_typ.lib", fast = "build/channel/abstract/channel_fast.lib" }
+
+# ============================================================================
+# Test logic and modes
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after synthesis; functional mode holds scan_en and test_mode low"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cell_search_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cell_search_shift.sdc"]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_adc_n", "presetn"]
+reason = "reset ports, asserted asynchronously and released on the second edge of each clock by reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pclk_n", "rst_div2_n", "rst_adc_sync_n"]
+reason = "a synchronized reset into the far side of a crossing, where reset_bridge captures it and asserts it synchronously"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "held low in functional mode and changed only between test patterns"
+
+# APB handshake, pclk to clk_div2 and back
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_regs.request_toggle"]
+stages   = 4
+gated_by = ["u_apb_regs.div2_handshake_clear"]
+reason   = "APB request toggle; the clear is the pclk reset seen in clk_div2"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_address", "u_apb_regs.request_write", "u_apb_regs.request_start", "u_apb_regs.request_config"]
+reason = "held from the request toggle until its acknowledge, taken on the synchronized toggle's change"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_regs.acknowledge_toggle"]
+stages   = 4
+gated_by = ["u_apb_regs.pclk_handshake_clear"]
+reason   = "APB acknowledge toggle; the clear is the search logic reset seen in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.response"]
+reason = "read data held with the acknowledge toggle, taken on its synchronized change"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.search_clear_done", "u_apb_regs.div2_clear_done"]
+stages = 2
+reason = "each side of the APB handshake reports that it has cleared after the far side's reset"
+
+# start of a search, clk_div2 to clk_adc
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_search_control.adc_start_request"]
+stages   = 4
+gated_by = ["u_adc_start_sync.handshake_clear"]
+reason   = "start request toggle; the clear is the search logic reset seen in clk_adc"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_search_control.adc_clear_done"]
+stages = 2
+reason = "clk_div2 reports that it has cleared its start request after rst_adc_n"

@@ -1,0 +1,1454 @@
+// ============================================================================
+// cell_search_tb.sv - self-checking testbench of the cell searcher
+// ============================================================================
+
+module cell_search_tb;
+
+    // ========================================================================
+    // Constants
+    // ========================================================================
+
+    // search timeline
+    localparam longint HALF_FRAME_FULL = 153600;
+    localparam longint HISTORY         = 9728;
+    localparam longint HALF_FRAME      = 9600;
+    localparam longint TAPS            = 128;
+    localparam longint PASS_TWO_START  = 10256;
+
+    // frame grid of the simulated cell
+    localparam longint SYMBOL_FULL     = 2048;
+    localparam longint SLOT_FULL       = 15360;
+    localparam longint FIRST_SYMBOL    = 2208;
+    localparam longint OTHER_SYMBOL    = 2192;
+    localparam longint NOISE_SALT      = 32'h6E6F6973;
+
+    // registers
+    localparam logic [11:0] ADDRESS_ID         = 12'h000;
+    localparam logic [11:0] ADDRESS_CONTROL    = 12'h004;
+    localparam logic [11:0] ADDRESS_CONFIG     = 12'h008;
+    localparam logic [11:0] ADDRESS_STATUS     = 12'h00C;
+    localparam logic [11:0] ADDRESS_HYPOTHESES = 12'h010;
+    localparam logic [11:0] ADDRESS_REPORT     = 12'h100;
+
+    localparam logic [31:0] ID_VALUE     = 32'h4C435331;
+    localparam logic [31:0] CONFIG_RESET = 32'h00100EF0;
+    localparam logic [31:0] CONFIG_BITS  = 32'h001F1FF7;
+
+    // report
+    localparam int REPORT_WORDS    = 29;
+    localparam int PHASE_TOLERANCE = 8;
+
+    // bench limits
+    localparam int     APB_WAIT_LIMIT = 200;
+    localparam longint START_WAIT_NS  = 10000;
+    localparam int     STATUS_POLLS   = 100;
+
+    // ========================================================================
+    // Ports of the design
+    // ========================================================================
+
+    // The resets fall at 1 ns, so that the edge resets every register.
+    logic        clk_core  = 1'b0;
+    logic        rst_n     = 1'b1;
+    logic        clk_adc   = 1'b0;
+    logic        rst_adc_n = 1'b1;
+    logic        pclk      = 1'b0;
+    logic        presetn   = 1'b1;
+
+    logic [11:0] adc_i [4];
+    logic [11:0] adc_q [4];
+    logic        adc_valid = 1'b0;
+
+    logic        rpt_clk;
+    logic [31:0] rpt_data;
+    logic        rpt_valid;
+    logic        rpt_last;
+    logic        rpt_ready = 1'b1;
+
+    logic [11:0] paddr   = '0;
+    logic        psel    = 1'b0;
+    logic        penable = 1'b0;
+    logic        pwrite  = 1'b0;
+    logic [31:0] pwdata  = '0;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+
+    logic        test_mode = 1'b0;
+    logic        scan_en   = 1'b0;
+    logic [19:0] scan_in   = '0;
+    logic [19:0] scan_out;
+
+    cell_search dut (
+        .clk_core   (clk_core),
+        .rst_n      (rst_n),
+        .clk_adc    (clk_adc),
+        .rst_adc_n  (rst_adc_n),
+        .adc0_i     (adc_i[0]),
+        .adc0_q     (adc_q[0]),
+        .adc0_valid (adc_valid),
+        .adc1_i     (adc_i[1]),
+        .adc1_q     (adc_q[1]),
+        .adc1_valid (adc_valid),
+        .adc2_i     (adc_i[2]),
+        .adc2_q     (adc_q[2]),
+        .adc2_valid (adc_valid),
+        .adc3_i     (adc_i[3]),
+        .adc3_q     (adc_q[3]),
+        .adc3_valid (adc_valid),
+        .rpt_clk    (rpt_clk),
+        .rpt_data   (rpt_data),
+        .rpt_valid  (rpt_valid),
+        .rpt_last   (rpt_last),
+        .rpt_ready  (rpt_ready),
+        .pclk       (pclk),
+        .presetn    (presetn),
+        .paddr      (paddr),
+        .psel       (psel),
+        .penable    (penable),
+        .pwrite     (pwrite),
+        .pwdata     (pwdata),
+        .prdata     (prdata),
+        .pready     (pready),
+        .pslverr    (pslverr),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // ========================================================================
+    // Run state and error reporting
+    // ========================================================================
+
+    string  test_name   = "workload";
+    string  case_name   = "";
+    string  case_folder = "tests/cases";
+    int     error_count = 0;
+    longint watchdog_ns = 2000000;
+
+    function automatic string now();
+        return $sformatf("%0.3f us", $realtime / 1000.0);
+    endfunction
+
+    function automatic void report_error(string message);
+        error_count++;
+        $display("ERROR %s at %s: %s", test_name, now(), message);
+    endfunction
+
+    task automatic stop_run(string message);
+        $display("ERROR %s at %s: %s", test_name, now(), message);
+        $display("BENCH FAIL %s: %s", test_name, message);
+        $finish;
+    endtask
+
+    task automatic finish_run();
+        if (error_count == 0) begin
+            $display("%s: all checks passed at %s", test_name, now());
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+        end
+        $finish;
+    endtask
+
+    // watchdog, set by each run from its expected length
+    initial begin
+        #1;
+        while ($realtime < watchdog_ns) begin
+            #(watchdog_ns - $realtime + 1);
+        end
+        stop_run($sformatf("watchdog: no verdict after %0d us", watchdog_ns / 1000));
+    end
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    real    core_period = 7.2993;
+    real    adc_period  = 32.5521;
+    real    apb_period  = 20.0;
+    real    core_rise_time;
+    real    core_fall_time;
+    longint core_rises = 0;
+
+    // The generator keeps the time and count of its own edges, so edges of
+    // the forwarded clock can be compared with them in the same time step.
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        #1.3;
+        forever begin
+            clk_core       = 1'b1;
+            core_rise_time = $realtime;
+            core_rises     = core_rises + 1;
+            #(core_period / 2.0);
+            clk_core       = 1'b0;
+            core_fall_time = $realtime;
+            #(core_period / 2.0);
+        end
+    end
+
+    initial begin
+        #4.7;
+        forever begin
+            clk_adc = ~clk_adc;
+            #(adc_period / 2.0);
+        end
+    end
+
+    initial begin
+        #2.9;
+        forever begin
+            pclk = ~pclk;
+            #(apb_period / 2.0);
+        end
+    end
+
+    // ========================================================================
+    // Case parameters and expected words
+    // ========================================================================
+
+    int          case_root           = 25;
+    longint      case_tau            = 0;
+    string       case_eps            = "0";
+    int unsigned case_step           = 0;
+    int          path_count          = 1;
+    longint      path_delay [4]      = '{0, 0, 0, 0};
+    longint      path_gain [4]       = '{16, 0, 0, 0};
+    longint      antenna_gain [4]    = '{16, 16, 16, 16};
+    int unsigned noise_seed          = 0;
+    longint      noise_amp           = 0;
+    int unsigned case_seed           = 0;
+    int          case_half_frames    = 1;
+    int          case_energy_shift   = 11;
+    int          case_lag_shift      = 13;
+    int          case_channel_enable = 15;
+    longint      case_pause          = 0;
+    longint      cell_amp            = 1;
+
+    logic [23:0] pss_table [2048];
+    logic [23:0] rotation_table [1024];
+    logic [31:0] expected_words [REPORT_WORDS];
+
+    // numbers of a value, in decimal or with 0x, between any separators
+    function automatic int numbers_of(string text, output longint values [16]);
+        int     count    = 0;
+        int     position = 0;
+        while (position < text.len()) begin
+            byte    letter = text.getc(position);
+            bit     negative;
+            longint value;
+            if (!(letter == "-" || (letter >= "0" && letter <= "9"))) begin
+                position++;
+                continue;
+            end
+            negative = (letter == "-");
+            if (negative) begin
+                position++;
+            end
+            value = 0;
+            if (position + 1 < text.len() && text.getc(position) == "0"
+                && (text.getc(position + 1) == "x" || text.getc(position + 1) == "X")) begin
+                position += 2;
+                while (position < text.len()) begin
+                    letter = text.getc(position);
+                    if (letter >= "0" && letter <= "9") begin
+                        value = value * 16 + longint'(letter - "0");
+                    end else if (letter >= "a" && letter <= "f") begin
+                        value = value * 16 + longint'(letter - "a") + 10;
+                    end else if (letter >= "A" && letter <= "F") begin
+                        value = value * 16 + longint'(letter - "A") + 10;
+                    end else begin
+                        break;
+                    end
+                    position++;
+                end
+            end else begin
+                while (position < text.len() && text.getc(position) >= "0" && text.getc(position) <= "9") begin
+                    value = value * 10 + longint'(text.getc(position) - "0");
+                    position++;
+                end
+            end
+            if (count < 16) begin
+                values[count] = negative ? -value : value;
+            end
+            count++;
+        end
+        return count;
+    endfunction
+
+    // step = round(eps * 2^32 / 2048), half away from zero, exact for a
+    // decimal or a fraction a/b
+    function automatic int unsigned frequency_step(string text);
+        bit     negative  = 1'b0;
+        bit     fraction  = 1'b0;
+        bit     divided   = 1'b0;
+        longint numerator = 0;
+        longint divisor   = 1;
+        longint below     = 0;
+        longint magnitude;
+        for (int position = 0; position < text.len(); position++) begin
+            byte letter = text.getc(position);
+            if (letter == "-") begin
+                negative = 1'b1;
+            end else if (letter == ".") begin
+                fraction = 1'b1;
+            end else if (letter == "/") begin
+                divided = 1'b1;
+            end else if (letter >= "0" && letter <= "9") begin
+                if (divided) begin
+                    below = below * 10 + longint'(letter - "0");
+                end else begin
+                    numerator = numerator * 10 + longint'(letter - "0");
+                    if (fraction) begin
+                        divisor = divisor * 10;
+                    end
+                end
+            end
+        end
+        if (divided) begin
+            divisor = divisor * below;
+        end
+        magnitude = (2 * numerator * (longint'(1) << 21) + divisor) / (2 * divisor);
+        return negative ? int'(-magnitude) : int'(magnitude);
+    endfunction
+
+    function automatic string trimmed(string text);
+        int first = 0;
+        int last  = text.len() - 1;
+        while (first <= last && (text.getc(first) == " " || text.getc(first) == "\t")) begin
+            first++;
+        end
+        while (last >= first && (text.getc(last) == " " || text.getc(last) == "\t"
+                                 || text.getc(last) == "\n" || text.getc(last) == "\r")) begin
+            last--;
+        end
+        return (last < first) ? "" : text.substr(first, last);
+    endfunction
+
+    task automatic read_case(string name);
+        string  path = {case_folder, "/", name, ".case"};
+        string  line;
+        int     file;
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            stop_run($sformatf("cannot read %s", path));
+        end
+        while ($fgets(line, file) > 0) begin
+            int     equals = -1;
+            string  key;
+            string  value;
+            longint numbers [16];
+            int     count;
+            for (int position = 0; position < line.len(); position++) begin
+                if (line.getc(position) == "=" && equals < 0) begin
+                    equals = position;
+                end
+            end
+            if (equals <= 0 || trimmed(line).substr(0, 1) == "//") begin
+                continue;
+            end
+            key   = trimmed(line.substr(0, equals - 1));
+            value = trimmed(line.substr(equals + 1, line.len() - 1));
+            count = numbers_of(value, numbers);
+            case (key)
+                "root":           case_root           = int'(numbers[0]);
+                "tau":            case_tau            = numbers[0];
+                "eps":            case_eps            = value;
+                "noise_seed":     noise_seed          = numbers[0][31:0];
+                "noise_amp":      noise_amp           = numbers[0];
+                "case_seed":      case_seed           = numbers[0][31:0];
+                "half_frames":    case_half_frames    = int'(numbers[0]);
+                "energy_shift":   case_energy_shift   = int'(numbers[0]);
+                "lag_shift":      case_lag_shift      = int'(numbers[0]);
+                "channel_enable": case_channel_enable = int'(numbers[0]);
+                "s_pause":        case_pause          = numbers[0];
+                "cell_amp":       cell_amp            = numbers[0];
+                "paths": begin
+                    path_count = count / 2;
+                    if (path_count > 4 || count % 2 != 0) begin
+                        stop_run($sformatf("%s: paths must be up to four delay, gain pairs", path));
+                    end
+                    for (int path_index = 0; path_index < path_count; path_index++) begin
+                        path_delay[path_index] = numbers[2 * path_index];
+                        path_gain[path_index]  = numbers[2 * path_index + 1];
+                    end
+                end
+                "gains": begin
+                    if (count != 4) begin
+                        stop_run($sformatf("%s: gains must hold four values", path));
+                    end
+                    for (int channel = 0; channel < 4; channel++) begin
+                        antenna_gain[channel] = numbers[channel];
+                    end
+                end
+                default: stop_run($sformatf("%s: unknown key %s", path, key));
+            endcase
+        end
+        $fclose(file);
+        case_step = frequency_step(case_eps);
+
+        if (case_half_frames < 1 || case_half_frames > 8) begin
+            stop_run($sformatf("%s: half_frames %0d is not 1 to 8", path, case_half_frames));
+        end
+        if (!(case_root == 25 || case_root == 29 || case_root == 34)) begin
+            stop_run($sformatf("%s: root %0d", path, case_root));
+        end
+
+        // tables
+        $readmemh($sformatf("%s/pss_root%0d.memh", case_folder, case_root), pss_table);
+        $readmemh({case_folder, "/rotation.memh"}, rotation_table);
+        $readmemh({case_folder, "/", name, ".report"}, expected_words);
+
+        $display("%s: case %s root %0d tau %0d eps %s (step 0x%08h) paths %0d noise %0d N %0d enable 0x%0h s_pause %0d",
+                 test_name, name, case_root, case_tau, case_eps, case_step, path_count, noise_amp,
+                 case_half_frames, case_channel_enable, case_pause);
+    endtask
+
+    function automatic logic [31:0] case_config();
+        logic [31:0] value = '0;
+        value[2:0]   = 3'(case_half_frames - 1);
+        value[7:4]   = 4'(case_channel_enable);
+        value[12:8]  = 5'(case_energy_shift);
+        value[20:16] = 5'(case_lag_shift);
+        return value;
+    endfunction
+
+    // ========================================================================
+    // Stimulus: simulated cell, channel and ADC samples
+    // ========================================================================
+
+    function automatic int unsigned lowbias32(int unsigned value);
+        value = value ^ (value >> 16);
+        value = value * 32'h7feb352d;
+        value = value ^ (value >> 15);
+        value = value * 32'h846ca68b;
+        value = value ^ (value >> 16);
+        return value;
+    endfunction
+
+    function automatic int unsigned mix(int unsigned first, int unsigned second, int unsigned third);
+        return lowbias32(first ^ lowbias32(second ^ lowbias32(third)));
+    endfunction
+
+    function automatic longint floor_divide(longint value, longint divisor);
+        return (value >= 0) ? value / divisor : -((-value + divisor - 1) / divisor);
+    endfunction
+
+    function automatic void pss_sample(longint index, output longint in_phase, output longint quadrature);
+        in_phase   = longint'($signed(pss_table[index][23:12]));
+        quadrature = longint'($signed(pss_table[index][11:0]));
+    endfunction
+
+    // the cell's signal at bench sample index s, with no channel
+    function automatic void cell_sample(longint index, output longint in_phase, output longint quadrature);
+        longint relative   = index - case_tau;
+        longint half_frame = floor_divide(relative, HALF_FRAME_FULL);
+        longint position   = relative - half_frame * HALF_FRAME_FULL;
+        longint slot;
+        longint within_slot;
+        longint symbol;
+        longint within_symbol;
+        longint prefix;
+        longint useful;
+        int unsigned symbol_id;
+        int unsigned hashed;
+
+        if (position < SYMBOL_FULL) begin
+            pss_sample(position, in_phase, quadrature);
+            return;
+        end
+
+        // slot and symbol
+        slot        = (position - SYMBOL_FULL) / SLOT_FULL;
+        within_slot = (position - SYMBOL_FULL) % SLOT_FULL;
+        if (within_slot < FIRST_SYMBOL) begin
+            symbol        = 0;
+            within_symbol = within_slot;
+            prefix        = 160;
+        end else begin
+            symbol        = 1 + (within_slot - FIRST_SYMBOL) / OTHER_SYMBOL;
+            within_symbol = (within_slot - FIRST_SYMBOL) % OTHER_SYMBOL;
+            prefix        = 144;
+        end
+        useful = (within_symbol < prefix) ? SYMBOL_FULL - prefix + within_symbol : within_symbol - prefix;
+
+        // the last prefix of a half frame is that of the next PSS symbol
+        if (slot == 9 && symbol == 6) begin
+            pss_sample(useful, in_phase, quadrature);
+            return;
+        end
+
+        symbol_id  = 32'(half_frame * 70 + 1 + 7 * slot + symbol);
+        hashed     = mix(case_seed, symbol_id, 32'(useful));
+        in_phase   = longint'(hashed & 32'h3FF) - 512;
+        quadrature = longint'((hashed >> 10) & 32'h3FF) - 512;
+    endfunction
+
+    function automatic longint saturate12(longint value);
+        return (value > 2047) ? 2047 : (value < -2048) ? -2048 : value;
+    endfunction
+
+    // the four ADC samples of bench sample index s
+    function automatic void adc_sample(longint index, output logic [11:0] in_phase [4], output logic [11:0] quadrature [4]);
+        longint      sum_in_phase   = 0;
+        longint      sum_quadrature = 0;
+        longint      rotated_in_phase;
+        longint      rotated_quadrature;
+        longint      cosine;
+        longint      sine;
+        int unsigned phase;
+
+        // paths
+        for (int path_index = 0; path_index < path_count; path_index++) begin
+            longint cell_in_phase;
+            longint cell_quadrature;
+            cell_sample(index - path_delay[path_index], cell_in_phase, cell_quadrature);
+            sum_in_phase   += path_gain[path_index] * cell_in_phase;
+            sum_quadrature += path_gain[path_index] * cell_quadrature;
+        end
+        sum_in_phase   = sum_in_phase >>> 4;
+        sum_quadrature = sum_quadrature >>> 4;
+        if (cell_amp == 0) begin
+            sum_in_phase   = 0;
+            sum_quadrature = 0;
+        end
+
+        // frequency offset
+        phase              = 32'(index * longint'(case_step));
+        cosine             = longint'($signed(rotation_table[phase >> 22][23:12]));
+        sine               = longint'($signed(rotation_table[phase >> 22][11:0]));
+        rotated_in_phase   = (sum_in_phase * cosine - sum_quadrature * sine) >>> 11;
+        rotated_quadrature = (sum_in_phase * sine + sum_quadrature * cosine) >>> 11;
+
+        // antenna gain and noise
+        for (int channel = 0; channel < 4; channel++) begin
+            int unsigned noise = mix(noise_seed + 32'(channel), 32'(index), NOISE_SALT);
+            longint      noise_in_phase   = ((longint'(noise & 32'hFFF) - 2048) * noise_amp) >>> 11;
+            longint      noise_quadrature = ((longint'((noise >> 12) & 32'hFFF) - 2048) * noise_amp) >>> 11;
+            longint      signal_in_phase   = (rotated_in_phase * antenna_gain[channel]) >>> 4;
+            longint      signal_quadrature = (rotated_quadrature * antenna_gain[channel]) >>> 4;
+            in_phase[channel]   = 12'(saturate12(signal_in_phase + noise_in_phase));
+            quadrature[channel] = 12'(saturate12(signal_quadrature + noise_quadrature));
+        end
+    endfunction
+
+    // ========================================================================
+    // ADC stream
+    // ========================================================================
+
+    // The stream stops before sample pause_index, until a run clears it.
+    longint sample_count = 0;
+    longint pause_index  = -1;
+    bit     streaming    = 1'b0;
+    event   sample_sent;
+
+    always @(posedge clk_adc) begin
+        if (streaming && sample_count != pause_index) begin
+            logic [11:0] next_in_phase [4];
+            logic [11:0] next_quadrature [4];
+            adc_sample(sample_count, next_in_phase, next_quadrature);
+            for (int channel = 0; channel < 4; channel++) begin
+                adc_i[channel] <= next_in_phase[channel];
+                adc_q[channel] <= next_quadrature[channel];
+            end
+            adc_valid    <= 1'b1;
+            sample_count  = sample_count + 1;
+            -> sample_sent;
+        end else begin
+            adc_valid <= 1'b0;
+        end
+    end
+
+    initial begin
+        for (int channel = 0; channel < 4; channel++) begin
+            adc_i[channel] = '0;
+            adc_q[channel] = '0;
+        end
+    end
+
+    // Waits use events and clock edges, not wait(), since each wait()
+    // would add a trigger that Verilator evaluates in every time step.
+    task automatic wait_sample(longint index);
+        while (sample_count < index) begin
+            @(sample_sent);
+        end
+    endtask
+
+    // ========================================================================
+    // APB master and protocol checks
+    // ========================================================================
+
+    int          apb_completions = 0;
+    logic [31:0] apb_read_data;
+    logic        apb_error;
+    int          apb_waits       = 0;
+    event        apb_done;
+
+    always @(posedge pclk) begin
+        if (psel && penable && pready) begin
+            if ($isunknown(prdata) || $isunknown(pslverr)) begin
+                report_error($sformatf("APB completion with unknown prdata %h or pslverr %b", prdata, pslverr));
+            end
+            if (!presetn) begin
+                report_error($sformatf("APB transfer to 0x%03h accepted while presetn is asserted", paddr));
+            end
+            apb_read_data   = prdata;
+            apb_error       = pslverr;
+            apb_completions = apb_completions + 1;
+            apb_waits       = 0;
+            -> apb_done;
+        end else if (psel && penable) begin
+            apb_waits = apb_waits + 1;
+            if (apb_waits > APB_WAIT_LIMIT) begin
+                stop_run($sformatf("APB access to 0x%03h has no pready after %0d cycles", paddr, APB_WAIT_LIMIT));
+            end
+        end
+    end
+
+    // one transfer, its setup phase in the current pclk cycle
+    task automatic apb_transfer(logic write, logic [11:0] address, logic [31:0] write_data,
+                                output logic [31:0] read_data, output logic error_response);
+        psel    <= 1'b1;
+        penable <= 1'b0;
+        pwrite  <= write;
+        paddr   <= address;
+        pwdata  <= write ? write_data : 32'h0;
+        @(posedge pclk);
+        penable <= 1'b1;
+        @(apb_done);
+        psel           <= 1'b0;
+        penable        <= 1'b0;
+        read_data       = apb_read_data;
+        error_response  = apb_error;
+    endtask
+
+    task automatic apb_read(logic [11:0] address, output logic [31:0] read_data);
+        logic error_response;
+        apb_transfer(1'b0, address, 32'h0, read_data, error_response);
+        if (error_response) begin
+            report_error($sformatf("APB read of 0x%03h ended with pslverr", address));
+        end
+    endtask
+
+    task automatic apb_write(logic [11:0] address, logic [31:0] write_data);
+        logic [31:0] read_data;
+        logic        error_response;
+        apb_transfer(1'b1, address, write_data, read_data, error_response);
+        if (error_response) begin
+            report_error($sformatf("APB write of 0x%08h to 0x%03h ended with pslverr", write_data, address));
+        end
+    endtask
+
+    task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+        logic [31:0] value;
+        apb_read(address, value);
+        if (value !== expected) begin
+            report_error($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+        end
+    endtask
+
+    task automatic expect_error_response(logic write, logic [11:0] address, logic [31:0] write_data, string what);
+        logic [31:0] value;
+        logic        error_response;
+        apb_transfer(write, address, write_data, value, error_response);
+        if (!error_response) begin
+            report_error($sformatf("%s: %s of 0x%03h ended without pslverr", what, write ? "write" : "read", address));
+        end
+        if (!write && value !== 32'h0) begin
+            report_error($sformatf("%s: read of 0x%03h with pslverr gave 0x%08h, expected 0", what, address, value));
+        end
+    endtask
+
+    // ========================================================================
+    // Report stream receiver and protocol checks
+    // ========================================================================
+
+    bit          backpressure      = 1'b0;
+    int unsigned ready_pattern     = 32'hACE1_2468;
+    int          ready_hold        = 0;
+    int          report_word_count = 0;
+    int          reports_received  = 0;
+    logic [31:0] received_words [REPORT_WORDS];
+    bit          stall_pending     = 1'b0;
+    logic [31:0] stalled_data;
+    logic        stalled_last;
+    longint      stalled_cycles    = 0;
+
+    always @(posedge rpt_clk) begin
+        // hold while valid and not ready
+        if (stall_pending) begin
+            if (rpt_valid !== 1'b1) begin
+                report_error("rpt_valid fell before its word was taken");
+            end else if (rpt_data !== stalled_data || rpt_last !== stalled_last) begin
+                report_error($sformatf("rpt_data changed from %h to %h before it was taken", stalled_data, rpt_data));
+            end
+        end
+        stall_pending = rpt_valid && !rpt_ready;
+        stalled_data  = rpt_data;
+        stalled_last  = rpt_last;
+        if (stall_pending) begin
+            stalled_cycles++;
+        end
+
+        // transfer
+        if (rpt_valid && rpt_ready) begin
+            if ($isunknown(rpt_data) || $isunknown(rpt_last)) begin
+                report_error($sformatf("report word %0d has unknown bits: %h", report_word_count, rpt_data));
+            end
+            if (report_word_count < REPORT_WORDS) begin
+                received_words[report_word_count] = rpt_data;
+            end
+            if (rpt_last !== (report_word_count == REPORT_WORDS - 1)) begin
+                report_error($sformatf("rpt_last is %b on report word %0d", rpt_last, report_word_count));
+            end
+            report_word_count++;
+            if (rpt_last) begin
+                reports_received++;
+                report_word_count = 0;
+                $display("%s: report %0d received at %s", test_name, reports_received, now());
+            end
+        end
+
+        // ready and not ready in turn, each for 1 to 8 cycles
+        if (!backpressure) begin
+            rpt_ready <= 1'b1;
+        end else if (ready_hold > 0) begin
+            ready_hold--;
+        end else begin
+            ready_pattern  = lowbias32(ready_pattern + 1);
+            ready_hold     = int'(ready_pattern[2:0]);
+            rpt_ready     <= ~rpt_ready;
+        end
+    end
+
+    // A reset of the core ends a report without its last word.
+    always @(negedge rst_n) begin
+        stall_pending     = 1'b0;
+        report_word_count = 0;
+    end
+
+    always @(posedge clk_core) begin
+        if (!rst_n && rpt_valid !== 1'b0) begin
+            report_error("rpt_valid is high while rst_n is asserted");
+        end
+    end
+
+    // ========================================================================
+    // Forwarded clock against clk_core
+    // ========================================================================
+
+    // Every rpt_clk rise is a clk_core rise, every second one outside scan
+    // shift, and every rpt_clk fall is a clk_core fall.
+    longint rises_at_last_rpt = 0;
+    longint rpt_rises         = 0;
+    longint reset_release_rise;
+    longint first_rpt_rise    = -1;
+    bit     rpt_clk_seen      = 1'b0;
+    longint rst_n_fall_rise   = 0;
+
+    always @(posedge rpt_clk) begin
+        if ($realtime != core_rise_time) begin
+            report_error($sformatf("rpt_clk rises %0.3f ns after the last clk_core rise", $realtime - core_rise_time));
+        end
+        if (!test_mode && rpt_clk_seen && core_rises - rises_at_last_rpt != 2) begin
+            report_error($sformatf("rpt_clk rises %0d clk_core cycles after its last rise, not 2",
+                                   core_rises - rises_at_last_rpt));
+        end
+        if (test_mode && rpt_clk_seen && core_rises - rises_at_last_rpt != 1) begin
+            report_error($sformatf("in scan shift rpt_clk rises %0d clk_core cycles after its last rise, not 1",
+                                   core_rises - rises_at_last_rpt));
+        end
+        if (!rst_n && core_rises - rst_n_fall_rise > 8) begin
+            report_error("rpt_clk runs while rst_n is asserted");
+        end
+        if (first_rpt_rise < 0 && rst_n) begin
+            first_rpt_rise = core_rises;
+        end
+        rises_at_last_rpt = core_rises;
+        rpt_clk_seen      = 1'b1;
+        rpt_rises++;
+    end
+
+    always @(negedge rpt_clk) begin
+        if ($realtime != core_fall_time) begin
+            report_error($sformatf("rpt_clk falls %0.3f ns after the last clk_core fall", $realtime - core_fall_time));
+        end
+    end
+
+    // The first rise after a release restarts the interval count.
+    always @(negedge rst_n) begin
+        rst_n_fall_rise = core_rises;
+    end
+
+    always @(posedge rst_n) begin
+        rpt_clk_seen       = 1'b0;
+        first_rpt_rise     = -1;
+        reset_release_rise = core_rises;
+    end
+
+    // ========================================================================
+    // Run steps
+    // ========================================================================
+
+    // a time within a pclk cycle, away from its edges
+    task automatic middle_of_pclk();
+        @(posedge pclk);
+        #(apb_period / 4.0);
+    endtask
+
+    task automatic power_on();
+        #200;
+        @(negedge clk_adc);
+        rst_adc_n = 1'b1;
+        #31.1;
+        rst_n = 1'b1;
+        #17.3;
+        middle_of_pclk();
+        presetn = 1'b1;
+        #1000;
+    endtask
+
+    task automatic configure();
+        expect_register(ADDRESS_ID, ID_VALUE, "ID");
+        expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after reset");
+        apb_write(ADDRESS_CONFIG, case_config());
+        expect_register(ADDRESS_CONFIG, case_config(), "CONFIG as written");
+    endtask
+
+    // the stream stops before s_pause; the first sample after START is s_pause
+    task automatic stream_to_pause();
+        if (sample_count > case_pause) begin
+            stop_run($sformatf("the run is at sample %0d, past s_pause %0d of its case", sample_count, case_pause));
+        end
+        pause_index = case_pause;
+        streaming   = 1'b1;
+        wait_sample(case_pause);
+        @(posedge clk_adc);
+        @(posedge clk_adc);
+    endtask
+
+    task automatic start_search();
+        apb_write(ADDRESS_CONTROL, 32'h1);
+    endtask
+
+    task automatic resume_stream();
+        #(START_WAIT_NS);
+        pause_index = -1;
+        $display("%s: search started, sample zero is %0d, at %s", test_name, case_pause, now());
+    endtask
+
+    // full-rate samples from sample zero to the end of pass 2, with margin
+    function automatic longint search_samples(int half_frames);
+        return 16 * (HISTORY + HALF_FRAME * half_frames + PASS_TWO_START + HALF_FRAME + 2 * TAPS + 600);
+    endfunction
+
+    task automatic set_watchdog(longint samples);
+        watchdog_ns = longint'($realtime) + longint'(real'(samples) * adc_period) + 2000000;
+    endtask
+
+    // a report within the time that the given number of samples takes
+    task automatic wait_report(int count, longint samples, string what);
+        real deadline = $realtime + real'(samples) * adc_period;
+        while (reports_received < count) begin
+            @(posedge clk_adc);
+            if ($realtime > deadline) begin
+                stop_run($sformatf("%s: no report within %0d samples", what, samples));
+            end
+        end
+    endtask
+
+    // the phase field within its tolerance, every other bit exactly
+    task automatic compare_report(string what);
+        int mismatches = 0;
+        for (int word = 0; word < REPORT_WORDS; word++) begin
+            logic [31:0]        seen;
+            logic [31:0]        expected;
+            logic signed [15:0] difference;
+            bit                 word_matches;
+            seen       = received_words[word];
+            expected   = expected_words[word];
+            difference = seen[15:0] - expected[15:0];
+            if (word == 2) begin
+                word_matches = seen[31:16] === expected[31:16]
+                               && difference >= -PHASE_TOLERANCE && difference <= PHASE_TOLERANCE;
+            end else begin
+                word_matches = seen === expected;
+            end
+            if (!word_matches) begin
+                mismatches++;
+                report_error($sformatf("%s: report word %0d is 0x%08h, expected 0x%08h", what, word, seen, expected));
+            end
+        end
+        $display("%s: %s: %0d of %0d report words as expected (header %08h timing %08h pass %08h)",
+                 test_name, what, REPORT_WORDS - mismatches, REPORT_WORDS,
+                 received_words[0], received_words[1], received_words[2]);
+    endtask
+
+    // STATUS with busy low, its sticky bits as the header gives them
+    task automatic check_status_after_report(string what);
+        logic [31:0] status;
+        logic [31:0] header = received_words[0];
+        int          polls  = 0;
+        do begin
+            apb_read(ADDRESS_STATUS, status);
+            polls++;
+        end while (status[0] && polls < STATUS_POLLS);
+        if (status[0]) begin
+            report_error($sformatf("%s: STATUS.busy still set after the report", what));
+        end
+        if (!status[1]) begin
+            report_error($sformatf("%s: STATUS.done not set after the report", what));
+        end
+        if (status[2] !== header[19] || status[3] !== header[18]
+            || status[7:4] !== header[17:14] || status[11:8] !== header[13:10]) begin
+            report_error($sformatf("%s: STATUS 0x%08h does not match the report header 0x%08h", what, status, header));
+        end
+        if (status[31:12] !== '0) begin
+            report_error($sformatf("%s: STATUS 0x%08h has unused bits set", what, status));
+        end
+    endtask
+
+    task automatic check_report_registers(string what);
+        for (int word = 0; word < REPORT_WORDS; word++) begin
+            logic [31:0] value;
+            apb_read(ADDRESS_REPORT + 12'(4 * word), value);
+            if (value !== received_words[word]) begin
+                report_error($sformatf("%s: REPORT[%0d] reads 0x%08h, the stream gave 0x%08h",
+                                       what, word, value, received_words[word]));
+            end
+        end
+    endtask
+
+    task automatic check_finished_search(string what);
+        compare_report(what);
+        check_status_after_report(what);
+        expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), {what, ": HYPOTHESES"});
+        check_report_registers(what);
+    endtask
+
+    // no further report and busy low, so no search was replayed
+    task automatic check_quiet(string what);
+        int reports = reports_received;
+        #20000;
+        if (reports_received != reports) begin
+            report_error($sformatf("%s: an unexpected report arrived", what));
+        end
+        if (rpt_valid) begin
+            report_error($sformatf("%s: rpt_valid is high with no search", what));
+        end
+        begin
+            logic [31:0] status;
+            apb_read(ADDRESS_STATUS, status);
+            if (status[0]) begin
+                report_error($sformatf("%s: STATUS.busy is set with no search started", what));
+            end
+        end
+    endtask
+
+    // one search of the case from s_pause on
+    task automatic run_case_search(string what);
+        stream_to_pause();
+        start_search();
+        resume_stream();
+        wait_report(reports_received + 1, search_samples(case_half_frames), what);
+        check_finished_search(what);
+    endtask
+
+    // ========================================================================
+    // Throughput
+    // ========================================================================
+
+    // HYPOTHESES is read twice, exactly one half frame of input apart, at a
+    // sample phase halfway between two of its steps, so that the handshake's
+    // jitter cannot move either reading across a step.
+    task automatic measure_hypotheses();
+        longint start = case_pause + 16 * (HISTORY + TAPS) + 16 * 400;
+        longint values [17];
+        int     step_phase = -1;
+        longint first_sample;
+        logic [31:0] first_value;
+        logic [31:0] second_value;
+        longint count;
+
+        // the sample phase of the count's steps: 17 probes, each one sample
+        // later in the phase of the hypotheses than the one before
+        for (int probe = 0; probe < 17; probe++) begin
+            logic [31:0] value;
+            wait_sample(start + 17 * probe);
+            apb_read(ADDRESS_HYPOTHESES, value);
+            if (sample_count > start + 17 * probe + 16) begin
+                report_error("a HYPOTHESES read took longer than 16 samples");
+            end
+            values[probe] = longint'(value) - probe;
+        end
+        for (int probe = 16; probe > 0; probe--) begin
+            if (values[probe] != values[probe - 1]) begin
+                step_phase = probe;
+            end
+        end
+        if (step_phase < 0 || values[16] != values[0] + 1) begin
+            report_error("HYPOTHESES did not step once per 16 samples over 17 probes spaced 17 samples apart");
+            step_phase = 0;
+        end
+
+        // two readings one half frame apart
+        first_sample = start + 17 * 17 + 64;
+        first_sample = first_sample + ((start + step_phase + 8 - first_sample) % 16 + 16) % 16;
+        wait_sample(first_sample);
+        apb_read(ADDRESS_HYPOTHESES, first_value);
+        wait_sample(first_sample + HALF_FRAME_FULL);
+        apb_read(ADDRESS_HYPOTHESES, second_value);
+        count = longint'(second_value) - longint'(first_value);
+        $display("%s: HYPOTHESES %0d at sample %0d and %0d at sample %0d", test_name,
+                 first_value, first_sample, second_value, first_sample + HALF_FRAME_FULL);
+        $display("FIGURE hypotheses_per_half_frame %0d", count);
+        if (count != HALF_FRAME) begin
+            report_error($sformatf("%0d hypotheses in one half frame of input, expected %0d", count, HALF_FRAME));
+        end
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // a whole search at the nominal clocks, with a throughput figure, a
+    // START while busy and a CONFIG write under the running search
+    task automatic run_workload();
+        longint zero;
+        read_case(case_name);
+        if (case_half_frames < 2) begin
+            stop_run("the workload case needs two half frames or more for its throughput figure");
+        end
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+        stream_to_pause();
+        start_search();
+        resume_stream();
+        zero = case_pause;
+
+        // busy, then a START and a new CONFIG that must change nothing
+        wait_sample(zero + 1000);
+        begin
+            logic [31:0] status;
+            apb_read(ADDRESS_STATUS, status);
+            if (status[1:0] !== 2'b01) begin
+                report_error($sformatf("STATUS 0x%08h during the search, expected busy and not done", status));
+            end
+        end
+        start_search();
+        apb_write(ADDRESS_CONFIG, case_config() ^ 32'h0003_0305);
+        expect_register(ADDRESS_CONFIG, case_config() ^ 32'h0003_0305, "CONFIG written during the search");
+
+        measure_hypotheses();
+        wait_report(1, search_samples(case_half_frames) - (sample_count - zero), "workload");
+        check_finished_search("workload");
+        check_quiet("workload after its report");
+        finish_run();
+    endtask
+
+    // the cases that need nothing but one search
+    task automatic run_plain_case();
+        read_case(case_name);
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+        run_case_search(test_name);
+        finish_run();
+    endtask
+
+    task automatic run_backpressure();
+        backpressure = 1'b1;
+        read_case(case_name);
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+        run_case_search("backpressure");
+        $display("%s: the receiver held back %0d words", test_name, stalled_cycles);
+        if (stalled_cycles < 5) begin
+            report_error("the receiver held back fewer than five words");
+        end
+        finish_run();
+    endtask
+
+    // rst_n alone in mid-traffic during a search, then START in the first
+    // pclk cycle after the release
+    task automatic run_reset_core();
+        longint reset_sample;
+        logic [31:0] value;
+        logic        error_response;
+        int          tries = 0;
+        read_case(case_name);
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+
+        // a first search in traffic, all before s_pause
+        streaming   = 1'b1;
+        pause_index = case_pause;
+        wait_sample(2);
+        start_search();
+        apb_read(ADDRESS_STATUS, value);
+        if (value[1:0] !== 2'b01) begin
+            report_error($sformatf("STATUS 0x%08h before the reset, expected busy", value));
+        end
+        reset_sample = (case_pause - 300 > sample_count + 2) ? case_pause - 300 : sample_count + 2;
+        reset_sample = reset_sample + (9 - reset_sample % 16 + 16) % 16;
+        if (reset_sample + 4 > case_pause) begin
+            stop_run($sformatf("s_pause %0d leaves no room for a search before rst_n", case_pause));
+        end
+
+        // rst_n alone, with samples flowing
+        wait_sample(reset_sample);
+        #(adc_period / 3.0);
+        rst_n = 1'b0;
+        $display("%s: rst_n asserted at sample %0d (pointer phase %0d), %s", test_name, sample_count,
+                 sample_count % 16, now());
+        apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, value, error_response);
+        if (!error_response) begin
+            report_error("a STATUS read while rst_n is asserted ended without pslverr");
+        end
+        expect_register(ADDRESS_CONFIG, case_config(), "CONFIG while rst_n is asserted");
+        expect_register(ADDRESS_ID, ID_VALUE, "ID while rst_n is asserted");
+        apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, value, error_response);
+        if (!error_response) begin
+            report_error("a START while rst_n is asserted ended without pslverr");
+        end
+
+        // release in the pause, START in the first pclk cycle after it
+        wait_sample(case_pause);
+        @(posedge clk_adc);
+        @(posedge clk_adc);
+        middle_of_pclk();
+        rst_n = 1'b1;
+        $display("%s: rst_n released at %s", test_name, now());
+        apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, value, error_response);
+        while (error_response) begin
+            logic status_error;
+            tries++;
+            if (tries > 20) begin
+                stop_run("START still ends with pslverr 20 accesses after rst_n was released");
+            end
+            apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, value, status_error);
+            if (!status_error && value[0]) begin
+                report_error($sformatf("STATUS 0x%08h is busy after rst_n though no START was taken", value));
+            end
+            apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, value, error_response);
+        end
+        $display("%s: START taken after %0d pslverr answers, at %s", test_name, tries, now());
+        apb_read(ADDRESS_STATUS, value);
+        if (value[1:0] !== 2'b01) begin
+            report_error($sformatf("STATUS 0x%08h after START, expected busy and not done", value));
+        end
+        expect_register(ADDRESS_CONFIG, case_config(), "CONFIG after rst_n");
+        if (reports_received != 0) begin
+            report_error("the search ended by rst_n sent a report");
+        end
+        resume_stream();
+        wait_report(1, search_samples(case_half_frames), "reset_core");
+        check_finished_search("search after rst_n");
+        check_quiet("after the search that followed rst_n");
+        finish_run();
+    endtask
+
+    // rst_adc_n alone during a search; the pointer phase counts the samples
+    // sent since the last release of rst_adc_n, modulo the FIFO depth
+    longint adc_release_sample = 0;
+
+    task automatic abort_by_adc_reset(int pointer_phase, longint release_sample);
+        logic [31:0] header;
+        logic [31:0] value;
+        longint      reset_sample;
+        int          reports = reports_received;
+
+        wait_sample(sample_count + 8);
+        start_search();
+        apb_read(ADDRESS_STATUS, value);
+        if (value[1:0] !== 2'b01 || value[3] !== 1'b0) begin
+            report_error($sformatf("STATUS 0x%08h after START, expected busy and adc_reset clear", value));
+        end
+        reset_sample = sample_count + 150;
+        reset_sample = reset_sample + ((pointer_phase - (reset_sample - 1 - release_sample)) % 16 + 16) % 16;
+        if (reset_sample + 16 > case_pause) begin
+            stop_run($sformatf("s_pause %0d is too early for the searches ended by rst_adc_n", case_pause));
+        end
+
+        // rst_adc_n alone, with samples flowing
+        wait_sample(reset_sample);
+        @(negedge clk_adc);
+        rst_adc_n = 1'b0;
+        $display("%s: rst_adc_n asserted after sample %0d, pointer phase %0d, %s", test_name,
+                 sample_count - 1, (sample_count - 1 - release_sample) % 16, now());
+        repeat (12) @(posedge clk_adc);
+        #(adc_period / 3.0);
+        rst_adc_n          = 1'b1;
+        adc_release_sample = sample_count;
+
+        // a report that carries the flag and nothing else
+        wait_report(reports + 1, 20000, "report after rst_adc_n");
+        header = received_words[0];
+        if (header[31:24] !== 8'hA5 || header[18] !== 1'b1 || header[9:6] !== 4'(case_channel_enable)
+            || header[5:3] !== 3'(case_half_frames - 1)) begin
+            report_error($sformatf("header 0x%08h after rst_adc_n: expected sync A5, adc_reset, enable %h, N-1 %0d",
+                                   header, case_channel_enable, case_half_frames - 1));
+        end
+        for (int word = 1; word < REPORT_WORDS; word++) begin
+            if (received_words[word] !== 32'h0) begin
+                report_error($sformatf("report word %0d is 0x%08h after rst_adc_n, expected 0", word, received_words[word]));
+            end
+        end
+        check_status_after_report("search ended by rst_adc_n");
+        check_report_registers("search ended by rst_adc_n");
+    endtask
+
+    task automatic run_reset_adc();
+        read_case(case_name);
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+        streaming   = 1'b1;
+        pause_index = case_pause;
+
+        abort_by_adc_reset(5, 0);
+        abort_by_adc_reset(12, adc_release_sample);
+
+        // START clears the flag, and a new search gives the model's result
+        stream_to_pause();
+        start_search();
+        begin
+            logic [31:0] status;
+            apb_read(ADDRESS_STATUS, status);
+            if (status[3] !== 1'b0 || status[0] !== 1'b1) begin
+                report_error($sformatf("STATUS 0x%08h after a new START, expected busy and adc_reset clear", status));
+            end
+        end
+        resume_stream();
+        wait_report(3, search_samples(case_half_frames), "search after rst_adc_n");
+        check_finished_search("search after rst_adc_n");
+        finish_run();
+    endtask
+
+    // presetn alone during a search, with a STATUS read in flight
+    task automatic run_reset_apb();
+        logic [31:0] value;
+        int          completions;
+        read_case(case_name);
+        set_watchdog(case_pause + search_samples(case_half_frames));
+        power_on();
+        configure();
+        stream_to_pause();
+        start_search();
+        resume_stream();
+
+        // a STATUS read waiting for its handshake
+        wait_sample(case_pause + 16 * (HISTORY + 3000));
+        completions = apb_completions;
+        @(posedge pclk);
+        psel    <= 1'b1;
+        penable <= 1'b0;
+        pwrite  <= 1'b0;
+        paddr   <= ADDRESS_STATUS;
+        @(posedge pclk);
+        penable <= 1'b1;
+        repeat (3) @(posedge pclk);
+        if (apb_completions != completions) begin
+            stop_run("the STATUS read ended before presetn could meet it in flight");
+        end
+
+        // presetn alone; the access stays on the bus for three cycles
+        #(apb_period / 4.0);
+        presetn = 1'b0;
+        $display("%s: presetn asserted with a STATUS read in flight, %s", test_name, now());
+        repeat (3) @(posedge pclk);
+        psel    <= 1'b0;
+        penable <= 1'b0;
+        repeat (20) @(posedge pclk);
+
+        // release, and an access in the first pclk cycle after it
+        #(apb_period / 4.0);
+        presetn = 1'b1;
+        expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG in the first access after presetn");
+        apb_read(ADDRESS_STATUS, value);
+        if (value[1:0] !== 2'b01) begin
+            report_error($sformatf("STATUS 0x%08h after presetn, expected the search still busy", value));
+        end
+        apb_read(ADDRESS_HYPOTHESES, value);
+        if (value == 0 || value > 32'(HALF_FRAME * case_half_frames)) begin
+            report_error($sformatf("HYPOTHESES 0x%08h after presetn", value));
+        end
+        expect_register(ADDRESS_ID, ID_VALUE, "ID after presetn");
+
+        // the search keeps its configuration from START
+        wait_report(1, search_samples(case_half_frames) - (sample_count - case_pause), "reset_apb");
+        check_finished_search("search through presetn");
+        expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the search");
+        finish_run();
+    endtask
+
+    // rpt_clk against clk_core after reset, after scan shift and after reset
+    // again, each at another phase of the release
+    task automatic divider_release(real offset, output longint latency);
+        @(posedge clk_core);
+        #(core_period * offset);
+        rst_n = 1'b1;
+        while (first_rpt_rise < 0) begin
+            @(posedge rpt_clk);
+        end
+        latency = first_rpt_rise - reset_release_rise;
+        repeat (200) @(posedge rpt_clk);
+    endtask
+
+    task automatic run_divider();
+        longint latency [3];
+        longint rises;
+        watchdog_ns = 200000;
+        #200;
+        rst_adc_n = 1'b1;
+        presetn   = 1'b1;
+
+        // after power-on reset
+        divider_release(0.3, latency[0]);
+
+        // reset again; rpt_clk must stop
+        @(posedge clk_core);
+        #(core_period * 0.6);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk_core);
+        divider_release(0.8, latency[1]);
+
+        // scan shift: every gate open
+        @(posedge clk_core);
+        #(core_period * 0.7);
+        test_mode    = 1'b1;
+        scan_en      = 1'b1;
+        rpt_clk_seen = 1'b0;
+        @(posedge rpt_clk);
+        rises = rpt_rises;
+        repeat (100) @(posedge clk_core);
+        #(core_period * 0.2);
+        if (rpt_rises - rises < 99) begin
+            report_error($sformatf("in scan shift rpt_clk rose %0d times in 100 clk_core cycles", rpt_rises - rises));
+        end
+
+        // leaving shift without a reset
+        test_mode    = 1'b0;
+        scan_en      = 1'b0;
+        rpt_clk_seen = 1'b0;
+        rises = rpt_rises;
+        repeat (400) @(posedge clk_core);
+        if (rpt_rises - rises < 195) begin
+            report_error($sformatf("after scan shift rpt_clk rose %0d times in 400 clk_core cycles", rpt_rises - rises));
+        end
+
+        // and a reset after shift
+        @(posedge clk_core);
+        #(core_period * 0.45);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk_core);
+        divider_release(0.1, latency[2]);
+
+        $display("%s: first rpt_clk rise on clk_core rise %0d, %0d and %0d after each release of rst_n",
+                 test_name, latency[0], latency[1], latency[2]);
+        if (latency[1] != latency[0] || latency[2] != latency[0]) begin
+            report_error("the first rpt_clk rise after reset does not fall on the same clk_core edge every time");
+        end
+        $display("%s: %0d rpt_clk rises checked against clk_core", test_name, rpt_rises);
+        finish_run();
+    endtask
+
+    // register map, error responses, and accesses while rst_n is asserted
+    task automatic run_registers();
+        logic [31:0] value;
+        logic        error_response;
+        watchdog_ns = 400000;
+        power_on();
+
+        // map
+        expect_register(ADDRESS_ID, ID_VALUE, "ID");
+        expect_register(ADDRESS_ID | 12'h003, ID_VALUE, "ID with address bits 1:0 set");
+        expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after reset");
+        expect_register(ADDRESS_STATUS, 32'h0, "STATUS after reset");
+        expect_register(ADDRESS_HYPOTHESES, 32'h0, "HYPOTHESES after reset");
+        expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL read");
+        apb_write(ADDRESS_CONFIG, 32'hFFFF_FFFF);
+        expect_register(ADDRESS_CONFIG, CONFIG_BITS, "CONFIG written with ones");
+        apb_write(ADDRESS_CONFIG, 32'h0);
+        expect_register(ADDRESS_CONFIG, 32'h0, "CONFIG written with zeros");
+        apb_write(ADDRESS_CONFIG, CONFIG_RESET);
+
+        // error responses
+        expect_error_response(1'b0, 12'h014, 32'h0, "unmapped address");
+        expect_error_response(1'b0, 12'h0FC, 32'h0, "unmapped address");
+        expect_error_response(1'b0, 12'h174, 32'h0, "address past REPORT[28]");
+        expect_error_response(1'b0, 12'hFFC, 32'h0, "last address");
+        expect_error_response(1'b1, 12'h014, 32'h1234_5678, "unmapped address");
+        expect_error_response(1'b1, ADDRESS_ID, 32'h1234_5678, "ID is read-only");
+        expect_error_response(1'b1, ADDRESS_STATUS, 32'hFFFF_FFFF, "STATUS is read-only");
+        expect_error_response(1'b1, ADDRESS_HYPOTHESES, 32'hFFFF_FFFF, "HYPOTHESES is read-only");
+        expect_error_response(1'b1, ADDRESS_REPORT, 32'hFFFF_FFFF, "REPORT is read-only");
+        expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+        expect_register(ADDRESS_STATUS, 32'h0, "STATUS after writes");
+
+        // START with no channel starts nothing
+        apb_write(ADDRESS_CONFIG, CONFIG_RESET & ~32'h0000_00F0);
+        start_search();
+        #2000;
+        expect_register(ADDRESS_STATUS, 32'h0, "STATUS after START with no channel enabled");
+        apb_write(ADDRESS_CONFIG, CONFIG_RESET);
+
+        // rst_n alone: the APB side answers, its registers keep their values
+        middle_of_pclk();
+        rst_n = 1'b0;
+        expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG while rst_n is asserted");
+        apb_transfer(1'b0, ADDRESS_STATUS, 32'h0, value, error_response);
+        if (!error_response) begin
+            report_error("a STATUS read while rst_n is asserted ended without pslverr");
+        end
+        apb_transfer(1'b1, ADDRESS_CONTROL, 32'h1, value, error_response);
+        if (!error_response) begin
+            report_error("a START while rst_n is asserted ended without pslverr");
+        end
+        apb_transfer(1'b0, ADDRESS_REPORT, 32'h0, value, error_response);
+        if (!error_response) begin
+            report_error("a REPORT read while rst_n is asserted ended without pslverr");
+        end
+        middle_of_pclk();
+        rst_n = 1'b1;
+        #2000;
+        expect_register(ADDRESS_STATUS, 32'h0, "STATUS after rst_n: the START in reset had no effect");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        case_name = test_name;
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("cases=%s", case_folder));
+        #1;
+        rst_n     = 1'b0;
+        rst_adc_n = 1'b0;
+        presetn   = 1'b0;
+        $display("%s: clk_core %0.4f ns, clk_adc %0.4f ns, pclk %0.4f ns", test_name, core_period, adc_period, apb_period);
+        case (test_name)
+            "workload":     run_workload();
+            "reset_core":   run_reset_core();
+            "reset_adc":    run_reset_adc();
+            "reset_apb":    run_reset_apb();
+            "backpressure": run_backpressure();
+            "divider":      run_divider();
+            "registers":    run_registers();
+            "cfo07",
+            "cfo10",
+            "prefix",
+            "multipath",
+            "fullscale8":   run_plain_case();
+            default:        stop_run($sformatf("unknown run %s", test_name));
+        endcase
+    end
+
+endmodule
