@@ -265,7 +265,8 @@ module pss_correlator
 
     logic              read_arrival;
     logic [63:0]       low_word;
-    logic [7:0][15:0]  word_pair;
+    logic [127:0]      word_pair;
+    logic [15:0]       selected [LANES];
     logic [2:0]        select_base;
     logic signed [3:0] table_real25 [LANES];
     logic signed [3:0] table_imag25 [LANES];
@@ -290,6 +291,12 @@ module pss_correlator
     // At two lanes a word is used for two cycles, across a window write.
     assign word_pair   = {read_data, low_word};
     assign select_base = 3'(tap_offset) + 3'((LANES * tap_step) % 4);
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            selected[lane] = word_pair[{select_base + 3'(lane), 4'd0} +: 16];
+        end
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_table
         pss_coefficients #(
@@ -330,8 +337,8 @@ module pss_correlator
             sample_segment <= '0;
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
-                sample_real[lane]  <= word_pair[select_base + 3'(lane)][15:8];
-                sample_imag[lane]  <= word_pair[select_base + 3'(lane)][7:0];
+                sample_real[lane]  <= selected[lane][15:8];
+                sample_imag[lane]  <= selected[lane][7:0];
                 coeff_real25[lane] <= table_real25[lane];
                 coeff_imag25[lane] <= table_imag25[lane];
                 coeff_real29[lane] <= table_real29[lane];

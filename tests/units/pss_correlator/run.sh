@@ -95,6 +95,26 @@ run_case 2 late_too_far fail random 9600 500 0 11 +short_at=300 +short_cycles=56
 # two samples during one read burst: the window write assertion must fire
 run_case 4 lost_write   fail random 9600 500 0 11 +short_at=300 +short_cycles=12 +short_count=2 +late=2
 
+# four-state run with Icarus, LANES 2 and 4
+for lanes in 2 4; do
+    directory=$build/lanes$lanes
+    iverilog -g2012 -DFUNCTIONAL -o "$directory/icarus" -s tb_pss_correlator \
+        "$directory/channel_pkg.sv" rtl/common/sram_64x64.sv \
+        "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv rtl/channel/pss_correlator.sv \
+        "$unit/tb_pss_correlator.sv" > "$directory/icarus.build.log" 2>&1 \
+        || { echo "FAIL  Icarus build, lanes $lanes"; failures=$((failures + 1)); continue; }
+    hypotheses=$(wc -l < "$directory/random.expected.memh")
+    vvp -n "$directory/icarus" +samples="$directory/random.samples.memh" +expected="$directory/random.expected.memh" \
+        +first=9600 +count=800 +hypotheses="$hypotheses" +frames=0 +shift=11 > "$directory/icarus.log" 2>&1
+    if grep -q "^UNIT PASS" "$directory/icarus.log"; then
+        echo "ok    lanes $lanes random, Icarus: $(grep -m1 '^LANES' "$directory/icarus.log")"
+    else
+        echo "FAIL  lanes $lanes random, Icarus, see $directory/icarus.log"
+        failures=$((failures + 1))
+    fi
+done
+
 if [ "$failures" -eq 0 ]; then
     echo "PSS CORRELATOR UNIT PASS"
 else

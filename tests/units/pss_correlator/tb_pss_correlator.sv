@@ -123,8 +123,15 @@ module tb_pss_correlator;
         forever #(HALF_PERIOD) clk = ~clk;
     end
 
+    logic toggle_last;
+
+    // cycle count at the edge that first registers each toggle
     always @(posedge clk) begin
-        cycle <= cycle + 1;
+        cycle       <= cycle + 1;
+        toggle_last <= dec_toggle;
+        if (dec_toggle !== toggle_last) begin
+            toggle_cycle[int'(dec_number) - first] <= cycle;
+        end
     end
 
     // The source changes on clk_div4 edges, every fourth core edge.
@@ -152,7 +159,6 @@ module tb_pss_correlator;
             dec_i8              <= samples[index][15:8];
             dec_q8              <= samples[index][7:0];
             dec_toggle          <= ~dec_toggle;
-            toggle_cycle[index] = cycle;
             if (index + 1 >= short_at && index + 1 < short_at + short_count) begin
                 next_edge = cycle + longint'(short_cycles);
             end else begin
@@ -178,6 +184,10 @@ module tb_pss_correlator;
     // energy_valid and late last two cycles, the energies do not move
     always @(posedge clk) begin
         if (rst_n) begin
+            if ((^{energy_valid, late, read_enable, sample_written}) === 1'bx) begin
+                $display("FAIL control output unknown after reset");
+                errors = errors + 1;
+            end
             if (energy_valid) begin
                 valid_length <= valid_length + 1;
                 held         <= {energy_index, energy_root25, energy_root29, energy_root34};
@@ -191,7 +201,7 @@ module tb_pss_correlator;
             if (energy_valid && valid_length == 0) begin
                 check_energy();
             end
-            if (energy_valid && valid_length != 0 && held != {energy_index, energy_root25, energy_root29, energy_root34}) begin
+            if (energy_valid && valid_length != 0 && held !== {energy_index, energy_root25, energy_root29, energy_root34}) begin
                 $display("FAIL energies changed while energy_valid was high");
                 errors = errors + 1;
             end
@@ -223,9 +233,9 @@ module tb_pss_correlator;
             return;
         end
         {number, index, root25, root29, root34} = expected[checked];
-        latency = cycle - toggle_cycle[int'(number) - first];
+        latency = cycle - 1 - toggle_cycle[int'(number) - first];
         if (latency > worst_latency) worst_latency = latency;
-        if (energy_index != index || energy_root25 != root25 || energy_root29 != root29 || energy_root34 != root34) begin
+        if (energy_index !== index || energy_root25 !== root25 || energy_root29 !== root29 || energy_root34 !== root34) begin
             if (errors < 10) begin
                 $display("FAIL hypothesis %0d (sample %0d): got index %0d energies %0d %0d %0d, expected index %0d energies %0d %0d %0d",
                          checked, number, energy_index, energy_root25, energy_root29, energy_root34,
@@ -245,7 +255,7 @@ module tb_pss_correlator;
             $display("FAIL late raised %0d times, expected %0d", late_count, expected_late);
             errors = errors + 1;
         end
-        $display("LANES %0d: %0d hypotheses, worst latency from toggle to energy_valid %0d cycles, late %0d",
+        $display("LANES %0d: %0d hypotheses, energy_valid rises at most %0d cycles after the toggle is registered, late %0d",
                  LANES, checked, worst_latency, late_count);
         if (errors == 0) begin
             $display("UNIT PASS");
