@@ -116,6 +116,7 @@ module channel
     logic        window_read_enable;
     logic [5:0]  window_read_address;
     logic [63:0] window_read_data;
+    logic        window_sample_arrived;
     logic        window_sample_written;
     logic [17:0] window_sample_number;
 
@@ -259,6 +260,7 @@ module channel
         .read_enable    (window_read_enable),
         .read_address   (window_read_address),
         .read_data      (window_read_data),
+        .sample_arrived (window_sample_arrived),
         .sample_written (window_sample_written),
         .sample_number  (window_sample_number)
     );
@@ -272,6 +274,7 @@ module channel
         .read_enable    (window_read_enable),
         .read_address   (window_read_address),
         .read_data      (window_read_data),
+        .sample_arrived (window_sample_arrived),
         .sample_written (window_sample_written),
         .sample_number  (window_sample_number),
         .energy_valid   (energy_valid),
