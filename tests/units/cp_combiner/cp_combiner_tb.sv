@@ -1,0 +1,269 @@
+// ============================================================================
+// cp_combiner_tb.sv - unit test of the prefix sums, peak and phase
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module cp_combiner_tb;
+
+    // smallest word spacing and largest channel skew, in clk_div4 cycles
+    localparam int SPACING = 16;
+    localparam int SKEW    = 4;
+    localparam int OFFSETS = 32;
+
+    logic             clk_div2;
+    logic             clk_div4;
+    logic             rst_n;
+    logic             pass_start;
+    logic [3:0]       channel_enable;
+    logic [3:0]       cp_valid;
+    logic [3:0][4:0]  cp_offset;
+    logic [3:0][29:0] cp_real;
+    logic [3:0][29:0] cp_imag;
+    logic             pass_done;
+    logic [4:0]       peak_offset;
+    logic             peak_valid;
+    logic [15:0]      peak_phase;
+
+    cp_combiner dut (
+        .clk            (clk_div2),
+        .rst_n          (rst_n),
+        .pass_start     (pass_start),
+        .channel_enable (channel_enable),
+        .cp_valid       (cp_valid),
+        .cp_offset      (cp_offset),
+        .cp_real        (cp_real),
+        .cp_imag        (cp_imag),
+        .pass_done      (pass_done),
+        .peak_offset    (peak_offset),
+        .peak_valid     (peak_valid),
+        .peak_phase     (peak_phase)
+    );
+
+    // clk_div4 rises on every second clk_div2 rising edge
+    initial begin
+        clk_div2 = 1'b0;
+        clk_div4 = 1'b0;
+        forever begin
+            #8;
+            clk_div2 = 1'b1;
+            clk_div4 = 1'b1;
+            #8;
+            clk_div2 = 1'b0;
+            #8;
+            clk_div2 = 1'b1;
+            #8;
+            clk_div2 = 1'b0;
+            clk_div4 = 1'b0;
+        end
+    end
+
+    int div2_cycle;
+    int div4_cycle;
+
+    always @(posedge clk_div2) begin
+        div2_cycle <= div2_cycle + 1;
+    end
+
+    always @(posedge clk_div4) begin
+        div4_cycle <= div4_cycle + 1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Channel words, one toggle of cp_valid each
+    // ------------------------------------------------------------------------
+
+    int          start_cycle;
+    int          skew [4];
+    int          spacing;
+    int          word_real [4][OFFSETS];
+    int          word_imag [4][OFFSETS];
+    int          last_word_cycle;
+    bit          fast_word;
+
+    task automatic drive_channel(int c);
+        for (int k = 0; k < OFFSETS; k++) begin
+            automatic int due = start_cycle + k * spacing + skew[c];
+            if (fast_word && c == 1 && (k == 9 || k == 10)) begin
+                due = start_cycle + 8 * spacing + skew[c] + k - 8;
+            end
+            while (div4_cycle < due) begin
+                @(posedge clk_div4);
+            end
+            cp_valid[c]  <= ~cp_valid[c];
+            cp_offset[c] <= 5'(k);
+            cp_real[c]   <= 30'(word_real[c][k]);
+            cp_imag[c]   <= 30'(word_imag[c][k]);
+            @(posedge clk_div4);
+        end
+        last_word_cycle = div2_cycle > last_word_cycle ? div2_cycle : last_word_cycle;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Passes
+    // ------------------------------------------------------------------------
+
+    localparam real PI = 3.14159265358979323846;
+
+    int  errors;
+    int  passes;
+    int  phase_error_max;
+    int  done_count;
+    int  done_latency_max;
+    bit  corrupt;
+
+    always @(posedge clk_div2) begin
+        if (pass_done !== 1'b0) begin
+            done_count <= done_count + 1;
+        end
+    end
+
+    function automatic int random_value(int kind);
+        case (kind)
+            0:       return $urandom_range(2 ** 29 - 1) * ($urandom_range(1) ? 1 : -1);
+            1:       return $urandom_range(2000) - 1000;
+            2:       return 12345;
+            3:       return 0;
+            default: return -(2 ** 29);
+        endcase
+    endfunction
+
+    // kind: 0 random, 1 small with a planted peak, 2 all equal,
+    // 3 zero, 4 full scale negative, 5 one vector turned by quarter turns;
+    // planted is the peak offset or -1
+    task automatic run_pass(logic [3:0] enable, int kind, int planted);
+        longint          sum_real;
+        longint          sum_imag;
+        longint unsigned power;
+        longint unsigned best_power;
+        longint          best_real;
+        longint          best_imag;
+        int              best_offset;
+        int              expected_phase;
+        int              difference;
+        int              done_before;
+
+        channel_enable = enable;
+        spacing        = SPACING + ($urandom_range(3) == 0 ? $urandom_range(8) : 0);
+        for (int c = 0; c < 4; c++) begin
+            skew[c] = $urandom_range(1) == 0 ? 0 : $urandom_range(SKEW);
+            for (int k = 0; k < OFFSETS; k++) begin
+                word_real[c][k] = random_value(kind);
+                word_imag[c][k] = random_value(kind);
+                if (kind == 5) begin
+                    automatic int turned_real [4] = '{77, -5, -77, 5};
+                    automatic int turned_imag [4] = '{5, 77, -5, -77};
+                    word_real[c][k] = turned_real[(k + c) % 4] * (c + 1);
+                    word_imag[c][k] = turned_imag[(k + c) % 4] * (c + 1);
+                end
+                if (k == planted) begin
+                    word_real[c][k] = $urandom_range(2 ** 20) - 2 ** 19;
+                    word_imag[c][k] = $urandom_range(2 ** 20) - 2 ** 19;
+                end
+            end
+        end
+
+        // reference, first largest power
+        best_power  = 0;
+        best_real   = 0;
+        best_imag   = 0;
+        best_offset = 0;
+        for (int k = 0; k < OFFSETS; k++) begin
+            sum_real = 0;
+            sum_imag = 0;
+            for (int c = 0; c < 4; c++) begin
+                if (enable[c]) begin
+                    sum_real += longint'(word_real[c][k]);
+                    sum_imag += longint'(word_imag[c][k]);
+                end
+            end
+            power = longint'(sum_real * sum_real) + longint'(sum_imag * sum_imag);
+            if (power > best_power) begin
+                best_power  = power;
+                best_real   = sum_real;
+                best_imag   = sum_imag;
+                best_offset = k;
+            end
+        end
+        expected_phase = $rtoi($floor($atan2(real'(best_imag), real'(best_real)) * 32768.0 / PI + 0.5));
+        if (corrupt && passes == 2) begin
+            best_offset++;
+        end
+
+        done_before          = done_count;
+        last_word_cycle = 0;
+        @(posedge clk_div2);
+        pass_start <= 1'b1;
+        @(posedge clk_div2);
+        pass_start <= 1'b0;
+        start_cycle = div4_cycle + 3;
+        fork
+            drive_channel(0);
+            drive_channel(1);
+            drive_channel(2);
+            drive_channel(3);
+        join
+        while (done_count == done_before) begin
+            @(posedge clk_div2);
+        end
+        done_latency_max = div2_cycle - last_word_cycle > done_latency_max
+                         ? div2_cycle - last_word_cycle : done_latency_max;
+        repeat (5) @(posedge clk_div2);
+
+        difference = (int'(peak_phase) - expected_phase) & 16'hFFFF;
+        difference = difference >= 32768 ? 65536 - difference : difference;
+        phase_error_max = difference > phase_error_max ? difference : phase_error_max;
+        if (peak_offset !== 5'(best_offset) || peak_valid !== (best_offset > 0 && best_offset < 31)
+            || $isunknown(peak_phase) || difference > 2 || done_count != done_before + 1) begin
+            $display("ERROR: pass %0d: offset %0d valid %0d phase %0d, expected %0d %0d %0d, %0d pass_done",
+                     passes, peak_offset, peak_valid, $signed(peak_phase), best_offset,
+                     best_offset > 0 && best_offset < 31, expected_phase, done_count - done_before);
+            errors++;
+        end
+        passes++;
+    endtask
+
+    initial begin
+        corrupt          = $test$plusargs("corrupt");
+        fast_word        = $test$plusargs("fast_word");
+        errors           = 0;
+        passes           = 0;
+        phase_error_max  = 0;
+        done_count       = 0;
+        done_latency_max = 0;
+        div2_cycle       = 0;
+        div4_cycle       = 0;
+        rst_n            = 1'b0;
+        pass_start       = 1'b0;
+        channel_enable   = '0;
+        cp_valid         = '0;
+        cp_offset        = '0;
+        cp_real          = '0;
+        cp_imag          = '0;
+        repeat (3) @(posedge clk_div2);
+        rst_n = 1'b1;
+
+        run_pass(4'b1111, 0, -1);
+        run_pass(4'b1111, 1, 7);
+        run_pass(4'b0101, 1, 20);
+        run_pass(4'b1111, 2, -1);
+        run_pass(4'b1111, 3, -1);
+        run_pass(4'b1111, 4, -1);
+        run_pass(4'b1000, 0, -1);
+        run_pass(4'b0100, 5, -1);
+        run_pass(4'b0010, 5, 30);
+        for (int i = 0; i < 200; i++) begin
+            run_pass(4'($urandom_range(1, 15)), $urandom_range(1), $urandom_range(31));
+        end
+
+        $display("%0d passes, largest phase error %0d LSB, pass_done at most %0d cycles after the last word",
+                 passes, phase_error_max, done_latency_max);
+        if (errors == 0) begin
+            $display("PASS cp_combiner_tb");
+        end else begin
+            $display("FAIL cp_combiner_tb: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
