@@ -316,8 +316,11 @@ window (offset o_0) starts at or after full-rate position 16 g_s:
   C_k = sum over the 70 prefixes of sum over the window of P[t]
 
 C_k has 30-bit signed I and Q, which holds 10,080 full-scale products.
-After the pass, the partition sends the 32 sums, ``cp_offset`` = k, with
-one toggle of ``cp_valid`` for each.
+After the pass, the partition sends the 32 sums in order of k, with
+``cp_offset`` = k and one toggle of ``cp_valid`` for each, one word every
+16 ``clk_div4`` cycles. The top combines one offset in about 23
+``clk_div2`` cycles, so the spacing lets it take the four partitions'
+words as they arrive without storing them.
 
 4.8 Combining and decision
 --------------------------

@@ -233,6 +233,7 @@ module cp_correlator
     logic        region_end;
     logic        output_last;
     logic [4:0]  output_offset;
+    logic [3:0]  output_wait;
     logic        event_last;
     logic        event_valid;
 
@@ -260,6 +261,7 @@ module cp_correlator
             prefix_count    <= '0;
             region_count    <= '0;
             output_offset   <= '0;
+            output_wait     <= '0;
         end else if (!run) begin
             state <= STATE_IDLE;
         end else if (request_new) begin
@@ -321,13 +323,18 @@ module cp_correlator
                     if (event_valid && event_last) begin
                         state         <= STATE_OUTPUT;
                         output_offset <= '0;
+                        output_wait   <= '0;
                     end
                 end
 
+                // one word every 16 cycles, the top's combining rate
                 STATE_OUTPUT: begin
-                    output_offset <= output_offset + 5'd1;
-                    if (output_last) begin
-                        state <= STATE_IDLE;
+                    output_wait <= output_wait + 4'd1;
+                    if (output_wait == 4'd15) begin
+                        output_offset <= output_offset + 5'd1;
+                        if (output_last) begin
+                            state <= STATE_IDLE;
+                        end
                     end
                 end
 
@@ -483,7 +490,7 @@ module cp_correlator
     end
 
     // ------------------------------------------------------------------------
-    // Sums out, one word per cycle
+    // Sums out, one word every 16 cycles
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -492,7 +499,7 @@ module cp_correlator
             cp_offset <= '0;
             cp_real   <= '0;
             cp_imag   <= '0;
-        end else if (run && !request_new && state == STATE_OUTPUT) begin
+        end else if (run && !request_new && state == STATE_OUTPUT && output_wait == 4'd0) begin
             cp_valid  <= !cp_valid;
             cp_offset <= output_offset;
             cp_real   <= selected_real;
