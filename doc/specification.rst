@@ -328,8 +328,10 @@ words as they arrive without storing them.
 Energies
   The top adds the energies of the enabled partitions for each
   hypothesis, shifts the 18-bit sum right by 2 + ceil(log2 N), and adds
-  it to the accumulated value with saturation at 65,535. Half frame 0
-  writes the shifted sum. A saturated add sets the saturation status.
+  it to the accumulated value. Half frame 0 writes the shifted sum.
+  Each shifted sum is at most 65,535 / N, so N of them always fit in
+  16 bits and the accumulation cannot saturate. STATUS.saturation and
+  the report's saturation flag are kept for software and read 0.
 
 Candidates
   On the last half frame, the eight largest accumulated energies of each
@@ -375,8 +377,9 @@ Start of a pass
   positions after the last hypothesis of the accumulation (g_last about
   9,600 N), and pass 1's sums at most about 9,760 positions after its
   start, so both requests leave about 100 positions of margin. A request
-  later than that sets the partition's late status, and the pass still
-  starts at the first grid prefix after the partition's position.
+  that came later would start the pass at the first grid prefix still
+  ahead of the partition's stream, so partitions could begin on
+  different prefixes. The margins above keep that from happening.
 
 Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate
