@@ -965,7 +965,7 @@ module cell_search_tb;
     task automatic measure_hypotheses();
         longint start = case_pause + 16 * (HISTORY + TAPS) + 16 * 400;
         longint values [17];
-        int     step_phase = -1;
+        int     step_phase;
         longint first_sample;
         logic [31:0] first_value;
         logic [31:0] second_value;
@@ -982,14 +982,20 @@ module cell_search_tb;
             end
             values[probe] = longint'(value) - probe;
         end
+        // The first and last probe fall on the same phase, so a step there
+        // may show at either end or at neither, as the handshake jitters.
+        step_phase = 0;
         for (int probe = 16; probe > 0; probe--) begin
-            if (values[probe] != values[probe - 1]) begin
-                step_phase = probe;
+            if (values[probe] > values[probe - 1]) begin
+                step_phase = probe % 16;
             end
         end
-        if (step_phase < 0 || values[16] != values[0] + 1) begin
-            report_error("HYPOTHESES did not step once per 16 samples over 17 probes spaced 17 samples apart");
-            step_phase = 0;
+        if (values[16] - values[0] > 1 || values[16] < values[0]) begin
+            string probes = "";
+            for (int probe = 0; probe < 17; probe++) begin
+                probes = {probes, $sformatf(" %0d", values[probe] + probe)};
+            end
+            report_error({"HYPOTHESES does not step once per 16 samples, 17 probes 17 samples apart:", probes});
         end
 
         // two readings one half frame apart
