@@ -59,10 +59,30 @@ scheme = "reset"
 from   = ["rst_n", "rst_adc_n", "presetn"]
 reason = "reset ports, asserted asynchronously and released on the second edge of each clock by reset_sync"
 
+# A reset synchronized in one clock is captured in another by reset_bridge
+# or adc_start_sync, whose two-stage chains assert it synchronously there.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_pclk_n", "rst_div2_n", "rst_adc_sync_n"]
-reason = "a synchronized reset into the far side of a crossing, where reset_bridge captures it and asserts it synchronously"
+from   = ["u_apb_reset.u_sync.sync_stage", "u_div2_reset.u_sync.sync_stage", "u_adc_reset.u_sync.sync_stage"]
+to     = ["u_apb_regs.u_apb_reset.u_capture.sync_stage", "u_apb_regs.u_search_reset.u_capture.sync_stage",
+          "u_adc_start_sync.u_search_capture.sync_stage", "u_search_control.u_adc_reset.u_capture.sync_stage"]
+reason = "a synchronized reset into the far side of a crossing, captured there by a two-stage chain"
+
+# The clear_done chain of reset_bridge is cleared by the foreign reset and
+# sends its output back into the foreign clock, which the reset scheme does
+# not allow for.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_reset.u_sync.sync_stage", "u_div2_reset.u_sync.sync_stage", "u_adc_reset.u_sync.sync_stage"]
+to     = ["u_apb_regs.u_apb_reset.u_clear_done.sync_stage", "u_apb_regs.u_search_reset.u_clear_done.sync_stage",
+          "u_search_control.u_adc_reset.u_clear_done.sync_stage"]
+reason = "released while its input and its clear still hold it at 0, so no stage can go metastable; its output crosses back through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_adc_reset.u_sync.sync_stage", "u_div4_reset.u_sync.sync_stage"]
+to     = ["u_channel*.rst_adc_n", "u_channel*.rst_div4_n"]
+reason = "each partition's FIFO takes the far side's reset into its own synchronizer; those crossings are signed off at the channel level"
 
 [[crossing]]
 scheme = "static"
@@ -96,7 +116,7 @@ reason = "read data held with the acknowledge toggle, taken on its synchronized 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.search_clear_done", "u_apb_regs.div2_clear_done"]
+from   = ["u_apb_regs.u_search_reset.u_clear_done.sync_stage", "u_apb_regs.u_apb_reset.u_clear_done.sync_stage"]
 stages = 2
 reason = "each side of the APB handshake reports that it has cleared after the far side's reset"
 
@@ -110,6 +130,6 @@ reason   = "start request toggle; the clear is the search logic reset seen in cl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_search_control.adc_clear_done"]
+from   = ["u_search_control.u_adc_reset.u_clear_done.sync_stage"]
 stages = 2
 reason = "clk_div2 reports that it has cleared its start request after rst_adc_n"

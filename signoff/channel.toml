@@ -46,10 +46,18 @@ sdc  = ["constraints/channel_shift.sdc"]
 # Crossings
 # ============================================================================
 
+# each FIFO side takes the far side's reset into its own synchronizer
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_div2_n", "rst_div4_n", "rst_adc_n"]
-reason = "resets synchronized at the top; each FIFO side also takes the far side's reset through its own synchronizer"
+from   = ["rst_adc_n"]
+to     = ["u_sample_fifo.u_read_reset_sync.sync_stage"]
+reason = "rst_adc_n clears the read side through its two-stage reset synchronizer, released on clk_div4"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_div4_n"]
+to     = ["u_sample_fifo.u_write_reset_sync.sync_stage"]
+reason = "rst_div4_n clears the write side through its two-stage reset synchronizer, released on clk_adc"
 
 [[crossing]]
 scheme = "static"
@@ -59,17 +67,17 @@ reason = "held low in functional mode and changed only between test patterns"
 # sample FIFO, clk_adc to clk_div4
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_sample_fifo.write_gray"]
+from     = ["u_sample_fifo.write_gray", "u_sample_fifo.write_binary[4]"]
 stages   = 4
 gated_by = ["u_sample_fifo.read_clear"]
-reason   = "Gray write pointer; the clear is the stretched reset of the read side"
+reason   = "Gray write pointer, whose top bit synthesis shares with the binary count; the clear is the stretched reset of the read side"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_sample_fifo.read_gray"]
+from     = ["u_sample_fifo.read_gray", "u_sample_fifo.read_binary[4]"]
 stages   = 4
 gated_by = ["u_sample_fifo.write_clear"]
-reason   = "Gray read pointer; the clear is the stretched reset of the write side"
+reason   = "Gray read pointer, whose top bit synthesis shares with the binary count; the clear is the stretched reset of the write side"
 
 [[crossing]]
 scheme = "qualified"

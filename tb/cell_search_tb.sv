@@ -133,7 +133,11 @@ module cell_search_tb;
 
     function automatic void report_error(string message);
         error_count++;
-        $display("ERROR %s at %s: %s", test_name, now(), message);
+        if (error_count <= 40) begin
+            $display("ERROR %s at %s: %s", test_name, now(), message);
+        end else if (error_count == 41) begin
+            $display("ERROR %s at %s: further errors are counted, not printed", test_name, now());
+        end
     endfunction
 
     task automatic stop_run(string message);
@@ -665,6 +669,7 @@ module cell_search_tb;
     // ========================================================================
 
     bit          backpressure      = 1'b0;
+    bit          receiver_stalled  = 1'b0;
     int unsigned ready_pattern     = 32'hACE1_2468;
     int          ready_hold        = 0;
     int          report_word_count = 0;
@@ -711,7 +716,9 @@ module cell_search_tb;
         end
 
         // ready and not ready in turn, each for 1 to 8 cycles
-        if (!backpressure) begin
+        if (receiver_stalled) begin
+            rpt_ready <= 1'b0;
+        end else if (!backpressure) begin
             rpt_ready <= 1'b1;
         end else if (ready_hold > 0) begin
             ready_hold--;
@@ -1071,9 +1078,9 @@ module cell_search_tb;
         power_on();
         configure();
         run_case_search("backpressure");
-        $display("%s: the receiver held back %0d words", test_name, stalled_cycles);
+        $display("%s: rpt_ready was low under a valid word in %0d cycles", test_name, stalled_cycles);
         if (stalled_cycles < 5) begin
-            report_error("the receiver held back fewer than five words");
+            report_error("rpt_ready was low under a valid word in fewer than five cycles");
         end
         finish_run();
     endtask
@@ -1423,6 +1430,40 @@ module cell_search_tb;
         rst_n = 1'b1;
         #2000;
         expect_register(ADDRESS_STATUS, 32'h0, "STATUS after rst_n: the START in reset had no effect");
+
+        // rst_n alone with a report word held on the stream: the word is
+        // dropped, rpt_valid falls with the reset, and nothing follows
+        receiver_stalled = 1'b1;
+        start_search();
+        #1000;
+        @(negedge clk_adc);
+        rst_adc_n = 1'b0;
+        repeat (4) @(posedge clk_adc);
+        rst_adc_n = 1'b1;
+        for (int cycle = 0; cycle < 4000 && !rpt_valid; cycle++) begin
+            @(posedge clk_core);
+        end
+        if (!rpt_valid) begin
+            report_error("no report word after rst_adc_n ended the search");
+        end
+        apb_read(ADDRESS_STATUS, value);
+        if (value[0] !== 1'b1) begin
+            report_error($sformatf("STATUS 0x%08h with a report word waiting, expected busy", value));
+        end
+        #(core_period / 3.0);
+        rst_n = 1'b0;
+        #1;
+        if (rpt_valid !== 1'b0) begin
+            report_error("rpt_valid did not fall when rst_n was asserted");
+        end
+        #500;
+        rst_n = 1'b1;
+        receiver_stalled = 1'b0;
+        #20000;
+        if (reports_received != 0 || report_word_count != 0) begin
+            report_error("words of the report ended by rst_n arrived after the reset");
+        end
+        expect_register(ADDRESS_STATUS, 32'h0, "STATUS after rst_n ended a report");
         finish_run();
     endtask
 
