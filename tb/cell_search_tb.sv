@@ -1239,6 +1239,7 @@ module cell_search_tb;
         resume_stream();
         wait_report(3, search_samples(case_half_frames), "search after rst_adc_n");
         check_finished_search("search after rst_adc_n");
+        check_quiet("after the search that followed rst_adc_n");
         finish_run();
     endtask
 
@@ -1296,6 +1297,7 @@ module cell_search_tb;
         wait_report(1, search_samples(case_half_frames) - (sample_count - case_pause), "reset_apb");
         check_finished_search("search through presetn");
         expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the search");
+        check_quiet("after the search that presetn met");
         finish_run();
     endtask
 
