@@ -102,8 +102,12 @@ pslverr        out    1      error, valid with pready
 The registers are listed in the following table. Registers marked pclk
 answer in the first access cycle (no wait state). Registers marked div2
 lie behind the ``clk_div2`` crossing. An access to one of them waits for
-the request and acknowledge handshake (typically 12 to 16 ``pclk``
-cycles) and ends with ``pslverr`` if the search logic is in reset.
+the request and acknowledge handshake, 7 to 9 ``pclk`` wait states
+(up to 12 for the first access after ``presetn``). It ends at once with
+``pslverr`` while the search logic is in reset, also when ``rst_n`` is
+asserted during its wait, and for 2 to 4 ``pclk`` cycles after
+``rst_n`` is released. Software that writes START right after reset
+reads STATUS.busy and repeats a write that ended with ``pslverr``.
 
 ===========  ===========  ====  ======  ========================================
 Offset       Name         Dom   Access  Description
@@ -117,8 +121,10 @@ Offset       Name         Dom   Access  Description
                                         (0x100 to 0x170)
 ===========  ===========  ====  ======  ========================================
 
-Any other address, and a write to a read-only register, ends with
-``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
+Any other address, and a write to a read-only register, ends at once
+with ``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
+The transfer is taken in its first selected cycle, so an access whose
+setup phase fell inside ``presetn`` is still answered.
 
 2.2 CONFIG
 ----------
@@ -154,20 +160,28 @@ cleared at START and then held until the next START.
 =======  ===========  ===============================================
 Bits     Field        Description
 =======  ===========  ===============================================
-0        busy         a search or its report stream is running
-1        done         a report is held in REPORT
-2        saturation   an accumulation add saturated
+0        busy         a search or its report stream is running,
+                      cleared when the last word is taken
+1        done         set when the report stream starts, cleared at
+                      START
+2        saturation   an accumulation add saturated (reads 0, see the
+                      specification, Section 4.8)
 3        adc_reset    rst_adc_n ended the search
 7:4      overflow     FIFO overflow, one bit per channel
 11:8     late         late hypothesis, one bit per channel
 =======  ===========  ===============================================
+
+The overflow and late bits record only enabled partitions, from START
+until pass 2 ends or ``rst_adc_n`` ends the search. REPORT holds the
+words of the last report while done is 1. During a search it shows the
+result registers as they fill.
 
 2.5 HYPOTHESES
 --------------
 
 HYPOTHESES counts the hypotheses that the top has combined since the
 last START, one for each global hypothesis number g of the accumulation.
-It reaches 9,600 N at the end of the accumulation.
+It reaches 9,600 N at the end of the accumulation and then holds.
 
 3. Report
 =========
@@ -228,4 +242,9 @@ Word   Bits     Field           Description
 5-28   15:0     energy          accumulated energy
 =====  =======  ==============  ===============================================
 
-When ``rst_adc_n`` ended the search, words 1 to 28 are 0.
+When ``rst_adc_n`` ended the search, words 1 to 28 are 0 and so are
+root, agree and timing_valid in word 0. The status and configuration
+fields of word 0 keep their values. ``rst_adc_n`` asserted after pass 2
+has ended, or during the stream, has no effect on the report. START
+while ``rst_adc_n`` is asserted starts a search that ends at once with
+adc_reset.
