@@ -66,7 +66,16 @@ falls on every ``clk_core`` edge at which ``phase`` leaves an odd value,
 and a ``clk_div4`` edge on every edge at which it leaves 3. Every
 ``clk_div4`` edge is therefore also a ``clk_div2`` edge. The enables pass
 through the same number of ``clk_core`` registers to every gate set, so
-all five gate sets open on the same edge.
+all five gate sets open on the same edge. The enables leave a decode
+register and then one final register for each gate set, and a partition
+feeds them to its gates with no register of its own.
+
+After ``rst_n`` the first ``clk_div2`` edge is the second ``clk_core``
+edge after the synchronized core reset releases, and the first
+``clk_div4`` edge is the fourth. The synchronized ``clk_div2`` and
+``clk_div4`` resets release 4 and 8 ``clk_core`` edges after the core
+reset. After scan shift without a reset, the first two ``clk_core``
+edges may not follow the counter, and the relation holds from the third.
 
 In scan shift (``test_mode`` = 1) every gate is open and every register
 runs on ``test_clk``.
