@@ -1,9 +1,6 @@
 # ============================================================================
 # Makefile - synthesis, physical stages and checks of both levels
 # ============================================================================
-#
-# Each stage writes build/LEVEL/STAGE.odb (synthesis: build/LEVEL/synth.v)
-# and reruns only when the content of its inputs changes (flow/stage.sh).
 
 SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,10 +15,8 @@ COMMON_TCL    := flow/common.tcl
 CHANNEL_RTL   := rtl/channel/channel_pkg.sv \
                  $(sort $(filter-out %/channel_pkg.sv,$(wildcard rtl/channel/*.sv))) \
                  $(sort $(wildcard rtl/common/*.sv))
-TOP_RTL       := rtl/channel/channel_pkg.sv rtl/channel/channel.sv \
-                 $(sort $(wildcard rtl/top/*.sv)) \
-                 $(sort $(wildcard rtl/common/*.sv))
-CHANNEL_VIEWS := build/channel/views
+TOP_RTL       := $(CHANNEL_RTL) $(sort $(wildcard rtl/top/*.sv))
+CHANNEL_VIEWS := build/channel/abstract
 
 .PHONY: all channel cell_search
 all: channel cell_search
@@ -35,11 +30,11 @@ cell_search: cell_search-place
 .PHONY: synth-channel synth-cell_search
 
 synth-channel:
-	$(STAGE) build/channel/synth.v $(CHANNEL_RTL) flow/channel/config.mk \
+	$(STAGE) build/channel/synth/1_synth.v $(CHANNEL_RTL) flow/channel/config.mk \
 	    constraints/channel_func.sdc flow/synth.sh -- flow/synth.sh channel
 
 synth-cell_search:
-	$(STAGE) build/cell_search/synth.v $(TOP_RTL) flow/cell_search/config.mk \
+	$(STAGE) build/cell_search/synth/1_synth.v $(TOP_RTL) flow/cell_search/config.mk \
 	    constraints/cell_search_func.sdc flow/synth.sh -- flow/synth.sh cell_search
 
 # ============================================================================
@@ -54,7 +49,7 @@ LEVEL_TCL_$(1) := $(COMMON_TCL) flow/$(1)/settings.tcl $(wildcard constraints/$(
 .PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-timing $(1)-image $(1)-check
 
 $(1)-floorplan: synth-$(1)
-	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/floorplan.odb build/$(1)/synth.v $$(LEVEL_TCL_$(1)) \
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/floorplan.odb build/$(1)/synth/1_synth.v $$(LEVEL_TCL_$(1)) \
 	    flow/$(1)/floorplan.tcl -- $(OPENROAD) flow/$(1)/floorplan.tcl
 
 $(1)-scan: $(1)-floorplan

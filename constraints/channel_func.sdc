@@ -61,10 +61,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------------
 
-# Clock ports get no driving cell, so the block's timing views leave the
-# driver to the top's own clock tree
-set data_inputs [get_ports -filter "direction == input" {adc_* ctl_* div*_enable rst_* scan_in*}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# The top's buffers drive every input, clocks too; the block's timing views
+# are written without the clock ports' driver (flow/views.tcl)
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -84,42 +83,30 @@ set_input_delay {*}$adc_outside -min 0.0   [get_ports {adc_start rst_adc_n}]
 # Synchronous interfaces, half a clk_core period outside
 # ----------------------------------------------------------------------------
 
-# Enables and reset from the top's clk_core registers
+# Enables and resets from the top's clk_core, clk_div2 and clk_div4
+# registers, control from its clk_div2 registers; energies, long-lag
+# metrics, prefix sums and status to its clk_div2 registers. Every crossing
+# among the three clocks fits one clk_core period, and the partition's
+# timing view counts every arc from its clk_core pin, so each port is
+# budgeted against clk_core, whose edges include every divided edge.
 set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 3.65 [get_ports {div2_enable div4_enable rst_core_n}]
-set_input_delay {*}$core_outside -min 0.0  [get_ports {div2_enable div4_enable rst_core_n}]
-
-# Control and reset from the top's clk_div2 registers; energies, long-lag
-# metrics, prefix sums and status to the top's clk_div2 registers
-set div2_outside [at_mean_arrival clk_div2]
-set_input_delay  {*}$div2_outside -max 3.65 [get_ports {ctl_* rst_div2_n}]
-set_input_delay  {*}$div2_outside -min 0.0  [get_ports {ctl_* rst_div2_n}]
-set_output_delay {*}$div2_outside -max 3.65 [get_ports {energy_* lag_* cp_* status_*}]
-set_output_delay {*}$div2_outside -min 0.0  [get_ports {energy_* lag_* cp_* status_*}]
-
-# Reset from the top's clk_div4 synchronizer
-set div4_outside [at_mean_arrival clk_div4]
-set_input_delay {*}$div4_outside -max 3.65 [get_ports rst_div4_n]
-set_input_delay {*}$div4_outside -min 0.0  [get_ports rst_div4_n]
+set core_inputs  [get_ports {div2_enable div4_enable rst_core_n rst_div2_n rst_div4_n ctl_*}]
+set core_outputs [get_ports {energy_* lag_* cp_* status_*}]
+set_input_delay  {*}$core_outside -max 3.65 $core_inputs
+set_input_delay  {*}$core_outside -min 0.0  $core_inputs
+set_output_delay {*}$core_outside -max 3.65 $core_outputs
+set_output_delay {*}$core_outside -min 0.0  $core_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Chain n stays in one clock tree (0 clk_core, 1 clk_div2, 2 clk_div4,
-# 3 clk_adc), so its ports take that clock here, with that clock's budget
-set_input_delay  {*}$core_outside -max 3.65  [get_ports {scan_in[0]}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[0]}]
-set_output_delay {*}$core_outside -max 3.65  [get_ports {scan_out[0]}]
-set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[0]}]
-set_input_delay  {*}$div2_outside -max 3.65  [get_ports {scan_in[1]}]
-set_input_delay  {*}$div2_outside -min 0.0   [get_ports {scan_in[1]}]
-set_output_delay {*}$div2_outside -max 3.65  [get_ports {scan_out[1]}]
-set_output_delay {*}$div2_outside -min 0.0   [get_ports {scan_out[1]}]
-set_input_delay  {*}$div4_outside -max 3.65  [get_ports {scan_in[2]}]
-set_input_delay  {*}$div4_outside -min 0.0   [get_ports {scan_in[2]}]
-set_output_delay {*}$div4_outside -max 3.65  [get_ports {scan_out[2]}]
-set_output_delay {*}$div4_outside -min 0.0   [get_ports {scan_out[2]}]
+# Chains 0 to 2 run on clk_core, clk_div2 and clk_div4 and chain 3 on clk_adc
+# (one chain a clock tree), so their ports take clk_core or clk_adc here
+set_input_delay  {*}$core_outside -max 3.65  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$core_outside -max 3.65  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay  {*}$adc_outside  -max 16.28 [get_ports {scan_in[3]}]
 set_input_delay  {*}$adc_outside  -min 0.0   [get_ports {scan_in[3]}]
 set_output_delay {*}$adc_outside  -max 16.28 [get_ports {scan_out[3]}]
@@ -135,6 +122,11 @@ set_output_delay {*}$adc_outside  -min 0.0   [get_ports {scan_out[3]}]
 set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_div4]
 set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks clk_adc]
 
-# Hold has no meaning between asynchronous clocks; the bound above stays
+# The read side's reset port into the write side's reset synchronizer, on
+# clk_adc; the port counts from clk_core like every synchronous port
+set_max_delay 29.1972 -ignore_clock_latency -from [get_ports rst_div4_n] -to [get_clocks clk_adc]
+
+# Hold has no meaning between asynchronous clocks; the bounds above stay
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_div4]
 set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks clk_adc]
+set_false_path -hold -from [get_ports rst_div4_n] -to [get_clocks clk_adc]

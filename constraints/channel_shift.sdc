@@ -34,10 +34,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------------
 
-# Clock ports get no driving cell, so the block's timing views leave the
-# driver to the top's own clock tree
-set data_inputs [get_ports -filter "direction == input" {adc_* ctl_* div*_enable rst_* scan_in*}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# The top's buffers drive every input, clocks too; the block's timing views
+# are written without the clock ports' driver (flow/views.tcl)
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -45,6 +44,7 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------------
 
 set test_outside [at_mean_arrival test_clk]
+set data_inputs [get_ports -filter "direction == input" {adc_* ctl_* div*_enable rst_* scan_in*}]
 set_input_delay  {*}$test_outside -max 16.0 $data_inputs
 set_input_delay  {*}$test_outside -min 0.0  $data_inputs
 set_output_delay {*}$test_outside -max 16.0 [all_outputs]

@@ -68,27 +68,19 @@ proc load_stage {stage {corners slow}} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Read an SDC in which every object query must match something; a misspelt
-# or stale name stops the stage instead of leaving a path unconstrained
+# Read an SDC whose every line reads cleanly: a query that matches nothing, a
+# misspelt name or a stale one stops the stage instead of leaving a path
+# unconstrained
 proc read_sdc_strict {file} {
-    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-    foreach query $queries {
-        rename $query ::strict_original_$query
-        proc $query {args} [string map [list QUERY $query] {
-            set found [::strict_original_QUERY {*}$args]
-            if {[llength $found] == 0} {
-                error "QUERY $args matches nothing"
-            }
-            return $found
-        }]
-    }
+    utl::teeStringBegin
     set failed [catch {read_sdc $file} message]
-    foreach query $queries {
-        rename $query {}
-        rename ::strict_original_$query $query
-    }
+    set log [utl::teeStringEnd]
     if {$failed} {
         error "read_sdc $file: $message"
+    }
+    set warnings [lsearch -all -inline [split $log "\n"] {*WARNING STA-*}]
+    if {[llength $warnings]} {
+        error "read_sdc $file: [llength $warnings] warnings, first: [lindex $warnings 0]"
     }
 }
 
@@ -129,6 +121,14 @@ proc set_level_routing {} {
 
 # Ports by the level's pin regions; the first region whose patterns match a
 # port takes it
+# A level whose regions follow its macros computes them from the database
+proc refresh_pin_regions {} {
+    global pin_regions
+    if {[info procs level_pin_regions] ne ""} {
+        set pin_regions [level_pin_regions]
+    }
+}
+
 proc pin_region_of {name} {
     global pin_regions
     foreach {region patterns} $pin_regions {
@@ -142,6 +142,7 @@ proc pin_region_of {name} {
 }
 
 proc apply_pin_regions {} {
+    refresh_pin_regions
     set members [dict create]
     foreach port [get_ports *] {
         dict lappend members [pin_region_of [get_name $port]] [get_name $port]
@@ -195,6 +196,47 @@ proc macro_instances {} {
         }
     }
     return $found
+}
+
+# Every macro fixed, inside the core, on the manufacturing grid and apart
+# from the others; the list of faults, empty when all are legal
+proc macro_faults {} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+    set macros [macro_instances]
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "macro $name outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "macro $name off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {[$other getId] <= [$inst getId]} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "macro $name overlaps [$other getName]"
+            }
+        }
+    }
+    return $faults
+}
+
+proc require_legal_macros {} {
+    set faults [macro_faults]
+    if {[llength $faults]} {
+        error "[llength $faults] illegal macros: [join $faults {; }]"
+    }
 }
 
 # Edge of the master (S, N, W or E in R0) that holds the signal pins
@@ -266,17 +308,4 @@ proc report_clock_slack {file} {
         }
     }
     close $out
-}
-
-proc save_layout_image {file} {
-    if {[info commands save_image] ne "" && [ord::openroad_gui_compiled]} {
-        catch {
-            gui::set_display_controls "*" visible false
-            gui::set_display_controls "Layers/*" visible true
-            gui::set_display_controls "Instances/*" visible true
-            gui::set_display_controls "Nets/Power" visible false
-            gui::set_display_controls "Nets/Ground" visible false
-            save_image -width 1200 $file
-        }
-    }
 }

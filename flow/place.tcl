@@ -10,6 +10,7 @@ read_sdc_strict $project_dir/$sdc_file(func)
 set_parasitics_model
 set_level_routing
 require_constrained
+require_legal_macros
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -2,8 +2,9 @@
 # scan_chains.tcl - scan chain stitching, one chain for each clock root
 # ============================================================================
 
-# Settings: scan_chain_roots, one pattern a chain, matched against the name
-# of the instance (or port) that drives the flops' clock net
+# Settings: scan_chain_roots, one entry a chain, each a list of patterns
+# matched against the name of the instance (or port) that drives the flops'
+# clock net
 
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -15,6 +16,16 @@ proc clock_root {inst} {
         return [$bterm getName]
     }
     return ""
+}
+
+proc root_on_chain {root chain} {
+    global scan_chain_roots
+    foreach pattern [lindex $scan_chain_roots $chain] {
+        if {[string match $pattern $root]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc is_scan_flop {inst} {
@@ -31,7 +42,7 @@ proc chain_members {} {
         set root [clock_root $inst]
         set chain -1
         for {set index 0} {$index < [llength $scan_chain_roots]} {incr index} {
-            if {[string match [lindex $scan_chain_roots $index] $root]} {
+            if {[root_on_chain $root $index]} {
                 set chain $index
                 break
             }

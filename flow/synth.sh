@@ -13,14 +13,17 @@ build=$root/build/$level
 work=$build/orfs
 orfs="make -f $FLOW_HOME/Makefile DESIGN_CONFIG=$root/flow/$level/config.mk WORK_HOME=$work"
 
-# ORFS judges its own steps by date; the caller has judged by content
-$orfs clean_synth
-$orfs synth
-
 results=$work/results/ihp-sg13g2/$level/base
 reports=$work/reports/ihp-sg13g2/$level/base
-cp "$results/1_2_yosys.v" "$build/synth.v"
-cp "$reports/synth_stat.txt" "$build/synth_stat.txt"
+
+# ORFS judges its own steps by date; the caller has judged by content. The
+# netlist is the result: the floorplan stage reads it with the partition's
+# views, which ORFS's own database step would not find.
+$orfs clean_synth
+$orfs "$results/1_2_yosys.v"
+mkdir -p "$build/synth"
+cp "$results/1_2_yosys.v" "$build/synth/1_synth.v"
+cp "$reports/synth_stat.txt" "$build/synth/synth_stat.txt"
 
 # Cells of each module instance, with and without ABC's buffers
 awk '
@@ -41,5 +44,5 @@ awk '
         }
         printf "%-60s %8d %8d\n", "total", total, total - total_buffers
     }
-' "$build/synth_stat.txt" > "$build/synth_cells.txt"
-cat "$build/synth_cells.txt"
+' "$build/synth/synth_stat.txt" > "$build/synth/synth_cells.txt"
+cat "$build/synth/synth_cells.txt"

@@ -28,8 +28,8 @@ export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_sl
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # Synthesis
-export SYNTH_HIERARCHICAL    = 1
-export ABC_AREA              = 1
-export REMOVE_ABC_BUFFERS    = 1
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7299
-export NUM_CORES             = 8
+export NUM_CORES              = 8

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 read_lefs
 read_libraries slow
-read_verilog $build_dir/synth.v
+read_verilog $build_dir/synth/1_synth.v
 link_design $design_name
 read_sdc_strict $project_dir/$sdc_file(func)
 
@@ -18,6 +18,7 @@ remove_buffers
 # Outline
 # ----------------------------------------------------------------------------
 
+lassign [die_size] die_width die_height
 lassign $core_margin margin_x margin_y
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -39,7 +40,7 @@ set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHe
 # Stacked from the south core edge, each on the row grid, flush with the west
 # core edge
 set y $core_south
-foreach {master_name side space} $macro_column {
+foreach {master_name space} $macro_column {
     set found {}
     foreach inst [macro_instances] {
         if {[[$inst getMaster] getName] eq $master_name} {
@@ -51,6 +52,7 @@ foreach {master_name side space} $macro_column {
     }
     set inst   [lindex $found 0]
     set master [$inst getMaster]
+    set side   [dict get $macro_facing $master_name]
     set orient [orientation_facing $master $side]
     set y [expr {$core_south + ceil(($y + $space - $core_south) / $row_height) * $row_height}]
     place_macro -macro_name [$inst getName] -location [list $core_west $y] -orientation $orient
@@ -58,6 +60,8 @@ foreach {master_name side space} $macro_column {
     puts [format "macro %-36s %-3s at (%.2f, %.2f), pins face %s" [$inst getName] $orient $core_west $y $side]
     set y [ord::dbu_to_microns [[$inst getBBox] yMax]]
 }
+
+require_legal_macros
 
 set north_band [expr {$core_north - $y - $sram_halo}]
 if {$north_band < $north_band_min} {

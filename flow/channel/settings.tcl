@@ -26,16 +26,28 @@ set die_width   1240.32
 set die_height  1860.60
 set core_margin {10.08 11.34}
 
+proc die_size {} {
+    global die_width die_height
+    return [list $die_width $die_height]
+}
+
 # ----------------------------------------------------------------------------
 # Macro column against the west edge, south to north
 # ----------------------------------------------------------------------------
 
-# Each entry: master, side its pins face, space below it (um, from the core
-# edge or from the macro below, halos included)
+# Each entry: master and the space below it (um, from the core edge or from
+# the macro below, halos included)
 set macro_column {
-    RM_IHPSG13_1P_1024x64_c2_bm_bist  S  430.0
-    RM_IHPSG13_1P_2048x64_c2_bm_bist  N   20.0
-    RM_IHPSG13_1P_64x64_c2_bm_bist    S  280.0
+    RM_IHPSG13_1P_1024x64_c2_bm_bist  430.0
+    RM_IHPSG13_1P_2048x64_c2_bm_bist   20.0
+    RM_IHPSG13_1P_64x64_c2_bm_bist    280.0
+}
+
+# Side that each macro's pins face, toward the logic band that uses them
+set macro_facing {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist  S
+    RM_IHPSG13_1P_2048x64_c2_bm_bist  N
+    RM_IHPSG13_1P_64x64_c2_bm_bist    S
 }
 set sram_halo       10.0
 set north_band_min  60.0
@@ -75,6 +87,7 @@ set scan_strip_width 40.0
 set signal_layers     {Metal2 Metal5}
 set route_adjustment  0.3
 set supply_pin_layer  TopMetal1
+set grid_layers       {Metal1 Metal5 TopMetal1}
 
 # Straps: layer, width, pitch, offset (um). Metal1 rails run the same way as
 # Metal5, so the cells reach TopMetal1 directly; Metal5 serves the SRAMs.

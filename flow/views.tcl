@@ -1,0 +1,41 @@
+# ============================================================================
+# views.tcl - abstract LEF and one corner's timing model
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# One corner a session: with several loaded, every view takes the slow
+# corner's clock-to-output and hides hold misses at the top
+set corner $::env(FLOW_CORNER)
+load_stage place $corner
+read_sdc_strict $project_dir/$sdc_file(func)
+set_parasitics_model
+estimate_parasitics -placement
+
+# The placed partition has no clock tree yet. A tree built here and not kept
+# gives the views a latency near the routed partition's; its leaves take at
+# most 8 sinks, the kit's fanout limit.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -distance_between_buffers 100
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition ports are budgeted at one clk_core period whatever their clock,
+# and a timing model keeps only clocks defined on ports, so the divided
+# clocks stay clk_core here and every arc counts from the clk_core pin
+delete_generated_clock [get_clocks {clk_div2 clk_div4}]
+
+# The top's own tree drives the clock ports, so their driver stays out of
+# every arc of the model
+foreach clock_port {clk_core clk_adc} {
+    set_drive 0 [get_ports $clock_port]
+}
+set_clock_latency -source 0 [all_clocks]
+
+set views_dir $build_dir/abstract
+file mkdir $views_dir
+write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+}

@@ -1,0 +1,29 @@
+.. ============================================================================
+.. table.rst - runs of the physical flow and their figures
+.. ============================================================================
+
+=========
+Run Table
+=========
+
+Each run of the flow that decided something is listed below with its
+figures. Timing is setup at the slow corner (1.08 V, 125 C) in mode
+``func`` with 5% derates and the SDC's uncertainty, placement parasitics
+and ideal clocks; hold is the worst hold slack under the same conditions,
+before any hold repair. No run has reached global routing or DRC yet, so
+overflow and DRC count are not measured.
+
+==========================  ===========  ========  =========  ========  ========  =====  ==========================
+Run                         Stage        WNS ns    TNS ns     Hold ns   Overflow  DRC    Area
+==========================  ===========  ========  =========  ========  ========  =====  ==========================
+channel_outline             synthesis    -         -          -         -         -      37,995 cells, 1,370,689 um2
+channel_place (1040x1560)   floorplan    -         -          -         -         -      effective utilization 85%
+channel_place (1240x1860)   placement    -3.065    -2,923.9   -0.60     n/m       n/m    638,188 um2 cells, 44.5%
+partition_views, before     top place.   -8.553    -97.1      n/m       n/m       n/m    top cells 393,725 um2
+partition_views, after      top place.   +0.382    0.0        -0.32     n/m       n/m    top cells 393,725 um2, 14.6%
+==========================  ===========  ========  =========  ========  ========  =====  ==========================
+
+n/m: not measured. Utilization is standard-cell area over core area less
+macro area. The channel's setup misses at placement are all reset
+recovery paths from ``rst_div4_n``, ``rst_core_n`` and ``rst_div2_n``
+(channel_place.rst).
