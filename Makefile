@@ -81,7 +81,7 @@ $(1)-check:
 endef
 
 $(eval $(call physical_stages,channel,))
-$(eval $(call physical_stages,cell_search,$(CHANNEL_VIEWS)/channel.lef))
+$(eval $(call physical_stages,cell_search,$(CHANNEL_VIEWS)/channel.lef $(foreach corner,slow typ fast,$(CHANNEL_VIEWS)/channel_$(corner).lib)))
 
 # The top reads the placed partition through its abstract
 cell_search-floorplan: channel-views

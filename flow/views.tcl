@@ -8,7 +8,23 @@ source [file join [file dirname [info script]] common.tcl]
 # corner's clock-to-output and hides hold misses at the top
 set corner $::env(FLOW_CORNER)
 load_stage place $corner
+
+# The top's own tree drives the clock ports, so their driver stays out of
+# every arc of the model: the SDC is read with its driving cell kept off the
+# clock ports, since no command takes a driving cell back
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    set kept {}
+    foreach port [lindex $args end] {
+        if {[get_name $port] ni {clk_core clk_adc}} {
+            lappend kept $port
+        }
+    }
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+}
 read_sdc_strict $project_dir/$sdc_file(func)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_parasitics_model
 estimate_parasitics -placement
 
@@ -26,11 +42,6 @@ estimate_parasitics -placement
 # clocks stay clk_core here and every arc counts from the clk_core pin
 delete_generated_clock [get_clocks {clk_div2 clk_div4}]
 
-# The top's own tree drives the clock ports, so their driver stays out of
-# every arc of the model
-foreach clock_port {clk_core clk_adc} {
-    set_drive 0 [get_ports $clock_port]
-}
 set_clock_latency -source 0 [all_clocks]
 
 set views_dir $build_dir/abstract

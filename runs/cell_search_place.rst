@@ -26,7 +26,7 @@ pins.
 
 The floorplan check read::
 
-    ok   utilization 14.6% (cells 393725 um2, core less macros 2696004 um2)
+    ok   utilization 14.6% (cells 394280 um2, core less macros 2696004 um2)
     ok   macro u_channel0 R0
     ok   macro u_energy_accumulator/g_bank\[0\].u_sram/u_macro R0, pins facing S
     ok   267 pins on their sides and layers
@@ -43,16 +43,15 @@ The worst paths of the top's own logic, with the cells on each path:
 =========  ======  =====  ==================================================================================
 Clock      Slack   Cells  Path
 =========  ======  =====  ==================================================================================
-clk_core   0.382   5      u_channel0/scan_out[2] to scan_out[6] (the partition's chain 2)
-clk_core   1.269   5      u_core_reset/u_sync/sync_stage[1] to u_channel0/rst_core_n
-clk_div2   1.090   6      u_energy_accumulator/g_bank[1].u_sram/u_macro/A_DOUT[33] to u_energy_accumulator/word[81]
-clk_div2   1.109   42     u_cp_combiner/toggle_capture[3] to u_cp_combiner/sum_real[30]
-pclk       6.139   12     paddr[4] to u_apb_regs/request_address[4]
-rpt_clk    5.741   2      u_report_stream/rpt_data[26] to rpt_data[26]
+clk_core   0.428   5      u_channel0/scan_out[2] to scan_out[6] (the partition's chain 2)
+clk_div2   1.301   6      u_energy_accumulator/g_bank[1].u_sram/u_macro/A_DOUT[33] to u_energy_accumulator/word[81]
+clk_div2   1.589   43     u_search_control/channel_enable[2] to u_cp_combiner/sum_real[30]
+pclk       6.866   15     paddr[6] to u_apb_regs/request_config[4]
+rpt_clk    5.861   2      u_report_stream/rpt_data[25] to rpt_data[25]
 =========  ======  =====  ==================================================================================
 
-The path through ``u_cp_combiner`` has 42 cells in one ``clk_div2``
-period and is the deepest logic of either level. Hold is -0.32 ns at worst
+The path into ``u_cp_combiner``'s sums has 43 cells in one ``clk_div2``
+period and is the deepest logic of either level. Hold is -0.26 ns at worst
 before any repair.
 
 3. Open

@@ -25,6 +25,11 @@ path from ``clk_core`` read 14.09 ns through unbuffered clock nets.
 2. Fix
 ======
 
+No command takes back a driving cell (``set_drive 0`` and
+``set_input_transition 0`` left the clock port's 0.07 ns in place), so the
+views' session reads the SDC with ``set_driving_cell`` kept off the clock
+ports, and the model's clock arcs carry no driver.
+
 The views are now written with the divided clocks removed, so that their
 registers count from the ``clk_core`` pin, after a clock tree built in
 the views' session and not kept (9 s). ``clk_core``'s clock tree path fell
@@ -44,6 +49,7 @@ Views                                                       WNS ns    TNS ns
 divided clocks removed, no tree                             -8.553    -97.125
 with the tree built in the views' session                   -0.699    -0.866
 partition rebuilt with every synchronous port on clk_core    0.382     0
+clock ports' driving cell kept out of the views              0.428     0
 ==========================================================  ========  ========
 
 The first two missed on the partitions' reset ports, where the view's
@@ -60,13 +66,13 @@ In the last run every clock of the top meets setup at placement:
 ==========  =======  ========
 Clock       WNS ns   TNS ns
 ==========  =======  ========
-clk_core     0.382    0
-clk_div2     1.090    0
-clk_div4     5.657    0
-clk_adc      9.281    0
-pclk         5.232    0
-rpt_clk      5.741    0
-test_clk    10.662    0        (shift)
+clk_core     0.428    0
+clk_div2     1.301    0
+clk_div4     5.094    0
+clk_adc     10.212    0
+pclk         6.563    0
+rpt_clk      5.861    0
+test_clk    11.826    0        (shift)
 ==========  =======  ========
 
 The top's figures rest on these views and are estimates until the views
