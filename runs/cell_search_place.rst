@@ -60,4 +60,4 @@ before any repair.
 The top's chain 0 mixes the ``clk_core`` and ``clk_div4`` branches of the
 one trunk (18 flops); chain 1 holds 3,199 ``clk_div2`` flops. The top's
 utilization is low because the logic band's height and the SRAM row are
-set by the plan, not by the top's area.
+set by the floorplan, not by the top's area.

@@ -36,7 +36,8 @@ cp_combiner 6,042, peak_sorter 4,735, energy_accumulator 3,055,
 energy_combiner 2,615, report_stream 1,738, lag_combiner 1,653,
 search_control 737, apb_regs 585, synchronizers, gates and multiplexers 194.
 
-The plan estimated 17,000 cells for a partition and 14,000 for the top.
+The statement of work estimated 17,000 cells for a partition and 14,000 for
+the top.
 The partition is 2.2 times its estimate, above the limits' planned size of
 34,000, and the top is 1.5 times its estimate, within its 28,000.
 ``LANES`` is already at its lowest value, 2.
@@ -44,7 +45,7 @@ The partition is 2.2 times its estimate, above the limits' planned size of
 2. First floorplan
 ==================
 
-On the plan's outline of 1,040 x 1,560 um the floorplan reported::
+On the first outline of 1,040 x 1,560 um the floorplan reported::
 
     [INFO RSZ-0026] Removed 2842 buffers.
     [INFO IFP-0102] Core area:                      1565373.600 um^2
@@ -72,6 +73,6 @@ The placed partition then measured::
     ok   utilization 44.5% (cells 638188 um2, core less macros 1435463 um2)
 
 The top's die follows from the partition's abstract: 5,121.60 x 2,727.48 um
-in place of the plan's 4,320 x 2,450 um. Both outlines are to be derived
+in place of the first outline's 4,320 x 2,450 um. Both outlines are to be derived
 again if the RTL's size changes, and the specification's floorplan section
 needs the new figures.
