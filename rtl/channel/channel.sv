@@ -141,6 +141,49 @@ module channel
     );
 
     // ========================================================================
+    // Reset retiming
+    // ========================================================================
+
+    // Each synchronous reset is registered once more at the clock entry, so
+    // the reset tree inside the partition has a whole period of its own
+    // clock instead of the port budget. Assertion stays asynchronous. In
+    // scan shift the ports drive the resets directly.
+    logic core_reset_q;
+    logic div2_reset_q;
+    logic div4_reset_q;
+    logic core_reset_n;
+    logic div2_reset_n;
+    logic div4_reset_n;
+
+    always_ff @(posedge gclk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            core_reset_q <= 1'b0;
+        end else begin
+            core_reset_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge gclk_div2 or negedge rst_div2_n) begin
+        if (!rst_div2_n) begin
+            div2_reset_q <= 1'b0;
+        end else begin
+            div2_reset_q <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge gclk_div4 or negedge rst_div4_n) begin
+        if (!rst_div4_n) begin
+            div4_reset_q <= 1'b0;
+        end else begin
+            div4_reset_q <= 1'b1;
+        end
+    end
+
+    assign core_reset_n = test_mode ? rst_core_n : core_reset_q;
+    assign div2_reset_n = test_mode ? rst_div2_n : div2_reset_q;
+    assign div4_reset_n = test_mode ? rst_div4_n : div4_reset_q;
+
+    // ========================================================================
     // Sample path, clk_adc to clk_div4
     // ========================================================================
 
@@ -167,7 +210,7 @@ module channel
         .write_zero    (capture_zero),
         .write_ready   (capture_ready),
         .read_clk      (gclk_div4),
-        .read_rst_n    (rst_div4_n),
+        .read_rst_n    (div4_reset_n),
         .read_valid    (fifo_valid),
         .read_i        (fifo_i),
         .read_q        (fifo_q),
@@ -181,7 +224,7 @@ module channel
 
     cic_decimator u_cic_decimator (
         .clk         (gclk_div4),
-        .rst_n       (rst_div4_n),
+        .rst_n       (div4_reset_n),
         .in_valid    (fifo_valid),
         .in_i        (fifo_i),
         .in_q        (fifo_q),
@@ -199,7 +242,7 @@ module channel
 
     halfband_decimator u_halfband_decimator (
         .clk        (gclk_div4),
-        .rst_n      (rst_div4_n),
+        .rst_n      (div4_reset_n),
         .cic_valid  (cic_valid),
         .cic_i      (cic_i),
         .cic_q      (cic_q),
@@ -219,7 +262,7 @@ module channel
 
     channel_control u_channel_control (
         .clk               (gclk_div2),
-        .rst_n             (rst_div2_n),
+        .rst_n             (div2_reset_n),
         .ctl_search        (ctl_search),
         .ctl_half_frames   (ctl_half_frames),
         .ctl_energy_shift  (ctl_energy_shift),
@@ -252,7 +295,7 @@ module channel
 
     window_buffer u_window_buffer (
         .clk            (gclk_core),
-        .rst_n          (rst_core_n),
+        .rst_n          (core_reset_n),
         .dec_toggle     (dec_toggle),
         .dec_number     (dec_number),
         .dec_i8         (dec_i8),
@@ -267,7 +310,7 @@ module channel
 
     pss_correlator u_pss_correlator (
         .clk            (gclk_core),
-        .rst_n          (rst_core_n),
+        .rst_n          (core_reset_n),
         .search_run     (search_run),
         .half_frames    (half_frames),
         .energy_shift   (energy_shift),
@@ -291,7 +334,7 @@ module channel
 
     lag_correlator u_lag_correlator (
         .clk        (gclk_div2),
-        .rst_n      (rst_div2_n),
+        .rst_n      (div2_reset_n),
         .dec_toggle (dec_toggle),
         .dec_number (dec_number),
         .dec_i6     (dec_i6),
@@ -309,7 +352,7 @@ module channel
 
     cp_correlator u_cp_correlator (
         .clk            (gclk_div4),
-        .rst_n          (rst_div4_n),
+        .rst_n          (div4_reset_n),
         .full_valid     (full_valid),
         .full_number    (full_number),
         .full_i8        (full_i8),
