@@ -109,3 +109,29 @@ early-channel: channel-place
 
 early-cell_search: cell_search-place
 	signoff run signoff/cell_search.toml --early build/cell_search/place.odb --out build/signoff-early-cell_search
+
+# ============================================================================
+# Tests run by CI
+# ============================================================================
+
+.PHONY: test test-model test-units test-bench test-flow
+
+test: test-model test-units test-bench test-flow
+
+test-model:
+	python3 model/test_model.py
+
+test-units:
+	tests/units/run_all.sh 4
+
+test-bench:
+	signoff run signoff/cell_search.toml --only lock,design,bench -j 6 --out build/signoff-bench-top
+	signoff run signoff/channel.toml --only lock,design,bench -j 6 --out build/signoff-bench-channel
+
+test-flow:
+	$(MAKE) channel-place
+	$(MAKE) channel-check
+	$(MAKE) early-channel
+	$(MAKE) cell_search-place
+	$(MAKE) cell_search-check
+	$(MAKE) early-cell_search

@@ -122,11 +122,6 @@ set_output_delay {*}$adc_outside  -min 0.0   [get_ports {scan_out[3]}]
 set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_div4]
 set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks clk_adc]
 
-# The read side's reset port into the write side's reset synchronizer, on
-# clk_adc; the port counts from clk_core like every synchronous port
-set_max_delay 29.1972 -ignore_clock_latency -from [get_ports rst_div4_n] -to [get_clocks clk_adc]
-
 # Hold has no meaning between asynchronous clocks; the bounds above stay
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_div4]
 set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks clk_adc]
-set_false_path -hold -from [get_ports rst_div4_n] -to [get_clocks clk_adc]

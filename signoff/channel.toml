@@ -83,3 +83,45 @@ reason   = "Gray read pointer, whose top bit synthesis shares with the binary co
 scheme = "qualified"
 from   = ["u_sample_fifo.memory"]
 reason = "FIFO words, read only after the write pointer that covers them has crossed"
+
+# ============================================================================
+# Port budgets, derived from the top's (doc/constraints.rst)
+# ============================================================================
+
+[[timing.port]]
+name      = ["*"]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name     = ["adc_i*", "adc_q*", "adc_valid"]
+modes    = ["func"]
+input_ns = [0.0, 15.6]
+
+[[timing.port]]
+name     = ["adc_start", "rst_adc_n", "scan_in[3]"]
+modes    = ["func"]
+input_ns = [0.0, 16.28]
+
+[[timing.port]]
+name      = ["scan_out[3]"]
+modes     = ["func"]
+output_ns = [0.0, 16.28]
+
+[[timing.port]]
+name     = ["div2_enable", "div4_enable", "rst_core_n", "rst_div2_n", "rst_div4_n", "ctl_*",
+            "scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes    = ["func"]
+input_ns = [0.0, 3.65]
+
+[[timing.port]]
+name      = ["energy_*", "lag_*", "cp_*", "status_*", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes     = ["func"]
+output_ns = [0.0, 3.65]
+
+# scan shift on test_clk: every data port takes 40% of its period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
