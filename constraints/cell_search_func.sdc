@@ -171,17 +171,14 @@ set_max_delay 14.5986 -ignore_clock_latency -from [get_clocks clk_div2] -to [get
 set_max_delay 14.5986 -ignore_clock_latency -from [get_clocks clk_div2] -to [get_clocks clk_adc]
 set_max_delay 14.5986 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_div2]
 
-# Reset copies inside the partitions: rst_adc_n into the sample FIFO's read
-# side and rst_div4_n into its write side, through synchronizer cells. The
-# partition's timing view counts its clk_div4 registers from its clk_core
-# pin, so the first shows here as clk_adc to clk_core. Bounded to one clk_div4
-# period, the faster clock.
+# Reset copy inside the partitions: rst_adc_n into the sample FIFO's read
+# side, through synchronizer cells. The partition's timing view counts its
+# clk_div4 registers from its clk_core pin, so it shows here as clk_adc to
+# clk_core. Bounded to one clk_div4 period, the faster clock.
 set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
-set_max_delay 29.1972 -ignore_clock_latency -from [get_clocks clk_div4] -to [get_clocks clk_adc]
 
 # Hold has no meaning between asynchronous clocks; the bounds above stay
 set_false_path -hold -from [get_clocks clk_adc]  -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks pclk]     -to [get_clocks clk_div2]
 set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk_adc]

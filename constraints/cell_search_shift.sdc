@@ -52,8 +52,9 @@ set_output_delay {*}$test_outside -max 16.0 $data_outputs
 set_output_delay {*}$test_outside -min 0.0  $data_outputs
 
 # The functional clock ports reach nothing in shift, where the clock muxes
-# select clk_core; their delay only marks them as constrained
-set_input_delay {*}$test_outside 0.0 [get_ports {clk_adc pclk}]
+# select clk_core; they take the data ports' budget only to be constrained
+set_input_delay {*}$test_outside -max 16.0 [get_ports {clk_adc pclk}]
+set_input_delay {*}$test_outside -min 0.0  [get_ports {clk_adc pclk}]
 
 # rpt_clk carries test_clk, not data: its delay only marks the port as
 # constrained, and the clock reaching it is no data path to time

@@ -133,3 +133,45 @@ scheme = "synchroniser"
 from   = ["u_search_control.u_adc_reset.u_clear_done.sync_stage"]
 stages = 2
 reason = "clk_div2 reports that it has cleared its start request after rst_adc_n"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# scan ports in functional mode, by the clock of their chain
+[[timing.port]]
+name      = ["scan_in[2]", "scan_in[7]", "scan_in[11]", "scan_in[15]", "scan_in[19]"]
+modes     = ["func"]
+input_ns  = [0.0, 16.28]
+
+[[timing.port]]
+name      = ["scan_out[2]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[19]"]
+modes     = ["func"]
+output_ns = [0.0, 16.28]
+
+[[timing.port]]
+name      = ["scan_in[3]"]
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out[3]"]
+modes     = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.65]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 3.65]
+
+# scan shift on test_clk: every port takes 40% of the period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
