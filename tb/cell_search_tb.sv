@@ -156,39 +156,96 @@ module cell_search_tb;
         $finish;
     endtask
 
-    // watchdog, set by each run from its expected length
+    // watchdog, set by each run from its expected length, polled every 10 us
     initial begin
         #1;
         while ($realtime < watchdog_ns) begin
-            #(watchdog_ns - $realtime + 1);
+            #10000;
         end
         stop_run($sformatf("watchdog: no verdict after %0d us", watchdog_ns / 1000));
     end
 
     // ========================================================================
+    // Waits of the run
+    // ========================================================================
+
+    // Each edge or event that a suspended process can wait on costs the
+    // simulator work in every pass of every time step, so the run waits on a
+    // single event. A source raises it only while the run waits for that
+    // source; the clock generators raise it in the time step of their edge,
+    // before any register is updated, as a wait on the edge would resume.
+    typedef enum int {
+        NO_SOURCE,
+        CORE_RISE,
+        ADC_RISE,
+        ADC_FALL,
+        PCLK_RISE,
+        APB_COMPLETION,
+        TARGET_SAMPLE,
+        REPORT_END
+    } wake_source;
+
+    wake_source awaited = NO_SOURCE;
+    bit         woken   = 1'b0;
+    event       run_wake;
+
+    function automatic void wake_run(wake_source source);
+        if (awaited == source) begin
+            woken = 1'b1;
+            -> run_wake;
+        end
+    endfunction
+
+    task automatic wait_for(wake_source source);
+        awaited = source;
+        woken   = 1'b0;
+        while (!woken) begin
+            @(run_wake);
+        end
+        awaited = NO_SOURCE;
+    endtask
+
+    // ========================================================================
     // Clocks
     // ========================================================================
 
-    real    core_period = 7.2993;
-    real    adc_period  = 32.5521;
-    real    apb_period  = 20.0;
+    // Every delay in the bench is a constant. A single delay computed at run
+    // time makes Verilator evaluate most of the design in its active region,
+    // and every run then takes about 1.5 times as long; so clk_core runs at
+    // the period below, and a run given another +period_ns stops.
+    localparam real CORE_PERIOD = 7.2993;
+    localparam real ADC_PERIOD  = 32.5521;
+    localparam real APB_PERIOD  = 20.0;
+
     real    core_rise_time;
     real    core_fall_time;
-    longint core_rises = 0;
+    longint core_rises     = 0;
+    real    pclk_fall_time = 0.0;
+
+    // Nothing uses the falling edge of pclk, so pclk falls on the first
+    // clk_core edge half its period or more after its rise: a fall of its
+    // own would cost a time step in every pclk cycle.
+    function automatic void end_pclk_high();
+        if (pclk && $realtime >= pclk_fall_time) begin
+            pclk = 1'b0;
+        end
+    endfunction
 
     // The generator keeps the time and count of its own edges, so edges of
     // the forwarded clock can be compared with them in the same time step.
     initial begin
-        void'($value$plusargs("period_ns=%f", core_period));
         #1.3;
         forever begin
             clk_core       = 1'b1;
             core_rise_time = $realtime;
             core_rises     = core_rises + 1;
-            #(core_period / 2.0);
+            wake_run(CORE_RISE);
+            end_pclk_high();
+            #(CORE_PERIOD / 2.0);
             clk_core       = 1'b0;
             core_fall_time = $realtime;
-            #(core_period / 2.0);
+            end_pclk_high();
+            #(CORE_PERIOD / 2.0);
         end
     end
 
@@ -196,15 +253,18 @@ module cell_search_tb;
         #4.7;
         forever begin
             clk_adc = ~clk_adc;
-            #(adc_period / 2.0);
+            wake_run(clk_adc ? ADC_RISE : ADC_FALL);
+            #(ADC_PERIOD / 2.0);
         end
     end
 
     initial begin
         #2.9;
         forever begin
-            pclk = ~pclk;
-            #(apb_period / 2.0);
+            pclk           = 1'b1;
+            pclk_fall_time = $realtime + APB_PERIOD / 2.0;
+            wake_run(PCLK_RISE);
+            #(APB_PERIOD);
         end
     end
 
@@ -542,10 +602,10 @@ module cell_search_tb;
     // ========================================================================
 
     // The stream stops before sample pause_index, until a run clears it.
-    longint sample_count = 0;
-    longint pause_index  = -1;
-    bit     streaming    = 1'b0;
-    event   sample_sent;
+    longint sample_count  = 0;
+    longint pause_index   = -1;
+    bit     streaming     = 1'b0;
+    longint sample_target = -1;
 
     always @(posedge clk_adc) begin
         if (streaming && sample_count != pause_index) begin
@@ -558,7 +618,9 @@ module cell_search_tb;
             end
             adc_valid    <= 1'b1;
             sample_count  = sample_count + 1;
-            -> sample_sent;
+            if (sample_count == sample_target) begin
+                wake_run(TARGET_SAMPLE);
+            end
         end else begin
             adc_valid <= 1'b0;
         end
@@ -571,11 +633,11 @@ module cell_search_tb;
         end
     end
 
-    // Waits use events and clock edges, not wait(), since each wait()
-    // would add a trigger that Verilator evaluates in every time step.
+    // The stream wakes the run at the awaited sample only, not at each one.
     task automatic wait_sample(longint index);
-        while (sample_count < index) begin
-            @(sample_sent);
+        if (sample_count < index) begin
+            sample_target = index;
+            wait_for(TARGET_SAMPLE);
         end
     endtask
 
@@ -587,7 +649,6 @@ module cell_search_tb;
     logic [31:0] apb_read_data;
     logic        apb_error;
     int          apb_waits       = 0;
-    event        apb_done;
 
     always @(posedge pclk) begin
         if (psel && penable && pready) begin
@@ -601,7 +662,7 @@ module cell_search_tb;
             apb_error       = pslverr;
             apb_completions = apb_completions + 1;
             apb_waits       = 0;
-            -> apb_done;
+            wake_run(APB_COMPLETION);
         end else if (psel && penable) begin
             apb_waits = apb_waits + 1;
             if (apb_waits > APB_WAIT_LIMIT) begin
@@ -618,9 +679,9 @@ module cell_search_tb;
         pwrite  <= write;
         paddr   <= address;
         pwdata  <= write ? write_data : 32'h0;
-        @(posedge pclk);
+        wait_for(PCLK_RISE);
         penable <= 1'b1;
-        @(apb_done);
+        wait_for(APB_COMPLETION);
         psel           <= 1'b0;
         penable        <= 1'b0;
         read_data       = apb_read_data;
@@ -711,6 +772,7 @@ module cell_search_tb;
             if (rpt_last) begin
                 reports_received++;
                 report_word_count = 0;
+                wake_run(REPORT_END);
                 $display("%s: report %0d received at %s", test_name, reports_received, now());
             end
         end
@@ -800,13 +862,13 @@ module cell_search_tb;
 
     // a time within a pclk cycle, away from its edges
     task automatic middle_of_pclk();
-        @(posedge pclk);
-        #(apb_period / 4.0);
+        wait_for(PCLK_RISE);
+        #(APB_PERIOD / 4.0);
     endtask
 
     task automatic power_on();
         #200;
-        @(negedge clk_adc);
+        wait_for(ADC_FALL);
         rst_adc_n = 1'b1;
         #31.1;
         rst_n = 1'b1;
@@ -831,8 +893,8 @@ module cell_search_tb;
         pause_index = case_pause;
         streaming   = 1'b1;
         wait_sample(case_pause);
-        @(posedge clk_adc);
-        @(posedge clk_adc);
+        wait_for(ADC_RISE);
+        wait_for(ADC_RISE);
     endtask
 
     task automatic start_search();
@@ -851,18 +913,34 @@ module cell_search_tb;
     endfunction
 
     task automatic set_watchdog(longint samples);
-        watchdog_ns = longint'($realtime) + longint'(real'(samples) * adc_period) + 2000000;
+        watchdog_ns = longint'($realtime) + longint'(real'(samples) * ADC_PERIOD) + 2000000;
     endtask
 
     // a report within the time that the given number of samples takes
-    task automatic wait_report(int count, longint samples, string what);
-        real deadline = $realtime + real'(samples) * adc_period;
-        while (reports_received < count) begin
-            @(posedge clk_adc);
-            if ($realtime > deadline) begin
-                stop_run($sformatf("%s: no report within %0d samples", what, samples));
-            end
+    int     report_goal     = 0;
+    real    report_deadline = 0.0;
+    longint report_samples  = 0;
+    string  report_what     = "";
+
+    // The deadline is checked on each clk_adc rise here rather than in the
+    // waiting run, which then wakes once per report instead of per sample.
+    always @(posedge clk_adc) begin
+        if (reports_received < report_goal && $realtime > report_deadline) begin
+            stop_run($sformatf("%s: no report within %0d samples", report_what, report_samples));
         end
+    end
+
+    // returns on the first clk_adc rise after the report
+    task automatic wait_report(int count, longint samples, string what);
+        report_deadline = $realtime + real'(samples) * ADC_PERIOD;
+        report_samples  = samples;
+        report_what     = what;
+        report_goal     = count;
+        while (reports_received < count) begin
+            wait_for(REPORT_END);
+        end
+        wait_for(ADC_RISE);
+        report_goal = 0;
     endtask
 
     // the phase field within its tolerance, every other bit exactly
@@ -1114,7 +1192,7 @@ module cell_search_tb;
 
         // rst_n alone, with samples flowing
         wait_sample(reset_sample);
-        #(adc_period / 3.0);
+        #(ADC_PERIOD / 3.0);
         rst_n = 1'b0;
         $display("%s: rst_n asserted at sample %0d (pointer phase %0d), %s", test_name, sample_count,
                  sample_count % 16, now());
@@ -1131,8 +1209,8 @@ module cell_search_tb;
 
         // release in the pause, START in the first pclk cycle after it
         wait_sample(case_pause);
-        @(posedge clk_adc);
-        @(posedge clk_adc);
+        wait_for(ADC_RISE);
+        wait_for(ADC_RISE);
         middle_of_pclk();
         rst_n = 1'b1;
         $display("%s: rst_n released at %s", test_name, now());
@@ -1189,12 +1267,12 @@ module cell_search_tb;
 
         // rst_adc_n alone, with samples flowing
         wait_sample(reset_sample);
-        @(negedge clk_adc);
+        wait_for(ADC_FALL);
         rst_adc_n = 1'b0;
         $display("%s: rst_adc_n asserted after sample %0d, pointer phase %0d, %s", test_name,
                  sample_count - 1, (sample_count - 1 - release_sample) % 16, now());
-        repeat (12) @(posedge clk_adc);
-        #(adc_period / 3.0);
+        repeat (12) wait_for(ADC_RISE);
+        #(ADC_PERIOD / 3.0);
         rst_adc_n          = 1'b1;
         adc_release_sample = sample_count;
 
@@ -1258,29 +1336,29 @@ module cell_search_tb;
         // a STATUS read waiting for its handshake
         wait_sample(case_pause + 16 * (HISTORY + 3000));
         completions = apb_completions;
-        @(posedge pclk);
+        wait_for(PCLK_RISE);
         psel    <= 1'b1;
         penable <= 1'b0;
         pwrite  <= 1'b0;
         paddr   <= ADDRESS_STATUS;
-        @(posedge pclk);
+        wait_for(PCLK_RISE);
         penable <= 1'b1;
-        repeat (3) @(posedge pclk);
+        repeat (3) wait_for(PCLK_RISE);
         if (apb_completions != completions) begin
             stop_run("the STATUS read ended before presetn could meet it in flight");
         end
 
         // presetn alone; the access stays on the bus for three cycles
-        #(apb_period / 4.0);
+        #(APB_PERIOD / 4.0);
         presetn = 1'b0;
         $display("%s: presetn asserted with a STATUS read in flight, %s", test_name, now());
-        repeat (3) @(posedge pclk);
+        repeat (3) wait_for(PCLK_RISE);
         psel    <= 1'b0;
         penable <= 1'b0;
-        repeat (20) @(posedge pclk);
+        repeat (20) wait_for(PCLK_RISE);
 
         // release, and an access in the first pclk cycle after it
-        #(apb_period / 4.0);
+        #(APB_PERIOD / 4.0);
         presetn = 1'b1;
         expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG in the first access after presetn");
         apb_read(ADDRESS_STATUS, value);
@@ -1301,17 +1379,24 @@ module cell_search_tb;
         finish_run();
     endtask
 
+    // rpt_clk rises only with clk_core, and its gate has settled when the
+    // clk_core generator wakes the run; so a rise of rpt_clk is a clk_core
+    // rise that finds rpt_clk high
+    task automatic wait_rpt_rise();
+        do begin
+            wait_for(CORE_RISE);
+        end while (rpt_clk !== 1'b1);
+    endtask
+
     // rpt_clk against clk_core after reset, after scan shift and after reset
-    // again, each at another phase of the release
-    task automatic divider_release(real offset, output longint latency);
-        @(posedge clk_core);
-        #(core_period * offset);
+    // again, each at another phase of the release, which the caller sets
+    task automatic divider_release(output longint latency);
         rst_n = 1'b1;
         while (first_rpt_rise < 0) begin
-            @(posedge rpt_clk);
+            wait_rpt_rise();
         end
         latency = first_rpt_rise - reset_release_rise;
-        repeat (200) @(posedge rpt_clk);
+        repeat (200) wait_rpt_rise();
     endtask
 
     task automatic run_divider();
@@ -1323,25 +1408,29 @@ module cell_search_tb;
         presetn   = 1'b1;
 
         // after power-on reset
-        divider_release(0.3, latency[0]);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.3);
+        divider_release(latency[0]);
 
         // reset again; rpt_clk must stop
-        @(posedge clk_core);
-        #(core_period * 0.6);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.6);
         rst_n = 1'b0;
-        repeat (40) @(posedge clk_core);
-        divider_release(0.8, latency[1]);
+        repeat (40) wait_for(CORE_RISE);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.8);
+        divider_release(latency[1]);
 
         // scan shift: every gate open
-        @(posedge clk_core);
-        #(core_period * 0.7);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.7);
         test_mode    = 1'b1;
         scan_en      = 1'b1;
         rpt_clk_seen = 1'b0;
-        @(posedge rpt_clk);
+        wait_rpt_rise();
         rises = rpt_rises;
-        repeat (100) @(posedge clk_core);
-        #(core_period * 0.2);
+        repeat (100) wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.2);
         if (rpt_rises - rises < 99) begin
             report_error($sformatf("in scan shift rpt_clk rose %0d times in 100 clk_core cycles", rpt_rises - rises));
         end
@@ -1351,17 +1440,19 @@ module cell_search_tb;
         scan_en      = 1'b0;
         rpt_clk_seen = 1'b0;
         rises = rpt_rises;
-        repeat (400) @(posedge clk_core);
+        repeat (400) wait_for(CORE_RISE);
         if (rpt_rises - rises < 195) begin
             report_error($sformatf("after scan shift rpt_clk rose %0d times in 400 clk_core cycles", rpt_rises - rises));
         end
 
         // and a reset after shift
-        @(posedge clk_core);
-        #(core_period * 0.45);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.45);
         rst_n = 1'b0;
-        repeat (40) @(posedge clk_core);
-        divider_release(0.1, latency[2]);
+        repeat (40) wait_for(CORE_RISE);
+        wait_for(CORE_RISE);
+        #(CORE_PERIOD * 0.1);
+        divider_release(latency[2]);
 
         $display("%s: first rpt_clk rise on clk_core rise %0d, %0d and %0d after each release of rst_n",
                  test_name, latency[0], latency[1], latency[2]);
@@ -1438,12 +1529,12 @@ module cell_search_tb;
         receiver_stalled = 1'b1;
         start_search();
         #1000;
-        @(negedge clk_adc);
+        wait_for(ADC_FALL);
         rst_adc_n = 1'b0;
-        repeat (4) @(posedge clk_adc);
+        repeat (4) wait_for(ADC_RISE);
         rst_adc_n = 1'b1;
         for (int cycle = 0; cycle < 4000 && !rpt_valid; cycle++) begin
-            @(posedge clk_core);
+            wait_for(CORE_RISE);
         end
         if (!rpt_valid) begin
             report_error("no report word after rst_adc_n ended the search");
@@ -1452,7 +1543,7 @@ module cell_search_tb;
         if (value[0] !== 1'b1) begin
             report_error($sformatf("STATUS 0x%08h with a report word waiting, expected busy", value));
         end
-        #(core_period / 3.0);
+        #(CORE_PERIOD / 3.0);
         rst_n = 1'b0;
         #1;
         if (rpt_valid !== 1'b0) begin
@@ -1474,15 +1565,20 @@ module cell_search_tb;
     // ========================================================================
 
     initial begin
+        real period = CORE_PERIOD;
         void'($value$plusargs("test=%s", test_name));
         case_name = test_name;
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("cases=%s", case_folder));
+        void'($value$plusargs("period_ns=%f", period));
         #1;
         rst_n     = 1'b0;
         rst_adc_n = 1'b0;
         presetn   = 1'b0;
-        $display("%s: clk_core %0.4f ns, clk_adc %0.4f ns, pclk %0.4f ns", test_name, core_period, adc_period, apb_period);
+        $display("%s: clk_core %0.4f ns, clk_adc %0.4f ns, pclk %0.4f ns", test_name, CORE_PERIOD, ADC_PERIOD, APB_PERIOD);
+        if (period < CORE_PERIOD - 0.001 || period > CORE_PERIOD + 0.001) begin
+            stop_run($sformatf("+period_ns=%0.4f, but the bench generates clk_core at %0.4f ns", period, CORE_PERIOD));
+        end
         case (test_name)
             "workload":     run_workload();
             "reset_core":   run_reset_core();
