@@ -135,11 +135,18 @@ module cp_correlator
         end
     end
 
+    // Each lane is written through a constant part-select. A variable one
+    // comes out of Yosys as a select from a negative base, which Verilator
+    // does not shift, so netlist simulations stored zeros in lanes 1 and 2.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_buffer <= '0;
-        end else if (sample_valid && lane != 2'd3) begin
-            write_buffer[16 * lane +: 16] <= {sample_i, sample_q};
+        end else if (sample_valid) begin
+            for (int slot = 0; slot < 3; slot++) begin
+                if (lane == 2'(slot)) begin
+                    write_buffer[16 * slot +: 16] <= {sample_i, sample_q};
+                end
+            end
         end
     end
 
