@@ -21,6 +21,8 @@ channel_place (1040x1560)   floorplan    -         -          -         -       
 channel_place (1240x1860)   placement    -3.065    -2,923.9   -0.60     n/m       n/m    638,188 um2 cells, 44.5%
 partition_views, before     top place.   -8.553    -97.1      n/m       n/m       n/m    top cells 393,725 um2
 partition_views, after      top place.   +0.428    0.0        -0.26     n/m       n/m    top cells 394,280 um2, 14.6%
+channel_reset_retiming      placement    +1.283    0.0        n/m       n/m       n/m    637,373 um2 cells, 44.4%
+cell_search on those views  top place.   +0.567    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
 ==========================  ===========  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less
