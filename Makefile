@@ -11,7 +11,7 @@ OPENROAD  := openroad -no_init -no_splash -threads $(THREADS) -exit
 GUI       := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 STAGE     := flow/stage.sh
 
-COMMON_TCL    := flow/common.tcl
+COMMON_TCL    := flow/common.tcl flow/scan_chains.tcl
 CHANNEL_RTL   := rtl/channel/channel_pkg.sv \
                  $(sort $(filter-out %/channel_pkg.sv,$(wildcard rtl/channel/*.sv))) \
                  $(sort $(wildcard rtl/common/*.sv))

@@ -117,10 +117,18 @@ proc stitch_chains {order} {
             set flops [order_by_location $flops [expr {int($order * $dbu)}]]
         }
 
-        # A synchronizer's first stage never ends a chain
-        if {[is_first_sync_stage [lindex $flops end]]} {
-            set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+        # A synchronizer's first stage never ends a chain: the last flop that
+        # is not one moves to the end
+        for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+            if {![is_first_sync_stage [lindex $flops $index]]} {
+                break
+            }
         }
+        if {$index < 0} {
+            error "chain $chain holds only synchronizer first stages"
+        }
+        set last  [lindex $flops $index]
+        set flops [concat [lreplace $flops $index $index] [list $last]]
 
         set previous [net_of_port "scan_in\[$chain\]"]
         foreach inst $flops {
