@@ -412,6 +412,12 @@ within its range to come nearest 17,000 cells per partition. If the
 design is still off the estimate, the estimate is corrected. Logic is
 never added or removed to reach a size.
 
+The first synthesis gave 35,153 cells per partition and 19,959 for the
+top's own logic, without buffers, at ``LANES`` = 2 (runs/sizing.rst).
+Most of the difference is the cyclic-prefix correlator's 32 complex sums
+of 30 bits. ``LANES`` therefore stays at 2, and the planned size is
+corrected to the measured one.
+
 5.2 Cycle budgets
 -----------------
 
@@ -544,6 +550,12 @@ partition measures about 1,079 um by 1,611 um. The outline is derived
 again from the measured area of the first placed netlist, with the
 growth that the clock tree and repair add.
 
+The first placed netlist had 609,400 um2 of cells after scan. With 15%
+growth for the clock tree and repair, 52% utilization needs 1.35 mm2 of
+rows besides the SRAMs and their halos. At 1:1.5 the partition outline is
+therefore 1,240.32 um by 1,860.60 um, on the placement grid. The placed
+partition measured 44.4% before the clock tree and repair.
+
 7.3 Partition bands
 -------------------
 
@@ -565,6 +577,11 @@ Middle logic   220           lag_correlator, pss_correlator
 North logic    about 170     clock_gates, output registers,
                              channel_control, north pins
 =============  ============  ==============================================
+
+With the outline of Section 7.2 derived again, the south band is 430 um,
+the middle band 280 um, the north band 91 um and the east strip 426 um,
+in proportion to the cell area of their units. The figures below are
+those of the first outline.
 
 The bands up to the 64x64 take 1,417.5 um of the 1,588 um core height,
 and the north band takes the remainder, of which 10 um is the 64x64's
@@ -591,8 +608,9 @@ Height     20 um strip for the ADC pins and the clk_adc tree,  2,498
            2048x64 row with halos 647 um, 20 um edge
 =========  ==================================================  =========
 
-The die is therefore about 4,480 um by 2,500 um. The channels between
-partitions are at most 40 um wide.
+The die is therefore about 4,480 um by 2,500 um on the first outline.
+With the partition derived again, the same parts give 5,121.60 um by
+2,727.48 um. The channels between partitions are at most 40 um wide.
 
 The top logic band lies along the partitions' north edges, with the
 energy capture registers of each channel above its partition. The four
