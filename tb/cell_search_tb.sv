@@ -851,9 +851,7 @@ module cell_search_tb;
     end
 
     always @(posedge rst_n) begin
-        rpt_clk_seen       = 1'b0;
-        first_rpt_rise     = -1;
-        reset_release_rise = core_rises;
+        rpt_clk_seen = 1'b0;
     end
 
     // ========================================================================
@@ -1391,7 +1389,11 @@ module cell_search_tb;
     // rpt_clk against clk_core after reset, after scan shift and after reset
     // again, each at another phase of the release, which the caller sets
     task automatic divider_release(output longint latency);
-        rst_n = 1'b1;
+        // The measurement restarts here, before rst_n rises: the loop below
+        // reads it before any block woken by that edge has run.
+        first_rpt_rise     = -1;
+        reset_release_rise = core_rises;
+        rst_n              = 1'b1;
         while (first_rpt_rise < 0) begin
             wait_rpt_rise();
         end
