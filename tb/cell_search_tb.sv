@@ -37,6 +37,11 @@ module cell_search_tb;
     // report
     localparam int REPORT_WORDS    = 29;
     localparam int PHASE_TOLERANCE = 8;
+    localparam int FIRST_CANDIDATE = 5;
+
+    // decision window, h_lag - 2 to h_lag + 11
+    localparam int WINDOW_BEFORE = 2;
+    localparam int WINDOW_SPAN   = 14;
 
     // bench limits
     localparam int     APB_WAIT_LIMIT = 200;
@@ -901,8 +906,8 @@ module cell_search_tb;
 
     task automatic resume_stream();
         #(START_WAIT_NS);
+        $display("%s: search started, sample zero is %0d, at %s", test_name, pause_index, now());
         pause_index = -1;
-        $display("%s: search started, sample zero is %0d, at %s", test_name, case_pause, now());
     endtask
 
     // full-rate samples from sample zero to the end of pass 2, with margin
@@ -1003,8 +1008,57 @@ module cell_search_tb;
         end
     endtask
 
+    // The decision of a report against its own candidates and long-lag
+    // peak: the largest candidate in the window around h_lag, else the
+    // largest of all and h_lag, with ties to the lower root and rank.
+    function automatic void check_decision(logic [31:0] words [REPORT_WORDS], string what, output bit agree);
+        longint      lag_index   = longint'(words[4][13:0]);
+        longint      window_low  = (lag_index >= WINDOW_BEFORE) ? lag_index - WINDOW_BEFORE
+                                                                : lag_index + HALF_FRAME - WINDOW_BEFORE;
+        bit          best_found  = 1'b0;
+        longint      best_energy = 0;
+        longint      best_index  = 0;
+        int          best_root   = 0;
+        longint      top_energy  = -1;
+        int          top_root    = 0;
+        int          root;
+        longint      coarse;
+
+        for (int candidate = 0; candidate < REPORT_WORDS - FIRST_CANDIDATE; candidate++) begin
+            logic [31:0] word     = words[FIRST_CANDIDATE + candidate];
+            longint      index    = longint'(word[29:16]);
+            longint      energy   = longint'(word[15:0]);
+            longint      distance = index - window_low;
+            if (word[31:30] !== 2'(candidate / 8)) begin
+                report_error($sformatf("%s: report word %0d carries root code %0d", what,
+                                       FIRST_CANDIDATE + candidate, word[31:30]));
+            end
+            if (((distance >= 0 && distance < WINDOW_SPAN) || distance < WINDOW_SPAN - HALF_FRAME)
+                && (!best_found || energy > best_energy)) begin
+                best_found  = 1'b1;
+                best_energy = energy;
+                best_index  = index;
+                best_root   = candidate / 8;
+            end
+            if (energy > top_energy) begin
+                top_energy = energy;
+                top_root   = candidate / 8;
+            end
+        end
+
+        agree  = best_found;
+        root   = best_found ? best_root : top_root;
+        coarse = best_found ? best_index : lag_index;
+        if (words[0][23:22] !== 2'(root) || words[0][21] !== agree || longint'(words[1][31:18]) != coarse) begin
+            report_error($sformatf("%s: root %0d, agree %0d, coarse %0d in the report; its candidates and h_lag %0d give %0d, %0d, %0d",
+                                   what, words[0][23:22], words[0][21], words[1][31:18], lag_index, root, agree, coarse));
+        end
+    endfunction
+
     task automatic check_finished_search(string what);
+        bit agree;
         compare_report(what);
+        check_decision(received_words, what, agree);
         check_status_after_report(what);
         expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), {what, ": HYPOTHESES"});
         check_report_registers(what);
@@ -1245,8 +1299,24 @@ module cell_search_tb;
     // sent since the last release of rst_adc_n, modulo the FIFO depth
     longint adc_release_sample = 0;
 
+    // a report that carries the flag and the configuration and nothing else
+    task automatic check_adc_reset_report(string what);
+        logic [31:0] header = received_words[0];
+        if (header[31:24] !== 8'hA5 || header[23:20] !== 4'h0 || header[18] !== 1'b1
+            || header[9:6] !== 4'(case_channel_enable) || header[5:3] !== 3'(case_half_frames - 1)) begin
+            report_error($sformatf("%s: header 0x%08h, expected sync A5, no decision, adc_reset, enable %h, N-1 %0d",
+                                   what, header, case_channel_enable, case_half_frames - 1));
+        end
+        for (int word = 1; word < REPORT_WORDS; word++) begin
+            if (received_words[word] !== 32'h0) begin
+                report_error($sformatf("%s: report word %0d is 0x%08h, expected 0", what, word, received_words[word]));
+            end
+        end
+        check_status_after_report(what);
+        check_report_registers(what);
+    endtask
+
     task automatic abort_by_adc_reset(int pointer_phase, longint release_sample);
-        logic [31:0] header;
         logic [31:0] value;
         longint      reset_sample;
         int          reports = reports_received;
@@ -1274,21 +1344,60 @@ module cell_search_tb;
         rst_adc_n          = 1'b1;
         adc_release_sample = sample_count;
 
-        // a report that carries the flag and nothing else
         wait_report(reports + 1, 20000, "report after rst_adc_n");
-        header = received_words[0];
-        if (header[31:24] !== 8'hA5 || header[18] !== 1'b1 || header[9:6] !== 4'(case_channel_enable)
-            || header[5:3] !== 3'(case_half_frames - 1)) begin
-            report_error($sformatf("header 0x%08h after rst_adc_n: expected sync A5, adc_reset, enable %h, N-1 %0d",
-                                   header, case_channel_enable, case_half_frames - 1));
+        check_adc_reset_report("search ended by rst_adc_n");
+    endtask
+
+    // A search with lag_shift 31, whose long-lag metrics are all 0, so that
+    // the window lies at h_lag = 0. Sample zero puts the cell half a frame
+    // from it, so the decision takes the largest candidate of all. REPORT
+    // shows the decision during the pass, and rst_adc_n then clears it.
+    task automatic decision_outside_window();
+        logic [31:0] words [REPORT_WORDS];
+        logic [31:0] status;
+        longint      coarse  = longint'(expected_words[1][31:18]);
+        longint      zero    = sample_count + 64;
+        longint      target  = case_pause + 16 * ((coarse + HALF_FRAME / 2) % HALF_FRAME);
+        int          reports = reports_received;
+        bit          agree;
+
+        zero = zero + ((target - zero) % HALF_FRAME_FULL + HALF_FRAME_FULL) % HALF_FRAME_FULL;
+        set_watchdog(zero - sample_count + search_samples(case_half_frames));
+        apb_write(ADDRESS_CONFIG, case_config() | 32'h001F_0000);
+        pause_index = zero;
+        wait_sample(zero);
+        wait_for(ADC_RISE);
+        wait_for(ADC_RISE);
+        start_search();
+        resume_stream();
+
+        // within pass 1, the decision taken
+        wait_sample(zero + 16 * (HISTORY + HALF_FRAME * case_half_frames + 2 * TAPS + 600));
+        apb_read(ADDRESS_STATUS, status);
+        if (status[1:0] !== 2'b01) begin
+            report_error($sformatf("STATUS 0x%08h in pass 1 with lag_shift 31, expected busy and not done", status));
         end
-        for (int word = 1; word < REPORT_WORDS; word++) begin
-            if (received_words[word] !== 32'h0) begin
-                report_error($sformatf("report word %0d is 0x%08h after rst_adc_n, expected 0", word, received_words[word]));
-            end
+        for (int word = 0; word < REPORT_WORDS; word++) begin
+            apb_read(ADDRESS_REPORT + 12'(4 * word), words[word]);
         end
-        check_status_after_report("search ended by rst_adc_n");
-        check_report_registers("search ended by rst_adc_n");
+        $display("%s: lag_shift 31, sample zero %0d: REPORT in pass 1 header %08h timing %08h lag %08h", test_name,
+                 zero, words[0], words[1], words[4]);
+        if (words[4] !== 32'h0) begin
+            report_error($sformatf("REPORT[4] is 0x%08h with lag_shift 31, expected no long-lag peak", words[4]));
+        end
+        check_decision(words, "REPORT in pass 1 with lag_shift 31", agree);
+        if (agree) begin
+            report_error("a candidate lies in the window at h_lag = 0, so the run does not test the decision without one");
+        end
+
+        // rst_adc_n after the decision
+        wait_for(ADC_FALL);
+        rst_adc_n = 1'b0;
+        repeat (12) wait_for(ADC_RISE);
+        #(ADC_PERIOD / 3.0);
+        rst_adc_n = 1'b1;
+        wait_report(reports + 1, 20000, "report after rst_adc_n in pass 1");
+        check_adc_reset_report("search ended by rst_adc_n in pass 1");
     endtask
 
     task automatic run_reset_adc();
@@ -1316,6 +1425,7 @@ module cell_search_tb;
         wait_report(3, search_samples(case_half_frames), "search after rst_adc_n");
         check_finished_search("search after rst_adc_n");
         check_quiet("after the search that followed rst_adc_n");
+        decision_outside_window();
         finish_run();
     endtask
 
