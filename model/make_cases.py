@@ -45,7 +45,10 @@ CASES = {
                       half_frames=1, s_pause=1000),
     "fullscale8": dict(root=29, tau=11111, eps="0", paths=[(0, 16)], gains=[21, 21, 21, 21],
                        noise_seed=1007, noise_amp=0, case_seed=2007, half_frames=8, s_pause=500),
-    "backpressure": dict(root=29, tau=61237, eps="0.3", paths=[(0, 16)], gains=[16, 12, 14, 10],
+    # The offset puts the pass-2 peak's real part just below zero and the
+    # last offset's above it, so the peak's sign, not another offset's,
+    # must reach the phase.
+    "backpressure": dict(root=29, tau=61237, eps="0.2495", paths=[(0, 16)], gains=[16, 12, 14, 10],
                          noise_seed=1001, noise_amp=600, case_seed=2001, half_frames=1, s_pause=2000),
 }
 
