@@ -1,0 +1,82 @@
+.. ============================================================================
+.. mutants_top.rst - mutant analysis of the top level and its survivors
+.. ============================================================================
+
+==========================
+Mutant Analysis, Top Level
+==========================
+
+1. Baseline
+===========
+
+The first run, ``signoff run signoff/cell_search.toml --only mutants``,
+stopped before drawing mutants::
+
+    error run: with no mutant on, run test=workload of cell_search_tb does
+    not pass on the RTL as Yosys reads it: ... report word 2 is 0x0df1b37e,
+    expected 0x0df1b32f
+
+The cause was ``cp_correlator``'s write of a sample into its lane through
+a variable part-select. Yosys wrote it as a select from a negative base,
+which Verilator does not shift, so lanes 1 and 2 of every SRAM word held
+zeros in the netlist simulation and the prefix sums came from about half
+the products. The lanes are now written through constant part-selects
+(commit 01f3996), and the RTL and its Yosys reading agree on every run.
+
+2. Result
+=========
+
+The second run passed its bars in 2,419 s with 4 cores::
+
+    PASS  mutants      2 of 2 items passed, 2419 s
+
+Eight mutants survived, four of the 30 drawn over all modules and four of
+the 20 in control logic. Each was followed up as in the following table.
+
+======  ==============================================  =============================================
+Mutant  Change                                          Outcome
+======  ==============================================  =============================================
+7       peak_sorter.sv:265, a ring's valid bit stuck    No output can change. Every insertion enters
+        at 1 in the candidate scan                      the three rings together, so the mutant only
+                                                        reads root 0's valid bit while root 1 is
+                                                        scanned, and a scan follows hypothesis 9,599,
+                                                        when every ring is full.
+23      adc_start_sync.sv:62, ``div2_ready`` stuck at 1  Still a survivor. It moves sample zero by a few
+                                                        samples for a START in the 100 ns after
+                                                        ``rst_adc_n`` is released, or sends a false
+                                                        ``adc_start`` after a short ``rst_adc_n`` with no
+                                                        search running. The bench pauses the ADC
+                                                        stream around START, and the specification
+                                                        gives no START-to-sample-zero latency to test.
+24      clock_gate.sv:12, test enable inverted on       Still a survivor. Channel 2's ``clk_div2`` logic
+        channel 2's ``clk_div2`` gate                   then runs at the ``clk_core`` rate. Its inputs
+                                                        hold for two or more core cycles and
+                                                        ``lag_valid`` keeps a fixed parity against the
+                                                        top's ``clk_div2``, so every run captures every
+                                                        metric. Not proved unobservable.
+28      lag_combiner.sv:38, ``capture_metric`` not      No output can change. The captured metric is
+        reset                                           summed only after a capture, which reloads it.
+92      cic_decimator.sv:209, ``cic_valid`` not reset   No output can change with ``test_mode`` low.
+                                                        On the first edge out of reset it loads the
+                                                        decimation phase's bit, which is still 0.
+94      cp_combiner.sv:237, the update condition of     Caught (commit e2aaab0). The case
+        ``best_negative_real`` inverted                 ``backpressure`` now runs at 0.2495
+                                                        subcarrier, where the pass-2 peak's real part
+                                                        is just below zero and the last offset's
+                                                        above it; the mutant reports phase 0xc015
+                                                        against 0xbfeb.
+95      cic_decimator.sv:186, the second comb's delay   No output can change. The first comb changes
+        loaded on every cycle                           only one edge before each decimation point,
+                                                        and two decimation points are never on
+                                                        adjacent edges.
+96      peak_sorter.sv:314, ``overall_energy`` never    Caught (commit 1ee9640). The run
+        loaded                                          ``reset_adc`` adds a search whose long-lag
+                                                        window holds no candidate, and the bench
+                                                        checks every report's decision against its own
+                                                        candidates and long-lag peak.
+======  ==============================================  =============================================
+
+The analysis of mutants 7, 28, 92 and 95 was done by reading the RTL and
+the mutated netlist; no formal proof was run. The mutant run has not been
+repeated since the two new tests, so its survivor count stands at eight
+until the next run.
