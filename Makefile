@@ -125,8 +125,8 @@ test-units:
 	tests/units/run_all.sh 4
 
 test-bench:
-	signoff run signoff/cell_search.toml --only lock,design,bench -j 6 --out build/signoff-bench-top
-	signoff run signoff/channel.toml --only lock,design,bench -j 6 --out build/signoff-bench-channel
+	signoff run signoff/cell_search.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench-top
+	signoff run signoff/channel.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench-channel
 
 test-flow:
 	$(MAKE) channel-place
