@@ -20,7 +20,7 @@ CHANNEL_VIEWS := build/channel/abstract
 
 .PHONY: all channel cell_search
 all: channel cell_search
-channel: channel-place
+channel: channel-final
 cell_search: cell_search-place
 
 # ============================================================================
@@ -87,15 +87,76 @@ $(eval $(call physical_stages,cell_search,$(CHANNEL_VIEWS)/channel.lef $(foreach
 cell_search-floorplan: channel-views
 
 # ============================================================================
-# Views of the placed partition, one session for each corner
+# Partition from placement to GDS
+# ============================================================================
+
+ROUTE_TCL_channel := $(LEVEL_TCL_channel) flow/routing.tcl flow/channel/routing_settings.tcl
+CHANNEL_FINAL     := build/channel/final/channel
+
+.PHONY: channel-cts channel-repair channel-grt channel-route channel-fill channel-final channel-gds \
+        channel-route-timing channel-route-image
+
+channel-cts: channel-place
+	FLOW_LEVEL=channel $(STAGE) build/channel/cts.odb build/channel/place.odb $(ROUTE_TCL_channel) \
+	    flow/cts.tcl -- $(OPENROAD) flow/cts.tcl
+
+# One mode and corner a session, in the order of the settings' repair_steps
+channel-repair: channel-cts
+	FLOW_LEVEL=channel FLOW_MODE=func FLOW_CORNER=slow $(STAGE) build/channel/repair_func_slow.odb \
+	    build/channel/cts.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=channel FLOW_MODE=func FLOW_CORNER=fast $(STAGE) build/channel/repair_func_fast.odb \
+	    build/channel/repair_func_slow.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=channel FLOW_MODE=shift FLOW_CORNER=slow $(STAGE) build/channel/repair_shift_slow.odb \
+	    build/channel/repair_func_fast.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=channel FLOW_MODE=shift FLOW_CORNER=fast $(STAGE) build/channel/repair.odb \
+	    build/channel/repair_shift_slow.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+
+channel-grt: channel-repair
+	FLOW_LEVEL=channel $(STAGE) build/channel/grt.odb build/channel/repair.odb $(ROUTE_TCL_channel) \
+	    flow/global_route.tcl -- $(OPENROAD) flow/global_route.tcl
+
+channel-route: channel-grt
+	FLOW_LEVEL=channel $(STAGE) build/channel/route.odb build/channel/grt.odb $(ROUTE_TCL_channel) \
+	    flow/detail_route.tcl -- $(OPENROAD) flow/detail_route.tcl
+
+channel-fill: channel-route
+	FLOW_LEVEL=channel $(STAGE) build/channel/fill.odb build/channel/route.odb $(ROUTE_TCL_channel) \
+	    flow/fill.tcl -- $(OPENROAD) flow/fill.tcl
+
+channel-final: channel-fill
+	FLOW_LEVEL=channel $(STAGE) $(CHANNEL_FINAL).odb build/channel/fill.odb $(ROUTE_TCL_channel) \
+	    flow/final.tcl -- $(OPENROAD) flow/final.tcl
+	$(MAKE) channel-gds channel-route-timing channel-route-image
+
+channel-gds:
+	$(STAGE) $(CHANNEL_FINAL).gds $(CHANNEL_FINAL).def flow/gds.sh flow/channel/settings.tcl \
+	    -- flow/gds.sh channel
+
+# Extracted timing of the final database, one corner a session
+channel-route-timing:
+	for corner in slow typ fast; do \
+	    FLOW_LEVEL=channel FLOW_STAGE=final/channel FLOW_CORNER=$$corner $(STAGE) \
+	        build/channel/channel_$${corner}_setup.txt $(CHANNEL_FINAL).odb $(ROUTE_TCL_channel) \
+	        flow/stage_timing.tcl -- $(OPENROAD) flow/stage_timing.tcl || exit 1; \
+	done
+
+channel-route-image:
+	FLOW_LEVEL=channel FLOW_STAGE=final/channel $(STAGE) build/channel/final/channel.png $(CHANNEL_FINAL).odb \
+	    flow/image.tcl -- $(GUI) flow/image.tcl
+
+# ============================================================================
+# Views of the partition, one session for each corner
 # ============================================================================
 
 .PHONY: channel-views
 
+# From the routed partition once it exists, else from the placed one
+CHANNEL_VIEW_SOURCE = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel/place.odb)
+
 channel-views: channel-place
 	for corner in slow typ fast; do \
 	    FLOW_LEVEL=channel FLOW_CORNER=$$corner $(STAGE) $(CHANNEL_VIEWS)/channel_$$corner.lib \
-	        build/channel/place.odb $(LEVEL_TCL_channel) flow/views.tcl -- $(OPENROAD) flow/views.tcl || exit 1; \
+	        $(CHANNEL_VIEW_SOURCE) $(LEVEL_TCL_channel) flow/views.tcl -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
 # ============================================================================

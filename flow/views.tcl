@@ -7,7 +7,15 @@ source [file join [file dirname [info script]] common.tcl]
 # One corner a session: with several loaded, every view takes the slow
 # corner's clock-to-output and hides hold misses at the top
 set corner $::env(FLOW_CORNER)
-load_stage place $corner
+
+# The routed partition once it exists, else the placed one
+set routed [file exists $build_dir/final/$design_name.odb]
+if {$routed} {
+    load_stage final/$design_name $corner
+    set ::clock_tree_built 1
+} else {
+    load_stage place $corner
+}
 
 # The top's own tree drives the clock ports, so their driver stays out of
 # every arc of the model: the SDC is read with its driving cell kept off the
@@ -26,16 +34,24 @@ read_sdc_strict $project_dir/$sdc_file(func)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_parasitics_model
-estimate_parasitics -placement
 
 # The placed partition has no clock tree yet. A tree built here and not kept
 # gives the views a latency near the routed partition's; its leaves take at
 # most 8 sinks, the kit's fanout limit.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -distance_between_buffers 100
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    file mkdir $build_dir/abstract
+    write_spef $build_dir/abstract/${design_name}_$corner.spef
+    read_spef $build_dir/abstract/${design_name}_$corner.spef
+} else {
+    estimate_parasitics -placement
+    clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+        -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+        -distance_between_buffers 100
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 # Partition ports are budgeted at one clk_core period whatever their clock,
 # and a timing model keeps only clocks defined on ports, so the divided

@@ -10,8 +10,10 @@ Each run of the flow that decided something is listed below with its
 figures. Timing is setup at the slow corner (1.08 V, 125 C) in mode
 ``func`` with 5% derates and the SDC's uncertainty, placement parasitics
 and ideal clocks; hold is the worst hold slack under the same conditions,
-before any hold repair. No run has reached global routing or DRC yet, so
-overflow and DRC count are not measured.
+before any hold repair. From the clock tree on (channel_route) clocks are
+propagated, hold is after repair at the corner named, and parasitics are
+those of the stage: placement estimates, global route, or extraction read
+back as SPEF. DRC is the detailed router's count of markers.
 
 ==========================  ===========  ========  =========  ========  ========  =====  ==========================
 Run                         Stage        WNS ns    TNS ns     Hold ns   Overflow  DRC    Area
@@ -23,9 +25,15 @@ partition_views, before     top place.   -8.553    -97.1      n/m       n/m     
 partition_views, after      top place.   +0.428    0.0        -0.26     n/m       n/m    top cells 394,280 um2, 14.6%
 channel_reset_retiming      placement    +1.283    0.0        n/m       n/m       n/m    637,373 um2 cells, 44.4%
 cell_search on those views  top place.   +0.567    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
+channel_route, first        global route n/m       n/m        n/m       661       n/m    north band over window SRAM full
+channel_route               repair       +0.853    0.0        +0.124 s  n/m       n/m    1,517,845 um2 with SRAMs, 68%
+channel_route               global route +0.746    0.0        +0.079 s  0         n/m    1,520,861 um2 with SRAMs, 68%
+channel_route               extracted    +0.909    0.0        +0.054 f  0         0      714,988 um2 cells, 49.8%
 ==========================  ===========  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less
-macro area. The channel's setup misses at placement are all reset
+macro area. s and f: hold at the slow or fast corner. The first global
+route's overflow is after 5 iterations, on the edges over the 64x64 SRAM
+(channel_route.rst). The channel's setup misses at placement are all reset
 recovery paths from ``rst_div4_n``, ``rst_core_n`` and ``rst_div2_n``
 (channel_place.rst).

@@ -77,6 +77,22 @@ if {$east_strip < $east_strip_min} {
 }
 puts [format "north band %.1f um, east strip %.1f um" $north_band $east_strip]
 
+# ----------------------------------------------------------------------------
+# North band over the macro column
+# ----------------------------------------------------------------------------
+
+# No vertical layer crosses an SRAM, so a cell over the top macro reaches
+# the logic below it only around the column's east end; the first global
+# route overflowed over the 64x64 SRAM. The band over the column holds no
+# cells, and its logic sits in the east strip.
+set north_block_east [expr {$widest + $sram_halo}]
+set north_block_south [expr {$y + $sram_halo}]
+odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $core_west] [ord::microns_to_dbu $north_block_south] \
+    [ord::microns_to_dbu $north_block_east] [ord::microns_to_dbu $core_north]
+puts [format "no cells over the macro column: x %.2f to %.2f, y %.2f to %.2f" \
+    $core_west $north_block_east $north_block_south $core_north]
+
 # One tie cell for each constant load; the placer finds their places
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI

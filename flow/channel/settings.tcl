@@ -62,6 +62,21 @@ set pin_regions {
     bottom:*  {clk_adc rst_adc_n adc_start adc_i* adc_q* adc_valid}
     top:*     {*}
 }
+
+# North pins only over the east strip: no vertical layer crosses an SRAM,
+# so a pin over the macro column reaches its logic only around the column
+proc level_pin_regions {} {
+    global pin_regions sram_halo
+    set block     [ord::get_db_block]
+    set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set east      0.0
+    foreach inst [macro_instances] {
+        set east [expr {max($east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+    }
+    set regions [lrange $pin_regions 0 1]
+    lappend regions [format "top:%.2f-%.2f" [expr {$east + $sram_halo}] $die_width] {*}
+    return $regions
+}
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set pin_corner_avoidance  20.0

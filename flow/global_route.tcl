@@ -1,0 +1,46 @@
+# ============================================================================
+# global_route.tcl - global routing, antenna repair and routed timing
+# ============================================================================
+
+source [file join [file dirname [info script]] routing.tcl]
+
+# Slow corner: routing needs none, and the report is setup's
+load_routed_stage repair slow
+set_route_adjustments
+
+# ----------------------------------------------------------------------------
+# Diodes at the ports
+# ----------------------------------------------------------------------------
+
+protect_input_ports
+detailed_placement
+check_placement -verbose
+connect_supplies
+require_supplies_connected
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Each diode goes beside the gate that it protects; the changed nets are
+# routed again incrementally
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+require_supplies_connected
+check_antennas -report_file $build_dir/grt_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage grt
+write_db $build_dir/grt.odb

@@ -1,0 +1,189 @@
+# ============================================================================
+# routing.tcl - procedures of the stages from clock tree to final
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $project_dir/flow/$level/routing_settings.tcl
+
+# ----------------------------------------------------------------------------
+# Layers and parasitics
+# ----------------------------------------------------------------------------
+
+proc set_stage_routing {} {
+    global signal_layers
+    set_routing_layers -signal [join $signal_layers -]
+}
+
+# Global-route capacity kept free on each layer for the detailed router
+proc set_route_adjustments {} {
+    global layer_adjustments
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Loads a stage at the given corners with a mode's SDC read again after the
+# tree, so that port budgets count from the built tree's mean arrival
+proc load_routed_stage {stage corners {mode func}} {
+    global project_dir sdc_file
+    load_stage $stage $corners
+    set ::clock_tree_built 1
+    read_sdc_strict $project_dir/$sdc_file($mode)
+    set_parasitics_model
+    set_stage_routing
+    set_level_dont_use
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells that repair and the tree builder leave alone: the clock gates,
+# which only the RTL places, and the platform's list
+proc set_level_dont_use {} {
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# A buffer at every port but the clocks, which the tree already buffers.
+# buffer_ports skips inputs under case analysis, so those get theirs from
+# insert_buffer.
+proc buffer_ports_all {} {
+    global port_buffer
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+    foreach port [get_ports -filter "direction == input"] {
+        set net [[ord::get_db_block] findNet [get_name $port]]
+        if {$net eq "NULL"} {
+            set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+            set net [$bterm getNet]
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} continue
+        if {[sta::is_clock_src [sta::get_port_pin_error port $port]]} continue
+        set label [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+            -buffer_name input_$label -net_name ${label}_buffered
+    }
+}
+
+# Diodes beside each input port's buffer: a wire of the top that reaches a
+# port joins a gate inside, which the top's abstract of the partition cannot
+# show; each diode is placed and joined to its net
+proc protect_input_ports {} {
+    global antenna_diode
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set diode [odb::dbInst_create $block $master antenna_port_$count]
+            lassign [$load getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr count
+            break
+        }
+    }
+    puts "antenna diodes at input ports: $count"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Clock arrival at every register and macro clock pin, midway between early
+# and late, the way the port budgets count it; one line a clock and corner,
+# and one for the balanced clocks together
+proc report_clock_arrivals {file {group {}}} {
+    set all [::clock_arrival::latencies {}]
+    set out [open $file w]
+    puts $out [format "%-28s %-6s %6s %9s %9s %9s %9s" clock corner sinks min_ns mean_ns max_ns spread_ns]
+    set group_times [dict create]
+    foreach clock [lsort [dict keys $all]] {
+        set times [dict create]
+        dict for {pin corners} [dict get $all $clock] {
+            dict for {corner time} $corners {
+                dict lappend times $corner [sta::time_sta_ui $time]
+                if {$clock in $group} {
+                    dict lappend group_times $corner [sta::time_sta_ui $time]
+                }
+            }
+        }
+        dict for {corner values} $times {
+            puts $out [arrival_line $clock $corner $values]
+        }
+    }
+    dict for {corner values} $group_times {
+        puts $out [arrival_line [join $group +] $corner $values]
+    }
+    close $out
+}
+
+proc arrival_line {clock corner values} {
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [format "%-28s %-6s %6d %9.3f %9.3f %9.3f %9.3f" $clock $corner \
+        [llength $values] $low $mean $high [expr {$high - $low}]]
+}
+
+# Worst and total negative slack of every clock for setup (max) or hold
+# (min), written to a file
+proc report_clock_slack_of {file side} {
+    set out [open $file w]
+    puts $out [format "%-10s %10s %10s %8s" clock worst_ns total_ns failing]
+    set names {}
+    foreach clock [all_clocks] {
+        lappend names [get_name $clock]
+    }
+    foreach clock [lsort $names] {
+        set worst 1e9
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -to [get_clocks $clock] -path_delay $side \
+                          -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+            set slack [get_property $path slack]
+            if {$slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        if {$worst == 1e9} {
+            puts $out [format "%-10s %10s %10s %8s" $clock - - 0]
+        } else {
+            puts $out [format "%-10s %10.3f %10.3f %8d" $clock $worst $total $failing]
+        }
+    }
+    close $out
+}
+
+proc print_file {file} {
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
+}
+
+# Setup and hold of every clock, electrical misses and the worst paths of a
+# stage, each into build_dir/STAGE_*.txt and the log
+proc report_stage {stage} {
+    global build_dir balanced_clocks
+    report_clock_arrivals $build_dir/${stage}_clock_arrivals.txt $balanced_clocks
+    report_clock_slack_of $build_dir/${stage}_setup.txt max
+    report_clock_slack_of $build_dir/${stage}_hold.txt min
+    foreach part {clock_arrivals setup hold} {
+        puts "$stage $part"
+        print_file $build_dir/${stage}_$part.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+        -digits 3 > $build_dir/${stage}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $build_dir/${stage}_paths.txt
+    report_design_area
+}

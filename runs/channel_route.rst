@@ -1,0 +1,279 @@
+.. ============================================================================
+.. channel_route.rst - partition from placement to routed GDS
+.. ============================================================================
+
+==========================
+Partition Routing to GDS
+==========================
+
+1. Stages
+=========
+
+``make channel-final`` carries ``channel`` on from ``place.odb``. Each
+stage is an OpenROAD session on 8 threads that reads the database of the
+stage before and writes its own, with a content-hash stamp
+(``flow/stage.sh``):
+
+==============  ============================  ===========================================
+Stage           Script                        Database
+==============  ============================  ===========================================
+clock tree      flow/cts.tcl                  build/channel/cts.odb
+repair          flow/repair.tcl (4 sessions)  repair_func_slow, repair_func_fast,
+                                              repair_shift_slow, repair.odb
+global route    flow/global_route.tcl         grt.odb
+detailed route  flow/detail_route.tcl         route.odb
+fill            flow/fill.tcl                 fill.odb
+final           flow/final.tcl, flow/gds.sh   final/channel.odb, .def, .v, .gds
+timing          flow/stage_timing.tcl         channel_CORNER_*.txt, one corner a session
+==============  ============================  ===========================================
+
+Settings are in flow/channel/routing_settings.tcl and procedures in
+flow/routing.tcl. ``flow/views.tcl`` reads ``final/channel.odb`` with
+extracted parasitics once it exists.
+
+2. Clock trees
+==============
+
+The gate set is moved under the ``clk_core`` pin and fixed (18 to 35 um
+from it). The tree builder runs with ``clk_div2`` and ``clk_div4`` taken
+off: with the generated clocks in place it found no path to their sinks
+(``CTS-0179`` on every ``clk_div4`` flop) and put 22 delay buffers ahead
+of the ``clk_div4`` gate instead of the other two, which left the
+``clk_div4`` registers at 4.9 ns and ``clk_core``'s at 1.9 ns. With
+``clk_core`` passing the gates, its latency balancer pads the ``clk_core``
+and ``clk_div2`` gates to the ``clk_div4`` tree::
+
+    [INFO CTS-0036]  inserted 38 delay buffers
+
+Leaves take at most 8 sinks, and buffers stand 200 um apart (100 um gave
+2.46 ns against 2.36 ns of mean insertion).
+
+Each gate (``sg13g2_slgcp_1``) then drives one ``sg13g2_buf_16`` beside
+it. Without it the ``clk_div4`` gate drove 0.197 pF of wire at global
+route, 0.93 ns with a slew of 1.24 ns where placement estimates had
+0.41 ns, and its tree came 0.43 ns after the other two (0.65 ns of skew
+among the three). Inserted before the tree, such a buffer makes the
+builder skip the net (``CTS-0105``), so it is added after.
+
+In scan shift ``test_clk`` drives the ``clk_adc`` tree too. Its
+registers arrived at 0.68 ns against the test clock's mean of 2.11 ns,
+which failed sign-off's port skew (1.43 ns, at most 1.2) and gave hold
+misses of up to 0.99 ns from the ``clk_adc`` registers into the
+``clk_div4`` synchronizers. Nine buffers at its root now bring its mean
+to 1.49 ns::
+
+    clk_adc: 9 root buffers, mean arrival 1.490 ns against 2.251 ns
+
+Clock arrival at register and macro clock pins, slow corner, midway
+between early and late (``report_clock_arrivals``):
+
+==============================  ======  ======  ======  ======
+Trees (slow corner)             Min ns  Mean    Max     Spread
+==============================  ======  ======  ======  ======
+three trees, placement          2.109   2.263   2.443   0.334
+three trees, global route       2.160   2.429   2.624   0.464
+three trees, extracted          2.055   2.215   2.349   0.295
+clk_adc, extracted              1.468   1.475   1.481   0.013
+==============================  ======  ======  ======  ======
+
+Extracted, by tree (slow corner): ``clk_core`` 2.149 to 2.349 ns,
+``clk_div2`` 2.055 to 2.243 ns, ``clk_div4`` 2.071 to 2.309 ns. At the
+fast corner the three trees span 0.935 to 1.142 ns.
+
+The specification's partition share (Section 8) is 2.0 ns of insertion
+and 0.3 ns of skew. Skew is met once extracted (0.295 ns); insertion is
+missed by 0.35 ns (Section 8 below).
+
+3. Repair
+=========
+
+One mode and corner a session, since a session with several corners
+gives a divided clock the slow corner's latency up to its gate at the
+fast corner too (``clk_div2`` at 1.42 ns against ``clk_core``'s 1.05
+ns, 1.01 ns in a fast session alone). The SDC is read again with
+``::clock_tree_built`` set. Order: ``func`` slow (ports buffered,
+``repair_design`` with 40% capacitance and 20% slew margin, setup, hold),
+``func`` fast (hold), ``shift`` slow and fast (hold). In ``func``,
+``scan_en`` is left free so that shift paths get hold repair on their
+functional clocks. The hold margin is 0.12 ns: with 0.05 ns the window
+SRAM's ``A_BM`` inputs missed hold by up to 0.077 ns at sign-off (their
+hold time is 1.0 ns at the slow corner)::
+
+    [INFO RSZ-0038] Inserted 979 buffers in 36 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 197 hold buffers.      (func, slow)
+    [INFO RSZ-0032] Inserted 147 hold buffers.      (func, fast)
+    [INFO RSZ-0032] Inserted 6 hold buffers.        (shift, slow)
+
+Most of the 979 buffers are the ``scan_en`` tree, which the placement
+stage left unbuffered under case analysis.
+
+4. Global route
+===============
+
+Layer adjustments of 0.65 on Metal2, 0.50 on Metal3 and 0.15 on Metal4
+and Metal5, tracks at 0.48 and 0.42 um, signals on Metal2 to Metal5.
+
+The first global route did not converge: after 50 extra iterations it
+started again with a clock net's non-default rule dropped (``GRT-0273``).
+A run with 5 iterations gave 661 of overflow, 623 of it on vertical
+edges of zero capacity over the 64x64 window SRAM (y 1,700 to 1,780 um),
+on nets of ``u_pss_correlator`` and ``u_lag_correlator``. No vertical
+routing layer crosses an SRAM, and placement had put 1,664 cells (989 of
+``u_pss_correlator``) in the north band above it, joined to the middle
+band below. Limiting clock nets to Metal4 and Metal5 had been tried
+first and did not change it.
+
+The floorplan now keeps the north band over the macro column free of
+cells (a placement blockage in ``flow/channel/floorplan.tcl``) and puts
+the north pins over the east strip only (``level_pin_regions`` in
+``flow/channel/settings.tcl``)::
+
+    no cells over the macro column: x 10.08 to 804.98, y 1782.92 to 1848.42
+
+Placement setup stayed near where it was (``clk_core`` +1.317 ns against
++1.283 ns, with a ``cp_correlator`` change of the RTL in between). Global
+route then ended without overflow in 26 s::
+
+    Metal2          120700         73654           61.02%             0 /  0 /  0
+    Metal3          231099         99353           42.99%             0 /  0 /  0
+    Metal4          293178         89461           30.51%             0 /  0 /  0
+    Metal5          387994         27381            7.06%             0 /  0 /  0
+    Total          1032971        289849           28.06%             0 /  0 /  0
+
+Antenna repair inserted 17 jumpers and 88 diodes in three rounds, and
+``check_antennas`` found 0 violations. An ``sg13g2_antennanp`` stands
+beside each input port's buffer, for the wire of the top that reaches
+the pin.
+
+5. Detailed route, fill and GDS
+===============================
+
+Detailed routing ended clean after four passes, and three rounds of
+diodes and rerouting followed (21, 2 and 0 nets left; one round had left
+two nets open in an earlier run, which sign-off failed)::
+
+    [INFO DRT-0195] Start 4th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 21 net violations.
+    [INFO GRT-0015] Inserted 34 diodes.
+    [INFO ANT-0002] Found 2 net violations.
+    [INFO GRT-0015] Inserted 2 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+Wire length is 2,111,104 um (Metal2 586,068, Metal3 709,597, Metal4
+625,044, Metal5 190,393) with 310,542 vias. Fill is ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` only::
+
+    [INFO DPL-0001] Placed 172753 filler instances.
+
+``flow/gds.sh`` writes a layer technology with the LEFs relative to the
+DEF's folder and merges the cells' and the SRAMs' GDS with the flow's
+``def2stream.py`` (the SRAMs' empty bit-cell masters allowed as the
+platform lists them)::
+
+    [INFO] No orphan cells in the final layout
+
+43,523 cells without fill (224 diodes, 466 delay cells, 1,153 clock
+buffers), 714,988 um2, on a core of 2,241,532 um2 with 806,069 um2 of
+SRAMs: 67.9% of the core, 49.8% of the core less the SRAMs. The whole
+run from the clock tree to the GDS and the three corners' timing took
+37.6 minutes, of which detailed routing took about 28.
+
+6. Timing
+=========
+
+Setup and hold slack of each clock (``func``, ns), one corner a session,
+parasitics extracted and read back as SPEF (``flow/stage_timing.tcl``).
+Worst hold is the least of the clocks; no endpoint fails:
+
+=================  ========  ========  ========  ========  ========
+Stage and corner   clk_core  clk_div2  clk_div4  clk_adc   Hold
+=================  ========  ========  ========  ========  ========
+placement, slow    +1.317    +2.591    +1.476    +13.267   -
+repair, slow       +0.853    +2.089    +0.968    +12.996   +0.124
+global route, slow +0.746    +1.408    +1.234    +12.895   +0.079
+extracted, slow    +0.909    +1.324    +0.991    +13.067   +0.094
+extracted, typ     +1.803    +2.028    +1.694    +13.893   +0.084
+extracted, fast    +2.306    +2.414    +2.039    +14.381   +0.054
+=================  ========  ========  ========  ========  ========
+
+Placement is ideal clocks; the rest have the tree propagated. The worst
+``clk_core`` path at the slow corner is the gating check of
+``div4_enable`` at the ``clk_div4`` gate: the port's budget counts from
+the registers' mean arrival (2.2 ns), and the gate is clocked at 0.9 ns,
+ahead of the tree. The worst ``clk_div4`` path is ``rst_div4_n`` into
+its retiming register (recovery). The fast corner's hold repair ran with
+``shift`` too (``test_clk`` hold +0.121 ns after it, placement
+parasitics).
+
+An earlier reading of the same database gave hold misses of up to
+0.84 ns: ``extract_parasitics`` alone leaves the timer without the
+parasitics (every net showed pin capacitance only, and ``clk_adc``'s 477
+registers one arrival). ``flow/stage_timing.tcl`` and ``flow/views.tcl``
+now write the SPEF and read it back.
+
+7. Sign-off
+===========
+
+A first run of ``signoff run signoff/channel.toml --only timing,layout``
+on an earlier routed database (hold margin 0.05 ns, no ``shift`` repair,
+no ``clk_adc`` root buffers, one antenna round) failed ``antenna`` (2
+nets), ``electrical`` (the 2048x64 SRAM's ``A_DOUT[51]`` at 90.6 fF, at
+most 64, and ``A_ADDR[4]`` at 0.599 ns of slew), ``parasitics`` and
+``power`` (the buffer that ``insert_buffer`` put on ``scan_in[2]`` was
+named ``input_scan_in[2]13791``, which the SPEF did not match),
+``slack`` (hold, ``func`` -0.077 ns at the SRAM's ``A_BM[48]``, ``shift``
+-0.99 ns into the FIFO's synchronizers) and ``clocks`` (``shift`` port
+skew 1.43 ns). Each cause is addressed in Sections 2 and 3.
+
+On the final database::
+
+    PASS  placement    3 of 3 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 52 s
+    PASS  electrical   19 of 19 items passed, 87 s
+    PASS  parasitics   3 of 3 items passed, 88 s
+    PASS  corners      12 of 12 items passed, 89 s
+    PASS  slack        42 of 42 items passed, 89 s
+    PASS  grid         7 of 7 items passed, 91 s
+    PASS  macros       15 of 15 items passed, 96 s
+    PASS  exceptions   3 of 3 items passed, 155 s
+    PASS  clocks       19 of 19 items passed, 156 s
+    PASS  constrained  19 of 19 items passed, 156 s
+    PASS  sdc          21 of 21 items passed, 156 s
+    PASS  routing      6 of 6 items passed, 201 s
+
+``power`` and ``ir`` were still running (gate-level activity) when this
+record was written.
+
+``signoff run signoff/channel.toml --only decks`` was started on the final
+GDS; DRC and LVS were still running when this record was written. A decks
+run on the earlier routed GDS (a copy of the configuration naming it)
+passed LVS::
+
+    PASS  lvs          12 of 12 items passed, 2042 s
+
+Its DRC had not finished.
+
+8. Open problems
+================
+
+* Insertion delay is 2.35 ns at worst (slow corner, extracted) against
+  the partition's share of 2.0 ns. The ``clk_div4`` tree spans 1.7 mm,
+  from the north band to the south band, with nine levels of
+  ``sg13g2_buf_16`` at 0.1 to 0.13 ns each behind the gate, and the two
+  other gates are padded to it with ``sg13g2_buf_16`` as delay cells.
+* The ``clk_adc`` tree carries 1.47 ns of insertion (nine root buffers),
+  for scan shift; functionally it needs none.
+* The north pins now lie over the east strip (x 805 to 1,240 um) and the
+  band over the macro column is empty: the partition's abstract changes
+  for the top.
+* OpenROAD reports fanouts of 9 to 14 where antenna diodes hang on a net;
+  sign-off does not count diodes as fanout.
+* The views were not rewritten into build/channel/abstract in this run.
+  ``flow/views.tcl`` was run once on the routed database into a scratch
+  folder at the slow corner (43 s): the LEF and the Liberty came out with
+  the same 364 arcs as the placed views, and a ``clk_core`` clock tree
+  path of 1.97 ns (rise, min).
+
+.. image:: channel_route.png
