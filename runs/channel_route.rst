@@ -248,12 +248,13 @@ record was written.
 
 ``signoff run signoff/channel.toml --only decks`` was started on the final
 GDS; DRC and LVS were still running when this record was written. A decks
-run on the earlier routed GDS (a copy of the configuration naming it)
-passed LVS::
+run on the earlier routed GDS of the same flow (before the repair and
+``clk_adc`` changes of Sections 2 and 3, with a copy of the configuration
+naming it) passed both, the kit's extra rules included, in 53 minutes::
 
     PASS  lvs          12 of 12 items passed, 2042 s
-
-Its DRC had not finished.
+    PASS  drc          3 of 3 items passed, 3180 s
+            note: density was not checked
 
 8. Open problems
 ================
@@ -265,9 +266,10 @@ Its DRC had not finished.
   other gates are padded to it with ``sg13g2_buf_16`` as delay cells.
 * The ``clk_adc`` tree carries 1.47 ns of insertion (nine root buffers),
   for scan shift; functionally it needs none.
-* The north pins now lie over the east strip (x 805 to 1,240 um) and the
-  band over the macro column is empty: the partition's abstract changes
-  for the top.
+* The north pins now lie over the east strip (238 pins, x 805.9 to
+  1,218.7 um; ``clk_core`` moved from x 562 to 819 um) and the band over
+  the macro column is empty: the partition's abstract changes for the
+  top.
 * OpenROAD reports fanouts of 9 to 14 where antenna diodes hang on a net;
   sign-off does not count diodes as fanout.
 * The views were not rewritten into build/channel/abstract in this run.
