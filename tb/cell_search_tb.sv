@@ -48,6 +48,9 @@ module cell_search_tb;
     localparam longint START_WAIT_NS  = 10000;
     localparam int     STATUS_POLLS   = 100;
 
+    // overrun, from START to the STATUS read
+    localparam longint OVERRUN_NS     = 20000;
+
     // ========================================================================
     // Ports of the design
     // ========================================================================
@@ -62,7 +65,7 @@ module cell_search_tb;
 
     logic [11:0] adc_i [4];
     logic [11:0] adc_q [4];
-    logic        adc_valid = 1'b0;
+    logic [3:0]  adc_valid = '0;
 
     logic        rpt_clk;
     logic [31:0] rpt_data;
@@ -91,16 +94,16 @@ module cell_search_tb;
         .rst_adc_n  (rst_adc_n),
         .adc0_i     (adc_i[0]),
         .adc0_q     (adc_q[0]),
-        .adc0_valid (adc_valid),
+        .adc0_valid (adc_valid[0]),
         .adc1_i     (adc_i[1]),
         .adc1_q     (adc_q[1]),
-        .adc1_valid (adc_valid),
+        .adc1_valid (adc_valid[1]),
         .adc2_i     (adc_i[2]),
         .adc2_q     (adc_q[2]),
-        .adc2_valid (adc_valid),
+        .adc2_valid (adc_valid[2]),
         .adc3_i     (adc_i[3]),
         .adc3_q     (adc_q[3]),
-        .adc3_valid (adc_valid),
+        .adc3_valid (adc_valid[3]),
         .rpt_clk    (rpt_clk),
         .rpt_data   (rpt_data),
         .rpt_valid  (rpt_valid),
@@ -222,6 +225,12 @@ module cell_search_tb;
     localparam real ADC_PERIOD  = 32.5521;
     localparam real APB_PERIOD  = 20.0;
 
+    // clk_adc for the overrun, 0.1 ns above half the clk_div4 period: a
+    // sample in every second cycle just keeps up with the FIFO read side
+    localparam real ADC_FAST_PERIOD = 14.7;
+
+    bit     adc_fast       = 1'b0;
+
     real    core_rise_time;
     real    core_fall_time;
     longint core_rises     = 0;
@@ -259,7 +268,11 @@ module cell_search_tb;
         forever begin
             clk_adc = ~clk_adc;
             wake_run(clk_adc ? ADC_RISE : ADC_FALL);
-            #(ADC_PERIOD / 2.0);
+            if (adc_fast) begin
+                #(ADC_FAST_PERIOD / 2.0);
+            end else begin
+                #(ADC_PERIOD / 2.0);
+            end
         end
     end
 
@@ -612,6 +625,14 @@ module cell_search_tb;
     bit     streaming     = 1'b0;
     longint sample_target = -1;
 
+    // Overrun: channel c is valid on one clk_adc cycle in every
+    // OVERRUN_INTERVAL[c], at the fast clk_adc and with no data.
+    localparam int OVERRUN_INTERVAL [4] = '{1, 3, 2, 1};
+    localparam int OVERRUN_CYCLE        = 6;
+
+    bit     overrun       = 1'b0;
+    int     overrun_phase = 0;
+
     always @(posedge clk_adc) begin
         if (streaming && sample_count != pause_index) begin
             logic [11:0] next_in_phase [4];
@@ -621,13 +642,18 @@ module cell_search_tb;
                 adc_i[channel] <= next_in_phase[channel];
                 adc_q[channel] <= next_quadrature[channel];
             end
-            adc_valid    <= 1'b1;
+            adc_valid    <= '1;
             sample_count  = sample_count + 1;
             if (sample_count == sample_target) begin
                 wake_run(TARGET_SAMPLE);
             end
+        end else if (overrun) begin
+            for (int channel = 0; channel < 4; channel++) begin
+                adc_valid[channel] <= overrun_phase % OVERRUN_INTERVAL[channel] == 0;
+            end
+            overrun_phase = (overrun_phase + 1) % OVERRUN_CYCLE;
         end else begin
-            adc_valid <= 1'b0;
+            adc_valid <= '0;
         end
     end
 
@@ -1400,6 +1426,57 @@ module cell_search_tb;
         check_adc_reset_report("search ended by rst_adc_n in pass 1");
     endtask
 
+    // the overflow and late fields of STATUS
+    task automatic expect_status_events(logic [3:0] overflow, logic [3:0] late, string what);
+        logic [31:0] status;
+        apb_read(ADDRESS_STATUS, status);
+        if (status[0] !== 1'b1 || status[7:4] !== overflow || status[11:8] !== late) begin
+            report_error($sformatf("%s: STATUS 0x%08h, expected busy, overflow %b and late %b",
+                                   what, status, overflow, late));
+        end
+    endtask
+
+    // rst_adc_n ends the search, whose report carries both fields
+    task automatic end_search_events(logic [3:0] overflow, logic [3:0] late, string what);
+        logic [31:0] header;
+        int          reports = reports_received;
+        wait_for(ADC_FALL);
+        rst_adc_n = 1'b0;
+        repeat (12) wait_for(ADC_RISE);
+        #(ADC_PERIOD / 3.0);
+        rst_adc_n = 1'b1;
+        wait_report(reports + 1, 20000, what);
+        header = received_words[0];
+        if (header[18] !== 1'b1 || header[17:14] !== overflow || header[13:10] !== late) begin
+            report_error($sformatf("%s: report header 0x%08h, expected adc_reset, overflow %b and late %b",
+                                   what, header, overflow, late));
+        end
+        check_status_after_report(what);
+    endtask
+
+    // Overrun at the fast clk_adc: channels 0 and 3 fill their FIFOs,
+    // channel 2 keeps up but its decimated samples come 64 clk_core cycles
+    // apart, one less than a window takes. The partition reads a window for
+    // each decimated sample from sample zero on, so late shows long before
+    // the first hypothesis, whose energy latency and alignment assertions
+    // assume the nominal rate. Channel 3 takes no part, so its overflow is
+    // not recorded. The stream of the case stops here.
+    task automatic overrun_search();
+        streaming   = 1'b0;
+        watchdog_ns = longint'($realtime) + 400000;
+        apb_write(ADDRESS_CONFIG, CONFIG_RESET & ~32'h0000_0080);
+        wait_for(ADC_FALL);
+        adc_fast = 1'b1;
+        overrun  = 1'b1;
+        start_search();
+        #(OVERRUN_NS);
+        expect_status_events(4'b0001, 4'b0101, "STATUS during the overrun");
+        overrun = 1'b0;
+        wait_for(ADC_FALL);
+        adc_fast = 1'b0;
+        end_search_events(4'b0001, 4'b0101, "overrun search ended by rst_adc_n");
+    endtask
+
     task automatic run_reset_adc();
         read_case(case_name);
         set_watchdog(case_pause + search_samples(case_half_frames));
@@ -1426,6 +1503,7 @@ module cell_search_tb;
         check_finished_search("search after rst_adc_n");
         check_quiet("after the search that followed rst_adc_n");
         decision_outside_window();
+        overrun_search();
         finish_run();
     endtask
 
@@ -1669,6 +1747,12 @@ module cell_search_tb;
             report_error("words of the report ended by rst_n arrived after the reset");
         end
         expect_register(ADDRESS_STATUS, 32'h0, "STATUS after rst_n ended a report");
+
+        // overrun, then START clears both fields
+        overrun_search();
+        start_search();
+        expect_status_events(4'b0000, 4'b0000, "STATUS after START that follows the overrun");
+        end_search_events(4'b0000, 4'b0000, "search after the overrun ended by rst_adc_n");
         finish_run();
     endtask
 
