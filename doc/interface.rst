@@ -172,7 +172,10 @@ Bits     Field        Description
 =======  ===========  ===============================================
 
 The overflow and late bits record only enabled partitions, from START
-until pass 2 ends or ``rst_adc_n`` ends the search. REPORT holds the
+until pass 2 ends or ``rst_adc_n`` ends the search. A partition sends
+each FIFO overflow and late hypothesis as a pulse on its
+``status_overflow`` and ``status_late`` ports and holds nothing, so an
+event of one search never appears in the next one's status. REPORT holds the
 words of the last report while done is 1. During a search it shows the
 result registers as they fill.
 

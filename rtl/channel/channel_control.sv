@@ -45,7 +45,6 @@ module channel_control (
 
     logic        search_taken;
     logic        search_before;
-    logic        search_start;
     logic [2:0]  half_frames_taken;
     logic [4:0]  energy_shift_taken;
     logic [4:0]  lag_shift_taken;
@@ -81,8 +80,6 @@ module channel_control (
             late_taken         <= pss_late;
         end
     end
-
-    assign search_start = search_taken && !search_before;
 
     // cyclic-prefix request, one register stage for all fields together
     always_ff @(posedge clk or negedge rst_n) begin
@@ -146,16 +143,18 @@ module channel_control (
     end
 
     // ========================================================================
-    // Status, cleared when a search starts
+    // Status events
     // ========================================================================
 
+    // Events pass on without being held. The top records them from its own
+    // START, so an event of one search never reaches the next one's status.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             status_overflow <= 1'b0;
             status_late     <= 1'b0;
         end else begin
-            status_overflow <= (status_overflow && !search_start) || overflow_taken;
-            status_late     <= (status_late && !search_start) || late_taken;
+            status_overflow <= overflow_taken;
+            status_late     <= late_taken;
         end
     end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// channel_control_tb.sv - search start, configuration and status flags
+// channel_control_tb.sv - search start, configuration and status events
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -154,6 +154,20 @@ module channel_control_tb;
         ctl_lag_shift    = lag;
     endtask
 
+    // status events, counted in clk_div2 cycles
+    int overflow_seen;
+    int late_seen;
+
+    always @(posedge gclk_div2) begin
+        overflow_seen += int'(status_overflow);
+        late_seen     += int'(status_late);
+    end
+
+    task automatic clear_seen();
+        overflow_seen = 0;
+        late_seen     = 0;
+    endtask
+
     // checks read outputs half a nanosecond after the edge
     task automatic cycles(input int count);
         repeat (count) @(posedge gclk_div2);
@@ -216,24 +230,28 @@ module channel_control_tb;
         repeat (3) send_word(18'd7, 16);
         expect_equal("search_run held", int'(search_run), 1);
 
-        // status: set by events, held, cleared when a search starts
+        // status: each event passes on once and nothing is held
+        clear_seen();
         pulse_overflow();
         pulse_late(0);
         cycles(3);
-        expect_equal("status_overflow", int'(status_overflow), 1);
-        expect_equal("status_late", int'(status_late), 1);
+        expect_equal("status_overflow cycles", int'(overflow_seen > 0), 1);
+        expect_equal("status_late cycles", late_seen, 1);
+        clear_seen();
         control(1'b0, 3'd2, 5'd3, 5'd4);
         cycles(3);
         expect_equal("search_run after ctl_search falls", int'(search_run), 0);
-        expect_equal("status_overflow held", int'(status_overflow), 1);
+        expect_equal("status_overflow without an event", overflow_seen, 0);
         expect_equal("half_frames", int'(half_frames), 2);
         pulse_late(1);
 
-        // a new search clears status; an old count does not start it
+        // a new search sees no earlier event; an old count does not start it
+        cycles(3);
+        clear_seen();
         control(1'b1, 3'd7, 5'd11, 5'd13);
         cycles(3);
-        expect_equal("status_overflow cleared", int'(status_overflow), 0);
-        expect_equal("status_late cleared", int'(status_late), 0);
+        expect_equal("status_overflow at a new search", overflow_seen, 0);
+        expect_equal("status_late at a new search", late_seen, 0);
         repeat (3) send_word(18'd20, 16);
         expect_equal("search_run on an old count", int'(search_run), 0);
 
@@ -253,9 +271,10 @@ module channel_control_tb;
             control(1'b0, 3'd1, 5'd11, 5'd13);
             control(1'b1, 3'd1, 5'd11, 5'd13);
             cycles(2);
+            clear_seen();
             pulse_late(offset);
             cycles(3);
-            expect_equal("status_late", int'(status_late), 1);
+            expect_equal("status_late cycles", late_seen, 1);
         end
 
         // cyclic-prefix request fields, one register stage
