@@ -243,8 +243,16 @@ On the final database::
     PASS  sdc          21 of 21 items passed, 156 s
     PASS  routing      6 of 6 items passed, 201 s
 
-``power`` and ``ir`` were still running (gate-level activity) when this
-record was written.
+    PASS  power        4 of 4 items passed, 1772 s
+    PASS  ir           2 of 2 items passed, 1846 s
+    figures: die_area_um2=2.3077e+06 core_area_um2=2.2415e+06 cell_area_um2=7.1499e+05
+        wire_length_um=2.1111e+06 power_mw=37.997 period_ns=7.2993 setup_slack_ns=0.86615
+        hold_slack_ns=0.030599 timed_endpoints=31282 exceptions=8 excepted_endpoints=80
+    SIGNOFF PARTIAL channel (not signed off): 15 passed; not run: lock, design, ...
+
+Sign-off's worst hold over both modes and all corners is 0.031 ns, less
+than the flow's 0.054 ns in ``func``: the 0.12 ns margin of repair leaves
+little after routing.
 
 ``signoff run signoff/channel.toml --only decks`` was started on the final
 GDS; DRC and LVS were still running when this record was written. A decks
