@@ -254,8 +254,12 @@ Sign-off's worst hold over both modes and all corners is 0.031 ns, less
 than the flow's 0.054 ns in ``func``: the 0.12 ns margin of repair leaves
 little after routing.
 
-``signoff run signoff/channel.toml --only decks`` was started on the final
-GDS; DRC and LVS were still running when this record was written. A decks
+``signoff run signoff/channel.toml --only decks`` on the final GDS passed
+LVS; its DRC was still running when this record was written::
+
+    PASS  lvs          12 of 12 items passed, 1254 s
+
+A decks
 run on the earlier routed GDS of the same flow (before the repair and
 ``clk_adc`` changes of Sections 2 and 3, with a copy of the configuration
 naming it) passed both, the kit's extra rules included, in 53 minutes::
