@@ -27,14 +27,14 @@ clocks, and are estimates.
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.909 / +1.324 / +0.991 ns | runs/channel_route.rst |
 | `channel` hold, slow / typical / fast | >= 0 | +0.094 / +0.084 / +0.054 ns | runs/channel_route.rst |
-| `channel` timing and layout sign-off checks | PASS | 13 groups PASS (power and IR not finished) | runs/channel_route.rst |
-| `channel` DRC and LVS | PASS | PASS, on the GDS before the last repair changes | runs/channel_route.rst |
+| `channel` timing and layout sign-off checks | PASS | 15 groups PASS, power 38.0 mW, setup +0.866 ns, hold +0.031 ns | runs/channel_route.rst |
+| `channel` DRC and LVS | PASS | LVS PASS on the final GDS; DRC PASS on the GDS before the last repair changes | runs/channel_route.rst |
 | `channel` insertion delay (partition share) | 2.0 ns | 2.35 ns | runs/channel_route.rst |
 | `channel` skew of the three trees (partition share) | 0.3 ns | 0.295 ns | runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 49.8% | runs/channel_route.rst |
 | `cell_search` setup at placement, slow corner | 137 MHz | WNS +0.567 ns, every clock met | runs/table.rst |
 | Die-wide insertion delay and skew | 5.1 ns, 0.7 ns | top not built past placement | |
-| Static IR drop | 1.5% per level | not run | |
+| Static IR drop | 1.5% per level | `channel`: `ir` check PASS; top not run | runs/channel_route.rst |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 | Top's own cells, synthesis, no buffers | planned 14,000 (limit 28,000) | 19,959 | runs/sizing.rst |
