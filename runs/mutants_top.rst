@@ -2,9 +2,9 @@
 .. mutants_top.rst - mutant analysis of the top level and its survivors
 .. ============================================================================
 
-==========================
-Mutant Analysis, Top Level
-==========================
+===============
+Mutant Analysis
+===============
 
 1. Baseline
 ===========
@@ -80,3 +80,31 @@ The analysis of mutants 7, 28, 92 and 95 was done by reading the RTL and
 the mutated netlist; no formal proof was run. The mutant run has not been
 repeated since the two new tests, so its survivor count stands at eight
 until the next run.
+
+3. Partition
+============
+
+``signoff run signoff/channel.toml --only mutants`` passed its bars in
+2,603 s with 4 cores, with eight mutants set aside by the tool's rule
+(idle SRAM pins, unused reads, scan mode) and three survivors:
+
+======  ==============================================  =============================================
+Mutant  Change                                          Outcome
+======  ==============================================  =============================================
+5       channel_control.sv:158, ``late_taken`` stuck    Caught (commit f8f303c). The runs
+        at 0                                            ``reset_adc`` and ``registers`` overrun the
+                                                        ADC at a 14.7 ns ``clk_adc``, so channels 0
+                                                        and 3 overflow and channel 2 goes late, and
+                                                        check STATUS and the report header.
+28      channel_control.sv:157, the status hold's       The new check showed that the design held a
+        clear stuck                                     partition's status until its own search
+                                                        start, two ``clk_div2`` cycles after the top's
+                                                        START, so one search's bits reached the next
+                                                        one's STATUS. The partition now passes events
+                                                        on without holding them (commit c5da111), and
+                                                        the line the mutant changed is gone.
+29      cp_correlator.sv:487, ``accumulator_real`` not  No output can change. Every offset's sum is
+        reset                                           cleared by its window start in a pass's first
+                                                        prefix before anything reads it, and every
+                                                        restart returns through that prefix.
+======  ==============================================  =============================================
