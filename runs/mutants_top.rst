@@ -1,5 +1,5 @@
 .. ============================================================================
-.. mutants_top.rst - mutant analysis of the top level and its survivors
+.. mutants_top.rst - mutant analysis of both levels and its survivors
 .. ============================================================================
 
 ===============
