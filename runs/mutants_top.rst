@@ -41,8 +41,8 @@ Mutant  Change                                          Outcome
                                                         reads root 0's valid bit while root 1 is
                                                         scanned, and a scan follows hypothesis 9,599,
                                                         when every ring is full.
-23      adc_start_sync.sv:62, ``div2_ready`` stuck at 1  Still a survivor. It moves sample zero by a few
-                                                        samples for a START in the 100 ns after
+23      adc_start_sync.sv:62, ``div2_ready``            Still a survivor. It moves sample zero by a few
+        stuck at 1                                      samples for a START in the 100 ns after
                                                         ``rst_adc_n`` is released, or sends a false
                                                         ``adc_start`` after a short ``rst_adc_n`` with no
                                                         search running. The bench pauses the ADC
