@@ -172,21 +172,21 @@ Each asynchronous crossing keeps a bound, set with ``set_max_delay
 hold check (``set_false_path -hold``). No false path, multicycle path or
 clock group is set among ``clk_core``, ``clk_div2`` and ``clk_div4``.
 
-===========  ================================  ==================  =========
-Level        Crossing                          What crosses        Bound ns
-===========  ================================  ==================  =========
-channel      clk_adc to and from clk_div4      sample FIFO Gray    29.1972
+===========  ================================  ====================  =========
+Level        Crossing                          What crosses          Bound ns
+===========  ================================  ====================  =========
+channel      clk_adc to and from clk_div4      sample FIFO Gray      29.1972
                                                pointers, words,
                                                reset copies
-cell_search  pclk to and from clk_div2         APB toggles and     14.5986
+cell_search  pclk to and from clk_div2         APB toggles and       14.5986
                                                words, reset copies
-cell_search  clk_div2 to and from clk_adc      start request       14.5986
+cell_search  clk_div2 to and from clk_adc      start request         14.5986
                                                toggle, reset copies
-cell_search  clk_adc to clk_core,              reset copies in the 29.1972
-             clk_div4 to clk_adc               partitions' FIFOs
-cell_search  port rst_n                        reset assertion     7.2993
-cell_search  ports rst_adc_n, presetn          reset assertion     14.5986
-===========  ================================  ==================  =========
+cell_search  clk_adc to clk_core               reset copy in the     29.1972
+                                               partitions' FIFOs
+cell_search  port rst_n                        reset assertion       7.2993
+cell_search  ports rst_adc_n, presetn          reset assertion       14.5986
+===========  ================================  ====================  =========
 
 The partitions' FIFO read side runs on ``clk_div4``, which their views
 count from the ``clk_core`` pin, so at the top the reset copy into it

@@ -187,16 +187,16 @@ Setup and hold slack of each clock (``func``, ns), one corner a session,
 parasitics extracted and read back as SPEF (``flow/stage_timing.tcl``).
 Worst hold is the least of the clocks; no endpoint fails:
 
-=================  ========  ========  ========  ========  ========
-Stage and corner   clk_core  clk_div2  clk_div4  clk_adc   Hold
-=================  ========  ========  ========  ========  ========
-placement, slow    +1.317    +2.591    +1.476    +13.267   -
-repair, slow       +0.853    +2.089    +0.968    +12.996   +0.124
-global route, slow +0.746    +1.408    +1.234    +12.895   +0.079
-extracted, slow    +0.909    +1.324    +0.991    +13.067   +0.094
-extracted, typ     +1.803    +2.028    +1.694    +13.893   +0.084
-extracted, fast    +2.306    +2.414    +2.039    +14.381   +0.054
-=================  ========  ========  ========  ========  ========
+==================  ========  ========  ========  ========  ========
+Stage and corner    clk_core  clk_div2  clk_div4  clk_adc   Hold
+==================  ========  ========  ========  ========  ========
+placement, slow     +1.317    +2.591    +1.476    +13.267   -
+repair, slow        +0.853    +2.089    +0.968    +12.996   +0.124
+global route, slow  +0.746    +1.408    +1.234    +12.895   +0.079
+extracted, slow     +0.909    +1.324    +0.991    +13.067   +0.094
+extracted, typ      +1.803    +2.028    +1.694    +13.893   +0.084
+extracted, fast     +2.306    +2.414    +2.039    +14.381   +0.054
+==================  ========  ========  ========  ========  ========
 
 Placement is ideal clocks; the rest have the tree propagated. The worst
 ``clk_core`` path at the slow corner is the gating check of

@@ -15,18 +15,18 @@ settings to the floorplan and scan targets. Each was run once on a copy of
 the project with one fault put in, and once on the real inputs, where all
 passed.
 
-=========================  ======================================  =======================
-Fault put in               Check                                   Stage
-=========================  ======================================  =======================
-port misspelt in the SDC   every STA warning while the SDC is      every stage reading it
-                           read stops the stage
-lag_* without output delay check_setup                             placement, timing
-macro moved over another   macro legality (fixed, inside the       floorplan, placement
-                           core, on grid, apart)
-SRAM grid left out         check_power_grid on VDD and VSS, and    power grid, placement
-                           every supply pin on its net
-macro mirrored, pin moved  flow/check_floorplan.tcl                CI, after placement
-=========================  ======================================  =======================
+==========================  ======================================  =======================
+Fault put in                Check                                   Stage
+==========================  ======================================  =======================
+port misspelt in the SDC    every STA warning while the SDC is      every stage reading it
+                            read stops the stage
+lag_* without output delay  check_setup                             placement, timing
+macro moved over another    macro legality (fixed, inside the       floorplan, placement
+                            core, on grid, apart)
+SRAM grid left out          check_power_grid on VDD and VSS, and    power grid, placement
+                            every supply pin on its net
+macro mirrored, pin moved   flow/check_floorplan.tcl                CI, after placement
+==========================  ======================================  =======================
 
 2. Tool lines
 =============

@@ -15,21 +15,21 @@ propagated, hold is after repair at the corner named, and parasitics are
 those of the stage: placement estimates, global route, or extraction read
 back as SPEF. DRC is the detailed router's count of markers.
 
-==========================  ===========  ========  =========  ========  ========  =====  ==========================
-Run                         Stage        WNS ns    TNS ns     Hold ns   Overflow  DRC    Area
-==========================  ===========  ========  =========  ========  ========  =====  ==========================
-channel_outline             synthesis    -         -          -         -         -      37,995 cells, 1,370,689 um2
-channel_place (1040x1560)   floorplan    -         -          -         -         -      effective utilization 85%
-channel_place (1240x1860)   placement    -3.065    -2,923.9   -0.60     n/m       n/m    638,188 um2 cells, 44.5%
-partition_views, before     top place.   -8.553    -97.1      n/m       n/m       n/m    top cells 393,725 um2
-partition_views, after      top place.   +0.428    0.0        -0.26     n/m       n/m    top cells 394,280 um2, 14.6%
-channel_reset_retiming      placement    +1.283    0.0        n/m       n/m       n/m    637,373 um2 cells, 44.4%
-cell_search on those views  top place.   +0.567    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
-channel_route, first        global route n/m       n/m        n/m       661       n/m    north band over window SRAM full
-channel_route               repair       +0.853    0.0        +0.124 s  n/m       n/m    1,517,845 um2 with SRAMs, 68%
-channel_route               global route +0.746    0.0        +0.079 s  0         n/m    1,520,861 um2 with SRAMs, 68%
-channel_route               extracted    +0.909    0.0        +0.054 f  0         0      714,988 um2 cells, 49.8%
-==========================  ===========  ========  =========  ========  ========  =====  ==========================
+==========================  ============  ========  =========  ========  ========  =====  ==========================
+Run                         Stage         WNS ns    TNS ns     Hold ns   Overflow  DRC    Area
+==========================  ============  ========  =========  ========  ========  =====  ==========================
+channel_outline             synthesis     -         -          -         -         -      37,995 cells, 1,370,689 um2
+channel_place (1040x1560)   floorplan     -         -          -         -         -      effective utilization 85%
+channel_place (1240x1860)   placement     -3.065    -2,923.9   -0.60     n/m       n/m    638,188 um2 cells, 44.5%
+partition_views, before     top place.    -8.553    -97.1      n/m       n/m       n/m    top cells 393,725 um2
+partition_views, after      top place.    +0.428    0.0        -0.26     n/m       n/m    top cells 394,280 um2, 14.6%
+channel_reset_retiming      placement     +1.283    0.0        n/m       n/m       n/m    637,373 um2 cells, 44.4%
+cell_search on those views  top place.    +0.567    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
+channel_route, first        global route  n/m       n/m        n/m       661       n/m    north band over window SRAM full
+channel_route               repair        +0.853    0.0        +0.124 s  n/m       n/m    1,517,845 um2 with SRAMs, 68%
+channel_route               global route  +0.746    0.0        +0.079 s  0         n/m    1,520,861 um2 with SRAMs, 68%
+channel_route               extracted     +0.909    0.0        +0.054 f  0         0      714,988 um2 cells, 49.8%
+==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less
 macro area. s and f: hold at the slow or fast corner. The first global
