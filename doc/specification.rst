@@ -280,8 +280,11 @@ Q of x8[n + k]:
 E is the 16-bit energy of each root. The cycles that a hypothesis takes
 are given in Section 5.2. The three energies of a hypothesis leave
 the partition at most 80 ``clk_core`` cycles after its last sample is
-written. A hypothesis that cannot start before the next sample arrives
-sets the partition's late status.
+written. While a search runs, the window is read for every decimated
+sample written, also before the first hypothesis of the accumulation. A
+sample that arrives while the previous read is still running sets the
+partition's late status. Its hypothesis then waits for that read and is
+computed in full, and a newer sample replaces a waiting one.
 
 4.6 Long-lag correlator
 -----------------------
@@ -759,9 +762,13 @@ reset_core    START in the first cycle after ``rst_n`` ends, ``rst_n``
               alone in mid-traffic, and an APB access in the first
               ``pclk`` cycle after release
 reset_adc     ``rst_adc_n`` alone during searches at several FIFO pointer
-              phases, then a full search
+              phases, then a full search, a search whose long-lag window
+              holds no candidate, and an ADC overrun at a 14.7 ns
+              ``clk_adc`` that sets overflow and late status
 reset_apb     ``presetn`` alone during a search with channels 0, 2 and 3
-backpressure  report stream with ``rpt_ready`` held low at times
+backpressure  report stream with ``rpt_ready`` held low at times, at a
+              frequency offset that puts the pass-2 peak's real part
+              next to zero
 cfo07         frequency offset of 0.7 subcarrier (DR-1)
 cfo10         frequency offset of 1.0 subcarrier (DR-1)
 prefix        residual timing of exactly 0 (DR-9)
@@ -769,8 +776,8 @@ multipath     four paths, the strongest at 96 samples (DR-10)
 fullscale8    full-scale cell over eight half frames (DR-12)
 divider       divider phase after reset, after a second reset and after
               scan shift (DR-7)
-registers     register map, error responses and accesses while ``rst_n``
-              is asserted
+registers     register map, error responses, accesses while ``rst_n``
+              is asserted, and overflow and late status cleared at START
 ============  ==============================================================
 
 12.2 Reference model and unit tests
