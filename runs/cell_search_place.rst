@@ -61,3 +61,23 @@ The top's chain 0 mixes the ``clk_core`` and ``clk_div4`` branches of the
 one trunk (18 flops); chain 1 holds 3,199 ``clk_div2`` flops. The top's
 utilization is low because the logic band's height and the SRAM row are
 set by the floorplan, not by the top's area.
+
+3. Placement on the routed partition's pins
+===========================================
+
+The partition's north pins moved over its east strip when its north band
+over the SRAM column was kept free of cells (channel_route.rst). The top
+was placed again on views of the placed partition with those pins
+(``make cell_search-place`` at commit 167d563). The
+picture above is of this run. Setup at placement, slow corner, ``func``,
+ideal clocks::
+
+    clk_adc        10.520      0.000        0
+    clk_core        0.705      0.000        0
+    clk_div2        0.934      0.000        0
+    clk_div4        4.937      0.000        0
+    pclk            5.937      0.000        0
+    rpt_clk         5.089      0.000        0
+
+The floorplan check and early sign-off passed at both levels on these
+databases.

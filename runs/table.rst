@@ -25,6 +25,7 @@ partition_views, before     top place.    -8.553    -97.1      n/m       n/m    
 partition_views, after      top place.    +0.428    0.0        -0.26     n/m       n/m    top cells 394,280 um2, 14.6%
 channel_reset_retiming      placement     +1.283    0.0        n/m       n/m       n/m    637,373 um2 cells, 44.4%
 cell_search on those views  top place.    +0.567    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
+cell_search, moved pins     top place.    +0.705    0.0        n/m       n/m       n/m    top, clk_core; all clocks met
 channel_route, first        global route  n/m       n/m        n/m       661       n/m    north band over window SRAM full
 channel_route               repair        +0.853    0.0        +0.124 s  n/m       n/m    1,517,845 um2 with SRAMs, 68%
 channel_route               global route  +0.746    0.0        +0.079 s  0         n/m    1,520,861 um2 with SRAMs, 68%

@@ -32,7 +32,7 @@ clocks, and are estimates.
 | `channel` insertion delay (partition share) | 2.0 ns | 2.35 ns | runs/channel_route.rst |
 | `channel` skew of the three trees (partition share) | 0.3 ns | 0.295 ns | runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 49.8% | runs/channel_route.rst |
-| `cell_search` setup at placement, slow corner | 137 MHz | WNS +0.567 ns, every clock met | runs/table.rst |
+| `cell_search` setup at placement, slow corner | 137 MHz | WNS +0.705 ns, every clock met | runs/cell_search_place.rst |
 | Die-wide insertion delay and skew | 5.1 ns, 0.7 ns | top not built past placement | |
 | Static IR drop | 1.5% per level | `channel`: `ir` check PASS; top not run | runs/channel_route.rst |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
