@@ -77,9 +77,11 @@ Mutant  Change                                          Outcome
 ======  ==============================================  =============================================
 
 The analysis of mutants 7, 28, 92 and 95 was done by reading the RTL and
-the mutated netlist; no formal proof was run. The mutant run has not been
-repeated since the two new tests, so its survivor count stands at eight
-until the next run.
+the mutated netlist; no formal proof was run. A third run after the new
+tests and the partition's status fix (commit c5da111) passed with six
+survivors, 7, 23, 24, 28, 92 and 95, as the table expects::
+
+    PASS  mutants      2 of 2 items passed, 2335 s
 
 3. Partition
 ============
