@@ -15,7 +15,7 @@ budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. The findings are listed in the following table,
 each with its failing case, its severity, the fix and the test or run
 that covers it. The entries
-DR-1 to DR-13 come from the first review of the plan and SR-1 to SR-5
+DR-1 to DR-13 come from the first review of the architecture and SR-1 to SR-5
 from a second one.
 
 .. list-table::

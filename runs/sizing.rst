@@ -44,10 +44,10 @@ takes 65 ``clk_core`` cycles of the 68 available, and its energies leave
 offsets each hold a 30-bit complex sum, 1,920 flip-flops, and the kit has
 no flip-flop with an enable, so each bit also needs a hold multiplexer,
 and a 32-way read multiplexer serves the adder and the output. These are
-the sums of the second review's fix (all 70 prefixes accumulated in the
-partition at 30 bits), which the plan's estimate did not contain. The
+the sums of review finding SR-5 (all 70 prefixes accumulated in the
+partition at 30 bits), which the first estimate did not contain. The
 planned size is therefore corrected to the measured one, and the design is
-neither padded nor cut. The partition's locked size of 34,000 is its
+neither padded nor cut. The partition's size limit of 34,000 is its
 planned 17,000 doubled; the synthesized netlist may hold 1.5 times that
 (51,000 cells, buffers and ties aside), so 35,153 is within the limit.
 
