@@ -110,3 +110,19 @@ Mutant  Change                                          Outcome
                                                         prefix before anything reads it, and every
                                                         restart returns through that prefix.
 ======  ==============================================  =============================================
+
+A second partition run after the new tests and the status fix passed
+with four survivors, which are not yet followed up::
+
+    PASS  mutants      2 of 2 items passed, 2134 s
+
+======  ==============================================================
+Mutant  Change
+======  ==============================================================
+6       channel_control.sv:105, ``half_frames[0]`` stuck at 1
+28      cp_correlator.sv:487, ``accumulator_real`` not reset (as 29
+        above, no output can change)
+32      lag_correlator.sv:436, bit 6 of a partial product of the
+        metric's square stuck at 0
+104     channel_control.sv:151, ``status_overflow`` not reset
+======  ==============================================================
