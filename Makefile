@@ -196,3 +196,14 @@ test-flow:
 	$(MAKE) cell_search-place
 	$(MAKE) cell_search-check
 	$(MAKE) early-cell_search
+
+# ============================================================================
+# Own simulations, outside CI
+# ============================================================================
+
+.PHONY: own-sims sim-reset-known
+
+own-sims: sim-reset-known
+
+sim-reset-known:
+	tests/sim/reset_known/run.sh
