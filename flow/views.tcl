@@ -63,6 +63,23 @@ set_clock_latency -source 0 [all_clocks]
 set views_dir $build_dir/abstract
 file mkdir $views_dir
 write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
+# The bloated obstructions of a placed block reach up to 30 um past its
+# east edge, into the channel that the top's rows and straps use, so each
+# rectangle is clipped to the outline
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.raw.lef
+    set width  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+    set source [open $views_dir/$design_name.raw.lef]
+    set target [open $views_dir/$design_name.lef w]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
+            set line [format "%s%g %g %g %g ;" $indent \
+                [expr {max(0.0, $x1)}] [expr {max(0.0, $y1)}] \
+                [expr {min($width, $x2)}] [expr {min($height, $y2)}]]
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
 }
