@@ -201,9 +201,61 @@ test-flow:
 # Own simulations, outside CI
 # ============================================================================
 
-.PHONY: own-sims sim-reset-known
+SIMS_BUILD     := build/h-sims
+SIMS_NETLIST   := openroad -no_init -no_splash -threads 1 -exit tests/gate/write_netlist.tcl
+TOP_SIM_DB     := build/cell_search/place.odb
+CHANNEL_SIM_DB  = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel/place.odb)
+SIM_NETLISTS   := --top $(SIMS_BUILD)/netlist/cell_search.v --channel $(SIMS_BUILD)/netlist/channel.v
 
-own-sims: sim-reset-known
+.PHONY: own-sims sim-reset-known sim-divider-phase sim-divider-phase-rtl sim-divider-phase-gate
+
+own-sims: sim-reset-known sim-divider-phase
 
 sim-reset-known:
 	tests/sim/reset_known/run.sh
+
+sim-divider-phase: sim-divider-phase-rtl sim-divider-phase-gate
+
+sim-divider-phase-rtl:
+	tests/gate/divider_phase/run.sh
+
+sim-divider-phase-gate: $(SIMS_BUILD)/netlist/cell_search.v $(SIMS_BUILD)/netlist/channel.v
+	tests/gate/divider_phase/run.sh $(SIM_NETLISTS)
+
+$(SIMS_BUILD)/netlist/cell_search.v: $(TOP_SIM_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(SIMS_NETLIST)
+
+$(SIMS_BUILD)/netlist/channel.v: $(CHANNEL_SIM_DB)
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(SIMS_NETLIST)
+
+# ============================================================================
+# Own layout checks, outside CI
+# ============================================================================
+
+# The final databases by default; CHECK_STAGE=place takes the placed ones,
+# with the specification's 15% growth for the clock tree and repair
+CHECK_STAGE ?= final
+CHECK_DIR   ?= build/checks
+CHECK_ROAD  := openroad -no_init -no_splash -threads 2 -exit
+
+ifeq ($(CHECK_STAGE),final)
+CHECK_CHANNEL_DB := build/channel/final/channel.odb
+CHECK_TOP_DB     := build/cell_search/final/cell_search.odb
+CHECK_GROWTH     := 0
+else
+CHECK_CHANNEL_DB := build/channel/$(CHECK_STAGE).odb
+CHECK_TOP_DB     := build/cell_search/$(CHECK_STAGE).odb
+CHECK_GROWTH     := 15
+endif
+
+.PHONY: own-layout-checks floorplan-report
+
+own-layout-checks: floorplan-report
+
+floorplan-report:
+	mkdir -p $(CHECK_DIR)
+	FLOOR_CHANNEL_DB=$(CHECK_CHANNEL_DB) FLOOR_TOP_DB=$(CHECK_TOP_DB) FLOOR_GROWTH=$(CHECK_GROWTH) \
+	    $(CHECK_ROAD) flow/floorplan_report.tcl | tee $(CHECK_DIR)/floorplan_report.txt; \
+	    exit $${PIPESTATUS[0]}
