@@ -26,11 +26,19 @@ for master in $srams; do
     sram_gds="$sram_gds $sram_dir/gds/$master.gds"
 done
 
+# The top places the routed partition from its abstract and GDS
+block_lefs=""
+block_gds=""
+if [ "$level" = cell_search ]; then
+    block_lefs="$project_dir/build/channel/abstract/channel.lef"
+    block_gds="$project_dir/build/channel/final/channel.gds"
+fi
+
 # Layer technology with this level's LEFs
 "$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" \
     --template "$platform_dir/sg13g2.lyt" \
     --output "$final_dir/klayout.lyt" \
-    --lef-files "$platform_dir/lef/sg13g2_tech.lef" "$platform_dir/lef/sg13g2_stdcell.lef" $sram_lefs \
+    --lef-files "$platform_dir/lef/sg13g2_tech.lef" "$platform_dir/lef/sg13g2_stdcell.lef" $sram_lefs $block_lefs \
     --reference-dir "$final_dir" \
     --map-files "$platform_dir/sg13g2.map"
 
@@ -42,7 +50,7 @@ export GDS_ALLOW_EMPTY
 klayout -zz \
     -rd design_name="$level" \
     -rd in_def="$final_dir/$level.def" \
-    -rd in_files="$platform_dir/gds/sg13g2_stdcell.gds $sram_gds" \
+    -rd in_files="$platform_dir/gds/sg13g2_stdcell.gds $sram_gds $block_gds" \
     -rd seal_file="" \
     -rd out_file="$final_dir/$level.gds" \
     -rd tech_file="$final_dir/klayout.lyt" \

@@ -12,7 +12,7 @@ load_routed_stage $stage $corner
 # Extracted parasitics once detailed routing has run, placement ones
 # before global routing (whose own session reports its parasitics). The
 # timer sees extracted parasitics only once they are read back as SPEF.
-if {$stage in {route fill final/channel}} {
+if {$stage in [list route fill final/$design_name]} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/[file tail $stage]_$corner.spef
     read_spef $build_dir/[file tail $stage]_$corner.spef

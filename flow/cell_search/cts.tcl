@@ -1,0 +1,225 @@
+# ============================================================================
+# cts.tcl - cell_search clock trees balanced die-wide
+# ============================================================================
+
+source [file join [file dirname [info script]] .. routing.tcl]
+
+load_stage place
+read_sdc_strict $project_dir/$sdc_file(func)
+set_parasitics_model
+set_stage_routing
+set_level_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Gate set at the clk_core port
+# ----------------------------------------------------------------------------
+
+# The top's three gates go to the top rows under the clk_core pin, one row
+# apart, and are fixed once legal
+set port   [[$block findBTerm clk_core] getBBox]
+set port_x [$port xCenter]
+set port_y [$port yCenter]
+set row    [[[lindex [$block getRows] 0] getSite] getHeight]
+set top    [[$block getCoreArea] yMax]
+set gates  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set index 1
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth] / 2}] [expr {$top - $index * $row}]
+    incr index
+}
+detailed_placement
+foreach inst $gates {
+    lassign [$inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    if {$distance > $gate_set_reach} {
+        error [format "clock gate %s %.1f um from clk_core" [$inst getName] $distance]
+    }
+    puts [format "clock gate %s %.1f um from clk_core" [$inst getName] $distance]
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# As in the partition, clk_core passes the gates while the tree is built,
+# so that the builder balances all three; rpt_clk goes with clk_div2
+delete_generated_clock [get_clocks {rpt_clk clk_div2 clk_div4}]
+
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+foreach inst $gates {
+    set gate_net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    set beside [expr {$x + [[$inst getMaster] getWidth]}]
+    insert_buffer -net [$gate_net getName] -buffer_cell $cts_root_buffer \
+        -location [list [ord::dbu_to_microns $beside] [ord::dbu_to_microns $y]] \
+        -buffer_name [string map {/ _} [$inst getName]]_root
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Die-wide target
+# ----------------------------------------------------------------------------
+
+# Every sink of the three synchronous clocks meets one target: a partition's
+# registers at its pin's arrival plus its own mean latency, the top's at
+# their tree's. The earlier side of each comparison is padded at its root.
+proc partition_latency {file} {
+    set source [open $file]
+    set mean ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^clk_core\+clk_div2\+clk_div4\s+\S+\s+\d+\s+\S+\s+(\S+)} $line -> value]} {
+            set mean $value
+        }
+    }
+    close $source
+    if {$mean eq ""} {
+        error "no mean latency of the three clocks in $file"
+    }
+    return $mean
+}
+
+proc pin_arrival {name} {
+    set pin [get_pins $name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk_core]} {
+        error "no clk_core arrival at $name"
+    }
+    return [sta::time_sta_ui [lindex [dict get $times clk_core] 1]]
+}
+
+proc pad_pin {name index} {
+    global pad_cell
+    set box [[[ord::get_db_block] findITerm $name] getBBox]
+    set x [ord::dbu_to_microns [$box xCenter]]
+    set y [ord::dbu_to_microns [$box yMax]]
+    insert_buffer -buffer_cell $pad_cell -load_pins [list [get_pins $name]] \
+        -location [list $x [expr {$y + 10.0}]] \
+        -buffer_name [string map {/ _} $name]_pad$index -net_name [string map {/ _} $name]_pad$index
+    estimate_parasitics -placement
+}
+
+set inside [partition_latency $partition_clock_report]
+set partition_pins {}
+foreach inst [lsort [get_name [get_cells u_channel*]]] {
+    lappend partition_pins $inst/clk_core
+}
+
+# Partition pins to the latest of them
+set latest 0.0
+foreach name $partition_pins {
+    set latest [expr {max($latest, [pin_arrival $name])}]
+}
+foreach name $partition_pins {
+    set added 0
+    while {[pin_arrival $name] < $latest - 0.05} {
+        if {$added >= $pad_cells_max} {
+            error "$name: $added pads do not reach $latest ns"
+        }
+        pad_pin $name $added
+        incr added
+    }
+    puts [format "%s: %d pads, %.3f ns against %.3f ns" $name $added [pin_arrival $name] $latest]
+}
+
+# The top's sinks and the partitions' inside them to one target
+set partition_mean 0.0
+foreach name $partition_pins {
+    set partition_mean [expr {$partition_mean + [pin_arrival $name] / [llength $partition_pins]}]
+}
+set target [expr {$partition_mean + $inside}]
+set added 0
+while {[mean_clock_arrival clk_core] < $target - 0.05} {
+    if {$added >= $pad_cells_max} {
+        error "top registers: $added pads do not reach $target ns"
+    }
+    foreach inst $gates {
+        set gate_net [[$inst findITerm GCLK] getNet]
+        lassign [$inst getLocation] x y
+        insert_buffer -net [$gate_net getName] -buffer_cell $pad_cell \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]] \
+            -buffer_name [string map {/ _} [$inst getName]]_pad$added
+    }
+    incr added
+    estimate_parasitics -placement
+}
+while {[mean_clock_arrival clk_core] > $target + 0.05} {
+    if {$added >= $pad_cells_max} {
+        error "partitions: $added pads do not reach [mean_clock_arrival clk_core] ns"
+    }
+    foreach name $partition_pins {
+        pad_pin $name top$added
+    }
+    incr added
+    set partition_mean 0.0
+    foreach name $partition_pins {
+        set partition_mean [expr {$partition_mean + [pin_arrival $name] / [llength $partition_pins]}]
+    }
+    set target [expr {$partition_mean + $inside}]
+}
+puts [format "die-wide target %.3f ns: partition pins %.3f ns plus %.3f ns inside, top registers %.3f ns" \
+    $target $partition_mean $inside [mean_clock_arrival clk_core]]
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the partitions
+# ----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna values: a diode goes beside
+# each of its input pins and beside each gate that one of its outputs drives
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            set places [list [$iterm getBBox]]
+        } else {
+            set places {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} {
+                    lappend places [$load getBBox]
+                }
+            }
+        }
+        foreach box $places {
+            set diode [odb::dbInst_create $block $diode_master antenna_partition_$diodes]
+            $diode setLocation [$box xMin] [$box yMin]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr diodes
+        }
+    }
+}
+puts "antenna diodes at partition pins: $diodes"
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+require_supplies_connected
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_arrivals $build_dir/cts_clock_arrivals.txt $balanced_clocks
+print_file $build_dir/cts_clock_arrivals.txt
+foreach name $partition_pins {
+    puts [format "%s %.3f ns" $name [pin_arrival $name]]
+}
+report_cts
+report_design_area
+write_db $build_dir/cts.odb

@@ -1,0 +1,63 @@
+# ============================================================================
+# routing_settings.tcl - cell_search clock tree, routing and fill settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves of at most 8 sinks for the kit's fanout limit; root buffers every
+# 200 um along the trunk
+set cts_cluster_size    8
+set cts_buffer_distance 200.0
+set cts_root_buffer     sg13g2_buf_16
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set balanced_clocks {clk_core clk_div2 clk_div4}
+set gate_set_reach  60.0
+
+# Mean clock arrival inside the routed partition, from its clk_core pin
+# (the partition's own extracted slow-corner report)
+set partition_clock_report $project_dir/build/channel/channel_slow_clock_arrivals.txt
+
+# Delay cell for padding a branch towards the die-wide target, and the
+# largest number of them on one branch
+set pad_cell     sg13g2_buf_16
+set pad_cells_max 60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers {Metal2 TopMetal1}
+
+set layer_adjustments {
+    Metal2     0.65
+    Metal3     0.50
+    Metal4     0.15
+    Metal5     0.15
+    TopMetal1  0.15
+}
+
+# ----------------------------------------------------------------------------
+# Repair and fill
+# ----------------------------------------------------------------------------
+
+set repair_steps {
+    {func  slow}
+    {func  fast}
+    {shift slow}
+    {shift fast}
+}
+
+set hold_margin  0.12
+set setup_margin 0.0
+set cap_margin   40
+set slew_margin  30
+
+set antenna_diode  sg13g2_antennanp
+set fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
+set port_buffer    sg13g2_buf_4
+
+set route_end_iteration 40
+set antenna_rounds 3
