@@ -87,62 +87,72 @@ $(eval $(call physical_stages,cell_search,$(CHANNEL_VIEWS)/channel.lef $(foreach
 cell_search-floorplan: channel-views
 
 # ============================================================================
-# Partition from placement to GDS
+# Placement to GDS, one rule set for each level
 # ============================================================================
 
-ROUTE_TCL_channel := $(LEVEL_TCL_channel) flow/routing.tcl flow/channel/routing_settings.tcl
-CHANNEL_FINAL     := build/channel/final/channel
+CHANNEL_FINAL := build/channel/final/channel
 
-.PHONY: channel-cts channel-repair channel-grt channel-route channel-fill channel-final channel-gds \
-        channel-route-timing channel-route-image
+# $(1): level, $(2): clock tree script, $(3): its extra inputs,
+# $(4): extra inputs of the GDS
+define routing_stages
 
-channel-cts: channel-place
-	FLOW_LEVEL=channel $(STAGE) build/channel/cts.odb build/channel/place.odb $(ROUTE_TCL_channel) \
-	    flow/cts.tcl -- $(OPENROAD) flow/cts.tcl
+ROUTE_TCL_$(1) := $$(LEVEL_TCL_$(1)) flow/routing.tcl flow/$(1)/routing_settings.tcl
+
+.PHONY: $(1)-cts $(1)-repair $(1)-grt $(1)-route $(1)-fill $(1)-final $(1)-gds \
+        $(1)-route-timing $(1)-route-image
+
+$(1)-cts: $(1)-place
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/cts.odb build/$(1)/place.odb $$(ROUTE_TCL_$(1)) $(3) \
+	    $(2) -- $(OPENROAD) $(2)
 
 # One mode and corner a session, in the order of the settings' repair_steps
-channel-repair: channel-cts
-	FLOW_LEVEL=channel FLOW_MODE=func FLOW_CORNER=slow $(STAGE) build/channel/repair_func_slow.odb \
-	    build/channel/cts.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
-	FLOW_LEVEL=channel FLOW_MODE=func FLOW_CORNER=fast $(STAGE) build/channel/repair_func_fast.odb \
-	    build/channel/repair_func_slow.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
-	FLOW_LEVEL=channel FLOW_MODE=shift FLOW_CORNER=slow $(STAGE) build/channel/repair_shift_slow.odb \
-	    build/channel/repair_func_fast.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
-	FLOW_LEVEL=channel FLOW_MODE=shift FLOW_CORNER=fast $(STAGE) build/channel/repair.odb \
-	    build/channel/repair_shift_slow.odb $(ROUTE_TCL_channel) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+$(1)-repair: $(1)-cts
+	FLOW_LEVEL=$(1) FLOW_MODE=func FLOW_CORNER=slow $(STAGE) build/$(1)/repair_func_slow.odb \
+	    build/$(1)/cts.odb $$(ROUTE_TCL_$(1)) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=$(1) FLOW_MODE=func FLOW_CORNER=fast $(STAGE) build/$(1)/repair_func_fast.odb \
+	    build/$(1)/repair_func_slow.odb $$(ROUTE_TCL_$(1)) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_CORNER=slow $(STAGE) build/$(1)/repair_shift_slow.odb \
+	    build/$(1)/repair_func_fast.odb $$(ROUTE_TCL_$(1)) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
+	FLOW_LEVEL=$(1) FLOW_MODE=shift FLOW_CORNER=fast $(STAGE) build/$(1)/repair.odb \
+	    build/$(1)/repair_shift_slow.odb $$(ROUTE_TCL_$(1)) flow/repair.tcl -- $(OPENROAD) flow/repair.tcl
 
-channel-grt: channel-repair
-	FLOW_LEVEL=channel $(STAGE) build/channel/grt.odb build/channel/repair.odb $(ROUTE_TCL_channel) \
+$(1)-grt: $(1)-repair
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/grt.odb build/$(1)/repair.odb $$(ROUTE_TCL_$(1)) \
 	    flow/global_route.tcl -- $(OPENROAD) flow/global_route.tcl
 
-channel-route: channel-grt
-	FLOW_LEVEL=channel $(STAGE) build/channel/route.odb build/channel/grt.odb $(ROUTE_TCL_channel) \
+$(1)-route: $(1)-grt
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/route.odb build/$(1)/grt.odb $$(ROUTE_TCL_$(1)) \
 	    flow/detail_route.tcl -- $(OPENROAD) flow/detail_route.tcl
 
-channel-fill: channel-route
-	FLOW_LEVEL=channel $(STAGE) build/channel/fill.odb build/channel/route.odb $(ROUTE_TCL_channel) \
+$(1)-fill: $(1)-route
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/fill.odb build/$(1)/route.odb $$(ROUTE_TCL_$(1)) \
 	    flow/fill.tcl -- $(OPENROAD) flow/fill.tcl
 
-channel-final: channel-fill
-	FLOW_LEVEL=channel $(STAGE) $(CHANNEL_FINAL).odb build/channel/fill.odb $(ROUTE_TCL_channel) \
+$(1)-final: $(1)-fill
+	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/final/$(1).odb build/$(1)/fill.odb $$(ROUTE_TCL_$(1)) \
 	    flow/final.tcl -- $(OPENROAD) flow/final.tcl
-	$(MAKE) channel-gds channel-route-timing channel-route-image
+	$(MAKE) $(1)-gds $(1)-route-timing $(1)-route-image
 
-channel-gds:
-	$(STAGE) $(CHANNEL_FINAL).gds $(CHANNEL_FINAL).def flow/gds.sh flow/channel/settings.tcl \
-	    -- flow/gds.sh channel
+$(1)-gds:
+	$(STAGE) build/$(1)/final/$(1).gds build/$(1)/final/$(1).def flow/gds.sh flow/$(1)/settings.tcl $(4) \
+	    -- flow/gds.sh $(1)
 
 # Extracted timing of the final database, one corner a session
-channel-route-timing:
+$(1)-route-timing:
 	for corner in slow typ fast; do \
-	    FLOW_LEVEL=channel FLOW_STAGE=final/channel FLOW_CORNER=$$corner $(STAGE) \
-	        build/channel/channel_$${corner}_setup.txt $(CHANNEL_FINAL).odb $(ROUTE_TCL_channel) \
+	    FLOW_LEVEL=$(1) FLOW_STAGE=final/$(1) FLOW_CORNER=$$$$corner $(STAGE) \
+	        build/$(1)/$(1)_$$$${corner}_setup.txt build/$(1)/final/$(1).odb $$(ROUTE_TCL_$(1)) \
 	        flow/stage_timing.tcl -- $(OPENROAD) flow/stage_timing.tcl || exit 1; \
 	done
 
-channel-route-image:
-	FLOW_LEVEL=channel FLOW_STAGE=final/channel $(STAGE) build/channel/final/channel.png $(CHANNEL_FINAL).odb \
+$(1)-route-image:
+	FLOW_LEVEL=$(1) FLOW_STAGE=final/$(1) $(STAGE) build/$(1)/final/$(1).png build/$(1)/final/$(1).odb \
 	    flow/image.tcl -- $(GUI) flow/image.tcl
+
+endef
+
+$(eval $(call routing_stages,channel,flow/cts.tcl,,))
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds))
 
 # ============================================================================
 # Views of the partition, one session for each corner
