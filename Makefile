@@ -196,8 +196,8 @@ test-units:
 	tests/units/run_all.sh 4
 
 test-bench:
-	signoff run signoff/cell_search.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench-top
-	signoff run signoff/channel.toml --only lock,design,bench,mutants -j 8 --out build/signoff-bench-channel
+	signoff run signoff/cell_search.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-top
+	signoff run signoff/channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-channel
 
 test-flow:
 	$(MAKE) channel-place

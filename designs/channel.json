@@ -83,6 +83,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_adc",
+      "+test=backpressure",
       "+test=cfo10",
       "+test=prefix",
       "+test=multipath"
