@@ -260,12 +260,33 @@ CHECK_TOP_DB     := build/cell_search/$(CHECK_STAGE).odb
 CHECK_GROWTH     := 15
 endif
 
-.PHONY: own-layout-checks floorplan-report
+.PHONY: own-layout-checks floorplan-report ir-drop ir-power
 
-own-layout-checks: floorplan-report
+own-layout-checks: floorplan-report ir-drop
 
 floorplan-report:
 	mkdir -p $(CHECK_DIR)
 	FLOOR_CHANNEL_DB=$(CHECK_CHANNEL_DB) FLOOR_TOP_DB=$(CHECK_TOP_DB) FLOOR_GROWTH=$(CHECK_GROWTH) \
 	    $(CHECK_ROAD) flow/floorplan_report.tcl | tee $(CHECK_DIR)/floorplan_report.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# Instance power of each level's workload run on its final database; the
+# placed databases have no final netlist and take the timer's default
+# activity instead
+ifeq ($(CHECK_STAGE),final)
+IR_CHANNEL_POWER ?= $(CHECK_DIR)/power-channel/power/instances.tsv
+IR_TOP_POWER     ?= $(CHECK_DIR)/power-cell_search/power/instances.tsv
+endif
+
+ir-power:
+	signoff run signoff/channel.toml --only power -j 2 --out $(CHECK_DIR)/power-channel
+	signoff run signoff/cell_search.toml --only power -j 2 --out $(CHECK_DIR)/power-cell_search
+
+ir-drop:
+	mkdir -p $(CHECK_DIR)/ir
+	FLOW_LEVEL=channel FLOW_BUILD_DIR=$(CHECK_DIR)/ir IR_DIR=$(CHECK_DIR)/ir IR_DB=$(CHECK_CHANNEL_DB) \
+	    IR_POWER_TABLE=$(IR_CHANNEL_POWER) $(CHECK_ROAD) flow/ir_drop.tcl | tee $(CHECK_DIR)/ir/channel.txt; \
+	    exit $${PIPESTATUS[0]}
+	FLOW_LEVEL=cell_search FLOW_BUILD_DIR=$(CHECK_DIR)/ir IR_DIR=$(CHECK_DIR)/ir IR_DB=$(CHECK_TOP_DB) \
+	    IR_POWER_TABLE=$(IR_TOP_POWER) $(CHECK_ROAD) flow/ir_drop.tcl | tee $(CHECK_DIR)/ir/cell_search.txt; \
 	    exit $${PIPESTATUS[0]}
