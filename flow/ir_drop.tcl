@@ -159,7 +159,7 @@ if {$level eq "channel"} {
     puts $stream "VDD_drop_v $drop(VDD)"
     puts $stream "VSS_drop_v $drop(VSS)"
     puts $stream "database   $database"
-    puts $stream "power      [string map {" " _} $power_source]"
+    puts $stream "power      [expr {$table eq "" ? "vectorless" : $table}]"
     close $stream
     foreach net {VDD VSS} {
         puts [format "partition %s worst drop %.2f mV (%.2f%%, share %.1f%%), %.3f mW, power %s" \
@@ -205,7 +205,7 @@ foreach net {VDD VSS} {
     set total_pct [expr {100.0 * $total / $supply}]
     puts [format "%s top worst %.2f mV, at the partitions' pins %.2f mV (%d pins), partition %.2f mV, bound %.2f mV" \
         $net [expr {1000.0 * $drop($net)}] [expr {1000.0 * $pin_drop}] $pins [expr {1000.0 * $partition_drop}] \
-        [expr {1000.0 * ($drop($net) + $partition_drop)}]]
+        [expr {1000.0 * (max($drop($net), $pin_drop) + $partition_drop)}]]
     if {$total_pct > $limit_pct} {
         puts [format "FAIL %s %.2f mV (%.2f%%), above %.1f%% of %.1f V" $net [expr {1000.0 * $total}] $total_pct $limit_pct $supply]
         incr failures
