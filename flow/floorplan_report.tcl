@@ -154,6 +154,15 @@ foreach inst [$block getInsts] {
     }
 }
 set blocked   [union_area $keepouts $core_box]
+
+# Placement blockages are the flow's choice, outside the definition
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+                            [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+set blockage_area [expr {[union_area [concat $keepouts $blockages] $core_box] - $blocked}]
 set halo_area [expr {$blocked - $macro_area}]
 set free_area [expr {$core_area - $blocked}]
 
@@ -170,6 +179,7 @@ puts [format "  SRAMs            %10.0f um2 (%d)" $macro_area [llength $keepouts
 puts [format "  halos in core    %10.0f um2 (%.1f um)" $halo_area $halo]
 puts [format "  core less both   %10.0f um2" $free_area]
 puts [format "  rows             %10.0f um2" $row_area]
+puts [format "  other blockages  %10.0f um2 (counted as free core)" $blockage_area]
 puts [format "  standard cells   %10.0f um2 (%d, fill aside)" $cell_area $cells]
 
 if {$cells == 0 || $free_area <= 0} {
