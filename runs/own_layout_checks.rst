@@ -17,7 +17,144 @@ shows. Each prints one line per item and a last verdict line, and exits
 non-zero on a failure, a missing database or table, or a line it cannot
 read.
 
-====================  ===========================  ===============================  ==============================================================
+====================  ===========================  =================================  ============================
+Target                Script                       Inputs                             Verdict line
+====================  ===========================  =================================  ============================
+``floorplan-report``  flow/floorplan_report.tcl    both levels' final databases       ``floorplan-report: PASS``
+``ir-drop``           flow/ir_drop.tcl             both levels' final databases and   ``ir-drop: PASS``
+                                                   each level's instance power
+``ir-power``          ``signoff --only power``     both levels' final databases       sign-off's own
+====================  ===========================  =================================  ============================
+
+``CHECK_STAGE=place`` takes the placed databases instead, and
+``CHECK_DIR`` names the folder for the reports (default ``build/checks``).
+Both scripts run in OpenROAD with two threads.
+
+2. Definitions
+==============
+
+2.1 Utilization
+---------------
+
+Utilization is the standard-cell area over the core area less the union of
+the SRAMs and their 10 um halos inside the core, the definition by which
+the specification derives its 52%. Fill and decap cells (LEF class CORE
+SPACER) are left out, and antenna diodes, tie cells and the clock tree
+count. Placement blockages (the band over the macro column) count as free
+core and are printed beside. The flow's own floorplan check divides by the
+core less the SRAMs alone, so its figure is lower by about 2 points.
+
+2.2 Channels
+------------
+
+The width of a channel is the space between the placed boxes of two
+neighbouring partitions, and between a partition and the die edge to its
+west, east and south. Every one must be at most 40 um.
+
+2.3 Derived outline and die
+---------------------------
+
+The outline holds the measured cell area (with 15% growth when the
+database is the placed one) at 52% in rows, plus the SRAMs and halos as
+measured, inside the partition's core margins (10.08 um across, 11.34 um
+up), at a width to height of 1:1.5, rounded up to the 0.48 um by 0.42 um
+grid. The die follows from it by the rules of ``die_size`` in the top's
+settings: two 20 um edge strips, four partitions and three 40 um gaps
+across, and a 20 um strip, the partition, the 200 um logic band, the
+2048x64 SRAM (626.7 um) and a 20 um margin up, on the same grid. The
+script checks that those rules give the top database's own die from its
+partition view before it applies them to the derived outline.
+
+2.4 IR drop
+-----------
+
+Each level is analysed by ``analyze_power_grid`` on its own database at
+the typical corner and 1.2 V, fed at its supply pins on their highest
+layer (TopMetal1 in the partition, TopMetal2 at the top), as sign-off
+feeds a level. Instance power comes from a table of the level's workload
+run on its final netlist (``power/instances.tsv`` of ``signoff --only
+power``), set on every instance with ``set_pdnsim_inst_power``. The solver
+adds that figure to the timer's own, so with a table the timer runs with
+no clock and zero activity and adds leakage alone (about 0.01 mW in the
+partition). At the top, every partition takes the power of the partition's
+run. On the placed databases there is no final netlist, and the timer's
+default activity gives the power instead. The verdict line is preceded by
+the power source of each level.
+
+The figure per rail is the top's drop at the partitions' supply pins (the
+solver's node for each partition's VDD or VSS terminal, the worst of the
+four) plus the partition's own worst drop, against 3% of 1.2 V (36 mV). A
+bound is printed beside it: the worse of the top's worst node and the pin
+node, plus the partition's worst. The resistance of the partition's
+TopMetal1 pins between the TopMetal2 straps that cross them is in neither
+analysis, since the partition takes its pins as ideal and the top takes
+each pin as one node.
+
+3. Placed databases
+===================
+
+The checks were first run on the placed databases, at commit 3b5885d,
+with ``make floorplan-report ir-drop CHECK_STAGE=place``. The floorplan
+report takes about 1 s and the IR drop about 3 min (1.5 min for the
+partition, 1 min for the top).
+
+The partition read::
+
+    partition build/channel/place.odb
+      core                2241532 um2
+      SRAMs                806069 um2 (3)
+      halos in core         58401 um2 (10.0 um)
+      core less both      1377062 um2
+      other blockages       52066 um2 (counted as free core)
+      standard cells       636920 um2 (40032, fill aside)
+    ok   partition utilization 46.3%, at most 52.0%
+
+The same report on the partition's global-route database, after the clock
+tree and repair (``FLOOR_CHANNEL_DB=build/channel/grt.odb``,
+``FLOOR_GROWTH=0``), read 714,376 um2 of cells (43,378) and 51.9%. The
+tree and repair added 12.2% to the placed area, and the partition is 0.1
+point below the limit before routing adds its antenna diodes.
+
+At the top, every channel between partitions is 0.32 um wider than the
+limit::
+
+    ok   die west - u_channel0           20.16 um
+    FAIL u_channel0 - u_channel1         40.32 um, above 40.0 um
+    FAIL u_channel1 - u_channel2         40.32 um, above 40.0 um
+    FAIL u_channel2 - u_channel3         40.32 um, above 40.0 um
+    ok   u_channel3 - die east           19.20 um
+    ok   u_channel0 - die south          22.68 um
+    ok   die 5121.60 x 2727.48 um follows the rules from the 1240.32 x 1860.60 um partition view
+    floorplan-report: FAIL (3 failures)
+
+The top's floorplan places each partition 40 um east of the previous one
+and rounds the position up to the 0.48 um site grid. The partition is
+2,584 sites wide, so each gap of 40 um (83.3 sites) becomes 84 sites.
+Rounding down, or a gap of 39.84 um, keeps every channel within the limit.
+
+The IR drop on the placed databases, with the timer's default activity
+(71.6 mW in the partition, 320 mW for the whole die), read::
+
+    partition VDD worst drop 2.53 mV (0.21%, share 1.5%), 71.600 mW, power vectorless
+    partition VSS worst drop 3.56 mV (0.30%, share 1.5%), 71.600 mW, power vectorless
+    VDD top worst 1.49 mV, at the partitions' pins 0.27 mV (4 pins), partition 2.53 mV, bound 4.02 mV
+    ok   VDD 2.80 mV (0.23%), at most 3.0% of 1.2 V
+    VSS top worst 2.31 mV, at the partitions' pins 0.31 mV (4 pins), partition 3.56 mV, bound 5.87 mV
+    ok   VSS 3.87 mV (0.32%), at most 3.0% of 1.2 V
+    ir-drop: PASS
+
+The top's TopMetal2 straps lie over the partitions' TopMetal1 pins, so
+the top adds little at the pins. A table made from the timer's own
+per-instance power gave the same drops in the partition (2.53 and
+3.56 mV), and a table of zeros gave none, which shows that the table
+replaces the timer's power.
+
+4. Bad inputs
+=============
+
+Each check was seen to fail on the inputs in the following table.
+
+============================  ==============================================================
 Input                         Result
 ============================  ==============================================================
 top placed by the flow        ``FAIL u_channel0 - u_channel1 40.32 um, above 40.0 um``,
