@@ -217,9 +217,10 @@ TOP_SIM_DB     := build/cell_search/place.odb
 CHANNEL_SIM_DB  = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel/place.odb)
 SIM_NETLISTS   := --top $(SIMS_BUILD)/netlist/cell_search.v --channel $(SIMS_BUILD)/netlist/channel.v
 
-.PHONY: own-sims sim-reset-known sim-divider-phase sim-divider-phase-rtl sim-divider-phase-gate
+.PHONY: own-sims sim-reset-known sim-divider-phase sim-divider-phase-rtl sim-divider-phase-gate \
+        sim-scan-shift
 
-own-sims: sim-reset-known sim-divider-phase
+own-sims: sim-reset-known sim-divider-phase sim-scan-shift
 
 sim-reset-known:
 	tests/sim/reset_known/run.sh
@@ -231,6 +232,9 @@ sim-divider-phase-rtl:
 
 sim-divider-phase-gate: $(SIMS_BUILD)/netlist/cell_search.v $(SIMS_BUILD)/netlist/channel.v
 	tests/gate/divider_phase/run.sh $(SIM_NETLISTS)
+
+sim-scan-shift: $(SIMS_BUILD)/netlist/cell_search.v $(SIMS_BUILD)/netlist/channel.v
+	tests/gate/scan_shift/run.sh $^
 
 $(SIMS_BUILD)/netlist/cell_search.v: $(TOP_SIM_DB)
 	mkdir -p $(@D)

@@ -29,10 +29,9 @@ module divider_phase_tb;
 
     localparam int CHECK_EDGES = 40;
 
-    // long enough to reach the divider's flops on their chain
-`ifndef LONG_SHIFT
-    `define LONG_SHIFT 64
-`endif
+    // Longer than the top's clk_core chain (18 flops when placed), so that
+    // every divider flop leaves shift holding scan data
+    localparam int LONG_SHIFT = 64;
 
     // ========================================================================
     // Ports of the design
@@ -372,7 +371,7 @@ module divider_phase_tb;
         for (int edges = 17; edges <= 20; edges++) begin
             scan_shift(edges);
         end
-        scan_shift(`LONG_SHIFT);
+        scan_shift(LONG_SHIFT);
 
         reset_core("reset after shift");
 

@@ -116,7 +116,7 @@ done
 # ============================================================================
 
 start=$(date +%s)
-iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DGATE_SETS=5 -DLONG_SHIFT=${LONG_SHIFT:-64} \
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DGATE_SETS=5 \
     -I "$build" -o "$build/divider_phase.vvp" -s divider_phase_tb \
     $sources tests/gate/divider_phase/divider_phase_tb.sv > "$build/build.log" 2>&1 \
     || { grep -v "sorry" "$build/build.log" | tail -20; fail "iverilog failed, see $build/build.log"; }
