@@ -181,6 +181,7 @@ module divider_phase_tb;
     int        edge_number = 0;
     int        errors      = 0;
     int        checked     = 0;
+    int        phase_start = 0;
 
     // edges seen at the last check
     int        core_seen   [SETS];
@@ -306,6 +307,10 @@ module divider_phase_tb;
     // ========================================================================
 
     task automatic enter(input check_mode next, input string name);
+        if (errors > phase_start) begin
+            $display("ERROR %0d in phase %s", errors - phase_start, phase);
+        end
+        phase_start = errors;
         edge_number = 0;
         mode        = next;
         phase       = name;
@@ -374,6 +379,7 @@ module divider_phase_tb;
         scan_shift(LONG_SHIFT);
 
         reset_core("reset after shift");
+        enter(IDLE, "end");
 
         $display("gate sets %0d, checked edges %0d, errors %0d", SETS, checked, errors);
         if (errors == 0 && checked > 0) begin
