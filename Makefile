@@ -294,3 +294,80 @@ ir-drop:
 	FLOW_LEVEL=cell_search FLOW_BUILD_DIR=$(CHECK_DIR)/ir IR_DIR=$(CHECK_DIR)/ir IR_DB=$(CHECK_TOP_DB) \
 	    IR_POWER_TABLE=$(IR_TOP_POWER) $(CHECK_ROAD) flow/ir_drop.tcl | tee $(CHECK_DIR)/ir/cell_search.txt; \
 	    exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Parasitics and flat timing, outside CI
+# ============================================================================
+
+# SPEF and netlist of each level's final database, one corner a session, into
+# its final folder; ESTIMATE=1 takes the placed database instead and labels
+# every verdict ESTIMATE
+CORNERS          := slow typ fast
+ESTIMATE         ?= 0
+TIMING_ROAD      := openroad -no_init -no_splash -threads 2 -exit
+TIMING_STA       := sta -no_init -threads 2 -exit
+CHANNEL_SPEF_DIR ?= build/channel/final
+TOP_SPEF_DIR     ?= build/cell_search/final
+FLAT_DIR         ?= build/flat
+EDGE_STAGE       ?= place
+
+.PHONY: spef-channel spef-cell_search flat-timing clock-report edge-report edge-report-flat
+
+spef-channel:
+	for corner in $(CORNERS); do \
+	    FLOW_LEVEL=channel FLOW_CORNER=$$corner FLOW_ESTIMATE=$(ESTIMATE) FLOW_OUTPUT_DIR=$(CHANNEL_SPEF_DIR) \
+	        $(TIMING_ROAD) flow/write_spef.tcl || exit 1; \
+	done
+
+spef-cell_search:
+	for corner in $(CORNERS); do \
+	    FLOW_LEVEL=cell_search FLOW_CORNER=$$corner FLOW_ESTIMATE=$(ESTIMATE) FLOW_OUTPUT_DIR=$(TOP_SPEF_DIR) \
+	        $(TIMING_ROAD) flow/write_spef.tcl || exit 1; \
+	done
+
+# Every mode and corner runs, and the target fails after them if any failed
+FLAT_ENV = FLAT_ESTIMATE=$(ESTIMATE) FLAT_TOP_DIR=$(TOP_SPEF_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_SPEF_DIR) \
+           FLAT_OUTPUT_DIR=$(FLAT_DIR) FLOW_BUILD_DIR=$(FLAT_DIR)
+
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	failed=0; \
+	for mode in func shift; do \
+	    for corner in $(CORNERS); do \
+	        $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TIMING_STA) flow/flat_timing.tcl \
+	            > $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	        tail -1 $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The limits bind in func at the slow corner; the other runs are reported
+clock-report:
+	mkdir -p $(FLAT_DIR)
+	failed=0; \
+	for run in func:slow func:typ func:fast shift:slow; do \
+	    mode=$${run%:*}; corner=$${run#*:}; \
+	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TIMING_STA) flow/clock_report.tcl \
+	        > $(FLAT_DIR)/clock_report_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    tail -1 $(FLAT_DIR)/clock_report_$${mode}_$$corner.log; \
+	done; \
+	exit $$failed
+
+# Constraints on any database of each level, the placed one by default
+edge-report:
+	mkdir -p $(FLAT_DIR)
+	failed=0; \
+	for level in channel cell_search; do \
+	    database=build/$$level/$(EDGE_STAGE).odb; \
+	    [ "$(EDGE_STAGE)" = final ] && database=build/$$level/final/$$level.odb; \
+	    FLOW_LEVEL=$$level FLOW_MODE=func FLOW_DATABASE=$$database FLOW_OUTPUT_DIR=$(FLAT_DIR) \
+	        $(TIMING_ROAD) flow/edge_report.tcl > $(FLAT_DIR)/edge_report_$$level.log 2>&1 || failed=1; \
+	    tail -1 $(FLAT_DIR)/edge_report_$$level.log; \
+	done; \
+	exit $$failed
+
+edge-report-flat:
+	mkdir -p $(FLAT_DIR)
+	$(FLAT_ENV) FLOW_LEVEL=flat FLOW_MODE=func $(TIMING_STA) flow/edge_report.tcl \
+	    > $(FLAT_DIR)/edge_report_flat.log 2>&1; \
+	    status=$$?; tail -1 $(FLAT_DIR)/edge_report_flat.log; exit $$status
