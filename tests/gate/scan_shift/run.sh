@@ -30,9 +30,7 @@ channel_netlist=$2
 for netlist in "$top_netlist" "$channel_netlist"; do
     [ -s "$netlist" ] || fail "no netlist $netlist"
 done
-for tool in iverilog vvp python3; do
-    command -v $tool > /dev/null || fail "no $tool on PATH"
-done
+command -v python3 > /dev/null || fail "no python3 on PATH"
 
 build=build/h-sims/scan_shift
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -84,6 +82,7 @@ case "$simulator" in
         "$build/verilator/Vscan_shift_tb" > "$build/run.log" 2>&1 || fail "simulation failed, see $build/run.log"
         ;;
     icarus)
+        command -v iverilog > /dev/null && command -v vvp > /dev/null || fail "no iverilog or vvp on PATH"
         iverilog -g2012 $defines -DRECORD_FILE="\"$build/record.txt\"" -o "$build/scan_shift.vvp" -s scan_shift_tb \
             "$build/cells/sg13g2_stdcell.v" "$build/cells/sg13g2_udp.v" $sram_models \
             "$top_netlist" "$channel_netlist" tests/gate/scan_shift/scan_shift_tb.sv > "$build/build.log" 2>&1 \

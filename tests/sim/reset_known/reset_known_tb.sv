@@ -20,15 +20,15 @@ module reset_known_tb;
     localparam logic [11:0] ADDRESS_STATUS  = 12'h00C;
     localparam logic [11:0] ADDRESS_REPORT  = 12'h100;
 
-    localparam logic [31:0] ID_VALUE     = 32'h4C435331;
-    localparam logic [31:0] CONFIG_WORD  = 32'h00100EF1;
+    localparam logic [31:0] ID_VALUE        = 32'h4C435331;
+    localparam logic [31:0] CONFIG_WORD     = 32'h00100EF1;
 
     // every clock has run at least three cycles by then
     localparam real SETTLE_NS = 100.0;
 
-    localparam int APB_WAIT_LIMIT   = 64;
-    localparam int REPORT_WORDS     = 29;
-    localparam int REPORT_WAIT_NS   = 20000;
+    localparam int APB_WAIT_LIMIT = 64;
+    localparam int REPORT_WORDS   = 29;
+    localparam int REPORT_WAIT_NS = 20000;
 
     // ========================================================================
     // Ports of the design
@@ -203,9 +203,8 @@ module reset_known_tb;
     logic [31:0] read_data;
     logic        read_error;
 
-    // Drives on the falling edge. With at_release set the setup phase is
-    // already on the bus, so the access lands in the first pclk cycle
-    // after a reset released at the same falling edge.
+    // Drives on the falling edge of pclk. Started at a reset's release, its
+    // setup phase meets the first rising edge after the release.
     task automatic apb_access(input logic [11:0] address, input logic write, input logic [31:0] data);
         int waits;
         paddr   = address;
