@@ -39,11 +39,12 @@ def expand(line, name_map):
         return line
     words = line.split()
     for index, word in enumerate(words):
-        match = re.fullmatch(r"\*(\d+)(:\S+)?", word)
-        if match:
-            if match.group(1) not in name_map:
-                raise SpefError(f"name map has no *{match.group(1)}")
-            words[index] = name_map[match.group(1)] + (match.group(2) or "")
+        if word[0] != "*" or not word[1:2].isdigit():
+            continue
+        key, colon, suffix = word[1:].partition(":")
+        if key not in name_map:
+            raise SpefError(f"name map has no *{key}")
+        words[index] = name_map[key] + colon + suffix
     return " ".join(words)
 
 
