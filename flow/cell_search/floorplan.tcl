@@ -33,9 +33,14 @@ set site       [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-# Macro origins on the placement grid
+# Macro origins on the placement grid, at or after the value, or at or
+# before it where a space between macros is a maximum
 proc snap {value origin pitch} {
     return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+proc snap_down {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
 }
 
 proc instances_of {master_name} {
@@ -62,12 +67,13 @@ set partitions [instances_of $partition_master]
 if {[llength $partitions] != 4} {
     error "[llength $partitions] partitions, expected 4"
 }
-set x $edge_strip
+# The channels between partitions are at most partition_gap wide
+set x [snap $edge_strip $core_west $site_width]
 set y [snap $edge_strip $core_south $row_height]
 foreach inst $partitions {
     set orient [dict get $macro_facing $partition_master]
-    fix_macro $inst [snap $x $core_west $site_width] $y $orient
-    set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $partition_gap}]
+    fix_macro $inst $x $y $orient
+    set x [snap_down [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $partition_gap}] $core_west $site_width]
 }
 set band_south [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]]
 
