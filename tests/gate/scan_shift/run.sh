@@ -32,7 +32,8 @@ for netlist in "$top_netlist" "$channel_netlist"; do
 done
 command -v python3 > /dev/null || fail "no python3 on PATH"
 
-build=build/h-sims/scan_shift
+simulator=${SIMULATOR:-verilator}
+build=build/h-sims/scan_shift_$simulator
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 [ -d "$sram" ] || fail "no SRAM models in $sram"
 mkdir -p "$build"
@@ -62,7 +63,6 @@ traced=$(date +%s)
 # models need Icarus) and the clock gate from tb/cell_models.sv, which
 # Liberty leaves without a function. Icarus runs the same netlists four-state
 # in about 17 minutes.
-simulator=${SIMULATOR:-verilator}
 sram_models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
              $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"
 defines="-DFUNCTIONAL -DSHIFT_CYCLES=$cycles -DPATTERN_SEED=${PATTERN_SEED:-20}"
