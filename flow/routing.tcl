@@ -9,9 +9,15 @@ source $project_dir/flow/$level/routing_settings.tcl
 # Layers and parasitics
 # ----------------------------------------------------------------------------
 
+# A level that names clock layers routes and estimates its clock nets there
 proc set_stage_routing {} {
-    global signal_layers
-    set_routing_layers -signal [join $signal_layers -]
+    global signal_layers clock_layers
+    if {[info exists clock_layers]} {
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+        set_wire_rc -clock -layer [lindex $clock_layers 0]
+    } else {
+        set_routing_layers -signal [join $signal_layers -]
+    }
 }
 
 # Global-route capacity kept free on each layer for the detailed router

@@ -13,35 +13,47 @@ set_level_dont_use
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Gate set at the clk_core port
+# Gate set at the centre of its registers
 # ----------------------------------------------------------------------------
 
-# The top's three gates go to the top rows under the clk_core pin, one row
-# apart, and are fixed once legal
-set port   [[$block findBTerm clk_core] getBBox]
-set port_x [$port xCenter]
-set port_y [$port yCenter]
-set row    [[[lindex [$block getRows] 0] getSite] getHeight]
-set top    [[$block getCoreArea] yMax]
-set gates  {}
+# The clk_core trunk runs from the port to five gate sets: the partitions'
+# at their clk_core pins and the top's, which goes to the median position
+# of the registers that it clocks. At the port, 1.9 mm from them, the trunk
+# and the register tree each crossed that distance (8.3 ns of insertion).
+set gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend gates $inst
     }
 }
-set index 1
+set xs {}
+set ys {}
+foreach inst $gates {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+}
+set centre_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set centre_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
+set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-    $inst setLocation [expr {$port_x - [[$inst getMaster] getWidth] / 2}] [expr {$top - $index * $row}]
+    $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] [expr {$centre_y + $index * $row}]
     incr index
 }
 detailed_placement
 foreach inst $gates {
     lassign [$inst getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    set distance [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
     if {$distance > $gate_set_reach} {
-        error [format "clock gate %s %.1f um from clk_core" [$inst getName] $distance]
+        error [format "clock gate %s %.1f um from its registers' median" [$inst getName] $distance]
     }
-    puts [format "clock gate %s %.1f um from clk_core" [$inst getName] $distance]
+    puts [format "clock gate %s at (%.1f, %.1f), %.1f um from its registers' median" [$inst getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $distance]
     $inst setPlacementStatus FIRM
 }
 
@@ -57,6 +69,21 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
     -distance_between_buffers $cts_buffer_distance \
     -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder's latency balancing takes the clock muxes' clk_adc and pclk
+# trees for clk_core sinks: it put 37 delay buffers ahead of the top's
+# gates and 5 at the trunk's root. Its delay buffers are removed, and each
+# branch is padded below instead.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] || [string match */delaybuf_* [$inst getName]]} {
+        lappend delay_buffers [$inst getName]
+    }
+}
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+puts "tree builder's delay buffers removed: [llength $delay_buffers]"
 
 foreach inst $gates {
     set gate_net [[$inst findITerm GCLK] getNet]
@@ -91,6 +118,7 @@ proc partition_latency {file} {
 }
 
 proc pin_arrival {name} {
+    sta::worst_slack_cmd max
     set pin [get_pins $name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk_core]} {
@@ -112,8 +140,21 @@ proc pad_pin {name index} {
 
 set inside [partition_latency $partition_clock_report]
 set partition_pins {}
-foreach inst [lsort [get_name [get_cells u_channel*]]] {
-    lappend partition_pins $inst/clk_core
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_pins [$inst getName]/clk_core
+    }
+}
+set partition_pins [lsort $partition_pins]
+foreach name $partition_pins {
+    puts [format "tree built: %s %.3f ns" $name [pin_arrival $name]]
+}
+puts [format "tree built: top registers %.3f ns" [mean_clock_arrival clk_core]]
+
+# Each partition pin gets a driver beside it: from a tree buffer in the
+# band, the wire to the pin had a slew of 0.66 ns
+foreach name $partition_pins {
+    pad_pin $name driver
 }
 
 # Partition pins to the latest of them
@@ -139,34 +180,92 @@ foreach name $partition_pins {
     set partition_mean [expr {$partition_mean + [pin_arrival $name] / [llength $partition_pins]}]
 }
 set target [expr {$partition_mean + $inside}]
-set added 0
-while {[mean_clock_arrival clk_core] < $target - 0.05} {
-    if {$added >= $pad_cells_max} {
-        error "top registers: $added pads do not reach $target ns"
+
+# Each gate's registers to the target, the gate padded at its output
+proc gate_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
     }
-    foreach inst $gates {
-        set gate_net [[$inst findITerm GCLK] getNet]
-        lassign [$inst getLocation] x y
-        insert_buffer -net [$gate_net getName] -buffer_cell $pad_cell \
-            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]] \
-            -buffer_name [string map {/ _} [$inst getName]]_pad$added
-    }
-    incr added
-    estimate_parasitics -placement
+    return $sinks
 }
-while {[mean_clock_arrival clk_core] > $target + 0.05} {
+
+proc gate_mean {gate} {
+    set sum 0.0
+    set sinks [gate_sinks $gate]
+    foreach name $sinks {
+        set sum [expr {$sum + [pin_arrival $name]}]
+    }
+    return [expr {$sum / [llength $sinks]}]
+}
+
+proc pad_gates {gates target} {
+    global pad_cell pad_cells_max
+    set latest 0.0
+    foreach inst $gates {
+        set added 0
+        while {[gate_mean $inst] < $target - 0.05} {
+            if {$added >= $pad_cells_max} {
+                error "[$inst getName]: $added pads do not reach $target ns"
+            }
+            set gate_net [[$inst findITerm GCLK] getNet]
+            lassign [$inst getLocation] x y
+            insert_buffer -net [$gate_net getName] -buffer_cell $pad_cell \
+                -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 10.0}]] \
+                -buffer_name [string map {/ _} [$inst getName]]_pad$::gate_pads
+            incr ::gate_pads
+            incr added
+            estimate_parasitics -placement
+        }
+        set mean [gate_mean $inst]
+        set latest [expr {max($latest, $mean)}]
+        puts [format "%s: %d pads, registers at %.3f ns against %.3f ns" [$inst getName] $added $mean $target]
+    }
+    return $latest
+}
+
+proc partition_mean {pins} {
+    set sum 0.0
+    foreach name $pins {
+        set sum [expr {$sum + [pin_arrival $name]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set gate_pads 0
+
+# Where a gate's own tree is later than the target, the partitions are
+# padded to it and the other gates follow
+set latest_gate [pad_gates $gates $target]
+set added 0
+while {$latest_gate > $target + 0.05} {
     if {$added >= $pad_cells_max} {
-        error "partitions: $added pads do not reach [mean_clock_arrival clk_core] ns"
+        error "partitions: $added pads do not reach $latest_gate ns"
     }
     foreach name $partition_pins {
         pad_pin $name top$added
     }
     incr added
-    set partition_mean 0.0
-    foreach name $partition_pins {
-        set partition_mean [expr {$partition_mean + [pin_arrival $name] / [llength $partition_pins]}]
-    }
+    set partition_mean [partition_mean $partition_pins]
     set target [expr {$partition_mean + $inside}]
+    if {$latest_gate <= $target + 0.05} {
+        set latest_gate [pad_gates $gates $target]
+    }
 }
 puts [format "die-wide target %.3f ns: partition pins %.3f ns plus %.3f ns inside, top registers %.3f ns" \
     $target $partition_mean $inside [mean_clock_arrival clk_core]]

@@ -14,7 +14,7 @@ set cts_root_buffer     sg13g2_buf_16
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set balanced_clocks {clk_core clk_div2 clk_div4}
-set gate_set_reach  60.0
+set gate_set_reach  40.0
 
 # Mean clock arrival inside the routed partition, from its clk_core pin
 # (the partition's own extracted slow-corner report)
@@ -30,6 +30,10 @@ set pad_cells_max 60
 # ----------------------------------------------------------------------------
 
 set signal_layers {Metal2 TopMetal1}
+
+# The trunk crosses the die: at the stock clock estimate of 2.5 ohm/um it
+# took 1.9 ns from the port to the tree's root alone
+set clock_layers {Metal4 TopMetal1}
 
 set layer_adjustments {
     Metal2     0.65
