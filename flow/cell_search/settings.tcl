@@ -125,12 +125,12 @@ proc level_pin_regions {} {
     set centre_east [ord::dbu_to_microns [$box(2) xMin]]
     lappend regions [format "bottom:%.2f-%.2f" $centre_west $centre_east] {clk_adc rst_adc_n}
 
-    # Core clock and reset at the northeast corner, test pins in the east half
+    # Core clock and reset at the northeast corner
     lappend regions [format "top:%.2f-%.2f" [expr {$die_width - 160}] [expr {$die_width - 20}]] {clk_core rst_n}
-    lappend regions [format "top:%.2f-%.2f" [expr {$die_width / 2}] [expr {$die_width - 200}]] \
-        {test_mode scan_en scan_in* scan_out*}
 
-    # APB and report stream over the central gap between the SRAM pairs
+    # Test pins in the east half and APB and report stream in the west half
+    # of the central gap between the SRAM pairs, where rows reach the edge;
+    # over the SRAMs, port buffers found no row within reach of the pins
     set gap_west 0
     set gap_east $die_width
     foreach inst [macro_instances] {
@@ -143,6 +143,8 @@ proc level_pin_regions {} {
             set gap_east [expr {min($gap_east, $west)}]
         }
     }
-    lappend regions [format "top:%.2f-%.2f" $gap_west $gap_east] {*}
+    lappend regions [format "top:%.2f-%.2f" [expr {$die_width / 2}] $gap_east] \
+        {test_mode scan_en scan_in* scan_out*}
+    lappend regions [format "top:%.2f-%.2f" $gap_west [expr {$die_width / 2}]] {*}
     return $regions
 }
