@@ -31,7 +31,25 @@ block_lefs=""
 block_gds=""
 if [ "$level" = cell_search ]; then
     block_lefs="$project_dir/build/channel/abstract/channel.lef"
-    block_gds="$project_dir/build/channel/final/channel.gds"
+    block_gds="$final_dir/channel_cells.gds"
+
+    # The merge adds cells of one name together. Kit cells are the same in
+    # both levels, but the vias that each level's DEF defines are not, so
+    # the partition's get a prefix of their own.
+    "$PYTHON_EXE" - "$project_dir/build/channel/final/channel.gds" "$block_gds" <<'PYTHON'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+renamed = 0
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = "channel_" + cell.name
+        renamed += 1
+layout.write(sys.argv[2])
+print(f"partition vias renamed: {renamed}")
+PYTHON
 fi
 
 # Layer technology with this level's LEFs
