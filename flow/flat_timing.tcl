@@ -141,6 +141,10 @@ puts [read [open $prefix.txt]]
 set figures [format "setup %.3f ns (TNS %.3f, %d failing), hold %.3f ns (TNS %.3f, %d failing), %d unconstrained, %d s" \
                  $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing \
                  $unconstrained [expr {[clock seconds] - $started}]]
+if {!$constrained} {
+    set warnings [lsearch -all -inline [split $setup_log "\n"] Warning*]
+    append figures ", check_setup: [join $warnings {; }]"
+}
 if {$setup_worst < 0 || $hold_worst < 0 || $unconstrained > 0 || !$constrained} {
     verdict $check FAIL $figures
 }
