@@ -825,28 +825,38 @@ design.
 ---------------
 
 The targets that ``signoff`` does not measure are covered by the
-project's own scripts in the following table. They are planned and
-have not been run.
+project's own scripts in the following table. Each is a make target that
+ends in a PASS or FAIL line and fails on a missing input. The run records
+``runs/own_simulations.rst``, ``runs/flat_timing.rst`` and
+``runs/own_layout_checks.rst`` give their results and the bad inputs on
+which each was seen to fail.
 
-=========================  =================================================
-Script                     Check
-=========================  =================================================
-Scan shift simulation      a pattern shifted through every chain at
-                           test_clk arrives intact
-Four-state simulation      in Icarus, no control output is unknown after
-                           reset
-Flat timing                both levels' netlists and parasitics timed as
-                           one design, with every path among the three
-                           synchronous clocks at its real edge relation,
-                           and hold on ctl_*, rst_* and the energy capture
-Insertion delay and skew   Section 8, measured die-wide on the flat layout
-Utilization and channels   each routed partition and the channel widths,
-                           against Sections 7.1 and 7.4
-IR drop                    the two levels' drops added, against Section 9
-Divider phase simulation   both dividers in phase with clk_core after reset
-                           and after leaving scan shift
-Floorplan check in CI      the placed design and the flow's settings
-                           against Sections 7, 10 and 11 (utilization,
-                           halos, pin edges, macro orientation, chains and
-                           routing layers)
-=========================  =================================================
+=====================  ============================  ========================================
+Target                 Script                        Check
+=====================  ============================  ========================================
+sim-scan-shift         tests/gate/scan_shift         a pattern shifted through every chain of
+                                                     both levels' netlists returns after
+                                                     exactly the traced chain length
+sim-reset-known        tests/sim/reset_known         in Icarus, no output of the top is
+                                                     unknown after each reset alone and all
+                                                     together
+sim-divider-phase      tests/gate/divider_phase      the five gate sets' divided clocks are in
+                                                     phase with clk_core after reset, in scan
+                                                     shift and after leaving it (DR-7)
+flat-timing            flow/flat_timing.tcl          both levels' netlists and parasitics
+                                                     timed as one design, every mode and
+                                                     corner
+clock-report           flow/clock_report.tcl         insertion delay and skew of Section 8,
+                                                     die-wide on the flat layout
+edge-report            flow/edge_report.tcl          every path among the three synchronous
+                                                     clocks at its real edge relation, no
+                                                     false path, each multicycle path with its
+                                                     written reason
+floorplan-report       flow/floorplan_report.tcl     partition utilization against Section
+                                                     7.1 and the channels between partitions
+                                                     against Section 7.4
+ir-drop                flow/ir_drop.tcl              the two levels' static drops together,
+                                                     against Section 9
+LEVEL-check (CI)       flow/check_floorplan.tcl      the placed design and the flow's settings
+                                                     against Sections 7, 10 and 11
+=====================  ============================  ========================================

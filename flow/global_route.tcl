@@ -25,6 +25,20 @@ require_supplies_connected
 pin_access
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
+# At the top, routed wires across the logic band gave slews of up to
+# 6.1 ns against 2.51 that placement estimates had not shown (161 pins),
+# so a level that holds hardened blocks is repaired on its global routes
+if {[llength $block_views]} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
+    check_placement -verbose
+    connect_supplies
+    require_supplies_connected
+}
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------

@@ -5,6 +5,10 @@
 include = "signoff/channel.limits.toml"
 design  = "designs/channel.json"
 
+# The workload run on the final netlist holds all four partitions' gates
+# and took over the default 40 minutes beside the other gate-level runs
+patience = 3
+
 # The flow writes these; none exists before the first build.
 [files]
 synth = "build/channel/synth/1_synth.v"
