@@ -35,6 +35,7 @@ name = "channel"
 lef  = "build/channel/abstract/channel.lef"
 gds  = "build/channel/final/channel.gds"
 lib  = { slow = "build/channel/abstract/channel_slow.lib", typical = "build/channel/abstract/channel_typ.lib", fast = "build/channel/abstract/channel_fast.lib" }
+report = "build/signoff-channel/report.json"
 
 # ============================================================================
 # Test logic and modes
