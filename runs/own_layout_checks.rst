@@ -149,7 +149,60 @@ per-instance power gave the same drops in the partition (2.53 and
 3.56 mV), and a table of zeros gave none, which shows that the table
 replaces the timer's power.
 
-4. Bad inputs
+4. Routed partition
+===================
+
+The routed partition (``build/channel/final/channel.odb`` of 12:14, after
+the fill) was read with the top's global-route database, at commit
+3b5885d, by ``flow/floorplan_report.tcl`` with ``FLOOR_GROWTH=0``::
+
+    partition build/channel/final/channel.odb
+      outline             1240.32 x 1860.60 um
+      core                2241532 um2
+      SRAMs                806069 um2 (3)
+      halos in core         58401 um2 (10.0 um)
+      core less both      1377062 um2
+      other blockages       52066 um2 (counted as free core)
+      standard cells       714409 um2 (43384, fill aside)
+      cells over rows        52.2 %
+    ok   partition utilization 51.9%, at most 52.0%
+      derived outline     1239.36 x 1859.34 um (core margins 10.08, 11.34)
+      derived util.          52.0 %
+    ...
+      derived die         5117.76 x 2726.22 um, from the 1239.36 x 1859.34 um outline
+    floorplan-report: PASS
+
+The routed partition measures 51.88%, with 0.12 point (1,700 um2) left
+below the limit. Routing added 6 cells and 33 um2 (antenna diodes) to the
+global-route database. The outline that the measured area gives at 52% and
+1:1.5 is 1,239.36 x 1,859.34 um, two sites and three tracks inside the
+present 1,240.32 x 1,860.60 um, so the present outline stands. The die
+that the top's rules give from the derived outline is 5,117.76 x
+2,726.22 um, and from the present one 5,121.60 x 2,727.48 um.
+
+The specification's die table counts the 2048x64 row with its halos
+(647 um), while the top's ``die_size`` adds the SRAM's own 626.7 um. Its
+halos lie in the 200 um logic band and in the 20 um north margin, so the
+die of 2,727.48 um follows the rule and not the table.
+
+The top's floorplan was changed in commit 7ae5e53 to round each
+partition's position down, as the following table shows.
+
+==============================  ============================  ===========================
+Channel                         Placed top, before 7ae5e53    Global route, after 7ae5e53
+==============================  ============================  ===========================
+die west to u_channel0          20.16 um                      20.16 um
+between neighbouring channels   40.32 um (FAIL)               39.84 um
+u_channel3 to die east          19.20 um                      20.64 um
+die south to every partition    22.68 um                      22.68 um
+==============================  ============================  ===========================
+
+With the timer's default activity (116 mW) and estimated parasitics, the
+routed partition's own worst drops are 4.90 mV on VDD and 9.47 mV on VSS
+(0.41% and 0.79%, within its 1.5% share). The worst VSS node lies at
+(313, 381) um in the south band, beside the 1024x64 SRAM.
+
+5. Bad inputs
 =============
 
 Each check was seen to fail on the inputs in the following table.
