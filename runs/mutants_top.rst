@@ -112,7 +112,7 @@ Mutant  Change                                          Outcome
 ======  ==============================================  =============================================
 
 A second partition run after the new tests and the status fix passed
-with four survivors, which are not yet followed up::
+with four survivors, which Section 4 follows up::
 
     PASS  mutants      2 of 2 items passed, 2134 s
 
@@ -126,3 +126,105 @@ Mutant  Change
         metric's square stuck at 0
 104     channel_control.sv:151, ``status_overflow`` not reset
 ======  ==============================================================
+
+4. Follow-up of the Last Survivors
+==================================
+
+The four partition survivors of Section 3 and the two top survivors
+that were left open in Section 2 were analysed from the RTL. One gets a
+new run, and the others cannot be observed at the top's ports, where the
+partition is tested. Their outcomes are given in the following table.
+
+======  =========  ==============================================  =============================================
+Mutant  Level      Change                                          Outcome
+======  =========  ==============================================  =============================================
+32      partition  lag_correlator.sv:436, bit 6 of the imaginary   Caught (commit 91a676a). Every partition run
+                   partial product of the long-lag square stuck    had a frequency offset that leaves the
+                   at 0                                            long-lag sum nearly real, so the imaginary
+                                                                   square was too small to move word 4. The
+                                                                   partition's list now holds ``backpressure``
+                                                                   (0.2495 subcarrier, sum mostly imaginary),
+                                                                   which the mutant fails with word 4 0x1acf8df5
+                                                                   against 0x1ad68df5.
+6       partition  channel_control.sv:105, ``half_frames[0]``      No port of the top can change. The
+                   stuck at 1                                      partition's copy of N - 1 only ends the range
+                                                                   of hypotheses whose energies it sends, so an
+                                                                   odd N sends one extra half frame. The top's
+                                                                   ``energy_combiner`` stops taking energies
+                                                                   after hypothesis 9,599 of its last half
+                                                                   frame, which every enabled partition sends
+                                                                   within a few core cycles of the others,
+                                                                   while the first extra energy follows one
+                                                                   decimated sample (68 core cycles) later. The
+                                                                   extra energies fall in pass 1, and the next
+                                                                   search restarts the partition's numbering at
+                                                                   its own sample zero. Only the partition's
+                                                                   ``energy_valid`` shows the change.
+104     partition  channel_control.sv:151, ``status_overflow``     No port can change. The register copies the
+                   not reset                                       FIFO's overflow event on every clk_div2 edge.
+                                                                   Without its reset it keeps its value only
+                                                                   through ``rst_n``, while clk_div2 is stopped,
+                                                                   and the first edge after release replaces
+                                                                   it. The top records the bit only in states
+                                                                   SEARCH to PASS2, and leaves ``rst_n`` in IDLE,
+                                                                   from which START needs the APB request
+                                                                   handshake, several clk_div2 edges later.
+28      partition  cp_correlator.sv:487, ``accumulator_real``      No port can change, as for mutant 29 above,
+                   not reset                                       checked again. The sums are read only in
+                                                                   STATE_OUTPUT, after 70 prefixes. In the
+                                                                   first prefix of every pass, each offset's
+                                                                   first event is its window start (index k or
+                                                                   8k, before its end at 143 more), and it
+                                                                   carries the clear. A pass that is cut short
+                                                                   starts again through STATE_SCAN, which sets
+                                                                   the prefix count to 0.
+23      top        adc_start_sync.sv:62, ``div2_ready`` stuck      No test at the ports. Without the gate, a
+                   at 1                                            START in the first 100 ns or so after
+                                                                   ``rst_adc_n`` reaches clk_adc one or two
+                                                                   clk_adc cycles early, and after a short
+                                                                   ``rst_adc_n`` with no search the old request
+                                                                   toggle can send an ``adc_start`` that no
+                                                                   search uses. The first moves sample zero by
+                                                                   a sample or two, unless the FIFO is still
+                                                                   clearing, which hides even that. The
+                                                                   specification states no latency from START
+                                                                   to sample zero, so a bench at the ports can't
+                                                                   tell this from a correct search.
+24      top        clock_gate.sv:12, test enable inverted on       No test at the ports in RTL. Channel 2's
+                   channel 2's clk_div2 gate                       clk_div2 logic runs on every clk_core edge.
+                                                                   Each input it takes is a level held for a
+                                                                   clk_div2 period or more, or a toggle, and
+                                                                   each output is held for two core cycles or
+                                                                   more, except ``lag_valid``. That one-cycle
+                                                                   pulse lies a fixed number of core cycles
+                                                                   after the clk_div4 edge that starts it, and
+                                                                   it spans a clk_div2 edge, so the top takes
+                                                                   every metric (word 4 of every run is
+                                                                   unchanged). The RTL's assertion
+                                                                   ``a_late_once`` would fail on the overrun
+                                                                   runs, but mutants are run without assertions.
+                                                                   In scan shift the gate would follow
+                                                                   ``div2_enable``, which the RTL can't show
+                                                                   either, because its scan ports carry no
+                                                                   chains.
+======  =========  ==============================================  =============================================
+
+The partition's analysis was run again after commit 91a676a with
+``signoff run signoff/channel.toml --only mutants -j 4 --out
+build/h-bench/mutants-channel``. The draw was the same, and the log of
+mutant 32 ends in::
+
+    ERROR backpressure at 20517.302 us: backpressure: report word 4 is 0x1acf8df5, expected 0x1ad68df5
+    BENCH FAIL backpressure: 1 errors
+
+That run was stopped from outside after 52 of its mutant runs, before
+its verdict. Up to there, the bench passed under mutants 6, 28 and 104
+among those drawn, as in Section 3, and under five that the earlier runs
+had set aside by the tool's rule.
+
+Mutants 6, 23, 24, 28 and 104 remain survivors of the tool's draw. They
+mark parts of the design that the top's ports do not reach: the
+partition's energy range, the reset value of a pulse register, the START
+to sample zero latency, and the divided clock of one partition in
+functional mode. The analysis was made by reading the RTL; no formal
+proof was run.
