@@ -218,9 +218,10 @@ mutant 32 ends in::
     BENCH FAIL backpressure: 1 errors
 
 That run was stopped from outside after 52 of its mutant runs, before
-its verdict. Up to there, the bench passed under mutants 6, 28 and 104
-among those drawn, as in Section 3, and under five that the earlier runs
-had set aside by the tool's rule.
+its verdict. Up to there, the bench passed under mutants 6, 28 and
+104, as in Section 3, and under mutants 8, 24, 31, 99 and 103, whose
+verdict (set aside by the tool's rule, or survivor) the stopped run did
+not give.
 
 Mutants 6, 23, 24, 28 and 104 remain survivors of the tool's draw. They
 mark parts of the design that the top's ports do not reach: the
