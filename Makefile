@@ -93,7 +93,8 @@ cell_search-floorplan: channel-views
 CHANNEL_FINAL := build/channel/final/channel
 
 # $(1): level, $(2): clock tree script, $(3): its extra inputs,
-# $(4): extra inputs of the GDS
+# $(4): extra inputs of the GDS, $(5): stage that the final database takes
+# (fill, or eco where the level has an ECO on its routed database)
 define routing_stages
 
 ROUTE_TCL_$(1) := $$(LEVEL_TCL_$(1)) flow/routing.tcl flow/$(1)/routing_settings.tcl
@@ -128,8 +129,8 @@ $(1)-fill: $(1)-route
 	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/fill.odb build/$(1)/route.odb $$(ROUTE_TCL_$(1)) \
 	    flow/fill.tcl -- $(OPENROAD) flow/fill.tcl
 
-$(1)-final: $(1)-fill
-	FLOW_LEVEL=$(1) $(STAGE) build/$(1)/final/$(1).odb build/$(1)/fill.odb $$(ROUTE_TCL_$(1)) \
+$(1)-final: $(1)-$(5)
+	FLOW_LEVEL=$(1) FLOW_SOURCE=$(5) $(STAGE) build/$(1)/final/$(1).odb build/$(1)/$(5).odb $$(ROUTE_TCL_$(1)) \
 	    flow/final.tcl -- $(OPENROAD) flow/final.tcl
 	$(MAKE) $(1)-gds $(1)-route-timing $(1)-route-image
 
@@ -151,8 +152,14 @@ $(1)-route-image:
 
 endef
 
-$(eval $(call routing_stages,channel,flow/cts.tcl,,))
-$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds))
+$(eval $(call routing_stages,channel,flow/cts.tcl,,,fill))
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco))
+
+# ECO on the routed top: the tree builder's cloned clock mux
+.PHONY: cell_search-eco
+cell_search-eco: cell_search-fill
+	FLOW_LEVEL=cell_search $(STAGE) build/cell_search/eco.odb build/cell_search/fill.odb $(ROUTE_TCL_cell_search) \
+	    flow/cell_search/eco.tcl -- $(OPENROAD) flow/cell_search/eco.tcl
 
 # ============================================================================
 # Views of the partition, one session for each corner
@@ -371,3 +378,26 @@ edge-report-flat:
 	$(FLAT_ENV) FLOW_LEVEL=flat FLOW_MODE=func $(TIMING_STA) flow/edge_report.tcl \
 	    > $(FLAT_DIR)/edge_report_flat.log 2>&1; \
 	    status=$$?; tail -1 $(FLAT_DIR)/edge_report_flat.log; exit $$status
+
+# ============================================================================
+# Whole sign-off from a clean checkout
+# ============================================================================
+
+# Each level to GDS, the partition's views from its routed database, then
+# both levels' sign-off runs and the own checks; every step runs, and the
+# target fails at the end if any failed. IR drop takes each level's power
+# from its own sign-off run.
+.PHONY: signoff
+signoff:
+	$(MAKE) channel-final
+	$(MAKE) channel-views
+	$(MAKE) cell_search-final
+	failed=0; \
+	signoff run signoff/channel.toml -j 6 --out build/signoff-channel || failed=1; \
+	signoff run signoff/cell_search.toml -j 6 --out build/signoff-cell_search || failed=1; \
+	for target in spef-channel spef-cell_search flat-timing clock-report edge-report own-sims floorplan-report; do \
+	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
+	done; \
+	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \
+	    IR_TOP_POWER=build/signoff-cell_search/power/instances.tsv || failed=1; \
+	exit $$failed

@@ -4,7 +4,8 @@
 
 source [file join [file dirname [info script]] routing.tcl]
 
-load_stage fill
+# The routed and filled database, or an ECO's on it where the level has one
+load_stage [expr {[info exists ::env(FLOW_SOURCE)] ? $::env(FLOW_SOURCE) : "fill"}]
 
 set final_dir $build_dir/final
 file mkdir $final_dir

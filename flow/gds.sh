@@ -18,7 +18,10 @@ platform_dir=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Memories of the level, as its settings name them
-srams=$(sed -n '/^set sram_masters {/,/^}/p' "$project_dir/flow/$level/settings.tcl" | grep -v '[{}]')
+srams=$(sed -n 's/^set sram_masters {\(.*\)}$/\1/p' "$project_dir/flow/$level/settings.tcl")
+if [ -z "$srams" ]; then
+    srams=$(sed -n '/^set sram_masters {$/,/^}/p' "$project_dir/flow/$level/settings.tcl" | grep -v '[{}]')
+fi
 sram_lefs=""
 sram_gds=""
 for master in $srams; do
