@@ -46,9 +46,11 @@ if {$table eq ""} {
     set_power_activity -input -density 0.0 -duty 0.0
 }
 
-# Instance power, W, from a table of the level's workload run (instance and
-# power in mW), or with the timer's default activity while the level has no
-# final netlist
+# Instance power from a table of the level's workload run (instance and
+# total power, in W or mW by the column's name), or with the timer's default
+# activity while the level has no final netlist. Rows of no power (fill, and
+# diodes whose Liberty gives a few pW below zero) are passed over, and at the
+# top the partitions take their own run's power.
 set power_source vectorless
 if {$table ne ""} {
     if {![file readable $table]} {
@@ -57,33 +59,48 @@ if {$table ne ""} {
     set power_source "workload table $table"
     set stream [open $table]
     set header [split [gets $stream] "\t"]
-    set name_column  [lsearch -regexp $header {^(instance|inst|name)$}]
-    set power_column [lsearch -regexp $header {^(total|power)(_mw)?$}]
+    set name_column [lsearch -regexp $header {^(instance|inst|name)$}]
+    set power_column [lsearch -regexp $header {^(total|power)_(w|mw)$}]
     if {$name_column < 0 || $power_column < 0} {
-        fail_run "power table $table: no instance or power column in its header"
+        fail_run "power table $table: no instance or total power column in its header"
     }
+    set to_watts [expr {[string match *_mw [lindex $header $power_column]] ? 1e-3 : 1.0}]
     set block [ord::get_db_block]
     set assigned 0
-    set table_mw 0.0
+    set idle 0
+    set table_w 0.0
     set line_number 1
     while {[gets $stream line] >= 0} {
         incr line_number
         if {[string trim $line] eq ""} continue
         set fields [split $line "\t"]
         set name  [lindex $fields $name_column]
-        set instance_mw [lindex $fields $power_column]
-        if {![string is double -strict $instance_mw]} {
+        set value [lindex $fields $power_column]
+        if {![string is double -strict $value]} {
             fail_run "power table $table, line $line_number unparsed: $line"
         }
-        if {[$block findInst $name] eq "NULL"} {
+        if {$value <= 0} {
+            incr idle
+            continue
+        }
+
+        # The table gives bus indices bare, the database escaped
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set name [string map {[ \\[ ] \\]} $name]
+            set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL"} {
             fail_run "power table $table, line $line_number: no instance $name in $database"
         }
-        set_pdnsim_inst_power -inst $name -power [expr {$instance_mw / 1000.0}]
-        set table_mw [expr {$table_mw + $instance_mw}]
+        if {$level eq "cell_search" && [[$inst getMaster] getName] eq $partition_master} continue
+        set_pdnsim_inst_power -inst $name -power [expr {$value * $to_watts}]
+        set table_w [expr {$table_w + $value * $to_watts}]
         incr assigned
     }
     close $stream
-    puts [format "power of %d instances from %s, %.3f mW" $assigned $table $table_mw]
+    puts [format "power of %d instances from %s, %.3f mW (%d rows of no power)" \
+        $assigned $table [expr {1000.0 * $table_w}] $idle]
 }
 
 # ----------------------------------------------------------------------------
