@@ -202,7 +202,62 @@ routed partition's own worst drops are 4.90 mV on VDD and 9.47 mV on VSS
 (0.41% and 0.79%, within its 1.5% share). The worst VSS node lies at
 (313, 381) um in the south band, beside the 1024x64 SRAM.
 
-5. Bad inputs
+5. Final databases
+==================
+
+Both final databases (partition of 12:14, top of 14:39) were checked at
+commit c225e0e with ``make floorplan-report ir-drop CHECK_DIR=build/h-floor``.
+The floorplan report took 13 s and passed, with the partition as in
+Section 4 and every channel at the top as after 7ae5e53 (39.84 um between
+partitions, 20.16 and 20.64 um to the west and east edges, 22.68 um to the
+south edge).
+
+The power tables came from ``signoff run signoff/channel.toml --only
+power -j 2`` and ``signoff run signoff/cell_search.toml --only power -j 1``
+into ``build/h-floor/power-channel`` and ``build/h-floor/power-cell_search``.
+The partition's run passed with 38.01 mW in 58 min, of which the workload
+on the final netlist took 49.6 min of simulation, more than the 40 min
+that sign-off allows without the configuration's ``patience = 3``. The
+top's run wrote its table of the top's own 28,176 instances (22.03 mW)
+and then failed, because the partition's power at the top comes from the
+partition's whole sign-off run (``build/signoff-channel/report.json``),
+which did not exist yet. The IR drop check takes the partitions' power
+from the partition's own table instead, so that failure does not reach it.
+
+The IR drop ran in 4 min 50 s::
+
+    power of 43384 instances from build/h-floor/power-channel/power/instances.tsv, 38.010 mW (172898 rows of no power)
+    partition VDD worst drop 2.07 mV (0.17%, share 1.5%), 38.000 mW, power workload table ...
+    partition VSS worst drop 2.54 mV (0.21%, share 1.5%), 38.000 mW, power workload table ...
+    power of 28176 instances from build/h-floor/power-cell_search/power/instances.tsv, 22.026 mW (512336 rows of no power)
+    partitions at 38.000 mW each
+    VDD top worst 1.87 mV, at the partitions' pins 0.15 mV (4 pins), partition 2.07 mV, bound 3.94 mV
+    ok   VDD 2.22 mV (0.18%), at most 3.0% of 1.2 V
+    VSS top worst 2.35 mV, at the partitions' pins 0.16 mV (4 pins), partition 2.54 mV, bound 4.89 mV
+    ok   VSS 2.70 mV (0.23%), at most 3.0% of 1.2 V
+    ir-drop: PASS
+
+The results on the final databases are given in the following table,
+with the timer's default activity beside the workload's.
+
+==================================  =====================  ==================
+Figure                              Default activity       Workload
+==================================  =====================  ==================
+partition power                     116 mW                 38.0 mW
+top power, own instances            80 mW                  22.0 mW
+partition worst drop, VDD / VSS     4.90 / 9.47 mV         2.07 / 2.54 mV
+top drop at partition pins          0.44 / 0.50 mV         0.15 / 0.16 mV
+top worst drop                      2.69 / 5.39 mV         1.87 / 2.35 mV
+both levels, VDD / VSS              5.34 / 9.97 mV         2.22 / 2.70 mV
+bound, VDD / VSS                    7.59 / 14.86 mV        3.94 / 4.89 mV
+limit                               36 mV                  36 mV
+==================================  =====================  ==================
+
+With the workload's power, both levels together stay below a thirteenth
+of the limit, and each level below a seventh of its 1.5% share. The supply of the top's TopMetal2 straps
+from the package is outside both analyses.
+
+6. Bad inputs
 =============
 
 Each check was seen to fail on the inputs in the following table.
@@ -223,3 +278,16 @@ power table missing           ``FAIL no power table``, exit 1
 power table, unknown name     ``FAIL power table ..., line 2: no instance (Watts) in
                               build/channel/place.odb``, exit 1
 ============================  ==============================================================
+
+7. Not covered
+==============
+
+* The top's power table comes from a sign-off run that failed after
+  writing it. It is to be taken again from a passing run once the
+  partition's whole sign-off run exists.
+* The drop along the partition's TopMetal1 pins between the TopMetal2
+  straps that cross them is in neither level's analysis (Section 2.4).
+* Activity comes from a simulation without cell delays, so glitch power
+  is left out, as sign-off notes.
+* The checks read the databases as they stood at the times given. A
+  rebuilt database needs the checks run again.
