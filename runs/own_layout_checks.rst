@@ -93,8 +93,10 @@ each pin as one node.
 3. Placed databases
 ===================
 
-The checks were first run on the placed databases, at commit 3b5885d,
-with ``make floorplan-report ir-drop CHECK_STAGE=place``. The floorplan
+The checks were first run on the placed databases with ``make
+floorplan-report ir-drop CHECK_STAGE=place``, with the scripts of commits
+f0343cf to 3b5885d, which differ only in printed lines that these figures
+do not use. The floorplan
 report takes about 1 s and the IR drop about 3 min (1.5 min for the
 partition, 1 min for the top).
 
@@ -172,8 +174,8 @@ the fill) was read with the top's global-route database, at commit
       derived die         5117.76 x 2726.22 um, from the 1239.36 x 1859.34 um outline
     floorplan-report: PASS
 
-The routed partition measures 51.88%, with 0.12 point (1,700 um2) left
-below the limit. Routing added 6 cells and 33 um2 (antenna diodes) to the
+The routed partition measures 51.88%, with 0.12 point (about 1,660 um2 of cells) left
+below the limit. Routing added 6 cells and 33 um2 to the
 global-route database. The outline that the measured area gives at 52% and
 1:1.5 is 1,239.36 x 1,859.34 um, two sites and three tracks inside the
 present 1,240.32 x 1,860.60 um, so the present outline stands. The die
@@ -192,7 +194,7 @@ partition's position down, as the following table shows.
 Channel                         Placed top, before 7ae5e53    Global route, after 7ae5e53
 ==============================  ============================  ===========================
 die west to u_channel0          20.16 um                      20.16 um
-between neighbouring channels   40.32 um (FAIL)               39.84 um
+between neighbouring partitions40.32 um (FAIL)               39.84 um
 u_channel3 to die east          19.20 um                      20.64 um
 die south to every partition    22.68 um                      22.68 um
 ==============================  ============================  ===========================
