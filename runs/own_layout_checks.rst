@@ -194,7 +194,7 @@ partition's position down, as the following table shows.
 Channel                         Placed top, before 7ae5e53    Global route, after 7ae5e53
 ==============================  ============================  ===========================
 die west to u_channel0          20.16 um                      20.16 um
-between neighbouring partitions40.32 um (FAIL)               39.84 um
+between partitions              40.32 um (FAIL)               39.84 um
 u_channel3 to die east          19.20 um                      20.64 um
 die south to every partition    22.68 um                      22.68 um
 ==============================  ============================  ===========================
