@@ -11,15 +11,20 @@ set limit_pct   3.0
 set share_pct   1.5
 set corner      typ
 
-set database $::env(IR_DB)
-set out_dir  $::env(IR_DIR)
-file mkdir $out_dir
-
 proc fail_run {message} {
     puts "FAIL $message"
     puts "ir-drop: FAIL"
     exit 1
 }
+
+foreach name {IR_DB IR_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_run "$name not set"
+    }
+}
+set database $::env(IR_DB)
+set out_dir  $::env(IR_DIR)
+file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
 # Database and power
