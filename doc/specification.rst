@@ -559,6 +559,13 @@ rows besides the SRAMs and their halos. At 1:1.5 the partition outline is
 therefore 1,240.32 um by 1,860.60 um, on the placement grid. The placed
 partition measured 44.4% before the clock tree and repair.
 
+The outline was derived a third time from the routed partition of the
+first full pass (``make floorplan-report``, runs/own_layout_checks.rst).
+Its cells take 714,409 um2, which is 51.88% of the 1,377,062 um2 of core
+left by the SRAMs and their halos. At 52% and 1:1.5 that area gives an
+outline of 1,239.36 um by 1,859.34 um, on the placement grid. It lies two
+sites and three rows inside the outline above, which is therefore kept.
+
 7.3 Partition bands
 -------------------
 
@@ -606,21 +613,26 @@ Direction  Parts                                               Size (um)
 =========  ==================================================  =========
 Width      20 um edge, four partitions of 1,079 um, three      4,476
            channels of 40 um, 20 um edge
-Height     20 um strip for the ADC pins and the clk_adc tree,  2,498
+Height     20 um strip for the ADC pins and the clk_adc tree,  2,478
            partition 1,611 um, top logic band 200 um,
-           2048x64 row with halos 647 um, 20 um edge
+           2048x64 row 626.7 um, 20 um edge
 =========  ==================================================  =========
 
-The die is therefore about 4,480 um by 2,500 um on the first outline.
+The die is therefore about 4,480 um by 2,480 um on the first outline.
 With the partition derived again, the same parts give 5,121.60 um by
-2,727.48 um. The channels between partitions are at most 40 um wide.
+2,727.48 um, on the placement grid. The outline derived from the routed
+partition (Section 7.2) would give 5,117.76 um by 2,726.22 um; since that
+outline is kept, so is the die. The channels between partitions are at
+most 40 um wide, and each partition's origin is rounded down to the
+placement grid, so they measure 39.84 um.
 
 The top logic band lies along the partitions' north edges, with the
 energy capture registers of each channel above its partition. The four
 2048x64 SRAMs lie north of the band in R0 with their pins facing it, two
-west and two east of a central gap. The gap, about 1,120 um wide, holds
+west and two east of a central gap. The gap, 1,803.68 um wide, holds
 ``apb_regs``, ``search_control`` and ``report_stream`` under their
-north-edge pins. An east corridor of 100 um carries the ``clk_core``
+north-edge pins, the APB and report pins over its west half and the test
+pins over its east half. An east corridor of 100 um carries the ``clk_core``
 trunk from the northeast corner down to the logic band.
 
 The band's height is set by wiring rather than area. About 390 signals
