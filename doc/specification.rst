@@ -563,8 +563,8 @@ The outline was derived a third time from the routed partition of the
 first full pass (``make floorplan-report``, runs/own_layout_checks.rst).
 Its cells take 714,409 um2, which is 51.88% of the 1,377,062 um2 of core
 left by the SRAMs and their halos. At 52% and 1:1.5 that area gives an
-outline of 1,239.36 um by 1,859.34 um, on the placement grid. It lies two
-sites and three rows inside the outline above, which is therefore kept.
+outline of 1,239.36 um by 1,859.34 um, on the placement grid. It is 0.96 um
+narrower and 1.26 um shorter than the outline above, which is therefore kept.
 
 7.3 Partition bands
 -------------------
