@@ -220,7 +220,7 @@ test-flow:
 
 SIMS_BUILD     := build/h-sims
 SIMS_NETLIST   := openroad -no_init -no_splash -threads 1 -exit tests/gate/write_netlist.tcl
-TOP_SIM_DB     := build/cell_search/place.odb
+TOP_SIM_DB      = $(firstword $(wildcard build/cell_search/final/cell_search.odb) build/cell_search/place.odb)
 CHANNEL_SIM_DB  = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel/place.odb)
 SIM_NETLISTS   := --top $(SIMS_BUILD)/netlist/cell_search.v --channel $(SIMS_BUILD)/netlist/channel.v
 
