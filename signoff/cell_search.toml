@@ -47,6 +47,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after synthesis; functional mode holds scan_en and test_mode low"
 
+# APB inputs that the register map does not need
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "penable", "pwdata[3]", "pwdata[13]", "pwdata[14]", "pwdata[15]",
+          "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]",
+          "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned and hold no bit at those pwdata positions; a transfer is taken in its setup phase, so penable is not read (interface, APB)"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cell_search_func.sdc"]
@@ -85,9 +93,9 @@ reason = "released while its input and its clear still hold it at 0, so no stage
 
 [[crossing]]
 scheme = "other"
-from   = ["u_adc_reset.u_sync.sync_stage", "u_div4_reset.u_sync.sync_stage"]
-to     = ["u_channel*.rst_adc_n", "u_channel*.rst_div4_n"]
-reason = "each partition's FIFO takes the far side's reset into its own synchronizer; those crossings are signed off at the channel level"
+from   = ["u_adc_reset.u_sync.sync_stage"]
+to     = ["u_channel*.rst_adc_n"]
+reason = "each partition's FIFO takes the far side's reset into its own synchronizer; those crossings are signed off at the channel level. rst_div4_n is retimed on clk_core at the partition's edge, so it is synchronous here"
 
 [[crossing]]
 scheme = "static"
