@@ -111,3 +111,69 @@ global route  +0.336    +0.166    0         after repair on the routes
 Detailed routing ended with no markers and no antenna violation after
 three rounds of diodes (``route_drc.rpt``, ``route_antennas.txt``). Wire
 length is 3.84 m, 1.56 m of it on Metal5 and 5.9 mm on TopMetal1.
+
+The ECO stage's detailed routing went from 185 markers to 1,125 after its
+second pass, then to 10 and 6, and stayed at 6 through the eighth pass
+at about 20 minutes a pass. It was stopped there, 47 minutes in, and the
+final database, GDS and netlist are those written from ``fill.odb`` before
+the ECO stage was added (commit ec27e89). The clone is therefore still in
+the database. The next run should keep the tree builder from cloning the
+mux, or give the clone's A1 arc the same disabled timing, rather than
+reroute clock nets with their non-default rules on the routed top.
+
+6. Sign-off
+===========
+
+``signoff run signoff/cell_search.toml`` was run in groups on that
+database, each in its own folder. Timing and layout
+(``--only timing,layout``, 14 minutes)::
+
+    PASS  antenna      1 of 1 items passed, 152 s
+    PASS  placement    3 of 3 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 330 s
+    PASS  routing      6 of 6 items passed, 588 s
+    PASS  macros       11 of 11 items passed, 595 s
+    FAIL  electrical   1 of 19 items passed, 680 s
+            fail slew/func/slow_1p08V_125C: 34 pins over; worst antenna_partition_283/A 4.332 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_energy_accumulator/_2579_/Y 765.6 fF (at most 600)
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_apb_clock/X 16 (at most 8)
+    PASS  parasitics   3 of 3 items passed, 682 s
+    FAIL  slack        38 of 42 items passed, 685 s
+            fail hold/shift/slow_1p08V_125C: -0.34043 ns (at least 0), u_adc_start_sync/adc_start$_DFF_PN0_/Q to u_channel1/adc_start; 3 of 7287 endpoints miss
+    PASS  corners      12 of 12 items passed, 690 s
+    PASS  constrained  19 of 19 items passed, 835 s
+    FAIL  clocks       17 of 19 items passed, 835 s
+            fail port_skew/shift/slow_1p08V_125C/test_clk: 2.3234 ns (at most 1.2), u_adc_start_sync/request_seen$_DFF_PN0_/CLK at 2.19, mean 4.513; 108 of 3293 port registers over
+    PASS  exceptions   3 of 3 items passed, 835 s
+    PASS  sdc          22 of 22 items passed, 836 s
+
+Setup is met in every mode and corner (+0.500 ns, functional, slow), and
+functional hold at every corner (+0.008 ns at fast). ``power`` and ``ir``
+could not run, because the partition's whole run, whose power they take,
+had not finished. The logic group passed once the APB inputs that the
+register map does not read were listed and a stale crossing entry was
+corrected (``--only structure,crossings``, commit 40d5762)::
+
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  equiv        6 of 6 items passed, 40 s
+    PASS  rtl          7 of 7 items passed, 317 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  crossings    14 of 14 items passed, 97 s
+
+The classes of violation and their causes are these:
+
+- Hold in shift (3 to 5 endpoints) and port skew in shift (108 port
+  registers): in shift ``test_clk`` drives the ``clk_adc`` and ``pclk``
+  trees through their muxes, and those trees arrive at 1.2 and 0.7 ns
+  against the synchronous trees' 4.5 to 4.8 ns. The partition pads its
+  ``clk_adc`` root for this (runs/channel_route.rst); the top's tree
+  script does not yet.
+- Slew and capacitance (40 pins): the ``test_mode`` net, the reset
+  synchronizers' fanout and long nets from the partitions' pins to their
+  antenna diodes and loads, which repair on the global routes left.
+- Fanout (1 pin): the ``pclk`` tree's root drives 16 sinks.
+
+``decks`` (DRC and LVS) and the function group were not judged in this
+pass; the top's bench, coverage and mutants run in CI on the RTL.
+
+.. image:: cell_search_route.png

@@ -30,6 +30,11 @@ channel_route, first        global route  n/m       n/m        n/m       661    
 channel_route               repair        +0.853    0.0        +0.124 s  n/m       n/m    1,517,845 um2 with SRAMs, 68%
 channel_route               global route  +0.746    0.0        +0.079 s  0         n/m    1,520,861 um2 with SRAMs, 68%
 channel_route               extracted     +0.909    0.0        +0.054 f  0         0      714,988 um2 cells, 49.8%
+channel_route, rebuilt      extracted     +0.871    0.0        +0.050 f  0         0      714,409 um2 cells, 51.88%
+cell_search_route           placement     +0.852    0.0        n/m       n/m       n/m    new views and pins
+cell_search_route           repair        +0.244    0.0        +0.137 s  n/m       n/m    after four sessions
+cell_search_route           global route  +0.336    0.0        +0.166 s  0         n/m    after repair on the routes
+cell_search_route           sign-off      +0.500    0.0        -0.340 s  0         0      458,600 um2 cells; shift hold
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

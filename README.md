@@ -17,54 +17,81 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and measured results
 
 The table gives each target against the latest measured figure and the
-run record that holds it. Figures of the routed partition come from
-`make channel-final` at commit 77653c9 (runs/channel_route.rst); its RTL
-has changed since in `channel_control` only (status events). Top-level
-figures come from placement on views of the placed partition, with ideal
-clocks, and are estimates.
+run that gave it. Both levels were built from a clean build folder in one
+pass at the commits named in runs/channel_route.rst (Section 9) and
+runs/cell_search_route.rst: the partition by `make channel-final`, the top
+by `make cell_search-final` through the fill stage at commit ec27e89. The
+top's ECO stage (commit 2088145) was stopped before it converged, so the
+top's figures are those of its filled database. The sign-off figures come
+from `signoff run` on those databases, each group in its own folder as
+the run records give.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.909 / +1.324 / +0.991 ns | runs/channel_route.rst |
-| `channel` hold, slow / typical / fast | >= 0 | +0.094 / +0.084 / +0.054 ns | runs/channel_route.rst |
-| `channel` timing and layout sign-off checks | PASS | 15 groups PASS, power 38.0 mW, setup +0.866 ns, hold +0.031 ns | runs/channel_route.rst |
-| `channel` DRC and LVS | PASS | LVS PASS on the final GDS; DRC PASS on the GDS before the last repair changes | runs/channel_route.rst |
-| `channel` insertion delay (partition share) | 2.0 ns | 2.35 ns | runs/channel_route.rst |
-| `channel` skew of the three trees (partition share) | 0.3 ns | 0.295 ns | runs/channel_route.rst |
-| `channel` utilization, routed | 52% | 49.8% | runs/channel_route.rst |
-| `cell_search` setup at placement, slow corner | 137 MHz | WNS +0.705 ns, every clock met | runs/cell_search_place.rst |
-| Die-wide insertion delay and skew | 5.1 ns, 0.7 ns | top not built past placement | |
-| Static IR drop | 1.5% per level | `channel`: `ir` check PASS; top not run | runs/channel_route.rst |
+| `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
+| `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
+| `channel` sign-off, whole run | PASS | see Status and runs/channel_route.rst | `signoff run signoff/channel.toml` |
+| `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
+| `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
+| `cell_search` setup, every mode and corner | >= 0 | +0.500 ns (func, slow) | `signoff --only timing,layout` |
+| `cell_search` hold, functional / shift | >= 0 | +0.008 ns (fast) / -0.340 ns (slow), open | `signoff --only timing,layout` |
+| `cell_search` port skew in shift | 1.2 ns | 2.323 ns, open | `signoff --only timing,layout` |
+| `cell_search` slew, capacitance, fanout | Liberty limits | 34 / 6 / 1 pins over, open | `signoff --only timing,layout` |
+| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout` |
+| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | `signoff --only logic` |
+| Die-wide insertion delay and skew | 5.1 ns, 0.7 ns | see runs/flat_timing.rst | `make clock-report` |
+| Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
+| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
+| Scan shift through all 20 chains | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
+| Outputs known after each reset (Icarus) | no X or Z | PASS | `make sim-reset-known` |
+| Dividers in phase after reset and after shift | DR-7 | PASS | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
+| Coverage, lines / branches, top and partition | 90% | 99.57% / 99.08%, 99.49% / 98.44% | runs/coverage.rst |
+| Mutants caught, top / partition | 26 of 30 and 14 of 20 | PASS / PASS | runs/mutants_top.rst |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 | Top's own cells, synthesis, no buffers | planned 14,000 (limit 28,000) | 19,959 | runs/sizing.rst |
-| Mutants caught, top / partition | 26 of 30 and 14 of 20 | PASS / PASS | runs/mutants_top.rst |
-| Bench run time, all runs | 40 s | about 130 s of CPU | `signoff --only bench` |
+| Bench run time, all runs | 40 s | about 180 to 270 s of CPU, open | runs/bench_time.rst |
 
 ## Status
 
+The RTL is frozen at commit 40d5762. Its last change is c5da111; the
+first full pass called for none. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test.
+
 Closed:
 - Specification, interface, integration notes, constraints and the review
-  table (DR-1 to DR-13, SR-1 to SR-5) in `doc/`.
+  table (DR-1 to DR-13, SR-1 to SR-5) in `doc/`, with the outline derived
+  from the routed partition (Section 7.2).
 - Bit-exact reference model in `model/`, with its generated test cases in
   `tests/cases/`.
 - RTL of every unit at full size with all 16 SRAMs, `LANES` = 2.
-- Top-level testbench with 12 runs, each against the model;
-  `signoff run --only lock,design,bench,mutants` passes at both levels.
-- Flow through placement of both levels, with early sign-off passing at
-  both; the partition routed to GDS as a first pass.
+- Top-level testbench with 12 runs, each against the model; lock, design,
+  bench, coverage and mutants pass at both levels.
+- Both levels placed, clock trees built, routed and streamed to GDS; the
+  top's clock tree balanced die-wide (runs/cell_search_route.rst).
+- The project's own checks, each seen to fail on a bad input
+  (runs/own_simulations.rst, runs/flat_timing.rst,
+  runs/own_layout_checks.rst), and `make signoff`.
 
-Open:
-- The top level is not yet routed; die-wide clock balancing, flat timing,
-  IR drop and the project's own sign-off scripts are not built.
-- The partition's insertion delay is 0.35 ns over its share.
-- The bench's runs take about 130 s of CPU against 40 s.
-- The partition is about twice its planned size (runs/sizing.rst), so the
-  planned size and the outlines were derived again.
-- Surviving mutants that are not caught are listed with their reasons in
-  runs/mutants_top.rst.
+Open (each sign-off miss has its row in `signoff/pending`):
+- Top: hold misses and port skew in scan shift, because the `clk_adc` and
+  `pclk` trees are not padded towards the synchronous trees for shift, as
+  the partition's are; slew, capacitance and fanout misses left after
+  repair on the global routes.
+- Top: the ECO stage (`flow/cell_search/eco.tcl`) that removes the clock
+  mux clone of the tree builder was stopped after eight passes of
+  detailed routing with six markers left, so the top's database still
+  holds the clone (`clone_1_u_adc_clock_mux/u_cell`). Its tree script
+  should stop the clone at its source.
+- Top: power, IR drop, `levels`, DRC, LVS and gate simulation were not
+  judged by sign-off in this pass (see runs/cell_search_route.rst).
+- The partition's insertion delay is 0.35 ns over its share; the
+  die-wide limit is the binding one.
+- The bench's runs take several times the 40 s goal (runs/bench_time.rst).
+- The partition is about twice its planned size (runs/sizing.rst).
+- Surviving mutants are listed with their reasons in runs/mutants_top.rst.
 
-The design is not signed off: no level has had a full `signoff run`.
+The design is not signed off: no level has a SIGNOFF PASS.
 
 ## Running
 
@@ -73,12 +100,16 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the model's checks, the unit tests (`tests/units/run_all.sh`),
-`signoff run --only lock,design,bench,mutants` at both levels, the flow
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow
 through placement of both levels with the floorplan check, and `signoff
 run --early` on both placed databases. `make channel-place`,
 `make channel-final` and `make cell_search-place` run the physical
 stages alone; each stage writes `build/LEVEL/STAGE.odb` and reruns only
-when its inputs' content changes.
+when its inputs' content changes. `make signoff` builds both levels from a
+clean checkout to GDS, runs `signoff run` at both levels and the own
+checks (`own-sims`, `flat-timing`, `clock-report`, `edge-report`,
+`floorplan-report`, `ir-drop`), and fails at the end if any step failed.
+It takes several hours and runs outside CI.
 
 ## Tools
 
