@@ -39,7 +39,8 @@ the run records give.
 | `cell_search` slew, capacitance, fanout | Liberty limits | 34 / 6 / 1 pins over, open | `signoff --only timing,layout` |
 | `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout` |
 | `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | `signoff --only logic` |
-| Die-wide insertion delay and skew | 5.1 ns, 0.7 ns | see runs/flat_timing.rst | `make clock-report` |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.755 ns / 1.236 ns, skew open (the top's SRAM clock pins at 3.520 ns) | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | setup +0.232 ns, functional hold +0.042 ns; shift hold -0.412 ns and 1,908 pins with two clocks, open | `make flat-timing` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
 | Scan shift through all 20 chains | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
@@ -74,6 +75,9 @@ Closed:
   runs/own_layout_checks.rst), and `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
+- Die-wide skew: the top's four SRAM clock pins hang on the tree builder's
+  own macro branch, 0.74 ns ahead of the earliest register; they belong on
+  the register tree.
 - Top: hold misses and port skew in scan shift, because the `clk_adc` and
   `pclk` trees are not padded towards the synchronous trees for shift, as
   the partition's are; slew, capacitance and fanout misses left after
