@@ -220,11 +220,25 @@ Scan shift, one ``SCE`` tied low in the partition::
     chain  8: length  1152, matched delay None, 2112 bits, 1037 mismatches, first at edge 1154
     FAIL compare_shift: 4 chains
 
-4. Not Covered
+4. Routed Levels
+================
+
+``make own-sims`` was run again once both levels were routed (commit
+553d0e0), with the netlists written from the top's final database (its
+filled database, before the ECO stage) and from the partition's::
+
+    PASS reset_known: 8 outputs known after every reset, 3 s
+    PASS divider_phase: 5 gate sets in phase, build 0 s, run 2 s
+    PASS divider_phase: 5 gate sets in phase, build 71 s, run 89 s
+    PASS compare_shift: 20 chains over 3263 edges
+    PASS scan_shift: 20 chains, 3263 edges in verilator; trace 10 s, build 364 s, simulation 0 s
+
+The Icarus scan run was not repeated on the routed netlists.
+
+5. Not Covered
 ==============
 
-The top has been run only from its placed database, before its clock tree,
-and the runs are to be repeated on the routed top. All runs are
+All runs are
 zero-delay, so "in phase" means the same simulation time, and the clock
 tree's skew is left to timing. The four-state check applies each reset
 alone to a design that has already been reset as a whole. A reset alone

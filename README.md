@@ -43,9 +43,9 @@ the run records give.
 | Flat timing of both levels, every mode and corner | >= 0, no clock overlap | setup +0.232 ns, functional hold +0.042 ns; shift hold -0.412 ns and 1,908 pins with two clocks, open | `make flat-timing` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
-| Scan shift through all 20 chains | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
+| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | PASS | `make sim-reset-known` |
-| Dividers in phase after reset and after shift | DR-7 | PASS | `make sim-divider-phase` |
+| Dividers in phase after reset and after shift, RTL and routed netlists | DR-7 | PASS | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
 | Coverage, lines / branches, top and partition | 90% | 99.57% / 99.08%, 99.49% / 98.44% | runs/coverage.rst |
 | Mutants caught, top / partition | 26 of 30 and 14 of 20 | PASS / PASS | runs/mutants_top.rst |
