@@ -15,6 +15,7 @@ if {$flat} {
     source [file join [file dirname [info script]] flat_design.tcl]
     set extra_sdc {}
     set level flat
+    set check "edge_report flat"
 } else {
     source [file join [file dirname [info script]] common.tcl]
     set mode     [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]

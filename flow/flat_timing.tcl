@@ -25,8 +25,11 @@ regexp {There (?:is|are) (\d+) unconstrained endpoints?} $setup_log -> unconstra
 # Slack by clock
 # ----------------------------------------------------------------------------
 
-# Worst and total negative slack over the endpoints that each clock captures
+# Worst and total negative slack over the endpoints that each clock
+# captures; every failing endpoint goes to the list of misses
+set misses {}
 proc clock_slack {clock side} {
+    global misses
     set worst ""
     set total 0.0
     set failing 0
@@ -41,6 +44,8 @@ proc clock_slack {clock side} {
         if {$slack < 0} {
             set total [expr {$total + $slack}]
             incr failing
+            lappend misses [format "%-5s %-22s %9.3f  %s" $side $clock $slack \
+                                [get_full_name [get_property $path endpoint]]]
         }
     }
     return [list $ends $worst $total $failing]
@@ -125,6 +130,11 @@ puts $out [join $boundary_lines "\n"]
 puts $out ""
 puts $out "check_setup: [expr {$constrained ? {clean} : {faults}}], $unconstrained unconstrained endpoints"
 puts $out $setup_log
+close $out
+
+set out [open $prefix.misses w]
+puts $out [format "%-5s %-22s %9s  %s" check clock slack_ns endpoint]
+puts $out [join $misses "\n"]
 close $out
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

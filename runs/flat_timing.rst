@@ -94,7 +94,127 @@ as the reference pin of the scan ports while it still counted as
 top's SDC, which defines ``clk_core`` and ``clk_adc`` again with the same
 periods, and no endpoint is unconstrained.
 
-3. Bad Inputs
+3. Results on the Final Databases
+=================================
+
+The runs below read ``build/channel/final/channel.odb`` (stamp
+``ad8cb67a``) and ``build/cell_search/final/cell_search.odb`` (stamp
+``264e6126``), before the top's ECO stage, with the scripts at commit
+``b8eb664``. The shift run at the fast corner was repeated with the list
+of failing endpoints that the next commit added. They were made with::
+
+    make spef-channel     CHANNEL_SPEF_DIR=build/h-timing/channel
+    make spef-cell_search TOP_SPEF_DIR=build/h-timing/cell_search
+    make clock-report  FLAT_DIR=build/h-timing/flat CHANNEL_SPEF_DIR=build/h-timing/channel \
+                       TOP_SPEF_DIR=build/h-timing/cell_search
+    make flat-timing   (same folders)
+    make edge-report   EDGE_STAGE=final (same folders)
+    make edge-report-flat (same folders)
+
+3.1 Parasitics
+--------------
+
+Each level's SPEF took about 32 s a corner (1 min 36 s and 1 min 39 s
+for the three). The partition has 43,122 nets and the top 27,782, and
+every signal net with two pins or more is in its SPEF. The kit's
+extraction rules hold one model, so the three corners' SPEF files carry
+the same wires and differ only in the Liberty read beside them. The
+partition's file matches the one that ``flow/stage_timing.tcl`` wrote
+except for its date. The joined flat SPEF holds 199,206 nets, 1,064 of
+them joined at a partition pin, and is 536 MB for each corner.
+
+3.2 Flat timing
+---------------
+
+A session takes about 4 to 5 minutes on two threads, and the six took
+27 min 30 s. The worst slack of each session is given in the following table.
+
+=====  ======  ========  ========  ============  ===============================
+Mode   Corner  Setup ns  Hold ns   Hold failing  check_setup
+=====  ======  ========  ========  ============  ===============================
+func   slow    +0.232    +0.071    0             1,908 registers with two clocks
+func   typ     +1.152    +0.072    0             1,908 registers with two clocks
+func   fast    +1.652    +0.042    0             1,908 registers with two clocks
+shift  slow    +8.982    -0.412    4             clean
+shift  typ     +13.819   -0.293    5             clean
+shift  fast    +16.678   -0.235    13            clean
+=====  ======  ========  ========  ============  ===============================
+
+Every session fails. No endpoint is unconstrained. In ``func`` the worst
+setup path is a scan input port into a partition's first scan flop
+(``scan_in[18]``), and the worst hold path is inside each partition, into
+the window SRAM. The paths through the partition pins all meet, and their
+worst hold slacks at the slow corner are 1.313 ns on ``ctl_*``, 0.634 ns
+on the ``rst_*`` pins and 0.498 ns on ``energy_*``.
+
+The top's clock tree cloned the ``clk_adc`` clock multiplexer into
+``clone_1_u_adc_clock_mux/u_cell``, which drives the four partitions'
+``clk_adc`` pins. The SDC disables the ``clk_core`` input arc of
+``u_adc_clock_mux/u_cell`` by name, so the clone's arc stays, and the
+timer's clock check counts ``clk_core`` at every partition ``clk_adc``
+register (477 in each copy)::
+
+    Warning: There are 1908 register/latch pins with multiple clocks.
+      u_channel0/u_adc_capture/sample_i[0]$_DFF_PN0_/CLK
+
+At the top alone the clone drives only the partitions' clock pins, which
+are no register pins there. The clock arrivals themselves follow the case
+analysis, and every partition ``clk_adc`` register counts under
+``clk_adc`` alone in the clock report.
+
+In ``shift`` the top's ``adc_start`` register misses hold into each
+partition's ``start_taken`` register by up to 0.412 ns. The launch runs
+through ``u_adc_clock_mux`` to the top's ``clk_adc`` registers at
+1.98 ns, while the capture runs through the clone and the partition's
+nine root buffers on ``clk_adc`` to 4.60 ns::
+
+    Startpoint: u_adc_start_sync/adc_start$_DFF_PN0_
+    Endpoint: u_channel1/u_adc_capture/start_taken$_DFF_PN0_
+                                     -0.412   slack (VIOLATED)
+
+The other shift misses are top output ports: ``scan_out[2]`` at the
+typical and fast corners (-0.049 and -0.140 ns) and eight ``prdata`` bits
+at the fast corner (-0.048 to -0.006 ns). The run writes every failing
+endpoint to ``flat_MODE_CORNER.misses``.
+
+3.3 Clock insertion and skew
+----------------------------
+
+Arrivals are taken without derates at 22,053 register and SRAM clock
+pins of the three synchronous clocks, 7 min a corner. They are given in
+the following table.
+
+======  ============  =======  =============================  =======
+Corner  Insertion ns  Skew ns  Skew without the top SRAMs ns  Verdict
+======  ============  =======  =============================  =======
+slow    4.755         1.236    0.495                          FAIL
+typ     3.277         0.894    0.400                          reported
+fast    2.435         0.692    0.346                          reported
+======  ============  =======  =============================  =======
+
+Insertion is within 5.1 ns, and skew misses the 0.7 ns limit at the slow
+corner. The four 2048x64 SRAMs of the top take ``clk_div2`` at 3.520 to
+3.624 ns, about 0.7 ns ahead of every other sink (4.260 to 4.755 ns).
+Within each partition the three trees spread over 0.329 ns, and the four
+partitions' mean arrivals lie within 0.166 ns of one another. ``clk_adc`` reaches
+the top's registers at 1.11 ns and the partitions' at 2.92 to 3.03 ns,
+``pclk`` 0.65 to 0.69 ns, and ``test_clk`` in ``shift`` 2.10 to 4.76 ns
+over 24,069 sinks.
+
+3.4 Edge relations
+------------------
+
+Every relation among the synchronous clocks is timed at its real edge
+distance, which is the faster clock's period in every case: 7.2993 ns
+whenever ``clk_core`` is one of the two, 14.5986 ns between ``clk_div2``
+and ``clk_div4``, and the clock's own period between two registers of
+one clock. No exception lies between their registers, and no
+multicycle path is set. The reset ports' bounds (``rst_n`` at one
+``clk_core`` period) are listed as port exceptions. The partition took
+12 s (20 relations), the top 14 s (18 relations) and the flat design
+5 min 30 s (154 relations, the copies' clocks counted apart).
+
+4. Bad Inputs
 =============
 
 Each check was seen to fail on the bad input in the following table.
@@ -119,3 +239,16 @@ edge_report    tests/cases/timing/multicycle_unexplained.sdc      ``FAIL, 1 faul
 ``multicycle_explained.sdc`` passes with its multicycle path listed,
 reason and all, and the ``clk_div4`` to ``clk_core`` relation shown as
 14.5986 ns against an edge distance of 7.2993 ns.
+
+5. Not Checked
+==============
+
+Hold relations are not reported by the edge report, only setup. The
+three corners use one set of wires, because the kit's rules have no
+maximum and minimum RC model, so the fast corner's hold figures do not
+include a minimum-RC extraction. ``constrain_partition`` restates the
+partition's clock edges, uncertainties and FIFO bound instead of reading
+``constraints/channel_func.sdc``, and would not follow a change there.
+The edge report judges an exception between pins or cells, or one with
+``-through`` alone, as reaching every clock, so it may fail on an
+exception that does not touch these clocks.
