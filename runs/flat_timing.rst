@@ -68,8 +68,8 @@ therefore joins the two SPEFs into one: each top net that reaches a
 partition pin takes the partition's part of the wire, joined at that pin,
 and every other partition net is written once for each copy, with the
 partition's own dividers escaped. After the join no driver is partly
-annotated, and the unannotated drivers (34 placed, 1,522 routed) have no
-load.
+annotated, and the drivers left without parasitics (34 on the placed
+pair, 1,621 on the final pair) have no load.
 
 2.2 Partition clocks
 --------------------
@@ -101,7 +101,7 @@ The runs below read ``build/channel/final/channel.odb`` (stamp
 ``ad8cb67a``) and ``build/cell_search/final/cell_search.odb`` (stamp
 ``264e6126``), before the top's ECO stage, with the scripts at commit
 ``b8eb664``. The shift run at the fast corner was repeated with the list
-of failing endpoints that the next commit added. They were made with::
+of failing endpoints that commit ``d1f577c`` added. They were made with::
 
     make spef-channel     CHANNEL_SPEF_DIR=build/h-timing/channel
     make spef-cell_search TOP_SPEF_DIR=build/h-timing/cell_search
