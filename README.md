@@ -41,6 +41,7 @@ the run records give.
 | `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | `signoff --only logic` |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.755 ns / 1.236 ns, skew open (the top's SRAM clock pins at 3.520 ns) | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0, no clock overlap | setup +0.232 ns, functional hold +0.042 ns; shift hold -0.412 ns and 1,908 pins with two clocks, open | `make flat-timing` |
+| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, no exception among the three clocks, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
 | Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
