@@ -127,13 +127,15 @@ proc pin_arrival {name} {
     return [sta::time_sta_ui [lindex [dict get $times clk_core] 1]]
 }
 
-proc pad_pin {name index} {
+# A pad goes beside the pin, outside the macro: north of a partition's
+# north pins, south of an SRAM's south pins
+proc pad_pin {name index {offset 10.0}} {
     global pad_cell
     set box [[[ord::get_db_block] findITerm $name] getBBox]
     set x [ord::dbu_to_microns [$box xCenter]]
-    set y [ord::dbu_to_microns [$box yMax]]
+    set y [ord::dbu_to_microns [expr {$offset > 0 ? [$box yMax] : [$box yMin]}]]
     insert_buffer -buffer_cell $pad_cell -load_pins [list [get_pins $name]] \
-        -location [list $x [expr {$y + 10.0}]] \
+        -location [list $x [expr {$y + $offset}]] \
         -buffer_name [string map {/ _} $name]_pad$index -net_name [string map {/ _} $name]_pad$index
     estimate_parasitics -placement
 }
@@ -269,6 +271,23 @@ while {$latest_gate > $target + 0.05} {
 }
 puts [format "die-wide target %.3f ns: partition pins %.3f ns plus %.3f ns inside, top registers %.3f ns" \
     $target $partition_mean $inside [mean_clock_arrival clk_core]]
+
+# The builder gives the SRAMs a branch of their own, which arrived 0.74 ns
+# ahead of the earliest register on the routed top (die-wide skew 1.236 ns),
+# so each SRAM clock pin is padded to the target too
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set name [$inst getName]/A_CLK
+    set added 0
+    while {[pin_arrival $name] < $target - 0.05} {
+        if {$added >= $pad_cells_max} {
+            error "$name: $added pads do not reach $target ns"
+        }
+        pad_pin $name $added -15.0
+        incr added
+    }
+    puts [format "%s: %d pads, %.3f ns against %.3f ns" $name $added [pin_arrival $name] $target]
+}
 
 # ----------------------------------------------------------------------------
 # Antenna diodes at the partitions
