@@ -290,4 +290,43 @@ naming it) passed both, the kit's extra rules included, in 53 minutes::
   the same 364 arcs as the placed views, and a ``clk_core`` clock tree
   path of 1.97 ns (rise, min).
 
+9. Rebuild on a New Machine
+===========================
+
+The partition was built again from an empty build folder with
+``make channel-final`` (8 threads), on the scripts of commit edb0285: from
+synthesis to the final database, GDS and the three corners' timing in
+about 70 minutes beside other runs. Extracted, one corner a session
+(``make channel-route-timing``):
+
+==========  ========  ========  ========  ==========
+Corner      clk_core  clk_div2  clk_div4  worst hold
+==========  ========  ========  ========  ==========
+slow        +0.871    +1.321    +1.115    +0.071
+typical     +1.783    +2.032    +1.777    +0.072
+fast        +2.292    +2.417    +2.131    +0.050
+==========  ========  ========  ========  ==========
+
+Clock arrivals at the slow corner::
+
+    clk_core+clk_div2+clk_div4   default   4708     2.017     2.186     2.346     0.329
+
+The views for the top were written from this database, one corner a
+session. The abstract's bloated obstructions reached 20 um past the
+block's east edge on the placed database, which failed the top's grid in
+CI (``PDN-0179``); ``flow/views.tcl`` now clips them to the outline.
+
+A whole ``signoff run signoff/channel.toml`` was started on this
+database. A first attempt failed ``crossings`` (the retimed
+``div4_reset_q`` was the FIFO reset's source, not ``rst_div4_n``; fixed in
+the configuration) and stopped ``power`` and ``ir`` after the 40-minute
+limit of the workload run on the final netlist (``patience = 3`` since).
+The second attempt had passed these groups when this record was written,
+and was still running gate simulation, mutants, DRC and power::
+
+    PASS  lock, design, size, structure, equiv, crossings, placement,
+          antenna, bench, parasitics, electrical, slack, corners,
+          coverage, routing, grid, constrained, clocks, exceptions, sdc,
+          lvs, macros
+
 .. image:: channel_route.png
