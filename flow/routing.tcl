@@ -98,6 +98,64 @@ proc protect_input_ports {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock muxes
+# ----------------------------------------------------------------------------
+
+# The tree builder splits a clock mux's loads into a register tree and a
+# macro tree and clones the mux for the second (clone_1_u_adc_clock_mux/u_cell).
+# The clone escapes the SDC's disabled A1 arc, so clk_core reached the
+# partitions' clk_adc pins in the functional mode, and the '/' in its flat
+# name matched nothing in the SPEF. Its loads go back to the mux, and the
+# tree buffers that fed only the clone are removed. Returns the nets whose
+# loads changed.
+proc remove_cloned_muxes {} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clone_\d+_(.+)$} [$inst getName]]} continue
+        set original [$block findInst [regsub {^clone_\d+_} [$inst getName] ""]]
+        if {$original eq "NULL" || [$original getMaster] ne [$inst getMaster]} {
+            error "no original of [$inst getName]"
+        }
+        set target [[$original findITerm X] getNet]
+        set clone_net [[$inst findITerm X] getNet]
+        foreach iterm [$clone_net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $target
+        }
+        lappend touched $target
+        set feeds {}
+        foreach pin {A0 A1} {
+            lappend feeds [[$inst findITerm $pin] getNet]
+        }
+        puts "clock mux clone [$inst getName] removed, its loads on [$target getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $clone_net
+
+        # Buffers left driving nothing, up the tree
+        while {[llength $feeds]} {
+            set net [lindex $feeds 0]
+            set feeds [lrange $feeds 1 end]
+            if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+                lappend touched $net
+                continue
+            }
+            set driver [[lindex [$net getITerms] 0] getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+                error "[$net getName] left driven by [$driver getName] alone"
+            }
+            set input [[$driver findITerm A] getNet]
+            puts "  feed buffer [$driver getName] removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            lappend feeds $input
+        }
+    }
+    return [lsort -unique $touched]
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -84,6 +84,7 @@ if {[llength $delay_buffers]} {
     remove_buffers {*}$delay_buffers
 }
 puts "tree builder's delay buffers removed: [llength $delay_buffers]"
+remove_cloned_muxes
 
 foreach inst $gates {
     set gate_net [[$inst findITerm GCLK] getNet]
