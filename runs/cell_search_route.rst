@@ -117,9 +117,13 @@ second pass, then to 10 and 6, and stayed at 6 through the eighth pass
 at about 20 minutes a pass. It was stopped there, 47 minutes in, and the
 final database, GDS and netlist are those written from ``fill.odb`` before
 the ECO stage was added (commit ec27e89). The clone is therefore still in
-the database. The next run should keep the tree builder from cloning the
-mux, or give the clone's A1 arc the same disabled timing, rather than
-reroute clock nets with their non-default rules on the routed top.
+the database. Since commit 993e1f6 the tree script removes the clone once
+the tree is built, before any routing; a run of the tree stage in a
+scratch folder removed it with three feed buffers and met the die-wide
+target of 4.712 ns at every gate and SRAM pin. The ECO stage then passes
+the routed database on unchanged. Since commit 2166130 the tree script
+also pads the four SRAM clock pins, which flat timing found 0.74 ns ahead
+of every register (runs/flat_timing.rst). Neither change has been routed.
 
 6. Sign-off
 ===========

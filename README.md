@@ -77,17 +77,24 @@ Closed:
 
 Open (each sign-off miss has its row in `signoff/pending`):
 - Die-wide skew: the top's four SRAM clock pins hang on the tree builder's
-  own macro branch, 0.74 ns ahead of the earliest register; they belong on
-  the register tree.
+  own macro branch, 0.74 ns ahead of the earliest register. Since commit
+  2166130 the tree script pads them to the die-wide target; that was run
+  at the clock tree stage only, and the top has not been routed with it.
 - Top: hold misses and port skew in scan shift, because the `clk_adc` and
   `pclk` trees are not padded towards the synchronous trees for shift, as
   the partition's are; slew, capacitance and fanout misses left after
   repair on the global routes.
-- Top: the ECO stage (`flow/cell_search/eco.tcl`) that removes the clock
-  mux clone of the tree builder was stopped after eight passes of
-  detailed routing with six markers left, so the top's database still
-  holds the clone (`clone_1_u_adc_clock_mux/u_cell`). Its tree script
-  should stop the clone at its source.
+- Top: the ECO stage (`flow/cell_search/eco.tcl`) that removed the clock
+  mux clone of the tree builder on the routed database was stopped after
+  eight passes of detailed routing with six markers left, so the measured
+  top still holds the clone (`clone_1_u_adc_clock_mux/u_cell`). Since
+  commit 993e1f6 the tree script removes it before routing (run at the
+  clock tree stage only), and the ECO stage passes a database without a
+  clone on unchanged. The shift-mode misses and the electrical misses
+  have no ECO yet.
+- The measured top was built by the scripts of commit ec27e89; the later
+  changes to the top's tree script have not been routed. `make signoff`
+  on the current commit rebuilds both levels with them.
 - Top: power, IR drop, `levels`, DRC, LVS and gate simulation were not
   judged by sign-off in this pass (see runs/cell_search_route.rst).
 - The partition's insertion delay is 0.35 ns over its share; the
