@@ -209,19 +209,35 @@ Mutant  Level      Change                                          Outcome
                                                                    chains.
 ======  =========  ==============================================  =============================================
 
-The partition's analysis was run again after commit 91a676a with
-``signoff run signoff/channel.toml --only mutants -j 4 --out
-build/h-bench/mutants-channel``. The draw was the same, and the log of
-mutant 32 ends in::
+The partition's analysis was run again after commit 91a676a. A first
+run (``--out build/h-bench/mutants-channel``) was stopped from outside
+before its verdict. The second, ``signoff run signoff/channel.toml --only
+mutants -j 4 --out build/h-bench/mutants-channel2`` at commit 3589fcf,
+whose RTL and bench are those of 91a676a, passed with the same draw::
+
+    PASS  mutants      2 of 2 items passed, 5065 s
+            note: all: set aside by rule, without proof, and redrawn: 8, 31. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 6 (all): rtl/channel/channel_control.sv:105: u_channel_control.half_frames[0] stuck at 1 (Yosys's $aldff, pin Q, bit 0 of 3)
+            note: survivor 28 (all): rtl/channel/cp_correlator.sv:487: u_cp_correlator.accumulator_real is never reset
+            note: survivor 104 (control): rtl/channel/channel_control.sv:151: u_channel_control.status_overflow is never reset
+
+The log of mutant 32 ends in::
 
     ERROR backpressure at 20517.302 us: backpressure: report word 4 is 0x1acf8df5, expected 0x1ad68df5
     BENCH FAIL backpressure: 1 errors
 
-That run was stopped from outside after 52 of its mutant runs, before
-its verdict. Up to there, the bench passed under mutants 6, 28 and
-104, as in Section 3, and under mutants 8, 24, 31, 99 and 103, whose
-verdict (set aside by the tool's rule, or survivor) the stopped run did
-not give.
+The partition's figures before and after are given in the following
+table.
+
+==========  ===============  ===============  =====================
+Run         All modules      Control logic    Survivors
+==========  ===============  ===============  =====================
+Section 3   27 of 30         19 of 20         6, 28, 32, 104
+3589fcf     28 of 30 (93%)   19 of 20 (95%)   6, 28, 104
+==========  ===============  ===============  =====================
+
+The top's bench and RTL have not changed since its third run in
+Section 2, so its analysis was not run again and its survivors stand.
 
 Mutants 6, 23, 24, 28 and 104 remain survivors of the tool's draw. They
 mark parts of the design that the top's ports do not reach: the
