@@ -19,8 +19,10 @@ that. The bench check still passes and only notes the excess::
 
 This was ``signoff run signoff/cell_search.toml --only design,bench -j 4
 --out build/h-bench/bench-top-base`` at commit 6f0357e, with the machine at
-a load of 12 to 15. The runs' own reports give the following simulated
-and CPU times.
+a load of 12 to 15. The final run at commit e572f35 gave 263 s for the
+top's twelve runs and 172 s for the seven that the partition lists,
+among them ``backpressure``, added for a surviving mutant. The runs' own
+reports give the following simulated and CPU times.
 
 ============  =========  =======
 Run           Simulated  CPU
