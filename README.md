@@ -49,7 +49,7 @@ the run records give.
 | Dividers in phase after reset and after shift, RTL and routed netlists | DR-7 | PASS | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
 | Coverage, lines / branches, top and partition | 90% | 99.57% / 99.08%, 99.49% / 98.44% | runs/coverage.rst |
-| Mutants caught, top / partition | 26 of 30 and 14 of 20 | PASS / PASS | runs/mutants_top.rst |
+| Mutants caught, top / partition | 85% of 30 and 70% of 20 | PASS / PASS, partition 28 of 30 and 19 of 20 | runs/mutants_top.rst |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 | Top's own cells, synthesis, no buffers | planned 14,000 (limit 28,000) | 19,959 | runs/sizing.rst |
 | Bench run time, all runs | 40 s | about 180 to 270 s of CPU, open | runs/bench_time.rst |
