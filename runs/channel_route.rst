@@ -322,11 +322,14 @@ database. A first attempt failed ``crossings`` (the retimed
 the configuration) and stopped ``power`` and ``ir`` after the 40-minute
 limit of the workload run on the final netlist (``patience = 3`` since).
 The second attempt had passed these groups when this record was written,
-and was still running gate simulation, mutants, DRC and power::
+and was still running mutants and DRC::
 
     PASS  lock, design, size, structure, equiv, crossings, placement,
           antenna, bench, parasitics, electrical, slack, corners,
           coverage, routing, grid, constrained, clocks, exceptions, sdc,
           lvs, macros
+    PASS  gatesim      14 of 14 items passed, 7253 s
+    PASS  power        4 of 4 items passed, 8149 s
+    PASS  ir           2 of 2 items passed, 8534 s
 
 .. image:: channel_route.png

@@ -30,7 +30,7 @@ the run records give.
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
 | `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
-| `channel` sign-off, whole run | PASS | 22 groups PASS (timing, layout, logic, LVS, bench, coverage); gate simulation, mutants, DRC, power and IR still running when this landed | `signoff run signoff/channel.toml`, runs/channel_route.rst |
+| `channel` sign-off, whole run | PASS | 25 groups PASS (timing, layout, logic, LVS, bench, coverage, gate simulation, power, IR); mutants and DRC still running when this landed | `signoff run signoff/channel.toml`, runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
 | `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
 | `cell_search` setup, every mode and corner | >= 0 | +0.500 ns (func, slow) | `signoff --only timing,layout` |
