@@ -105,6 +105,12 @@ Open (each sign-off miss has its row in `signoff/pending`):
 
 The design is not signed off: no level has a SIGNOFF PASS.
 
+CI: a clean clone at commit a435058 ran `make test-flow` end to end
+(both placements, both floorplan checks, both early sign-offs). A
+clean-clone run of `.ci/run` at a4216ec with an empty HOME passed the
+model, the unit tests, and the top's lock, design, bench and coverage,
+and was still in the top's mutants when this landed.
+
 ## Running
 
 The test command, which `.ci/run` calls:
