@@ -45,7 +45,38 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] [expr {$centre_y + $index * $row}]
     incr index
 }
+# The placer put the clk_adc mux in the logic band, between its port at the
+# south edge and the trunk, so that the partitions' clk_adc pins were
+# reached 4 mm round from the port (4.1 ns after the tree). Each clock mux
+# goes beside its functional clock port; the wire from the trunk to its
+# test input lengthens only the scan-shift branch, which is padded to the
+# die-wide target below.
+foreach {cell port} $clock_mux_ports {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+        error "no clock mux $cell"
+    }
+    set box  [[$block findBTerm $port] getBBox]
+    set die  [$block getDieArea]
+    set step [expr {[ord::microns_to_dbu 10.0]}]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if {$y - [$die yMin] < $step} {
+        set y [expr {[$box yMax] + $step}]
+    } elseif {[$die yMax] - $y < $step} {
+        set y [expr {[$box yMin] - $step - [[$inst getMaster] getHeight]}]
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+}
+
 detailed_placement
+foreach {cell port} $clock_mux_ports {
+    set inst [$block findInst $cell]
+    lassign [$inst getLocation] x y
+    puts [format "clock mux %s at (%.1f, %.1f) beside %s" $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $port]
+    $inst setPlacementStatus FIRM
+}
 foreach inst $gates {
     lassign [$inst getLocation] x y
     set distance [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
@@ -86,6 +117,62 @@ if {[llength $delay_buffers]} {
 puts "tree builder's delay buffers removed: [llength $delay_buffers]"
 remove_cloned_muxes
 
+# The builder hung the clk_adc mux's test input on a branch that climbs to
+# the logic band before it falls 2.7 mm to the mux at the south edge (2.8 ns
+# at the mux, clk_adc registers 0.9 ns after the target in scan shift).
+# The test input is fed from the trunk's root instead, through a driver
+# beside the root and repeaters every cts_buffer_distance, and the
+# buffers that fed only the mux are removed.
+proc remove_unloaded_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            error "[$net getName] left driven by [$driver getName] alone"
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "  buffer [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+foreach {cell source} $clock_mux_test_sources {
+    set root [$block findInst $source]
+    if {$root eq "NULL"} {
+        error "no trunk root $source for $cell"
+    }
+    set test_input [[$block findInst $cell] findITerm A1]
+    set old_net [$test_input getNet]
+    $test_input disconnect
+    $test_input connect [[$root findITerm X] getNet]
+    remove_unloaded_buffers $old_net
+    set from [[$root findITerm X] getBBox]
+    set to   [$test_input getBBox]
+    set x0 [ord::dbu_to_microns [$from xCenter]]
+    set y0 [ord::dbu_to_microns [$from yCenter]]
+    set x1 [ord::dbu_to_microns [$to xCenter]]
+    set y1 [ord::dbu_to_microns [$to yCenter]]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / $cts_buffer_distance))}]
+    # From the mux back to the root, each new buffer driving the one before
+    set load $test_input
+    for {set index [expr {$stages - 1}]} {$index >= 0} {incr index -1} {
+        set fraction [expr {double($index) / $stages}]
+        set name [string map {/ _} $cell]_test$index
+        insert_buffer -buffer_cell $cts_root_buffer \
+            -load_pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]] \
+            -location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]] \
+            -buffer_name $name -net_name $name
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set load [[$iterm getInst] findITerm A]
+            }
+        }
+    }
+    puts [format "%s: test input from %s, %.0f um in %d stages" $cell $source $length $stages]
+}
+
 foreach inst $gates {
     set gate_net [[$inst findITerm GCLK] getNet]
     lassign [$inst getLocation] x y
@@ -94,6 +181,53 @@ foreach inst $gates {
         -location [list [ord::dbu_to_microns $beside] [ord::dbu_to_microns $y]] \
         -buffer_name [string map {/ _} [$inst getName]]_root
 }
+
+# The tree builder left its pclk root driving 16 branches (signoff: fanout
+# 16 at clkbuf_0_apb_clock against the kit's 8). A tree net over the limit
+# is split into groups of neighbouring loads, each behind a buffer of its own.
+proc split_tree_fanout {limit} {
+    global cts_root_buffer
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        set loads [lsort -command {apply {{a b} {
+            set ax [[$a getBBox] xCenter]
+            set bx [[$b getBBox] xCenter]
+            expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+        }}} $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set index 0} {$index < $groups} {incr index} {
+            set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            set pins {}
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set x [expr {$x + [[$iterm getBBox] xCenter]}]
+                set y [expr {$y + [[$iterm getBBox] yCenter]}]
+            }
+            set n [llength $group]
+            insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins \
+                -location [list [ord::dbu_to_microns [expr {$x / $n}]] [ord::dbu_to_microns [expr {$y / $n}]]] \
+                -buffer_name [$inst getName]_split$index -net_name [$inst getName]_split$index
+        }
+        puts "[$inst getName]: [llength $loads] loads split into $groups groups"
+        incr split
+    }
+    return $split
+}
+split_tree_fanout $cts_fanout_max
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -103,29 +237,30 @@ estimate_parasitics -placement
 # Every sink of the three synchronous clocks meets one target: a partition's
 # registers at its pin's arrival plus its own mean latency, the top's at
 # their tree's. The earlier side of each comparison is padded at its root.
-proc partition_latency {file} {
+proc partition_latency {file {clock clk_core+clk_div2+clk_div4}} {
     set source [open $file]
     set mean ""
+    set pattern "^[string map {+ \\+} $clock]\\s+\\S+\\s+\\d+\\s+\\S+\\s+(\\S+)"
     while {[gets $source line] >= 0} {
-        if {[regexp {^clk_core\+clk_div2\+clk_div4\s+\S+\s+\d+\s+\S+\s+(\S+)} $line -> value]} {
+        if {[regexp $pattern $line -> value]} {
             set mean $value
         }
     }
     close $source
     if {$mean eq ""} {
-        error "no mean latency of the three clocks in $file"
+        error "no mean latency of $clock in $file"
     }
     return $mean
 }
 
-proc pin_arrival {name} {
+proc pin_arrival {name {clock clk_core}} {
     sta::worst_slack_cmd max
     set pin [get_pins $name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk_core]} {
-        error "no clk_core arrival at $name"
+    if {![dict exists $times $clock]} {
+        error "no $clock arrival at $name"
     }
-    return [sta::time_sta_ui [lindex [dict get $times clk_core] 1]]
+    return [sta::time_sta_ui [lindex [dict get $times $clock] 1]]
 }
 
 # A pad goes beside the pin, outside the macro: north of a partition's
@@ -186,8 +321,13 @@ set target [expr {$partition_mean + $inside}]
 
 # Each gate's registers to the target, the gate padded at its output
 proc gate_sinks {gate} {
+    return [net_sinks [[$gate findITerm GCLK] getNet]]
+}
+
+# Clock pins below a net, through the tree's buffers and inverters
+proc net_sinks {net} {
     set sinks {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
+    set nets [list $net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -289,6 +429,135 @@ foreach inst [$block getInsts] {
     }
     puts [format "%s: %d pads, %.3f ns against %.3f ns" $name $added [pin_arrival $name] $target]
 }
+
+# ----------------------------------------------------------------------------
+# Clock mux trees
+# ----------------------------------------------------------------------------
+
+# A clock pin's arrival as its registers see it: a partition's pin plus the
+# partition's own mean latency of that clock
+set inside_of(clk_adc) [partition_latency $partition_clock_report clk_adc]
+proc effective_arrival {iterm clock inside} {
+    global partition_master
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set arrival [pin_arrival $name $clock]
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+        set arrival [expr {$arrival + $inside}]
+    }
+    return $arrival
+}
+
+proc effective_mean {net clock inside} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    foreach name [net_sinks $net] {
+        set sum [expr {$sum + [effective_arrival [$block findITerm $name] $clock $inside]}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock pins below [$net getName]"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Within the clk_adc tree, the top's registers (adc_start's synchronizer)
+# were clocked 2.3 ns before the partitions' clk_adc registers that
+# adc_start feeds (hold -0.340 ns in scan shift). Each branch at the mux's
+# output is padded to the latest branch's registers.
+proc balance_mux_branches {cell clock inside} {
+    global pad_cell pad_cells_max
+    set block [ord::get_db_block]
+    set output [[[$block findInst $cell] findITerm X] getNet]
+    set branches {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend branches $iterm
+        }
+    }
+    set latest 0.0
+    foreach iterm $branches {
+        set latest [expr {max($latest, [branch_mean $iterm $clock $inside])}]
+    }
+    foreach iterm $branches {
+        set inst [$iterm getInst]
+        set added 0
+        while {[branch_mean $iterm $clock $inside] < $latest - 0.05} {
+            if {$added >= $pad_cells_max} {
+                error "$cell: $added pads do not reach $latest ns"
+            }
+            set box [$iterm getBBox]
+            set name [string map {/ _} [$inst getName]]_branch$added
+            insert_buffer -buffer_cell $pad_cell \
+                -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+                -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [expr {[$box yMin] - [ord::microns_to_dbu 10.0]}]]] \
+                -buffer_name $name -net_name $name
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "%s branch %s: %d pads, registers at %.3f ns against %.3f ns" $cell [$inst getName] \
+            $added [branch_mean $iterm $clock $inside] $latest]
+    }
+}
+
+proc branch_mean {iterm clock inside} {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        return [effective_mean [[$inst findITerm X] getNet] $clock $inside]
+    }
+    return [effective_arrival $iterm $clock $inside]
+}
+
+balance_mux_branches u_adc_clock_mux/u_cell clk_adc $inside_of(clk_adc)
+
+# In scan shift the muxes pass clk_core from the trunk: the pclk registers
+# came 2.2 ns and the clk_adc registers 1.2 ns before the synchronous trees
+# (port skew 2.323 ns against 1.2). With the muxes switched to their test
+# input here, clk_core's arrivals are those of the shift clock, and each
+# mux's test input is padded until its registers reach the target.
+set mux_cells {}
+foreach {cell port} $clock_mux_ports {
+    lappend mux_cells $cell
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to X [get_cells $mux_cells]
+foreach {cell port} $clock_mux_ports {
+    set inst [$block findInst $cell]
+    set output [[$inst findITerm X] getNet]
+    set inside [expr {$port eq "clk_adc" ? $inside_of(clk_adc) : 0.0}]
+    set added 0
+    while {[effective_mean $output clk_core $inside] < $target - 0.05} {
+        if {$added >= $pad_cells_max} {
+            error "$cell: $added shift pads do not reach $target ns"
+        }
+        lassign [$inst getLocation] x y
+        set name [string map {/ _} $cell]_shift$added
+        insert_buffer -buffer_cell $shift_pad_cell -load_pins [list [get_pins $cell/A1]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + [ord::microns_to_dbu 10.0]}]]] \
+            -buffer_name $name -net_name $name
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%s in scan shift: %d pads, registers at %.3f ns against %.3f ns" $cell $added \
+        [effective_mean $output clk_core $inside] $target]
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+set_disable_timing -from A1 -to X [get_cells $mux_cells]
+
+# ----------------------------------------------------------------------------
+# Test mode net
+# ----------------------------------------------------------------------------
+
+# test_mode is constant in both modes' constraints, so no repair sees it:
+# the routed top had slews of 4.3 ns (limit 2.51) at the clock muxes, the
+# gates' test enables, the reset bridges and the partitions' test_mode
+# pins, all on one port buffer. It is repaired here with its case lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Antenna diodes at the partitions

@@ -25,6 +25,24 @@ set partition_clock_report $project_dir/build/channel/channel_slow_clock_arrival
 set pad_cell     sg13g2_buf_16
 set pad_cells_max 60
 
+# The kit's fanout limit, for tree nets that the builder left over it
+set cts_fanout_max 8
+
+# Each clock mux beside its functional clock port, and the delay cell that
+# pads its test input (the scan-shift clock) towards the target: clk_core
+# runs through it in the functional mode too, so a small cell
+set clock_mux_ports {
+    u_adc_clock_mux/u_cell clk_adc
+    u_apb_clock_mux/u_cell pclk
+}
+set shift_pad_cell sg13g2_dlygate4sd3_1
+
+# Trunk buffer that feeds a mux's test input, where the builder's own
+# branch to it ran the long way round
+set clock_mux_test_sources {
+    u_adc_clock_mux/u_cell clkbuf_0_clk_core
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -58,6 +76,10 @@ set hold_margin  0.12
 set setup_margin 0.0
 set cap_margin   40
 set slew_margin  30
+
+# Margins of the ECO's repair, which sees the extracted routes themselves
+set eco_slew_margin 10
+set eco_cap_margin  10
 
 set antenna_diode  sg13g2_antennanp
 set fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
