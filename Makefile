@@ -158,7 +158,11 @@ $(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/
 # ECO on the routed top: the tree builder's cloned clock mux
 .PHONY: cell_search-eco
 cell_search-eco: cell_search-fill
-	FLOW_LEVEL=cell_search $(STAGE) build/cell_search/eco.odb build/cell_search/fill.odb $(ROUTE_TCL_cell_search) \
+	FLOW_LEVEL=cell_search FLOW_CORNER=slow FLOW_DATABASE=build/cell_search/fill.odb \
+	    FLOW_OUTPUT_DIR=build/cell_search/eco_spef $(STAGE) build/cell_search/eco_spef/cell_search_slow.spef \
+	    build/cell_search/fill.odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
+	FLOW_LEVEL=cell_search $(STAGE) build/cell_search/eco.odb build/cell_search/fill.odb \
+	    build/cell_search/eco_spef/cell_search_slow.spef $(ROUTE_TCL_cell_search) \
 	    flow/cell_search/eco.tcl -- $(OPENROAD) flow/cell_search/eco.tcl
 
 # ============================================================================

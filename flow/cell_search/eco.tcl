@@ -5,9 +5,9 @@
 # Routed wires load the top's long nets more than global routes estimate:
 # on the first routed top sign-off found 34 slew and 6 capacitance misses
 # (up to 4.3 ns against 2.51, 766 fF against 600) that repair at global
-# route had not seen. Here the routed database is extracted, repaired
-# against its own parasitics at the slow corner, and only the nets whose
-# pins changed are routed again.
+# route had not seen. Here the routed database is repaired against its own
+# extracted parasitics at the slow corner (make cell_search-eco writes
+# them first), and only the nets whose pins changed are routed again.
 
 source [file join [file dirname [info script]] .. routing.tcl]
 
@@ -22,16 +22,34 @@ set touched [remove_cloned_muxes]
 # Repair against the extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routed database's own extraction, from a session of its own: an
+# extraction in this session reorders the routed wires, and the detailed
+# router then stopped on them (DRT-1010, non-orthogonal wires on nets that
+# the ECO had not touched)
+read_spef $build_dir/eco_spef/${design_name}_slow.spef
 
+# Slew and load misses by the timer's counts; fanout from its report, since
+# sta::max_fanout_violation_count stopped with signal 11 on this database
 proc electrical_misses {} {
+    global build_dir
     set count 0
-    foreach kind {max_slew max_capacitance max_fanout} {
+    foreach kind {slew capacitance} {
         set number [sta::max_${kind}_violation_count]
-        puts "$kind misses: $number"
+        puts "max $kind misses: $number"
         incr count $number
     }
-    return $count
+    set report $build_dir/eco_fanout.rpt
+    report_check_types -max_fanout -violators > $report
+    set number 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match *VIOLATED* $line]} {
+            incr number
+        }
+    }
+    close $channel
+    puts "max fanout misses: $number"
+    return [expr {$count + $number}]
 }
 
 # Instances as routed: new and changed ones are found against this
@@ -110,8 +128,9 @@ check_placement -verbose
 connect_supplies
 require_supplies_connected
 
-# What is left, on the new routes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-electrical_misses
 report_design_area
 write_db $build_dir/eco.odb
+
+# What is left, on the new routes, once the database is written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+electrical_misses
