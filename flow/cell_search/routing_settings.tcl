@@ -80,6 +80,7 @@ set slew_margin  30
 # Margins of the ECO's repair, which sees the extracted routes themselves
 set eco_slew_margin 10
 set eco_cap_margin  10
+set eco_hold_margin 0.03
 
 set antenna_diode  sg13g2_antennanp
 set fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
