@@ -17,6 +17,9 @@ its own clock tree script (``flow/cell_search/cts.tcl``), its settings in
 partition enters as its abstract and the three timing views written from
 its routed database, one corner a session (``make channel-views``).
 
+Sections 2 to 6 record the first pass (scripts of commit ec27e89).
+Section 7 records the second pass, which is the measured top now.
+
 2. Clock trees
 ==============
 
@@ -179,5 +182,157 @@ The classes of violation and their causes are these:
 
 ``decks`` (DRC and LVS) and the function group were not judged in this
 pass; the top's bench, coverage and mutants run in CI on the RTL.
+
+7. Second Pass
+==============
+
+The top was routed again on the scripts of commit 17ff385 from its placed
+database (the partition unchanged, its views current), by
+``make cell_search-final``.
+
+7.1 Clock trees
+---------------
+
+Each change answers a miss of the first pass:
+
+- The clock muxes go beside their functional clock ports before the tree
+  is built. The placer had put the ``clk_adc`` mux in the logic band, so
+  the partitions' ``clk_adc`` pins were reached 4 mm round from the port
+  at the south edge (4.1 ns after the tree, in a trial at this stage).
+- The tree builder hung the ``clk_adc`` mux's test input on a branch that
+  climbed to the logic band and fell 2.7 mm to the mux. It is fed from
+  the trunk's root instead, through seven buffers along 1,388 um, and the
+  buffer that fed only the mux is removed.
+- The ``clk_adc`` branches at the mux output are balanced to each other,
+  the partitions' pins counted with the partition's own 1.472 ns of
+  ``clk_adc`` latency: the top's ``adc_start`` synchronizer had been
+  clocked 2.3 ns before the partitions' registers that it feeds.
+- Scan shift: with the muxes switched to their test input in the session,
+  ``clk_core``'s arrivals are those of ``test_clk``, and each mux's test
+  input is padded with ``sg13g2_dlygate4sd3_1`` cells until its registers
+  reach the die-wide target (the first pass had ``pclk`` registers at
+  0.7 ns and ``clk_adc`` registers at 1.2 ns against about 4.5 ns).
+- Tree nets over the kit's fanout of 8 are split (``clkbuf_0_apb_clock``,
+  16 loads, into two groups).
+- ``test_mode`` is constant in both modes' constraints, so no repair saw
+  it (slews of 4.3 ns on the first pass); it is repaired once in the tree
+  stage with its case lifted (631 buffers for it and the other nets).
+- The tree builder's mux clone is removed (commit 993e1f6) and the four
+  SRAM clock pins are padded to the target (commit 2166130), both first
+  routed in this pass.
+
+Tree stage, placement parasitics, slow corner::
+
+    clock mux u_adc_clock_mux/u_cell at (2538.2, 7.6) beside clk_adc
+    clock mux u_apb_clock_mux/u_cell at (2016.0, 2714.0) beside pclk
+    tree builder's delay buffers removed: 145
+    u_adc_clock_mux/u_cell: test input from clkbuf_0_clk_core, 1388 um in 7 stages
+    clkbuf_0_apb_clock: 16 loads split into 2 groups
+    die-wide target 4.708 ns: partition pins 2.522 ns plus 2.186 ns inside, top registers 4.748 ns
+    u_energy_accumulator/g_bank\[0\].u_sram/u_macro/A_CLK: 5 pads, 4.664 ns against 4.708 ns
+    u_adc_clock_mux/u_cell branch wire11566: 17 pads, registers at 3.204 ns against 3.186 ns
+    u_adc_clock_mux/u_cell in scan shift: 0 pads, registers at 5.143 ns against 4.708 ns
+    u_apb_clock_mux/u_cell in scan shift: 4 pads, registers at 4.949 ns against 4.708 ns
+
+The ``clk_adc`` registers stay 0.44 ns after the target in shift: their
+branch to the partitions is the longer one and cannot be shortened by
+padding.
+
+7.2 ECO
+-------
+
+The ECO stage now repairs the routed database against its own extracted
+parasitics, one corner a session: slow for electrical misses, then fast
+for hold, each after an extraction of its source database in a session
+of its own (``make cell_search-eco``). Three faults were met and fixed on
+the way:
+
+- an extraction in the ECO's own session reordered the routed wires, and
+  the detailed router then stopped with ``DRT-1010`` (non-orthogonal
+  wires on nets the ECO had not touched);
+- ``sta::max_fanout_violation_count`` stopped with signal 11 on this
+  database, so fanout is counted from the timer's report;
+- the first two-session ECO left two antenna violations (ratios 310 and
+  268 against 200) on rerouted nets, 4 load and 10 slew misses at
+  sign-off's slow corner, which reads 1.12 times the extracted
+  capacitance, and one hold miss of 0.012 ns at its fast corner (0.88
+  times). The ECO now runs antenna rounds as the routing stage does,
+  sizes up a buffer whose extracted load is over its limit, and adds 15
+  points and 0.05 ns to its margins for sign-off's RC scaling.
+
+ECO sessions of the final run (``build/logs`` of the run, excerpts)::
+
+    fill to eco_slow, slow corner, before:  max slew misses: 4, capacitance 1, fanout 1
+      place10467: sg13g2_buf_2 to sg13g2_buf_8 for its load
+      Resized 11 instances. Inserted 20 buffers in 73 nets. Inserted 1 hold buffers.
+      ECO: 33 new or changed cells, 76 nets routed again; 761, 202, 191, 0 markers; 8 antenna nets, then 0
+    eco_slow to eco, fast corner, before:   max fanout misses: 1, worst hold slack -0.116 ns
+      Inserted 4 buffers in 31 nets. Inserted 86 hold buffers.
+      ECO: 90 new or changed cells, 176 nets routed again; 2 antenna nets, then 0
+      after, own extraction:                max slew 0, capacitance 0, fanout 0, worst hold slack 0.080 ns
+
+7.3 Results
+-----------
+
+Extracted, one corner a session (``make cell_search-route-timing``), worst
+slack in ns:
+
+==========  ========  ========  ========  ========  =====  ==========
+Corner      clk_core  clk_div2  clk_div4  clk_adc   pclk   worst hold
+==========  ========  ========  ========  ========  =====  ==========
+slow        +0.549    +0.792    +4.547    +8.236    +5.90  +0.295
+typical     +1.378    +3.300    +5.188    +10.607   +7.58  +0.153
+fast        +1.887    +4.419    +5.561    +12.034   +8.55  +0.041
+==========  ========  ========  ========  ========  =====  ==========
+
+The stages of this pass, slow corner, functional mode:
+
+============  ========  ========  ========  ===========================
+Stage         WNS ns    Hold ns   Overflow  Notes
+============  ========  ========  ========  ===========================
+repair        +0.225    +0.122    n/m       after four repair sessions
+global route  +0.347    +0.036    0         after repair on the routes
+extracted     +0.549    +0.295    0         after both ECO sessions
+============  ========  ========  ========  ===========================
+
+Detailed routing ended with no markers and no antenna violation after
+three rounds of diodes (13 nets after the first, 1 after the second);
+the ECO's reroutes ended with none too. Cell area 456,340 um2, wire
+length 3.88 m (1.53 m on Metal5, 4.5 mm on TopMetal1). The SRAM clock
+pins' hold misses of the first ECO-less extraction (-0.181 ns at fast,
+40 endpoints on the SRAMs' data pins, now that the SRAMs are clocked at
+the target) are what the fast session repairs.
+
+7.4 Sign-off
+------------
+
+``signoff run signoff/cell_search.toml --only timing,layout,power,ir -j 6
+--out build/signoff-top-tl3`` on the final database::
+
+    PASS  antenna placement parasitics corners routing constrained
+          exceptions sdc grid macros
+    OPEN  electrical   15 of 19 items passed, 201 s
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_energy_accumulator/g_bank[2].u_sram/u_macro/A_DIN[57] 0.6782 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place10454/X 632.8 fF (at most 600), u_energy_accumulator/_4163_/Y 311.4 fF (at most 300)
+    FAIL  slack        42 of 43 items passed (pending row with nothing to fail)
+    FAIL  clocks       19 of 20 items passed (pending row with nothing to fail)
+    FAIL  power        5 of 6 items passed (pending row with nothing to fail)
+    FAIL  ir           2 of 3 items passed (pending row with nothing to fail)
+    figures: cell_area_um2=4.5634e+05 wire_length_um=3.8825e+06 power_mw=174.39 setup_slack_ns=0.38216 hold_slack_ns=0.022009
+
+Each FAIL but electrical is the tool's request to remove a pending row
+whose miss is gone; the rows were removed. Figures of the run: setup
++0.382 ns (functional, slow), hold +0.022 ns (fast, both modes), port
+skew in shift 0.187 ns (was 2.323), clock skew 0.299 ns, latency 4.727
+ns, clock slew 75.6 ps, power 174.39 mW (each partition counted with the
+38.01 mW of its own run), IR drop 0.899 mV (0.075%).
+
+What is left, in ``signoff/pending``: 5 slew misses at the data pins of
+SRAM ``g_bank[2]``, driven by ``sg13g2_o21ai_1`` gates (the kit's only
+size of that cell), which the ECO's repair left at 0.61 ns on its own
+extraction; and two loads 5% and 4% over at sign-off's 1.12 times the
+extracted capacitance, under their limits on the ECO's extraction, where
+the ECO sizes up only pins over the limit itself. The next ECO change is
+to buffer such SRAM pins and to size up against the margin.
 
 .. image:: cell_search_route.png

@@ -321,15 +321,48 @@ database. A first attempt failed ``crossings`` (the retimed
 ``div4_reset_q`` was the FIFO reset's source, not ``rst_div4_n``; fixed in
 the configuration) and stopped ``power`` and ``ir`` after the 40-minute
 limit of the workload run on the final netlist (``patience = 3`` since).
-The second attempt had passed these groups when this record was written,
-and was still running mutants and DRC::
+The second attempt was ended with its session before mutants and DRC
+finished.
 
-    PASS  lock, design, size, structure, equiv, crossings, placement,
-          antenna, bench, parasitics, electrical, slack, corners,
-          coverage, routing, grid, constrained, clocks, exceptions, sdc,
-          lvs, macros
-    PASS  gatesim      14 of 14 items passed, 7253 s
-    PASS  power        4 of 4 items passed, 8149 s
-    PASS  ir           2 of 2 items passed, 8534 s
+10. Whole Sign-off Run
+======================
+
+The partition was rebuilt once more from the same build folder on the
+scripts of commit 2460178 (``make channel-final channel-views``). Shared
+stage scripts had changed since commit edb0285 (clock layers, repair on
+global routes and the final stage's source), each change behind a setting
+that only the top has, so the stages from the clock tree on ran again. The
+clock tree and final databases came out byte for byte the same as before,
+and the three timing views stayed current. ``signoff run signoff/channel.toml -j 6
+--out build/signoff-channel`` then ran every group on it, in 2 h 24 min
+beside the top's flow::
+
+    PASS  lock design size structure equiv bench parasitics electrical
+          slack corners crossings placement coverage antenna routing
+          exceptions constrained clocks sdc grid
+    PASS  lvs          12 of 12 items passed, 3502 s
+    PASS  power        4 of 4 items passed, 4112 s
+    PASS  ir           2 of 2 items passed, 4729 s
+    PASS  gatesim      14 of 14 items passed, 5702 s
+    PASS  macros       15 of 15 items passed, 5759 s
+    PASS  rtl          7 of 7 items passed, 6288 s
+    PASS  drc          3 of 3 items passed, 6326 s
+    PASS  mutants      2 of 2 items passed, 8608 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for channel: run once with --record, and commit it
+    figures: ... power_mw=38.01 period_ns=7.2993 setup_slack_ns=0.83068 hold_slack_ns=0.030686
+    SIGNOFF FAIL channel (not signed off): 28 passed; failed: record
+
+Every check of the design passed; the one failure is the project's record
+of main figures, ``runs/signoff.csv``, which did not exist. A run with
+``--record`` writes it (``signoff help project``); its outcome is given in
+the README. The notes of this run say what it left out: equivalence and
+the RTL match compare with ``scan_en`` and ``test_mode`` at 0 and leave the
+four ``scan_out`` outputs out; 13 of 16,579 RTL compare points rest on
+20,000 random cycles rather than a proof; DRC and LVS do not look inside
+the kit's SRAMs, and density was not checked; the power figure comes from
+a run without cell delays, so glitch power is left out. Mutants 6, 28 and
+104 survive, as analysed in runs/mutants_top.rst.
 
 .. image:: channel_route.png

@@ -35,6 +35,10 @@ cell_search_route           placement     +0.852    0.0        n/m       n/m    
 cell_search_route           repair        +0.244    0.0        +0.137 s  n/m       n/m    after four sessions
 cell_search_route           global route  +0.336    0.0        +0.166 s  0         n/m    after repair on the routes
 cell_search_route           sign-off      +0.500    0.0        -0.340 s  0         0      458,600 um2 cells; shift hold
+cell_search_route, 2nd      repair        +0.225    0.0        +0.122 s  n/m       n/m    new tree script (17ff385)
+cell_search_route, 2nd      global route  +0.347    0.0        +0.036 s  0         n/m    after repair on the routes
+cell_search_route, 2nd      extracted     +0.549    0.0        +0.041 f  0         0      after two ECO sessions
+cell_search_route, 2nd      sign-off      +0.382    0.0        +0.022 f  0         0      456,340 um2 cells; 7 electrical
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

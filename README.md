@@ -17,27 +17,28 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and measured results
 
 The table gives each target against the latest measured figure and the
-run that gave it. Both levels were built from a clean build folder in one
-pass at the commits named in runs/channel_route.rst (Section 9) and
-runs/cell_search_route.rst: the partition by `make channel-final`, the top
-by `make cell_search-final` through the fill stage at commit ec27e89. The
-top's ECO stage (commit 2088145) was stopped before it converged, so the
-top's figures are those of its filled database. The sign-off figures come
-from `signoff run` on those databases, each group in its own folder as
-the run records give.
+run that gave it. The partition's figures come from its build by
+`make channel-final` (scripts of commit edb0285, rebuilt byte for byte the
+same at 2460178; runs/channel_route.rst, Sections 9 and 10). The top's
+come from its second pass, `make cell_search-final` at commit 17ff385,
+which routed the new clock tree script and the two-session ECO stage
+(runs/cell_search_route.rst, Section 7). The sign-off figures come from
+`signoff run` on those databases, each group in its own folder as the run
+records give.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
 | `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
-| `channel` sign-off, whole run | PASS | 25 groups PASS (timing, layout, logic, LVS, bench, coverage, gate simulation, power, IR); mutants and DRC still running when this landed | `signoff run signoff/channel.toml`, runs/channel_route.rst |
+| `channel` sign-off, whole run | PASS | 28 groups PASS, mutants and DRC among them; `record` fails, since `runs/signoff.csv` did not exist (SIGNOFF FAIL) | `signoff run signoff/channel.toml`, runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
 | `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
-| `cell_search` setup, every mode and corner | >= 0 | +0.500 ns (func, slow) | `signoff --only timing,layout` |
-| `cell_search` hold, functional / shift | >= 0 | +0.008 ns (fast) / -0.340 ns (slow), open | `signoff --only timing,layout` |
-| `cell_search` port skew in shift | 1.2 ns | 2.323 ns, open | `signoff --only timing,layout` |
-| `cell_search` slew, capacitance, fanout | Liberty limits | 34 / 6 / 1 pins over, open | `signoff --only timing,layout` |
-| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout` |
+| `cell_search` setup, every mode and corner | >= 0 | +0.382 ns (func, slow) | `signoff --only timing,layout,power,ir` |
+| `cell_search` hold, functional / shift | >= 0 | +0.022 ns / +0.022 ns (fast) | `signoff --only timing,layout,power,ir` |
+| `cell_search` port skew in shift | 1.2 ns | 0.187 ns (was 2.323) | `signoff --only timing,layout,power,ir` |
+| `cell_search` slew, capacitance, fanout | Liberty limits | 5 / 2 / 0 pins over, open | `signoff --only timing,layout,power,ir` |
+| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout,power,ir` |
+| `cell_search` power / IR drop (sign-off) | PASS | 174.39 mW / 0.899 mV (0.075%), PASS | `signoff --only timing,layout,power,ir` |
 | `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | `signoff --only logic` |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.755 ns / 1.236 ns, skew open (the top's SRAM clock pins at 3.520 ns) | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0, no clock overlap | setup +0.232 ns, functional hold +0.042 ns; shift hold -0.412 ns and 1,908 pins with two clocks, open | `make flat-timing` |
@@ -70,33 +71,26 @@ Closed:
 - Top-level testbench with 12 runs, each against the model; lock, design,
   bench, coverage and mutants pass at both levels.
 - Both levels placed, clock trees built, routed and streamed to GDS; the
-  top's clock tree balanced die-wide (runs/cell_search_route.rst).
+  top's clock tree balanced die-wide in both modes, with scan shift's
+  clock padded at each clock mux's test input, and its routed database
+  repaired by a two-session ECO stage (runs/cell_search_route.rst).
+- Top sign-off of timing (both modes, three corners), layout, power and
+  IR drop on the second pass: every check passes but the 7 electrical
+  misses above.
 - The project's own checks, each seen to fail on a bad input
   (runs/own_simulations.rst, runs/flat_timing.rst,
   runs/own_layout_checks.rst), and `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- Die-wide skew: the top's four SRAM clock pins hang on the tree builder's
-  own macro branch, 0.74 ns ahead of the earliest register. Since commit
-  2166130 the tree script pads them to the die-wide target; that was run
-  at the clock tree stage only, and the top has not been routed with it.
-- Top: hold misses and port skew in scan shift, because the `clk_adc` and
-  `pclk` trees are not padded towards the synchronous trees for shift, as
-  the partition's are; slew, capacitance and fanout misses left after
-  repair on the global routes.
-- Top: the ECO stage (`flow/cell_search/eco.tcl`) that removed the clock
-  mux clone of the tree builder on the routed database was stopped after
-  eight passes of detailed routing with six markers left, so the measured
-  top still holds the clone (`clone_1_u_adc_clock_mux/u_cell`). Since
-  commit 993e1f6 the tree script removes it before routing (run at the
-  clock tree stage only), and the ECO stage passes a database without a
-  clone on unchanged. The shift-mode misses and the electrical misses
-  have no ECO yet.
-- The measured top was built by the scripts of commit ec27e89; the later
-  changes to the top's tree script have not been routed. `make signoff`
-  on the current commit rebuilds both levels with them.
-- Top: power, IR drop, `levels`, DRC, LVS and gate simulation were not
-  judged by sign-off in this pass (see runs/cell_search_route.rst).
+- Top: 5 slew misses at the data pins of one SRAM, driven by
+  `sg13g2_o21ai_1` gates, and 2 load misses 4 to 5% over at sign-off's
+  scaled capacitance, left by the ECO stage (runs/cell_search_route.rst,
+  Section 7.4).
+- Top: DRC and LVS (`--only decks`), gate simulation, the logic group on
+  the new netlist, `levels` and the function group were not judged on
+  the second pass when this landed; see the run record for what ran.
+- Partition: its whole run failed only `record`, for want of
+  `runs/signoff.csv`; a run with `--record` was started to write it.
 - The partition's insertion delay is 0.35 ns over its share; the
   die-wide limit is the binding one.
 - The bench's runs take several times the 40 s goal (runs/bench_time.rst).
@@ -105,11 +99,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
 
 The design is not signed off: no level has a SIGNOFF PASS.
 
-CI: a clean clone at commit a435058 ran `make test-flow` end to end
-(both placements, both floorplan checks, both early sign-offs). A
-clean-clone run of `.ci/run` at a4216ec with an empty HOME passed the
-model, the unit tests, and the top's lock, design, bench and coverage,
-and was still in the top's mutants when this landed.
+CI: the CI run on commit 8c37ac4 passed in 5,831 s. Before that, a clean
+clone at commit a435058 ran `make test-flow` end to end (both placements,
+both floorplan checks, both early sign-offs).
 
 ## Running
 
