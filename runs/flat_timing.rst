@@ -214,6 +214,26 @@ multicycle path is set. The reset ports' bounds (``rst_n`` at one
 12 s (20 relations), the top 14 s (18 relations) and the flat design
 5 min 30 s (154 relations, the copies' clocks counted apart).
 
+3.5 Second routed top
+---------------------
+
+``make spef-channel spef-cell_search flat-timing`` on the final databases
+of the top's second pass (commit 17ff385; the partition unchanged)::
+
+    flat_timing func slow: PASS, setup 0.076 ns (TNS 0.000, 0 failing), hold 0.071 ns (TNS 0.000, 0 failing), 0 unconstrained, 368 s
+    flat_timing func typ: PASS, setup 1.033 ns (TNS 0.000, 0 failing), hold 0.072 ns (TNS 0.000, 0 failing), 0 unconstrained, 387 s
+    flat_timing func fast: PASS, setup 1.564 ns (TNS 0.000, 0 failing), hold 0.041 ns (TNS 0.000, 0 failing), 0 unconstrained, 433 s
+    flat_timing shift slow: PASS, setup 9.761 ns (TNS 0.000, 0 failing), hold 0.071 ns (TNS 0.000, 0 failing), 0 unconstrained, 219 s
+    flat_timing shift typ: PASS, setup 14.456 ns (TNS 0.000, 0 failing), hold 0.072 ns (TNS 0.000, 0 failing), 0 unconstrained, 236 s
+    flat_timing shift fast: PASS, setup 17.261 ns (TNS 0.000, 0 failing), hold 0.009 ns (TNS 0.000, 0 failing), 0 unconstrained, 252 s
+
+Every mode and corner passes. The tree builder's clone of the ``clk_adc``
+mux is gone, so no register has two clocks, and the shift hold misses of
+the first pass (-0.412 ns) are gone with the padded test inputs. Flat
+setup at the slow corner (+0.076 ns) is 0.306 ns below the top's own
+sign-off figure (+0.382 ns), which times the partitions by their views;
+shift hold at the fast corner (+0.009 ns) is the thinnest margin.
+
 4. Bad Inputs
 =============
 

@@ -235,6 +235,16 @@ filled database, before the ECO stage) and from the partition's::
 
 The Icarus scan run was not repeated on the routed netlists.
 
+On the second routed top (commit 17ff385, with its new clock tree and the
+two ECO sessions), ``make own-sims`` passed again on the netlists of both
+final databases::
+
+    PASS reset_known: 8 outputs known after every reset, 1 s
+    PASS divider_phase: 5 gate sets in phase, build 1 s, run 0 s
+    PASS divider_phase: 5 gate sets in phase, build 42 s, run 48 s
+    PASS compare_shift: 20 chains over 3263 edges
+    PASS scan_shift: 20 chains, 3263 edges in verilator; trace 7 s, build 211 s, simulation 0 s
+
 5. Not Covered
 ==============
 

@@ -39,15 +39,15 @@ records give.
 | `cell_search` slew, capacitance, fanout | Liberty limits | 5 / 2 / 0 pins over, open | `signoff --only timing,layout,power,ir` |
 | `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout,power,ir` |
 | `cell_search` power / IR drop (sign-off) | PASS | 174.39 mW / 0.899 mV (0.075%), PASS | `signoff --only timing,layout,power,ir` |
-| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | `signoff --only logic` |
+| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS on the second pass's netlist | `signoff --only logic` |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.755 ns / 1.236 ns, skew open (the top's SRAM clock pins at 3.520 ns) | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | setup +0.232 ns, functional hold +0.042 ns; shift hold -0.412 ns and 1,908 pins with two clocks, open | `make flat-timing` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS: setup +0.076 ns (func, slow), hold +0.041 ns (func, fast) and +0.009 ns (shift, fast), 0 unconstrained | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, no exception among the three clocks, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
-| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
-| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
-| Outputs known after each reset (Icarus) | no X or Z | PASS | `make sim-reset-known` |
-| Dividers in phase after reset and after shift, RTL and routed netlists | DR-7 | PASS | `make sim-divider-phase` |
+| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV, with the power tables of both levels' sign-off runs | `make ir-drop` |
+| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS (second pass too) | `make sim-scan-shift` |
+| Outputs known after each reset (Icarus) | no X or Z | PASS (second pass too) | `make sim-reset-known` |
+| Dividers in phase after reset and after shift, RTL and routed netlists | DR-7 | PASS (second pass too) | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
 | Coverage, lines / branches, top and partition | 90% | 99.57% / 99.08%, 99.49% / 98.44% | runs/coverage.rst |
 | Mutants caught, top / partition | 85% of 30 and 70% of 20 | PASS / PASS, partition 28 of 30 and 19 of 20 | runs/mutants_top.rst |
