@@ -335,4 +335,14 @@ extracted capacitance, under their limits on the ECO's extraction, where
 the ECO sizes up only pins over the limit itself. The next ECO change is
 to buffer such SRAM pins and to size up against the margin.
 
+The logic group on the new netlist (``--only logic -j 2 --out
+build/signoff-top-logic3``) passed: size, equivalence, RTL match,
+structure and crossings (21,394 cells from synthesis). Its notes: the
+comparison holds ``scan_en`` and ``test_mode`` at 0 and leaves the 20
+``scan_out`` outputs out, and 1 of 11,484 compare points
+(``u_apb_regs.request_address[5]``) rests on 20,000 random cycles rather
+than a proof. ``--only decks`` (DRC and LVS) was started on the same
+GDS; gate simulation, ``levels`` and the function group were not run on
+this pass.
+
 .. image:: cell_search_route.png

@@ -234,6 +234,19 @@ setup at the slow corner (+0.076 ns) is 0.306 ns below the top's own
 sign-off figure (+0.382 ns), which times the partitions by their views;
 shift hold at the fast corner (+0.009 ns) is the thinnest margin.
 
+``make clock-report`` on the same pair, die-wide over the sinks of the
+three synchronous clocks at both levels::
+
+    clock_report func slow: PASS, insertion 4.834 ns (limit 5.1), skew 0.679 ns (limit 0.7) over 22053 sinks, 282 s
+    clock_report func typ: REPORTED, insertion 3.326 ns (limit 5.1), skew 0.482 ns (limit 0.7) over 22053 sinks, 287 s; the limits bind at the slow corner
+    clock_report func fast: REPORTED, insertion 2.473 ns (limit 5.1), skew 0.373 ns (limit 0.7) over 22053 sinks, 261 s; the limits bind at the slow corner
+    clock_report shift slow: REPORTED, no synchronous clock in shift, clocks test_clk, 219 s
+
+The SRAM clock pins now on the target took the skew from 1.236 ns to
+0.679 ns, 21 ps inside the limit; insertion is 0.266 ns inside its limit.
+``make edge-report EDGE_STAGE=final`` passed at both levels (partition 20
+relations, top 18, no exception between registers, no multicycle path).
+
 4. Bad Inputs
 =============
 

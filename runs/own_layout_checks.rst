@@ -259,6 +259,32 @@ With the workload's power, both levels together stay below a thirteenth
 of the limit, and each level below a seventh of its 1.5% share. The supply of the top's TopMetal2 straps
 from the package is outside both analyses.
 
+5.1 Second routed top
+---------------------
+
+The top's second pass (commit 17ff385) was checked with
+``make ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv
+IR_TOP_POWER=build/signoff-top-tl3/power/instances.tsv``, both tables
+now from sign-off runs that passed their power check: the partition's
+whole run and the top's ``--only timing,layout,power,ir``::
+
+    power of 27992 instances from build/signoff-top-tl3/power/instances.tsv, 22.353 mW (512990 rows of no power)
+    partitions at 38.000 mW each
+    VDD top worst 1.74 mV, at the partitions' pins 0.15 mV (4 pins), partition 2.07 mV, bound 3.81 mV
+    ok   VDD 2.22 mV (0.18%), at most 3.0% of 1.2 V
+    VSS top worst 2.44 mV, at the partitions' pins 0.16 mV (4 pins), partition 2.54 mV, bound 4.98 mV
+    ok   VSS 2.70 mV (0.23%), at most 3.0% of 1.2 V
+    ir-drop: PASS
+
+``make floorplan-report`` on the same pair passed::
+
+    ok   partition utilization 51.9%, at most 52.0%
+    ok   u_channel0 - u_channel1         39.84 um
+    ok   u_channel1 - u_channel2         39.84 um
+    ok   u_channel2 - u_channel3         39.84 um
+    ok   die 5121.60 x 2727.48 um follows the rules from the 1240.32 x 1860.60 um partition view
+    floorplan-report: PASS
+
 6. Bad inputs
 =============
 
@@ -284,9 +310,9 @@ power table, unknown name     ``FAIL power table ..., line 2: no instance (Watts
 7. Not covered
 ==============
 
-* The top's power table comes from a sign-off run that failed after
-  writing it. It is to be taken again from a passing run once the
-  partition's whole sign-off run exists.
+* Section 5's top power table came from a sign-off run that failed
+  after writing it; Section 5.1 takes it from a run whose power check
+  passed.
 * The drop along the partition's TopMetal1 pins between the TopMetal2
   straps that cross them is in neither level's analysis (Section 2.4).
 * Activity comes from a simulation without cell delays, so glitch power

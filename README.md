@@ -40,7 +40,7 @@ records give.
 | `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout,power,ir` |
 | `cell_search` power / IR drop (sign-off) | PASS | 174.39 mW / 0.899 mV (0.075%), PASS | `signoff --only timing,layout,power,ir` |
 | `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS on the second pass's netlist | `signoff --only logic` |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.755 ns / 1.236 ns, skew open (the top's SRAM clock pins at 3.520 ns) | `make clock-report` |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.834 ns / 0.679 ns over 22,053 sinks, PASS (typical 3.326 / 0.482, fast 2.473 / 0.373) | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS: setup +0.076 ns (func, slow), hold +0.041 ns (func, fast) and +0.009 ns (shift, fast), 0 unconstrained | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, no exception among the three clocks, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
@@ -74,9 +74,14 @@ Closed:
   top's clock tree balanced die-wide in both modes, with scan shift's
   clock padded at each clock mux's test input, and its routed database
   repaired by a two-session ECO stage (runs/cell_search_route.rst).
-- Top sign-off of timing (both modes, three corners), layout, power and
-  IR drop on the second pass: every check passes but the 7 electrical
-  misses above.
+- Top sign-off of timing (both modes, three corners), layout, power, IR
+  drop and logic on the second pass: every check passes but the 7
+  electrical misses below.
+- The own checks on the second pass: flat timing in every mode and
+  corner, die-wide insertion and skew (4.834 / 0.679 ns), edge
+  relations, utilization and channels, IR drop and the three simulations
+  all pass (runs/flat_timing.rst, runs/own_layout_checks.rst,
+  runs/own_simulations.rst).
 - The project's own checks, each seen to fail on a bad input
   (runs/own_simulations.rst, runs/flat_timing.rst,
   runs/own_layout_checks.rst), and `make signoff`.
@@ -86,9 +91,13 @@ Open (each sign-off miss has its row in `signoff/pending`):
   `sg13g2_o21ai_1` gates, and 2 load misses 4 to 5% over at sign-off's
   scaled capacitance, left by the ECO stage (runs/cell_search_route.rst,
   Section 7.4).
-- Top: DRC and LVS (`--only decks`), gate simulation, the logic group on
-  the new netlist, `levels` and the function group were not judged on
-  the second pass when this landed; see the run record for what ran.
+- Top: DRC and LVS (`--only decks`) were still running on the second
+  pass when this landed; gate simulation, `levels` and the function
+  group (bench, coverage, mutants on the unchanged RTL, which CI runs)
+  were not run on it. `levels` needs the partition's run to say PASS.
+- `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
+  `flow/routing.tcl` (6 lines); merging them changes a stage input of
+  both levels and waits for their next rebuild.
 - Partition: its whole run failed only `record`, for want of
   `runs/signoff.csv`; a run with `--record` was started to write it.
 - The partition's insertion delay is 0.35 ns over its share; the
