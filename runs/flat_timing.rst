@@ -245,7 +245,10 @@ three synchronous clocks at both levels::
 The SRAM clock pins now on the target took the skew from 1.236 ns to
 0.679 ns, 21 ps inside the limit; insertion is 0.266 ns inside its limit.
 ``make edge-report EDGE_STAGE=final`` passed at both levels (partition 20
-relations, top 18, no exception between registers, no multicycle path).
+relations, top 18, no exception between registers, no multicycle path),
+and ``make edge-report-flat`` on the flat pair::
+
+    edge_report flat func slow: PASS, 154 relations, 0 exceptions between registers, 0 multicycle paths, 288 s
 
 4. Bad Inputs
 =============
