@@ -355,9 +355,16 @@ beside the top's flow::
     SIGNOFF FAIL channel (not signed off): 28 passed; failed: record
 
 Every check of the design passed; the one failure is the project's record
-of main figures, ``runs/signoff.csv``, which did not exist. A run with
-``--record`` writes it (``signoff help project``); its outcome is given in
-the README. The notes of this run say what it left out: equivalence and
+of main figures, ``runs/signoff.csv``, which did not exist. A whole run
+with ``--record`` (``signoff run signoff/channel.toml --record -j 6 --out
+build/signoff-channel-rec``, 2 h 30 min beside the top's runs) wrote it
+and ended::
+
+    PASS  mutants      2 of 2 items passed, 8993 s
+    SIGNOFF PASS channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with the same figures (setup +0.83068 ns, hold +0.030686 ns, 38.01 mW).
+``runs/signoff.csv`` is that run's output, committed as the tool asks. The notes of this run say what it left out: equivalence and
 the RTL match compare with ``scan_en`` and ``test_mode`` at 0 and leave the
 four ``scan_out`` outputs out; 13 of 16,579 RTL compare points rest on
 20,000 random cycles rather than a proof; DRC and LVS do not look inside

@@ -30,7 +30,7 @@ records give.
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
 | `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
-| `channel` sign-off, whole run | PASS | 28 groups PASS, mutants and DRC among them; `record` fails, since `runs/signoff.csv` did not exist (SIGNOFF FAIL) | `signoff run signoff/channel.toml`, runs/channel_route.rst |
+| `channel` sign-off, whole run | PASS | SIGNOFF PASS, 28 groups (setup +0.831 ns, hold +0.031 ns, 38.01 mW) | `signoff run signoff/channel.toml --record`, runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
 | `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
 | `cell_search` setup, every mode and corner | >= 0 | +0.382 ns (func, slow) | `signoff --only timing,layout,power,ir` |
@@ -98,15 +98,17 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
   `flow/routing.tcl` (6 lines); merging them changes a stage input of
   both levels and waits for their next rebuild.
-- Partition: its whole run failed only `record`, for want of
-  `runs/signoff.csv`; a run with `--record` was started to write it.
 - The partition's insertion delay is 0.35 ns over its share; the
   die-wide limit is the binding one.
 - The bench's runs take several times the 40 s goal (runs/bench_time.rst).
 - The partition is about twice its planned size (runs/sizing.rst).
 - Surviving mutants are listed with their reasons in runs/mutants_top.rst.
 
-The design is not signed off: no level has a SIGNOFF PASS.
+The partition `channel` is signed off: its whole run with `--record`
+(scripts of commit 2460178) ended SIGNOFF PASS with 28 groups, and wrote
+`runs/signoff.csv`, the record of main figures that later runs are held
+to (written by `signoff run ... --record`, not by hand). The top
+`cell_search` is not signed off.
 
 CI: the CI run on commit 8c37ac4 passed in 5,831 s. Before that, a clean
 clone at commit a435058 ran `make test-flow` end to end (both placements,
