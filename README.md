@@ -94,7 +94,9 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Top: DRC and LVS (`--only decks`) were still running on the second
   pass when this landed; gate simulation, `levels` and the function
   group (bench, coverage, mutants on the unchanged RTL, which CI runs)
-  were not run on it. `levels` needs the partition's run to say PASS.
+  were not run on it. `levels` reads the partition's report in
+  `build/signoff-channel`, the run before the recording one, which failed
+  only `record`; a partition run there comes first.
 - `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
   `flow/routing.tcl` (6 lines); merging them changes a stage input of
   both levels and waits for their next rebuild.
