@@ -67,18 +67,6 @@ foreach inst [$block getInsts] {
 # Scan paths get their hold repair in the functional mode, with scan_en
 # free, as in the repair stage
 unset_case_analysis [get_ports scan_en]
-set misses [electrical_misses]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "worst hold slack %.3f ns at the %s corner" $hold $corner]
-if {!$misses && $hold >= 0 && ![llength $touched]} {
-    puts "no miss on the extracted routes: the routed database is taken as it is"
-    write_db $build_dir/$target.odb
-    exit
-}
-
-remove_fillers
-set_route_adjustments
-global_route -start_incremental
 # Sign-off times the slow corner on 1.12 times the extracted capacitance
 # and the fast corner on 0.88 times it, so its misses start below this
 # session's limits: the first two-corner ECO left 4 load and 10 slew
@@ -87,26 +75,136 @@ global_route -start_incremental
 set slew_margin_eco [expr {$eco_slew_margin + 15}]
 set cap_margin_eco  [expr {$eco_cap_margin + 15}]
 set hold_margin_eco [expr {$eco_hold_margin + 0.05}]
+set slew_buffer sg13g2_buf_4
 
-# A buffer whose extracted load is over its limit is sized up first:
+# Pins at or over the share of their limit that the margin leaves, from
+# the timer's list of pins by slack; returns {name limit value} for each.
+# The list must reach past the largest slack that can count, so it is
+# asked for whole and its length checked.
+proc near_limit_pins {kind margin} {
+    global build_dir target
+    set count 200000
+    set report $build_dir/${target}_${kind}_near.rpt
+    report_check_types -max_$kind -max_count $count > $report
+    set pins {}
+    set seen [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+} $line -> name limit value]} continue
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {$value >= $limit * (1.0 - $margin / 100.0)} {
+            lappend pins [list $name $limit $value]
+        }
+    }
+    close $channel
+    if {![dict size $seen]} {
+        error "no $kind check read from $report"
+    }
+    if {[dict size $seen] >= $count} {
+        error "the $kind list stops at $count pins, so pins near their limit may be left out"
+    }
+    puts "max $kind: [llength $pins] of [dict size $seen] pins within ${margin}% of their limit"
+    return $pins
+}
+
+# A buffer or inverter size four times stronger, up to 16, or nothing
+proc stronger_size {master} {
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size] || $size >= 16} {
+        return ""
+    }
+    return sg13g2_${kind}_[expr {min(16, $size * 4)}]
+}
+
+# Loads near their limit on a buffer or inverter: the driver is sized up.
 # repair_design judges its own fix on global-route estimates, and on the
 # second routed top place10467 (sg13g2_buf_2) kept 0.71 pF against 0.60
-# through an ECO round
-set report $build_dir/${target}_capacitance.rpt
-report_check_types -max_capacitance -violators > $report
-set channel [open $report]
-while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+} $line -> name limit load]} continue
-    if {$load < $limit * (1.0 - $cap_margin_eco / 100.0)} continue
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} continue
+# through an ECO round; place10454 (sg13g2_buf_2) and
+# u_energy_accumulator/_4163_ (sg13g2_inv_1), at 0.57 and 0.28 pF against
+# 0.60 and 0.30 here, missed at sign-off's 1.12 times the capacitance, so
+# every load within the margin counts, not only those over the limit.
+# The edits are planned here, on the routed database's extraction, and
+# made once the incremental global route has started: {resize INST MASTER}
+# and {buffer PIN X Y}.
+set edits {}
+foreach entry [near_limit_pins capacitance $cap_margin_eco] {
+    lassign $entry name limit load
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
     set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] || $size >= 16} continue
-    set bigger sg13g2_${kind}_[expr {min(16, $size * 4)}]
-    puts "[$inst getName]: [[$inst getMaster] getName] to $bigger for its load"
-    replace_cell [$inst getName] $bigger
+    set bigger [stronger_size [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    puts "[$inst getName]: [[$inst getMaster] getName] to $bigger for its load of $load pF against $limit"
+    lappend edits [list resize [$inst getName] $bigger]
 }
-close $channel
+
+# Macro inputs near their slew limit: the data pins of the SRAMs
+# (A_DIN[57] of g_bank[2] at 0.61 ns against 0.595 on the second routed
+# top, 0.678 at sign-off) are driven by sg13g2_o21ai_1, which the kit has
+# in no stronger size, so repair_design leaves them. A buffer beside the
+# driver takes the macro pin's wire; a buffer or inverter driver is sized
+# up instead.
+foreach entry [near_limit_pins slew $slew_margin_eco] {
+    lassign $entry name limit slew
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+            set driver $other
+        }
+    }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set bigger [stronger_size $master]
+    if {$bigger ne ""} {
+        puts "[$inst getName]: $master to $bigger for $name at $slew ns against $limit"
+        lappend edits [list resize [$inst getName] $bigger]
+        continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} continue
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts "$name: $slew_buffer behind [$inst getName] ($master) for $slew ns against $limit"
+    lappend edits [list buffer $name $x $y]
+}
+
+set misses [electrical_misses]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "worst hold slack %.3f ns at the %s corner" $hold $corner]
+if {!$misses && $hold >= 0 && ![llength $touched] && ![llength $edits]} {
+    puts "no miss on the extracted routes: the routed database is taken as it is"
+    write_db $build_dir/$target.odb
+    exit
+}
+
+remove_fillers
+set_route_adjustments
+global_route -start_incremental
+
+# The planned edits; a driver named twice is sized once
+set resized [dict create]
+set slew_buffers 0
+foreach edit $edits {
+    switch [lindex $edit 0] {
+        resize {
+            lassign $edit - name master
+            if {[dict exists $resized $name]} continue
+            dict set resized $name 1
+            replace_cell $name $master
+        }
+        buffer {
+            lassign $edit - name x y
+            incr slew_buffers
+            insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] -location [list $x $y] \
+                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+        }
+    }
+}
+puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
 repair_timing -hold -hold_margin $hold_margin_eco
 
