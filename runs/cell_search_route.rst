@@ -18,7 +18,8 @@ partition enters as its abstract and the three timing views written from
 its routed database, one corner a session (``make channel-views``).
 
 Sections 2 to 6 record the first pass (scripts of commit ec27e89).
-Section 7 records the second pass, which is the measured top now.
+Section 7 records the second pass, and Section 8 the ECO change made on
+it, whose result is the measured top now.
 
 2. Clock trees
 ==============
@@ -344,5 +345,223 @@ comparison holds ``scan_en`` and ``test_mode`` at 0 and leaves the 20
 than a proof. ``--only decks`` (DRC and LVS) was started on the same
 GDS; gate simulation, ``levels`` and the function group were not run on
 this pass.
+
+8. ECO on the Second Pass
+=========================
+
+The second pass was carried on from its filled database by
+``make cell_search-final`` at commit 371f5eb; only the ECO stage changed,
+so the stages up to fill were taken as built.
+
+8.1 Change
+----------
+
+The ECO stage now plans its edits on the routed database's extraction,
+before the incremental global route starts:
+
+- every buffer or inverter whose load is within the ECO's margin of its
+  limit (25%: the settings' 10 and 15 for sign-off's 1.12 times the
+  capacitance) is sized four
+  times stronger, not only those over the limit;
+- every macro input whose slew is within the margin of its limit gets a
+  ``sg13g2_buf_4`` beside its driver, which then drives only the buffer;
+  a buffer or inverter driver is sized up instead. The SRAM data pins are
+  driven by ``sg13g2_o21ai_1``, which the kit has in no stronger size, and
+  ``repair_design`` left them: it sizes drivers and splits long wires,
+  and a 2-pin net whose wire is short of its repeater length but whose
+  driver is weak gets neither.
+
+The list of pins comes from the timer's report of all pins by slack
+(``report_check_types -max_count``), read whole; the stage stops if the
+list is cut short or holds no pin.
+
+ECO sessions (``build/logs`` of the run, excerpts)::
+
+    fill to eco_slow, slow corner
+      max capacitance: 39 of 25882 pins within 25% of their limit
+      max slew: 79 of 90195 pins within 25% of their limit
+      u_energy_accumulator/g_bank[2].u_sram/u_macro/A_DIN[57]: sg13g2_buf_4 behind u_energy_accumulator/_2587_ (sg13g2_o21ai_1) for 0.61 ns against 0.60
+      ...
+      before: max slew misses 4, capacitance 1, fanout 1, worst hold -0.087 ns
+      ECO: 27 drivers sized up, 23 buffers ahead of macro pins
+      Resized 11 instances. Inserted 15 buffers in 24 nets. Inserted 1 hold buffers.
+      ECO: 77 new or changed cells, 164 nets routed again; 0 markers; 7 antenna nets, then 1, then 0
+      after, the session's own extraction: max slew 2, capacitance 0, fanout 0, worst hold 0.081 ns
+    eco_slow to eco, fast corner
+      max capacitance: 13 of 25921 pins within 25% of their limit; max slew: 0 of 90286
+      before: no electrical miss, worst hold -0.173 ns
+      ECO: 1 drivers sized up, 0 buffers ahead of macro pins
+      Inserted 96 hold buffers.
+      ECO: 97 new or changed cells, 192 nets routed again; 0 markers; 2 antenna nets, then 0
+      after, own extraction: max slew 0, capacitance 0, fanout 0, worst hold slack 0.081 ns
+
+8.2 Results
+-----------
+
+Extracted, one corner a session (``make cell_search-route-timing``), worst
+slack in ns:
+
+==========  ========  ========  ========  ========  =====  ==========
+Corner      clk_core  clk_div2  clk_div4  clk_adc   pclk   worst hold
+==========  ========  ========  ========  ========  =====  ==========
+slow        +0.538    +1.002    +4.545    +8.248    +5.90  +0.294
+typical     +1.371    +3.291    +5.186    +10.615   +7.58  +0.153
+fast        +1.881    +4.413    +5.560    +12.038   +8.55  +0.079
+==========  ========  ========  ========  ========  =====  ==========
+
+The worst SRAM data pin's slew at the slow corner is now 0.46 ns against
+0.595 (``A_DIN[8]`` of ``g_bank[2]``); the buffered ``A_DIN[57]`` was
+0.61. Cell area 456,924 um2, wire length 3.88 m, 0 router markers.
+
+8.3 Sign-off
+------------
+
+``signoff run signoff/cell_search.toml --only timing,layout,power,ir -j 5
+--out build/signoff-top-tl4`` on the final database::
+
+    PASS  antenna placement grid electrical parasitics slack corners
+          routing macros constrained clocks exceptions sdc
+    ERROR power, ir   macro.report: there is no file build/signoff-channel/report.json
+    figures: cell_area_um2=4.5692e+05 wire_length_um=3.8821e+06 setup_slack_ns=0.36987 hold_slack_ns=0.049149
+
+The electrical group passes (19 of 19 items with the pending row
+removed). Setup +0.370 ns (functional, slow), hold +0.049 ns (fast, both
+modes), port skew in shift 0.187 ns, clock skew 0.298 ns, latency 4.728
+ns, clock slew 75.6 ps. Power and IR did not run: the partition's whole
+run was writing ``build/signoff-channel`` again at the time, for the
+top's ``levels``.
+
+Own checks on the new top (with the partition unchanged):
+
+- ``make flat-timing``: PASS in every mode and corner; setup +0.053 ns
+  (func, slow), hold +0.050 ns (func, fast) and +0.008 ns (shift, fast),
+  0 unconstrained.
+- ``make clock-report``: func slow insertion 4.833 ns, skew 0.677 ns over
+  22,053 sinks, PASS.
+- ``make own-sims``: four-state reset, divider phase (RTL and netlists)
+  and scan shift through 20 chains, PASS.
+- ``make edge-report EDGE_STAGE=final``: channel 20, top 18 relations,
+  PASS. ``make floorplan-report``: PASS.
+
+8.4 Gate simulation
+-------------------
+
+``signoff run signoff/cell_search.toml --only gatesim -j 3 --out
+build/signoff-top-gatesim``, the first top gate simulation, failed: 0 of
+24 items, every run stopping on an assertion inside a partition, which
+runs there as its RTL::
+
+    fail synth/test=workload fails from seed2: %Error: lag_correlator.sv:114: Assertion failed in cell_search_tb.dut.u_u_channel0.u_lag_correlator
+    fail final/test=workload fails from seed1, seed2: %Error: window_buffer.sv:70: Assertion failed in cell_search_tb.dut.u_u_channel2.u_window_buffer
+    fail final/test=divider fails from seed1, seed2, seed3, ones: (the same assertion)
+
+A rebuild of those two benches with value dumps (Verilator ``--trace``,
+the tool's own command lines, the run repeated with its seed) shows the
+cause:
+
+- The partition's resets come from the top's reset synchronizers, whose
+  outputs start random. Where one starts at 0, the bench's reset edge at
+  1 ns leaves it at 0, so no falling edge reaches the partition, and its
+  retiming flops (``core_reset_q``, ``div2_reset_q``, ``div4_reset_q``)
+  and the registers behind them keep their random start until a clock
+  edge takes their reset branch. The divided clocks are gated off while
+  the top is in reset, so in the ``clk_div2`` domain that edge is the
+  first one after release.
+- files.synth, seed 2: ``rst_div2_n`` and ``div2_reset_q`` start at 0 in
+  every partition; at the first ``clk_div2`` edge after release (271 ns)
+  ``lag_correlator`` is still in its random start (``step`` = 1,
+  ``sample_new`` = 1), and its assertion, in a block with no reset, fires
+  in the same edge that resets ``step``.
+- Final netlist, seed 1: ``rst_core_n`` starts at 0 and ``core_reset_q``
+  at 1 in three partitions, so ``window_buffer``'s reset has not acted
+  when its assertion, in the reset block's else arm, is evaluated at
+  1 ns; the first ``clk_core`` edge (1.3 ns) would reset it.
+
+In silicon the asynchronous reset acts on its level and none of this
+occurs; the two assertions check state that no reset has yet reached.
+
+A second fault shows on the final netlist only, in ``divider`` from every
+start (seeds 1 to 3 and all ones): ``ERROR divider at 6.549 us: rpt_last
+is 1 on report word 1``. The run enters scan shift and leaves it without
+a reset; in the final netlist the chains load every register in shift,
+the report stream's included, and the bench went on judging its words.
+The synthesized netlist has no chains, so it passed there. The bench is
+wrong here, not the design: after shift without a reset the registers
+hold what the chains shifted in.
+
+Fixes, checked against the same two netlists (the partitions as RTL, as
+the tool runs them), by the tool's own build command lines with the
+fixed sources put in and every run repeated with its seed (12 runs, 4
+starts, both netlists, 96 runs): all 96 end BENCH PASS.
+
+- ``window_buffer`` and ``lag_correlator``: each assertion counts from the
+  first reset that reaches its block, by a one-bit flag set by that
+  reset, with an initial value of 0 (``lag_correlator``'s also holds off
+  while its reset is low).
+- The bench judges no report word from the entry into scan shift until
+  the next reset of the core.
+
+Both fixes are commit 615c632 on branch ``gatesim-fix``; the function
+groups pass on it at both levels (``signoff run ... --only
+lock,design,bench,coverage,mutants -j 2``: channel design, bench 11 of 11,
+coverage, mutants; top design, bench 17 of 17, coverage, mutants). The
+flag is synthesized, though nothing reads it once the flow's
+synthesis drops the assertions: the partition's netlist then changes
+(38,040 cells against 38,011 in a trial, in modules the edit does not
+touch), so the RTL fix calls for both levels to be laid out again. A
+further weakness, found by reasoning and not seen with the tool's
+starts: where a divided clock's retiming flop starts at 1 and its reset
+port at 0, that domain is never reset in a zero-delay, two-state
+simulation, since its clock is gated off during reset.
+
+8.5 Antenna check with a stricter deck
+--------------------------------------
+
+The partition's abstract has no antenna values, so signoff's antenna
+check leaves the nets into the partitions out (its note: "not checked,
+for want of ANTENNAGATEAREA in the LEF: the inputs of channel"). The
+kit's ``antenna.drc``, edited as the sign-off tool's notes give it (a
+net's diode counts only where the layers evaluated reach it, and the
+deck's separate test for a diode anywhere on the net is off), was run
+once with KLayout on the top's
+final GDS, which holds the four partitions' layout: 0 items in every
+category (Ant.a to Ant.i, every metal and via). This copy of the deck was
+not seen to fail on a bad input, so the result stands as an observation,
+not as a check.
+
+8.6 Whole top run
+-----------------
+
+``signoff run signoff/cell_search.toml --record -j 10 --out
+build/signoff-cell_search``, after the partition's whole run at f050eed
+(SIGNOFF PASS, 29 groups, ``build/signoff-channel``). Groups finished
+when this record was written::
+
+    PASS  lock design size equiv structure bench crossings coverage
+          placement grid clocks constrained exceptions sdc power antenna
+          routing macros ir rtl lvs mutants parasitics slack corners electrical
+    OPEN  gatesim      0 of 24 items passed (pending row, Section 8.4)
+
+Power 174.4 mW (the top's instances 22.36 mW in ``power/instances.tsv``,
+and each partition counted with the 38.01 mW of its own run), IR drop
+0.903 mV on VSS and 0.701 mV on VDD (0.08%). LVS: 11 of 11 items, the
+partition and the SRAMs as black boxes checked in their own runs.
+
+DRC was still running (two of its decks) when this was written, so
+``levels`` and ``record`` had not been reached. Of the decks that had
+ended, one reported an item: M4.d, Metal4 area at least 0.144 um2, on a
+0.2 x 0.29 um polygon at (3643.58, 1882.715) in cell ``cell_search``. That
+polygon is in the run's ``drc/checked.gds`` only, where the partition is
+cut out: in the streamed GDS it is the Metal4 enclosure of a Via3 inside
+``u_channel2`` at its ``energy_root25[3]`` pin, joined to a 17.9 um Metal4
+wire of the partition::
+
+    make drc-window
+    min_area_window: PASS, 50/0 at (3643.68, 1882.86) in cell_search: 3.5860 um2 against 0.144
+    (the same on build/signoff-cell_search/drc/checked.gds)
+    min_area_window: FAIL, 50/0 at (3643.68, 1882.86) in cell_search: 0.0580 um2 against 0.144
+
+The item has a ``tool:`` row in ``signoff/pending``, and ``make
+drc-window`` (``flow/min_area_window.py``) stands in for it.
 
 .. image:: cell_search_route.png

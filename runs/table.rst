@@ -39,6 +39,8 @@ cell_search_route, 2nd      repair        +0.225    0.0        +0.122 s  n/m    
 cell_search_route, 2nd      global route  +0.347    0.0        +0.036 s  0         n/m    after repair on the routes
 cell_search_route, 2nd      extracted     +0.549    0.0        +0.041 f  0         0      after two ECO sessions
 cell_search_route, 2nd      sign-off      +0.382    0.0        +0.022 f  0         0      456,340 um2 cells; 7 electrical
+cell_search_route, ECO      extracted     +0.538    0.0        +0.079 f  0         0      ECO sizing and SRAM pin buffers
+cell_search_route, ECO      sign-off      +0.370    0.0        +0.049 f  0         0      456,924 um2 cells; 0 electrical
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

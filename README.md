@@ -20,28 +20,32 @@ The table gives each target against the latest measured figure and the
 run that gave it. The partition's figures come from its build by
 `make channel-final` (scripts of commit edb0285, rebuilt byte for byte the
 same at 2460178; runs/channel_route.rst, Sections 9 and 10). The top's
-come from its second pass, `make cell_search-final` at commit 17ff385,
-which routed the new clock tree script and the two-session ECO stage
-(runs/cell_search_route.rst, Section 7). The sign-off figures come from
-`signoff run` on those databases, each group in its own folder as the run
-records give.
+come from its second pass carried on through the ECO stage of commit
+371f5eb by `make cell_search-final` (runs/cell_search_route.rst, Section
+8). The sign-off figures come from `signoff run` on those databases: the
+partition's whole run in `build/signoff-channel` and the top's whole run
+with `--record` in `build/signoff-cell_search`, both on the RTL of commit
+40d5762, unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
 | `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
-| `channel` sign-off, whole run | PASS | SIGNOFF PASS, 28 groups (setup +0.831 ns, hold +0.031 ns, 38.01 mW) | `signoff run signoff/channel.toml --record`, runs/channel_route.rst |
+| `channel` sign-off, whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.831 ns, hold +0.031 ns, 38.01 mW); the recording run before it passed 28 | `signoff run signoff/channel.toml`, runs/channel_route.rst |
 | `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
 | `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
-| `cell_search` setup, every mode and corner | >= 0 | +0.382 ns (func, slow) | `signoff --only timing,layout,power,ir` |
-| `cell_search` hold, functional / shift | >= 0 | +0.022 ns / +0.022 ns (fast) | `signoff --only timing,layout,power,ir` |
-| `cell_search` port skew in shift | 1.2 ns | 0.187 ns (was 2.323) | `signoff --only timing,layout,power,ir` |
-| `cell_search` slew, capacitance, fanout | Liberty limits | 5 / 2 / 0 pins over, open | `signoff --only timing,layout,power,ir` |
-| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | `signoff --only timing,layout,power,ir` |
-| `cell_search` power / IR drop (sign-off) | PASS | 174.39 mW / 0.899 mV (0.075%), PASS | `signoff --only timing,layout,power,ir` |
-| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS on the second pass's netlist | `signoff --only logic` |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.834 ns / 0.679 ns over 22,053 sinks, PASS (typical 3.326 / 0.482, fast 2.473 / 0.373) | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS: setup +0.076 ns (func, slow), hold +0.041 ns (func, fast) and +0.009 ns (shift, fast), 0 unconstrained | `make flat-timing` |
+| `cell_search` setup, every mode and corner | >= 0 | +0.370 ns (func, slow) | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
+| `cell_search` hold, functional / shift | >= 0 | +0.049 ns / +0.049 ns (fast) | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
+| `cell_search` port skew in shift | 1.2 ns | 0.187 ns | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
+| `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS (was 5 / 2 / 0) | top whole run |
+| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | top whole run |
+| `cell_search` power / IR drop (sign-off) | PASS | 174.4 mW (the top's 22.36 mW and 4 x 38.01 mW of the partition's run) / 0.903 mV (0.08%), PASS | top whole run |
+| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | top whole run |
+| `cell_search` DRC / LVS | PASS | open: 1 item, M4.d, on the tool's cut of the layout only (a 'tool:' row); 2 of its decks still running at landing / PASS | top whole run; `make drc-window` |
+| `cell_search` gate simulation | every run, 4 starts | 0 of 24 items, open: assertions in the partitions' RTL and one bench check (below) | top whole run |
+| `cell_search` levels | PASS | not reached at landing | top whole run |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.833 ns / 0.677 ns over 22,053 sinks, PASS (typical 3.325 / 0.481, fast 2.473 / 0.372) | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS: setup +0.053 ns (func, slow), hold +0.050 ns (func, fast) and +0.008 ns (shift, fast), 0 unconstrained | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, no exception among the three clocks, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV, with the power tables of both levels' sign-off runs | `make ir-drop` |
@@ -57,9 +61,17 @@ records give.
 
 ## Status
 
-The RTL is frozen at commit 40d5762. Its last change is c5da111; the
-first full pass called for none. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 40d5762 (last change c5da111), and every
+layout and sign-off figure above comes from that RTL. The top's first
+gate simulation then failed (runs/cell_search_route.rst, Section 8.4).
+Its fix, two partition assertions that now count from the first reset
+that reaches their block and one bench check, is commit 615c632 on
+branch `gatesim-fix`. The assertions' flag is synthesized though only
+they read it, so the partition's netlist changes with it: the fix enters
+`main` with the next layout of both levels, and `main` keeps the RTL of
+its layouts until then. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test; this one's is the
+failing gate simulation.
 
 Closed:
 - Specification, interface, integration notes, constraints and the review
@@ -73,30 +85,42 @@ Closed:
 - Both levels placed, clock trees built, routed and streamed to GDS; the
   top's clock tree balanced die-wide in both modes, with scan shift's
   clock padded at each clock mux's test input, and its routed database
-  repaired by a two-session ECO stage (runs/cell_search_route.rst).
-- Top sign-off of timing (both modes, three corners), layout, power, IR
-  drop and logic on the second pass: every check passes but the 7
-  electrical misses below.
-- The own checks on the second pass: flat timing in every mode and
-  corner, die-wide insertion and skew (4.834 / 0.679 ns), edge
-  relations, utilization and channels, IR drop and the three simulations
-  all pass (runs/flat_timing.rst, runs/own_layout_checks.rst,
-  runs/own_simulations.rst).
+  repaired by a two-session ECO stage that sizes up drivers within their
+  margin and buffers SRAM inputs near their slew limit
+  (runs/cell_search_route.rst, Sections 7 and 8).
+- The partition `channel` is signed off: its whole run at commit f050eed
+  ended SIGNOFF PASS with 29 groups (`build/signoff-channel`), as the
+  recording run before it did with 28, whose `--record` wrote its rows of
+  `runs/signoff.csv`.
+- Top whole run (`signoff run signoff/cell_search.toml --record -j 10`,
+  `build/signoff-cell_search`), on the final database of the ECO'd
+  second pass: lock, design, size, equivalence, structure, bench,
+  crossings, coverage, mutants, RTL match, placement, grid, clocks,
+  constraints, exceptions, SDC, power, antenna, parasitics, slack,
+  corners, electrical, routing, macros, IR and LVS pass; gate simulation
+  is open (below). Its DRC was still running when this landed, so
+  `levels` and `record` had not been reached.
+- The own checks on the ECO'd top: flat timing in every mode and corner,
+  die-wide insertion and skew (4.833 / 0.677 ns), edge relations (flat
+  154), utilization and channels, IR drop (2.22 / 2.70 mV) and the three
+  simulations all pass (runs/cell_search_route.rst, Section 8.3).
 - The project's own checks, each seen to fail on a bad input
   (runs/own_simulations.rst, runs/flat_timing.rst,
   runs/own_layout_checks.rst), and `make signoff`.
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- Top: 5 slew misses at the data pins of one SRAM, driven by
-  `sg13g2_o21ai_1` gates, and 2 load misses 4 to 5% over at sign-off's
-  scaled capacitance, left by the ECO stage (runs/cell_search_route.rst,
-  Section 7.4).
-- Top: DRC and LVS (`--only decks`) were still running on the second
-  pass when this landed; gate simulation, `levels` and the function
-  group (bench, coverage, mutants on the unchanged RTL, which CI runs)
-  were not run on it. `levels` reads the partition's report in
-  `build/signoff-channel`, the run before the recording one, which failed
-  only `record`; a partition run there comes first.
+- Top gate simulation, on the layouts of 40d5762: every run stops on an
+  assertion inside a partition from seeds 1 or 2, and `divider` fails on
+  the final netlist from every start, where the bench judged report words
+  after scan shift had loaded the chains. The fixes (RTL and bench, 615c632
+  on `gatesim-fix`) pass all 96 runs of both netlists in a run of the
+  tool's own build commands with the fixed sources, and design, bench,
+  coverage and mutants at both levels; the tool's own gatesim on them
+  waits for both levels' next layout.
+- A weakness found by reasoning: where a divided clock's retiming flop in
+  a partition starts at 1 and its reset port at 0, a zero-delay, two-state
+  simulation never resets that domain, since its clock is gated off
+  during reset. The tool's starts do not show it.
 - `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
   `flow/routing.tcl` (6 lines); merging them changes a stage input of
   both levels and waits for their next rebuild.
@@ -105,14 +129,21 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - The bench's runs take several times the 40 s goal (runs/bench_time.rst).
 - The partition is about twice its planned size (runs/sizing.rst).
 - Surviving mutants are listed with their reasons in runs/mutants_top.rst.
+- Top DRC: of the decks finished at landing, one item, M4.d (Metal4
+  area) on a 0.058 um2 piece at `u_channel2`'s `energy_root25[3]` pin that
+  exists only in the tool's own cut of the layout, where the partition is
+  taken out; in the streamed GDS the piece belongs to a 17.9 um partition
+  wire (3.586 um2). It has a 'tool:' row; `make drc-window` stands in
+  for it (PASS on the GDS, and it fails on the tool's cut). Two decks were
+  still running.
+- signoff's antenna check leaves out the nets into the partitions (no
+  antenna values in their abstract); a stricter copy of the kit's deck,
+  run once on the top's GDS, found none (Section 8.5), but that copy was
+  not seen to fail on a bad input.
 
-The partition `channel` is signed off: its whole run with `--record`
-(scripts of commit 2460178) ended SIGNOFF PASS with 28 groups, and wrote
-`runs/signoff.csv`, the record of main figures that later runs are held
-to (written by `signoff run ... --record`, not by hand). The top
-`cell_search` is not signed off.
+The top `cell_search` is not signed off: its gate simulation is open.
 
-CI: the CI run on commit 8c37ac4 passed in 5,831 s. Before that, a clean
+CI: the CI run on commit f050eed passed in 6,207 s. Before that, a clean
 clone at commit a435058 ran `make test-flow` end to end (both placements,
 both floorplan checks, both early sign-offs).
 
@@ -131,7 +162,8 @@ stages alone; each stage writes `build/LEVEL/STAGE.odb` and reruns only
 when its inputs' content changes. `make signoff` builds both levels from a
 clean checkout to GDS, runs `signoff run` at both levels and the own
 checks (`own-sims`, `flat-timing`, `clock-report`, `edge-report`,
-`floorplan-report`, `ir-drop`), and fails at the end if any step failed.
+`floorplan-report`, `ir-drop`, `drc-window`), and fails at the end if any
+step failed.
 It takes several hours and runs outside CI.
 
 ## Tools
