@@ -772,7 +772,21 @@ module cell_search_tb;
     logic        stalled_last;
     longint      stalled_cycles    = 0;
 
+    // Scan shift loads every register from the chains, in a netlist with
+    // scan, so the stream holds no report from the entry into shift until
+    // the next reset of the core: its words are not judged in that time.
+    bit          stream_scrambled  = 1'b0;
+
+    always @(posedge scan_en) begin
+        stream_scrambled = 1'b1;
+    end
+
     always @(posedge rpt_clk) begin
+        if (stream_scrambled) begin
+            stall_pending     = 1'b0;
+            report_word_count = 0;
+        end
+
         // hold while valid and not ready
         if (stall_pending) begin
             if (rpt_valid !== 1'b1) begin
@@ -789,7 +803,7 @@ module cell_search_tb;
         end
 
         // transfer
-        if (rpt_valid && rpt_ready) begin
+        if (rpt_valid && rpt_ready && !stream_scrambled) begin
             if ($isunknown(rpt_data) || $isunknown(rpt_last)) begin
                 report_error($sformatf("report word %0d has unknown bits: %h", report_word_count, rpt_data));
             end
@@ -826,6 +840,7 @@ module cell_search_tb;
     always @(negedge rst_n) begin
         stall_pending     = 1'b0;
         report_word_count = 0;
+        stream_scrambled  = 1'b0;
     end
 
     always @(posedge clk_core) begin

@@ -107,10 +107,24 @@ module lag_correlator
         end
     end
 
+    // Assertions count from the first reset that reaches this block: in a
+    // two-state simulation from a random start, a reset that is low from
+    // the start gives no falling edge and acts only at the block's first
+    // clock edge, which for a divided clock comes after the release.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
+
     // The source holds a sample for 32 or more cycles and the sequence takes
     // 16, so the input registers serve as the sample's store.
     always_ff @(posedge clk) begin
-        if (sample_new) begin
+        if (rst_n && reset_seen && sample_new) begin
             assert (step == STEP_IDLE);
         end
     end

@@ -61,13 +61,27 @@ module window_buffer
     assign write_request = new_sample | write_pending;
     assign write_grant   = write_request & ~read_enable;
 
+    // Assertions count from the first reset that reaches this block: in a
+    // two-state simulation from a random start, a reset that is low from
+    // the start gives no falling edge and acts only at the block's first
+    // clock edge, which for a divided clock comes after the release.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= reset_seen;
+        end
+    end
+
     // exactly one window write per decimated sample
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pending <= 1'b0;
         end else begin
             write_pending <= write_request & read_enable;
-            assert (!(new_sample && write_pending));
+            assert (!reset_seen || !(new_sample && write_pending));
         end
     end
 
