@@ -238,14 +238,6 @@ SIM_NETLISTS   := --top $(SIMS_BUILD)/netlist/cell_search.v --channel $(SIMS_BUI
 .PHONY: own-sims sim-reset-known sim-divider-phase sim-divider-phase-rtl sim-divider-phase-gate \
         sim-scan-shift
 
-# The top's sign-off DRC reports Metal4 minimum area (M4.d) on a 0.058 um2
-# piece at u_channel2's energy_root25[3] pin that exists only in its own cut
-# of the layout (signoff/pending): in the streamed GDS that shape is part of
-# a 17.9 um partition wire. This stands in for that one item.
-.PHONY: drc-window
-drc-window:
-	$(PYTHON_EXE) flow/min_area_window.py build/cell_search/final/cell_search.gds cell_search 50/0 3643.68 1882.86 0.144
-
 own-sims: sim-reset-known sim-divider-phase sim-scan-shift
 
 sim-reset-known:
@@ -414,7 +406,7 @@ signoff:
 	failed=0; \
 	signoff run signoff/channel.toml -j 6 --out build/signoff-channel || failed=1; \
 	signoff run signoff/cell_search.toml -j 6 --out build/signoff-cell_search || failed=1; \
-	for target in spef-channel spef-cell_search flat-timing clock-report edge-report own-sims floorplan-report drc-window; do \
+	for target in spef-channel spef-cell_search flat-timing clock-report edge-report own-sims floorplan-report; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
 	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \

@@ -372,4 +372,41 @@ the kit's SRAMs, and density was not checked; the power figure comes from
 a run without cell delays, so glitch power is left out. Mutants 6, 28 and
 104 survive, as analysed in runs/mutants_top.rst.
 
+11. Rebuild on the RTL of Commit 7d32f02
+========================================
+
+Commit 7d32f02 changed two assertions of the partition's RTL
+(``window_buffer.sv``, ``lag_correlator.sv``) so that they count from the
+first reset that reaches their block (the top's failing gate simulation,
+runs/cell_search_route.rst, Section 8.4). The flag that they read is
+synthesized, so the partition's netlist changed: 38,040 cells from
+synthesis against 38,011. The partition was built again from an empty
+build folder on a new machine with ``make channel-final channel-views
+THREADS=8`` at that commit, in about 55 minutes, every stage from
+synthesis on. Extracted, one corner a session
+(``make channel-route-timing``):
+
+==========  ========  ========  ========  ========  ==========
+Corner      clk_core  clk_div2  clk_div4  clk_adc   worst hold
+==========  ========  ========  ========  ========  ==========
+slow        +0.868    +1.300    +1.042    +11.915   +0.056
+typical     +1.775    +2.008    +1.700    +13.158   +0.049
+fast        +2.285    +2.397    +2.032    +13.896   +0.027
+==========  ========  ========  ========  ========  ==========
+
+The worst hold is on ``clk_div2`` at every corner. Detailed routing ended
+with 0 markers and 0 antenna violations; design area 1,524,653 um2 with
+the SRAMs (68%). Clock arrivals at the slow corner
+(``build/channel/channel_slow_clock_arrivals.txt``)::
+
+    clock                        corner  sinks    min_ns   mean_ns    max_ns spread_ns
+    clk_core                     default   1153     2.172     2.294     2.367     0.196
+    clk_div2                     default    400     2.014     2.154     2.198     0.184
+    clk_div4                     default   3155     1.945     2.068     2.155     0.210
+    clk_core+clk_div2+clk_div4   default   4708     1.945     2.131     2.367     0.422
+
+The same RTL had been built once before in a scratch folder with the
+same figures to the last digit. The three timing views were written from
+this database, one corner a session.
+
 .. image:: channel_route.png

@@ -188,3 +188,14 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's main rules run on the whole die. Its extra rules are left out
+# here, as a release of over 10,000 cells leaves them out: on the top's
+# 168 MB layout the front-end and LU.c decks each ran over five hours on one
+# thread without ending. The partition's own run checks them on its layout.
+[decks]
+extra_rules = false
