@@ -409,4 +409,32 @@ The same RTL had been built once before in a scratch folder with the
 same figures to the last digit. The three timing views were written from
 this database, one corner a session.
 
+``signoff run signoff/channel.toml --record -j 7 --out
+build/signoff-channel`` then ran every group on this database, in 2 h 3 min
+beside the top's flow::
+
+    PASS  lock design size structure equiv crossings antenna placement
+          parasitics electrical slack corners bench constrained exceptions
+          clocks sdc coverage routing
+    PASS  lvs          12 of 12 items passed, 2358 s
+    PASS  grid         7 of 7 items passed, 3493 s
+    PASS  gatesim      14 of 14 items passed, 4612 s
+    PASS  power        4 of 4 items passed, 5003 s
+    PASS  macros       15 of 15 items passed, 5068 s
+    PASS  ir           2 of 2 items passed, 5251 s
+    PASS  drc          3 of 3 items passed, 5645 s
+    PASS  rtl          7 of 7 items passed, 5897 s
+    PASS  mutants      2 of 2 items passed, 7371 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=38037 cell_area_um2=7.1858e+05 power_mw=38.436
+             setup_slack_ns=0.84783 hold_slack_ns=0.010569
+    SIGNOFF PASS channel: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The partition is signed off on this RTL: setup +0.848 ns, hold +0.011 ns
+(the tool's extraction, at 1.12 and 0.88 times the capacitance), 38.44 mW.
+``runs/signoff.csv`` holds the figures that this run wrote. Its notes
+are those of Section 10 (comparison with ``scan_en`` and ``test_mode`` at
+0, the four ``scan_out`` outputs left out of it, SRAMs as black boxes, no
+density check, power without cell delays).
+
 .. image:: channel_route.png
