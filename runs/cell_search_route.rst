@@ -564,4 +564,201 @@ wire of the partition::
 The item has a ``tool:`` row in ``signoff/pending``, and ``make
 drc-window`` (``flow/min_area_window.py``) stands in for it.
 
+9. Third Pass, on the RTL of Commit 7d32f02
+===========================================
+
+The partition was rebuilt on the RTL of commit 7d32f02 (runs/channel_route.rst,
+Section 11) and the top was laid out again on its new views with
+``make cell_search-final THREADS=8``, on a new machine with an empty build
+folder. The top's synthesis, floorplan, scan, grid and placement ran as
+before; the clock tree met its die-wide target of 4.664 ns (partition pins
+2.533 ns plus 2.131 ns inside, top registers 4.639 ns).
+
+9.1 Global routing did not converge
+-----------------------------------
+
+The global route of the repaired database ran its 50 extra iterations
+without removing the overflow, then turned off the non-default rule of
+one clock net (``GRT-0273``) and started 50 more; each round took about
+25 minutes, and 91 clock nets carry such a rule from the clock tree
+builder. The run was stopped. Scratch runs on the same ``repair.odb``
+(global route with ``-allow_congestion``, outside the flow) show why:
+
+- After 5 iterations, with the non-default rules taken off: total
+  overflow 1,699, 1,055 of it on Metal5 and 549 on Metal3, and global
+  wire length 5.74 m. The congestion report lists 1,376 gcells; 96 of
+  their overflow is vertical, the rest horizontal.
+- 1,048 of those gcells have capacity (mostly 20 tracks), and they
+  lie in the logic band between partitions and SRAMs where it meets the
+  middle block: x 1,200 to 1,600 um and 3,400 to 4,200 um, y 1,800 to
+  2,200 um. The other 328 have none: 11 nets driven through the
+  partitions' blocked area at y 1,829 to 1,872 um, each for about 360 um.
+- Of the nets listed in those gcells (a net counted once in each gcell)
+  whose placed half-perimeter could be matched by name, 1,224 are
+  shorter than 100 um and 8,422 longer (2,220 over 1 mm):
+  the overflow is traffic across the band, the buses of the outer
+  partitions and SRAM banks to the middle block, not local pin access.
+  The placement's half-perimeter wire length is 4.50 m.
+- The band's horizontal capacity is Metal3 and Metal5 alone: the
+  partitions' abstracts block Metal1 to TopMetal1 over their outline, and
+  the SRAMs block Metal1 to Metal4.
+
+With Metal3's adjustment at 0.35 (no non-default rules) the same route
+ended with 4 gcells over after 50 iterations. The settings
+(``flow/cell_search/routing_settings.tcl``) now keep 35% of Metal3 and 10%
+of Metal5 (were 50% and 15%); every earlier detailed route of this level
+had ended with 0 markers. With them, and the non-default rules kept, the
+scratch route and then the flow's own ended with 0 overflow after 50
+iterations, at 6.27 m of global wire.
+
+9.2 Timing at global route
+--------------------------
+
+The change of settings reran the clock tree and repair stages: their
+logs match the first attempt's line for line (pads, resizing, buffers).
+Repair on the global routes then found 147 slew and 169 capacitance
+misses and inserted 235 buffers. Slow corner, functional mode, after repair on the global
+routes (``build/cell_search/grt_setup.txt``, ``grt_hold.txt``)::
+
+    clock        worst_ns   total_ns  failing      (setup)
+    clk_adc         9.118      0.000        0
+    clk_core       -0.273     -0.273        1
+    clk_div2       -1.377     -9.298       22
+    clk_div4        4.730      0.000        0
+    clock        worst_ns   total_ns  failing      (hold)
+    clk_div2       -0.370     -5.317       31
+
+The second pass had +0.347 ns and +0.036 ns here. The worst setup path
+runs from SRAM ``g_bank[1]``'s ``A_DOUT[2]`` through a ``sg13g2_buf_2``
+that drives 0.560 pF at 1.467 ns slew, and the ``clk_core`` miss is
+``scan_in[5]`` to ``u_channel0`` through a ``sg13g2_buf_8`` driving
+0.606 pF: both are long detoured wires that the repair on global routes
+left. The hold misses are at SRAM ``g_bank[1]``'s data pins, whose clock
+arrives at 5.114 ns against 4.12 ns at the flops that feed them. The
+detours of 9.1 cost this: 6.27 m of global wire against 3.88 m routed in
+the second pass.
+
+9.3 Detailed routing and ECO
+----------------------------
+
+Detailed routing ran on in the same make run: 16,764 markers after the
+first pass, 410, 289, 2 and then 0; after three rounds of diodes the
+antenna check found none. The ECO stage then ran its two sessions:
+
+- slow: 52 drivers sized up, 33 buffers and 33 hold buffers, 121 cells
+  changed and 240 nets routed again;
+- fast: 5 drivers sized up, 137 cells changed and 254 nets routed again.
+
+Extracted slow-corner setup of that final database: ``clk_div2`` -0.789
+ns (34 endpoints), ``clk_core`` +0.216 ns. The worst path runs from SRAM
+``g_bank[1]`` (clock at 5.273 ns against 4.219 ns at the capturing flop)
+through a ``sg13g2_buf_2`` whose detoured wire takes 2.1 ns.
+
+The ECO stage (``flow/cell_search/eco.tcl``) now also repairs setup in
+its slow session, with ``repair_timing -setup`` and a margin of 0.2 ns
+for sign-off's 1.12 times the capacitance, before the hold repair. That
+was run from the same filled database in a second build folder (only the
+two ECO sessions and the final stage ran again):
+
+- slow: 52 drivers sized up and 33 buffers as before; setup repair found
+  39 endpoints and ended at +0.203 ns on its own view (23 cells sized
+  up, 2 pin swaps); 33 hold buffers; 141 cells changed, 283 nets routed
+  again, 0 markers after four passes, 0 antenna nets;
+- fast: 6 drivers sized up; 137 cells changed, 256 nets routed again.
+
+Extracted, one corner a session (``make cell_search-route-timing``):
+
+==========  ========  ========  ========  ========  ==========
+Corner      clk_core  clk_div2  clk_div4  clk_adc   worst hold
+==========  ========  ========  ========  ========  ==========
+slow        +0.217    -0.351    +4.715    +9.015    +0.238
+typical     n/m       n/m       n/m       n/m       +0.185
+fast        n/m       n/m       n/m       n/m       +0.072
+==========  ========  ========  ========  ========  ==========
+
+(12 ``clk_div2`` endpoints miss at the slow corner; n/m: not read for
+this record.) The layout picture below is this database's placement
+density.
+
+9.4 Sign-off
+------------
+
+The whole run ``signoff run signoff/cell_search.toml --record -j 10 --out
+build/signoff-cell_search`` was started on the final database of 9.3
+before the ECO's setup repair. Its groups that had ended when this was
+written::
+
+    PASS  lock design size equiv structure placement antenna parasitics
+          corners grid bench routing coverage macros constrained clocks
+          exceptions sdc power
+    PASS  gatesim      24 of 24 items passed, 2423 s
+    FAIL  crossings    13 of 14 items passed, 92 s
+            fail synchroniser/u_search_control.adc_start_request: ... stage 3 of 4
+            (u_adc_start_sync.u_request_sync.sync_stage[2]) must feed one flip-flop of
+            its own clock and nothing else, and feeds scan_out[2], u_adc_start_sync.u_request_sync.sync_stage[3]
+    FAIL  electrical   9 of 19 items passed, 505 s
+            fail slew/func/slow_1p08V_125C: 7 pins over; worst antenna_partition_135/A 3.647 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_search_control/ctl_cp_position[9]$_DFFE_PN0P_/Q 926.6 fF (at most 600)
+    FAIL  slack        41 of 42 items passed, 508 s
+            fail setup/func/slow_1p08V_125C: -1.8206 ns (at least 0), u_apb_regs/u_apb_reset/u_local/sync_stage[1]$_DFF_PN1_/Q
+            to u_report_stream/rpt_data[6]$_DFFE_PN0P_/D; 82 of 7295 endpoints miss, by 54.59 ns in all
+
+LVS, DRC, IR, the RTL match, mutants and levels had not ended. The gate
+simulation passes every run from every start on both top netlists, with
+the RTL of 7d32f02 in the partitions: the cause of Section 8.4 is gone.
+
+On the database with the ECO's setup repair, ``signoff run
+signoff/cell_search.toml --only timing -j 4 --out
+build/signoff-top-timing`` (second build folder)::
+
+    PASS  parasitics corners
+    FAIL  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 7 pins over; worst antenna_partition_135/A 3.55 ns (at most 2.507), ANTENNA_9/A 2.778 ns
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_search_control/ctl_cp_position[9]$_DFFE_PN0P_/Q 899.9 fF (at most 600)
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -0.77673 ns (at least 0), rpt_ready to u_search_control/lag_shift[1]$_DFFE_PN0P_/D;
+            39 of 7295 endpoints miss, by 14.58 ns in all
+    figures: setup_slack_ns=-0.77673 hold_slack_ns=0.045399 clock_skew_ns=0.439 port_skew_ns=0.288 clock_latency_ns=4.593
+
+Hold passes in both modes at every corner (+0.045 ns at fast). The
+misses and their causes, as read from the reports:
+
+- Setup: the worst path enters at ``rpt_ready`` and passes four
+  ``sg13g2_dlygate4sd3_1`` (2.4 ns) that hold repair at the fast corner
+  placed, then nets of ``u_search_control`` driven by ``sg13g2_buf_1``
+  and ``sg13g2_nor2b_1`` at slews of 1.0 to 1.5 ns. Each ECO session
+  repairs one corner, so the fast session's hold cells are not held to
+  slow-corner setup.
+- Electrical: six of the seven slew misses and the load miss are one
+  net, ``coarse_index[5]``, driven by the ``Q`` of
+  ``u_search_control/ctl_cp_position[9]`` (``sg13g2_sdfrbpq_2``) to the
+  partitions' inputs, among them the diode ``antenna_partition_135``.
+  It is one of the 11 nets that the non-converging global route of 9.1
+  drove through a partition's blocked area. The ECO sizes up only
+  buffers and inverters and places buffers only ahead of macro inputs,
+  so a flip-flop's long net is left. The seventh is
+  ``u_energy_accumulator/place9399/A``, on a net driven by a
+  ``sg13g2_nand2_2``.
+- Crossings: the chain stitching keeps a synchronizer's first stage off
+  a chain's end (``flow/scan_chains.tcl``); the tool allows no stage but
+  the last to feed anything else, and this pass's placement put the
+  third stage at a chain's end. Fixing the rule changes a stage input of
+  both levels.
+- Behind the first two, the detours of 9.1: the band's horizontal
+  capacity at its two junctions with the middle block.
+
+9.5 What is next
+----------------
+
+- Scan stitching: no synchronizer stage but the last ends a chain.
+- ECO: setup checked after the hold repair at the fast corner, and a
+  buffer after any driver that cannot be sized up when its load or slew
+  is over the margin.
+- The band's through traffic: the partitions' north pins all lie in each
+  partition's east strip, so the buses of ``u_channel0``,
+  ``u_channel2`` and ``u_channel3`` and of the outer SRAM banks cross
+  the junctions. Nothing was changed here yet.
+- The whole top run on the database with the ECO's setup repair, and the
+  own checks on this pass.
+
 .. image:: cell_search_route.png

@@ -41,6 +41,13 @@ cell_search_route, 2nd      extracted     +0.549    0.0        +0.041 f  0      
 cell_search_route, 2nd      sign-off      +0.382    0.0        +0.022 f  0         0      456,340 um2 cells; 7 electrical
 cell_search_route, ECO      extracted     +0.538    0.0        +0.079 f  0         0      ECO sizing and SRAM pin buffers
 cell_search_route, ECO      sign-off      +0.370    0.0        +0.049 f  0         0      456,924 um2 cells; 0 electrical
+channel_route, 7d32f02      extracted     +0.868    0.0        +0.027 f  0         0      1,524,653 um2 with SRAMs, 68%
+channel_route, 7d32f02      sign-off      +0.848    0.0        +0.011 f  0         0      SIGNOFF PASS, 38.44 mW
+cell_search_route, 3rd      global route  -1.377    -9.6       -0.370 s  0         n/m    6.27 m global wire; M3 0.35, M5 0.10
+cell_search_route, 3rd      extracted     -0.789    -11.3      +0.080 f  0         0      after ECO without setup repair
+cell_search_route, 3rd      sign-off      -1.821    -54.59     n/m       0         0      whole run, before setup repair
+cell_search_route, 3rd ECO  extracted     -0.351    -2.291     +0.072 f  0         0      ECO with setup repair
+cell_search_route, 3rd ECO  sign-off      -0.777    -14.58     +0.045 f  0         0      7 slew, 1 load over
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

@@ -172,10 +172,22 @@ foreach entry [near_limit_pins slew $slew_margin_eco] {
     lappend edits [list buffer $name $x $y]
 }
 
+# Setup, in the slow session only. On the third pass the routed top missed
+# setup by 0.789 ns at the slow corner (34 endpoints of clk_div2): SRAM
+# outputs through detoured wires of up to 2.1 ns behind a sg13g2_buf_2, a
+# stage that the load and slew margins above do not reach. The margin
+# covers sign-off's 1.12 times the extracted capacitance, which took
+# 0.17 ns off the second pass's worst slack
+set eco_setup_margin 0.2
+set setup_corner [expr {$corner eq "slow"}]
+
 set misses [electrical_misses]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst hold slack %.3f ns at the %s corner" $hold $corner]
-if {!$misses && $hold >= 0 && ![llength $touched] && ![llength $edits]} {
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "worst setup slack %.3f ns at the %s corner" $setup $corner]
+if {!$misses && $hold >= 0 && (!$setup_corner || $setup >= $eco_setup_margin)
+    && ![llength $touched] && ![llength $edits]} {
     puts "no miss on the extracted routes: the routed database is taken as it is"
     write_db $build_dir/$target.odb
     exit
@@ -206,6 +218,9 @@ foreach edit $edits {
 }
 puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
+if {$setup_corner} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin_eco
 
 # Only new and resized cells move in legalization

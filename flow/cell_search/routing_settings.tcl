@@ -53,11 +53,18 @@ set signal_layers {Metal2 TopMetal1}
 # took 1.9 ns from the port to the tree's root alone
 set clock_layers {Metal4 TopMetal1}
 
+# Horizontal capacity binds in the logic band where it meets the middle
+# block (x 1,200 to 1,600 and 3,400 to 4,200 um): the buses of the outer
+# partitions and SRAM banks cross there on Metal3 and Metal5 alone, since
+# the partitions block both and the SRAMs block Metal3. At 0.50 and 0.15
+# the global router left 1,699 gcells over after 5 iterations and did not
+# converge in 50, with 0 markers in every earlier detailed route of this
+# level; 0.35 and 0.10 free 30% more Metal3 and 6% more Metal5
 set layer_adjustments {
     Metal2     0.65
-    Metal3     0.50
+    Metal3     0.35
     Metal4     0.15
-    Metal5     0.15
+    Metal5     0.10
     TopMetal1  0.15
 }
 

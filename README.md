@@ -17,61 +17,65 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and measured results
 
 The table gives each target against the latest measured figure and the
-run that gave it. The partition's figures come from its build by
-`make channel-final` (scripts of commit edb0285, rebuilt byte for byte the
-same at 2460178; runs/channel_route.rst, Sections 9 and 10). The top's
-come from its second pass carried on through the ECO stage of commit
-371f5eb by `make cell_search-final` (runs/cell_search_route.rst, Section
-8). The sign-off figures come from `signoff run` on those databases: the
-partition's whole run in `build/signoff-channel` and the top's whole run
-with `--record` in `build/signoff-cell_search`, both on the RTL of commit
-40d5762, unless a row names another run.
+run that gave it. Figures come from three layouts:
+
+- **Partition, RTL of 7d32f02.** `make channel-final channel-views
+  THREADS=8` on a new machine from an empty build folder, and its whole
+  `signoff run --record` (`build/signoff-channel`), committed at d1226e6
+  (runs/channel_route.rst, Section 11). They rebuild from this commit.
+- **Top, third pass, RTL of 7d32f02.** `make cell_search-final THREADS=8`
+  on that partition (runs/cell_search_route.rst, Section 9), with the
+  routing settings and ECO stage of this commit; the ECO's setup repair
+  was run in a second build folder from the same filled database, and
+  `signoff run --only timing` measured it. The whole run was on the
+  database before that repair and had not ended at landing; the rows
+  say which of its groups had.
+- **Top, second pass, RTL of 40d5762.** The ECO'd second pass and its
+  whole run, landed at 5f18ea1 (runs/cell_search_route.rst, Section 8).
+  These rows are the last full figures of the top, but main no longer
+  rebuilds them: its partition RTL, routing settings and ECO differ.
+  Rows marked (2nd) come from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.871 / +1.321 / +1.115 ns | `make channel-route-timing` |
-| `channel` hold, slow / typical / fast | >= 0 | +0.071 / +0.072 / +0.050 ns | `make channel-route-timing` |
-| `channel` sign-off, whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.831 ns, hold +0.031 ns, 38.01 mW); the recording run before it passed 28 | `signoff run signoff/channel.toml`, runs/channel_route.rst |
-| `channel` utilization, routed | 52% | 51.88% | `make floorplan-report` |
-| `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.346 ns at most, 2.186 ns mean / 0.329 ns | `make channel-route-timing` |
-| `cell_search` setup, every mode and corner | >= 0 | +0.370 ns (func, slow) | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
-| `cell_search` hold, functional / shift | >= 0 | +0.049 ns / +0.049 ns (fast) | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
-| `cell_search` port skew in shift | 1.2 ns | 0.187 ns | `signoff --only timing,layout,power,ir` on the same database; slack and clocks PASS in the whole run |
-| `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS (was 5 / 2 / 0) | top whole run |
-| `cell_search` routing, antenna, grid, placement, macros | PASS | PASS, 0 router markers | top whole run |
-| `cell_search` power / IR drop (sign-off) | PASS | 174.4 mW (the top's 22.36 mW and 4 x 38.01 mW of the partition's run) / 0.903 mV (0.08%), PASS | top whole run |
-| `cell_search` structure, crossings, equivalence, RTL match | PASS | PASS | top whole run |
-| `cell_search` DRC / LVS | PASS | open: 1 item, M4.d, on the tool's cut of the layout only (a 'tool:' row); 2 of its decks still running at landing / PASS | top whole run; `make drc-window` |
-| `cell_search` gate simulation | every run, 4 starts | 0 of 24 items, open: assertions in the partitions' RTL and one bench check (below) | top whole run |
-| `cell_search` levels | PASS | not reached at landing | top whole run |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.833 ns / 0.677 ns over 22,053 sinks, PASS (typical 3.325 / 0.481, fast 2.473 / 0.372) | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS: setup +0.053 ns (func, slow), hold +0.050 ns (func, fast) and +0.008 ns (shift, fast), 0 unconstrained | `make flat-timing` |
-| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, no exception among the three clocks, PASS | `make edge-report` |
-| Channels between partitions | 40 um | 39.84 um | `make floorplan-report` |
-| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 2.22 mV, VSS 2.70 mV, with the power tables of both levels' sign-off runs | `make ir-drop` |
-| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS (second pass too) | `make sim-scan-shift` |
-| Outputs known after each reset (Icarus) | no X or Z | PASS (second pass too) | `make sim-reset-known` |
-| Dividers in phase after reset and after shift, RTL and routed netlists | DR-7 | PASS (second pass too) | `make sim-divider-phase` |
+| `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.868 / +1.300 / +1.042 ns | `make channel-route-timing` |
+| `channel` hold, slow / typical / fast | >= 0 | +0.056 / +0.049 / +0.027 ns | `make channel-route-timing` |
+| `channel` sign-off, whole run | PASS | SIGNOFF PASS, 28 groups (setup +0.848 ns, hold +0.011 ns, 38.44 mW) | `signoff run signoff/channel.toml --record`, runs/channel_route.rst Section 11 |
+| `channel` utilization, routed | 52% | 51.88% (2nd; not measured on this build) | `make floorplan-report` |
+| `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.367 ns at most, 2.131 ns mean / 0.422 ns, open | `make channel-route-timing` |
+| `cell_search` setup, every mode and corner | >= 0 | third pass: -0.777 ns (func, slow), 39 endpoints, open; (2nd) +0.370 ns | third pass: `signoff --only timing` on the database with the ECO's setup repair (the whole run, on the database before it, read -1.821 ns) |
+| `cell_search` hold, functional / shift | >= 0 | third pass: +0.045 ns / +0.045 ns (fast); (2nd) +0.049 ns / +0.049 ns | third pass: `signoff --only timing` |
+| `cell_search` slew, capacitance, fanout | Liberty limits | third pass: 7 / 1 / 0 pins over (six of the slews and the load on one net), open; (2nd) 0 / 0 / 0 | third pass: `signoff --only timing` |
+| `cell_search` scan chain ends and synchronizers | PASS | third pass: FAIL, a chain ends on stage 3 of 4 of a synchronizer; (2nd) PASS | whole run of the third pass, crossings group |
+| `cell_search` global route overflow / router markers | 0 / 0 | 0 after 50 iterations at 6.27 m / 0 | runs/cell_search_route.rst, Section 9 |
+| `cell_search` other groups of the whole run | PASS | third pass: lock, design, size, equivalence, structure, placement, antenna, parasitics, corners, grid, bench, routing, coverage, macros, constrained, clocks, exceptions, SDC and power PASS; IR, RTL match and mutants had not ended at landing | whole run of the third pass |
+| `cell_search` DRC / LVS | PASS | third pass: not ended at landing (DRC with the kit's main rules only, as configured now); (2nd) LVS PASS, DRC 1 item (M4.d, extra rules, tool's cut) | whole run |
+| `cell_search` gate simulation | every run, 4 starts | third pass: PASS, 24 of 24 items; (2nd) 0 of 24 | whole run of the third pass |
+| `cell_search` levels | PASS | not reached | whole run |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | (2nd) 4.833 ns / 0.677 ns over 22,053 sinks, PASS; third pass not measured | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns; third pass not measured | `make flat-timing` |
+| Synchronous paths at their real edge relation, no false path | every relation | (2nd) channel 20, top 18, flat 154 relations, PASS | `make edge-report` |
+| Channels between partitions | 40 um | 39.84 um (2nd) | `make floorplan-report` |
+| Static IR drop, both levels together | 3% (36 mV) per rail | (2nd) VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
+| Scan shift through all 20 chains, routed netlists | every chain | (2nd) 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
+| Outputs known after each reset (Icarus) | no X or Z | PASS on the RTL of 7d32f02 | `make sim-reset-known` |
+| Dividers in phase after reset and after shift | DR-7 | RTL of 7d32f02: PASS (5 gate sets, 470 edges); (2nd) netlists PASS | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
-| Coverage, lines / branches, top and partition | 90% | 99.57% / 99.08%, 99.49% / 98.44% | runs/coverage.rst |
-| Mutants caught, top / partition | 85% of 30 and 70% of 20 | PASS / PASS, partition 28 of 30 and 19 of 20 | runs/mutants_top.rst |
+| Coverage, lines / branches, top and partition | 90% | PASS at both levels on 7d32f02 (coverage group); the figures in runs/coverage.rst are of 40d5762 | `signoff` coverage group |
+| Mutants caught, top / partition | 85% of 30 and 70% of 20 | partition PASS on 7d32f02; top (2nd) PASS | runs/mutants_top.rst |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 | Top's own cells, synthesis, no buffers | planned 14,000 (limit 28,000) | 19,959 | runs/sizing.rst |
-| Bench run time, all runs | 40 s | about 180 to 270 s of CPU, open | runs/bench_time.rst |
+| Bench run time, all runs | 40 s | about 175 to 270 s of CPU, open | runs/bench_time.rst |
 
 ## Status
 
-The RTL is frozen at commit 40d5762 (last change c5da111), and every
-layout and sign-off figure above comes from that RTL. The top's first
-gate simulation then failed (runs/cell_search_route.rst, Section 8.4).
-Its fix, two partition assertions that now count from the first reset
-that reaches their block and one bench check, is commit 615c632 on
-branch `gatesim-fix`. The assertions' flag is synthesized though only
-they read it, so the partition's netlist changes with it: the fix enters
-`main` with the next layout of both levels, and `main` keeps the RTL of
-its layouts until then. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test; this one's is the
-failing gate simulation.
+The RTL is frozen at commit 7d32f02. Its one change since the freeze at
+40d5762 made two partition assertions count from the first reset that
+reaches their block, for the reason that the top's gate simulation
+failed on them (runs/cell_search_route.rst, Section 8.4); the bench's
+divider run stopped judging report words from scan shift to the next
+core reset in the same commit. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Closed:
 - Specification, interface, integration notes, constraints and the review
@@ -81,71 +85,61 @@ Closed:
   `tests/cases/`.
 - RTL of every unit at full size with all 16 SRAMs, `LANES` = 2.
 - Top-level testbench with 12 runs, each against the model; lock, design,
-  bench, coverage and mutants pass at both levels.
-- Both levels placed, clock trees built, routed and streamed to GDS; the
-  top's clock tree balanced die-wide in both modes, with scan shift's
-  clock padded at each clock mux's test input, and its routed database
-  repaired by a two-session ECO stage that sizes up drivers within their
-  margin and buffers SRAM inputs near their slew limit
-  (runs/cell_search_route.rst, Sections 7 and 8).
-- The partition `channel` is signed off: its whole run at commit f050eed
-  ended SIGNOFF PASS with 29 groups (`build/signoff-channel`), as the
-  recording run before it did with 28, whose `--record` wrote its rows of
-  `runs/signoff.csv`.
-- Top whole run (`signoff run signoff/cell_search.toml --record -j 10`,
-  `build/signoff-cell_search`), on the final database of the ECO'd
-  second pass: lock, design, size, equivalence, structure, bench,
-  crossings, coverage, mutants, RTL match, placement, grid, clocks,
-  constraints, exceptions, SDC, power, antenna, parasitics, slack,
-  corners, electrical, routing, macros, IR and LVS pass; gate simulation
-  is open (below). Its DRC was still running when this landed, so
-  `levels` and `record` had not been reached.
-- The own checks on the ECO'd top: flat timing in every mode and corner,
-  die-wide insertion and skew (4.833 / 0.677 ns), edge relations (flat
-  154), utilization and channels, IR drop (2.22 / 2.70 mV) and the three
-  simulations all pass (runs/cell_search_route.rst, Section 8.3).
+  bench and coverage pass at both levels on the frozen RTL.
+- The partition `channel` is signed off on the frozen RTL: its whole run
+  with `--record` ended SIGNOFF PASS with 28 groups, gate simulation,
+  DRC, LVS and mutants among them; `runs/signoff.csv` is that run's
+  output.
+- Both levels placed, clock trees built, routed and streamed to GDS on
+  the frozen RTL; the top's global route converges with the Metal3 and
+  Metal5 adjustments of Section 9.1, and its detailed route ends with 0
+  markers.
 - The project's own checks, each seen to fail on a bad input
   (runs/own_simulations.rst, runs/flat_timing.rst,
   runs/own_layout_checks.rst), and `make signoff`.
 
-Open (each sign-off miss has its row in `signoff/pending`):
-- Top gate simulation, on the layouts of 40d5762: every run stops on an
-  assertion inside a partition from seeds 1 or 2, and `divider` fails on
-  the final netlist from every start, where the bench judged report words
-  after scan shift had loaded the chains. The fixes (RTL and bench, 615c632
-  on `gatesim-fix`) pass all 96 runs of both netlists in a run of the
-  tool's own build commands with the fixed sources, and design, bench,
-  coverage and mutants at both levels; the tool's own gatesim on them
-  waits for both levels' next layout.
+Open (each sign-off miss of a finished top run has its row in
+`signoff/pending`):
+- Top, third pass (runs/cell_search_route.rst, Section 9): setup -0.777
+  ns at the slow corner (39 endpoints), 7 slew and 1 load misses, and a
+  scan chain that ends on a synchronizer's third stage; each has its row
+  in `signoff/pending` with its cause. Behind the timing and electrical
+  misses are detours: the top's global route converges only at 6.27 m of
+  wire (the second pass routed 3.88 m), since the buses of the outer
+  partitions and SRAM banks cross the logic band's two junctions with
+  the middle block on Metal3 and Metal5 alone.
+- The top's whole run on the third pass had not ended at landing (DRC,
+  LVS, IR, RTL match, mutants, levels, record); it ran on the database
+  before the ECO's setup repair, and the committed flow builds the one
+  after it. The own checks (die-wide clock report, flat timing, edge
+  report, floorplan report, IR drop, gate-level simulations) were not
+  run on the third pass.
+- The partition's own clock spread is 0.422 ns against its 0.3 ns share
+  and its insertion delay 2.367 ns against 2.0 ns (the die-wide limits
+  bind; on the second pass they passed at 0.677 ns and 4.833 ns).
 - A weakness found by reasoning: where a divided clock's retiming flop in
   a partition starts at 1 and its reset port at 0, a zero-delay, two-state
   simulation never resets that domain, since its clock is gated off
   during reset. The tool's starts do not show it.
 - `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
   `flow/routing.tcl` (6 lines); merging them changes a stage input of
-  both levels and waits for their next rebuild.
-- The partition's insertion delay is 0.35 ns over its share; the
-  die-wide limit is the binding one.
+  both levels.
 - The bench's runs take several times the 40 s goal (runs/bench_time.rst).
 - The partition is about twice its planned size (runs/sizing.rst).
 - Surviving mutants are listed with their reasons in runs/mutants_top.rst.
-- Top DRC: of the decks finished at landing, one item, M4.d (Metal4
-  area) on a 0.058 um2 piece at `u_channel2`'s `energy_root25[3]` pin that
-  exists only in the tool's own cut of the layout, where the partition is
-  taken out; in the streamed GDS the piece belongs to a 17.9 um partition
-  wire (3.586 um2). It has a 'tool:' row; `make drc-window` stands in
-  for it (PASS on the GDS, and it fails on the tool's cut). Two decks were
-  still running.
 - signoff's antenna check leaves out the nets into the partitions (no
   antenna values in their abstract); a stricter copy of the kit's deck,
-  run once on the top's GDS, found none (Section 8.5), but that copy was
-  not seen to fail on a bad input.
+  run once on the second pass's GDS, found none (Section 8.5), but that
+  copy was not seen to fail on a bad input.
+- The top's DRC leaves out the kit's extra rules (`[decks] extra_rules =
+  false` in `signoff/cell_search.toml`), as the tool's release of over
+  10,000 cells does: on the second pass its front-end and LU.c decks each
+  ran over five hours on the top's layout without ending. The partition's
+  run checks them on its own layout.
 
-The top `cell_search` is not signed off: its gate simulation is open.
+The top `cell_search` is not signed off.
 
-CI: the CI run on commit f050eed passed in 6,207 s. Before that, a clean
-clone at commit a435058 ran `make test-flow` end to end (both placements,
-both floorplan checks, both early sign-offs).
+CI: the CI run on commit 5f18ea1 passed in 6,037 s.
 
 ## Running
 
@@ -162,7 +156,7 @@ stages alone; each stage writes `build/LEVEL/STAGE.odb` and reruns only
 when its inputs' content changes. `make signoff` builds both levels from a
 clean checkout to GDS, runs `signoff run` at both levels and the own
 checks (`own-sims`, `flat-timing`, `clock-report`, `edge-report`,
-`floorplan-report`, `ir-drop`, `drc-window`), and fails at the end if any
+`floorplan-report`, `ir-drop`), and fails at the end if any
 step failed.
 It takes several hours and runs outside CI.
 
