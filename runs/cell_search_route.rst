@@ -747,6 +747,23 @@ misses and their causes, as read from the reports:
 - Behind the first two, the detours of 9.1: the band's horizontal
   capacity at its two junctions with the middle block.
 
+``make spef-cell_search clock-report`` on the same database (second
+build folder)::
+
+    clock clk_core at u_channel2     1153     4.350     4.473     4.545     0.196
+    clock clk_core at u_channel3     1153     4.763     4.886     4.959     0.196
+    earliest sink  4.123 ns  u_channel2/u_cp_correlator/old_word[11]$_DFFE_PN0P_/CLK
+    latest sink    5.025 ns  u_energy_accumulator/g_bank[1].u_sram/u_macro/A_CLK
+    clock_report func slow: FAIL, insertion 5.025 ns (limit 5.1), skew 0.902 ns (limit 0.7) over 22053 sinks, 440 s
+
+The die-wide skew fails (0.677 ns on the second pass). The partitions'
+clock pins were within 0.065 ns of each other at the tree (2.502 to
+2.567 ns) and are 0.41 ns apart on the routed database, and SRAM
+``g_bank[1]``'s clock pin, padded to the target at the tree, arrives
+0.36 ns after it; both are routed clock branches that the tree's
+estimates did not see. The partition's own spread (0.422 ns, against
+0.329 ns on the second pass) adds to it.
+
 9.5 What is next
 ----------------
 
@@ -758,6 +775,8 @@ misses and their causes, as read from the reports:
   partition's east strip, so the buses of ``u_channel0``,
   ``u_channel2`` and ``u_channel3`` and of the outer SRAM banks cross
   the junctions. Nothing was changed here yet.
+- The clock branches to the partitions and SRAMs balanced on routed
+  wires, not on the tree's estimates.
 - The whole top run on the database with the ECO's setup repair, and the
   own checks on this pass.
 

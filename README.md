@@ -52,7 +52,7 @@ run that gave it. Figures come from three layouts:
 | `cell_search` DRC / LVS | PASS | third pass: not ended at landing (DRC with the kit's main rules only, as configured now); (2nd) LVS PASS, DRC 1 item (M4.d, extra rules, tool's cut) | whole run |
 | `cell_search` gate simulation | every run, 4 starts | third pass: PASS, 24 of 24 items; (2nd) 0 of 24 | whole run of the third pass |
 | `cell_search` levels | PASS | not reached | whole run |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | (2nd) 4.833 ns / 0.677 ns over 22,053 sinks, PASS; third pass not measured | `make clock-report` |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | third pass (ECO'd): 5.025 ns / 0.902 ns over 22,053 sinks, FAIL on skew, open; (2nd) 4.833 ns / 0.677 ns, PASS | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0, no clock overlap | (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns; third pass not measured | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | (2nd) channel 20, top 18, flat 154 relations, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um (2nd) | `make floorplan-report` |
@@ -111,9 +111,13 @@ Open (each sign-off miss of a finished top run has its row in
 - The top's whole run on the third pass had not ended at landing (DRC,
   LVS, IR, RTL match, mutants, levels, record); it ran on the database
   before the ECO's setup repair, and the committed flow builds the one
-  after it. The own checks (die-wide clock report, flat timing, edge
-  report, floorplan report, IR drop, gate-level simulations) were not
-  run on the third pass.
+  after it. Of the own checks on the third pass only the die-wide clock
+  report ran: skew 0.902 ns against 0.7 (slow corner), from the
+  partitions' clock pins, which arrive 0.41 ns apart after routing (mean
+  4.473 ns in `u_channel2`, 4.886 ns in `u_channel3`), and SRAM
+  `g_bank[1]`'s clock at 5.025 ns; insertion 5.025 ns passes. Flat
+  timing, the edge and floorplan reports, IR drop and the gate-level
+  simulations were not run on it.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
   and its insertion delay 2.367 ns against 2.0 ns (the die-wide limits
   bind; on the second pass they passed at 0.677 ns and 4.833 ns).
