@@ -119,8 +119,9 @@ Open (each sign-off miss of a finished top run has its row in
   timing, the edge and floorplan reports, IR drop and the gate-level
   simulations were not run on it.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
-  and its insertion delay 2.367 ns against 2.0 ns (the die-wide limits
-  bind; on the second pass they passed at 0.677 ns and 4.833 ns).
+  and its insertion delay 2.367 ns against 2.0 ns. The die-wide limits
+  are the binding ones; this spread (0.329 ns on the second pass) is
+  part of the third pass's die-wide skew miss.
 - A weakness found by reasoning: where a divided clock's retiming flop in
   a partition starts at 1 and its reset port at 0, a zero-delay, two-state
   simulation never resets that domain, since its clock is gated off
