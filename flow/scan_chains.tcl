@@ -77,6 +77,26 @@ proc is_first_sync_stage {inst} {
     return [string match {*sync_stage\\\[0\\\]*} [$inst getName]]
 }
 
+# A synchronizer stage that another stage of the same synchronizer follows
+# (sync_stage[k] where sync_stage[k+1] exists): its output may feed only
+# that next stage, so it never ends a chain either
+proc is_inner_sync_stage {inst} {
+    if {[is_first_sync_stage $inst]} {
+        return 1
+    }
+    set name [$inst getName]
+    if {![regexp {^(.*sync_stage\\\[)([0-9]+)(\\\].*)$} $name -> head index tail]} {
+        return 0
+    }
+    set next "$head[expr {$index + 1}]\\\]"
+    foreach other [[ord::get_db_block] getInsts] {
+        if {[string first $next [$other getName]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Order along the flops' placement: vertical strips, down the first, up the
 # next, so that a chain with an even strip count ends where it began
 proc order_by_location {flops strip_width} {
@@ -117,15 +137,15 @@ proc stitch_chains {order} {
             set flops [order_by_location $flops [expr {int($order * $dbu)}]]
         }
 
-        # A synchronizer's first stage never ends a chain: the last flop that
-        # is not one moves to the end
+        # No synchronizer stage but a synchronizer's last ends a chain: the
+        # last flop that is not one moves to the end
         for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-            if {![is_first_sync_stage [lindex $flops $index]]} {
+            if {![is_inner_sync_stage [lindex $flops $index]]} {
                 break
             }
         }
         if {$index < 0} {
-            error "chain $chain holds only synchronizer first stages"
+            error "chain $chain holds only synchronizer stages that feed another"
         }
         set last  [lindex $flops $index]
         set flops [concat [lreplace $flops $index $index] [list $last]]

@@ -767,7 +767,16 @@ estimates did not see. The partition's own spread (0.422 ns, against
 9.5 What is next
 ----------------
 
-- Scan stitching: no synchronizer stage but the last ends a chain.
+- Scan stitching: no synchronizer stage but the last ends a chain. This
+  is now in ``flow/scan_chains.tcl`` (``is_inner_sync_stage``: a
+  ``sync_stage[k]`` whose ``sync_stage[k+1]`` exists). On the top's
+  final database it marks stages 0 to 2 of the 4-stage
+  ``u_adc_start_sync/u_request_sync`` and leaves stage 3. The
+  partition's floorplan, scan, grid and placement stages, run again with
+  it in a second build folder, came out byte for byte the same as the
+  signed-off partition's, so its chains do not change. The top's layout
+  with it has not been built: the third pass's figures are of the rule
+  before it.
 - ECO: setup checked after the hold repair at the fast corner, and a
   buffer after any driver that cannot be sized up when its load or slew
   is over the margin.

@@ -103,7 +103,10 @@ Open (each sign-off miss of a finished top run has its row in
 - Top, third pass (runs/cell_search_route.rst, Section 9): setup -0.777
   ns at the slow corner (39 endpoints), 7 slew and 1 load misses, and a
   scan chain that ends on a synchronizer's third stage; each has its row
-  in `signoff/pending` with its cause. Behind the timing and electrical
+  in `signoff/pending` with its cause. The chain stitching now keeps every
+  synchronizer stage but the last off a chain's end; the partition's
+  stages up to placement came out byte for byte the same with it, and
+  the top has not been laid out with it. Behind the timing and electrical
   misses are detours: the top's global route converges only at 6.27 m of
   wire (the second pass routed 3.88 m), since the buses of the outer
   partitions and SRAM banks cross the logic band's two junctions with
