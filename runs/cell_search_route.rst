@@ -756,7 +756,9 @@ build folder)::
     latest sink    5.025 ns  u_energy_accumulator/g_bank[1].u_sram/u_macro/A_CLK
     clock_report func slow: FAIL, insertion 5.025 ns (limit 5.1), skew 0.902 ns (limit 0.7) over 22053 sinks, 440 s
 
-The die-wide skew fails (0.677 ns on the second pass). The partitions'
+At the typical and fast corners, where the limits do not bind, it
+reported insertion 3.528 / 2.677 ns and skew 0.710 / 0.618 ns. The
+die-wide skew fails (0.677 ns on the second pass). The partitions'
 clock pins were within 0.065 ns of each other at the tree (2.502 to
 2.567 ns) and are 0.41 ns apart on the routed database, and SRAM
 ``g_bank[1]``'s clock pin, padded to the target at the tree, arrives
