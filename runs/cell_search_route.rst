@@ -703,9 +703,30 @@ written::
             fail setup/func/slow_1p08V_125C: -1.8206 ns (at least 0), u_apb_regs/u_apb_reset/u_local/sync_stage[1]$_DFF_PN1_/Q
             to u_report_stream/rpt_data[6]$_DFFE_PN0P_/D; 82 of 7295 endpoints miss, by 54.59 ns in all
 
-LVS, DRC, IR, the RTL match, mutants and levels had not ended. The gate
-simulation passes every run from every start on both top netlists, with
-the RTL of 7d32f02 in the partitions: the cause of Section 8.4 is gone.
+The rest of the run::
+
+    PASS  gatesim      24 of 24 items passed, 2423 s
+    PASS  ir           2 of 2 items passed, 3112 s
+    PASS  rtl          7 of 7 items passed, 3494 s
+    PASS  lvs          11 of 11 items passed, 3777 s
+    PASS  mutants      2 of 2 items passed, 4282 s
+    PASS  drc          3 of 3 items passed, 4625 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=21394 cell_area_um2=4.725e+05 wire_length_um=5.2696e+06 power_mw=177.52
+             setup_slack_ns=-1.8206 hold_slack_ns=0.043802
+    SIGNOFF FAIL cell_search (not signed off): 27 passed; failed: crossings, slack, electrical
+
+IR drop 0.962 mV (0.08%); clock skew 0.439 ns, port skew in shift 0.291
+ns, latency 4.591 ns. The gate simulation passes every run from every
+start on both top netlists, with the RTL of 7d32f02 in the partitions:
+the cause of Section 8.4 is gone. DRC and LVS pass on this GDS with the
+partition and SRAMs as black boxes (the partition's own run passed
+both). Routed wire 5.27 m, 1.92 m of it on Metal3 and 1.74 m on Metal5
+(3.88 m on the second pass). ``runs/signoff.csv`` holds this run's
+figures, as its ``--record`` wrote them.
 
 On the database with the ECO's setup repair, ``signoff run
 signoff/cell_search.toml --only timing -j 4 --out

@@ -27,9 +27,10 @@ run that gave it. Figures come from three layouts:
   on that partition (runs/cell_search_route.rst, Section 9), with the
   routing settings and ECO stage of this commit; the ECO's setup repair
   was run in a second build folder from the same filled database, and
-  `signoff run --only timing` measured it. The whole run was on the
-  database before that repair and had not ended at landing; the rows
-  say which of its groups had.
+  `signoff run --only timing` measured it. The whole run with `--record`
+  (`build/signoff-cell_search`) was on the database before that repair;
+  DRC, LVS and the other groups outside timing were not run again on
+  the repaired one. `runs/signoff.csv` holds that run's figures.
 - **Top, second pass, RTL of 40d5762.** The ECO'd second pass and its
   whole run, landed at 5f18ea1 (runs/cell_search_route.rst, Section 8).
   These rows are the last full figures of the top, but main no longer
@@ -48,12 +49,12 @@ run that gave it. Figures come from three layouts:
 | `cell_search` slew, capacitance, fanout | Liberty limits | third pass: 7 / 1 / 0 pins over (six of the slews and the load on one net), open; (2nd) 0 / 0 / 0 | third pass: `signoff --only timing` |
 | `cell_search` scan chain ends and synchronizers | PASS | third pass: FAIL, a chain ends on stage 3 of 4 of a synchronizer; (2nd) PASS | whole run of the third pass, crossings group |
 | `cell_search` global route overflow / router markers | 0 / 0 | 0 after 50 iterations at 6.27 m / 0 | runs/cell_search_route.rst, Section 9 |
-| `cell_search` other groups of the whole run | PASS | third pass: lock, design, size, equivalence, structure, placement, antenna, parasitics, corners, grid, bench, routing, coverage, macros, constrained, clocks, exceptions, SDC and power PASS; IR, RTL match and mutants had not ended at landing | whole run of the third pass |
-| `cell_search` DRC / LVS | PASS | third pass: not ended at landing (DRC with the kit's main rules only, as configured now); (2nd) LVS PASS, DRC 1 item (M4.d, extra rules, tool's cut) | whole run |
+| `cell_search` other groups of the whole run | PASS | third pass: 27 groups PASS, among them equivalence, RTL match, bench, coverage, mutants, power (177.5 mW), IR (0.962 mV, 0.08%), antenna, routing, grid, macros and clocks; the run ended SIGNOFF FAIL on crossings, slack and electrical | whole run of the third pass |
+| `cell_search` DRC / LVS | PASS | third pass: PASS / PASS (DRC with the kit's main rules, the extra rules left out as configured); (2nd) DRC 1 item (M4.d, extra rules, tool's cut) / PASS | whole run of the third pass |
 | `cell_search` gate simulation | every run, 4 starts | third pass: PASS, 24 of 24 items; (2nd) 0 of 24 | whole run of the third pass |
-| `cell_search` levels | PASS | not reached | whole run |
+| `cell_search` levels | PASS | PASS (third pass) | whole run of the third pass |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | third pass (ECO'd): 5.025 ns / 0.902 ns over 22,053 sinks, FAIL on skew, open; (2nd) 4.833 ns / 0.677 ns, PASS | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns; third pass not measured | `make flat-timing` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | third pass (ECO'd): func slow setup -0.818 ns (14 endpoints), FAIL, open; func typ +0.301 ns; (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | (2nd) channel 20, top 18, flat 154 relations, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um (2nd) | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | (2nd) VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
@@ -111,16 +112,18 @@ Open (each sign-off miss of a finished top run has its row in
   wire (the second pass routed 3.88 m), since the buses of the outer
   partitions and SRAM banks cross the logic band's two junctions with
   the middle block on Metal3 and Metal5 alone.
-- The top's whole run on the third pass had not ended at landing (DRC,
-  LVS, IR, RTL match, mutants, levels, record); it ran on the database
-  before the ECO's setup repair, and the committed flow builds the one
-  after it. Of the own checks on the third pass only the die-wide clock
-  report ran: skew 0.902 ns against 0.7 (slow corner), from the
+- The top's whole run on the third pass ended SIGNOFF FAIL with 27
+  groups passed (DRC, LVS, gate simulation, mutants and levels among
+  them) and 3 failed: crossings, slack (-1.821 ns) and electrical. It ran
+  on the database before the ECO's setup repair, and the committed flow
+  builds the one after it, on which only the timing group was run. Of
+  the own checks on the third pass the die-wide clock report ran: skew 0.902 ns against 0.7 (slow corner), from the
   partitions' clock pins, which arrive 0.41 ns apart after routing (mean
   4.473 ns in `u_channel2`, 4.886 ns in `u_channel3`), and SRAM
   `g_bank[1]`'s clock at 5.025 ns; insertion 5.025 ns passes. Flat
-  timing, the edge and floorplan reports, IR drop and the gate-level
-  simulations were not run on it.
+  timing (`make flat-timing`) fails at the slow corner: setup -0.818 ns,
+  14 endpoints; hold +0.056 ns. The edge and floorplan reports, IR drop and the
+  gate-level simulations were not run on it.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
   and its insertion delay 2.367 ns against 2.0 ns. The die-wide limits
   are the binding ones; this spread (0.329 ns on the second pass) is
