@@ -25,7 +25,9 @@ run that gave it. Figures come from three layouts:
   (runs/channel_route.rst, Section 11). They rebuild from this commit.
 - **Top, third pass, RTL of 7d32f02.** `make cell_search-final THREADS=8`
   on that partition (runs/cell_search_route.rst, Section 9), with the
-  routing settings and ECO stage of this commit; the ECO's setup repair
+  routing settings and ECO stage of commit 386a376. Commit 6c6b148 then
+  changed the scan stitching, so `main` builds the top anew from its
+  scan stage (the partition comes out the same). The ECO's setup repair
   was run in a second build folder from the same filled database, and
   `signoff run --only timing` measured it. The whole run with `--record`
   (`build/signoff-cell_search`) was on the database before that repair;
@@ -115,15 +117,16 @@ Open (each sign-off miss of a finished top run has its row in
 - The top's whole run on the third pass ended SIGNOFF FAIL with 27
   groups passed (DRC, LVS, gate simulation, mutants and levels among
   them) and 3 failed: crossings, slack (-1.821 ns) and electrical. It ran
-  on the database before the ECO's setup repair, and the committed flow
-  builds the one after it, on which only the timing group was run. Of
-  the own checks on the third pass the die-wide clock report ran: skew 0.902 ns against 0.7 (slow corner), from the
-  partitions' clock pins, which arrive 0.41 ns apart after routing (mean
-  4.473 ns in `u_channel2`, 4.886 ns in `u_channel3`), and SRAM
-  `g_bank[1]`'s clock at 5.025 ns; insertion 5.025 ns passes. Flat
-  timing (`make flat-timing`) fails at the slow corner: setup -0.818 ns,
-  14 endpoints; hold +0.056 ns. The edge and floorplan reports, IR drop and the
-  gate-level simulations were not run on it.
+  on the database before the ECO's setup repair; on the one after it
+  only the timing group was run.
+- Own checks on the third pass (after the ECO's setup repair): the
+  die-wide clock report fails on skew, 0.902 ns against 0.7 at the slow
+  corner, from the partitions' clock pins, which arrive 0.41 ns apart
+  after routing (mean 4.473 ns in `u_channel2`, 4.886 ns in
+  `u_channel3`), and SRAM `g_bank[1]`'s clock at 5.025 ns; insertion
+  5.025 ns passes. Flat timing fails at the slow corner: setup -0.818
+  ns, 14 endpoints, hold +0.056 ns. The edge and floorplan reports, IR
+  drop and the gate-level simulations were not run on it.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
   and its insertion delay 2.367 ns against 2.0 ns. The die-wide limits
   are the binding ones; this spread (0.329 ns on the second pass) is
