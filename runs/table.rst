@@ -45,7 +45,7 @@ channel_route, 7d32f02      extracted     +0.868    0.0        +0.027 f  0      
 channel_route, 7d32f02      sign-off      +0.848    0.0        +0.011 f  0         0      SIGNOFF PASS, 38.44 mW
 cell_search_route, 3rd      global route  -1.377    -9.6       -0.370 s  0         n/m    6.27 m global wire; M3 0.35, M5 0.10
 cell_search_route, 3rd      extracted     -0.789    -11.3      +0.080 f  0         0      after ECO without setup repair
-cell_search_route, 3rd      sign-off      -1.821    -54.59     n/m       0         0      whole run, before setup repair
+cell_search_route, 3rd      sign-off      -1.821    -54.59     +0.044 f  0         0      472,495 um2 cells; whole run
 cell_search_route, 3rd ECO  extracted     -0.351    -2.291     +0.072 f  0         0      ECO with setup repair
 cell_search_route, 3rd ECO  sign-off      -0.777    -14.58     +0.045 f  0         0      7 slew, 1 load over
 ==========================  ============  ========  =========  ========  ========  =====  ==========================

@@ -88,7 +88,8 @@ Closed:
   `tests/cases/`.
 - RTL of every unit at full size with all 16 SRAMs, `LANES` = 2.
 - Top-level testbench with 12 runs, each against the model; lock, design,
-  bench and coverage pass at both levels on the frozen RTL.
+  bench, coverage and mutants pass at both levels on the frozen RTL, and
+  the gate simulation at both (24 of 24 items at the top).
 - The partition `channel` is signed off on the frozen RTL: its whole run
   with `--record` ended SIGNOFF PASS with 28 groups, gate simulation,
   DRC, LVS and mutants among them; `runs/signoff.csv` is that run's
