@@ -787,6 +787,19 @@ clock pins were within 0.065 ns of each other at the tree (2.502 to
 estimates did not see. The partition's own spread (0.422 ns, against
 0.329 ns on the second pass) adds to it.
 
+``make flat-timing`` on the same database, both levels' final netlists
+and extractions::
+
+    flat_timing func slow: FAIL, setup -0.818 ns (TNS -3.145, 14 failing), hold 0.056 ns (TNS 0.000, 0 failing), 0 unconstrained, 237 s
+    flat_timing func typ: PASS, setup 0.301 ns (TNS 0.000, 0 failing), hold 0.049 ns (TNS 0.000, 0 failing), 0 unconstrained, 266 s
+    flat_timing func fast: PASS, setup 0.971 ns (TNS 0.000, 0 failing), hold 0.027 ns (TNS 0.000, 0 failing), 0 unconstrained, 301 s
+    flat_timing shift slow: PASS, setup 10.416 ns (TNS 0.000, 0 failing), hold 0.056 ns (TNS 0.000, 0 failing), 0 unconstrained, 201 s
+    flat_timing shift typ: PASS, setup 14.920 ns (TNS 0.000, 0 failing), hold 0.048 ns (TNS 0.000, 0 failing), 0 unconstrained, 185 s
+    flat_timing shift fast: PASS, setup 17.633 ns (TNS 0.000, 0 failing), hold 0.027 ns (TNS 0.000, 0 failing), 0 unconstrained, 208 s
+
+The edge and floorplan reports, IR drop and the gate-level simulations
+of ``make own-sims`` were not run on this pass.
+
 9.5 What is next
 ----------------
 

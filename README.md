@@ -56,7 +56,7 @@ run that gave it. Figures come from three layouts:
 | `cell_search` gate simulation | every run, 4 starts | third pass: PASS, 24 of 24 items; (2nd) 0 of 24 | whole run of the third pass |
 | `cell_search` levels | PASS | PASS (third pass) | whole run of the third pass |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | third pass (ECO'd): 5.025 ns / 0.902 ns over 22,053 sinks, FAIL on skew, open; (2nd) 4.833 ns / 0.677 ns, PASS | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | third pass (ECO'd): func slow setup -0.818 ns (14 endpoints), FAIL, open; func typ +0.301 ns; (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns | `make flat-timing` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | third pass (ECO'd): FAIL at func slow, setup -0.818 ns (14 endpoints), open; the other five runs pass, hold +0.027 ns (fast, both modes), 0 unconstrained; (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | (2nd) channel 20, top 18, flat 154 relations, PASS | `make edge-report` |
 | Channels between partitions | 40 um | 39.84 um (2nd) | `make floorplan-report` |
 | Static IR drop, both levels together | 3% (36 mV) per rail | (2nd) VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
@@ -125,8 +125,9 @@ Open (each sign-off miss of a finished top run has its row in
   corner, from the partitions' clock pins, which arrive 0.41 ns apart
   after routing (mean 4.473 ns in `u_channel2`, 4.886 ns in
   `u_channel3`), and SRAM `g_bank[1]`'s clock at 5.025 ns; insertion
-  5.025 ns passes. Flat timing fails at the slow corner: setup -0.818
-  ns, 14 endpoints, hold +0.056 ns. The edge and floorplan reports, IR
+  5.025 ns passes. Flat timing fails in the functional mode at the slow
+  corner, setup -0.818 ns at 14 endpoints; its other five runs pass
+  (hold +0.027 ns at fast in both modes). The edge and floorplan reports, IR
   drop and the gate-level simulations were not run on it.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
   and its insertion delay 2.367 ns against 2.0 ns. The die-wide limits
