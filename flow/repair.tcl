@@ -44,6 +44,11 @@ estimate_parasitics -placement
 if {$step == 0} {
     buffer_ports_all
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    # A level's own step ahead of timing repair, where its settings name one
+    if {[info procs level_before_timing_repair] ne ""} {
+        level_before_timing_repair
+        estimate_parasitics -placement
+    }
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -101,6 +101,24 @@ proc protect_input_ports {} {
 # Clock muxes
 # ----------------------------------------------------------------------------
 
+# Buffers and inverters left driving nothing, up the tree from a net that
+# has lost its loads; returns the first net up the tree that still has
+# loads
+proc remove_unloaded_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            error "[$net getName] left driven by [$driver getName] alone"
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "  buffer [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    return $net
+}
+
 # The tree builder splits a clock mux's loads into a register tree and a
 # macro tree and clones the mux for the second (clone_1_u_adc_clock_mux/u_cell).
 # The clone escapes the SDC's disabled A1 arc, so clk_core reached the
@@ -133,23 +151,8 @@ proc remove_cloned_muxes {} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $clone_net
 
-        # Buffers left driving nothing, up the tree
-        while {[llength $feeds]} {
-            set net [lindex $feeds 0]
-            set feeds [lrange $feeds 1 end]
-            if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
-                lappend touched $net
-                continue
-            }
-            set driver [[lindex [$net getITerms] 0] getInst]
-            if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-                error "[$net getName] left driven by [$driver getName] alone"
-            }
-            set input [[$driver findITerm A] getNet]
-            puts "  feed buffer [$driver getName] removed"
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            lappend feeds $input
+        foreach net $feeds {
+            lappend touched [remove_unloaded_buffers $net]
         }
     }
     return [lsort -unique $touched]

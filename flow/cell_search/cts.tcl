@@ -122,21 +122,8 @@ remove_cloned_muxes
 # at the mux, clk_adc registers 0.9 ns after the target in scan shift).
 # The test input is fed from the trunk's root instead, through a driver
 # beside the root and repeaters every cts_buffer_distance, and the
-# buffers that fed only the mux are removed.
-proc remove_unloaded_buffers {net} {
-    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        set driver [[lindex [$net getITerms] 0] getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-            error "[$net getName] left driven by [$driver getName] alone"
-        }
-        set input [[$driver findITerm A] getNet]
-        puts "  buffer [$driver getName] drives nothing and is removed"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
-
+# buffers that fed only the mux are removed (remove_unloaded_buffers,
+# flow/routing.tcl).
 foreach {cell source} $clock_mux_test_sources {
     set root [$block findInst $source]
     if {$root eq "NULL"} {

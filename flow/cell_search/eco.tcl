@@ -116,6 +116,30 @@ proc stronger_size {master} {
     return sg13g2_${kind}_[expr {min(16, $size * 4)}]
 }
 
+# A driver that has no stronger size, a flip-flop or a gate, gets a buffer
+# beside it that takes its whole net: on the third pass the Q of
+# u_search_control/ctl_cp_position[9] (sg13g2_sdfrbpq_2) drove
+# coarse_index[5] to the partitions at 899.9 fF against 600, with slews of
+# up to 3.55 ns against 2.507 at its far pins, and neither the sizing below
+# nor repair_design changed it. A net is buffered once; a block's output
+# and a buffer or inverter of the largest size are left.
+set net_buffer sg13g2_buf_8
+set buffered_nets [dict create]
+proc net_buffer_edit {driver reason} {
+    global edits buffered_nets
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf|inv)_} $master]} return
+    set net [$driver getNet]
+    if {$net eq "NULL" || [dict exists $buffered_nets [$net getName]]} return
+    dict set buffered_nets [$net getName] 1
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts "[$net getName]: buffer behind [$inst getName] ($master) for $reason"
+    lappend edits [list net_buffer [$net getName] $x $y]
+}
+
 # Loads near their limit on a buffer or inverter: the driver is sized up.
 # repair_design judges its own fix on global-route estimates, and on the
 # second routed top place10467 (sg13g2_buf_2) kept 0.71 pF against 0.60
@@ -132,7 +156,10 @@ foreach entry [near_limit_pins capacitance $cap_margin_eco] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set inst [$iterm getInst]
     set bigger [stronger_size [[$inst getMaster] getName]]
-    if {$bigger eq ""} continue
+    if {$bigger eq ""} {
+        net_buffer_edit $iterm "its load of $load pF against $limit"
+        continue
+    }
     puts "[$inst getName]: [[$inst getMaster] getName] to $bigger for its load of $load pF against $limit"
     lappend edits [list resize [$inst getName] $bigger]
 }
@@ -146,8 +173,9 @@ foreach entry [near_limit_pins capacitance $cap_margin_eco] {
 foreach entry [near_limit_pins slew $slew_margin_eco] {
     lassign $entry name limit slew
     set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} continue
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
     set net [$iterm getNet]
+    if {$net eq "NULL"} continue
     set driver NULL
     foreach other [$net getITerms] {
         if {[$other getIoType] eq "OUTPUT"} {
@@ -162,6 +190,11 @@ foreach entry [near_limit_pins slew $slew_margin_eco] {
     if {$bigger ne ""} {
         puts "[$inst getName]: $master to $bigger for $name at $slew ns against $limit"
         lappend edits [list resize [$inst getName] $bigger]
+        continue
+    }
+    # Away from the macros, the whole net behind a driver with no stronger size
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        net_buffer_edit $driver "$name at $slew ns against $limit"
         continue
     }
     if {[regexp {^sg13g2_(buf|inv)_} $master]} continue
@@ -200,6 +233,7 @@ global_route -start_incremental
 # The planned edits; a driver named twice is sized once
 set resized [dict create]
 set slew_buffers 0
+set net_buffers 0
 foreach edit $edits {
     switch [lindex $edit 0] {
         resize {
@@ -212,11 +246,17 @@ foreach edit $edits {
             lassign $edit - name x y
             incr slew_buffers
             insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $name] -location [list $x $y] \
-                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+                -buffer_name eco_${target}_slew_$slew_buffers -net_name eco_${target}_slew_net_$slew_buffers
+        }
+        net_buffer {
+            lassign $edit - name x y
+            incr net_buffers
+            insert_buffer -buffer_cell $net_buffer -net $name -location [list $x $y] \
+                -buffer_name eco_${target}_net_$net_buffers -net_name eco_${target}_net_net_$net_buffers
         }
     }
 }
-puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins"
+puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
 if {$setup_corner} {
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -95,3 +95,54 @@ set port_buffer    sg13g2_buf_4
 
 set route_end_iteration 40
 set antenna_rounds 3
+
+# ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# rpt_clk left its port 1.7 ns before the clk_div2 registers that launch
+# and capture the report stream (2.59 against 4.33 ns at the slow corner
+# on the third pass), so rpt_ready's hold check at the fast corner took
+# four delay cells (2.4 ns), which then missed setup by 0.777 ns at the
+# slow corner. In the first repair session, once the ports are buffered,
+# the port's branch is padded beside the port until it reaches the mean
+# arrival of the clock's registers: the stream's budgets count from the
+# port's edge, so clock and data leave the block together. Each entry:
+# the port, the generated clock on it, and the clock of its registers.
+set forwarded_clock_ports {rpt_clk rpt_clk clk_div2}
+
+proc port_clock_arrival {port clock} {
+    sta::worst_slack_cmd max
+    set pin [sta::get_port_pin [get_ports $port]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} {
+        error "no $clock arrival at port $port"
+    }
+    return [sta::time_sta_ui [lindex [dict get $times $clock] 1]]
+}
+
+proc level_before_timing_repair {} {
+    global forwarded_clock_ports pad_cell pad_cells_max
+    set block [ord::get_db_block]
+    foreach {port port_clock clock} $forwarded_clock_ports {
+        set target [mean_clock_arrival $clock]
+        set box [[$block findBTerm $port] getBBox]
+        set die [$block getDieArea]
+        set x [ord::dbu_to_microns [$box xCenter]]
+        set y [ord::dbu_to_microns [$box yCenter]]
+        set y [expr {$y > [ord::dbu_to_microns [$die yCenter]] ? $y - 10.0 : $y + 10.0}]
+        set pin [sta::get_port_pin [get_ports $port]]
+        set added 0
+        while {[port_clock_arrival $port $port_clock] < $target - 0.05} {
+            if {$added >= $pad_cells_max} {
+                error "$port: $added pads do not reach $target ns"
+            }
+            insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -location [list $x $y] \
+                -buffer_name ${port}_pad$added -net_name ${port}_pad$added
+            estimate_parasitics -placement
+            incr added
+        }
+        puts [format "%s: %d pads, %.3f ns against the mean %.3f ns of %s registers" $port $added \
+            [port_clock_arrival $port $port_clock] $target $clock]
+    }
+}
