@@ -224,22 +224,6 @@ estimate_parasitics -placement
 # Every sink of the three synchronous clocks meets one target: a partition's
 # registers at its pin's arrival plus its own mean latency, the top's at
 # their tree's. The earlier side of each comparison is padded at its root.
-proc partition_latency {file {clock clk_core+clk_div2+clk_div4}} {
-    set source [open $file]
-    set mean ""
-    set pattern "^[string map {+ \\+} $clock]\\s+\\S+\\s+\\d+\\s+\\S+\\s+(\\S+)"
-    while {[gets $source line] >= 0} {
-        if {[regexp $pattern $line -> value]} {
-            set mean $value
-        }
-    }
-    close $source
-    if {$mean eq ""} {
-        error "no mean latency of $clock in $file"
-    }
-    return $mean
-}
-
 proc pin_arrival {name {clock clk_core}} {
     sta::worst_slack_cmd max
     set pin [get_pins $name]

@@ -20,6 +20,24 @@ set gate_set_reach  40.0
 # (the partition's own extracted slow-corner report)
 set partition_clock_report $project_dir/build/channel/channel_slow_clock_arrivals.txt
 
+# A partition's mean clock latency inside it, from that report: on the
+# line of the balanced clocks, or of one clock
+proc partition_latency {file {clock clk_core+clk_div2+clk_div4}} {
+    set source [open $file]
+    set mean ""
+    set pattern "^[string map {+ \\+} $clock]\\s+\\S+\\s+\\d+\\s+\\S+\\s+(\\S+)"
+    while {[gets $source line] >= 0} {
+        if {[regexp $pattern $line -> value]} {
+            set mean $value
+        }
+    }
+    close $source
+    if {$mean eq ""} {
+        error "no mean latency of $clock in $file"
+    }
+    return $mean
+}
+
 # Delay cell for padding a branch towards the die-wide target, and the
 # largest number of them on one branch
 set pad_cell     sg13g2_buf_16
