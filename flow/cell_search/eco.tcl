@@ -205,6 +205,147 @@ foreach entry [near_limit_pins slew $slew_margin_eco] {
     lappend edits [list buffer $name $x $y]
 }
 
+# The die-wide clock target again on the extracted routes, in the slow
+# session only. The tree balances on placement estimates: on the third
+# pass the partitions' clock pins were within 0.065 ns of each other at
+# the tree and 0.41 ns apart once routed (u_channel2 4.350 ns, u_channel3
+# 4.763 ns at the slow corner), the top's registers came 0.2 to 0.3 ns
+# before the target and SRAM g_bank[1]'s clock 0.36 ns after it, so that
+# with each partition's own spread of 0.422 ns the die-wide skew came to
+# 0.902 ns against 0.7. Each group of sinks is padded to the latest
+# group's mean: a partition at its clock pin (its registers counted with
+# the partition's own mean latency), the top's registers at their gate's
+# output, which moves everything behind that gate. An SRAM clock pin then
+# gains or loses pads of its own, since each SRAM has its own branch.
+# Pads are pad_cell, counted at the median delay of the tree's pads.
+set top_clock_gates {
+    clk_core u_clock_divider/u_core_gate/u_cell
+    clk_div2 u_clock_divider/u_div2_gate/u_cell
+    clk_div4 u_clock_divider/u_div4_gate/u_cell
+}
+set clock_edits {}
+set removed_pad_nets {}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+# Pads beside an SRAM clock pin, nearest the pin first
+proc sram_clock_pads {iterm} {
+    global pad_cell
+    set pads {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne $pad_cell
+            || ![string match *_A_CLK_pad* [$driver getName]]} {
+            return $pads
+        }
+        lappend pads $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+if {$corner eq "slow"} {
+    set inside [partition_latency $partition_clock_report]
+    sta::worst_slack_cmd max
+    set pad_delays {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $pad_cell || ![regexp {_pad\d+$} [$inst getName]]} continue
+        set input  [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/A] vertices] 0] rise]
+        set output [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+        foreach clock [dict keys $input] {
+            if {[dict exists $output $clock]} {
+                lappend pad_delays [sta::time_sta_ui [expr {[lindex [dict get $output $clock] 1] - [lindex [dict get $input $clock] 1]}]]
+                break
+            }
+        }
+    }
+    if {![llength $pad_delays]} {
+        error "no pad of the clock tree to count a pad's delay from"
+    }
+    set pad_delay [lindex [lsort -real $pad_delays] [expr {[llength $pad_delays] / 2}]]
+    puts [format "clock pads: %d in the tree, median delay %.3f ns" [llength $pad_delays] $pad_delay]
+
+    # Sinks by group: each partition, the top's registers behind each gate;
+    # the SRAM pins apart
+    set groups [dict create]
+    set srams {}
+    set all [::clock_arrival::latencies {}]
+    foreach clock $balanced_clocks {
+        if {![dict exists $all $clock]} {
+            error "no sink of $clock"
+        }
+        if {![dict exists $top_clock_gates $clock]} {
+            error "no top gate named for $clock"
+        }
+        dict for {pin corners} [dict get $all $clock] {
+            set name [sta::get_full_name $pin]
+            set time [sta::time_sta_ui [lindex $corners 1]]
+            set iterm [sta::sta_to_db_pin $pin]
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq $partition_master} {
+                dict lappend groups partition:$name [expr {$time + $inside}]
+                set partition_iterm($name) $iterm
+            } elseif {[$master getName] in $sram_masters} {
+                lappend srams [list $name $iterm $clock $time]
+            } else {
+                dict lappend groups gate:$clock $time
+            }
+        }
+    }
+    set target 0.0
+    dict for {group times} $groups {
+        set target [expr {max($target, [mean_of $times])}]
+    }
+    set gate_pads [dict create]
+    dict for {group times} $groups {
+        set mean [mean_of $times]
+        set count [expr {int(round(($target - $mean) / $pad_delay))}]
+        lassign [split $group :] kind name
+        puts [format "clock group %s: %d sinks, mean %.3f ns against %.3f ns, %d pads of %.3f ns" \
+            $name [llength $times] $mean $target $count $pad_delay]
+        if {!$count} continue
+        if {$kind eq "partition"} {
+            set box [$partition_iterm($name) getBBox]
+            lappend clock_edits [list pin_pad $name $count [ord::dbu_to_microns [$box xCenter]] \
+                [expr {[ord::dbu_to_microns [$box yMax]] + 10.0}]]
+        } else {
+            set gate [$block findInst [dict get $top_clock_gates $name]]
+            if {$gate eq "NULL"} {
+                error "no gate [dict get $top_clock_gates $name]"
+            }
+            dict set gate_pads $name $count
+            lassign [$gate getLocation] x y
+            lappend clock_edits [list gate_pad [$gate getName] $count [ord::dbu_to_microns $x] \
+                [expr {[ord::dbu_to_microns $y] - 10.0}]]
+        }
+    }
+    foreach entry $srams {
+        lassign $entry name iterm clock time
+        set shifted [expr {$time + $pad_delay * ([dict exists $gate_pads $clock] ? [dict get $gate_pads $clock] : 0)}]
+        set count [expr {int(round(($target - $shifted) / $pad_delay))}]
+        set pads [sram_clock_pads $iterm]
+        if {$count < -[llength $pads]} {
+            set count [expr {-[llength $pads]}]
+        }
+        puts [format "clock pin %s: %.3f ns after the gate's pads against %.3f ns, %d pads (%d on its branch)" \
+            $name $shifted $target $count [llength $pads]]
+        if {$count > 0} {
+            set box [$iterm getBBox]
+            lappend clock_edits [list pin_pad $name $count [ord::dbu_to_microns [$box xCenter]] \
+                [expr {[ord::dbu_to_microns [$box yMin]] - 15.0}]]
+        } elseif {$count < 0} {
+            lappend clock_edits [list pad_remove $iterm [lrange $pads 0 [expr {-$count - 1}]]]
+        }
+    }
+}
+
 # Setup, in the slow session only. On the third pass the routed top missed
 # setup by 0.789 ns at the slow corner (34 endpoints of clk_div2): SRAM
 # outputs through detoured wires of up to 2.1 ns behind a sg13g2_buf_2, a
@@ -220,7 +361,7 @@ puts [format "worst hold slack %.3f ns at the %s corner" $hold $corner]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "worst setup slack %.3f ns at the %s corner" $setup $corner]
 if {!$misses && $hold >= 0 && (!$setup_corner || $setup >= $eco_setup_margin)
-    && ![llength $touched] && ![llength $edits]} {
+    && ![llength $touched] && ![llength $edits] && ![llength $clock_edits]} {
     puts "no miss on the extracted routes: the routed database is taken as it is"
     write_db $build_dir/$target.odb
     exit
@@ -234,6 +375,8 @@ global_route -start_incremental
 set resized [dict create]
 set slew_buffers 0
 set net_buffers 0
+set clock_pads 0
+set removed_pads 0
 foreach edit $edits {
     switch [lindex $edit 0] {
         resize {
@@ -256,7 +399,46 @@ foreach edit $edits {
         }
     }
 }
-puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers"
+# The clock edits: pads at a pin or at a gate's output, and pads taken off
+# an SRAM's branch, whose nets are routed again
+foreach edit $clock_edits {
+    switch [lindex $edit 0] {
+        pin_pad {
+            lassign $edit - name count x y
+            for {set index 0} {$index < $count} {incr index} {
+                incr clock_pads
+                insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name] -location [list $x $y] \
+                    -buffer_name eco_${target}_clock_pad_$clock_pads -net_name eco_${target}_clock_pad_net_$clock_pads
+            }
+        }
+        gate_pad {
+            lassign $edit - gate count x y
+            for {set index 0} {$index < $count} {incr index} {
+                incr clock_pads
+                set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+                insert_buffer -net [$gate_net getName] -buffer_cell $pad_cell -location [list $x $y] \
+                    -buffer_name eco_${target}_clock_pad_$clock_pads
+            }
+        }
+        pad_remove {
+            lassign $edit - iterm pads
+            foreach pad $pads {
+                set input  [[$pad findITerm A] getNet]
+                set output [[$pad findITerm X] getNet]
+                foreach load [$output getITerms] {
+                    if {[$load getInst] eq $pad} continue
+                    $load disconnect
+                    $load connect $input
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+                incr removed_pads
+            }
+            lappend removed_pad_nets [$iterm getNet]
+        }
+    }
+}
+puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers, $clock_pads clock pads, $removed_pads clock pads removed"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
 if {$setup_corner} {
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -293,6 +475,10 @@ foreach inst [$block getInsts] {
             lappend touched $net
         }
     }
+}
+# A removed pad's two nets are now one, routed again
+foreach net $removed_pad_nets {
+    lappend touched $net
 }
 set touched [lsort -unique $touched]
 puts "ECO: $changed new or changed cells, [llength $touched] nets routed again"
@@ -340,3 +526,14 @@ write_db $build_dir/$target.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 electrical_misses
 puts [format "worst hold slack %.3f ns at the %s corner" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
+if {$corner eq "slow"} {
+    set all [::clock_arrival::latencies {}]
+    foreach clock $balanced_clocks {
+        set times {}
+        dict for {pin corners} [dict get $all $clock] {
+            lappend times [sta::time_sta_ui [lindex $corners 1]]
+        }
+        puts [format "%s after the ECO: %d sinks at the top level, %.3f to %.3f ns" $clock [llength $times] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+}
