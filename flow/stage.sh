@@ -35,7 +35,9 @@ if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; the
     exit 0
 fi
 
-rm -f "$stamp"
+# The old output goes first, so that a command that writes none fails
+# below instead of leaving the last run's output stamped as this one's
+rm -f "$stamp" "$output"
 mkdir -p "$(dirname "$output")"
 "$@"
 if [ ! -f "$output" ]; then

@@ -299,17 +299,17 @@ if {$corner eq "slow"} {
             }
         }
     }
-    set target 0.0
+    set clock_target 0.0
     dict for {group times} $groups {
-        set target [expr {max($target, [mean_of $times])}]
+        set clock_target [expr {max($clock_target, [mean_of $times])}]
     }
     set gate_pads [dict create]
     dict for {group times} $groups {
         set mean [mean_of $times]
-        set count [expr {int(round(($target - $mean) / $pad_delay))}]
+        set count [expr {int(round(($clock_target - $mean) / $pad_delay))}]
         lassign [split $group :] kind name
         puts [format "clock group %s: %d sinks, mean %.3f ns against %.3f ns, %d pads of %.3f ns" \
-            $name [llength $times] $mean $target $count $pad_delay]
+            $name [llength $times] $mean $clock_target $count $pad_delay]
         if {!$count} continue
         if {$kind eq "partition"} {
             set box [$partition_iterm($name) getBBox]
@@ -329,13 +329,13 @@ if {$corner eq "slow"} {
     foreach entry $srams {
         lassign $entry name iterm clock time
         set shifted [expr {$time + $pad_delay * ([dict exists $gate_pads $clock] ? [dict get $gate_pads $clock] : 0)}]
-        set count [expr {int(round(($target - $shifted) / $pad_delay))}]
+        set count [expr {int(round(($clock_target - $shifted) / $pad_delay))}]
         set pads [sram_clock_pads $iterm]
         if {$count < -[llength $pads]} {
             set count [expr {-[llength $pads]}]
         }
         puts [format "clock pin %s: %.3f ns after the gate's pads against %.3f ns, %d pads (%d on its branch)" \
-            $name $shifted $target $count [llength $pads]]
+            $name $shifted $clock_target $count [llength $pads]]
         if {$count > 0} {
             set box [$iterm getBBox]
             lappend clock_edits [list pin_pad $name $count [ord::dbu_to_microns [$box xCenter]] \
