@@ -153,24 +153,30 @@ $(1)-route-image:
 endef
 
 $(eval $(call routing_stages,channel,flow/cts.tcl,,,fill))
-$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco))
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_shift))
 
 # ECO on the routed top: the tree builder's cloned clock mux
 # One ECO session a corner on the routed top, each after an extraction of
-# its source database: $(1) source stage, $(2) target stage, $(3) corner
+# its source database: $(1) source stage, $(2) target stage, $(3) corner,
+# $(4) mode (func when empty)
 define eco_session
 FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_DATABASE=build/cell_search/$(1).odb \
 	    FLOW_OUTPUT_DIR=build/cell_search/eco_spef_$(1) $(STAGE) build/cell_search/eco_spef_$(1)/cell_search_$(3).spef \
 	    build/cell_search/$(1).odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
-	FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/cell_search/$(2).odb \
+	FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_MODE=$(if $(4),$(4),func) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/cell_search/$(2).odb \
 	    build/cell_search/$(1).odb build/cell_search/eco_spef_$(1)/cell_search_$(3).spef $(ROUTE_TCL_cell_search) \
 	    flow/cell_search/eco.tcl -- $(OPENROAD) flow/cell_search/eco.tcl
 endef
 
-.PHONY: cell_search-eco
+.PHONY: cell_search-eco cell_search-eco_shift
 cell_search-eco: cell_search-fill
 	$(call eco_session,fill,eco_slow,slow)
 	$(call eco_session,eco_slow,eco,fast)
+
+# Hold in scan shift at the fast corner: the functional sessions left
+# u_apb_regs/request_start to start 0.012 ns short at sign-off
+cell_search-eco_shift: cell_search-eco
+	$(call eco_session,eco,eco_shift,fast,shift)
 
 # ============================================================================
 # Views of the partition, one session for each corner

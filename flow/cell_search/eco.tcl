@@ -17,7 +17,9 @@ source [file join [file dirname [info script]] .. routing.tcl]
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_SOURCE)
 set target $::env(FLOW_TARGET)
-load_routed_stage $source $corner func
+# The functional mode, or scan shift for its hold alone (FLOW_MODE=shift)
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+load_routed_stage $source $corner $mode
 set block [ord::get_db_block]
 
 # The tree builder's clones of the clock muxes (flow/routing.tcl); the tree
@@ -66,7 +68,9 @@ foreach inst [$block getInsts] {
 
 # Scan paths get their hold repair in the functional mode, with scan_en
 # free, as in the repair stage
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
 # Sign-off times the slow corner on 1.12 times the extracted capacitance
 # and the fast corner on 0.88 times it, so its misses start below this
 # session's limits: the first two-corner ECO left 4 load and 10 slew
@@ -150,8 +154,10 @@ proc net_buffer_edit {driver reason} {
 # The edits are planned here, on the routed database's extraction, and
 # made once the incremental global route has started: {resize INST MASTER}
 # and {buffer PIN X Y}.
+# A scan shift session repairs hold alone
 set edits {}
-foreach entry [near_limit_pins capacitance $cap_margin_eco] {
+set electrical_session [expr {$mode eq "func"}]
+foreach entry [expr {$electrical_session ? [near_limit_pins capacitance $cap_margin_eco] : {}}] {
     lassign $entry name limit load
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set inst [$iterm getInst]
@@ -170,7 +176,7 @@ foreach entry [near_limit_pins capacitance $cap_margin_eco] {
 # in no stronger size, so repair_design leaves them. A buffer beside the
 # driver takes the macro pin's wire; a buffer or inverter driver is sized
 # up instead.
-foreach entry [near_limit_pins slew $slew_margin_eco] {
+foreach entry [expr {$electrical_session ? [near_limit_pins slew $slew_margin_eco] : {}}] {
     lassign $entry name limit slew
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
@@ -251,7 +257,7 @@ proc sram_clock_pads {iterm} {
     }
 }
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
     set inside [partition_latency $partition_clock_report]
     sta::worst_slack_cmd max
     set pad_delays {}
@@ -353,7 +359,7 @@ if {$corner eq "slow"} {
 # covers sign-off's 1.12 times the extracted capacitance, which took
 # 0.17 ns off the second pass's worst slack
 set eco_setup_margin 0.2
-set setup_corner [expr {$corner eq "slow"}]
+set setup_corner [expr {$corner eq "slow" && $mode eq "func"}]
 
 set misses [electrical_misses]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
