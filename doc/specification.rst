@@ -566,6 +566,15 @@ left by the SRAMs and their halos. At 52% and 1:1.5 that area gives an
 outline of 1,239.36 um by 1,859.34 um, on the placement grid. It is 0.96 um
 narrower and 1.26 um shorter than the outline above, which is therefore kept.
 
+It was derived a fourth time from the partition routed on the RTL of
+commit 7d32f02 (``make floorplan-report`` on the fourth pass of the top,
+runs/cell_search_route.rst, Section 10). Its cells take 718,584 um2, which
+is 52.2% of the same 1,377,062 um2. At 52% and 1:1.5 that area gives an
+outline of 1,241.76 um by 1,862.70 um, 1.44 um wider and 2.10 um taller
+than the outline above. The layouts of both levels keep the outline
+above, so the partition stands 0.2 points over its 52% utilization;
+the derived outline takes effect with the next layout of both levels.
+
 7.3 Partition bands
 -------------------
 
@@ -622,7 +631,9 @@ The die is therefore about 4,480 um by 2,480 um on the first outline.
 With the partition derived again, the same parts give 5,121.60 um by
 2,727.48 um, on the placement grid. The outline derived from the routed
 partition (Section 7.2) would give 5,117.76 um by 2,726.22 um; since that
-outline is kept, so is the die. The channels between partitions are at
+outline is kept, so is the die. The outline derived from the partition
+on the RTL of commit 7d32f02 gives 5,127.36 um by 2,729.58 um, which the
+die takes with that outline. The channels between partitions are at
 most 40 um wide, and each partition's origin is rounded down to the
 placement grid, so they measure 39.84 um.
 

@@ -437,4 +437,13 @@ are those of Section 10 (comparison with ``scan_en`` and ``test_mode`` at
 0, the four ``scan_out`` outputs left out of it, SRAMs as black boxes, no
 density check, power without cell delays).
 
+The shared Tcl files of the flow changed after this run (the scan
+stitching's rule for synchronizer stages, commit 6c6b148; the unloaded
+buffer removal and the repair stage's level hook, commit fdb3069), so
+``make channel-place channel-views channel-final THREADS=8`` ran every
+stage of the partition again at commit 3b94980. Its placement, views
+(LEF and the three Liberty files), routed and final databases, DEF, GDS
+and slow-corner clock report came out with the same SHA-256 digests as
+those that this run judged, so the run stands for this commit.
+
 .. image:: channel_route.png
