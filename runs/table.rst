@@ -48,6 +48,10 @@ cell_search_route, 3rd      extracted     -0.789    -11.3      +0.080 f  0      
 cell_search_route, 3rd      sign-off      -1.821    -54.59     +0.044 f  0         0      472,495 um2 cells; whole run
 cell_search_route, 3rd ECO  extracted     -0.351    -2.291     +0.072 f  0         0      ECO with setup repair
 cell_search_route, 3rd ECO  sign-off      -0.777    -14.58     +0.045 f  0         0      7 slew, 1 load over
+cell_search_route, 4th      repair        +0.464    0.0        +0.121 f  n/m       n/m    rpt_clk padded, 14 pads
+cell_search_route, 4th      global route  +0.470    0.0        -0.134 s  0         n/m    3.83 m, 5 extra iterations
+cell_search_route, 4th      extracted     +0.802    0.0        +0.080 f  0         0      after three ECO sessions
+cell_search_route, 4th      sign-off      +0.520    0.0        +0.053 f  0         0      454,529 um2 cells; SIGNOFF PASS
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

@@ -17,55 +17,46 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and measured results
 
 The table gives each target against the latest measured figure and the
-run that gave it. Figures come from three layouts:
+run that gave it. Figures come from two layouts, and both rebuild from
+this commit:
 
 - **Partition, RTL of 7d32f02.** `make channel-final channel-views
-  THREADS=8` on a new machine from an empty build folder, and its whole
-  `signoff run --record` (`build/signoff-channel`), committed at d1226e6
-  (runs/channel_route.rst, Section 11). They rebuild from this commit.
-- **Top, third pass, RTL of 7d32f02.** `make cell_search-final THREADS=8`
-  on that partition (runs/cell_search_route.rst, Section 9), with the
-  routing settings and ECO stage of commit 386a376. Commit 6c6b148 then
-  changed the scan stitching, so `main` builds the top anew from its
-  scan stage (the partition comes out the same). The ECO's setup repair
-  was run in a second build folder from the same filled database, and
-  `signoff run --only timing` measured it. The whole run with `--record`
-  (`build/signoff-cell_search`) was on the database before that repair;
-  DRC, LVS and the other groups outside timing were not run again on
-  the repaired one. `runs/signoff.csv` holds that run's figures.
-- **Top, second pass, RTL of 40d5762.** The ECO'd second pass and its
-  whole run, landed at 5f18ea1 (runs/cell_search_route.rst, Section 8).
-  These rows are the last full figures of the top, but main no longer
-  rebuilds them: its partition RTL, routing settings and ECO differ.
-  Rows marked (2nd) come from it.
+  THREADS=8` and its whole `signoff run --record` (`build/signoff-channel`),
+  committed at d1226e6 (runs/channel_route.rst, Section 11). Built again
+  at commit 3b94980 with the shared Tcl files changed, its databases,
+  views and GDS came out byte for byte the same, so that run stands.
+- **Top, fourth pass, RTL of 7d32f02.** `make cell_search-final
+  THREADS=8` with every stage input as at commit f4b4bd8
+  (runs/cell_search_route.rst, Section 10), its whole `signoff run
+  --record` (`build/signoff-cell_search`), whose figures are in
+  `runs/signoff.csv`, and the own checks on its final database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `channel` setup, slow corner, extracted | 137 / 68.5 / 34.25 MHz | WNS +0.868 / +1.300 / +1.042 ns | `make channel-route-timing` |
 | `channel` hold, slow / typical / fast | >= 0 | +0.056 / +0.049 / +0.027 ns | `make channel-route-timing` |
 | `channel` sign-off, whole run | PASS | SIGNOFF PASS, 28 groups (setup +0.848 ns, hold +0.011 ns, 38.44 mW) | `signoff run signoff/channel.toml --record`, runs/channel_route.rst Section 11 |
-| `channel` utilization, routed | 52% | 51.88% (2nd; not measured on this build) | `make floorplan-report` |
+| `channel` utilization, routed | 52% | 52.2% (718,584 um2 of cells), FAIL, open; at 52% the outline would be 1,241.76 x 1,862.70 um (specification, Section 7.2) | `make floorplan-report` |
 | `channel` insertion delay / skew of its three trees (shares) | 2.0 / 0.3 ns | 2.367 ns at most, 2.131 ns mean / 0.422 ns, open | `make channel-route-timing` |
-| `cell_search` setup, every mode and corner | >= 0 | third pass: -0.777 ns (func, slow), 39 endpoints, open; (2nd) +0.370 ns | third pass: `signoff --only timing` on the database with the ECO's setup repair (the whole run, on the database before it, read -1.821 ns) |
-| `cell_search` hold, functional / shift | >= 0 | third pass: +0.045 ns / +0.045 ns (fast); (2nd) +0.049 ns / +0.049 ns | third pass: `signoff --only timing` |
-| `cell_search` slew, capacitance, fanout | Liberty limits | third pass: 7 / 1 / 0 pins over (six of the slews and the load on one net), open; (2nd) 0 / 0 / 0 | third pass: `signoff --only timing` |
-| `cell_search` scan chain ends and synchronizers | PASS | third pass: FAIL, a chain ends on stage 3 of 4 of a synchronizer; (2nd) PASS | whole run of the third pass, crossings group |
-| `cell_search` global route overflow / router markers | 0 / 0 | 0 after 50 iterations at 6.27 m / 0 | runs/cell_search_route.rst, Section 9 |
-| `cell_search` other groups of the whole run | PASS | third pass: 27 groups PASS, among them equivalence, RTL match, bench, coverage, mutants, power (177.5 mW), IR (0.962 mV, 0.08%), antenna, routing, grid, macros and clocks; the run ended SIGNOFF FAIL on crossings, slack and electrical | whole run of the third pass |
-| `cell_search` DRC / LVS | PASS | third pass: PASS / PASS (DRC with the kit's main rules, the extra rules left out as configured); (2nd) DRC 1 item (M4.d, extra rules, tool's cut) / PASS | whole run of the third pass |
-| `cell_search` gate simulation | every run, 4 starts | third pass: PASS, 24 of 24 items; (2nd) 0 of 24 | whole run of the third pass |
-| `cell_search` levels | PASS | PASS (third pass) | whole run of the third pass |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | third pass (ECO'd): 5.025 ns / 0.902 ns over 22,053 sinks, FAIL on skew, open; (2nd) 4.833 ns / 0.677 ns, PASS | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | third pass (ECO'd): FAIL at func slow, setup -0.818 ns (14 endpoints), open; the other five runs pass, hold +0.027 ns (fast, both modes), 0 unconstrained; (2nd) PASS: setup +0.053 ns, hold +0.050 / +0.008 ns | `make flat-timing` |
-| Synchronous paths at their real edge relation, no false path | every relation | (2nd) channel 20, top 18, flat 154 relations, PASS | `make edge-report` |
-| Channels between partitions | 40 um | 39.84 um (2nd) | `make floorplan-report` |
-| Static IR drop, both levels together | 3% (36 mV) per rail | (2nd) VDD 2.22 mV, VSS 2.70 mV | `make ir-drop` |
-| Scan shift through all 20 chains, routed netlists | every chain | (2nd) 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
-| Outputs known after each reset (Icarus) | no X or Z | PASS on the RTL of 7d32f02 | `make sim-reset-known` |
-| Dividers in phase after reset and after shift | DR-7 | RTL of 7d32f02: PASS (5 gate sets, 470 edges); (2nd) netlists PASS | `make sim-divider-phase` |
+| `cell_search` setup, extracted, slow corner | >= 0 | +0.802 ns (clk_core), +0.836 ns (clk_div2), every clock met at every corner | `make cell_search-route-timing` |
+| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.520 ns (func, slow), hold +0.053 ns (shift and func, fast); shift setup +10.592 ns; clock skew 0.230 ns, port skew 0.160 ns, latency 4.595 ns; PASS | whole run, slack group |
+| `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
+| `cell_search` scan chain ends and synchronizers | PASS | PASS, 14 of 14 items | whole run, crossings group |
+| `cell_search` global route overflow / router markers | 0 / 0 | 0 after 5 extra iterations at 3.83 m / 0 (3.22 m routed) | runs/cell_search_route.rst, Section 10.2 |
+| `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups (cell area 454,529 um2, 3.22 m of wire, 175.68 mW) | `signoff run signoff/cell_search.toml --record` |
+| `cell_search` DRC / LVS | PASS | PASS / PASS (11 of 11 LVS items); DRC with the kit's main rules, the extra rules left out as configured, the partition and SRAMs as black boxes | whole run |
+| `cell_search` gate simulation | every run, 4 starts | PASS, 24 of 24 items | whole run |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.673 ns / 0.522 ns over 22,053 sinks, PASS | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0, no clock overlap | PASS in all six runs: setup +0.008 ns (func, slow), hold +0.027 ns (fast, both modes), 0 unconstrained endpoints, check_setup clean; the worst setup is inside `u_channel3` on `clk_div4` | `make flat-timing` |
+| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18 relations, 0 exceptions between registers, 0 multicycle paths, PASS; flat 154 relations, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
+| Channels between partitions | 40 um | 39.84 um, PASS | `make floorplan-report` |
+| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 1.44 mV, VSS 1.53 mV, PASS | `make ir-drop` with both whole runs' instance power |
+| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
+| Outputs known after each reset (Icarus) | no X or Z | PASS (RTL of 7d32f02) | `make sim-reset-known` |
+| Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists (5 gate sets, 470 edges) | `make sim-divider-phase` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | `signoff --only bench` |
 | Coverage, lines / branches, top and partition | 90% | PASS at both levels on 7d32f02 (coverage group); the figures in runs/coverage.rst are of 40d5762 | `signoff` coverage group |
-| Mutants caught, top / partition | 85% of 30 and 70% of 20 | partition PASS on 7d32f02; top (2nd) PASS | runs/mutants_top.rst |
+| Mutants caught, top / partition | 85% of 30 and 70% of 20 | PASS at both levels on 7d32f02 (top: fourth pass's whole run, 6 survivors) | whole runs, mutants group; runs/mutants_top.rst |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 | Top's own cells, synthesis, no buffers | planned 14,000 (limit 28,000) | 19,959 | runs/sizing.rst |
 | Bench run time, all runs | 40 s | about 175 to 270 s of CPU, open | runs/bench_time.rst |
@@ -94,55 +85,68 @@ Closed:
   with `--record` ended SIGNOFF PASS with 28 groups, gate simulation,
   DRC, LVS and mutants among them; `runs/signoff.csv` is that run's
   output.
+- The top `cell_search` is signed off on the frozen RTL: the fourth
+  pass's whole run with `--record` ended SIGNOFF PASS with 30 groups
+  (runs/cell_search_route.rst, Section 10), and the own checks pass but
+  for the partition's utilization (see Open).
 - Both levels placed, clock trees built, routed and streamed to GDS on
-  the frozen RTL; the top's global route converges with the Metal3 and
-  Metal5 adjustments of Section 9.1, and its detailed route ends with 0
-  markers.
+  the frozen RTL, each detailed route ending with 0 markers; the top's
+  ECO stage ends with setup, hold, slew, load and fanout met and its
+  clocks balanced again on the extracted routes.
 - The project's own checks, each seen to fail on a bad input
   (runs/own_simulations.rst, runs/flat_timing.rst,
   runs/own_layout_checks.rst), and `make signoff`.
 
-Open (each sign-off miss of a finished top run has its row in
-`signoff/pending`):
-- Top, third pass (runs/cell_search_route.rst, Section 9): setup -0.777
-  ns at the slow corner (39 endpoints), 7 slew and 1 load misses, and a
-  scan chain that ends on a synchronizer's third stage; each has its row
-  in `signoff/pending` with its cause. The chain stitching now keeps every
-  synchronizer stage but the last off a chain's end; the partition's
-  stages up to placement came out byte for byte the same with it, and
-  the top has not been laid out with it. Behind the timing and electrical
-  misses are detours: the top's global route converges only at 6.27 m of
-  wire (the second pass routed 3.88 m), since the buses of the outer
-  partitions and SRAM banks cross the logic band's two junctions with
-  the middle block on Metal3 and Metal5 alone.
-- The top's whole run on the third pass ended SIGNOFF FAIL with 27
-  groups passed (DRC, LVS, gate simulation, mutants and levels among
-  them) and 3 failed: crossings, slack (-1.821 ns) and electrical. It ran
-  on the database before the ECO's setup repair; on the one after it
-  only the timing group was run.
-- Own checks on the third pass (after the ECO's setup repair): the
-  die-wide clock report fails on skew, 0.902 ns against 0.7 at the slow
-  corner, from the partitions' clock pins, which arrive 0.41 ns apart
-  after routing (mean 4.473 ns in `u_channel2`, 4.886 ns in
-  `u_channel3`), and SRAM `g_bank[1]`'s clock at 5.025 ns; insertion
-  5.025 ns passes. Flat timing fails in the functional mode at the slow
-  corner, setup -0.818 ns at 14 endpoints; its other five runs pass
-  (hold +0.027 ns at fast in both modes). The edge and floorplan reports, IR
-  drop and the gate-level simulations were not run on it.
+The top `cell_search` is signed off: its whole run on the fourth pass
+ended SIGNOFF PASS with 30 groups, and `signoff/pending` is empty. With
+the partition's SIGNOFF PASS, both levels are signed off.
+
+Found and fixed on the way (runs/cell_search_route.rst, Section 10.4):
+the first ECO run of the fourth pass wrote its slow session under a
+wrong name, and `flow/stage.sh` stamped the previous pass's database that
+was still in the build folder as that session's output. The stage script
+now deletes a stage's old output before the stage runs.
+
+Open:
+- The third pass's congestion (global route converging only at 6.27 m
+  after 50 extra iterations) did not come back on the fourth pass (3.83 m
+  after 5), and what caused it was not isolated; the stitching rule is
+  the only input of the top's placement that changed between them.
+- The partition's utilization is 52.2% against 52% on the RTL of
+  7d32f02 (`make floorplan-report` fails on it): its cells grew from
+  714,409 to 718,584 um2 with that RTL. The outline derived from it at
+  52% (1,241.76 x 1,862.70 um, die 5,127.36 x 2,729.58 um) is in the
+  specification, Sections 7.2 and 7.4; the layouts keep the current
+  outline until both levels are laid out again.
 - The partition's own clock spread is 0.422 ns against its 0.3 ns share
   and its insertion delay 2.367 ns against 2.0 ns. The die-wide limits
-  are the binding ones; this spread (0.329 ns on the second pass) is
-  part of the third pass's die-wide skew miss.
+  bind, and they pass.
+- Flat timing passes with +0.008 ns of setup at the slow corner in the
+  functional mode, on `clk_div4` inside `u_channel3`: the partition's
+  own run times its registers from an ideal clock port, the flat run with
+  the top's tree ahead of it. There is no margin left there.
 - A weakness found by reasoning: where a divided clock's retiming flop in
   a partition starts at 1 and its reset port at 0, a zero-delay, two-state
   simulation never resets that domain, since its clock is gated off
   during reset. The tool's starts do not show it.
-- `flow/cell_search/cts.tcl` repeats the unloaded-buffer loop of
-  `flow/routing.tcl` (6 lines); merging them changes a stage input of
-  both levels.
-- The bench's runs take several times the 40 s goal (runs/bench_time.rst).
+- `flow/cell_search/eco.tcl` (its removal of a clock pad) and
+  `remove_cloned_muxes` in `flow/routing.tcl` share a 6-line loop of the
+  same shape that moves a net's loads to another net; merging them
+  changes a stage input of both levels.
+- The ECO's repair commands print `EST-0027` (no estimated parasitics,
+  wire load models): new nets that the ECO makes are sized on wire load
+  models until its own extraction after the reroute, which is what its
+  final figures are read from.
+- The bench's runs take several times the 40 s goal (runs/bench_time.rst;
+  268 s in the fourth pass's whole run).
 - The partition is about twice its planned size (runs/sizing.rst).
-- Surviving mutants are listed with their reasons in runs/mutants_top.rst.
+- Surviving mutants: 7, 23 and 24 of the top's run are listed with their
+  reasons in runs/mutants_top.rst. The fourth pass's whole run also left
+  28 (`u_lag_combiner.capture_metric` never reset), 92
+  (`u_channel3.u_cic_decimator.cic_valid` never reset) and 95
+  (`stage_decimate[3]` of `u_channel0`'s CIC stuck at 1 as a condition)
+  alive; the group passes, and no better test for these three has been
+  written yet.
 - signoff's antenna check leaves out the nets into the partitions (no
   antenna values in their abstract); a stricter copy of the kit's deck,
   run once on the second pass's GDS, found none (Section 8.5), but that
@@ -153,9 +157,9 @@ Open (each sign-off miss of a finished top run has its row in
   ran over five hours on the top's layout without ending. The partition's
   run checks them on its own layout.
 
-The top `cell_search` is not signed off.
-
-CI: the CI run on commit 5f18ea1 passed in 6,037 s.
+CI: the CI run on commit 5f18ea1 passed in 6,037 s; the one on 3e4c729
+failed in the unit tests' lint, which commit 73c985c fixes (all 15 unit
+tests pass).
 
 ## Running
 
