@@ -84,3 +84,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_hypotheses_per_half_frame"
 min = 9600                           # every hypothesis of a half frame, on all four channels
+
+[[goal]]
+figure = "die_area_um2"
+max = 14066000                       # die of four partitions at 52% utilization (5,127.36 x 2,729.58 um), 0.5% for the grid

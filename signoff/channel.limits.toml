@@ -46,3 +46,7 @@ name = ["test_clk"]
 modes = ["shift"]
 period_ns = 40.0                     # 25 MHz scan shift
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2325000                        # outline at 52% utilization (1,241.76 x 1,862.70 um), 0.5% for the grid
