@@ -570,10 +570,16 @@ It was derived a fourth time from the partition routed on the RTL of
 commit 7d32f02 (``make floorplan-report`` on the fourth pass of the top,
 runs/cell_search_route.rst, Section 10). Its cells take 718,584 um2, which
 is 52.2% of the same 1,377,062 um2. At 52% and 1:1.5 that area gives an
-outline of 1,241.76 um by 1,862.70 um, 1.44 um wider and 2.10 um taller
-than the outline above. The layouts of both levels keep the outline
-above, so the partition stands 0.2 points over its 52% utilization;
-the derived outline takes effect with the next layout of both levels.
+outline of 1,241.76 um by 1,862.70 um.
+
+The outline of the layouts from the fifth pass on allows 0.5% of cell
+area (722,177 um2) for the change that a new layout brings, since the
+partition is placed and repaired again on the new outline. At 52% these
+cells need 1,388,802 um2 of rows, and with the 865,494 um2 that the SRAMs
+and their halos block, a core of 2,254,296 um2. At 1:1.5, with the core
+margins of 10.08 um and 11.34 um, the outline is therefore 1,243.68 um by
+1,865.64 um on the placement grid (2,320,259 um2). The cells of the fourth
+pass would fill 51.7% of its core.
 
 7.3 Partition bands
 -------------------
@@ -597,9 +603,12 @@ North logic    about 170     clock_gates, output registers,
                              channel_control, north pins
 =============  ============  ==============================================
 
-With the outline of Section 7.2 derived again, the south band is 430 um,
-the middle band 280 um, the north band 91 um and the east strip 426 um,
-in proportion to the cell area of their units. The figures below are
+With the outline of Section 7.2 derived again, the south band was
+430 um, the middle band 280 um, the north band 91 um and the east strip
+426 um, in proportion to the cell area of their units. The outline of the
+fifth pass is 5.04 um taller and 3.36 um wider, shared in the same
+proportion: the south band takes 432.7 um, the middle band 281.8 um, and
+the north band and the east strip the remainder. The figures below are
 those of the first outline.
 
 The bands up to the 64x64 take 1,417.5 um of the 1,588 um core height,
@@ -628,12 +637,10 @@ Height     20 um strip for the ADC pins and the clk_adc tree,  2,478
 =========  ==================================================  =========
 
 The die is therefore about 4,480 um by 2,480 um on the first outline.
-With the partition derived again, the same parts give 5,121.60 um by
-2,727.48 um, on the placement grid. The outline derived from the routed
-partition (Section 7.2) would give 5,117.76 um by 2,726.22 um; since that
-outline is kept, so is the die. The outline derived from the partition
-on the RTL of commit 7d32f02 gives 5,127.36 um by 2,729.58 um, which the
-die takes with that outline. The channels between partitions are at
+With the partition derived again, the same parts gave 5,121.60 um by
+2,727.48 um, on the placement grid. The outline of the fifth pass
+(Section 7.2) gives 5,135.04 um by 2,732.52 um (14,031,600 um2), which
+the die takes with it. The channels between partitions are at
 most 40 um wide, and each partition's origin is rounded down to the
 placement grid, so they measure 39.84 um.
 

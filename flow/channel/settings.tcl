@@ -20,10 +20,10 @@ set sdc_file(shift) constraints/channel_shift.sdc
 # Outline, um
 # ----------------------------------------------------------------------------
 
-# 1:1.5, sized from the scan netlist's cell area with 15% growth for the
-# clock tree and repair, at the specification's utilization
-set die_width   1240.32
-set die_height  1860.60
+# 1:1.5, sized from the routed partition's cell area with 0.5% allowed for
+# the next layout, at the specification's utilization
+set die_width   1243.68
+set die_height  1865.64
 set core_margin {10.08 11.34}
 
 proc die_size {} {
@@ -38,9 +38,9 @@ proc die_size {} {
 # Each entry: master and the space below it (um, from the core edge or from
 # the macro below, halos included)
 set macro_column {
-    RM_IHPSG13_1P_1024x64_c2_bm_bist  430.0
+    RM_IHPSG13_1P_1024x64_c2_bm_bist  432.7
     RM_IHPSG13_1P_2048x64_c2_bm_bist   20.0
-    RM_IHPSG13_1P_64x64_c2_bm_bist    280.0
+    RM_IHPSG13_1P_64x64_c2_bm_bist    281.8
 }
 
 # Side that each macro's pins face, toward the logic band that uses them
