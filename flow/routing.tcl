@@ -101,6 +101,15 @@ proc protect_input_ports {} {
 # Clock muxes
 # ----------------------------------------------------------------------------
 
+# Every pin of a net except the driver's, onto another net
+proc move_loads {net driver target} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        $iterm disconnect
+        $iterm connect $target
+    }
+}
+
 # Buffers and inverters left driving nothing, up the tree from a net that
 # has lost its loads; returns the first net up the tree that still has
 # loads
@@ -137,11 +146,7 @@ proc remove_cloned_muxes {} {
         }
         set target [[$original findITerm X] getNet]
         set clone_net [[$inst findITerm X] getNet]
-        foreach iterm [$clone_net getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $target
-        }
+        move_loads $clone_net $inst $target
         lappend touched $target
         set feeds {}
         foreach pin {A0 A1} {

@@ -377,6 +377,13 @@ remove_fillers
 set_route_adjustments
 global_route -start_incremental
 
+# Every net the edits and repair make or change takes global-route
+# estimates; the extraction, read again over them, stays on every other
+# routed net. Without an estimate mode the repair commands sized new nets
+# on wire-load models (EST-0027).
+estimate_parasitics -global_routing
+read_spef $build_dir/eco_spef_$source/${design_name}_$corner.spef
+
 # The planned edits; a driver named twice is sized once
 set resized [dict create]
 set slew_buffers 0
@@ -429,13 +436,8 @@ foreach edit $clock_edits {
         pad_remove {
             lassign $edit - iterm pads
             foreach pad $pads {
-                set input  [[$pad findITerm A] getNet]
                 set output [[$pad findITerm X] getNet]
-                foreach load [$output getITerms] {
-                    if {[$load getInst] eq $pad} continue
-                    $load disconnect
-                    $load connect $input
-                }
+                move_loads $output $pad [[$pad findITerm A] getNet]
                 odb::dbInst_destroy $pad
                 odb::dbNet_destroy $output
                 incr removed_pads
