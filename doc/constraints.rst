@@ -101,7 +101,7 @@ and are bounded instead (Section 5).
 4.1 Derivation
 --------------
 
-Every partition port except the ADC interface connects to a register at
+Every partition port except the ADC and scan ports connects to a register at
 the top in one of the three synchronous clocks. The specification times
 every crossing among them at its real edges, so each must fit one
 ``clk_core`` period, and the partition's timing view, which keeps only
@@ -120,7 +120,11 @@ shares count from the same mean arrival.
 
 The ADC inputs pass through the top from its pins in the south strip
 straight to the partition, so the top's budget of 14.6 ns grows by 1.0 ns
-for the top's input buffers and the strip's wire. ``adc_start`` and
+for the top's input buffers and the strip's wire. The scan ports of
+chains 0 to 2 likewise meet the top's scan pins on its north edge through
+no top register, so their budget of 3.65 ns grows by 1.45 ns for the
+top's buffers and up to 2.4 mm of wire. Flat timing of the fourth pass
+measured up to 1.39 ns there (runs/flat_timing.rst, Section 4). ``adc_start`` and
 ``rst_adc_n`` come from ``clk_adc`` registers at the top and get half a
 ``clk_adc`` period.
 
@@ -145,7 +149,7 @@ rst_div2_n, ctl_*                    clk_div2            clk_core  3.65    0
 rst_div4_n                           clk_div4            clk_core  3.65    0
 energy_*                             clk_div2 (capture)  clk_core  3.65    0
 lag_*, status_*, cp_*                clk_div2 (capture)  clk_core  3.65    0
-scan_in[2:0], scan_out[2:0]          chain 0 to 2        clk_core  3.65    0
+scan_in[2:0], scan_out[2:0]          (top's scan pins)   clk_core  5.1     0
 scan_in[3], scan_out[3]              chain 3             clk_adc   16.28   0
 ===================================  ==================  ========  ======  ======
 

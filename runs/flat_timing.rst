@@ -250,7 +250,141 @@ and ``make edge-report-flat`` on the flat pair::
 
     edge_report flat func slow: PASS, 154 relations, 0 exceptions between registers, 0 multicycle paths, 288 s
 
-4. Bad Inputs
+4. Flat and Partition Timing of the Scan Ports
+=============================================
+
+4.1 Figures before the fix
+--------------------------
+
+Flat timing on the fourth pass's final databases (``build/flat``, commit
+fe8310a) gives ``func`` at the slow corner a worst setup slack of
++0.008 ns on ``u_channel3/clk_div4``, where the partition's sign-off run
+at d1226e6 gives about +1.05 ns on ``clk_div4``. The worst endpoint of
+every copy's ``clk_div4`` and ``clk_div2``, and of the partitions'
+``clk_core`` registers, is the first flop of a scan chain, reached from a
+scan input pin of the top. The following table gives the worst path of
+each clock group of the flat run against the same endpoint at the
+partition.
+
+=========================  ===================  =========  ============
+Flat group                 Startpoint           Flat ns    Partition ns
+=========================  ===================  =========  ============
+u_channel3/clk_div4        ``scan_in[18]``      +0.008     +1.050
+u_channel0/clk_div4        ``scan_in[6]``       +0.162     +1.050
+clk_core (u_channel3)      ``scan_in[16]``      +0.454     +1.744
+u_channel3/clk_div2        ``scan_in[17]``      +0.578     +1.649
+=========================  ===================  =========  ============
+
+The partition figures are those of the sign-off run for ``clk_div4``
+(``build/signoff-channel``) and of an OpenSTA session on the partition's
+final netlist and SPEF with ``constraints/channel_func.sdc`` for the two
+other chains (a session outside the flow, in ``build/r1``). That session gives the
+``clk_div4`` path +1.119 ns, because sign-off extracts its own
+parasitics.
+
+The flat path, shortened to the cells where the two runs differ, is the
+following::
+
+    Startpoint: scan_in[18] (input port clocked by clk_core)
+    Endpoint: u_channel3/u_halfband_decimator/delay_i[52]$_DFFE_PN0P_
+      21.898   21.898   clock clk_core (rise edge)
+       0.006    2.468 ^ u_channel0/clkbuf_0_clk_core/A (sg13g2_buf_16)
+       0.002    4.781 ^ u_channel0/u_pss_correlator/low_word[34]$_DFFE_PN0P_/CLK
+       3.650   30.329 ^ input external delay
+       0.335   30.678 ^ input_scan_in_18_12040/X (sg13g2_buf_4)
+       0.327   31.111 ^ wire8254/X (sg13g2_buf_8)
+       0.062   31.173 ^ u_channel3/input_scan_in_2_13645/A (sg13g2_buf_4)
+       0.409   31.582 ^ u_channel3/input_scan_in_2_13645/X (sg13g2_buf_4)
+       0.059   32.029 ^ u_channel3/u_halfband_decimator/delay_i[52]$_DFFE_PN0P_/SCD
+      29.197   29.197   clock u_channel3/clk_div4 (rise edge)
+       0.005   31.391 ^ u_channel3/clkbuf_0_clk_core/A (sg13g2_buf_16)
+       0.198   31.794 ^ u_channel3/u_clock_gates/u_gate_div4/u_cell/GCLK
+       0.001   33.288 ^ u_channel3/u_halfband_decimator/delay_i[52]$_DFFE_PN0P_/CLK
+      -0.876   32.412   clock uncertainty
+       0.000   32.412   clock reconvergence pessimism
+      -0.375   32.037   library setup time
+                0.008   slack (MET)
+
+The partition's sign-off run times the same endpoint from its own pin::
+
+    Startpoint: scan_in[2] (input port clocked by clk_core)
+    Endpoint: u_halfband_decimator/delay_i[52]$_DFFE_PN0P_
+      21.8979  21.8979   clock clk_core (rise edge)
+       0.0020   2.4440 ^ u_pss_correlator/sum_imag34[7]$_DFFE_PN0P_/CLK
+       3.6500  27.9919 ^ input external delay
+       0.0458  28.0377 ^ scan_in[2] (in)
+       0.3612  28.3989 ^ input_scan_in_2_13645/X (sg13g2_buf_4)
+       0.0658  28.8807 ^ u_halfband_decimator/delay_i[52]$_DFFE_PN0P_/SCD
+      29.1972  29.1972   clock clk_div4 (rise edge)
+       0.2004  29.6669 ^ u_clock_gates/u_gate_div4/u_cell/GCLK (sg13g2_slgcp_1)
+       0.0005  31.1892 ^ u_halfband_decimator/delay_i[52]$_DFFE_PN0P_/CLK
+      -0.8760  30.3132   clock uncertainty
+      -0.3822  29.9310   library setup time
+                1.0503   slack (MET)
+
+4.2 Cause
+---------
+
+Both analyses time the partition's inside alike. From the partition's
+``clk_core`` pin to the capture flop the flat clock path takes 1.897 ns
+and the partition's own 1.913 ns, the data path after the partition's
+input buffer takes 0.447 and 0.448 ns, and the worst paths between
+registers are equal in both (+10.576 ns on ``clk_div4``, +3.931 ns on
+``clk_div2``). The gate's enable has no arc to ``GCLK`` in the Liberty,
+so the divided clocks' latency follows the gate's clock input in both
+runs, and reconvergence pessimism is zero on a port path in both.
+
+The difference lies in the port budget. ``channel_func.sdc`` gave the
+partition's ``scan_in[2:0]`` and ``scan_out[2:0]`` the same 3.65 ns that
+the top gives its own scan pins, as if a register of the top drove them.
+They run straight from the top's pins on the north edge, so the top's
+buffers and wire fell in neither share. The following table splits the
+1.111 ns between the two OpenSTA sessions on the same SPEF.
+
+=================================================================  =======
+Part                                                               ns
+=================================================================  =======
+top buffers and wire from ``scan_in[18]`` to the partition pin     0.801
+slower input buffer, 0.203 ns slew from the top's wire             0.070
+5% derates on the top's trunk, late at the reference register      0.238
+and early at the capture flop
+total                                                              1.109
+=================================================================  =======
+
+Over the twelve scan inputs and twelve scan outputs of chains 0 to 2,
+the flat slack is 0.38 to 1.39 ns below the partition's own. The flat
+analysis is therefore the one that holds for these ports, and the
+partition's own analysis was optimistic by up to 1.39 ns. The top's own
+sign-off, which reads the partition by its timing view, gives the
+``scan_in[18]`` path +0.907 ns, because the view counts the ``clk_div4``
+flop from the ``clk_core`` pin and so takes ``clk_core``'s setup
+uncertainty of 0.219 ns in place of 0.876 ns.
+
+4.3 Fix
+-------
+
+``constraints/channel_func.sdc`` now gives ``scan_in[2:0]`` and
+``scan_out[2:0]`` 5.1 ns instead of 3.65 ns: the top's half period and
+1.45 ns for its buffers and wire, over the 1.39 ns measured. The flat
+scripts and the SPEF join are unchanged, since the flat design never
+reads the partition's port budgets. With the new budget the partition's
+own session on the same final netlist and SPEF gives the following,
+which the next layout must close.
+
+============  ==========  ==========
+Port          Before ns   After ns
+============  ==========  ==========
+scan_in[0]    +1.744      +0.294
+scan_in[1]    +1.649      +0.199
+scan_in[2]    +1.119      -0.331
+scan_out[0]   +2.649      +1.199
+scan_out[1]   +2.826      +1.376
+scan_out[2]   +2.587      +1.137
+============  ==========  ==========
+
+After the fix: to be filled from the next layout.
+
+5. Bad Inputs
 =============
 
 Each check was seen to fail on the bad input in the following table.
@@ -276,7 +410,7 @@ edge_report    tests/cases/timing/multicycle_unexplained.sdc      ``FAIL, 1 faul
 reason and all, and the ``clk_div4`` to ``clk_core`` relation shown as
 14.5986 ns against an edge distance of 7.2993 ns.
 
-5. Not Checked
+6. Not Checked
 ==============
 
 Hold relations are not reported by the edge report, only setup. The
@@ -288,3 +422,11 @@ partition's clock edges, uncertainties and FIFO bound instead of reading
 The edge report judges an exception between pins or cells, or one with
 ``-through`` alone, as reaching every clock, so it may fail on an
 exception that does not touch these clocks.
+
+The scan ports of Section 4 were compared at the slow corner only. In
+``shift`` both levels still give the scan ports 16 ns each, so the top's
+wire is counted at neither level. It was left, since flat setup in
+``shift`` is +11.339 ns at the slow corner. The partition's timing view still counts
+its divided-clock flops from the ``clk_core`` pin with ``clk_core``'s
+setup uncertainty, so the top's own sign-off stays 0.657 ns optimistic
+on a port path into a ``clk_div4`` flop, and only flat timing shows it.
