@@ -691,10 +691,10 @@ slow corner are given in the following table.
 ===============  ======  =======================================================
 Figure           Limit   Share
 ===============  ======  =======================================================
-Insertion delay  5.1 ns  top trunk 2.5 ns, partition 2.0 ns, margin 0.6 ns
-Skew             0.7 ns  top between partition pins 0.15 ns, partition 0.3 ns,
-                         top sinks against partition sinks 0.15 ns,
-                         margin 0.1 ns
+Insertion delay  5.1 ns  top trunk 2.35 ns, partition 2.45 ns, margin 0.30 ns
+Skew             0.7 ns  top between partition pins 0.12 ns, partition 0.45 ns,
+                         top sinks outside the partitions' range 0.03 ns,
+                         margin 0.10 ns
 ===============  ======  =======================================================
 
 Insertion delay is counted from a clock port to any flop or SRAM. Skew
@@ -705,6 +705,50 @@ cell, about 0.15 ns on the 1.5 ns of tree inside a partition. A
 partition balances its three trees to one target latency, because its
 ``clk_core`` sinks lie near its north pins and its ``clk_div4`` sinks
 1.4 mm away in the south band.
+
+The shares are derived from the measured trees. The top trunk is the
+flat arrival at a partition's sinks less the partition's own arrival at
+the same sinks, so it includes the top's drive of the partition's clock
+pin. Die-wide insertion is the latest top trunk plus the partition's
+latest sink, and die-wide skew is the spread of the top trunks between
+partition pins plus the partition's own spread, plus any top sink outside
+the range of the partition sinks. The following table gives insertion
+from the flat clock report on the top's fourth pass (commit fe8310a) and
+the partition's own arrivals (``flow/stage_timing.tcl`` on its final
+database, signed off at d1226e6), both without derates. The shift row
+takes the partition's ``func`` arrivals, since the open gates leave the
+same tree to the same sinks.
+
+==========  =============  ============  ============  =========
+Run         Top trunk ns   Partition ns  Insertion ns  Margin ns
+==========  =============  ============  ============  =========
+func slow   2.206 - 2.306  2.367         4.673         0.427
+func typ    1.569 - 1.631  1.519         3.150         1.950
+func fast   1.168 - 1.269  1.059         2.328         2.772
+shift slow  2.206 - 2.306  2.367         4.673         0.427
+==========  =============  ============  ============  =========
+
+The skew figures of the same runs are given in the following table. The
+top's own sinks lie inside the range of the partition sinks in every
+run, so they add nothing.
+
+==========  ===============  ==================  ==============  =======  =========
+Run         Partition pins   Partition spread    Top sinks       Skew     Margin ns
+            spread ns        ns                  outside ns      ns
+==========  ===============  ==================  ==============  =======  =========
+func slow   0.100            0.422               0               0.522    0.178
+func typ    0.062            0.244               0               0.307    0.393
+func fast   0.101            0.164               0               0.265    0.435
+shift slow  0.100            0.422               0               0.522    0.178
+==========  ===============  ==================  ==============  =======  =========
+
+Each share is the slow-corner figure with a small allowance for the next
+layout: 0.04 ns on the top trunk, 0.08 ns on the partition's insertion,
+0.02 to 0.03 ns on each skew term. The limits bind at the slow corner,
+where the shares leave 0.30 ns of insertion and 0.10 ns of skew. The
+typical and fast corners meet the same limits by more. ``make
+clock-report`` checks the die-wide limits, and the shares are judged
+from its report and the partition's own arrivals.
 
 9. Power
 ========
