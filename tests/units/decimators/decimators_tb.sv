@@ -88,9 +88,13 @@ module decimators_tb;
     // Clock and watchdog
     // ========================================================================
 
+    // rst_n stops clk_div4 in the chip, so the reset run stops it here
+    logic clock_run;
+
     initial begin
-        clk = 1'b0;
-        forever #(PERIOD_NS / 2.0) clk = !clk;
+        clk       = 1'b0;
+        clock_run = 1'b1;
+        forever #(PERIOD_NS / 2.0) clk = clock_run && !clk;
     end
 
     initial begin
@@ -105,7 +109,7 @@ module decimators_tb;
 
     // full-rate tap, one word per sample in order
     always @(posedge clk) begin
-        if (rst_n && full_valid && test_name == "vectors") begin
+        if (rst_n && full_valid && test_name != "saturation") begin
             if ({full_number, full_i8, full_q8} !== full[full_taken]) begin
                 errors++;
                 if (errors < 10) begin
@@ -120,7 +124,7 @@ module decimators_tb;
     // decimated stream, taken on each toggle; all ones before the first zero
     always @(posedge clk) begin
         toggle_before <= dec_toggle;
-        if (rst_n && dec_toggle != toggle_before && test_name == "vectors") begin
+        if (rst_n && dec_toggle != toggle_before && test_name != "saturation") begin
             if (!(outputs_taken == 0 && dec_number == '1)) begin
                 check_decimated();
             end
@@ -166,15 +170,21 @@ module decimators_tb;
         in_zero  = 1'b0;
     endtask
 
-    task automatic run_vectors();
+    task automatic load_vectors();
         void'($value$plusargs("samples=%d", sample_count));
         void'($value$plusargs("outputs=%d", output_count));
         $readmemh({folder, "/stimulus.memh"}, stimulus, 0, sample_count - 1);
         $readmemh({folder, "/full.memh"}, full, 0, sample_count - 1);
         $readmemh({folder, "/decimated.memh"}, decimated, 0, output_count - 1);
+    endtask
+
+    task automatic send_vector(input int index, input int idle);
+        send(stimulus[index][23:12], stimulus[index][11:0], stimulus[index][24], idle);
+    endtask
+
+    task automatic run_vectors();
         for (int index = 0; index < sample_count; index++) begin
-            send(stimulus[index][23:12], stimulus[index][11:0], stimulus[index][24],
-                 int'(stimulus[index][27:25]));
+            send_vector(index, int'(stimulus[index][27:25]));
         end
         repeat (20) @(posedge clk);
         if (full_taken != sample_count) begin
@@ -187,6 +197,62 @@ module decimators_tb;
         end
         $display("vectors: %0d samples, %0d decimated outputs, %0d with values checked",
                  sample_count, outputs_taken, values_checked);
+    endtask
+
+    // every output at its reset value
+    task automatic check_reset_state(input string moment);
+        if ({full_valid, cic_valid, cic_odd, cic_first, dec_toggle} !== '0
+            || full_number !== '1 || dec_number !== '1
+            || {full_i8, full_q8, cic_i, cic_q, dec_i8, dec_q8} !== '0) begin
+            errors++;
+            $display("%s: full %b %h %h %h, cic %b %h %h %b %b, decimated %b %h %h %h",
+                     moment, full_valid, full_number, full_i8, full_q8,
+                     cic_valid, cic_i, cic_q, cic_odd, cic_first,
+                     dec_toggle, dec_number, dec_i8, dec_q8);
+        end
+    endtask
+
+    // Reset in mid-traffic, asserted right after a CIC output with the
+    // clock stopped, then the whole vector set from the first cycle after
+    // release.
+    task automatic run_reset();
+        int index;
+        int halted;
+        index = 0;
+        while (index < sample_count / 2 || !cic_valid) begin
+            send_vector(index, int'(stimulus[index][27:25]));
+            index++;
+        end
+        halted = outputs_taken;
+
+        clock_run = 1'b0;
+        #(PERIOD_NS);
+        rst_n = 1'b0;
+        #(PERIOD_NS / 4.0);
+        check_reset_state("reset asserted");
+        #(PERIOD_NS * 4.0);
+        check_reset_state("end of reset");
+        rst_n = 1'b1;
+        #(PERIOD_NS / 8.0);
+        check_reset_state("reset released");
+
+        full_taken     = 0;
+        outputs_taken  = 0;
+        values_checked = 0;
+        toggle_before  = 1'b0;
+        clock_run      = 1'b1;
+        send_vector(0, 0);
+        for (index = 1; index < sample_count; index++) begin
+            send_vector(index, int'(stimulus[index][27:25]));
+        end
+        repeat (20) @(posedge clk);
+        if (full_taken != sample_count || outputs_taken != output_count) begin
+            errors++;
+            $display("after reset: %0d full words and %0d decimated outputs, expected %0d and %0d",
+                     full_taken, outputs_taken, sample_count, output_count);
+        end
+        $display("reset: asserted after %0d decimated outputs, then %0d samples, %0d outputs, %0d with values checked",
+                 halted, sample_count, outputs_taken, values_checked);
     endtask
 
     // Both counts saturate at all ones and a later sample zero restarts them.
@@ -237,7 +303,11 @@ module decimators_tb;
         repeat (2) @(negedge clk);
         if (test_name == "saturation") begin
             run_saturation();
+        end else if (test_name == "reset") begin
+            load_vectors();
+            run_reset();
         end else begin
+            load_vectors();
             run_vectors();
         end
         if (errors == 0) begin

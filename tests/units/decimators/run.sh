@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Usage: tests/units/decimators/run.sh
-# Runs the reference vectors and the count saturation, which must pass, and
-# the vectors with one expected value spoiled, which must fail.
+# Runs the reference vectors, the count saturation and a reset in
+# mid-traffic, which must pass, and the vectors with one expected value
+# spoiled, which must fail.
 
 set -eu
 
@@ -37,6 +38,12 @@ tail -n 5 "$build/vectors.log" | grep -q "^BENCH PASS" || { echo "decimators: ve
 "$build/obj/sim" +test=saturation > "$build/saturation.log" 2>&1 || true
 grep -v "^-" "$build/saturation.log"
 tail -n 5 "$build/saturation.log" | grep -q "^BENCH PASS" || { echo "decimators: saturation failed"; status=1; }
+
+# reset in mid-traffic with the clock stopped, then the vectors again
+"$build/obj/sim" +test=reset +folder="$build/vectors" $(cat "$build/vectors/counts.txt") \
+    > "$build/reset.log" 2>&1 || true
+grep -v "^-" "$build/reset.log"
+tail -n 5 "$build/reset.log" | grep -q "^BENCH PASS" || { echo "decimators: reset failed"; status=1; }
 
 # with one expected value spoiled
 "$build/obj/sim" +test=vectors +folder="$build/spoiled" $(cat "$build/spoiled/counts.txt") \
