@@ -242,9 +242,9 @@ CHANNEL_SIM_DB  = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel/pla
 SIM_NETLISTS   := --top $(SIMS_BUILD)/netlist/cell_search.v --channel $(SIMS_BUILD)/netlist/channel.v
 
 .PHONY: own-sims sim-reset-known sim-divider-phase sim-divider-phase-rtl sim-divider-phase-gate \
-        sim-scan-shift
+        sim-scan-shift prove-mutants
 
-own-sims: sim-reset-known sim-divider-phase sim-scan-shift
+own-sims: sim-reset-known sim-divider-phase sim-scan-shift prove-mutants
 
 sim-reset-known:
 	tests/sim/reset_known/run.sh
@@ -259,6 +259,9 @@ sim-divider-phase-gate: $(SIMS_BUILD)/netlist/cell_search.v $(SIMS_BUILD)/netlis
 
 sim-scan-shift: $(SIMS_BUILD)/netlist/cell_search.v $(SIMS_BUILD)/netlist/channel.v
 	tests/gate/scan_shift/run.sh $^
+
+prove-mutants:
+	tests/formal/mutants/run.sh
 
 $(SIMS_BUILD)/netlist/cell_search.v: $(TOP_SIM_DB)
 	mkdir -p $(@D)

@@ -245,3 +245,136 @@ partition's energy range, the reset value of a pulse register, the START
 to sample zero latency, and the divided clock of one partition in
 functional mode. The analysis was made by reading the RTL; no formal
 proof was run.
+
+5. Survivors 28, 92 and 95 of the Top
+=====================================
+
+The three survivors whose outcome in Section 2 rested on reading the RTL
+were taken up again from the specification's resets. Under ``rst_n``
+the divider holds ``clk_div2`` and ``clk_div4`` stopped (Section 2.2), so
+a register without its reset keeps its old value through the whole
+reset. Each mutant was therefore checked with a k-induction proof
+(SymbiYosys, smtbmc with yices, ``multiclock on``, so that the clock and
+the asynchronous reset change independently, from a start in reset). A
+small harness instantiates the unchanged unit from ``rtl/``, drops the
+unit's own assertions, and places the mutant's version of the register
+beside the real one as a shadow register. The proof shows that the shadow
+equals the real register wherever the design reads it.
+
+The harnesses are kept in ``tests/formal/mutants``, one SystemVerilog
+file and one SymbiYosys file per mutant, and read the RTL in place. Each
+SymbiYosys file also holds a spoiled variant of its proof, in which one
+assertion (under ``SPOIL``) is made too strong, checked by a bounded run
+of 40 steps. ``make prove-mutants`` runs the three proofs and the three
+spoiled variants into ``build/formal/mutants``. It fails unless every
+proof ends PASS and every spoiled variant ends FAIL on its spoiled
+assertion, and it also fails on a missing tool, a status that cannot be
+read, an UNKNOWN or a run past its limit of 120 s. The target is part of
+``make own-sims``. On the RTL of commit 32501a2 it took 7 s::
+
+    PASS mutant28_proof: proved by k-induction, 1 s
+    PASS mutant28_spoiled: FAIL on the spoiled assertion at step 3, 1 s
+    PASS mutant92_proof: proved by k-induction, 1 s
+    PASS mutant92_spoiled: FAIL on the spoiled assertion at step 28, 2 s
+    PASS mutant95_proof: proved by k-induction, 1 s
+    PASS mutant95_spoiled: FAIL on the spoiled assertion at step 23, 1 s
+    PASS mutants: 3 proofs PASS, 3 spoiled variants FAIL, 7 s
+
+With the shadow register of mutant 95 loaded from ``comb1_i`` in place of
+``comb1_q``, the same target failed::
+
+    FAIL mutant95_proof: ended UNKNOWN (sby exit 4), see build/formal/mutants/mutant95_proof.log
+
+It also failed with the spoiled assertion of mutant 28 given back its
+enable term (``ended PASS (sby exit 0)``), with a limit of 1 s on mutant
+92 (``ended TIMEOUT (sby exit 8)``) and with ``yices-smt2`` missing from
+the path (``FAIL mutants: no yices-smt2 on PATH``).
+
+The results are given in the following table.
+
+======  ======================================  ====================================  =====================
+Mutant  Proved property                         Consequence                           Spoiled assertion
+======  ======================================  ====================================  =====================
+28      ``capture_metric`` without reset        No output of ``lag_combiner`` can     fails at step 3 when
+        equals the real register in every       change, so no test at any port can    the enable term is
+        channel whenever ``complete`` is high   catch it.                             left out (channel 0)
+        with that channel enabled, and differs
+        only while the channel's ``held`` and
+        ``capture_valid`` bits are low.
+92      ``cic_valid`` without reset differs     No port of the partition can          fails at step 28
+        only in reset, or after a reset         change. The CIC's own port does:      (reset released with
+        released with no clock edge inside      ``cic_valid`` stays high through a    no clock edge)
+        it. There it is high with               reset that meets it while the clock
+        ``cic_odd``, ``cic_i``, ``cic_q``       is stopped.
+        and the whole half-band delay line
+        at 0, so the half-band shifts zeros
+        into zeros and forms no sum.
+95      ``comb2_delay_q`` loaded on every       No output of ``cic_decimator`` can    fails at step 23
+        edge equals the real register at        change.                               (shadow against
+        every ``stage_decimate[3]`` edge,                                             ``comb1_q``)
+        and equals ``comb1_q`` between
+        them.
+======  ======================================  ====================================  =====================
+
+For mutant 95 the reason is the pipeline itself. ``stage_decimate`` is
+a shift register, so ``comb1_q`` changes only on the edge just before
+each ``stage_decimate[3]`` edge, and a copy taken on every edge still
+holds the previous comb output when the second comb reads it. This is
+so even for two decimation points on adjacent edges, which the record
+of Section 2 had given as the condition.
+
+Mutant 92 gets a new unit-test run, ``reset`` in
+``tests/units/decimators``. It sends half of the reference vectors,
+stops the clock right after a CIC output as ``rst_n`` stops
+``clk_div4``, asserts and releases the reset with the clock stopped,
+and checks every output of both units at its reset value at three
+moments. It then sends the whole vector set again from the first clock
+edge after the release and checks every full-rate word and decimated
+output against the reference. The mutant was applied as the sign-off
+netlist applies it (``_05898_ = _00849_ | on[92]``, which holds the
+flip-flop's reset pin inactive), in a copy of ``cic_decimator.sv`` with
+the reset branch of ``cic_valid`` removed, built with the unit test's
+own commands. Its log gives::
+
+    reset asserted: full 0 1fffff 00 00, cic 1 000 000 0 0, decimated 0 3ffff 00 00
+    end of reset: full 0 1fffff 00 00, cic 1 000 000 0 0, decimated 0 3ffff 00 00
+    reset released: full 0 1fffff 00 00, cic 1 000 000 0 0, decimated 0 3ffff 00 00
+    reset: asserted after 427 decimated outputs, then 13892 samples, 860 outputs, 848 with values checked
+    BENCH FAIL: 3 errors
+
+The unchanged RTL passes the run (``reset: asserted after 427
+decimated outputs, then 13892 samples, 860 outputs, 848 with values
+checked``, ``BENCH PASS``). Mutant 95, applied in the same way, passes
+both the ``vectors`` and the ``reset`` runs, as its proof predicts.
+
+The sign-off command runs only the top's bench, so the unit run does
+not change its count. ``signoff run signoff/cell_search.toml --only
+mutants -j 4 --out build/mut-check``, on the unchanged RTL and bench,
+drew the same mutants and kept the same survivors::
+
+    PASS  mutants      2 of 2 items passed, 2814 s
+            note: survivor 28 (all): rtl/top/lag_combiner.sv:38: u_lag_combiner.capture_metric is never reset
+            note: survivor 92 (control): rtl/channel/cic_decimator.sv:209: u_channel3.u_cic_decimator.cic_valid is never reset
+            note: survivor 95 (control): rtl/channel/cic_decimator.sv:186: u_channel0.u_cic_decimator.stage_decimate[3] stuck at 1 ...
+
+Survivors 7, 23 and 24 stand with the outcomes of Sections 2 and 4. The
+status of the three mutants before and after this follow-up is given in
+the following table.
+
+======  ==============================  ==============================================
+Mutant  Before                          After
+======  ==============================  ==============================================
+28      survivor, read from the RTL     survivor, proved unobservable at every port
+92      survivor, read from the RTL     survivor of the top's bench, proved
+                                        unobservable at the partition's ports, caught
+                                        by the unit run ``reset``
+95      survivor, read from the RTL     survivor, proved unobservable at every port
+======  ==============================  ==============================================
+
+The top's count is unchanged: 26 of 30 over all modules (86.7%) and
+18 of 20 in control logic (90%). No test was added to the top's bench,
+because none can catch the three mutants there. The proofs treat every
+input of the unit as free, which covers every input sequence that the
+partition or the top can apply. They cover the RTL in functional and
+scan mode alike, because ``test_mode`` only changes which clock and
+reset reach the unit, and both are free in the proofs.
