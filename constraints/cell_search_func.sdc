@@ -115,8 +115,12 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {prdata* pready pslverr}]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Each chain stays in one clock tree, so its ports take that clock here, with
-# half a period outside (half a clk_core period for the divided clocks). Top
+# Each chain stays in one clock tree, so its ports take that clock here.
+# Scan data is not sampled while scan_en is held low, so these budgets only
+# keep the ports constrained: 40% of the clk_core period outside for the
+# synchronous chains, as every port has in scan shift, which leaves the
+# partitions' chain heads room for the top's wire, and half a period for
+# the others. Top
 # chains 0 to 3 run on clk_core, clk_div2, clk_adc and pclk. Partition c's
 # chains on ports 4c+4 to 4c+7 run on clk_core, clk_div2, clk_div4 and
 # clk_adc; the partition's view counts the first three from its clk_core pin.
@@ -129,7 +133,7 @@ set scan_clock {
    12 core  13 core  14 core  15 adc
    16 core  17 core  18 core  19 adc
 }
-set scan_budget [dict create core 3.65 div2 3.65 adc 16.28 apb 10.0]
+set scan_budget [dict create core 2.92 div2 2.92 adc 16.28 apb 10.0]
 dict for {chain clock} $scan_clock {
     set outside [set ${clock}_outside]
     set budget  [dict get $scan_budget $clock]

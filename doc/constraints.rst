@@ -83,8 +83,15 @@ rpt_ready                                rpt_clk   7.3 in       0
 rpt_data, rpt_valid, rpt_last            rpt_clk   7.3 out      0
 paddr, psel, penable, pwrite, pwdata     pclk      9.0 in       0
 prdata, pready, pslverr                  pclk      9.0 out      0
-scan_in, scan_out                        chain's   half period  0
+scan_in, scan_out (clk_core, clk_div2)   clk_core  2.92         0
+scan_in, scan_out (clk_adc, pclk)        chain's   half period  0
 =======================================  ========  ===========  ===========
+
+Scan data is not sampled in ``func``, where ``scan_en`` is held low, so the
+scan ports' budgets in that mode only keep them constrained. The chains on
+the synchronous clocks take 40% of the ``clk_core`` period outside, as every
+port does in ``shift``, which leaves the partitions' chain heads room for
+the top's wire (Section 4.1).
 
 ``rpt_clk`` carries a clock, not data. Its output delay on ``clk_div2``
 times no path and only keeps the port from counting as unconstrained; in
@@ -122,7 +129,7 @@ The ADC inputs pass through the top from its pins in the south strip
 straight to the partition, so the top's budget of 14.6 ns grows by 1.0 ns
 for the top's input buffers and the strip's wire. The scan ports of
 chains 0 to 2 likewise meet the top's scan pins on its north edge through
-no top register, so their budget of 3.65 ns grows by 1.45 ns for the
+no top register, so the top's budget of 2.92 ns grows by 1.45 ns for the
 top's buffers and up to 2.4 mm of wire. Flat timing of the fourth pass
 measured up to 1.39 ns there (runs/flat_timing.rst, Section 4). ``adc_start`` and
 ``rst_adc_n`` come from ``clk_adc`` registers at the top and get half a
@@ -149,7 +156,7 @@ rst_div2_n, ctl_*                    clk_div2            clk_core  3.65    0
 rst_div4_n                           clk_div4            clk_core  3.65    0
 energy_*                             clk_div2 (capture)  clk_core  3.65    0
 lag_*, status_*, cp_*                clk_div2 (capture)  clk_core  3.65    0
-scan_in[2:0], scan_out[2:0]          (top's scan pins)   clk_core  5.1     0
+scan_in[2:0], scan_out[2:0]          (top's scan pins)   clk_core  4.37    0
 scan_in[3], scan_out[3]              chain 3             clk_adc   16.28   0
 ===================================  ==================  ========  ======  ======
 

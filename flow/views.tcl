@@ -17,19 +17,11 @@ if {$routed} {
     load_stage place $corner
 }
 
-# The top's own tree drives the clock ports, so their driver stays out of
-# every arc of the model: the SDC is read with its driving cell kept off the
-# clock ports, since no command takes a driving cell back
+# The top's own cells drive every port, and the model's arcs take the slew
+# that they give, so no driving cell enters an arc: with one on the data
+# inputs, their hold arcs came out up to 0.054 ns short at the fast corner
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set kept {}
-    foreach port [lindex $args end] {
-        if {[get_name $port] ni {clk_core clk_adc}} {
-            lappend kept $port
-        }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
 read_sdc_strict $project_dir/$sdc_file(func)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -71,7 +63,7 @@ if {$corner eq "slow"} {
     set width  [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
     set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
     set source [open $views_dir/$design_name.raw.lef]
-    set target [open $views_dir/$design_name.lef w]
+    set target [open $views_dir/$design_name.clipped.lef w]
     while {[gets $source line] >= 0} {
         if {[regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> indent x1 y1 x2 y2]} {
             set line [format "%s%g %g %g %g ;" $indent \
@@ -82,4 +74,13 @@ if {$corner eq "slow"} {
     }
     close $source
     close $target
+
+    # Antenna areas of every pin, from the cells and SRAMs on its net, so
+    # that the top's antenna checks count the gates and drivers inside
+    source $project_dir/flow/antenna_lef.tcl
+    set figure_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters {
+        lappend figure_lefs $sram_dir/lef/$master.lef
+    }
+    add_antenna_lef $views_dir/$design_name.clipped.lef $views_dir/$design_name.lef $figure_lefs
 }

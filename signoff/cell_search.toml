@@ -175,12 +175,12 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 3.65]
+input_ns  = [0.0, 2.92]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 3.65]
+output_ns = [0.0, 2.92]
 
 # scan shift on test_clk: every port takes 40% of the period
 [[timing.port]]
