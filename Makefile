@@ -190,7 +190,7 @@ CHANNEL_VIEW_SOURCE = $(firstword $(wildcard $(CHANNEL_FINAL).odb) build/channel
 channel-views: channel-place
 	for corner in slow typ fast; do \
 	    FLOW_LEVEL=channel FLOW_CORNER=$$corner $(STAGE) $(CHANNEL_VIEWS)/channel_$$corner.lib \
-	        $(CHANNEL_VIEW_SOURCE) $(LEVEL_TCL_channel) flow/views.tcl -- $(OPENROAD) flow/views.tcl || exit 1; \
+	        $(CHANNEL_VIEW_SOURCE) $(LEVEL_TCL_channel) flow/views.tcl flow/antenna_lef.tcl -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
 # ============================================================================
@@ -420,4 +420,116 @@ signoff:
 	done; \
 	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \
 	    IR_TOP_POWER=build/signoff-cell_search/power/instances.tsv || failed=1; \
+	exit $$failed
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of both levels from their final databases into build/handoff, one
+# corner and mode a session, then each view read back in the tool that
+# consumes it. The sessions on the databases rerun only when their inputs
+# change.
+HANDOFF         := build/handoff
+HANDOFF_ROAD    := openroad -no_init -no_splash -threads 4 -exit
+HANDOFF_STA     := sta -no_init -threads 4 -exit
+HANDOFF_LEVELS  := channel cell_search
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_TCL      = $(COMMON_TCL) flow/handoff/session.tcl flow/$$level/settings.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: handoff handoff-physical handoff-gds handoff-spef handoff-lib handoff-ports handoff-sdc \
+        handoff-readback
+
+handoff:
+	@started=$$(date +%s); \
+	for step in physical gds spef lib ports sdc readback; do \
+	    $(MAKE) --no-print-directory handoff-$$step || exit 1; \
+	done; \
+	echo "handoff: views in $(HANDOFF) in $$(( $$(date +%s) - started )) s"
+
+# Abstract LEF with antenna areas and netlists; the partition's LEF first,
+# since the top's ports can take their areas from it
+handoff-physical:
+	for level in $(HANDOFF_LEVELS); do \
+	    blocks=""; [ $$level = cell_search ] && blocks="$(HANDOFF)/lef/channel.lef $(HANDOFF)/netlist/channel.pg.v"; \
+	    FLOW_LEVEL=$$level $(STAGE) $(HANDOFF)/lef/$$level.lef build/$$level/final/$$level.odb $$blocks \
+	        $(COMMON_TCL) flow/$$level/settings.tcl flow/antenna_lef.tcl flow/handoff/physical.tcl \
+	        -- $(HANDOFF_ROAD) flow/handoff/physical.tcl || exit 1; \
+	done
+
+# The top's GDS already holds the partition's layout (gds.sh merges it)
+handoff-gds:
+	mkdir -p $(HANDOFF)/gds
+	for level in $(HANDOFF_LEVELS); do \
+	    cp build/$$level/final/$$level.gds $(HANDOFF)/gds/$$level.gds || exit 1; \
+	done
+
+handoff-spef:
+	mkdir -p $(HANDOFF)/spef
+	for level in $(HANDOFF_LEVELS); do \
+	    for pair in $(HANDOFF_CORNERS); do \
+	        corner=$${pair%%:*}; suffix=$${pair#*:}; \
+	        FLOW_LEVEL=$$level FLOW_CORNER=$$corner FLOW_OUTPUT_DIR=$(HANDOFF)/work/spef_$$level \
+	            $(STAGE) $(HANDOFF)/spef/$${level}_$$suffix.spef build/$$level/final/$$level.odb \
+	            $(COMMON_TCL) flow/$$level/settings.tcl flow/write_spef.tcl \
+	            -- sh -c "$(HANDOFF_ROAD) flow/write_spef.tcl && \
+	                mv $(HANDOFF)/work/spef_$$level/$${level}_$$corner.spef $(HANDOFF)/spef/$${level}_$$suffix.spef" \
+	            || exit 1; \
+	    done; \
+	done
+
+# Liberty models, the partition's first, since the top's sessions read them
+handoff-lib:
+	for level in $(HANDOFF_LEVELS); do \
+	    for mode in func shift; do \
+	        for pair in $(HANDOFF_CORNERS); do \
+	            corner=$${pair%%:*}; suffix=$${pair#*:}; label=$$([ $$mode = func ] || echo $${mode}_); \
+	            blocks=""; [ $$level = cell_search ] && blocks="$(HANDOFF)/lib/channel_$$label$$suffix.lib"; \
+	            FLOW_LEVEL=$$level FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	                $(STAGE) $(HANDOFF)/lib/$${level}_$$label$$suffix.lib build/$$level/final/$$level.odb \
+	                $(HANDOFF)/spef/$${level}_$$suffix.spef $$blocks $(HANDOFF_TCL) flow/handoff/timing_model.tcl \
+	                -- $(HANDOFF_ROAD) flow/handoff/timing_model.tcl || exit 1; \
+	        done; \
+	    done; \
+	done
+
+# The top's own port slacks and clock arrivals, as its sign-off counts them
+handoff-ports:
+	level=cell_search; \
+	for mode in func shift; do \
+	    for pair in $(HANDOFF_CORNERS); do \
+	        corner=$${pair%%:*}; suffix=$${pair#*:}; label=$$([ $$mode = func ] || echo $${mode}_); \
+	        FLOW_LEVEL=$$level FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	            $(STAGE) $(HANDOFF)/timing/clocks_$${level}_$$label$$suffix.tsv build/$$level/final/$$level.odb \
+	            $(HANDOFF)/spef/$${level}_$$suffix.spef $(HANDOFF)/lib/channel_$$label$$suffix.lib $(HANDOFF_TCL) \
+	            flow/handoff/port_slack.tcl flow/handoff/port_timing.tcl \
+	            -- $(HANDOFF_ROAD) flow/handoff/port_timing.tcl || exit 1; \
+	    done; \
+	done
+
+# Constraints at the ports, and the insertion delays that the model cannot
+# carry, for the integration notes
+handoff-sdc:
+	for mode in func shift; do \
+	    FLOW_MODE=$$mode $(HANDOFF_STA) flow/handoff/write_sdc.tcl || exit 1; \
+	done
+	tclsh flow/handoff/insertion_table.tcl
+
+# Every read-back runs, and the target fails after them if any failed
+handoff-readback:
+	mkdir -p $(HANDOFF)/readback
+	failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	    FLOW_LEVEL=$$level $(HANDOFF_ROAD) flow/handoff/check_lef.tcl || failed=1; \
+	    FLOW_LEVEL=$$level $(HANDOFF_STA) flow/handoff/check_netlist.tcl || failed=1; \
+	    flow/handoff/check_lvs_netlist.sh $$level || failed=1; \
+	done; \
+	$(PYTHON_EXE) flow/handoff/check_gds.py $(HANDOFF) || failed=1; \
+	for mode in func shift; do \
+	    for pair in $(HANDOFF_CORNERS); do \
+	        FLOW_MODE=$$mode FLOW_CORNER=$${pair%%:*} $(HANDOFF_STA) flow/handoff/wrapper_timing.tcl || failed=1; \
+	    done; \
+	done; \
+	FLOW_MODE=func FLOW_CORNER=slow $(HANDOFF_ROAD) flow/handoff/wrapper_timing.tcl || failed=1; \
+	tclsh flow/handoff/compare_ports.tcl || failed=1; \
 	exit $$failed
