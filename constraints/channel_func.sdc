@@ -105,9 +105,12 @@ set_output_delay {*}$core_outside -min 0.0  $core_outputs
 # (one chain a clock tree), so their ports take clk_core or clk_adc here.
 # Chains 0 to 2 meet the top's scan pins through no top register, so their
 # budget adds 1.45 ns for the top's buffers and wire to the top's own
-# 2.92 ns (flat timing measured up to 1.39 ns at the slow corner).
+# 2.92 ns (flat timing measured up to 1.39 ns at the slow corner). The
+# same buffers and wire take at least 0.119 ns at the fast corner, so the
+# inputs' minimum is 0.1 ns: at 0, hold repair put two delay cells on
+# scan_in[2] and left it 0.25 ns short of setup at the slow corner.
 set_input_delay  {*}$core_outside -max 4.37  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$core_outside -min 0.1   [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$core_outside -max 4.37  [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay  {*}$adc_outside  -max 16.28 [get_ports {scan_in[3]}]

@@ -47,5 +47,9 @@ set test_outside [at_mean_arrival test_clk]
 set data_inputs [get_ports -filter "direction == input" {adc_* ctl_* div*_enable rst_* scan_in*}]
 set_input_delay  {*}$test_outside -max 16.0 $data_inputs
 set_input_delay  {*}$test_outside -min 0.0  $data_inputs
+
+# The top's buffers and wire ahead of chains 0 to 2 take at least 0.119 ns
+# at the fast corner (doc/constraints.rst, Section 4.1)
+set_input_delay  {*}$test_outside -min 0.1  [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_output_delay {*}$test_outside -max 16.0 [all_outputs]
 set_output_delay {*}$test_outside -min 0.0  [all_outputs]

@@ -130,7 +130,9 @@ straight to the partition, so the top's budget of 14.6 ns grows by 1.0 ns
 for the top's input buffers and the strip's wire. The scan ports of
 chains 0 to 2 likewise meet the top's scan pins on its north edge through
 no top register, so the top's budget of 2.92 ns grows by 1.45 ns for the
-top's buffers and up to 2.4 mm of wire. Flat timing of the fourth pass
+top's buffers and up to 2.4 mm of wire, and their minimum is 0.1 ns in
+both modes, since the same path takes at least 0.119 ns at the fast corner
+(the top's fourth pass). Flat timing of the fourth pass
 measured up to 1.39 ns there (runs/flat_timing.rst, Section 4). ``adc_start`` and
 ``rst_adc_n`` come from ``clk_adc`` registers at the top and get half a
 ``clk_adc`` period.
@@ -156,13 +158,15 @@ rst_div2_n, ctl_*                    clk_div2            clk_core  3.65    0
 rst_div4_n                           clk_div4            clk_core  3.65    0
 energy_*                             clk_div2 (capture)  clk_core  3.65    0
 lag_*, status_*, cp_*                clk_div2 (capture)  clk_core  3.65    0
-scan_in[2:0], scan_out[2:0]          (top's scan pins)   clk_core  4.37    0
+scan_in[2:0]                         (top's scan pins)   clk_core  4.37    0.1
+scan_out[2:0]                        (top's scan pins)   clk_core  4.37    0
 scan_in[3], scan_out[3]              chain 3             clk_adc   16.28   0
 ===================================  ==================  ========  ======  ======
 
 In ``shift`` every port of either level except the clocks, ``test_mode``
 and ``scan_en`` has 16 ns (40% of the ``test_clk`` period) outside, in and
-out, with 0 ns minimum.
+out, with 0 ns minimum, except the partition's ``scan_in[2:0]``, whose
+minimum is 0.1 ns as in ``func``.
 
 4.3 Timing views
 ----------------

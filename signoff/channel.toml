@@ -113,17 +113,28 @@ modes     = ["func"]
 output_ns = [0.0, 16.28]
 
 [[timing.port]]
-name     = ["div2_enable", "div4_enable", "rst_core_n", "rst_div2_n", "rst_div4_n", "ctl_*",
-            "scan_in[0]", "scan_in[1]", "scan_in[2]"]
+name     = ["div2_enable", "div4_enable", "rst_core_n", "rst_div2_n", "rst_div4_n", "ctl_*"]
 modes    = ["func"]
 input_ns = [0.0, 3.65]
+
+# chains 0 to 2 behind the top's scan pins, buffers and wire
+[[timing.port]]
+name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes    = ["func"]
+input_ns = [0.1, 4.37]
 
 [[timing.port]]
 name      = ["energy_*", "lag_*", "cp_*", "status_*", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
 modes     = ["func"]
 output_ns = [0.0, 3.65]
 
-# scan shift on test_clk: every data port takes 40% of its period
+# scan shift on test_clk: every data port takes 40% of its period, and
+# chains 0 to 2 the top's buffers and wire as their minimum
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes     = ["shift"]
+input_ns  = [0.1, 16.0]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
