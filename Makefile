@@ -533,3 +533,19 @@ handoff-readback:
 	FLOW_MODE=func FLOW_CORNER=slow $(HANDOFF_ROAD) flow/handoff/wrapper_timing.tcl || failed=1; \
 	tclsh flow/handoff/compare_ports.tcl || failed=1; \
 	exit $$failed
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+.PHONY: pictures picture-channel picture-cell_search
+
+PICTURE := $(PYTHON_EXE) flow/picture.py
+
+pictures: picture-channel picture-cell_search
+
+picture-channel:
+	$(PICTURE) build/channel/final/channel.gds build/channel/final/channel_layout.png 600
+
+picture-cell_search:
+	$(PICTURE) build/cell_search/final/cell_search.gds build/cell_search/final/cell_search_layout.png 1200 channel

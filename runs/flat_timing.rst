@@ -363,13 +363,12 @@ uncertainty of 0.219 ns in place of 0.876 ns.
 4.3 Fix
 -------
 
-``constraints/channel_func.sdc`` now gives ``scan_in[2:0]`` and
+``constraints/channel_func.sdc`` first gave ``scan_in[2:0]`` and
 ``scan_out[2:0]`` 5.1 ns instead of 3.65 ns: the top's half period and
 1.45 ns for its buffers and wire, over the 1.39 ns measured. The flat
 scripts and the SPEF join are unchanged, since the flat design never
-reads the partition's port budgets. With the new budget the partition's
-own session on the same final netlist and SPEF gives the following,
-which the next layout must close.
+reads the partition's port budgets. With that budget the partition's own
+session on the same final netlist and SPEF gave the following.
 
 ============  ==========  ==========
 Port          Before ns   After ns
@@ -382,7 +381,25 @@ scan_out[1]   +2.826      +1.376
 scan_out[2]   +2.587      +1.137
 ============  ==========  ==========
 
-After the fix: to be filled from the next layout.
+The partition laid out again on this budget missed it on ``scan_in[2]``
+by 0.394 ns once extracted at the slow corner. The path holds a
+``sg13g2_dlygate4sd3_1`` of 0.655 ns, which hold repair in scan shift at
+the fast corner puts ahead of the chain head, because the head is
+clocked up to 0.3 ns after the register that the port budget counts from.
+Two changes followed:
+
+- Scan data is not sampled in ``func``, so the scan ports' budgets there
+  only keep them constrained. The top's synchronous chains now take 40%
+  of the ``clk_core`` period outside (2.92 ns), as every port does in
+  ``shift``, and the partition's chain heads 4.37 ns with the top's
+  1.45 ns.
+- The partition's ``scan_in[2:0]`` have a minimum of 0.1 ns in both modes.
+  On the fourth pass the top's buffers and wire ahead of them take 0.119 to
+  0.404 ns at the fast corner (an OpenSTA session on the top's final
+  database and SPEF). At 0 ns, a second layout put two delay cells on
+  ``scan_in[2]`` and missed setup by 0.25 ns at global route.
+
+After the fix: to be filled from the fifth pass.
 
 5. Bad Inputs
 =============
