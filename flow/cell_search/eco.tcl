@@ -377,12 +377,12 @@ remove_fillers
 set_route_adjustments
 global_route -start_incremental
 
-# Every net the edits and repair make or change takes global-route
-# estimates; the extraction, read again over them, stays on every other
-# routed net. Without an estimate mode the repair commands sized new nets
-# on wire-load models (EST-0027).
-estimate_parasitics -global_routing
-read_spef $build_dir/eco_spef_$source/${design_name}_$corner.spef
+# The repair commands size the nets that they make on wire-load models
+# (EST-0027). With an estimate mode set (estimate_parasitics -global_routing
+# or -placement, the extraction read again after it), the first
+# insert_buffer after a replace_cell stopped with EST-0104 (inconsistent
+# parasitics state), so the session keeps the extraction alone and judges
+# its result on its own extraction after the reroute.
 
 # The planned edits; a driver named twice is sized once
 set resized [dict create]
