@@ -202,8 +202,12 @@ channel-views: channel-place
 early-channel: channel-place
 	signoff run signoff/channel.toml --early build/channel/place.odb --out build/signoff-early-channel
 
-early-cell_search: cell_search-place
-	signoff run signoff/cell_search.toml --early build/cell_search/place.odb --out build/signoff-early-cell_search
+# The top on its synthesized netlist. The partition's views are read too,
+# because without their Liberty the run passes an exception that matches no
+# path and leaves the paths through the partitions unjudged.
+early-cell_search: synth-cell_search channel-views
+	signoff run signoff/cell_search.toml --early build/cell_search/synth/1_synth.v \
+	    --out build/signoff-early-cell_search
 
 # ============================================================================
 # Tests run by CI
@@ -219,16 +223,19 @@ test-model:
 test-units:
 	tests/units/run_all.sh 4
 
-test-bench:
-	signoff run signoff/cell_search.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-top
-	signoff run signoff/channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench-channel
+BENCH_JOBS ?= 8
 
+test-bench:
+	signoff run signoff/cell_search.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	    --out build/signoff-bench-top
+	signoff run signoff/channel.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	    --out build/signoff-bench-channel
+
+# The partition through global placement, the top through synthesis
 test-flow:
 	$(MAKE) channel-place
 	$(MAKE) channel-check
 	$(MAKE) early-channel
-	$(MAKE) cell_search-place
-	$(MAKE) cell_search-check
 	$(MAKE) early-cell_search
 
 # ============================================================================
@@ -415,7 +422,8 @@ signoff:
 	failed=0; \
 	signoff run signoff/channel.toml -j 6 --out build/signoff-channel || failed=1; \
 	signoff run signoff/cell_search.toml -j 6 --out build/signoff-cell_search || failed=1; \
-	for target in spef-channel spef-cell_search flat-timing clock-report edge-report own-sims floorplan-report; do \
+	for target in channel-check cell_search-check spef-channel spef-cell_search flat-timing clock-report \
+	              edge-report own-sims floorplan-report; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
 	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \

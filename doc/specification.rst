@@ -917,6 +917,10 @@ sim-reset-known        tests/sim/reset_known         in Icarus, no output of the
 sim-divider-phase      tests/gate/divider_phase      the five gate sets' divided clocks are in
                                                      phase with clk_core after reset, in scan
                                                      shift and after leaving it (DR-7)
+prove-mutants          tests/formal/mutants          k-induction proofs that the surviving
+                                                     mutants 28 and 95 change no port and 92
+                                                     only the CIC's own, each proof with a
+                                                     spoiled variant that must fail
 flat-timing            flow/flat_timing.tcl          both levels' netlists and parasitics
                                                      timed as one design, every mode and
                                                      corner
@@ -931,6 +935,7 @@ floorplan-report       flow/floorplan_report.tcl     partition utilization again
                                                      against Section 7.4
 ir-drop                flow/ir_drop.tcl              the two levels' static drops together,
                                                      against Section 9
-LEVEL-check (CI)       flow/check_floorplan.tcl      the placed design and the flow's settings
-                                                     against Sections 7, 10 and 11
+LEVEL-check            flow/check_floorplan.tcl      the placed design and the flow's settings
+                                                     against Sections 7, 10 and 11; the
+                                                     partition's in CI, both in make signoff
 =====================  ============================  ========================================

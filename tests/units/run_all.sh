@@ -18,7 +18,7 @@ fi
 # each test in the background, at most JOBS at once
 for test in $tests; do
     name=$(basename "$(dirname "$test")")
-    while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         sleep 1
     done
     (
