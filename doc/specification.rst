@@ -750,6 +750,12 @@ typical and fast corners meet the same limits by more. ``make
 clock-report`` checks the die-wide limits, and the shares are judged
 from its report and the partition's own arrivals.
 
+On the fifth pass (runs/channel_route.rst, Section 12, and
+runs/cell_search_route.rst, Section 11) the partition's own tree reaches
+2.376 ns with a spread of 0.333 ns at the slow corner, within its shares
+of 2.45 and 0.45 ns, and ``make clock-report`` gives 4.714 ns of
+insertion and 0.407 ns of skew die-wide, against 5.1 and 0.7 ns.
+
 9. Power
 ========
 

@@ -399,7 +399,24 @@ Two changes followed:
   database and SPEF). At 0 ns, a second layout put two delay cells on
   ``scan_in[2]`` and missed setup by 0.25 ns at global route.
 
-After the fix: to be filled from the fifth pass.
+After the fix, on the fifth pass's final databases (``make spef-channel
+spef-cell_search flat-timing``, commit 9ef7c08), both analyses give the
+following worst setup slack at the slow corner in ``func``:
+
+=========================  ===========  ============================
+Clock                      Flat ns      Partition's own ns
+=========================  ===========  ============================
+clk_div4 (u_channel3)      +0.746       +0.411 (``scan_in[2]``)
+clk_div4 (u_channel0)      +0.764       +0.411
+clk_div2 (u_channel3)      +1.033       +0.741
+clk_core (whole die)       +1.069       +0.885
+=========================  ===========  ============================
+
+The partition's own run now bounds what the flat run sees in every
+copy: its scan ports assume 1.45 ns for the top's share where the top
+takes at most about 1.1 ns, and the difference of 0.3 ns is that margin.
+The worst flat setup of the whole design is +0.658 ns on the top's
+``clk_div2`` (it was +0.008 ns inside ``u_channel3``).
 
 5. Bad Inputs
 =============

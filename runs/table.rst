@@ -52,6 +52,13 @@ cell_search_route, 4th      repair        +0.464    0.0        +0.121 f  n/m    
 cell_search_route, 4th      global route  +0.470    0.0        -0.134 s  0         n/m    3.83 m, 5 extra iterations
 cell_search_route, 4th      extracted     +0.802    0.0        +0.080 f  0         0      after three ECO sessions
 cell_search_route, 4th      sign-off      +0.520    0.0        +0.053 f  0         0      454,529 um2 cells; SIGNOFF PASS
+channel_route, 5th, 5.1 ns  extracted     -0.394    -0.394     n/m       0         0      scan_in[2] budget; stopped
+channel_route, 5th, min 0   global route  -0.248    -0.248     +0.123 s  0         n/m    two delay cells; stopped
+channel_route, 5th          global route  +0.374    0.0        +0.123 s  0         n/m    outline 1,243.68 x 1,865.64 um
+channel_route, 5th          extracted     +0.411    0.0        +0.064 f  0         0      711,580 um2 cells, 51.3%
+channel_route, 5th          sign-off      +0.426    0.0        +0.043 f  0         0      SIGNOFF PASS, 37.43 mW
+cell_search_route, 5th      global route  -0.601    -6.385     -0.069 s  0         n/m    4.56 m, 13 extra iterations
+cell_search_route, 5th      extracted     +0.530    0.0        +0.081 f  0         0      after three ECO sessions
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less
