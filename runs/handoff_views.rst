@@ -10,12 +10,10 @@ Hand-off Views
 ========
 
 ``make handoff`` writes the views of ``cell_search`` and ``channel`` into
-``build/handoff`` from the final databases of both levels. The figures
-below come from the databases of the fourth pass (commit ``fe8310a``),
-``build/channel/final/channel.odb`` (sha256 ``fb723dd9``) and
-``build/cell_search/final/cell_search.odb`` (sha256 ``7921a9f1``), with
-the hand-off scripts on top of commit ``d07d28e``. They will be refreshed
-with the next layout.
+``build/handoff`` from the final databases of both levels. Sections 2
+to 6 give the figures of its first run, on the databases of the fourth
+pass (commit ``fe8310a``), with the hand-off scripts on top of commit
+``d07d28e``; Section 7 gives its run on the fifth pass.
 
 The views are listed in the following table.
 
@@ -259,3 +257,36 @@ use it, because its arrivals are chosen by one variable. The shift
 models were compared against the level's own shift timing, which reads
 the partition through its shift model; sign-off reads the partition's
 func views in both modes.
+
+7. Fifth Pass
+=============
+
+``make handoff`` ran again on the fifth pass's final databases (commit
+d8c5ef3, both levels laid out at 9ef7c08) in 1,009 s at 4 threads, beside
+the top's sign-off run. Every read-back passed::
+
+    check_lef cell_search: PASS, 0 faults
+    check_netlist cell_search: PASS, 0 faults
+    check_lvs_netlist cell_search: PASS, 0 faults
+    check_gds: PASS, 0 faults
+    OpenROAD against OpenSTA, func slow_1p08V_125C: 265 ports, 0 slacks apart
+    compare_ports: PASS
+
+The comparison at the slow corner in ``func`` (``readback/compare.txt``;
+the sign-off column is the top's whole run of the fifth pass), worst
+slack of each class in ns::
+
+    side  class      ports  signoff    level    model min_diff max_diff result
+    setup output        54    1.226    1.363    1.430   +0.021   +0.067 within
+    setup forwarded     34    4.741    4.897    4.649   -0.248   -0.247 within
+    setup input        150    0.377    0.658    0.921   +0.036   +0.264 within
+    setup bounded        3    5.317    5.431    9.846   +0.776   +4.416 listed
+    hold  output        54    0.754    0.721    0.705   -0.043   -0.015 within
+    hold  forwarded     34    0.342    0.301    0.057   -0.245   -0.244 within
+    hold  input        150    0.548    0.522    0.618   -0.003   +0.306 within
+
+The differences keep the pattern of Section 4: inputs read optimistic in
+the model, since its arcs carry no derates, and the forwarded ``rpt_*``
+ports pessimistic. The top's LEF reads back with antenna areas on all
+265 pins (``readback/lef_cell_search.txt``).
+
