@@ -21,8 +21,12 @@ registers are specified in "Interface of cell_search", the behaviour in
 expect at the block's boundary.
 
 Design values are the specification's. Every figure measured on a layout
-names the run that gave it. Both levels passed sign-off on the fourth
-pass, and the views of Section 12 were written from its final databases.
+names the run that gave it. Both levels were laid out again in the
+fifth pass, on the outline of Section 8.1, and the views of Section 12
+were written from its final databases. The partition passed sign-off
+on the fifth pass. The top's power and IR drop (Sections 10.2 and 10.3)
+are still those of the fourth pass, on which both levels passed
+sign-off.
 
 2. Clocks
 =========
@@ -59,30 +63,30 @@ delivers 30.72 Msps.
 Every port budget of Section 7 counts from the clock edge as it reaches
 the block's registers, which follow the edge at the port by the
 insertion delays in the following table. They come from the hand-off run
-of the fourth pass (``make handoff-sdc``), with the block's 5% derates,
+of the fifth pass (``make handoff-sdc``), with the block's 5% derates,
 in ns. The partitions' registers are reached through the partition's
 Liberty model, so their figures are estimates.
 
 =========  ======  ======  =====  ===============  =====================
 Port       Mode    Corner  Mean   Top registers    Partition registers
 =========  ======  ======  =====  ===============  =====================
-clk_core   func    slow    4.41   4.18 to 4.63     4.02 to 4.77
-clk_core   func    typ     2.98   2.83 to 3.13     2.75 to 3.22
-clk_core   func    fast    2.18   2.07 to 2.29     2.00 to 2.38
-clk_adc    func    slow    2.77   2.64 to 2.91     2.58 to 2.80
-clk_adc    func    typ     1.79   1.70 to 1.88     1.66 to 1.83
-clk_adc    func    fast    1.25   1.19 to 1.32     1.15 to 1.29
-pclk       func    slow    0.65   0.62 to 0.70     none
-pclk       func    typ     0.42   0.39 to 0.45     none
-pclk       func    fast    0.29   0.27 to 0.31     none
-clk_core   shift   slow    4.45   4.12 to 4.74     4.02 to 4.77
-clk_core   shift   typ     3.02   2.71 to 3.24     2.67 to 3.22
-clk_core   shift   fast    2.21   1.91 to 2.39     1.90 to 2.38
+clk_core   func    slow    4.55   4.32 to 4.78     4.17 to 4.77
+clk_core   func    typ     3.08   2.92 to 3.23     2.79 to 3.31
+clk_core   func    fast    2.25   2.14 to 2.37     2.02 to 2.50
+clk_adc    func    slow    2.42   2.29 to 2.54     2.32 to 2.50
+clk_adc    func    typ     1.59   1.51 to 1.67     1.50 to 1.64
+clk_adc    func    fast    1.14   1.08 to 1.20     1.05 to 1.17
+pclk       func    slow    0.75   0.70 to 0.79     none
+pclk       func    typ     0.48   0.45 to 0.51     none
+pclk       func    fast    0.33   0.31 to 0.35     none
+clk_core   shift   slow    4.65   4.23 to 4.95     4.17 to 4.82
+clk_core   shift   typ     3.16   2.84 to 3.38     2.79 to 3.31
+clk_core   shift   fast    2.32   2.01 to 2.50     2.02 to 2.50
 =========  ======  ======  =====  ===============  =====================
 
-In the same run ``rpt_clk`` leaves its port 4.19 to 4.63 ns after the
-``clk_core`` edge at the slow corner, 2.82 to 3.12 ns at the typical
-corner and 2.06 to 2.28 ns at the fast corner.
+In the same run ``rpt_clk`` leaves its port 4.47 to 4.94 ns after the
+``clk_core`` edge at the slow corner, 3.01 to 3.33 ns at the typical
+corner and 2.20 to 2.43 ns at the fast corner.
 
 The SoC balances the clock of its own registers on each interface
 against the mean at the corner: its APB registers on ``pclk``, and the
@@ -289,16 +293,15 @@ nothing in shift and take the same budget only to be constrained.
 The die measures 5,135.04 um by 2,732.52 um (14,031,600 um2), with
 partitions of 1,243.68 um by 1,865.64 um, as "LTE Cell Searcher
 (cell_search)", Sections 7.2 and 7.4, derives them. The core lies 4.8 um
-inside the west and east edges. The layout of the fourth pass, on the
-previous partition outline, measures 5,121.60 um by 2,727.48 um in its
-database and its LEF.
+inside the west and east edges. The layout of the fifth pass has these
+dimensions in its database and in its LEF.
 
 8.2 Signal pins
 ---------------
 
 Every signal pin is one Metal2 shape of 0.20 um by 0.72 um on the die
 edge, and the pins lie at least 0.96 um apart. The pins of the layout of
-the fourth pass are given in the following table, counted by edge and
+the fifth pass are given in the following table, counted by edge and
 layer from its database and from its hand-off LEF, which agree. The last
 column gives the span of each group along its edge, measured from the
 west edge.
@@ -306,17 +309,17 @@ west edge.
 ============================  ====  ==================================  =======  =====================
 Ports                         Pins  Edge                                Layer    Span (um)
 ============================  ====  ==================================  =======  =====================
-adc0_*                        25    south, under u_channel0             Metal2   763.6 to 993.2
-adc1_*                        25    south, under u_channel1             Metal2   2,043.3 to 2,272.9
-adc2_*                        25    south, under u_channel2             Metal2   3,323.9 to 3,553.5
-adc3_*                        25    south, under u_channel3             Metal2   4,603.6 to 4,833.2
-clk_adc, rst_adc_n            2     south, at the centre channel        Metal2   2,540.5 to 2,541.7
-APB, pclk, presetn            83    north, west half of the gap         Metal2   1,939.6 to 2,560.9
+adc0_*                        25    south, under u_channel0             Metal2   776.1 to 1,007.6
+adc1_*                        25    south, under u_channel1             Metal2   2,059.6 to 2,291.1
+adc2_*                        25    south, under u_channel2             Metal2   3,343.1 to 3,574.7
+adc3_*                        25    south, under u_channel3             Metal2   4,626.6 to 4,858.2
+clk_adc, rst_adc_n            2     south, at the centre channel        Metal2   2,547.3 to 2,586.8
+APB, pclk, presetn            83    north, west half of the gap         Metal2   1,846.5 to 2,567.6
                                     between the SRAM pairs
-rpt_*                         36    north, among the APB pins           Metal2   1,968.4 to 2,543.6
-test_mode, scan_en, scan_in,  42    north, east half of the gap         Metal2   2,561.7 to 3,412.4
+rpt_*                         36    north, among the APB pins           Metal2   1,893.5 to 2,550.3
+test_mode, scan_en, scan_in,  42    north, east half of the gap         Metal2   2,568.4 to 3,425.9
 scan_out
-clk_core, rst_n               2     north, towards the northeast        Metal2   4,961.7 to 4,962.8
+clk_core, rst_n               2     north, towards the northeast        Metal2   4,975.1 to 4,976.3
                                     corner
 all signal pins               265   102 south, 163 north, none east     Metal2
                                     or west
@@ -352,7 +355,7 @@ and has no obstruction between them. A SoC whose router uses TopMetal2
 therefore places a routing blockage over the block on that layer,
 because the block's timing assumed no signal there. The strips of 4.8 um
 between the core and the west and east edges are not obstructed. On the
-GDS of the fourth pass they hold only well and implant shapes.
+GDS of the fifth pass they hold only well and implant shapes.
 
 10. Power and IR Drop
 =====================
@@ -363,7 +366,7 @@ GDS of the fourth pass they hold only well and implant shapes.
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins
 are the top's TopMetal2 straps, 5 um wide, which run east to west across
 the whole core, with ``VDD`` and ``VSS`` alternating 30 um apart. The
-layout of the fourth pass has 46 straps of each net. The IR analysis
+layout of the fifth pass has 46 straps of each net. The IR analysis
 feeds every strap, so the SoC connects to every one.
 
 10.2 Power at the workload
@@ -388,6 +391,11 @@ whole block                                         175.68
 Leakage is 0.06 mW of the whole. The activity comes from a simulation
 without cell delays, so glitch power is left out. No other corner and no
 other workload was analysed.
+
+The partition's own sign-off run of the fifth pass gives 37.43 mW for
+one partition on the same workload and corner. The top's sign-off run
+of the fifth pass, which gives the top's power, had not finished when
+this table was written, so the table keeps the fourth pass.
 
 10.3 IR drop
 ------------
@@ -451,7 +459,7 @@ Every register is a scan flop on one of 20 chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and every chain shares ``scan_en``.
 Each chain stays within one clock tree, and no chain ends on the first
 stage of a synchronizer. The chains are given in the following table,
-with their lengths on the final netlists of the fourth pass, which
+with their lengths on the final netlists of the fifth pass, which
 ``make sim-scan-shift`` traced and then shifted a pattern through, each
 chain returning it after exactly its traced length. The top's few
 ``clk_div4`` flops are on its ``clk_core`` chain.
@@ -509,8 +517,8 @@ Read-back          readback/, one report for each check             handoff-read
 The SoC integrates ``cell_search`` through its own views. The
 partition's views describe the block inside it for an LVS or a flat
 analysis at the SoC, and the block's own constraints, with its inner
-clocks, are in ``constraints/``. The views of the fourth pass were read
-back without a fault (runs/handoff_views.rst).
+clocks, are in ``constraints/``. The views of the fifth pass were read
+back without a fault (runs/handoff_views.rst, Section 7).
 
 12.2 Timing model and constraints
 ---------------------------------
@@ -522,11 +530,12 @@ covers the model's clock-to-output arcs. Its setup and hold arcs stay
 nominal and can read optimistic by up to 5% of the path inside the block
 and of the capture clock's latency.
 
-The model's clock tree paths stop at the partitions' clock pins. In the
-hand-off run of the fourth pass they carry 2.06 to 2.16 ns for
-``clk_core`` at the slow corner, about 2.3 ns short of the mean in
-Section 2.2, so a clock tree tool that balances the SoC against the model
-balances it to the wrong figure. The SoC takes the insertion delays from
+The model's clock tree paths do not give the insertion delay. In the
+hand-off run of the fifth pass they carry 2.10 to 4.47 ns for
+``clk_core`` at the slow corner, against a mean of 4.55 ns in Section
+2.2, and 1.47 to 1.56 ns at the typical corner, against 3.08 ns. A clock
+tree tool that balances the SoC against the model therefore balances it
+to the wrong figure. The SoC takes the insertion delays from
 Section 2.2 or from ``timing/cell_search_insertion.txt``. In the model
 ``rpt_clk`` is an arc from ``clk_core``.
 
@@ -540,7 +549,7 @@ own.
 
 The reset bounds of Section 7.2 are set with ``set_max_delay
 -ignore_clock_latency``, which no model carries. In the hand-off run of
-the fourth pass the model read these ports 0.30 to 4.28 ns optimistic
+the fifth pass the model read these ports 0.34 to 4.42 ns optimistic
 against the block's own timing, so their timing is taken from the
 block's sign-off and not from the model.
 
