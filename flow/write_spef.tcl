@@ -58,6 +58,10 @@ if {$estimate} {
     estimate_parasitics -placement -spef_file $spef
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # Sign-off takes the kit's nominal capacitance times 1.12 at the slow
+    # corner and 0.88 at the fast one; the SPEF of each corner does the same
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $spef
 }
 

@@ -530,8 +530,11 @@ require_supplies_connected
 report_design_area
 write_db $build_dir/$target.odb
 
-# What is left, on the new routes, once the database is written
+# What is left, on the new routes, once the database is written, at
+# sign-off's capacitance for the corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 electrical_misses
 puts [format "worst hold slack %.3f ns at the %s corner" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
 if {$corner eq "slow"} {
