@@ -412,20 +412,33 @@ edge-report-flat:
 
 # Each level to GDS, the partition's views from its routed database, then
 # both levels' sign-off runs and the own checks; every step runs, and the
-# target fails at the end if any failed. IR drop takes each level's power
-# from its own sign-off run.
+# target fails at the end if any failed. The partition's run goes on while
+# the top is laid out, and the top's run, which reads the partition's
+# report, starts once it has ended; the own checks run beside the top's run.
+# IR drop takes each level's power from its own sign-off run.
+# SIGNOFF_FLAGS="--record --release" gives the release build.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
+
 .PHONY: signoff
 signoff:
 	$(MAKE) channel-final
 	$(MAKE) channel-views
-	$(MAKE) cell_search-final
-	failed=0; \
-	signoff run signoff/channel.toml -j 6 --out build/signoff-channel || failed=1; \
-	signoff run signoff/cell_search.toml -j 6 --out build/signoff-cell_search || failed=1; \
+	failed=0; started=$$(date +%s); \
+	signoff run signoff/channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-channel \
+	    > build/signoff-channel.log 2>&1 & channel_run=$$!; \
+	$(MAKE) cell_search-final || failed=1; \
+	wait $$channel_run || failed=1; \
+	echo "signoff: channel whole run ended after $$(( $$(date +%s) - started )) s: $$(tail -1 build/signoff-channel.log)"; \
+	started=$$(date +%s); \
+	signoff run signoff/cell_search.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-cell_search \
+	    > build/signoff-cell_search.log 2>&1 & top_run=$$!; \
 	for target in channel-check cell_search-check spef-channel spef-cell_search flat-timing clock-report \
 	              edge-report own-sims floorplan-report; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
+	wait $$top_run || failed=1; \
+	echo "signoff: cell_search whole run ended after $$(( $$(date +%s) - started )) s: $$(tail -1 build/signoff-cell_search.log)"; \
 	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \
 	    IR_TOP_POWER=build/signoff-cell_search/power/instances.tsv || failed=1; \
 	exit $$failed
