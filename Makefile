@@ -410,37 +410,55 @@ edge-report-flat:
 # Whole sign-off from a clean checkout
 # ============================================================================
 
+# One level's whole run, its figures written to runs/signoff.csv, and its
+# release run, which compares its figures with that record and fails on
+# any open item; the tool refuses --record and --release in one run
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LEVELS := channel cell_search
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix release-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	@started=$$(date +%s); \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff-$* > build/signoff-$*.log 2>&1; \
+	status=$$?; echo "signoff-$*: $$(( $$(date +%s) - started )) s, $$(tail -1 build/signoff-$*.log)"; exit $$status
+
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
+	@started=$$(date +%s); \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out build/release-$* > build/release-$*.log 2>&1; \
+	status=$$?; echo "release-$*: $$(( $$(date +%s) - started )) s, $$(tail -1 build/release-$*.log)"; exit $$status
+
 # Each level to GDS, the partition's views from its routed database, then
-# both levels' sign-off runs and the own checks; every step runs, and the
+# both levels' whole runs and the own checks; every step runs, and the
 # target fails at the end if any failed. The partition's run goes on while
 # the top is laid out, and the top's run, which reads the partition's
-# report, starts once it has ended; the own checks run beside the top's run.
-# IR drop takes each level's power from its own sign-off run.
-# SIGNOFF_FLAGS="--record --release" gives the release build.
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 7
+# report, starts once it has ended; the own checks run beside the top's
+# run. IR drop takes each level's power from its own whole run. With
+# RELEASE=1 the release runs follow their level's record: the partition's
+# beside the top's whole run, the top's after it.
+RELEASE ?= 0
 
 .PHONY: signoff
 signoff:
 	$(MAKE) channel-final
 	$(MAKE) channel-views
-	failed=0; started=$$(date +%s); \
-	signoff run signoff/channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-channel \
-	    > build/signoff-channel.log 2>&1 & channel_run=$$!; \
+	failed=0; \
+	$(MAKE) --no-print-directory signoff-channel & channel_run=$$!; \
 	$(MAKE) cell_search-final || failed=1; \
 	wait $$channel_run || failed=1; \
-	echo "signoff: channel whole run ended after $$(( $$(date +%s) - started )) s: $$(tail -1 build/signoff-channel.log)"; \
-	started=$$(date +%s); \
-	signoff run signoff/cell_search.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff-cell_search \
-	    > build/signoff-cell_search.log 2>&1 & top_run=$$!; \
+	$(MAKE) --no-print-directory signoff-cell_search & top_run=$$!; \
+	channel_release=""; \
+	if [ "$(RELEASE)" = 1 ]; then $(MAKE) --no-print-directory release-channel & channel_release=$$!; fi; \
 	for target in channel-check cell_search-check spef-channel spef-cell_search flat-timing clock-report \
 	              edge-report own-sims floorplan-report; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
 	wait $$top_run || failed=1; \
-	echo "signoff: cell_search whole run ended after $$(( $$(date +%s) - started )) s: $$(tail -1 build/signoff-cell_search.log)"; \
 	$(MAKE) ir-drop IR_CHANNEL_POWER=build/signoff-channel/power/instances.tsv \
 	    IR_TOP_POWER=build/signoff-cell_search/power/instances.tsv || failed=1; \
+	if [ "$(RELEASE)" = 1 ]; then \
+	    $(MAKE) --no-print-directory release-cell_search || failed=1; \
+	    wait $$channel_release || failed=1; \
+	fi; \
 	exit $$failed
 
 # ============================================================================

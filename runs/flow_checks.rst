@@ -226,4 +226,15 @@ the lines of ``jobs -r``, and a running test's subshell prints five of
 them, so one test already fills four slots. With ``jobs -rp`` a copy of
 the project ran four at a time and passed all 15 tests in 223 s instead
 of 574 s, at a load of 13 to 16. That saves about 6 minutes, leaving
-about 1,230 s outside the mutants group. The script itself is unchanged.
+about 1,230 s outside the mutants group. The script counts with ``jobs
+-rp`` since commit 8238e80.
+
+4.5 The CI Run on Record
+------------------------
+
+The CI run of commit d3bb411, the first with the changes above, passed in
+5,321 s. Its log is not kept (only a failed run's log is), so its step
+times are not known; the local figure of 6,588 s in Section 4.3 was
+measured under a load of about 12 from other layout runs. The 20-minute
+aim is still missed by the mutants groups of both levels, as Section 4.4
+describes, and stays open.
