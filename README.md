@@ -87,21 +87,19 @@ Closed in the fifth pass:
   SoC.
 
 Open:
-- The top's whole run misses setup by 0.011 ns at one endpoint (func,
-  slow corner; `signoff/pending`). The ECO judged setup on the kit's
-  nominal capacitance, where the path had +0.530 ns; sign-off takes the
-  capacitance 1.12 times, and the path runs through four nets of over
-  200 fF behind weak drivers. Commit 28c95f6 writes each corner's SPEF at sign-off's capacitance, so the ECO repairs against it; a scratch build of the top's ECO and final stages with it passed `signoff --only timing` with setup +0.243 ns and hold +0.074 ns. Its whole run is not done.
-- The top's power, IR and levels groups were not judged on the fifth
-  pass: its whole run started before the partition's had written
-  `build/signoff-channel/report.json`, and those groups stopped on its
-  absence. `make ir-drop` needs the top's instance power from that run
-  and was not run either (`signoff/pending`). The fourth pass measured
-  175.68 mW and 1.44 / 1.53 mV.
-- Release 1.0 is not built: it needs `make signoff` and `make handoff`
-  from a clean checkout with an empty build folder, `signoff run
-  --release` at both levels and runs/release_1_0.rst. The fifth pass's
-  figures come from a build folder that held the fourth pass.
+- Release 1.0 is not signed off. Its first build, of commit b8873b9
+  from an empty build folder (runs/release_1_0.rst), laid out both
+  levels and passed every own check (flat timing setup +0.243 ns and
+  hold +0.043 ns, clock report 4.883 / 0.449 ns, scan shift, reset,
+  divider phase, floorplan), and the top's `signoff --only timing`
+  passed with setup +0.243 ns and hold +0.074 ns, which closes the
+  fifth pass's -0.011 ns miss. Both whole runs stopped at once with
+  SIGNOFF ERROR, because the tool refuses `--record` and `--release` in
+  one run, so no whole run, power, IR, levels or `make ir-drop` comes
+  from this build, and `make handoff` failed at its read-back. `make
+  signoff RELEASE=1` now runs the record and the release runs apart;
+  it is the next build. `signoff/pending` is empty, so the next whole
+  runs judge every item afresh.
 - The ECO's repair commands size the nets that they make on wire-load
   models (`EST-0027`). With an estimate mode set, the first
   `insert_buffer` after a `replace_cell` stops with `EST-0104`
