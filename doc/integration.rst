@@ -21,12 +21,12 @@ registers are specified in "Interface of cell_search", the behaviour in
 expect at the block's boundary.
 
 Design values are the specification's. Every figure measured on a layout
-names the run that gave it. Both levels were laid out again in the
-fifth pass, on the outline of Section 8.1, and the views of Section 12
-were written from its final databases. The partition passed sign-off
-on the fifth pass. The top's power and IR drop (Sections 10.2 and 10.3)
-are still those of the fourth pass, on which both levels passed
-sign-off.
+names the run that gave it. The figures are those of release 1.0, built
+from commit 83b1911 with an empty build folder (``make signoff
+RELEASE=1``; record runs/release_1_0.rst), on the outline of Section
+8.1, and the views of Section 12 were written from its final databases.
+Where a figure comes from the fifth pass, whose extracted figures the
+release build repeats to the last digit, it says so.
 
 2. Clocks
 =========
@@ -63,30 +63,30 @@ delivers 30.72 Msps.
 Every port budget of Section 7 counts from the clock edge as it reaches
 the block's registers, which follow the edge at the port by the
 insertion delays in the following table. They come from the hand-off run
-of the fifth pass (``make handoff-sdc``), with the block's 5% derates,
+on the release 1.0 build (``make handoff-sdc``), with the block's 5% derates,
 in ns. The partitions' registers are reached through the partition's
 Liberty model, so their figures are estimates.
 
 =========  ======  ======  =====  ===============  =====================
 Port       Mode    Corner  Mean   Top registers    Partition registers
 =========  ======  ======  =====  ===============  =====================
-clk_core   func    slow    4.55   4.32 to 4.78     4.17 to 4.77
-clk_core   func    typ     3.08   2.92 to 3.23     2.79 to 3.31
-clk_core   func    fast    2.25   2.14 to 2.37     2.02 to 2.50
-clk_adc    func    slow    2.42   2.29 to 2.54     2.32 to 2.50
+clk_core   func    slow    4.69   4.45 to 4.92     4.29 to 4.93
+clk_core   func    typ     3.08   2.93 to 3.24     2.79 to 3.31
+clk_core   func    fast    2.18   2.07 to 2.29     1.95 to 2.38
+clk_adc    func    slow    2.46   2.33 to 2.58     2.35 to 2.54
 clk_adc    func    typ     1.59   1.51 to 1.67     1.50 to 1.64
-clk_adc    func    fast    1.14   1.08 to 1.20     1.05 to 1.17
-pclk       func    slow    0.75   0.70 to 0.79     none
+clk_adc    func    fast    1.12   1.06 to 1.18     1.04 to 1.14
+pclk       func    slow    0.76   0.72 to 0.81     none
 pclk       func    typ     0.48   0.45 to 0.51     none
-pclk       func    fast    0.33   0.31 to 0.35     none
-clk_core   shift   slow    4.65   4.23 to 4.95     4.17 to 4.82
+pclk       func    fast    0.32   0.30 to 0.34     none
+clk_core   shift   slow    4.81   4.38 to 5.13     4.29 to 4.93
 clk_core   shift   typ     3.16   2.84 to 3.38     2.79 to 3.31
-clk_core   shift   fast    2.32   2.01 to 2.50     2.02 to 2.50
+clk_core   shift   fast    2.23   1.96 to 2.40     1.95 to 2.38
 =========  ======  ======  =====  ===============  =====================
 
-In the same run ``rpt_clk`` leaves its port 4.47 to 4.94 ns after the
-``clk_core`` edge at the slow corner, 3.01 to 3.33 ns at the typical
-corner and 2.20 to 2.43 ns at the fast corner.
+In the same run ``rpt_clk`` leaves its port 4.59 to 5.08 ns after the
+``clk_core`` edge at the slow corner, 3.02 to 3.33 ns at the typical
+corner and 2.13 to 2.36 ns at the fast corner.
 
 The SoC balances the clock of its own registers on each interface
 against the mean at the corner: its APB registers on ``pclk``, and the
@@ -531,9 +531,10 @@ nominal and can read optimistic by up to 5% of the path inside the block
 and of the capture clock's latency.
 
 The model's clock tree paths do not give the insertion delay. In the
-hand-off run of the fifth pass they carry 2.10 to 4.47 ns for
-``clk_core`` at the slow corner, against a mean of 4.55 ns in Section
-2.2, and 1.47 to 1.56 ns at the typical corner, against 3.08 ns. A clock
+hand-off run of the release 1.0 build they carry 2.18 to 4.62 ns for
+``clk_core`` at the slow corner, against a mean of 4.69 ns in Section
+2.2, and 1.47 to 1.56 ns at the typical corner, against 3.08 ns. Which
+arc of the slow model carries the 4.62 ns was not traced. A clock
 tree tool that balances the SoC against the model therefore balances it
 to the wrong figure. The SoC takes the insertion delays from
 Section 2.2 or from ``timing/cell_search_insertion.txt``. In the model

@@ -1,20 +1,115 @@
 .. ============================================================================
-.. release_1_0.rst - the release build of commit b8873b9, first attempt
+.. release_1_0.rst - the release build of release 1.0
 .. ============================================================================
 
-=================================
-Release 1.0: First Build Attempt
-=================================
+===========
+Release 1.0
+===========
 
-Release 1.0 is not signed off. This record gives the build of commit
-b8873b9 from a clean checkout with an empty build folder, started at
-09:16:47 UTC with ``make signoff SIGNOFF_FLAGS="--record --release"``
+1. Build
+========
+
+Release 1.0 was built from commit 83b1911 in a clean checkout with an
+empty build folder, started at 18:42:08 UTC on 2026-12-22 with::
+
+    make signoff RELEASE=1 SIGNOFF_JOBS=7
+
+and ``THREADS`` at 8. The top's synthesis was started by hand beside
+the partition's layout (``make synth-cell_search``, 19:11 to 19:12); its
+output depends on its inputs' content alone, and ``make signoff`` then
+found it current. ``make pictures`` and the view-writing steps of
+``make handoff`` ran beside the partition's whole run once both levels
+had their final databases, and ``make handoff-readback`` after the
+top's whole run, whose timing report it reads.
+
+The commits after 83b1911 change only records, documents, the layout
+picture and ``runs/signoff.csv``, which the whole runs with ``--record``
+write and the release runs compare with.
+
+2. Verdicts
+===========
+
+The last line of each whole run::
+
+@VERDICTS@
+
+3. Step Times
+=============
+
+=================================  ========  ========
+Step                               Ended     Minutes
+=================================  ========  ========
+partition synthesis                18:42:54  1
+partition to placement             18:46:01  3
+partition tree                     18:48:20  2
+partition repair, global route     18:55:36  7
+partition detailed route, fill     19:29:50  34
+partition final, GDS               19:30:50  1
+partition views, three corners     19:34:41  4
+top floorplan to placement         19:39:04  4
+top tree, repair, global route     19:57:27  18
+top detailed route, fill           20:26:36  29
+top ECO (three sessions)           21:01:35  35
+top final, GDS, picture            21:13:43  12
+partition whole run (record)       21:31     116 (6,967 s)
+own checks (floorplan checks,      @OWN_END@
+SPEF, flat timing, clock, edge,
+simulations, floorplan report)
+top whole run (record)             @TOP_END@
+partition release run              @CHREL_END@
+IR drop                            @IR_END@
+top release run                    @TOPREL_END@
+=================================  ========  ========
+
+The partition's final figures are those of the first build and of the
+fifth pass to the last digit (extracted slow setup +0.885 / +0.741 /
++0.411 ns, fast hold +0.064 ns, tree 2.376 / 0.333 ns), and so are the
+top's before its ECO (setup +0.642 ns on ``clk_div2``, hold +0.047 ns
+at the fast corner) and every own check's figure below.
+
+4. Figures of This Build
+========================
+
+===========================================  ======================================
+Check                                        Result
+===========================================  ======================================
+partition whole run                          SIGNOFF PASS, 29 groups: setup +0.426 ns,
+                                             hold +0.043 ns, 37.43 mW, die 2,320,259 um2
+top whole run                                @TOP_FIG@
+top power, own cells and SRAMs               22.91 mW (instance table of the whole run)
+flat timing, func slow / typ / fast          PASS: setup +0.243 / +1.752 / +2.330 ns,
+                                             hold +0.180 / +0.104 / +0.043 ns
+flat timing, shift slow / typ / fast         PASS: setup +7.467 / +13.561 / +17.034 ns,
+                                             hold +0.129 / +0.104 / +0.043 ns
+clock report, func slow                      PASS: 4.883 ns insertion, 0.449 ns skew, 22,053 sinks
+clock report, func typ / fast                3.245 / 0.368 ns, 2.325 / 0.312 ns (reported)
+edge report                                  PASS: channel 20, top 18 relations, 0 exceptions
+floorplan report                             PASS: 51.3%, channels 39.84 um
+floorplan checks, both levels                PASS
+scan shift                                   PASS: 24,053 flops on 20 chains, 3,263 edges
+reset known                                  PASS: 8 outputs known after every reset
+divider phase                                PASS: RTL and final netlists, 5 gate sets, 470 edges
+mutant proofs                                PASS: 3 proofs, 3 spoiled variants fail
+IR drop                                      @IR_FIG@
+``make handoff``                             @HANDOFF_FIG@
+===========================================  ======================================
+
+5. Not Run
+==========
+
+@NOT_RUN@
+
+6. First Build Attempt
+======================
+
+The first build was of commit b8873b9 from a clean checkout with an
+empty build folder, started at 09:16:47 UTC on 2026-12-22 with ``make signoff SIGNOFF_FLAGS="--record --release"``
 and ``THREADS`` at 8. The top's synthesis was started by hand beside it
 (``make synth-cell_search``); its output depends on its inputs' content
 alone.
 
-1. Verdict
-==========
+6.1 Verdict
+-----------
 
 Both whole runs stopped at once with::
 
@@ -24,11 +119,11 @@ The tool does not accept ``--record`` and ``--release`` in one run. No
 whole run was therefore made in this build. The Makefile now has
 ``signoff-LEVEL`` (a whole run with ``--record``) and ``release-LEVEL``
 (``--release``, against that record), and ``make signoff RELEASE=1``
-runs both in order. That is the next build; its layout stages are
-already in the build folder and need not be redone.
+runs both in order. Its build folder was lost with its machine, so
+release 1.0 was built again from an empty one (Sections 1 to 5).
 
-2. Step Times
-=============
+6.2 Step Times
+--------------
 
 =================================  ========  ========
 Step                               Ended     Minutes
@@ -55,8 +150,8 @@ to the last digit (``channel_slow_setup.txt``, ``channel_slow.lib``).
 The top's fill database is byte-identical to the fifth pass's; its ECO
 is the first one built at sign-off's capacitance (commit 28c95f6).
 
-3. Figures of This Build
-========================
+6.3 Figures of That Build
+-------------------------
 
 ===========================================  ======================================
 Check                                        Result
@@ -81,8 +176,8 @@ IR drop                                      FAIL: no power table (no whole run)
                                              top's whole-run report; not looked into further
 ===========================================  ======================================
 
-4. Not Run
-==========
+6.4 Not Run
+-----------
 
 - The whole runs of both levels with ``--record`` and with ``--release``.
 - ``make ir-drop`` (it needs both whole runs' instance power).

@@ -16,43 +16,43 @@ registers are in `doc/interface.rst`, and the integration notes in
 
 ## Targets and measured results
 
-The table gives each target against the figure of the fifth pass and the
-run that gave it. Both levels were laid out in one build folder at commit
-9ef7c08: the partition from its synthesis on (`make channel-final
-channel-views THREADS=8`), the top from its floorplan on (`make
-cell_search-final THREADS=8`; its synthesized netlist, whose inputs had
-not changed, was kept). The build folder was not empty, so this is not
-yet the release build (see Open). Records: runs/channel_route.rst
-Section 12, runs/cell_search_route.rst Section 11, runs/flat_timing.rst
-Section 4.
+The table gives each target against the figure of the release 1.0 build
+and the run that gave it. That build is commit 83b1911, built from a
+clean checkout with an empty build folder by `make signoff RELEASE=1
+SIGNOFF_JOBS=7` with `THREADS` at 8; the commits after it change only
+the records, the documents and the run figures in `runs/signoff.csv`.
+The record of the build, with each step's time and verdict, is
+runs/release_1_0.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.426 ns, hold +0.043 ns, 37.43 mW) | `signoff run signoff/channel.toml --record` (`make signoff-channel`) |
+| `channel` release run | PASS | @CH_REL@ | `signoff run signoff/channel.toml --release` (`make release-channel`) |
 | `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +0.885 / +0.741 / +0.411 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
-| `channel` hold, slow / typical / fast | >= 0 | +0.130 / +0.104 / +0.064 ns | `make channel-route-timing` |
-| `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.426 ns, hold +0.043 ns, 37.43 mW, die-area goal) | `signoff run signoff/channel.toml --record` |
+| `channel` hold, fast corner | >= 0 | +0.064 ns | `make channel-route-timing` |
 | `channel` utilization, routed | 52% | 51.3% (711,580 um2 of cells), PASS | `make floorplan-report` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2 | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.376 / 0.333 ns, PASS | `make channel-route-timing` |
-| `cell_search` setup / hold, extracted (flow's nominal capacitance) | >= 0 | +0.530 ns (clk_div2, slow) / +0.081 ns (fast) | `make cell_search-route-timing` |
-| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup -0.011 ns (func, slow, 1 of 7,295 endpoints), FAIL, open (`signoff/pending`); hold +0.040 ns; PASS elsewhere | whole run, slack group |
+| `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups, in 5,892 s | `signoff run signoff/cell_search.toml --record` (`make signoff-cell_search`) |
+| `cell_search` release run | PASS | @TOP_REL@ | `signoff run signoff/cell_search.toml --release` (`make release-cell_search`) |
+| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.243 ns, hold +0.074 ns over 21,292 endpoints, PASS | whole run, slack group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
-| `cell_search` global route overflow / router markers | 0 / 0 | 0 after 13 extra iterations at 4.56 m / 0 (3.89 m routed) | runs/cell_search_route.rst, Section 11.2 |
-| `cell_search` whole run | PASS | SIGNOFF FAIL: 26 groups pass (DRC, LVS, gate simulation 24 of 24, mutants, coverage, electrical, goals among them); slack fails as above, and power, IR and levels stopped because the run started before the partition's run had written its report (`signoff/pending`) | `signoff run signoff/cell_search.toml --record` |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
-| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.714 ns / 0.407 ns over 22,053 sinks, PASS | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0 | PASS in all six runs: setup +0.658 ns (func, slow, top's clk_div2), hold +0.064 ns (fast, both modes); the partition's own run bounds the flat one in every copy | `make flat-timing` |
-| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
+| Power at the workload, typical corner | none | 172.65 mW: four partitions at 37.43 mW each and the top's own cells and SRAMs at 22.91 mW | power groups of both whole runs |
+| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 1.55 mV, VSS 1.97 mV (the partition's worst node 1.42 / 1.81 mV plus the top at the partitions' pins 0.13 / 0.16 mV), PASS | `make ir-drop` with both whole runs' instance power |
+| Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.883 ns / 0.449 ns over 22,053 sinks, PASS | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0 | PASS in all six runs: setup +0.243 ns (func, slow), hold +0.043 ns (fast, both modes) | `make flat-timing` |
+| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final` |
 | Channels between partitions | 40 um | 39.84 um, PASS | `make floorplan-report` |
-| Static IR drop, both levels together | 3% (36 mV) per rail | not measured on the fifth pass (no top power, see the whole run); 1.44 / 1.53 mV on the fourth pass | `make ir-drop` with both whole runs' instance power |
-| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, PASS | `make sim-scan-shift` |
-| Outputs known after each reset (Icarus) | no X or Z | PASS | `make sim-reset-known` |
-| Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists (5 gate sets) | `make sim-divider-phase` |
-| Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants, 9 s | `make prove-mutants` |
+| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, 3,263 shift edges, PASS | `make sim-scan-shift` |
+| Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
+| Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists (5 gate sets, 470 edges) | `make sim-divider-phase` |
+| Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants, 11 s | `make prove-mutants` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
 | Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | PASS at both levels; the top's survivors are 7, 23 and 24 with their reasons, 28 and 95, which `make prove-mutants` proves unobservable at the ports, and 92, which shows only at the CIC's own port and which a unit run of the decimators kills | whole runs |
-| Bench run time, all runs | 40 s | 222 s of CPU in the top's whole run, 143 s in the partition's, open | bench group |
-| CI run time | 20 minutes | 6,588 s, of which the mutants groups take about 5,000 s, open | runs/flow_checks.rst, Section 4 |
+| Hand-off views written and read back | every view | @HANDOFF@ | `make handoff` |
+| Bench run time, all runs | 40 s | 250 s of CPU in the top's whole run and 125 s in the partition's, open | bench group |
+| CI run time | 20 minutes | 5,441 s for commit 83b1911, of which the mutants groups take about 5,000 s, open | runs/flow_checks.rst, Section 4 |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
 
 ## Status
@@ -60,10 +60,14 @@ Section 4.
 The RTL is frozen at commit 7d32f02; after the freeze an RTL change needs
 a reason from a report, a review finding or a failing test.
 
-Closed in the fifth pass:
+Closed:
+- Release 1.0 (see the table and runs/release_1_0.rst): @REL_STATUS@
 - Both levels are laid out on the outline derived at 52%
   (specification, Sections 7.2 to 7.4). The partition's utilization is
   51.3% and `make floorplan-report` passes.
+- The fifth pass's setup miss at the top (-0.011 ns at one endpoint)
+  is closed by the ECO at sign-off's capacitance (commit 28c95f6); the
+  release build's whole run gives setup +0.243 ns and hold +0.074 ns.
 - Flat timing and the partition's own run agreed to within 1 ns no
   longer on the scan ports of chains 0 to 2: their budget at the
   partition did not count the top's buffers and wire. The partition's
@@ -74,41 +78,28 @@ Closed in the fifth pass:
   meets them and the die-wide checks pass.
 - The partition's LEF carries antenna areas on every pin
   (`flow/antenna_lef.tcl`), so the top's antenna checks count the nets
-  into the partitions; global route at the top found 160 such nets and
-  placed 23 diodes.
+  into the partitions.
 - Mutants 28, 92 and 95: k-induction proofs show that no port of the top
-  observes 28 or 95, and that 92 shows only at the CIC's own port; a new
+  observes 28 or 95, and that 92 shows only at the CIC's own port; a
   unit run of the decimators kills 92 (runs/mutants_top.rst, Section 5).
 - The ECO and `remove_cloned_muxes` share one `move_loads`.
 - CI runs the top's early sign-off on its synthesized netlist
   (runs/flow_checks.rst, Section 4).
 - `make handoff` writes and reads back the hand-off views, `make pictures`
-  the layout pictures, and doc/integration.rst is a datasheet for the
+  the layout pictures, and doc/integration.rst is the datasheet for the
   SoC.
 
 Open:
-- Release 1.0 is not signed off. Its first build, of commit b8873b9
-  from an empty build folder (runs/release_1_0.rst), laid out both
-  levels and passed every own check (flat timing setup +0.243 ns and
-  hold +0.043 ns, clock report 4.883 / 0.449 ns, scan shift, reset,
-  divider phase, floorplan), and the top's `signoff --only timing`
-  passed with setup +0.243 ns and hold +0.074 ns, which closes the
-  fifth pass's -0.011 ns miss. Both whole runs stopped at once with
-  SIGNOFF ERROR, because the tool refuses `--record` and `--release` in
-  one run, so no whole run, power, IR, levels or `make ir-drop` comes
-  from this build, and `make handoff` failed at its read-back. `make
-  signoff RELEASE=1` now runs the record and the release runs apart;
-  it is the next build. `signoff/pending` is empty, so the next whole
-  runs judge every item afresh.
+- CI takes 5,441 s (commit 83b1911) against the 20-minute aim; the
+  mutants groups of both levels take about 5,000 s of it
+  (runs/flow_checks.rst, Section 4.4). The bench's runs take
+  250 s of CPU in the top's whole run and 125 s in the partition's against the 40 s goal.
 - The ECO's repair commands size the nets that they make on wire-load
   models (`EST-0027`). With an estimate mode set, the first
   `insert_buffer` after a `replace_cell` stops with `EST-0104`
   (runs/cell_search_route.rst, Section 11.3), so the ECO keeps the
   extraction alone and judges its result on its own extraction after
   the reroute.
-- CI takes 6,588 s against the 20-minute aim; the mutants groups of both
-  levels take about 5,000 s of it (runs/flow_checks.rst, Section 4.4).
-  The bench's runs take 222 s of CPU against the 40 s goal.
 - The timing views from `write_timing_model` carry no derates, and the
   top's sign-off times a partition's `clk_div2` and `clk_div4` flops
   from its `clk_core` pin with `clk_core`'s uncertainty; flat timing
@@ -125,6 +116,10 @@ Open:
   a partition starts at 1 and its reset port at 0, a zero-delay,
   two-state simulation never resets that domain, since its clock is
   gated off during reset.
+- Repeated code: `duplicates` lists 337 pairs of places that share runs
+  of six or more lines (249 by shape alone). The largest are the
+  instance port lists that the RTL, the unit benches and the formal
+  mutant harnesses in `tests/formal/mutants/` repeat; none was reduced.
 
 ## Running
 
