@@ -293,18 +293,18 @@ nothing in shift and take the same budget only to be constrained.
 The die measures 5,135.04 um by 2,732.52 um (14,031,600 um2), with
 partitions of 1,243.68 um by 1,865.64 um, as "LTE Cell Searcher
 (cell_search)", Sections 7.2 and 7.4, derives them. The core lies 4.8 um
-inside the west and east edges. The layout of the fifth pass has these
-dimensions in its database and in its LEF.
+inside the west and east edges. The release 1.0 layout has these
+dimensions in its hand-off LEF, as ``make handoff-readback`` reads it.
 
 8.2 Signal pins
 ---------------
 
 Every signal pin is one Metal2 shape of 0.20 um by 0.72 um on the die
-edge, and the pins lie at least 0.96 um apart. The pins of the layout of
-the fifth pass are given in the following table, counted by edge and
-layer from its database and from its hand-off LEF, which agree. The last
-column gives the span of each group along its edge, measured from the
-west edge.
+edge, and the pins lie at least 0.96 um apart. The pins of the release
+1.0 layout are given in the following table, counted by edge and layer
+from its hand-off LEF; the fifth pass's database and LEF gave the same
+table. The last column gives the span of each group along its edge,
+measured from the west edge.
 
 ============================  ====  ==================================  =======  =====================
 Ports                         Pins  Edge                                Layer    Span (um)
@@ -366,36 +366,30 @@ GDS of the fifth pass they hold only well and implant shapes.
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins
 are the top's TopMetal2 straps, 5 um wide, which run east to west across
 the whole core, with ``VDD`` and ``VSS`` alternating 30 um apart. The
-layout of the fifth pass has 46 straps of each net. The IR analysis
+release 1.0 layout has 46 straps of each net in its hand-off LEF. The IR analysis
 feeds every strap, so the SoC connects to every one.
 
 10.2 Power at the workload
 --------------------------
 
 The power of the testbench's workload run, a sustained search over two
-half frames, is given in the following table. It comes from the sign-off
-runs of the fourth pass at the typical corner (1.2 V, 25 C), with the
-activity of the run on each level's final netlist over 25.5 ms. At the
-top, each partition takes the figure of the partition's own run.
+half frames, is given in the following table. It comes from the whole
+sign-off runs of the release 1.0 build at the typical corner (1.2 V,
+25 C), with the activity of the run on each level's final netlist. At
+the top, each partition takes the figure of the partition's own run.
 
 ==================================================  ========
 Part                                                Power mW
 ==================================================  ========
-four partitions, 38.44 mW each                      153.74
-top's standard cells, of which 12.47 mW in the      21.92
-clock network
+four partitions, 37.43 mW each                      149.73
+top's standard cells                                22.90
 top's four SRAMs                                    0.01
-whole block                                         175.68
+whole block                                         172.65
 ==================================================  ========
 
 Leakage is 0.06 mW of the whole. The activity comes from a simulation
 without cell delays, so glitch power is left out. No other corner and no
 other workload was analysed.
-
-The partition's own sign-off run of the fifth pass gives 37.43 mW for
-one partition on the same workload and corner. The top's sign-off run
-of the fifth pass, which gives the top's power, had not finished when
-this table was written, so the table keeps the fourth pass.
 
 10.3 IR drop
 ------------
@@ -407,20 +401,21 @@ the top. The SoC's grid up to the pins adds its own drop to the block's
 in the same way, and the block's 3% leaves it no share, so the SoC
 budgets its grid from its own limit less the block's 36 mV.
 
-The following table gives the drops of ``make ir-drop`` on the fourth
-pass, with the power of Section 10.2 at the typical corner and 1.2 V.
+The following table gives the drops of ``make ir-drop`` on the release
+1.0 build, with the power of Section 10.2 at the typical corner and
+1.2 V.
 
 =================================================  ======  ======  ======
 Figure                                             Share   VDD mV  VSS mV
 =================================================  ======  ======  ======
-partition, worst node                              18 mV   1.29    1.36
-top, at the partitions' supply pins                18 mV   0.15    0.17
-both levels                                        36 mV   1.44    1.53
-top's worst node plus the partition's worst node           2.46    2.77
+partition, worst node                              18 mV   1.42    1.81
+top, at the partitions' supply pins                18 mV   0.13    0.16
+both levels                                        36 mV   1.55    1.97
+top's worst node plus the partition's worst node           4.15    3.82
 =================================================  ======  ======  ======
 
 On these figures a SoC that holds the block's cells to 3% of the supply,
-counted from its own supply, would have 34.56 mV on ``VDD`` and 34.47 mV
+counted from its own supply, would have 34.45 mV on ``VDD`` and 34.03 mV
 on ``VSS`` left for its grid. A later layout may use the block's shares
 in full, so only the specification's 36 mV can be relied on. Both
 analyses take the supply pins as ideal, and the drop along a partition's
@@ -459,7 +454,7 @@ Every register is a scan flop on one of 20 chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and every chain shares ``scan_en``.
 Each chain stays within one clock tree, and no chain ends on the first
 stage of a synchronizer. The chains are given in the following table,
-with their lengths on the final netlists of the fifth pass, which
+with their lengths on the final netlists of the release 1.0 build, which
 ``make sim-scan-shift`` traced and then shifted a pattern through, each
 chain returning it after exactly its traced length. The top's few
 ``clk_div4`` flops are on its ``clk_core`` chain.
@@ -517,8 +512,8 @@ Read-back          readback/, one report for each check             handoff-read
 The SoC integrates ``cell_search`` through its own views. The
 partition's views describe the block inside it for an LVS or a flat
 analysis at the SoC, and the block's own constraints, with its inner
-clocks, are in ``constraints/``. The views of the fifth pass were read
-back without a fault (runs/handoff_views.rst, Section 7).
+clocks, are in ``constraints/``. The views of the release 1.0 build were
+read back without a fault (runs/handoff_views.rst, Section 8).
 
 12.2 Timing model and constraints
 ---------------------------------
@@ -550,7 +545,7 @@ own.
 
 The reset bounds of Section 7.2 are set with ``set_max_delay
 -ignore_clock_latency``, which no model carries. In the hand-off run of
-the fifth pass the model read these ports 0.34 to 4.42 ns optimistic
+the release 1.0 build the model read these ports 0.34 to 4.53 ns optimistic
 against the block's own timing, so their timing is taken from the
 block's sign-off and not from the model.
 

@@ -13,7 +13,8 @@ Hand-off Views
 ``build/handoff`` from the final databases of both levels. Sections 2
 to 6 give the figures of its first run, on the databases of the fourth
 pass (commit ``fe8310a``), with the hand-off scripts on top of commit
-``d07d28e``; Section 7 gives its run on the fifth pass.
+``d07d28e``; Section 7 gives its run on the fifth pass, and Section 8
+its run on the release 1.0 build.
 
 The views are listed in the following table.
 
@@ -290,3 +291,47 @@ the model, since its arcs carry no derates, and the forwarded ``rpt_*``
 ports pessimistic. The top's LEF reads back with antenna areas on all
 265 pins (``readback/lef_cell_search.txt``).
 
+
+8. Release 1.0
+==============
+
+``make handoff`` ran on the release 1.0 build (commit 83b1911, see
+runs/release_1_0.rst) in two parts: the view-writing steps
+(``handoff-physical`` to ``handoff-sdc``) with ``make pictures`` from
+21:15 to 21:27 beside the partition's whole run, and
+``handoff-readback`` at 23:11, after the top's whole run had written the
+timing report that it reads. Every read-back passed::
+
+    check_lef channel: PASS, 0 faults
+    check_netlist channel: PASS, 0 faults
+    check_lvs_netlist channel: PASS, 0 faults
+    check_lef cell_search: PASS, 0 faults
+    check_netlist cell_search: PASS, 0 faults
+    check_lvs_netlist cell_search: PASS, 0 faults
+    check_gds: PASS, 0 faults
+    OpenROAD against OpenSTA, func slow_1p08V_125C: 265 ports, 0 slacks apart
+    compare_ports: PASS
+
+The top's LEF reads back at 5,135.04 x 2,732.52 um with 265 signal pins
+(102 south, 163 north), obstructions on Metal1 to TopMetal1 and antenna
+areas on all 265 pins (``readback/lef_cell_search.txt``).
+
+The comparison at the slow corner in ``func`` (``readback/compare.txt``;
+the sign-off column is the top's whole run of this build), worst slack
+of each class in ns::
+
+    side  class      ports  signoff    level    model min_diff max_diff result
+    setup output        54    1.225    1.167    1.239   +0.021   +0.072 within
+    setup forwarded     34    4.741    4.741    4.484   -0.257   -0.256 within
+    setup input        150    0.360    0.360    0.636   +0.032   +0.276 within
+    setup bounded        3    5.276    5.276    9.809   +0.791   +4.534 listed
+    hold  output        54    0.703    0.703    0.686   -0.045   -0.016 within
+    hold  forwarded     34    0.342    0.342    0.088   -0.255   -0.254 within
+    hold  input        150    0.547    0.547    0.646   -0.005   +0.317 within
+
+The level's own figures now equal sign-off's at the slow corner on every
+class except the outputs' setup (1.167 against 1.225 ns), where in the
+fifth pass they lay up to 0.28 ns apart: the hand-off SPEF is written at
+sign-off's capacitance since commit 28c95f6. The output difference was
+not traced. The bounded ports read 0.34 to 4.53 ns optimistic in the
+model over the three corners.

@@ -52,12 +52,12 @@ top detailed route, fill           20:26:36  29
 top ECO (three sessions)           21:01:35  35
 top final, GDS, picture            21:13:43  12
 partition whole run (record)       21:31     116 (6,967 s)
-own checks (floorplan checks,      @OWN_END@
+own checks (floorplan checks,      22:34:46  64
 SPEF, flat timing, clock, edge,
 simulations, floorplan report)
-top whole run (record)             @TOP_END@
-partition release run              @CHREL_END@
-IR drop                            @IR_END@
+top whole run (record)             23:08:52  98 (5,892 s)
+partition release run              23:17:04  106 (6,382 s)
+IR drop                            23:13:39  5
 top release run                    @TOPREL_END@
 =================================  ========  ========
 
@@ -75,7 +75,10 @@ Check                                        Result
 ===========================================  ======================================
 partition whole run                          SIGNOFF PASS, 29 groups: setup +0.426 ns,
                                              hold +0.043 ns, 37.43 mW, die 2,320,259 um2
-top whole run                                @TOP_FIG@
+top whole run                                SIGNOFF PASS, 30 groups: setup +0.243 ns,
+                                             hold +0.074 ns over 21,292 endpoints,
+                                             172.65 mW, cells 462,414 um2, die
+                                             14,031,600 um2, wire 3.89 m
 top power, own cells and SRAMs               22.91 mW (instance table of the whole run)
 flat timing, func slow / typ / fast          PASS: setup +0.243 / +1.752 / +2.330 ns,
                                              hold +0.180 / +0.104 / +0.043 ns
@@ -84,22 +87,65 @@ flat timing, shift slow / typ / fast         PASS: setup +7.467 / +13.561 / +17.
 clock report, func slow                      PASS: 4.883 ns insertion, 0.449 ns skew, 22,053 sinks
 clock report, func typ / fast                3.245 / 0.368 ns, 2.325 / 0.312 ns (reported)
 edge report                                  PASS: channel 20, top 18 relations, 0 exceptions
+edge report, flat (by hand, 23:22)           PASS: 154 relations, 0 exceptions between registers
 floorplan report                             PASS: 51.3%, channels 39.84 um
 floorplan checks, both levels                PASS
 scan shift                                   PASS: 24,053 flops on 20 chains, 3,263 edges
 reset known                                  PASS: 8 outputs known after every reset
 divider phase                                PASS: RTL and final netlists, 5 gate sets, 470 edges
 mutant proofs                                PASS: 3 proofs, 3 spoiled variants fail
-IR drop                                      @IR_FIG@
-``make handoff``                             @HANDOFF_FIG@
+IR drop                                      PASS: VDD 1.55 mV, VSS 1.97 mV (partition
+                                             1.42 / 1.81 mV, top at the partitions'
+                                             pins 0.13 / 0.16 mV); limit 36 mV
+``make handoff``                             PASS: every view written, every read-back
+                                             PASS (runs/handoff_views.rst, Section 8)
 ===========================================  ======================================
 
-5. Not Run
+5. Closure Items on This Build
+==============================
+
+Each item of the closure, with the figure before it (the fourth pass,
+or the fifth where the item began there) and its figure on this build.
+
+========================  ===================================  ===================================
+Item                      Before                               Release 1.0 build
+========================  ===================================  ===================================
+outline at 52%            partition 52.2%, floorplan report    51.3%, channels 39.84 um, floorplan
+                          FAIL                                 report PASS; both die goals PASS
+flat timing margin        +0.008 ns flat against +1.042 ns in  +0.243 ns flat (func, slow); the
+                          the partition's own run              partition's own run bounds the flat
+                                                               one (runs/flat_timing.rst, 4)
+partition clock budget    2.367 / 0.422 ns against 2.0 / 0.3   2.376 / 0.333 ns against the derived
+                                                               2.45 / 0.45; die-wide 4.883 / 0.449
+                                                               ns against 5.1 / 0.7, PASS
+antenna data at the       no antenna data in the partition's   gate and diffusion areas on every
+boundary                  LEF                                  pin; antenna groups PASS at both
+                                                               levels; no partial metal areas
+surviving mutants         28, 92 and 95 survived               mutants groups PASS at both levels;
+                                                               3 proofs PASS, a unit run kills 92
+ECO parasitics            wire-load sizing (EST-0027)          unchanged, listed: EST-0104 stops an
+                                                               estimate mode after replace_cell
+top setup                 -0.011 ns (fifth pass, whole run)    +0.243 ns, whole run PASS
+CI time                   6,037 s                              5,441 s (CI of 83b1911); 20 min not
+                                                               met, held by the mutants groups
+========================  ===================================  ===================================
+
+6. Not Run
 ==========
 
-@NOT_RUN@
+- No DRC or LVS of the merged GDS as a whole. Each level's whole run
+  checks its own layout, the top with the partitions and SRAMs as
+  black boxes and without the kit's extra DRC rules, which the
+  partition's run checks on its own layout.
+- No fault is listed in either configuration (``faults`` N/A).
+- ``make signoff`` does not run ``make edge-report-flat``; it was run
+  by hand on this build (Section 4).
+- CI on the commits after 83b1911: CI passed on 83b1911 in 5,441 s; the
+  commits after it change documents, records, the layout picture and
+  the top's rows of ``runs/signoff.csv``, and CI was not run on them
+  here.
 
-6. First Build Attempt
+7. First Build Attempt
 ======================
 
 The first build was of commit b8873b9 from a clean checkout with an
@@ -108,7 +154,7 @@ and ``THREADS`` at 8. The top's synthesis was started by hand beside it
 (``make synth-cell_search``); its output depends on its inputs' content
 alone.
 
-6.1 Verdict
+7.1 Verdict
 -----------
 
 Both whole runs stopped at once with::
@@ -122,7 +168,7 @@ whole run was therefore made in this build. The Makefile now has
 runs both in order. Its build folder was lost with its machine, so
 release 1.0 was built again from an empty one (Sections 1 to 5).
 
-6.2 Step Times
+7.2 Step Times
 --------------
 
 =================================  ========  ========
@@ -150,7 +196,7 @@ to the last digit (``channel_slow_setup.txt``, ``channel_slow.lib``).
 The top's fill database is byte-identical to the fifth pass's; its ECO
 is the first one built at sign-off's capacitance (commit 28c95f6).
 
-6.3 Figures of That Build
+7.3 Figures of That Build
 -------------------------
 
 ===========================================  ======================================
@@ -165,6 +211,7 @@ flat timing, func slow / typ / fast          PASS: setup +0.243 / +1.752 / +2.33
 flat timing, hold                            PASS: +0.043 ns (fast, both modes)
 clock report, func slow                      PASS: 4.883 ns insertion, 0.449 ns skew, 22,053 sinks
 edge report                                  PASS: channel 20, top 18 relations, 0 exceptions
+edge report, flat (by hand, 23:22)           PASS: 154 relations, 0 exceptions between registers
 floorplan report                             PASS: 51.3%, channels 39.84 um
 floorplan checks, both levels                PASS
 scan shift                                   PASS: 20 chains over 3,263 edges
@@ -176,7 +223,7 @@ IR drop                                      FAIL: no power table (no whole run)
                                              top's whole-run report; not looked into further
 ===========================================  ======================================
 
-6.4 Not Run
+7.4 Not Run
 -----------
 
 - The whole runs of both levels with ``--record`` and with ``--release``.

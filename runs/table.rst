@@ -61,6 +61,9 @@ cell_search_route, 5th      global route  -0.601    -6.385     -0.069 s  0      
 cell_search_route, 5th      extracted     +0.530    0.0        +0.081 f  0         0      after three ECO sessions
 cell_search_route, 5th      sign-off      -0.011    -0.011     +0.040 f  0         0      460,880 um2 cells; 1 endpoint
 cell_search, ECO at 1.12 C  sign-off      +0.243    0.0        +0.074 f  0         0      scratch build, timing only
+channel_route, release 1.0  sign-off      +0.426    0.0        +0.043 f  0         0      SIGNOFF PASS, 37.43 mW (83b1911)
+cell_search_route, rel 1.0  extracted     +0.642    0.0        +0.047 f  0         0      before ECO, sign-off capacitance
+cell_search_route, rel 1.0  sign-off      +0.243    0.0        +0.074 f  0         0      462,414 um2 cells; SIGNOFF PASS
 ==========================  ============  ========  =========  ========  ========  =====  ==========================
 
 n/m: not measured. Utilization is standard-cell area over core area less

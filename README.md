@@ -27,7 +27,7 @@ runs/release_1_0.rst.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.426 ns, hold +0.043 ns, 37.43 mW) | `signoff run signoff/channel.toml --record` (`make signoff-channel`) |
-| `channel` release run | PASS | @CH_REL@ | `signoff run signoff/channel.toml --release` (`make release-channel`) |
+| `channel` release run | PASS | SIGNOFF PASS, 30 groups, the record group within its 2% among them, in 6,382 s | `signoff run signoff/channel.toml --release` (`make release-channel`) |
 | `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +0.885 / +0.741 / +0.411 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
 | `channel` hold, fast corner | >= 0 | +0.064 ns | `make channel-route-timing` |
 | `channel` utilization, routed | 52% | 51.3% (711,580 um2 of cells), PASS | `make floorplan-report` |
@@ -42,7 +42,7 @@ runs/release_1_0.rst.
 | Static IR drop, both levels together | 3% (36 mV) per rail | VDD 1.55 mV, VSS 1.97 mV (the partition's worst node 1.42 / 1.81 mV plus the top at the partitions' pins 0.13 / 0.16 mV), PASS | `make ir-drop` with both whole runs' instance power |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.883 ns / 0.449 ns over 22,053 sinks, PASS | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0 | PASS in all six runs: setup +0.243 ns (func, slow), hold +0.043 ns (fast, both modes) | `make flat-timing` |
-| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final` |
+| Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
 | Channels between partitions | 40 um | 39.84 um, PASS | `make floorplan-report` |
 | Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 24,053 flops, 3,263 shift edges, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
@@ -50,7 +50,7 @@ runs/release_1_0.rst.
 | Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants, 11 s | `make prove-mutants` |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
 | Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | PASS at both levels; the top's survivors are 7, 23 and 24 with their reasons, 28 and 95, which `make prove-mutants` proves unobservable at the ports, and 92, which shows only at the CIC's own port and which a unit run of the decimators kills | whole runs |
-| Hand-off views written and read back | every view | @HANDOFF@ | `make handoff` |
+| Hand-off views written and read back | every view | every view written; every read-back PASS (LEF, netlists, LVS netlists, GDS, wrapper timing in OpenSTA and OpenROAD, port slacks of the model within their tolerances of the block's own) | `make handoff` |
 | Bench run time, all runs | 40 s | 250 s of CPU in the top's whole run and 125 s in the partition's, open | bench group |
 | CI run time | 20 minutes | 5,441 s for commit 83b1911, of which the mutants groups take about 5,000 s, open | runs/flow_checks.rst, Section 4 |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,153 | runs/sizing.rst |
@@ -135,10 +135,13 @@ on the top's synthesized netlist with the partition's views. `make
 channel-final` and `make cell_search-final` run the physical stages;
 each stage writes `build/LEVEL/STAGE.odb` and reruns only when its
 inputs' content changes. `make signoff` builds both levels to GDS, runs
-`signoff run` at both levels and the own checks, and fails at the end
-if any step failed; it takes several hours and runs outside CI. `make
-handoff` writes the views for integration into `build/handoff`
-(doc/integration.rst, Section 12), and `make pictures` the layout
+`signoff run --record` at both levels and the own checks, and fails at
+the end if any step failed; `make signoff RELEASE=1` adds each level's
+`signoff run --release` after its record run. From an empty build folder
+it took @TOTAL@ on 15 cores for release 1.0 (runs/release_1_0.rst)
+and runs outside CI. `make handoff`, after the top's whole run, writes
+the views for integration into `build/handoff` and reads them back
+(doc/integration.rst, Section 12), and `make pictures` draws the layout
 pictures.
 
 ## Tools
