@@ -31,7 +31,16 @@ write and the release runs compare with.
 
 The last line of each whole run::
 
-@VERDICTS@
+    signoff-channel: 6967 s, SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff-cell_search: 5892 s, SIGNOFF PASS cell_search: 30 passed; not applicable: frozen, rebuilt, faults, record
+    release-channel: 6382 s, SIGNOFF PASS channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release-cell_search: 5155 s, SIGNOFF PASS cell_search: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make signoff RELEASE=1`` ended at 00:39:26 on 2026-12-23 without a
+failed step, 5 h 57 min after it started. Release 1.0 is signed off at
+both levels: both ``--record`` runs and both ``--release`` runs end
+SIGNOFF PASS, the release runs' record group finds every main figure
+within 2% of ``runs/signoff.csv``, and ``signoff/pending`` is empty.
 
 3. Step Times
 =============
@@ -58,7 +67,7 @@ simulations, floorplan report)
 top whole run (record)             23:08:52  98 (5,892 s)
 partition release run              23:17:04  106 (6,382 s)
 IR drop                            23:13:39  5
-top release run                    @TOPREL_END@
+top release run                    00:39:26  86 (5,155 s)
 =================================  ========  ========
 
 The partition's final figures are those of the first build and of the

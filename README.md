@@ -20,7 +20,8 @@ The table gives each target against the figure of the release 1.0 build
 and the run that gave it. That build is commit 83b1911, built from a
 clean checkout with an empty build folder by `make signoff RELEASE=1
 SIGNOFF_JOBS=7` with `THREADS` at 8; the commits after it change only
-the records, the documents and the run figures in `runs/signoff.csv`.
+the records, the documents, the layout picture and the run figures in
+`runs/signoff.csv`.
 The record of the build, with each step's time and verdict, is
 runs/release_1_0.rst.
 
@@ -34,7 +35,7 @@ runs/release_1_0.rst.
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2 | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.376 / 0.333 ns, PASS | `make channel-route-timing` |
 | `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups, in 5,892 s | `signoff run signoff/cell_search.toml --record` (`make signoff-cell_search`) |
-| `cell_search` release run | PASS | @TOP_REL@ | `signoff run signoff/cell_search.toml --release` (`make release-cell_search`) |
+| `cell_search` release run | PASS | SIGNOFF PASS, 31 groups, the record group among them, in 5,155 s | `signoff run signoff/cell_search.toml --release` (`make release-cell_search`) |
 | `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.243 ns, hold +0.074 ns over 21,292 endpoints, PASS | whole run, slack group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
@@ -61,7 +62,11 @@ The RTL is frozen at commit 7d32f02; after the freeze an RTL change needs
 a reason from a report, a review finding or a failing test.
 
 Closed:
-- Release 1.0 (see the table and runs/release_1_0.rst): @REL_STATUS@
+- Release 1.0 (see the table and runs/release_1_0.rst): both levels' whole runs with
+  `--record` and with `--release` end SIGNOFF PASS on the build of
+  commit 83b1911 from an empty build folder, every own check passes,
+  `make handoff` writes and reads back every view, and
+  `signoff/pending` is empty.
 - Both levels are laid out on the outline derived at 52%
   (specification, Sections 7.2 to 7.4). The partition's utilization is
   51.3% and `make floorplan-report` passes.
@@ -138,7 +143,7 @@ inputs' content changes. `make signoff` builds both levels to GDS, runs
 `signoff run --record` at both levels and the own checks, and fails at
 the end if any step failed; `make signoff RELEASE=1` adds each level's
 `signoff run --release` after its record run. From an empty build folder
-it took @TOTAL@ on 15 cores for release 1.0 (runs/release_1_0.rst)
+it took 5 h 57 min on 15 cores for release 1.0 (runs/release_1_0.rst)
 and runs outside CI. `make handoff`, after the top's whole run, writes
 the views for integration into `build/handoff` and reads them back
 (doc/integration.rst, Section 12), and `make pictures` draws the layout
