@@ -477,7 +477,7 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_TCL      = $(COMMON_TCL) flow/handoff/session.tcl flow/$$level/settings.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: handoff handoff-physical handoff-gds handoff-spef handoff-lib handoff-ports handoff-sdc \
-        handoff-readback
+        handoff-readback lef-check lef-table
 
 handoff:
 	@started=$$(date +%s); \
@@ -571,7 +571,25 @@ handoff-readback:
 	done; \
 	FLOW_MODE=func FLOW_CORNER=slow $(HANDOFF_ROAD) flow/handoff/wrapper_timing.tcl || failed=1; \
 	tclsh flow/handoff/compare_ports.tcl || failed=1; \
+	$(MAKE) --no-print-directory lef-check || failed=1; \
 	exit $$failed
+
+# Release 1.1 takes release 1.0's slot, so each level's LEF keeps release
+# 1.0's outline and pins, as the committed table holds them. LEF_FOLDER
+# names another folder of LEFs to check.
+LEF_TABLE  := flow/handoff/release_1_0_lef.tsv
+LEF_FOLDER ?= $(HANDOFF)/lef
+LEF_REPORT ?= $(HANDOFF)/readback/lef_release.txt
+
+lef-check:
+	mkdir -p $(dir $(LEF_REPORT))
+	tclsh flow/handoff/lef_check.tcl compare $(LEF_TABLE) $(LEF_FOLDER) $(HANDOFF_LEVELS) \
+	    | tee $(LEF_REPORT); exit $${PIPESTATUS[0]}
+
+# The table, written once from release 1.0's hand-off LEFs in LEF_RELEASE
+lef-table:
+	@[ -n "$(LEF_RELEASE)" ] || { echo "lef-table: LEF_RELEASE names no folder of release 1.0's LEFs"; exit 1; }
+	tclsh flow/handoff/lef_check.tcl write $(LEF_TABLE) $(LEF_RELEASE) $(HANDOFF_LEVELS)
 
 # ============================================================================
 # Layout pictures

@@ -513,7 +513,10 @@ The SoC integrates ``cell_search`` through its own views. The
 partition's views describe the block inside it for an LVS or a flat
 analysis at the SoC, and the block's own constraints, with its inner
 clocks, are in ``constraints/``. The views of the release 1.0 build were
-read back without a fault (runs/handoff_views.rst, Section 8).
+read back without a fault (runs/handoff_views.rst, Section 8). The
+read-back also holds each level's LEF to release 1.0's outline and pins
+(``make lef-check``, runs/lef_check.rst), so a later release that
+passes it fits the same place in the SoC.
 
 12.2 Timing model and constraints
 ---------------------------------

@@ -908,8 +908,8 @@ The targets that ``signoff`` does not measure are covered by the
 project's own scripts in the following table. Each is a make target that
 ends in a PASS or FAIL line and fails on a missing input. The run records
 ``runs/own_simulations.rst``, ``runs/flat_timing.rst`` and
-``runs/own_layout_checks.rst`` give their results and the bad inputs on
-which each was seen to fail.
+``runs/own_layout_checks.rst`` and ``runs/lef_check.rst`` give their
+results and the bad inputs on which each was seen to fail.
 
 =====================  ============================  ========================================
 Target                 Script                        Check
@@ -941,6 +941,9 @@ floorplan-report       flow/floorplan_report.tcl     partition utilization again
                                                      against Section 7.4
 ir-drop                flow/ir_drop.tcl              the two levels' static drops together,
                                                      against Section 9
+lef-check              flow/handoff/lef_check.tcl    each level's hand-off LEF against
+                                                     release 1.0's outline, pins, directions
+                                                     and shapes; in the hand-off read-back
 LEVEL-check            flow/check_floorplan.tcl      the placed design and the flow's settings
                                                      against Sections 7, 10 and 11; the
                                                      partition's in CI, both in make signoff

@@ -146,8 +146,9 @@ the end if any step failed; `make signoff RELEASE=1` adds each level's
 it took 5 h 57 min on 15 cores for release 1.0 (runs/release_1_0.rst)
 and runs outside CI. `make handoff`, after the top's whole run, writes
 the views for integration into `build/handoff` and reads them back
-(doc/integration.rst, Section 12), and `make pictures` draws the layout
-pictures.
+(doc/integration.rst, Section 12), failing if either level's LEF
+leaves release 1.0's outline and pins (`make lef-check`,
+runs/lef_check.rst), and `make pictures` draws the layout pictures.
 
 ## Tools
 
