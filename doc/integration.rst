@@ -401,25 +401,36 @@ the top. The SoC's grid up to the pins adds its own drop to the block's
 in the same way, and the block's 3% leaves it no share, so the SoC
 budgets its grid from its own limit less the block's 36 mV.
 
-The following table gives the drops of ``make ir-drop`` on the release
-1.0 build, with the power of Section 10.2 at the typical corner and
-1.2 V.
+The drops of the release 1.0 build are given in the following table.
+They come from a rerun of ``make ir-drop`` on that build's final
+databases, with the power of Section 10.2 (both whole runs' instance
+power) at the typical corner and 1.2 V. A node inside a partition drops
+by the partition's own drop plus the top's drop at the partition's
+supply pins. The die's worst node is the larger of that sum and the
+top's worst node on its own grid, and the check judges it against the
+36 mV.
 
 =================================================  ======  ======  ======
 Figure                                             Share   VDD mV  VSS mV
 =================================================  ======  ======  ======
 partition, worst node                              18 mV   1.42    1.81
-top, at the partitions' supply pins                18 mV   0.13    0.16
-both levels                                        36 mV   1.55    1.97
+top, at the partitions' supply pins                        0.13    0.16
+top, worst node of its own grid                    18 mV   2.73    2.01
+inside a partition, worst node                             1.55    1.97
+die, worst node                                    36 mV   2.73    2.01
 top's worst node plus the partition's worst node           4.15    3.82
 =================================================  ======  ======  ======
 
-On these figures a SoC that holds the block's cells to 3% of the supply,
-counted from its own supply, would have 34.45 mV on ``VDD`` and 34.03 mV
-on ``VSS`` left for its grid. A later layout may use the block's shares
-in full, so only the specification's 36 mV can be relied on. Both
-analyses take the supply pins as ideal, and the drop along a partition's
-TopMetal1 pins between the straps that cross them is in neither.
+On both rails the die's worst node lies on the top's own grid, at
+(1,620, 2,510) um on ``VDD`` and (3,234, 1,902) um on ``VSS``, outside
+the partitions. The last row is therefore only a bound, which no node
+reaches. On these figures a
+SoC that holds the block's cells to 3% of the supply, counted from its
+own supply, would have 33.27 mV on ``VDD`` and 33.99 mV on ``VSS`` left
+for its grid. A later layout may use the block's shares in full, so only
+the specification's 36 mV can be relied on. Both analyses take the
+supply pins as ideal, and the drop along a partition's TopMetal1 pins
+between the straps that cross them is in neither.
 
 11. Scan
 ========

@@ -939,8 +939,10 @@ edge-report            flow/edge_report.tcl          every path among the three 
 floorplan-report       flow/floorplan_report.tcl     partition utilization against Section
                                                      7.1 and the channels between partitions
                                                      against Section 7.4
-ir-drop                flow/ir_drop.tcl              the two levels' static drops together,
-                                                     against Section 9
+ir-drop                flow/ir_drop.tcl              the die's worst static drop against
+                                                     Section 9: the top's own worst node, or
+                                                     a partition's worst node plus the top's
+                                                     drop at its pins, whichever is larger
 lef-check              flow/handoff/lef_check.tcl    each level's hand-off LEF against
                                                      release 1.0's outline, pins, directions
                                                      and shapes; in the hand-off read-back

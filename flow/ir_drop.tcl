@@ -192,9 +192,12 @@ if {$level eq "channel"} {
 }
 
 # ----------------------------------------------------------------------------
-# Top: drop at the partitions' supply pins, plus the partition's own
+# Top: the die's worst node
 # ----------------------------------------------------------------------------
 
+# A node inside a partition drops by the top's drop at its pins plus the
+# partition's own, and a node of the top's own grid by the top's figure
+# alone, so the die's worst node is the larger of the two
 set failures 0
 foreach net {VDD VSS} {
     set file $out_dir/${level}_$net.csv
@@ -223,16 +226,20 @@ foreach net {VDD VSS} {
     }
 
     set partition_drop [dict get $partition ${net}_drop_v]
-    set total [expr {$pin_drop + $partition_drop}]
-    set total_pct [expr {100.0 * $total / $supply}]
-    puts [format "%s top worst %.2f mV, at the partitions' pins %.2f mV (%d pins), partition %.2f mV, bound %.2f mV" \
+    set inside [expr {$pin_drop + $partition_drop}]
+    set die [expr {max($drop($net), $inside)}]
+    set die_pct [expr {100.0 * $die / $supply}]
+    set where [expr {$drop($net) >= $inside ? "the top's own grid" : "inside a partition"}]
+    puts [format "%s top worst %.2f mV, at the partitions' pins %.2f mV (%d pins), partition %.2f mV, inside a partition %.2f mV, bound %.2f mV" \
         $net [expr {1000.0 * $drop($net)}] [expr {1000.0 * $pin_drop}] $pins [expr {1000.0 * $partition_drop}] \
-        [expr {1000.0 * (max($drop($net), $pin_drop) + $partition_drop)}]]
-    if {$total_pct > $limit_pct} {
-        puts [format "FAIL %s %.2f mV (%.2f%%), above %.1f%% of %.1f V" $net [expr {1000.0 * $total}] $total_pct $limit_pct $supply]
+        [expr {1000.0 * $inside}] [expr {1000.0 * (max($drop($net), $pin_drop) + $partition_drop)}]]
+    if {$die_pct > $limit_pct} {
+        puts [format "FAIL %s die worst node %.2f mV (%.2f%%, %s), above %.1f%% of %.1f V" \
+            $net [expr {1000.0 * $die}] $die_pct $where $limit_pct $supply]
         incr failures
     } else {
-        puts [format "ok   %s %.2f mV (%.2f%%), at most %.1f%% of %.1f V" $net [expr {1000.0 * $total}] $total_pct $limit_pct $supply]
+        puts [format "ok   %s die worst node %.2f mV (%.2f%%, %s), at most %.1f%% of %.1f V" \
+            $net [expr {1000.0 * $die}] $die_pct $where $limit_pct $supply]
     }
 }
 puts "top power $power_source, partition power [dict get $partition power]"

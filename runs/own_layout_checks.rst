@@ -81,11 +81,15 @@ run. On the placed databases there is no final netlist, and the timer's
 default activity gives the power instead. The verdict line is preceded by
 the power source of each level.
 
-The figure per rail is the top's drop at the partitions' supply pins (the
-solver's node for each partition's VDD or VSS terminal, the worst of the
-four) plus the partition's own worst drop, against 3% of 1.2 V (36 mV). A
-bound is printed beside it: the worse of the top's worst node and the pin
-node, plus the partition's worst. The resistance of the partition's
+The figure per rail is the die's worst node, against 3% of 1.2 V
+(36 mV). It is the larger of the top's worst node on its own grid and the
+worst node inside a partition, which is the top's drop at the
+partitions' supply pins (the solver's node for each partition's VDD or
+VSS terminal, the worst of the four) plus the partition's own worst
+drop. Up to Section 5.1 the check judged the node inside a partition
+alone and printed the top's worst node beside it, unjudged. A bound is
+printed as well: the worse of the top's worst node and the pin node,
+plus the partition's worst. The resistance of the partition's
 TopMetal1 pins between the TopMetal2 straps that cross them is in neither
 analysis, since the partition takes its pins as ideal and the top takes
 each pin as one node.
@@ -285,6 +289,48 @@ whole run and the top's ``--only timing,layout,power,ir``::
     ok   die 5121.60 x 2727.48 um follows the rules from the 1240.32 x 1860.60 um partition view
     floorplan-report: PASS
 
+5.2 Release 1.0 build, die's worst node
+---------------------------------------
+
+The judged figure of Sections 3 to 5.1 left out the top's own grid. On
+the release 1.0 build its worst node drops by 2.73 mV on VDD, more than
+the 1.55 mV inside a partition that the check had judged, and the
+integration notes had taken the smaller figure for the SoC's share.
+The check now judges the die's worst node (Section 2.4).
+
+It was rerun on the release 1.0 build with ``make ir-drop``, with
+``CHECK_CHANNEL_DB`` and ``CHECK_TOP_DB`` set to that build's final
+databases, ``IR_CHANNEL_POWER`` and ``IR_TOP_POWER`` to both whole runs'
+``power/instances.tsv``, and ``CHECK_DIR`` in a build folder of its own.
+It took 3 min 46 s at two threads::
+
+    power of 43323 instances from .../signoff-channel/power/instances.tsv, 37.433 mW (177458 rows of no power)
+    partition VDD worst drop 1.42 mV (0.12%, share 1.5%), 37.400 mW, power workload table ...
+    partition VSS worst drop 1.81 mV (0.15%, share 1.5%), 37.400 mW, power workload table ...
+    power of 28206 instances from .../signoff-cell_search/power/instances.tsv, 22.914 mW (509331 rows of no power)
+    partitions at 37.400 mW each
+    VDD top worst 2.73 mV, at the partitions' pins 0.13 mV (4 pins), partition 1.42 mV, inside a partition 1.55 mV, bound 4.15 mV
+    ok   VDD die worst node 2.73 mV (0.23%, the top's own grid), at most 3.0% of 1.2 V
+    VSS top worst 2.01 mV, at the partitions' pins 0.16 mV (4 pins), partition 1.81 mV, inside a partition 1.97 mV, bound 3.82 mV
+    ok   VSS die worst node 2.01 mV (0.17%, the top's own grid), at most 3.0% of 1.2 V
+    ir-drop: PASS
+
+The figures before and after the change are given in the following
+table.
+
+=============================  ===================  ===================
+Figure                         Judged before        Judged now
+=============================  ===================  ===================
+VDD                            1.55 mV              2.73 mV
+VSS                            1.97 mV              2.01 mV
+where                          inside a partition   top's own grid
+SoC's share left, VDD / VSS    34.45 / 34.03 mV     33.27 / 33.99 mV
+=============================  ===================  ===================
+
+The top's worst nodes are Metal1 rail nodes at (1,620, 2,510) um on
+VDD and (3,234, 1,902) um on VSS, as ``cell_search_VDD.csv`` and
+``cell_search_VSS.csv`` of the run give them.
+
 6. Bad inputs
 =============
 
@@ -302,7 +348,13 @@ partition cells not placed    ``FAIL 36082 standard cells not placed``, exit 1
 top database missing          ``FAIL no database build/cell_search/place.odb``, exit 1
 partition power times 20      ``FAIL VDD 56.14 mV (4.68%), above 3.0% of 1.2 V`` and
                               ``FAIL VSS 77.47 mV (6.46%)``, exit 1 (1,432 mW)
-power table missing           ``FAIL no power table``, exit 1
+top's power times 20          ``FAIL VDD die worst node 54.50 mV (4.54%, the top's own
+                              grid)`` and ``FAIL VSS ... 40.20 mV (3.35%)``, exit 1: every
+                              ``total_w`` of the release 1.0 top's table times 20 (458 mW),
+                              the partitions at their own 37.4 mW; inside a partition
+                              1.55 / 1.97 mV, which the earlier verdict passed
+power table missing           ``FAIL no power table``, exit 1 (also on the release 1.0
+                              build, for either level's table)
 power table, unknown name     ``FAIL power table ..., line 2: no instance (Watts) in
                               build/channel/place.odb``, exit 1
 ============================  ==============================================================

@@ -105,7 +105,11 @@ divider phase                                PASS: RTL and final netlists, 5 gat
 mutant proofs                                PASS: 3 proofs, 3 spoiled variants fail
 IR drop                                      PASS: VDD 1.55 mV, VSS 1.97 mV (partition
                                              1.42 / 1.81 mV, top at the partitions'
-                                             pins 0.13 / 0.16 mV); limit 36 mV
+                                             pins 0.13 / 0.16 mV); limit 36 mV. The
+                                             top's own worst node, 2.73 / 2.01 mV,
+                                             was printed and not judged; the die's
+                                             worst node is that figure
+                                             (runs/own_layout_checks.rst, 5.2)
 ``make handoff``                             PASS: every view written, every read-back
                                              PASS (runs/handoff_views.rst, Section 8)
 ===========================================  ======================================

@@ -20,8 +20,10 @@ The table gives each target against the figure of the release 1.0 build
 and the run that gave it. That build is commit 83b1911, built from a
 clean checkout with an empty build folder by `make signoff RELEASE=1
 SIGNOFF_JOBS=7` with `THREADS` at 8; the commits after it change only
-the records, the documents, the layout picture and the run figures in
-`runs/signoff.csv`.
+the records, the documents, the layout picture, the run figures in
+`runs/signoff.csv` and own checks, which read the build and change
+none of it. The IR drop row comes from a rerun of its changed check on
+that build.
 The record of the build, with each step's time and verdict, is
 runs/release_1_0.rst.
 
@@ -40,7 +42,7 @@ runs/release_1_0.rst.
 | `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
 | Power at the workload, typical corner | none | 172.65 mW: four partitions at 37.43 mW each and the top's own cells and SRAMs at 22.91 mW | power groups of both whole runs |
-| Static IR drop, both levels together | 3% (36 mV) per rail | VDD 1.55 mV, VSS 1.97 mV (the partition's worst node 1.42 / 1.81 mV plus the top at the partitions' pins 0.13 / 0.16 mV), PASS | `make ir-drop` with both whole runs' instance power |
+| Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 2.73 mV, VSS 2.01 mV, both on the top's own grid; inside a partition 1.55 / 1.97 mV (the partition's worst node 1.42 / 1.81 mV plus the top at the partitions' pins 0.13 / 0.16 mV), PASS | rerun of `make ir-drop` on the release 1.0 build with both whole runs' instance power |
 | Die-wide insertion delay and skew, slow corner | 5.1 ns, 0.7 ns | 4.883 ns / 0.449 ns over 22,053 sinks, PASS | `make clock-report` |
 | Flat timing of both levels, every mode and corner | >= 0 | PASS in all six runs: setup +0.243 ns (func, slow), hold +0.043 ns (fast, both modes) | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
