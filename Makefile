@@ -449,7 +449,7 @@ signoff:
 	channel_release=""; \
 	if [ "$(RELEASE)" = 1 ]; then $(MAKE) --no-print-directory release-channel & channel_release=$$!; fi; \
 	for target in channel-check cell_search-check spef-channel spef-cell_search flat-timing clock-report \
-	              edge-report own-sims floorplan-report; do \
+	              edge-report-flat edge-report own-sims floorplan-report; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
 	wait $$top_run || failed=1; \

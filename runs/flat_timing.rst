@@ -250,6 +250,31 @@ and ``make edge-report-flat`` on the flat pair::
 
     edge_report flat func slow: PASS, 154 relations, 0 exceptions between registers, 0 multicycle paths, 288 s
 
+3.6 Flat edge report in make signoff
+------------------------------------
+
+``make signoff`` runs ``make edge-report-flat`` among its own checks,
+after ``flat-timing`` and ``clock-report``, which leave the flat SPEF of
+the slow corner in ``FLAT_DIR``. Like the other steps, a failure sets
+the target's failed flag, the later steps still run, and ``make
+signoff`` fails at the end. For release 1.0 it had been run by hand
+(runs/release_1_0.rst, Section 4).
+
+The target was run once more on copies of release 1.0's final netlists
+and slow SPEFs under the build folder (``TOP_SPEF_DIR``,
+``CHANNEL_SPEF_DIR`` and ``FLAT_DIR`` moved there). It joined the flat
+SPEF afresh and took 5 min 44 s, with 490 s of CPU on two threads::
+
+    flat_spef: 199287 nets, 1064 boundary nets joined, 266 boundary nets in the partition, instances u_channel0 u_channel1 u_channel2 u_channel3
+    edge_report flat func slow: PASS, 154 relations, 0 exceptions between registers, 0 multicycle paths, 344 s
+
+Its report, ``edges_flat_func.txt``, equals release 1.0's byte for
+byte. With the top's netlist folder missing it stopped with ``FAIL,
+missing .../cell_search.v`` (exit 1, make exit 2), which the loop of
+``make signoff`` takes as a failed step. ``make -n signoff`` on an empty
+build folder listed the step between ``clock-report`` and
+``edge-report``; ``make signoff`` itself was not run.
+
 4. Flat and Partition Timing of the Scan Ports
 =============================================
 

@@ -151,8 +151,9 @@ CI time                   6,037 s                              5,441 s (CI of 83
   black boxes and without the kit's extra DRC rules, which the
   partition's run checks on its own layout.
 - No fault is listed in either configuration (``faults`` N/A).
-- ``make signoff`` does not run ``make edge-report-flat``; it was run
-  by hand on this build (Section 4).
+- ``make signoff`` did not run ``make edge-report-flat``; it was run
+  by hand on this build (Section 4). It now runs it after the clock
+  report (runs/flat_timing.rst, Section 3.6).
 - CI on the commits after 83b1911: CI passed on 83b1911 in 5,441 s; the
   commits after it change documents, records, the layout picture and
   the top's rows of ``runs/signoff.csv``, and CI was not run on them
