@@ -188,3 +188,88 @@ from a second one.
        sums of 30 bits.
      - Bench run ``fullscale8`` and the cyclic-prefix unit test at full
        scale.
+
+2. Clock Gates of Release 1.1
+=============================
+
+Release 1.1 adds clock gates inside the partition's trees to cut the
+workload power: one for the datapath of ``pss_correlator`` (G1), one for
+each of the 32 offset sums of ``cp_correlator`` (G2) and one for the
+prefix-pass datapath of ``cp_correlator`` (G3). The change was reviewed
+before its RTL was written, with the requirements, the specification,
+the power breakdown of release 1.0 and the planned gates, working
+through the insertion delay and skew budgets, scan shift, the divider
+phase, the gates' enable timing and the function at every port. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CG-1
+     - A gate and its root buffer (0.21 to 0.24 ns and 0.16 to 0.19 ns
+       at the slow corner) in place of one tree level (0.11 to 0.17 ns)
+       add 0.20 to 0.32 ns below it. The partition's tree has 0.074 ns
+       left of its 2.45 ns share, and ``clk_div4``, the longest branch,
+       has no padding to give back: its latest sink would reach 2.55 to
+       2.67 ns, and die-wide insertion 5.06 to 5.18 ns against 5.1 ns.
+     - high
+     - A trial clock tree of the gated partition before the RTL was
+       final. The tree builder's own padding ahead of the entry gates is
+       trimmed after the tree is built until the three entry branches'
+       mean arrivals agree within 0.06 ns (``flow/cts.tcl``), so the
+       gated branches are not lifted by the builder's estimate.
+     - Trial tree (runs/power_recovery.rst), the partition's own
+       arrivals on its final database (at most 2.45 / 0.45 ns) and
+       ``make clock-report`` (5.1 / 0.7 ns).
+   * - CG-2
+     - Four partitions at 33.70 mW with the top unchanged at 22.91 mW
+       give 157.71 mW, over the die's 155.4 mW.
+     - medium
+     - The partition's saving is planned well beyond 10%, so that the
+       die reaches its target without gates at the top; the top's banks
+       are judged from the breakdown.
+     - Power groups of both whole runs.
+   * - CG-3
+     - With the energy output registers under G1 they hold, instead of
+       loading, outside the search range while ``energy_valid`` is low,
+       so the partition's ports change in those cycles, and a mutant of
+       the enable stuck at 1 could not be proved unobservable.
+     - medium
+     - The energy output registers stay on the free clock with their
+       release 1.0 load condition.
+     - Mutants groups of both levels; the unit test's comparison of
+       every port with release 1.0's module.
+   * - CG-4
+     - A stage missing from G1's enable corrupts only hypotheses with no
+       in-range neighbour in the pipeline (the first of the range and the
+       last, which drains alone), which no bench case puts a candidate
+       on.
+     - medium
+     - The enable is the OR of each gated register's load condition for
+       an in-range hypothesis, and an assertion in ``pss_correlator``
+       checks in every cycle that each such condition implies the
+       enable.
+     - The assertion in every bench run on the RTL and both netlists;
+       PSS unit test cases at the first and the last hypothesis of the
+       range.
+   * - CG-5
+     - G2 removes about 3,800 cells, so the partition's utilization on
+       release 1.0's outline falls below 52%.
+     - low
+     - None needed: 52% is the specification's upper limit, and the
+       outline and pins stay as released.
+     - ``make floorplan-report``.
+   * - CG-6
+     - The plan took 4.883 ns and 0.449 ns die-wide from the release
+       build's clock report, where the specification's Section 8 still
+       gives the fifth pass's 4.714 and 0.407 ns.
+     - low
+     - Section 8 is updated from the release 1.1 build's clock report,
+       with the run named.
+     - ``make clock-report``.
