@@ -119,8 +119,8 @@ proc set_level_routing {} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Ports by the level's pin regions; the first region whose patterns match a
-# port takes it
+# Pin region of each port, which the floorplan check holds the pins to; the
+# first region whose patterns match a port takes it
 # A level whose regions follow its macros computes them from the database
 proc refresh_pin_regions {} {
     global pin_regions
@@ -141,15 +141,39 @@ proc pin_region_of {name} {
     error "port $name matches no pin region"
 }
 
-proc apply_pin_regions {} {
-    refresh_pin_regions
-    set members [dict create]
+# Release 1.1 drops into release 1.0's slot, so every signal pin takes the
+# layer and rectangle of release 1.0's LEF, from the table that the LEF check
+# compares with; supply pins come from the grid
+proc place_released_pins {table} {
+    global level
+    set shapes [dict create]
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        if {[string match #* $line] || $line eq ""} continue
+        lassign [split $line \t] row_level object name field value
+        if {$row_level eq $level && $object eq "pin" && $field eq "shape"} {
+            dict lappend shapes $name $value
+        }
+    }
+    close $file
+    set placed 0
     foreach port [get_ports *] {
-        dict lappend members [pin_region_of [get_name $port]] [get_name $port]
+        set name [get_name $port]
+        if {$name in {VDD VSS}} continue
+        if {![dict exists $shapes $name]} {
+            error "port $name has no shape in $table"
+        }
+        set list [dict get $shapes $name]
+        if {[llength $list] != 1} {
+            error "port $name has [llength $list] shapes in $table"
+        }
+        lassign [lindex $list 0] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
     }
-    dict for {region names} $members {
-        set_io_pin_constraint -region $region -pin_names $names
-    }
+    puts "$placed pins placed as in $table"
 }
 
 # ----------------------------------------------------------------------------

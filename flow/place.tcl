@@ -16,13 +16,11 @@ require_legal_macros
 # Global placement
 # ----------------------------------------------------------------------------
 
-# First without pins; chains by location, pins by the cells they serve, then
-# again with both
+# First without pins; chains by location, pins where release 1.0 has them,
+# then again with both
 global_placement -skip_io -density $place_density
 stitch_chains $scan_strip_width
-apply_pin_regions
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance $pin_corner_avoidance
+place_released_pins $project_dir/$released_pins
 global_placement -density $place_density -timing_driven
 
 # ----------------------------------------------------------------------------

@@ -6,16 +6,36 @@
 # matched against the name of the instance (or port) that drives the flops'
 # clock net
 
+# A clock gate inside a unit is no root of its own: the trace goes on from
+# its clock input to the gate set or port behind it
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        return [[$driver getInst] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        return [$bterm getName]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            return ""
+        }
+        set source [$driver getInst]
+        set name   [$source getName]
+        if {[[$source getMaster] getName] ne "sg13g2_slgcp_1" || [root_on_any_chain $name]} {
+            return $name
+        }
+        set net [[$source findITerm CLK] getNet]
     }
     return ""
+}
+
+proc root_on_any_chain {root} {
+    global scan_chain_roots
+    for {set chain 0} {$chain < [llength $scan_chain_roots]} {incr chain} {
+        if {[root_on_chain $root $chain]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc root_on_chain {root chain} {

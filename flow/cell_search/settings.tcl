@@ -87,7 +87,8 @@ set supply_pin_layer  TopMetal2
 set grid_layers       {Metal1 Metal5 TopMetal1 TopMetal2}
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
-set pin_corner_avoidance  20.0
+# Pins of release 1.0, which the LEF check holds the views to
+set released_pins flow/handoff/release_1_0_lef.tsv
 
 # Straps: layer, width, pitch, offset (um)
 set rail_width 0.44

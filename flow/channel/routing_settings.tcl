@@ -17,6 +17,10 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # distance from its clock port (um)
 set balanced_clocks {clk_core clk_div2 clk_div4}
 set gate_set_reach  40.0
+set entry_gates     u_clock_gates/*
+
+# Spread allowed between the entry branches' mean arrivals (ns)
+set branch_tolerance 0.06
 
 # clk_adc's mean arrival at most this far before the synchronous trees'
 # (ns), for scan shift, where one test clock drives all of them

@@ -79,7 +79,8 @@ proc level_pin_regions {} {
 }
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
-set pin_corner_avoidance  20.0
+# Pins of release 1.0, which the LEF check holds the views to
+set released_pins flow/handoff/release_1_0_lef.tsv
 
 # ----------------------------------------------------------------------------
 # Scan
