@@ -286,6 +286,20 @@ sample that arrives while the previous read is still running sets the
 partition's late status. Its hypothesis then waits for that read and is
 computed in full, and a newer sample replaces a waiting one.
 
+The correlator's data registers, from the window word register through the
+products, sums and squares to the energy ring, are clocked through one
+clock gate (``clock_gate``, test enable ``test_mode``). The gate passes a
+``clk_core`` edge only where one of these registers loads data of a
+hypothesis in the search range, S <= n < S + 9,600 N, and stays closed
+outside the accumulation, also during the history, the cyclic-prefix
+passes and the report. Hypotheses outside the range are still started,
+read and timed, so the window reads and the late status do not depend on
+the gate, but their energies are not computed. They are never sent. The
+energy outputs, ``energy_index`` and all control and tag registers are not
+gated, and the energy outputs load only for hypotheses in the range. The
+energies are defined only while ``energy_valid`` is high. In scan shift
+the gate is open.
+
 4.6 Long-lag correlator
 -----------------------
 

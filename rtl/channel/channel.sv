@@ -311,6 +311,7 @@ module channel
     pss_correlator u_pss_correlator (
         .clk            (gclk_core),
         .rst_n          (core_reset_n),
+        .test_mode      (test_mode),
         .search_run     (search_run),
         .half_frames    (half_frames),
         .energy_shift   (energy_shift),
