@@ -407,6 +407,38 @@ edge-report-flat:
 	    status=$$?; tail -1 $(FLAT_DIR)/edge_report_flat.log; exit $$status
 
 # ============================================================================
+# Workload power by unit, kind and clock, outside CI
+# ============================================================================
+
+# Each level's whole run and its copy of the final database, which the run's
+# parasitics name. The partition goes first, since the top weighs each
+# partition's clock pins by the sinks behind them. The run's line coverage
+# of the workload gives how often each register loads.
+POWER_CHANNEL_RUN ?= build/signoff-channel
+POWER_CHANNEL_DB  ?= $(POWER_CHANNEL_RUN)/layout/final.odb
+POWER_TOP_RUN     ?= build/signoff-cell_search
+POWER_TOP_DB      ?= $(POWER_TOP_RUN)/layout/final.odb
+POWER_DIR         ?= build/power_breakdown
+POWER_ROAD        := openroad -no_init -no_splash -threads 4 -exit
+POWER_COVERAGE    := coverage/line0/test=workload.dat
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_DIR)/channel $(POWER_DIR)/cell_search
+	FLOW_LEVEL=channel FLOW_BUILD_DIR=$(POWER_DIR)/channel POWER_RUN=$(POWER_CHANNEL_RUN) \
+	    POWER_DB=$(POWER_CHANNEL_DB) POWER_DIR=$(POWER_DIR)/channel \
+	    $(POWER_ROAD) flow/power_breakdown.tcl | tee $(POWER_DIR)/channel.txt; exit $${PIPESTATUS[0]}
+	$(PYTHON_EXE) flow/register_banks.py $(POWER_DIR)/channel/sinks.tsv '$(POWER_CHANNEL_RUN)/$(POWER_COVERAGE)' \
+	    'cell_search_tb.dut.u_channel*' $(POWER_DIR)/channel/banks.tsv | tee -a $(POWER_DIR)/channel.txt; \
+	    exit $${PIPESTATUS[0]}
+	FLOW_LEVEL=cell_search FLOW_BUILD_DIR=$(POWER_DIR)/cell_search POWER_RUN=$(POWER_TOP_RUN) \
+	    POWER_DB=$(POWER_TOP_DB) POWER_DIR=$(POWER_DIR)/cell_search POWER_PARTITION=$(POWER_DIR)/channel \
+	    $(POWER_ROAD) flow/power_breakdown.tcl | tee $(POWER_DIR)/cell_search.txt; exit $${PIPESTATUS[0]}
+	$(PYTHON_EXE) flow/register_banks.py $(POWER_DIR)/cell_search/sinks.tsv '$(POWER_TOP_RUN)/$(POWER_COVERAGE)' \
+	    cell_search_tb.dut $(POWER_DIR)/cell_search/banks.tsv | tee -a $(POWER_DIR)/cell_search.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# ============================================================================
 # Whole sign-off from a clean checkout
 # ============================================================================
 
