@@ -334,6 +334,28 @@ After the pass, the partition sends the 32 sums in order of k, with
 ``clk_div2`` cycles, so the spacing lets it take the four partitions'
 words as they arrive without storing them.
 
+The ring, its SRAM, the input and request registers and the pass control
+run on ``clk_div4``. The pass datapath and each offset's sum have a clock
+gate of their own (``sg13g2_slgcp_1`` in ``clock_gate``, test enable
+``test_mode``), which passes the ``clk_div4`` edge at the end of every
+cycle in which its enable is high. The gates are given in the following
+table.
+
+===================  ===========================================  ==========================================
+Gate                 Registers                                    Enable high in a cycle in which
+===================  ===========================================  ==========================================
+u_datapath_gate      products, window tags, running sum and the   a product of a prefix region enters, or a
+                     sum updates, 153 flip-flops                  tag or a sum update is valid
+g_offset[k].u_gate   C_k, 60 flip-flops, for each k of 0 to 31    a sum update of offset k is valid
+===================  ===========================================  ==========================================
+
+The gated registers keep their asynchronous reset, and the sums load on
+every edge that their gate passes, with no hold multiplexer. Each enable
+covers every cycle whose load a later cycle reads, and a closed datapath
+gate holds its valid bits at 0, so the gates change no port in any
+cycle. In scan shift every gate is open, and the sums hold no defined
+value until the first prefix of the next pass clears them.
+
 4.8 Combining and decision
 --------------------------
 

@@ -353,6 +353,7 @@ module channel
     cp_correlator u_cp_correlator (
         .clk            (gclk_div4),
         .rst_n          (div4_reset_n),
+        .test_mode      (test_mode),
         .full_valid     (full_valid),
         .full_number    (full_number),
         .full_i8        (full_i8),
