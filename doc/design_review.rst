@@ -273,3 +273,67 @@ findings are listed in the following table.
      - Section 8 is updated from the release 1.1 build's clock report,
        with the run named.
      - ``make clock-report``.
+
+3. Clock Gates in the Top's Units
+=================================
+
+Release 1.1 also gates four groups of the top's own registers on
+``clk_div2``: the peak sorter (G1), the energy combiner after its capture
+registers (G3), the energy accumulator (G4) and the arithmetic of the cp
+combiner (G7). The capture registers at the partitions' crossings and the
+long-lag combiner stay on the free clock. The plan was reviewed before its
+RTL was written, with the requirements, the specification, the power
+breakdown and the planned gates, working through every gated register
+against every cycle in which it is read (APB reads of the report
+registers, the report stream, a START while a report streams,
+back-to-back searches, N = 1 and N = 8, each reset alone), the enables'
+timing, hold at the crossings, scan shift and mutants. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - TG-1
+     - Some enable terms stuck at 0 change no top port: G1's
+       ``search_start`` term only clears decision registers that are read
+       after they are loaded again, and G7's ``pass_start`` term shows only
+       when pass 2's peak is not above pass 1's, so such mutants cannot be
+       caught by the bench.
+     - medium
+     - Registers whose enable term no port can observe stay on the free
+       clock, so every remaining term is caught by the bench's runs.
+     - Mutants groups of the top.
+   * - TG-2
+     - The top's tightest path, ``channel_enable`` to the cp combiner's
+       sums (0.243 ns of setup slack), ends on a gated flop, and the
+       energy capture has 0.082 ns of hold slack at the fast corner, so a
+       tree that passes the insertion and skew limits can still miss
+       these paths.
+     - medium
+     - The tree is judged on the slack of those paths at the slow and
+       fast corners, not only on the arrival range.
+     - Sign-off timing of the top, ``make flat-timing``.
+   * - TG-3
+     - A gate that never closes passes every functional check, and the
+       die still meets its power target, so the saving would go
+       unmeasured.
+     - medium
+     - Each gate's open fraction is measured at the workload and compared
+       with the plan's; the unit tests count the gated clock's edges.
+     - ``make power-breakdown`` on the release 1.1 runs
+       (runs/power_recovery.rst); unit tests.
+   * - TG-4
+     - A mutant of an enable stuck at 1 leaves registers that load on
+       every edge in release 1.0 different from the design's, so its
+       proof may not finish and it stays a survivor.
+     - low
+     - Where it is cheap such registers keep a load condition equal to
+       the enable; the bars of the mutants check are judged on the
+       result.
+     - Mutants groups of the top.
