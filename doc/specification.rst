@@ -402,6 +402,32 @@ Decision
   from T - 9 to T, and the window covers that plateau with two positions
   on each side.
 
+Accumulator and sorter clocks
+  The data registers of ``energy_accumulator`` and ``peak_sorter`` are
+  clocked from ``clk_div2`` through one clock gate in each unit
+  (``u_datapath_gate``, ``clock_gate`` with test enable ``test_mode``).
+  The gates are given in the following table. The valid flags, the
+  states and counters, the four SRAMs, the window start, the found flags
+  and the decision are not gated.
+
+  ==================  ========================================  ==========================================
+  Unit                Gated registers                           Enable high in a cycle in which
+  ==================  ========================================  ==========================================
+  energy_accumulator  input stage, word buffer, final_index     ``sum_valid`` or ``input_valid`` is high,
+                                                                or a word is loaded from the SRAMs
+  peak_sorter         rings, carry, scan and window stages,     ``final_valid`` is high or the sorter is
+                      best candidate registers                  not idle
+  ==================  ========================================  ==========================================
+
+  The rings, the carry, the word buffer and the best candidate registers
+  load only in cycles in which their gate is open. The input, scan and
+  window stages and ``final_index`` load only in the cycles of their own
+  enable term, so every gated register holds the same value as with its
+  gate held open, and every output of the block is that of an ungated
+  design in every cycle. Outside ``final_valid``, ``final_index`` keeps the
+  index of the last input, and neither it nor ``final_energy`` is read
+  there. In scan shift both gates are open.
+
 Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.
 

@@ -500,6 +500,7 @@ module cell_search (
     energy_accumulator u_energy_accumulator (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
+        .test_mode      (test_mode),
         .search_start   (search_start),
         .half_frames    (half_frames),
         .sum_valid      (sum_valid),
@@ -530,6 +531,7 @@ module cell_search (
     peak_sorter u_peak_sorter (
         .clk              (div2_clock),
         .rst_n            (rst_div2_n),
+        .test_mode        (test_mode),
         .search_start     (search_start),
         .final_valid      (final_valid),
         .final_index      (final_index),
