@@ -166,13 +166,34 @@ proc branch_means {gates} {
 # their gates, from its own delay estimate. With gates inside the units it
 # took the clk_div4 branch for longer than it is, so the chains are trimmed
 # until the three branches' mean arrivals agree within branch_tolerance.
+# The placement estimate misjudges the branches by different amounts, so
+# each mean is first corrected by branch_corrections, the extracted final
+# arrival less this estimate as measured on a routed build.
+proc corrected_means {gates} {
+    global branch_corrections
+    set means {}
+    dict for {gate mean} [branch_means $gates] {
+        set correction ""
+        foreach {pattern value} $branch_corrections {
+            if {[string match $pattern [$gate getName]]} {
+                set correction $value
+            }
+        }
+        if {$correction eq ""} {
+            error "no branch correction matches [$gate getName]"
+        }
+        lappend means $gate [expr {$mean + $correction}]
+    }
+    return $means
+}
+
 while {1} {
     estimate_parasitics -placement
-    set means [branch_means $gates]
+    set means [corrected_means $gates]
     set order [lsort -real -stride 2 -index 1 $means]
     lassign [lrange $order 0 1] short short_mean
     lassign [lrange $order end-1 end] long long_mean
-    puts [format "entry branches: %s" [join [lmap {gate mean} $means {format "%s %.3f ns" [$gate getName] $mean}] ", "]]
+    puts [format "entry branches, corrected: %s" [join [lmap {gate mean} $means {format "%s %.3f ns" [$gate getName] $mean}] ", "]]
     if {$long_mean - $short_mean <= $branch_tolerance} break
     set chain [padding_chain $long]
     if {![llength $chain]} {
