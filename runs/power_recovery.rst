@@ -674,3 +674,59 @@ over the partition's share of 2.45 ns and within 0.04 ns of the die's
 5.1 ns. The trial had no overflow at global route, setup slack of
 +0.520 ns or more on every clock and a hold miss of 0.114 ns on two
 ``clk_core`` endpoints, which detailed routing's repair had not yet seen.
+
+7. First Gated Partition
+========================
+
+The partition with G1, G2 and G3 (the RTL of commit ff231c6 and
+2368759, the flow of commit 34e0b93) was built from synthesis to its
+final database in a development build with ``make channel-final`` at 8
+threads (08:41 to 10:23 UTC), and its whole run was started with
+``signoff run signoff/channel.toml -j 4`` without ``--record``. It is a
+development build: the top was not laid out on it, and release 1.1 is
+not signed off. The figures are given in the following table.
+
+===================================  ===============  =====================
+Figure                               Release 1.0      First gated partition
+===================================  ===============  =====================
+synthesized cells, no buffers        35,180           31,556
+power at the workload (typical)      37.43 mW         25.07 mW (-33%)
+  of it: tree / flops / SRAMs        15.11 / 13.96 /  10.35 / 8.06 / 3.46 /
+  / logic / gates                    3.46 / 4.89 /    3.15 / 0.05
+                                     0.02
+  u_pss_correlator                   17.84 mW         5.94 mW
+  u_cp_correlator                    9.00 mW          2.40 mW
+setup, extracted, slow               +0.885 / +0.741  +0.655 / +1.429 /
+(clk_core / clk_div2 / clk_div4)     / +0.411 ns      +0.170 ns
+hold, extracted, fast                +0.064 ns        +0.039 ns
+tree, slow, max / spread             2.376 / 0.333    2.471 / 0.546 ns
+whole run                            29 groups PASS   electrical and clocks
+                                                      FAIL, every other group
+                                                      run so far PASS
+===================================  ===============  =====================
+
+The tree's kind of this table counts the cells by name (``clkbuf``,
+``clkload``, ``delaybuf`` and the root buffers), so it is not the same
+measure as Section 1's trace. The whole run's groups up to gatesim were
+read at 12:41 UTC; mutants had not ended when this record was written.
+
+Two checks fail on this build:
+
+- electrical: three pins over the slew limit at the slow corner, the
+  worst the enable of offset gate 3, 3.286 ns against 2.507 ns. Its
+  ``nor4_1`` decode cell stands at y = 548 um and drives 0.127 pF to the
+  gate at y = 926 um, beside its registers. The repair stages did not
+  buffer the net, and why is not yet found.
+- clocks: four clock pins over 150 ps of slew at the typical corner,
+  the worst ``u_halfband_decimator/dec_i8[5]`` at 186.83 ps.
+
+The tree misses the partition's shares of Section 8 of the
+specification (2.45 / 0.45 ns): its ``clk_div4`` branch came out 0.24 ns
+earlier than ``clk_core`` at the extracted final database, where the
+placement estimate that the trim used had them equal. The tree stage now
+corrects each branch's estimate by the difference measured here (commit
+b029929). A second build with the correction reached detailed routing
+with corrected means of 2.160, 2.133 and 2.104 ns and was not judged at
+its final database. The top was not built on the gated partition, so
+the die-wide insertion, skew, power and IR drop of release 1.1 are not
+measured yet.
