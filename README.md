@@ -60,6 +60,17 @@ runs/release_1_0.rst.
 
 ## Status
 
+Release 1.1, which gates the clocks of idle registers to cut the
+workload power on release 1.0's outline and pins, is in progress and not
+signed off; the table above is still release 1.0's, whose build (commit
+83b1911) stays reproducible. The first gated partition (RTL of commits
+2368759 and ff231c6) came to 25.07 mW at the workload against 37.43 mW,
+with 31,556 synthesized cells against 35,180; its whole run fails the
+electrical and clocks groups (runs/power_recovery.rst, Section 7). The
+top's own gates (peak sorter and accumulator, commit 4ad0c63) are in the
+RTL and not yet laid out, and those of the energy and cp combiners are
+not written. Open items stand in `tb/pending`.
+
 The RTL is frozen at commit 7d32f02; after the freeze an RTL change needs
 a reason from a report, a review finding or a failing test.
 
@@ -68,7 +79,7 @@ Closed:
   `--record` and with `--release` end SIGNOFF PASS on the build of
   commit 83b1911 from an empty build folder, every own check passes,
   `make handoff` writes and reads back every view, and
-  `signoff/pending` is empty.
+  the pending list was empty.
 - Both levels are laid out on the outline derived at 52%
   (specification, Sections 7.2 to 7.4). The partition's utilization is
   51.3% and `make floorplan-report` passes.
