@@ -483,6 +483,7 @@ module cell_search (
     energy_combiner u_energy_combiner (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
+        .test_mode      (test_mode),
         .search_start   (search_start),
         .channel_enable (channel_enable),
         .half_frames    (half_frames),
@@ -547,6 +548,7 @@ module cell_search (
     cp_combiner u_cp_combiner (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
+        .test_mode      (test_mode),
         .pass_start     (pass_start),
         .channel_enable (channel_enable),
         .cp_valid       (cp_valid),
