@@ -434,6 +434,53 @@ Timing
   sample number, from sample zero and modulo a half frame, of the first
   sample of the PSS symbol's useful part, with o_2 = o_0 + k_2 from pass 2.
 
+4.9 Clock gates of the combining units
+--------------------------------------
+
+``energy_combiner`` and ``cp_combiner`` clock their datapath registers
+through a gate of their own (``u_datapath_gate``, ``sg13g2_slgcp_1`` in
+``clock_gate``, test enable ``test_mode``), which passes the
+``clk_div2`` edge at the end of every cycle in which its enable is high.
+The capture registers, valid bits, sequence state, step counters and
+toggles stay on ``clk_div2``. The gates are given in the following table.
+
+=================  ======================================  ==========================================
+Unit               Gated registers                         Enable high in a cycle in which
+=================  ======================================  ==========================================
+energy_combiner    held words, channel pairs and           an enabled channel's word is taken, the
+                   four-channel sums, 438 flip-flops       held words of a hypothesis are complete,
+                                                           or a pair is valid
+cp_combiner        prefix sums, power, best offset,        ``pass_start`` is high, a partition word
+                   CORDIC and peak registers,              waits in the capture, or the sequence is
+                   394 flip-flops                          in MAGNITUDE to FINISH
+=================  ======================================  ==========================================
+
+Each enable is high wherever one of its registers loads, and every gated
+register keeps its asynchronous reset. The pair and sum registers of
+``energy_combiner`` load only together with ``complete`` and
+``pair_valid``, so ``sum_half_frame``, ``sum_index`` and ``sum_energy``
+hold their last valid value between ``sum_valid`` pulses. Every other
+gated register loads under the same condition as on a free clock, so
+the gates change no port of the block in any cycle. An assertion in each
+unit checks, for every group of gated registers, that the enable is high
+in each cycle in which the group loads.
+
+The ``cp_combiner`` enable takes a waiting word (``toggle_capture``
+differs from ``toggle_taken``) in place of the decision to consume it,
+to keep the enable off the path from ``channel_enable`` through the
+prefix adder into ``sum_imag``, the tightest of the top. A word from a
+partition that takes no part in the search therefore opens the gate for
+one edge.
+
+With the four partitions in step, the ``energy_combiner`` gate is open
+on three edges of each hypothesis. The ``cp_combiner`` gate is open on
+723 edges of a pass with four enabled partitions, plus one for each left
+shift of the normalization. In the testbench's workload run on the RTL
+the gates pass 57,600 and 1,458 of the 1,749,508 ``clk_div2`` edges
+(3.29% and 0.083%). The unit tests compare the gated edges of a search
+with the partitions in step against these counts. In scan shift every
+gate is open.
+
 5. Sizing
 =========
 
