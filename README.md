@@ -67,9 +67,9 @@ signed off; the table above is still release 1.0's, whose build (commit
 2368759 and ff231c6) came to 25.07 mW at the workload against 37.43 mW,
 with 31,556 synthesized cells against 35,180; its whole run fails the
 electrical and clocks groups (runs/power_recovery.rst, Section 7). The
-top's own gates (peak sorter and accumulator, commit 4ad0c63) are in the
-RTL and not yet laid out, and those of the energy and cp combiners are
-not written. Open items stand in `tb/pending`.
+top's own gates (peak sorter and accumulator, commit 4ad0c63; energy and
+cp combiners, commit c27f44c) are in the RTL, pass the locked bench and
+the unit tests, and are not yet laid out. Open items stand in `tb/pending`.
 
 The RTL is frozen at commit 7d32f02; after the freeze an RTL change needs
 a reason from a report, a review finding or a failing test.
