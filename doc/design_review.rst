@@ -188,152 +188,3 @@ from a second one.
        sums of 30 bits.
      - Bench run ``fullscale8`` and the cyclic-prefix unit test at full
        scale.
-
-2. Clock Gates of Release 1.1
-=============================
-
-Release 1.1 adds clock gates inside the partition's trees to cut the
-workload power: one for the datapath of ``pss_correlator`` (G1), one for
-each of the 32 offset sums of ``cp_correlator`` (G2) and one for the
-prefix-pass datapath of ``cp_correlator`` (G3). The change was reviewed
-before its RTL was written, with the requirements, the specification,
-the power breakdown of release 1.0 and the planned gates, working
-through the insertion delay and skew budgets, scan shift, the divider
-phase, the gates' enable timing and the function at every port. The
-findings are listed in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 7 30 27
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-   * - CG-1
-     - A gate and its root buffer (0.21 to 0.24 ns and 0.16 to 0.19 ns
-       at the slow corner) in place of one tree level (0.11 to 0.17 ns)
-       add 0.20 to 0.32 ns below it. The partition's tree has 0.074 ns
-       left of its 2.45 ns share, and ``clk_div4``, the longest branch,
-       has no padding to give back: its latest sink would reach 2.55 to
-       2.67 ns, and die-wide insertion 5.06 to 5.18 ns against 5.1 ns.
-     - high
-     - A trial clock tree of the gated partition before the RTL was
-       final. The tree builder's own padding ahead of the entry gates is
-       trimmed after the tree is built until the three entry branches'
-       mean arrivals agree within 0.06 ns (``flow/cts.tcl``), so the
-       gated branches are not lifted by the builder's estimate.
-     - Trial tree (runs/power_recovery.rst), the partition's own
-       arrivals on its final database (at most 2.45 / 0.45 ns) and
-       ``make clock-report`` (5.1 / 0.7 ns).
-   * - CG-2
-     - Four partitions at 33.70 mW with the top unchanged at 22.91 mW
-       give 157.71 mW, over the die's 155.4 mW.
-     - medium
-     - The partition's saving is planned well beyond 10%, so that the
-       die reaches its target without gates at the top; the top's banks
-       are judged from the breakdown.
-     - Power groups of both whole runs.
-   * - CG-3
-     - With the energy output registers under G1 they hold, instead of
-       loading, outside the search range while ``energy_valid`` is low,
-       so the partition's ports change in those cycles, and a mutant of
-       the enable stuck at 1 could not be proved unobservable.
-     - medium
-     - The energy output registers stay on the free clock with their
-       release 1.0 load condition.
-     - Mutants groups of both levels; the unit test's comparison of
-       every port with release 1.0's module.
-   * - CG-4
-     - A stage missing from G1's enable corrupts only hypotheses with no
-       in-range neighbour in the pipeline (the first of the range and the
-       last, which drains alone), which no bench case puts a candidate
-       on.
-     - medium
-     - The enable is the OR of each gated register's load condition for
-       an in-range hypothesis, and an assertion in ``pss_correlator``
-       checks in every cycle that each such condition implies the
-       enable.
-     - The assertion in every bench run on the RTL and both netlists;
-       PSS unit test cases at the first and the last hypothesis of the
-       range.
-   * - CG-5
-     - G2 removes about 3,800 cells, so the partition's utilization on
-       release 1.0's outline falls below 52%.
-     - low
-     - None needed: 52% is the specification's upper limit, and the
-       outline and pins stay as released.
-     - ``make floorplan-report``.
-   * - CG-6
-     - The plan took 4.883 ns and 0.449 ns die-wide from the release
-       build's clock report, where the specification's Section 8 still
-       gives the fifth pass's 4.714 and 0.407 ns.
-     - low
-     - Section 8 is updated from the release 1.1 build's clock report,
-       with the run named.
-     - ``make clock-report``.
-
-3. Clock Gates in the Top's Units
-=================================
-
-Release 1.1 also gates four groups of the top's own registers on
-``clk_div2``: the peak sorter (G1), the energy combiner after its capture
-registers (G3), the energy accumulator (G4) and the arithmetic of the cp
-combiner (G7). The capture registers at the partitions' crossings and the
-long-lag combiner stay on the free clock. The plan was reviewed before its
-RTL was written, with the requirements, the specification, the power
-breakdown and the planned gates, working through every gated register
-against every cycle in which it is read (APB reads of the report
-registers, the report stream, a START while a report streams,
-back-to-back searches, N = 1 and N = 8, each reset alone), the enables'
-timing, hold at the crossings, scan shift and mutants. The findings are
-listed in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 7 30 27
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-   * - TG-1
-     - Some enable terms stuck at 0 change no top port: G1's
-       ``search_start`` term only clears decision registers that are read
-       after they are loaded again, and G7's ``pass_start`` term shows only
-       when pass 2's peak is not above pass 1's, so such mutants cannot be
-       caught by the bench.
-     - medium
-     - Registers whose enable term no port can observe stay on the free
-       clock, so every remaining term is caught by the bench's runs.
-     - Mutants groups of the top.
-   * - TG-2
-     - The top's tightest path, ``channel_enable`` to the cp combiner's
-       sums (0.243 ns of setup slack), ends on a gated flop, and the
-       energy capture has 0.082 ns of hold slack at the fast corner, so a
-       tree that passes the insertion and skew limits can still miss
-       these paths.
-     - medium
-     - The tree is judged on the slack of those paths at the slow and
-       fast corners, not only on the arrival range.
-     - Sign-off timing of the top, ``make flat-timing``.
-   * - TG-3
-     - A gate that never closes passes every functional check, and the
-       die still meets its power target, so the saving would go
-       unmeasured.
-     - medium
-     - Each gate's open fraction is measured at the workload and compared
-       with the plan's; the unit tests count the gated clock's edges.
-     - ``make power-breakdown`` on the release 1.1 runs
-       (runs/power_recovery.rst); unit tests.
-   * - TG-4
-     - A mutant of an enable stuck at 1 leaves registers that load on
-       every edge in release 1.0 different from the design's, so its
-       proof may not finish and it stays a survivor.
-     - low
-     - Where it is cheap such registers keep a load condition equal to
-       the enable; the bars of the mutants check are judged on the
-       result.
-     - Mutants groups of the top.

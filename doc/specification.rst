@@ -286,20 +286,6 @@ sample that arrives while the previous read is still running sets the
 partition's late status. Its hypothesis then waits for that read and is
 computed in full, and a newer sample replaces a waiting one.
 
-The correlator's data registers, from the window word register through the
-products, sums and squares to the energy ring, are clocked through one
-clock gate (``clock_gate``, test enable ``test_mode``). The gate passes a
-``clk_core`` edge only where one of these registers loads data of a
-hypothesis in the search range, S <= n < S + 9,600 N, and stays closed
-outside the accumulation, also during the history, the cyclic-prefix
-passes and the report. Hypotheses outside the range are still started,
-read and timed, so the window reads and the late status do not depend on
-the gate, but their energies are not computed. They are never sent. The
-energy outputs, ``energy_index`` and all control and tag registers are not
-gated, and the energy outputs load only for hypotheses in the range. The
-energies are defined only while ``energy_valid`` is high. In scan shift
-the gate is open.
-
 4.6 Long-lag correlator
 -----------------------
 
@@ -348,28 +334,6 @@ After the pass, the partition sends the 32 sums in order of k, with
 ``clk_div2`` cycles, so the spacing lets it take the four partitions'
 words as they arrive without storing them.
 
-The ring, its SRAM, the input and request registers and the pass control
-run on ``clk_div4``. The pass datapath and each offset's sum have a clock
-gate of their own (``sg13g2_slgcp_1`` in ``clock_gate``, test enable
-``test_mode``), which passes the ``clk_div4`` edge at the end of every
-cycle in which its enable is high. The gates are given in the following
-table.
-
-===================  ===========================================  ==========================================
-Gate                 Registers                                    Enable high in a cycle in which
-===================  ===========================================  ==========================================
-u_datapath_gate      products, window tags, running sum and the   a product of a prefix region enters, or a
-                     sum updates, 153 flip-flops                  tag or a sum update is valid
-g_offset[k].u_gate   C_k, 60 flip-flops, for each k of 0 to 31    a sum update of offset k is valid
-===================  ===========================================  ==========================================
-
-The gated registers keep their asynchronous reset, and the sums load on
-every edge that their gate passes, with no hold multiplexer. Each enable
-covers every cycle whose load a later cycle reads, and a closed datapath
-gate holds its valid bits at 0, so the gates change no port in any
-cycle. In scan shift every gate is open, and the sums hold no defined
-value until the first prefix of the next pass clears them.
-
 4.8 Combining and decision
 --------------------------
 
@@ -402,32 +366,6 @@ Decision
   from T - 9 to T, and the window covers that plateau with two positions
   on each side.
 
-Accumulator and sorter clocks
-  The data registers of ``energy_accumulator`` and ``peak_sorter`` are
-  clocked from ``clk_div2`` through one clock gate in each unit
-  (``u_datapath_gate``, ``clock_gate`` with test enable ``test_mode``).
-  The gates are given in the following table. The valid flags, the
-  states and counters, the four SRAMs, the window start, the found flags
-  and the decision are not gated.
-
-  ==================  ========================================  ==========================================
-  Unit                Gated registers                           Enable high in a cycle in which
-  ==================  ========================================  ==========================================
-  energy_accumulator  input stage, word buffer, final_index     ``sum_valid`` or ``input_valid`` is high,
-                                                                or a word is loaded from the SRAMs
-  peak_sorter         rings, carry, scan and window stages,     ``final_valid`` is high or the sorter is
-                      best candidate registers                  not idle
-  ==================  ========================================  ==========================================
-
-  The rings, the carry, the word buffer and the best candidate registers
-  load only in cycles in which their gate is open. The input, scan and
-  window stages and ``final_index`` load only in the cycles of their own
-  enable term, so every gated register holds the same value as with its
-  gate held open, and every output of the block is that of an ungated
-  design in every cycle. Outside ``final_valid``, ``final_index`` keeps the
-  index of the last input, and neither it nor ``final_energy`` is read
-  there. In scan shift both gates are open.
-
 Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.
 
@@ -459,53 +397,6 @@ Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate
   sample number, from sample zero and modulo a half frame, of the first
   sample of the PSS symbol's useful part, with o_2 = o_0 + k_2 from pass 2.
-
-4.9 Clock gates of the combining units
---------------------------------------
-
-``energy_combiner`` and ``cp_combiner`` clock their datapath registers
-through a gate of their own (``u_datapath_gate``, ``sg13g2_slgcp_1`` in
-``clock_gate``, test enable ``test_mode``), which passes the
-``clk_div2`` edge at the end of every cycle in which its enable is high.
-The capture registers, valid bits, sequence state, step counters and
-toggles stay on ``clk_div2``. The gates are given in the following table.
-
-=================  ======================================  ==========================================
-Unit               Gated registers                         Enable high in a cycle in which
-=================  ======================================  ==========================================
-energy_combiner    held words, channel pairs and           an enabled channel's word is taken, the
-                   four-channel sums, 438 flip-flops       held words of a hypothesis are complete,
-                                                           or a pair is valid
-cp_combiner        prefix sums, power, best offset,        ``pass_start`` is high, a partition word
-                   CORDIC and peak registers,              waits in the capture, or the sequence is
-                   394 flip-flops                          in MAGNITUDE to FINISH
-=================  ======================================  ==========================================
-
-Each enable is high wherever one of its registers loads, and every gated
-register keeps its asynchronous reset. The pair and sum registers of
-``energy_combiner`` load only together with ``complete`` and
-``pair_valid``, so ``sum_half_frame``, ``sum_index`` and ``sum_energy``
-hold their last valid value between ``sum_valid`` pulses. Every other
-gated register loads under the same condition as on a free clock, so
-the gates change no port of the block in any cycle. An assertion in each
-unit checks, for every group of gated registers, that the enable is high
-in each cycle in which the group loads.
-
-The ``cp_combiner`` enable takes a waiting word (``toggle_capture``
-differs from ``toggle_taken``) in place of the decision to consume it,
-to keep the enable off the path from ``channel_enable`` through the
-prefix adder into ``sum_imag``, the tightest of the top. A word from a
-partition that takes no part in the search therefore opens the gate for
-one edge.
-
-With the four partitions in step, the ``energy_combiner`` gate is open
-on three edges of each hypothesis. The ``cp_combiner`` gate is open on
-723 edges of a pass with four enabled partitions, plus one for each left
-shift of the normalization. In the testbench's workload run on the RTL
-the gates pass 57,600 and 1,458 of the 1,749,508 ``clk_div2`` edges
-(3.29% and 0.083%). The unit tests compare the gated edges of a search
-with the partitions in step against these counts. In scan shift every
-gate is open.
 
 5. Sizing
 =========
@@ -1017,8 +908,8 @@ The targets that ``signoff`` does not measure are covered by the
 project's own scripts in the following table. Each is a make target that
 ends in a PASS or FAIL line and fails on a missing input. The run records
 ``runs/own_simulations.rst``, ``runs/flat_timing.rst`` and
-``runs/own_layout_checks.rst`` and ``runs/lef_check.rst`` give their
-results and the bad inputs on which each was seen to fail.
+``runs/own_layout_checks.rst`` give their results and the bad inputs on
+which each was seen to fail.
 
 =====================  ============================  ========================================
 Target                 Script                        Check
@@ -1048,13 +939,8 @@ edge-report            flow/edge_report.tcl          every path among the three 
 floorplan-report       flow/floorplan_report.tcl     partition utilization against Section
                                                      7.1 and the channels between partitions
                                                      against Section 7.4
-ir-drop                flow/ir_drop.tcl              the die's worst static drop against
-                                                     Section 9: the top's own worst node, or
-                                                     a partition's worst node plus the top's
-                                                     drop at its pins, whichever is larger
-lef-check              flow/handoff/lef_check.tcl    each level's hand-off LEF against
-                                                     release 1.0's outline, pins, directions
-                                                     and shapes; in the hand-off read-back
+ir-drop                flow/ir_drop.tcl              the two levels' static drops together,
+                                                     against Section 9
 LEVEL-check            flow/check_floorplan.tcl      the placed design and the flow's settings
                                                      against Sections 7, 10 and 11; the
                                                      partition's in CI, both in make signoff

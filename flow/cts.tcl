@@ -25,12 +25,9 @@ set row    [[[lindex [$block getRows] 0] getSite] getHeight]
 set top    [[$block getCoreArea] yMax]
 set gates  {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $entry_gates [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend gates $inst
     }
-}
-if {[llength $gates] != 3} {
-    error "[llength $gates] clock gates match $entry_gates, not the gate set's 3"
 }
 set index 1
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
@@ -75,133 +72,6 @@ foreach inst $gates {
     insert_buffer -net [$gate_net getName] -buffer_cell $cts_root_buffer \
         -location [list [ord::dbu_to_microns $beside] [ord::dbu_to_microns $y]] \
         -buffer_name [string map {/ _} [$inst getName]]_root
-}
-
-# ----------------------------------------------------------------------------
-# Entry branches
-# ----------------------------------------------------------------------------
-
-# Sink pins behind a clock net, through buffers and the units' clock gates
-proc sinks_behind {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend nets [$out getNet]
-                    }
-                }
-            } else {
-                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-# The builder's padding buffers on the path from the port to a gate's
-# clock input that drive nothing else, nearest first
-proc padding_chain {gate} {
-    set chain {}
-    set net [[$gate findITerm CLK] getNet]
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-        if {[string match *delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
-            lappend chain $inst
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return $chain
-}
-
-# The buffer's loads move to its input net, and the buffer goes
-proc bypass_buffer {inst} {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-proc branch_means {gates} {
-    set times [dict create]
-    dict for {clock pins} [::clock_arrival::latencies {}] {
-        dict for {pin corners} $pins {
-            dict set times [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [lindex [dict values $corners] 0]]
-        }
-    }
-    set means [dict create]
-    foreach gate $gates {
-        set sum 0.0
-        set count 0
-        foreach name [sinks_behind [[$gate findITerm GCLK] getNet]] {
-            set name [string map {\\ {}} $name]
-            if {[dict exists $times $name]} {
-                set sum [expr {$sum + [dict get $times $name]}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            error "no timed sink behind [$gate getName]"
-        }
-        dict set means $gate [expr {$sum / $count}]
-    }
-    return $means
-}
-
-# The builder pads the shorter entry branches with buffer chains ahead of
-# their gates, from its own delay estimate. With gates inside the units it
-# took the clk_div4 branch for longer than it is, so the chains are trimmed
-# until the three branches' mean arrivals agree within branch_tolerance.
-# The placement estimate misjudges the branches by different amounts, so
-# each mean is first corrected by branch_corrections, the extracted final
-# arrival less this estimate as measured on a routed build.
-proc corrected_means {gates} {
-    global branch_corrections
-    set means {}
-    dict for {gate mean} [branch_means $gates] {
-        set correction ""
-        foreach {pattern value} $branch_corrections {
-            if {[string match $pattern [$gate getName]]} {
-                set correction $value
-            }
-        }
-        if {$correction eq ""} {
-            error "no branch correction matches [$gate getName]"
-        }
-        lappend means $gate [expr {$mean + $correction}]
-    }
-    return $means
-}
-
-while {1} {
-    estimate_parasitics -placement
-    set means [corrected_means $gates]
-    set order [lsort -real -stride 2 -index 1 $means]
-    lassign [lrange $order 0 1] short short_mean
-    lassign [lrange $order end-1 end] long long_mean
-    puts [format "entry branches, corrected: %s" [join [lmap {gate mean} $means {format "%s %.3f ns" [$gate getName] $mean}] ", "]]
-    if {$long_mean - $short_mean <= $branch_tolerance} break
-    set chain [padding_chain $long]
-    if {![llength $chain]} {
-        puts [format "entry branches: %s has no padding left, %.3f ns over %s" [$long getName] \
-            [expr {$long_mean - $short_mean}] [$short getName]]
-        break
-    }
-    bypass_buffer [lindex $chain 0]
 }
 
 # ----------------------------------------------------------------------------

@@ -22,12 +22,9 @@ set block [ord::get_db_block]
 # and the register tree each crossed that distance (8.3 ns of insertion).
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $entry_gates [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend gates $inst
     }
-}
-if {[llength $gates] != 3} {
-    error "[llength $gates] clock gates match $entry_gates, not the gate set's 3"
 }
 set xs {}
 set ys {}
@@ -298,8 +295,7 @@ proc gate_sinks {gate} {
     return [net_sinks [[$gate findITerm GCLK] getNet]]
 }
 
-# Clock pins below a net, through the tree's buffers and inverters and the
-# units' own clock gates
+# Clock pins below a net, through the tree's buffers and inverters
 proc net_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -309,7 +305,7 @@ proc net_sinks {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_((buf|inv)_|slgcp_1$)} [[$inst getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]

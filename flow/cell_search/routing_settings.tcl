@@ -15,7 +15,6 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set balanced_clocks {clk_core clk_div2 clk_div4}
 set gate_set_reach  40.0
-set entry_gates     u_clock_divider/*
 
 # Mean clock arrival inside the routed partition, from its clk_core pin
 # (the partition's own extracted slow-corner report)

@@ -17,21 +17,6 @@ set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # distance from its clock port (um)
 set balanced_clocks {clk_core clk_div2 clk_div4}
 set gate_set_reach  40.0
-set entry_gates     u_clock_gates/*
-
-# Spread allowed between the entry branches' mean arrivals (ns)
-set branch_tolerance 0.06
-
-# Extracted mean arrival at the slow corner less the tree stage's placement
-# estimate of each entry branch (ns), from the partition routed at commit
-# 485d45f: 2.347 against 2.312, 2.414 against 2.344, 2.104 against 2.287.
-# The clk_div4 branch's long trunk to the south band reads late at
-# placement.
-set branch_corrections {
-    *u_gate_core*  0.035
-    *u_gate_div2*  0.070
-    *u_gate_div4* -0.183
-}
 
 # clk_adc's mean arrival at most this far before the synchronous trees'
 # (ns), for scan shift, where one test clock drives all of them

@@ -311,7 +311,6 @@ module channel
     pss_correlator u_pss_correlator (
         .clk            (gclk_core),
         .rst_n          (core_reset_n),
-        .test_mode      (test_mode),
         .search_run     (search_run),
         .half_frames    (half_frames),
         .energy_shift   (energy_shift),
@@ -354,7 +353,6 @@ module channel
     cp_correlator u_cp_correlator (
         .clk            (gclk_div4),
         .rst_n          (div4_reset_n),
-        .test_mode      (test_mode),
         .full_valid     (full_valid),
         .full_number    (full_number),
         .full_i8        (full_i8),

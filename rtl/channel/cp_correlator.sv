@@ -7,7 +7,6 @@ module cp_correlator
 (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
 
     // full-rate stream, one cycle per sample
     input  logic        full_valid,
@@ -198,7 +197,6 @@ module cp_correlator
     logic signed [7:0]  new_q;
     logic signed [16:0] product_real;
     logic signed [16:0] product_imag;
-    logic               datapath_clk;
 
     always_comb begin
         case (lane)
@@ -212,7 +210,7 @@ module cp_correlator
     assign new_i = sample_i;
     assign new_q = sample_q;
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product_real <= '0;
             product_imag <= '0;
@@ -407,7 +405,7 @@ module cp_correlator
     logic signed [24:0] running_next_imag;
 
     // tags travel with the product
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_valid  <= 1'b0;
             tag_first  <= 1'b0;
@@ -433,38 +431,13 @@ module cp_correlator
     assign running_next_real = running_base_real + 25'(product_real);
     assign running_next_imag = running_base_imag + 25'(product_imag);
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running_real <= '0;
             running_imag <= '0;
         end else if (tag_valid) begin
             running_real <= running_next_real;
             running_imag <= running_next_imag;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Datapath clock
-    // ------------------------------------------------------------------------
-
-    logic datapath_enable;
-
-    // The gate stays open from a product's entry until its last tag and
-    // event have left, so a closed gate holds tag_valid, event_valid and
-    // event_last at 0, the values they would load.
-    assign datapath_enable = region_product || tag_valid || event_valid;
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
-    // open for every load that a later cycle reads
-    always_ff @(posedge clk) begin
-        if (region_product || tag_valid || event_valid || event_last) begin
-            assert (datapath_enable);
         end
     end
 
@@ -476,8 +449,8 @@ module cp_correlator
     logic               event_clear;
     logic signed [24:0] event_real;
     logic signed [24:0] event_imag;
-    logic signed [29:0] offset_real [OFFSETS];
-    logic signed [29:0] offset_imag [OFFSETS];
+    logic signed [29:0] accumulator_real [OFFSETS];
+    logic signed [29:0] accumulator_imag [OFFSETS];
     logic [4:0]         selected_offset;
     logic signed [29:0] selected_real;
     logic signed [29:0] selected_imag;
@@ -486,7 +459,7 @@ module cp_correlator
 
     // a window start subtracts the sum before it, a window end adds the sum
     // through it
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid  <= 1'b0;
             event_last   <= 1'b0;
@@ -506,38 +479,21 @@ module cp_correlator
 
     // the first prefix's window start replaces the previous pass's sum
     assign selected_offset = (state == STATE_OUTPUT) ? output_offset : event_offset;
-    assign selected_real   = offset_real[selected_offset];
-    assign selected_imag   = offset_imag[selected_offset];
+    assign selected_real   = accumulator_real[selected_offset];
+    assign selected_imag   = accumulator_imag[selected_offset];
     assign updated_real    = (event_clear ? 30'd0 : selected_real) + 30'(event_real);
     assign updated_imag    = (event_clear ? 30'd0 : selected_imag) + 30'(event_imag);
 
-    // One gate per offset, open on the offset's own events. In scan shift
-    // every sum loads on every edge, and the first prefix of the next pass
-    // clears it before it is read.
-    for (genvar offset = 0; offset < OFFSETS; offset++) begin : g_offset
-        logic               offset_clk;
-        logic signed [29:0] accumulator_real;
-        logic signed [29:0] accumulator_imag;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (event_valid && event_offset == 5'(offset)),
-            .test_enable (test_mode),
-            .gated_clk   (offset_clk)
-        );
-
-        always_ff @(posedge offset_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                accumulator_real <= '0;
-                accumulator_imag <= '0;
-            end else begin
-                accumulator_real <= updated_real;
-                accumulator_imag <= updated_imag;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int offset = 0; offset < OFFSETS; offset++) begin
+                accumulator_real[offset] <= '0;
+                accumulator_imag[offset] <= '0;
             end
+        end else if (event_valid) begin
+            accumulator_real[event_offset] <= updated_real;
+            accumulator_imag[event_offset] <= updated_imag;
         end
-
-        assign offset_real[offset] = accumulator_real;
-        assign offset_imag[offset] = accumulator_imag;
     end
 
     // ------------------------------------------------------------------------

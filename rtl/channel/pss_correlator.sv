@@ -7,7 +7,6 @@ module pss_correlator
 (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
 
     // search state, clk_div2 levels
     input  logic        search_run,
@@ -181,7 +180,6 @@ module pss_correlator
     logic [13:0] number_low;
     logic [13:0] index_base;
     logic [13:0] read_index;
-    logic        window_in_range;
     logic        read_in_range;
 
     // threshold[k]: the window lies at or after half frame k
@@ -206,15 +204,13 @@ module pss_correlator
         end
     end
 
-    assign window_in_range = threshold[0] && !threshold[4'(frames_last) + 4'd1];
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index    <= '0;
             read_in_range <= 1'b0;
         end else begin
             read_index    <= number_low - index_base;
-            read_in_range <= window_in_range;
+            read_in_range <= threshold[0] && !threshold[4'(frames_last) + 4'd1];
         end
     end
 
@@ -264,46 +260,10 @@ module pss_correlator
     end
 
     // ========================================================================
-    // Datapath clock
-    // ========================================================================
-
-    // The datapath registers run on datapath_clk, which passes an edge only
-    // where one of them loads data of an in-range hypothesis. Energies of
-    // other hypotheses never leave, so their loads are dropped. The energy
-    // outputs and every tag stay on clk.
-    logic       read_arrival;
-    logic       arrival_in_range;
-    logic       sample_in_range;
-    logic       product_in_range;
-    logic       lanes_in_range;
-    logic       done_in_range;
-    logic [3:0] phase_in_range;
-    logic       datapath_enable;
-    logic       datapath_clk;
-
-    // The first word arrives before read_in_range is registered, so it
-    // takes the same decision from the threshold registers.
-    assign arrival_in_range = read_arrival && (start_delay[1] ? window_in_range : read_in_range);
-
-    assign datapath_enable = arrival_in_range
-                             || (tap_active && tap_in_range)
-                             || sample_in_range
-                             || product_in_range
-                             || lanes_in_range
-                             || done_in_range
-                             || (|phase_in_range);
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
-    // ========================================================================
     // Sample selection
     // ========================================================================
 
+    logic              read_arrival;
     logic [63:0]       low_word;
     logic [127:0]      word_pair;
     logic [15:0]       selected [LANES];
@@ -313,20 +273,16 @@ module pss_correlator
     logic signed [3:0] table_real29 [LANES];
     logic signed [3:0] table_imag29 [LANES];
 
+    // previous word, loaded as read_data takes the next one
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_arrival <= 1'b0;
+            low_word     <= '0;
         end else begin
             read_arrival <= read_enable;
-        end
-    end
-
-    // previous word, loaded as read_data takes the next one
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            low_word <= '0;
-        end else if (read_arrival) begin
-            low_word <= read_data;
+            if (read_arrival) begin
+                low_word <= read_data;
+            end
         end
     end
 
@@ -365,7 +321,7 @@ module pss_correlator
     logic              sample_last;
     logic [1:0]        sample_segment;
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 sample_real[lane]  <= '0;
@@ -375,6 +331,10 @@ module pss_correlator
                 coeff_real29[lane] <= '0;
                 coeff_imag29[lane] <= '0;
             end
+            sample_valid   <= 1'b0;
+            sample_first   <= 1'b0;
+            sample_last    <= 1'b0;
+            sample_segment <= '0;
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
                 sample_real[lane]  <= selected[lane][15:8];
@@ -384,22 +344,10 @@ module pss_correlator
                 coeff_real29[lane] <= table_real29[lane];
                 coeff_imag29[lane] <= table_imag29[lane];
             end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sample_valid    <= 1'b0;
-            sample_first    <= 1'b0;
-            sample_last     <= 1'b0;
-            sample_segment  <= '0;
-            sample_in_range <= 1'b0;
-        end else begin
-            sample_valid    <= tap_active;
-            sample_first    <= tap_step[SEGMENT_BITS - 1:0] == '0;
-            sample_last     <= tap_step[SEGMENT_BITS - 1:0] == '1;
-            sample_segment  <= tap_step[STEP_BITS - 1 -: 2];
-            sample_in_range <= tap_active && tap_in_range;
+            sample_valid   <= tap_active;
+            sample_first   <= tap_step[SEGMENT_BITS - 1:0] == '0;
+            sample_last    <= tap_step[SEGMENT_BITS - 1:0] == '1;
+            sample_segment <= tap_step[STEP_BITS - 1 -: 2];
         end
     end
 
@@ -421,7 +369,7 @@ module pss_correlator
     logic                             product_last;
     logic [1:0]                       product_segment;
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 real_a25[lane] <= '0;
@@ -433,6 +381,10 @@ module pss_correlator
                 imag_a29[lane] <= '0;
                 real_b29[lane] <= '0;
             end
+            product_valid   <= 1'b0;
+            product_first   <= 1'b0;
+            product_last    <= 1'b0;
+            product_segment <= '0;
         end else begin
             for (int lane = 0; lane < LANES; lane++) begin
                 real_a25[lane] <= sample_real[lane] * coeff_real25[lane];
@@ -444,22 +396,10 @@ module pss_correlator
                 imag_a29[lane] <= sample_imag[lane] * coeff_real29[lane];
                 real_b29[lane] <= sample_real[lane] * coeff_imag29[lane];
             end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid    <= 1'b0;
-            product_first    <= 1'b0;
-            product_last     <= 1'b0;
-            product_segment  <= '0;
-            product_in_range <= 1'b0;
-        end else begin
-            product_valid    <= sample_valid;
-            product_first    <= sample_first;
-            product_last     <= sample_last;
-            product_segment  <= sample_segment;
-            product_in_range <= sample_in_range;
+            product_valid   <= sample_valid;
+            product_first   <= sample_first;
+            product_last    <= sample_last;
+            product_segment <= sample_segment;
         end
     end
 
@@ -503,37 +443,29 @@ module pss_correlator
         end
     end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lanes_real25 <= '0;
-            lanes_imag25 <= '0;
-            lanes_real29 <= '0;
-            lanes_imag29 <= '0;
-            lanes_real34 <= '0;
-            lanes_imag34 <= '0;
-        end else begin
-            lanes_real25 <= total_real25;
-            lanes_imag25 <= total_imag25;
-            lanes_real29 <= total_real29;
-            lanes_imag29 <= total_imag29;
-            lanes_real34 <= total_real34;
-            lanes_imag34 <= total_imag34;
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lanes_valid    <= 1'b0;
-            lanes_first    <= 1'b0;
-            lanes_last     <= 1'b0;
-            lanes_segment  <= '0;
-            lanes_in_range <= 1'b0;
+            lanes_real25  <= '0;
+            lanes_imag25  <= '0;
+            lanes_real29  <= '0;
+            lanes_imag29  <= '0;
+            lanes_real34  <= '0;
+            lanes_imag34  <= '0;
+            lanes_valid   <= 1'b0;
+            lanes_first   <= 1'b0;
+            lanes_last    <= 1'b0;
+            lanes_segment <= '0;
         end else begin
-            lanes_valid    <= product_valid;
-            lanes_first    <= product_first;
-            lanes_last     <= product_last;
-            lanes_segment  <= product_segment;
-            lanes_in_range <= product_in_range;
+            lanes_real25  <= total_real25;
+            lanes_imag25  <= total_imag25;
+            lanes_real29  <= total_real29;
+            lanes_imag29  <= total_imag29;
+            lanes_real34  <= total_real34;
+            lanes_imag34  <= total_imag34;
+            lanes_valid   <= product_valid;
+            lanes_first   <= product_first;
+            lanes_last    <= product_last;
+            lanes_segment <= product_segment;
         end
     end
 
@@ -563,7 +495,7 @@ module pss_correlator
     assign next_real34 = (lanes_first ? '0 : sum_real34) + SUM_BITS'(lanes_real34);
     assign next_imag34 = (lanes_first ? '0 : sum_imag34) + SUM_BITS'(lanes_imag34);
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum_real25 <= '0;
             sum_imag25 <= '0;
@@ -584,12 +516,10 @@ module pss_correlator
     // the segment index stays until the next segment is done
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_done      <= 1'b0;
-            done_in_range <= 1'b0;
-            sum_segment   <= '0;
+            sum_done    <= 1'b0;
+            sum_segment <= '0;
         end else begin
-            sum_done      <= lanes_valid && lanes_last;
-            done_in_range <= lanes_in_range && lanes_last;
+            sum_done <= lanes_valid && lanes_last;
             if (lanes_valid && lanes_last) begin
                 sum_segment <= lanes_segment;
             end
@@ -623,15 +553,13 @@ module pss_correlator
     // segment_phase[4:2].
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            segment_phase  <= '0;
-            phase_in_range <= '0;
+            segment_phase <= '0;
         end else begin
-            segment_phase  <= {segment_phase[3:0], sum_done};
-            phase_in_range <= {phase_in_range[2:0], done_in_range};
+            segment_phase <= {segment_phase[3:0], sum_done};
         end
     end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int root = 0; root < 3; root++) begin
                 chain_real[root] <= '0;
@@ -658,7 +586,7 @@ module pss_correlator
     assign low_real  = {1'b0, chain_real[0][7:0]};
     assign low_imag  = {1'b0, chain_imag[0][7:0]};
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             upper_real  <= '0;
             upper_imag  <= '0;
@@ -676,7 +604,7 @@ module pss_correlator
         end
     end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             square_real <= '0;
             square_imag <= '0;
@@ -687,7 +615,7 @@ module pss_correlator
     end
 
     // ring of the three roots' energies, the newest in entry 2
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int root = 0; root < 3; root++) begin
                 energy_ring[root] <= '0;
@@ -747,7 +675,7 @@ module pss_correlator
     end
 
     // ========================================================================
-    // Energy latency and datapath clock checks
+    // Energy latency check
     // ========================================================================
 
     // Stamps follow each hypothesis from the write of its last sample to
@@ -785,23 +713,6 @@ module pss_correlator
 
             // 128 taps divide evenly over 2 or 4 lanes only
             assert (LANES == 2 || LANES == 4);
-
-            // Each gated register's load condition for in-range data, one
-            // term per register group: window word, sample stage, products,
-            // lane sums, segment sums, chain, square parts, squares, energy
-            // ring.
-            assert (!(read_arrival && (start_delay[1] ? window_in_range : read_in_range)) || datapath_enable);
-            assert (!(tap_active && tap_in_range) || datapath_enable);
-            assert (!(sample_valid && sample_in_range) || datapath_enable);
-            assert (!(product_valid && product_in_range) || datapath_enable);
-            assert (!(lanes_valid && lanes_in_range) || datapath_enable);
-            assert (!((lanes_valid && lanes_last && lanes_in_range)
-                      || (sum_done && done_in_range)
-                      || (segment_phase[0] && phase_in_range[0])) || datapath_enable);
-            assert (!((sum_done && done_in_range)
-                      || (|(segment_phase[1:0] & phase_in_range[1:0]))) || datapath_enable);
-            assert (!(|(segment_phase[2:0] & phase_in_range[2:0])) || datapath_enable);
-            assert (!(|(segment_phase[3:1] & phase_in_range[3:1])) || datapath_enable);
         end
     end
 

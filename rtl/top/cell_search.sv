@@ -483,7 +483,6 @@ module cell_search (
     energy_combiner u_energy_combiner (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
-        .test_mode      (test_mode),
         .search_start   (search_start),
         .channel_enable (channel_enable),
         .half_frames    (half_frames),
@@ -501,7 +500,6 @@ module cell_search (
     energy_accumulator u_energy_accumulator (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
-        .test_mode      (test_mode),
         .search_start   (search_start),
         .half_frames    (half_frames),
         .sum_valid      (sum_valid),
@@ -532,7 +530,6 @@ module cell_search (
     peak_sorter u_peak_sorter (
         .clk              (div2_clock),
         .rst_n            (rst_div2_n),
-        .test_mode        (test_mode),
         .search_start     (search_start),
         .final_valid      (final_valid),
         .final_index      (final_index),
@@ -550,7 +547,6 @@ module cell_search (
     cp_combiner u_cp_combiner (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
-        .test_mode      (test_mode),
         .pass_start     (pass_start),
         .channel_enable (channel_enable),
         .cp_valid       (cp_valid),

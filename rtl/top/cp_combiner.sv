@@ -5,7 +5,6 @@
 module cp_combiner (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
 
     // search state, pass_start clears the sums
     input  logic             pass_start,
@@ -97,34 +96,6 @@ module cp_combiner (
     assign pending = (toggle_capture ^ toggle_taken) & channel_enable;
 
     // ------------------------------------------------------------------------
-    // Datapath clock
-    // ------------------------------------------------------------------------
-
-    logic datapath_enable;
-    logic datapath_clk;
-
-    // A word waiting in the capture covers every consume edge. Consume
-    // itself is kept out, because it would hang the enable on the path
-    // from channel_enable through the adder into sum_imag. The states are
-    // compared one by one, because a range test stops Yosys from recoding
-    // state one-hot, which lengthens that path.
-    assign datapath_enable = pass_start
-                             || toggle_capture != toggle_taken
-                             || state == MAGNITUDE
-                             || state == SQUARE
-                             || state == COMPARE
-                             || state == NORMALIZE
-                             || state == ROTATE
-                             || state == FINISH;
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
-    // ------------------------------------------------------------------------
     // Sum over the enabled channels, one channel per cycle
     // ------------------------------------------------------------------------
 
@@ -158,9 +129,14 @@ module cp_combiner (
         if (!rst_n) begin
             toggle_taken <= '0;
             added        <= '0;
+            sum_real     <= '0;
+            sum_imag     <= '0;
+            sum_offset   <= '0;
         end else if (pass_start) begin
             toggle_taken <= toggle_capture;
             added        <= '0;
+            sum_real     <= '0;
+            sum_imag     <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
                 if (consume[c] || !channel_enable[c] || state == IDLE) begin
@@ -169,29 +145,14 @@ module cp_combiner (
             end
             if (|consume) begin
                 added[channel] <= 1'b1;
-            end else if (state == COMPARE) begin
-                added <= '0;
-            end
-        end
-    end
-
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_real   <= '0;
-            sum_imag   <= '0;
-            sum_offset <= '0;
-        end else if (pass_start) begin
-            sum_real <= '0;
-            sum_imag <= '0;
-        end else begin
-            if (|consume) begin
-                sum_real   <= sum_real + 32'(signed'(capture_real[channel]));
-                sum_imag   <= sum_imag + 32'(signed'(capture_imag[channel]));
-                sum_offset <= capture_offset[channel];
+                sum_real       <= sum_real + 32'(signed'(capture_real[channel]));
+                sum_imag       <= sum_imag + 32'(signed'(capture_imag[channel]));
+                sum_offset     <= capture_offset[channel];
             end else if (state == MAGNITUDE) begin
                 sum_real <= magnitude_real;
                 sum_imag <= magnitude_imag;
             end else if (state == COMPARE) begin
+                added    <= '0;
                 sum_real <= '0;
                 sum_imag <= '0;
             end
@@ -224,7 +185,7 @@ module cp_combiner (
                    + (multiplier_imag[0] ? 34'(unsigned'(sum_imag))        : 34'd0)
                    + (multiplier_imag[1] ? {1'b0, unsigned'(sum_imag), 1'b0} : 34'd0);
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             negative_real   <= 1'b0;
             negative_imag   <= 1'b0;
@@ -258,7 +219,7 @@ module cp_combiner (
     logic        best_zero;
 
     // best_real and best_imag hold magnitudes and are normalized in place
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_power         <= '0;
             best_offset        <= '0;
@@ -305,7 +266,7 @@ module cp_combiner (
     assign shifted_x  = cordic_x >>> step[3:0];
     assign shifted_y  = cordic_y >>> step[3:0];
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cordic_x     <= '0;
             cordic_y     <= '0;
@@ -329,21 +290,17 @@ module cp_combiner (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pass_done <= 1'b0;
-        end else begin
-            pass_done <= state == FINISH && !pass_start;
-        end
-    end
-
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            pass_done   <= 1'b0;
             peak_offset <= '0;
             peak_valid  <= 1'b0;
             peak_phase  <= '0;
-        end else if (state == FINISH) begin
-            peak_offset <= best_offset;
-            peak_valid  <= best_offset != 5'd0 && best_offset != LAST_OFFSET;
-            peak_phase  <= best_zero ? 16'd0 : cordic_angle[ANGLE_BITS-1:4] + 16'(cordic_angle[3]);
+        end else begin
+            pass_done <= state == FINISH && !pass_start;
+            if (state == FINISH) begin
+                peak_offset <= best_offset;
+                peak_valid  <= best_offset != 5'd0 && best_offset != LAST_OFFSET;
+                peak_phase  <= best_zero ? 16'd0 : cordic_angle[ANGLE_BITS-1:4] + 16'(cordic_angle[3]);
+            end
         end
     end
 
@@ -415,19 +372,6 @@ module cp_combiner (
             assert (!consume[c] || added == '0 || capture_offset[c] == sum_offset);
 
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Gate checks
-    // ------------------------------------------------------------------------
-
-    // open on every load of the sums, power, best, CORDIC and peak groups
-    always_ff @(posedge clk) begin
-        assert (!(pass_start || |consume || state == MAGNITUDE || state == COMPARE) || datapath_enable);
-        assert (!(state == MAGNITUDE || state == SQUARE) || datapath_enable);
-        assert (!(pass_start || state == COMPARE || state == NORMALIZE) || datapath_enable);
-        assert (!(state == NORMALIZE || state == ROTATE) || datapath_enable);
-        assert (!(state == FINISH) || datapath_enable);
     end
 
 endmodule

@@ -7,7 +7,6 @@ module energy_accumulator
 (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
 
     // search state
     input  logic             search_start,
@@ -34,34 +33,6 @@ module energy_accumulator
     localparam logic [11:0] LAST_GROUP = 12'(ROOT_WORDS - 1);
 
     // ------------------------------------------------------------------------
-    // Datapath clock
-    // ------------------------------------------------------------------------
-
-    // The input stage, the word buffer and final_index run on datapath_clk,
-    // which passes the edges that load a hypothesis or an SRAM word. The
-    // valid flags, the access state and the SRAMs stay on clk.
-    typedef enum logic [1:0] {
-        IDLE  = 2'd0,
-        WRITE = 2'd1,
-        READ  = 2'd2,
-        LOAD  = 2'd3
-    } access_state_t;
-
-    access_state_t state;
-    logic          input_valid;
-    logic          datapath_enable;
-    logic          datapath_clk;
-
-    assign datapath_enable = sum_valid || input_valid || state == LOAD;
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
-    // ------------------------------------------------------------------------
     // Scaling by 2 + ceil(log2 N)
     // ------------------------------------------------------------------------
 
@@ -81,6 +52,7 @@ module energy_accumulator
         end
     end
 
+    logic        input_valid;
     logic [13:0] input_index;
     logic        input_first;
     logic        input_last;
@@ -90,23 +62,15 @@ module energy_accumulator
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_valid <= 1'b0;
-        end else begin
-            input_valid <= sum_valid && !search_start;
-        end
-    end
-
-    // loaded only with sum_valid, so that a gate held open loads it on
-    // exactly the same edges
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            input_valid  <= 1'b0;
             input_index  <= '0;
             input_first  <= 1'b0;
             input_last   <= 1'b0;
             for (int r = 0; r < 3; r++) begin
                 input_energy[r] <= '0;
             end
-        end else if (sum_valid) begin
+        end else begin
+            input_valid  <= sum_valid && !search_start;
             input_index  <= sum_index;
             input_first  <= sum_half_frame == 3'd0;
             input_last   <= sum_half_frame == half_frames;
@@ -126,6 +90,14 @@ module energy_accumulator
     // The buffer holds one SRAM word per root. It is loaded with the old
     // sums of a group before its first hypothesis, updated in place lane by
     // lane, and written back after the fourth.
+    typedef enum logic [1:0] {
+        IDLE  = 2'd0,
+        WRITE = 2'd1,
+        READ  = 2'd2,
+        LOAD  = 2'd3
+    } access_state_t;
+
+    access_state_t state;
     logic [15:0]   word        [3][4];
     logic [63:0]   word_bits   [3];
     logic [63:0]   loaded_word [3];
@@ -139,7 +111,7 @@ module energy_accumulator
         end
     end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 0; r < 3; r++) begin
                 for (int lane = 0; lane < 4; lane++) begin
@@ -176,19 +148,12 @@ module energy_accumulator
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             final_valid <= 1'b0;
+            final_index <= '0;
             final_done  <= 1'b0;
         end else begin
             final_valid <= input_valid && input_last && !search_start;
-            final_done  <= final_valid && final_index == 14'(HALF_FRAME - 1) && !search_start;
-        end
-    end
-
-    // loaded only with input_valid, as the input stage with sum_valid
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            final_index <= '0;
-        end else if (input_valid) begin
             final_index <= input_index;
+            final_done  <= final_valid && final_index == 14'(HALF_FRAME - 1) && !search_start;
         end
     end
 
@@ -311,13 +276,6 @@ module energy_accumulator
     // hypotheses arrive about 35 cycles apart, the access takes four
     always_ff @(posedge clk) begin
         no_overlap : assert (!input_valid || state == IDLE);
-    end
-
-    // every load of a gated group on an open edge
-    always_ff @(posedge clk) begin
-        input_open : assert (!sum_valid || datapath_enable);
-        word_open  : assert (!(state == LOAD || input_valid) || datapath_enable);
-        final_open : assert (!input_valid || datapath_enable);
     end
 
 endmodule

@@ -7,7 +7,6 @@ module energy_combiner
 (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
 
     // search state
     input  logic             search_start,
@@ -95,58 +94,29 @@ module energy_combiner
     assign complete        = active && (&channel_ready);
     assign last_hypothesis = reference_index == 14'(HALF_FRAME - 1);
 
-    // ------------------------------------------------------------------------
-    // Datapath clock
-    // ------------------------------------------------------------------------
-
-    logic pair_valid;
-    logic datapath_enable;
-    logic datapath_clk;
-
-    // held words on a take, pairs on complete, sums on pair_valid
-    assign datapath_enable = (|take) || complete || pair_valid;
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
     // A channel's new word replaces its held one, so a channel that missed
     // a hypothesis is realigned by the next one instead of stalling.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held <= '0;
-        end else if (search_start) begin
-            held <= '0;
-        end else begin
-            for (int c = 0; c < 4; c++) begin
-                if (take[c]) begin
-                    held[c] <= 1'b1;
-                end else if (complete) begin
-                    held[c] <= 1'b0;
-                end
-            end
-        end
-    end
-
-    // held words
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
             for (int c = 0; c < 4; c++) begin
                 held_index[c] <= '0;
                 for (int r = 0; r < 3; r++) begin
                     held_energy[c][r] <= '0;
                 end
             end
-        end else if (!search_start) begin
+        end else if (search_start) begin
+            held <= '0;
+        end else begin
             for (int c = 0; c < 4; c++) begin
                 if (take[c]) begin
+                    held[c]       <= 1'b1;
                     held_index[c] <= capture_index[c];
                     for (int r = 0; r < 3; r++) begin
                         held_energy[c][r] <= capture_energy[c][r];
                     end
+                end else if (complete) begin
+                    held[c] <= 1'b0;
                 end
             end
         end
@@ -174,6 +144,7 @@ module energy_combiner
     // ------------------------------------------------------------------------
 
     logic [15:0] enabled_energy [4][3];
+    logic        pair_valid;
     logic [2:0]  pair_half_frame;
     logic [13:0] pair_index;
     logic [16:0] pair_low  [3];
@@ -187,28 +158,18 @@ module energy_combiner
         end
     end
 
-    // valid chain
+    // channel pairs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_valid <= 1'b0;
-            sum_valid  <= 1'b0;
-        end else begin
-            pair_valid <= complete && !search_start;
-            sum_valid  <= pair_valid && !search_start;
-        end
-    end
-
-    // Channel pairs. The pair and sum stages load only on their own enable
-    // term (complete, pair_valid), so a gate held open changes no register.
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            pair_valid      <= 1'b0;
             pair_half_frame <= '0;
             pair_index      <= '0;
             for (int r = 0; r < 3; r++) begin
                 pair_low[r]  <= '0;
                 pair_high[r] <= '0;
             end
-        end else if (complete) begin
+        end else begin
+            pair_valid      <= complete && !search_start;
             pair_half_frame <= half_frame;
             pair_index      <= reference_index;
             for (int r = 0; r < 3; r++) begin
@@ -219,12 +180,14 @@ module energy_combiner
     end
 
     // four-channel sum
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            sum_valid      <= 1'b0;
             sum_half_frame <= '0;
             sum_index      <= '0;
             sum_energy     <= '0;
-        end else if (pair_valid) begin
+        end else begin
+            sum_valid      <= pair_valid && !search_start;
             sum_half_frame <= pair_half_frame;
             sum_index      <= pair_index;
             for (int r = 0; r < 3; r++) begin
@@ -250,17 +213,6 @@ module energy_combiner
             assert (!take[c] || !held[c] || complete);
 
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Gate checks
-    // ------------------------------------------------------------------------
-
-    // open on every load of held words, pairs and sums
-    always_ff @(posedge clk) begin
-        assert (!(|take && !search_start) || datapath_enable);
-        assert (!complete || datapath_enable);
-        assert (!pair_valid || datapath_enable);
     end
 
 endmodule

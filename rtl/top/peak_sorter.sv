@@ -7,7 +7,6 @@ module peak_sorter
 (
     input  logic              clk,
     input  logic              rst_n,
-    input  logic              test_mode,
 
     input  logic              search_start,
 
@@ -118,27 +117,6 @@ module peak_sorter
     end
 
     // ------------------------------------------------------------------------
-    // Datapath clock
-    // ------------------------------------------------------------------------
-
-    // The rings, the carry, the scan and window stages and the best
-    // registers run on datapath_clk, which passes an edge only while a
-    // candidate is taken or the sorter is busy. The window start, the found
-    // flags and the decision load in IDLE or on search_start, so they stay
-    // on clk with the control.
-    logic datapath_enable;
-    logic datapath_clk;
-
-    assign datapath_enable = final_valid || state != IDLE;
-
-    clock_gate u_datapath_gate (
-        .clk         (clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
-
-    // ------------------------------------------------------------------------
     // Candidate rings
     // ------------------------------------------------------------------------
 
@@ -178,7 +156,7 @@ module peak_sorter
         end
     end
 
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 0; r < 3; r++) begin
                 for (int rank = 0; rank < 8; rank++) begin
@@ -205,39 +183,30 @@ module peak_sorter
 
     // The carry holds the new candidate until it enters, then the candidate
     // it displaced, so equal energies keep their arrival order.
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 0; r < 3; r++) begin
                 carry_valid[r]  <= 1'b0;
                 carry_energy[r] <= '0;
                 carry_index[r]  <= '0;
             end
+            pending <= '0;
         end else if (state == IDLE && final_valid && !search_start) begin
             for (int r = 0; r < 3; r++) begin
                 carry_valid[r]  <= 1'b1;
                 carry_energy[r] <= final_energy[r];
                 carry_index[r]  <= final_index;
             end
-        end else if (state == INSERT) begin
-            for (int r = 0; r < 3; r++) begin
-                if (enters[r] || !pending[r]) begin
-                    carry_valid[r]  <= ring_valid[r][0];
-                    carry_energy[r] <= ring_energy[r][0];
-                    carry_index[r]  <= ring_index[r][0];
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pending <= '0;
-        end else if (state == IDLE && final_valid && !search_start) begin
             pending <= '1;
         end else if (state == INSERT) begin
             for (int r = 0; r < 3; r++) begin
                 if (enters[r]) begin
                     pending[r] <= 1'b0;
+                end
+                if (enters[r] || !pending[r]) begin
+                    carry_valid[r]  <= ring_valid[r][0];
+                    carry_energy[r] <= ring_energy[r][0];
+                    carry_index[r]  <= ring_index[r][0];
                 end
             end
         end
@@ -286,21 +255,13 @@ module peak_sorter
     // head of the turning ring
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_valid <= 1'b0;
-        end else begin
-            scan_valid <= state == SCAN;
-        end
-    end
-
-    // The scan and window stages load only with the gate's busy term, so
-    // that a gate held open loads them on exactly the same edges.
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            scan_valid           <= 1'b0;
             scan_candidate_valid <= 1'b0;
             scan_energy          <= '0;
             scan_index           <= '0;
             scan_candidate_root  <= '0;
-        end else if (state != IDLE) begin
+        end else begin
+            scan_valid           <= state == SCAN;
             scan_candidate_valid <= ring_valid[scan_root][0];
             scan_energy          <= ring_energy[scan_root][0];
             scan_index           <= ring_index[scan_root][0];
@@ -314,20 +275,14 @@ module peak_sorter
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_valid <= 1'b0;
-        end else begin
-            window_valid <= scan_valid;
-        end
-    end
-
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            window_valid           <= 1'b0;
             in_window              <= 1'b0;
             window_candidate_valid <= 1'b0;
             window_energy          <= '0;
             window_index           <= '0;
             window_root            <= '0;
-        end else if (state != IDLE) begin
+        end else begin
+            window_valid           <= scan_valid;
             in_window              <= (window_distance >= 15'sd0 && int'(window_distance) < WINDOW_SPAN)
                                    || int'(window_distance) < WINDOW_SPAN - HALF_FRAME;
             window_candidate_valid <= scan_candidate_valid;
@@ -349,35 +304,25 @@ module peak_sorter
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            best_found    <= 1'b0;
-            overall_found <= 1'b0;
+            best_found     <= 1'b0;
+            best_energy    <= '0;
+            best_index     <= '0;
+            best_root      <= '0;
+            overall_found  <= 1'b0;
+            overall_energy <= '0;
+            overall_root   <= '0;
         end else if (state == IDLE) begin
             best_found    <= 1'b0;
             overall_found <= 1'b0;
         end else if (window_valid && window_candidate_valid) begin
             if (in_window && (!best_found || window_energy > best_energy)) begin
-                best_found <= 1'b1;
-            end
-            if (!overall_found || window_energy > overall_energy) begin
-                overall_found <= 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge datapath_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            best_energy    <= '0;
-            best_index     <= '0;
-            best_root      <= '0;
-            overall_energy <= '0;
-            overall_root   <= '0;
-        end else if (state != IDLE && window_valid && window_candidate_valid) begin
-            if (in_window && (!best_found || window_energy > best_energy)) begin
+                best_found  <= 1'b1;
                 best_energy <= window_energy;
                 best_index  <= window_index;
                 best_root   <= window_root;
             end
             if (!overall_found || window_energy > overall_energy) begin
+                overall_found  <= 1'b1;
                 overall_energy <= window_energy;
                 overall_root   <= window_root;
             end
@@ -412,17 +357,6 @@ module peak_sorter
     // hypotheses arrive about 35 cycles apart, an insertion takes eight
     always_ff @(posedge clk) begin
         insert_idle : assert (!final_valid || state == IDLE);
-    end
-
-    // every load of a gated group, and every read of the scan and window
-    // stages, on an open edge
-    always_ff @(posedge clk) begin
-        ring_open   : assert (!(|turn) || datapath_enable);
-        carry_open  : assert (!((state == IDLE && final_valid && !search_start) || state == INSERT)
-                              || datapath_enable);
-        scan_open   : assert (!(state == SCAN) || datapath_enable);
-        window_open : assert (!scan_valid || datapath_enable);
-        best_open   : assert (!(window_valid && window_candidate_valid && state != IDLE) || datapath_enable);
     end
 
 endmodule

@@ -19,12 +19,10 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$build"
 
-# the kit SRAM and cell models are read as a library, their own warnings
-# are not ours
+# the kit SRAM model is read as a library, its own warnings are not ours
 cat > "$build/kit.vlt" <<VLT
 \`verilator_config
 lint_off -file "$sram/*"
-lint_off -file "$root/tb/cell_models.sv"
 VLT
 
 # lint of the unit, channel_pkg holds parameters that other units use
@@ -33,8 +31,6 @@ verilator --lint-only -Wall -Wno-UNUSEDPARAM -DFUNCTIONAL \
     "$build/kit.vlt" \
     "$root/rtl/channel/channel_pkg.sv" \
     "$root/rtl/common/sram_2048x64.sv" \
-    "$root/rtl/common/clock_gate.sv" \
-    "$root/tb/cell_models.sv" \
     "$sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$root/rtl/top/$unit.sv" \
@@ -43,8 +39,6 @@ echo "$unit: lint clean"
 
 sources="$root/rtl/channel/channel_pkg.sv
          $root/rtl/common/sram_2048x64.sv
-         $root/rtl/common/clock_gate.sv
-         $root/tb/cell_models.sv
          $sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
          $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
          $root/rtl/top/$unit.sv

@@ -14,7 +14,6 @@ module cp_combiner_tb;
     logic             clk_div2;
     logic             clk_div4;
     logic             rst_n;
-    logic             test_mode;
     logic             pass_start;
     logic [3:0]       channel_enable;
     logic [3:0]       cp_valid;
@@ -29,7 +28,6 @@ module cp_combiner_tb;
     cp_combiner dut (
         .clk            (clk_div2),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
         .pass_start     (pass_start),
         .channel_enable (channel_enable),
         .cp_valid       (cp_valid),
@@ -69,12 +67,6 @@ module cp_combiner_tb;
 
     always @(posedge clk_div4) begin
         div4_cycle <= div4_cycle + 1;
-    end
-
-    int gated_edges;
-
-    always @(posedge dut.datapath_clk) begin
-        gated_edges <= gated_edges + 1;
     end
 
     // ------------------------------------------------------------------------
@@ -118,8 +110,6 @@ module cp_combiner_tb;
     int  phase_error_max;
     int  done_count;
     int  done_latency_max;
-    int  gated_total;
-    int  div2_total;
     bit  corrupt;
 
     always @(posedge clk_div2) begin
@@ -138,27 +128,6 @@ module cp_combiner_tb;
         endcase
     endfunction
 
-    // Edges of the datapath gate in one pass with n enabled channels: the
-    // pass_start edge, n consumes and 18 power and compare edges for each
-    // offset, the normalization (one edge and one for each left shift),
-    // 16 rotations and FINISH. A word of a channel that takes no part opens
-    // at most one more edge. With test_mode every edge passes.
-    function automatic int gated_expected(int n, longint best_real, longint best_imag, bit zero);
-        longint magnitude;
-        int     shifts;
-        magnitude = best_real < 0 ? -best_real : best_real;
-        magnitude = (best_imag < 0 ? -best_imag : best_imag) > magnitude
-                  ? (best_imag < 0 ? -best_imag : best_imag) : magnitude;
-        shifts = 0;
-        if (!zero) begin
-            while (magnitude < (longint'(1) << 30)) begin
-                magnitude = magnitude << 1;
-                shifts++;
-            end
-        end
-        return 1 + OFFSETS * (n + 18) + shifts + 1 + 16 + 1;
-    endfunction
-
     // kind: 0 random, 1 small with a planted peak, 2 all equal,
     // 3 zero, 4 full scale negative, 5 one vector turned by quarter turns;
     // planted is the peak offset or -1
@@ -173,12 +142,6 @@ module cp_combiner_tb;
         int              expected_phase;
         int              difference;
         int              done_before;
-        int              gated_before;
-        int              div2_before;
-        int              gated_count;
-        int              div2_count;
-        int              expected_edges;
-        int              enabled;
 
         channel_enable = enable;
         spacing        = SPACING + ($urandom_range(3) == 0 ? $urandom_range(8) : 0);
@@ -227,26 +190,12 @@ module cp_combiner_tb;
             best_offset++;
         end
 
-        enabled = 0;
-        for (int c = 0; c < 4; c++) begin
-            enabled += int'(enable[c]);
-        end
-        expected_edges = gated_expected(enabled, best_real, best_imag, best_power == 0);
-
         done_before          = done_count;
         last_word_cycle = 0;
-
-        // pass_start changes 1 ns after the edge, because a write from
-        // this process at the edge itself reaches the gated flops first in
-        // the Verilator build
         @(posedge clk_div2);
-        #1;
-        pass_start   = 1'b1;
-        gated_before = gated_edges;
-        div2_before  = div2_cycle;
+        pass_start <= 1'b1;
         @(posedge clk_div2);
-        #1;
-        pass_start = 1'b0;
+        pass_start <= 1'b0;
         start_cycle = div4_cycle + 3;
         fork
             drive_channel(0);
@@ -260,22 +209,6 @@ module cp_combiner_tb;
         done_latency_max = div2_cycle - last_word_cycle > done_latency_max
                          ? div2_cycle - last_word_cycle : done_latency_max;
         repeat (5) @(posedge clk_div2);
-        #1;
-        gated_count = gated_edges - gated_before;
-        div2_count  = div2_cycle - div2_before;
-        gated_total += gated_count;
-        div2_total  += div2_count;
-        if (test_mode ? gated_count != div2_count
-                      : gated_count < expected_edges || gated_count > expected_edges + OFFSETS * (4 - enabled)) begin
-            $display("ERROR: pass %0d: gate open on %0d of %0d edges, expected %0d, %0d channels, test_mode %0d",
-                     passes, gated_count, div2_count, expected_edges, enabled, test_mode);
-            errors++;
-        end
-        if (enable == 4'b1111 && !test_mode && gated_count != expected_edges) begin
-            $display("ERROR: pass %0d: gate open on %0d edges with every channel enabled, expected %0d",
-                     passes, gated_count, expected_edges);
-            errors++;
-        end
 
         difference = (int'(peak_phase) - expected_phase) & 16'hFFFF;
         difference = difference >= 32768 ? 65536 - difference : difference;
@@ -300,11 +233,7 @@ module cp_combiner_tb;
         done_latency_max = 0;
         div2_cycle       = 0;
         div4_cycle       = 0;
-        gated_edges      = 0;
-        gated_total      = 0;
-        div2_total       = 0;
         rst_n            = 1'b0;
-        test_mode        = 1'b0;
         pass_start       = 1'b0;
         channel_enable   = '0;
         cp_valid         = '0;
@@ -326,14 +255,6 @@ module cp_combiner_tb;
         for (int i = 0; i < 200; i++) begin
             run_pass(4'($urandom_range(1, 15)), $urandom_range(1), $urandom_range(31));
         end
-        $display("%0d passes, gate open on %0d of %0d edges (%.3f%%)",
-                 passes, gated_total, div2_total, 100.0 * real'(gated_total) / real'(div2_total));
-
-        // gate open throughout
-        test_mode = 1'b1;
-        run_pass(4'b1111, 0, -1);
-        run_pass(4'b0110, 1, 3);
-        test_mode = 1'b0;
 
         $display("%0d passes, largest phase error %0d LSB, pass_done at most %0d cycles after the last word",
                  passes, phase_error_max, done_latency_max);

@@ -11,14 +11,11 @@ module cp_correlator_tb;
     localparam int  MAXIMUM_SUMS    = 1024;
     localparam real HALF_PERIOD_NS  = 7.2995;
     localparam int  REPORTED_ERRORS = 10;
-    localparam int  OFFSETS         = 32;
-    localparam int  SHIFT_CYCLES    = 20;
 
     logic        clk_div2;
     logic        clk_div4;
     logic        div4_phase;
     logic        rst_n;
-    logic        test_mode = 1'b0;
 
     logic        full_valid;
     logic [20:0] full_number;
@@ -46,7 +43,6 @@ module cp_correlator_tb;
     int          expected_count;
     int          sample_index = 0;
     int          event_index  = 0;
-    logic        event_due;
     logic        reset_request;
     int          idle_left;
     logic        idle_loaded;
@@ -55,15 +51,10 @@ module cp_correlator_tb;
     int          sums_taken;
     int          errors;
     string       folder;
-    int          clock_edges;
-    int          datapath_edges;
-    int          offset_edges [OFFSETS];
-    int          offset_total;
 
     cp_correlator u_cp_correlator (
         .clk            (clk_div4),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
         .full_valid     (full_valid),
         .full_number    (full_number),
         .full_i8        (full_i8),
@@ -96,8 +87,8 @@ module cp_correlator_tb;
         end
     end
 
-    // full-rate stream with idle cycles, and the events due at each sample;
-    // a reset event resets the unit and its sources
+    // full-rate stream with idle cycles, and the events due before each
+    // sample; a reset event resets the unit and its sources
     always @(posedge clk_div4) begin
         if (!rst_n) begin
             full_valid     <= 1'b0;
@@ -123,8 +114,7 @@ module cp_correlator_tb;
             end else if (idle_left > 0) begin
                 idle_left <= idle_left - 1;
             end else if (sample_index < sample_count) begin
-                event_due = event_index < event_count && int'(events[event_index][71:48]) == sample_index;
-                if (event_due) begin
+                if (event_index < event_count && int'(events[event_index][71:48]) == sample_index) begin
                     case (events[event_index][47:46])
                         2'd1: begin
                             cp_request     <= !cp_request;
@@ -141,11 +131,7 @@ module cp_correlator_tb;
                         end
                     endcase
                     event_index <= event_index + 1;
-                end
-
-                // A run or request event goes out with its sample, so that a
-                // pass can end with a product in flight. A reset goes alone.
-                if (!event_due || events[event_index][47:46] != 2'd2) begin
+                end else begin
                     full_valid   <= 1'b1;
                     full_number  <= stimulus[sample_index][36:16];
                     full_i8      <= stimulus[sample_index][15:8];
@@ -197,29 +183,6 @@ module cp_correlator_tb;
         end
     end
 
-    // edges of the free and the gated clocks
-    initial begin
-        clock_edges    = 0;
-        datapath_edges = 0;
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-            offset_edges[offset] = 0;
-        end
-    end
-
-    always @(posedge clk_div4) begin
-        clock_edges = clock_edges + 1;
-    end
-
-    always @(posedge u_cp_correlator.datapath_clk) begin
-        datapath_edges = datapath_edges + 1;
-    end
-
-    for (genvar offset = 0; offset < OFFSETS; offset++) begin : g_offset_edges
-        always @(posedge u_cp_correlator.g_offset[offset].offset_clk) begin
-            offset_edges[offset] = offset_edges[offset] + 1;
-        end
-    end
-
     initial begin
         if (!$value$plusargs("folder=%s", folder)) begin
             $fatal(1, "no +folder");
@@ -250,36 +213,6 @@ module cp_correlator_tb;
             errors = errors + 1;
             $display("error: %0d sums, expected %0d", sums_taken, expected_count);
         end
-        offset_total = 0;
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-            offset_total = offset_total + offset_edges[offset];
-        end
-        $display("cp_correlator: %0d clk_div4 edges, datapath clock %0d, offset clocks %0d in all",
-                 clock_edges, datapath_edges, offset_total);
-
-        // scan shift opens every gate
-        test_mode = 1'b1;
-        @(negedge clk_div4);
-        clock_edges    = 0;
-        datapath_edges = 0;
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-            offset_edges[offset] = 0;
-        end
-        repeat (SHIFT_CYCLES) @(negedge clk_div4);
-        if (datapath_edges != SHIFT_CYCLES || clock_edges != SHIFT_CYCLES) begin
-            errors = errors + 1;
-            $display("error: with test_mode the datapath clock rose %0d times in %0d clk_div4 edges",
-                     datapath_edges, clock_edges);
-        end
-        for (int offset = 0; offset < OFFSETS; offset++) begin
-            if (offset_edges[offset] != SHIFT_CYCLES) begin
-                errors = errors + 1;
-                $display("error: with test_mode the clock of offset %0d rose %0d times in %0d clk_div4 edges",
-                         offset, offset_edges[offset], clock_edges);
-            end
-        end
-        test_mode = 1'b0;
-
         $display("cp_correlator: %0d samples, %0d sums checked, %0d errors",
                  sample_count, sums_taken, errors);
         if (errors == 0) begin

@@ -10,7 +10,6 @@ module energy_accumulator_tb;
 
     logic             clk;
     logic             rst_n;
-    logic             test_mode;
     logic             search_start;
     logic [2:0]       half_frames;
     logic             sum_valid;
@@ -26,7 +25,6 @@ module energy_accumulator_tb;
     energy_accumulator dut (
         .clk            (clk),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
         .search_start   (search_start),
         .half_frames    (half_frames),
         .sum_valid      (sum_valid),
@@ -40,36 +38,12 @@ module energy_accumulator_tb;
         .saturation     (saturation)
     );
 
-    // Stimulus changes on the falling edge. Driven on the rising edge, it
-    // could reach the flip-flops in the same edge but not the clock gate's
-    // latch, which closed before it.
     initial begin
         clk = 1'b0;
         forever begin
             #8;
             clk = ~clk;
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Gated clock
-    // ------------------------------------------------------------------------
-
-    // edges of the free and the gated clock since the start of a search
-    int clock_edges;
-    int datapath_edges;
-    int clock_total;
-    int datapath_total;
-    bit open_gate;
-
-    always @(posedge clk) begin
-        clock_edges = clock_edges + 1;
-        clock_total = clock_total + 1;
-    end
-
-    always @(posedge dut.datapath_clk) begin
-        datapath_edges = datapath_edges + 1;
-        datapath_total = datapath_total + 1;
     end
 
     // ------------------------------------------------------------------------
@@ -143,22 +117,17 @@ module energy_accumulator_tb;
     task automatic run_search(int frames, int kind, int abort_after);
         int total;
         int shift;
-        int gap;
-        int expected_edges;
         frames_minus_one = 3'(frames - 1);
         half_frames      = frames_minus_one;
         total            = abort_after > 0 ? abort_after : HALF_FRAME * frames;
         shift            = shift_of(frames);
         finals           = 0;
         dones            = 0;
-        expected_edges   = 0;
-        @(negedge clk);
-        clock_edges    = 0;
-        datapath_edges = 0;
+        @(posedge clk);
         search_start <= 1'b1;
-        @(negedge clk);
+        @(posedge clk);
         search_start <= 1'b0;
-        repeat ($urandom_range(3, 10)) @(negedge clk);
+        repeat ($urandom_range(3, 10)) @(posedge clk);
         for (int g = 0; g < total; g++) begin
             automatic int k = g / HALF_FRAME;
             automatic int h = g % HALF_FRAME;
@@ -183,45 +152,28 @@ module energy_accumulator_tb;
                     errors++;
                 end
             end
-            @(negedge clk);
+            @(posedge clk);
             sum_valid      <= 1'b0;
             sum_index      <= 14'($urandom);
             sum_half_frame <= 3'($urandom);
             sum_energy     <= {18'($urandom), 18'($urandom), 18'($urandom)};
-            gap = early_sum && g == HALF_FRAME + 303 ? 1 : $urandom_range(3, 9);
-
-            // Two edges for each hypothesis, and one for each SRAM word
-            // loaded four edges after the last hypothesis of the group before.
-            // A hypothesis that comes with the load shares its edge.
-            expected_edges += 2;
-            if (h % 4 == 3 && (h == HALF_FRAME - 1 ? k < frames - 1 : k > 0)) begin
-                expected_edges += g < total - 1 && gap == 3 ? 0 : 1;
+            if (early_sum && g == HALF_FRAME + 303) begin
+                repeat (1) @(posedge clk);
+            end else begin
+                repeat ($urandom_range(3, 9)) @(posedge clk);
             end
-            repeat (gap) @(negedge clk);
         end
-        repeat (20) @(negedge clk);
-        if (datapath_edges != (open_gate ? clock_edges : expected_edges)) begin
-            $display("ERROR: datapath clock rose %0d times in %0d edges, expected %0d",
-                     datapath_edges, clock_edges, open_gate ? clock_edges : expected_edges);
-            errors++;
-        end
+        repeat (20) @(posedge clk);
         if (abort_after == 0 && (finals != HALF_FRAME || dones != 1)) begin
             $display("ERROR: %0d finals and %0d final_done", finals, dones);
             errors++;
         end
-        $display("search of %0d half frames, kind %0d: %0d finals, %0d final_done, datapath clock %0d of %0d edges",
-                 frames, kind, finals, dones, datapath_edges, clock_edges);
+        $display("search of %0d half frames, kind %0d: %0d finals, %0d final_done", frames, kind, finals, dones);
     endtask
 
     initial begin
         corrupt        = $test$plusargs("corrupt");
         early_sum      = $test$plusargs("early_sum");
-        open_gate      = $test$plusargs("open_gate");
-        test_mode      = open_gate;
-        clock_edges    = 0;
-        datapath_edges = 0;
-        clock_total    = 0;
-        datapath_total = 0;
         errors         = 0;
         cycle          = 0;
         rst_n          = 1'b0;
@@ -231,7 +183,7 @@ module energy_accumulator_tb;
         sum_half_frame = '0;
         sum_index      = '0;
         sum_energy     = '0;
-        repeat (3) @(negedge clk);
+        repeat (3) @(posedge clk);
         rst_n = 1'b1;
         run_search(1, 0, 0);
         run_search(2, 0, 0);
@@ -239,21 +191,6 @@ module energy_accumulator_tb;
         run_search(2, 1, 5000);
         run_search(8, 1, 0);
         run_search(5, 0, 0);
-        $display("datapath clock: %0d of %0d edges", datapath_total, clock_total);
-
-        // scan shift opens the gate
-        test_mode = 1'b1;
-        @(negedge clk);
-        clock_edges    = 0;
-        datapath_edges = 0;
-        repeat (20) @(negedge clk);
-        if (datapath_edges != 20 || clock_edges != 20) begin
-            $display("ERROR: with test_mode the datapath clock rose %0d times in %0d edges",
-                     datapath_edges, clock_edges);
-            errors++;
-        end
-        test_mode = open_gate;
-
         if (errors == 0) begin
             $display("PASS energy_accumulator_tb");
         end else begin

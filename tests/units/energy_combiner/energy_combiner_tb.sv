@@ -17,7 +17,6 @@ module energy_combiner_tb;
     logic             clk_core;
     logic             clk_div2;
     logic             rst_n;
-    logic             test_mode;
     logic             search_start;
     logic [3:0]       channel_enable;
     logic [2:0]       half_frames;
@@ -34,7 +33,6 @@ module energy_combiner_tb;
     energy_combiner dut (
         .clk            (clk_div2),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
         .search_start   (search_start),
         .channel_enable (channel_enable),
         .half_frames    (half_frames),
@@ -160,41 +158,17 @@ module energy_combiner_tb;
     end
 
     // ------------------------------------------------------------------------
-    // Gated clock edges
-    // ------------------------------------------------------------------------
-
-    int unsigned div2_edges  = 0;
-    int unsigned gated_edges = 0;
-
-    always @(posedge clk_div2) begin
-        div2_edges <= div2_edges + 1;
-    end
-
-    always @(posedge dut.datapath_clk) begin
-        gated_edges <= gated_edges + 1;
-    end
-
-    // ------------------------------------------------------------------------
     // Searches
     // ------------------------------------------------------------------------
 
-    // Channels in lockstep open the datapath gate on exactly three edges a
-    // hypothesis (take, complete, pair_valid). Skewed channels add up to
-    // three more take edges. With test_mode the gate passes every edge.
-    task automatic run_search(logic [3:0] enable, int frames, bit lockstep);
-        int unsigned div2_before;
-        int unsigned gated_before;
-        int unsigned div2_count;
-        int unsigned gated_count;
-        string       mode;
-
+    task automatic run_search(logic [3:0] enable, int frames);
         channel_enable = enable;
         half_frames    = 3'(frames - 1);
         expected_count = HALF_FRAME * frames;
         word_count     = expected_count + EXTRA;
         for (int c = 0; c < 4; c++) begin
             for (int g = 0; g < word_count; g++) begin
-                offset[c][g] = lockstep ? 0 : $urandom_range(SKEW);
+                offset[c][g] = $urandom_range(SKEW);
                 for (int r = 0; r < 3; r++) begin
                     energy[c][g][r] = random_energy();
                 end
@@ -203,9 +177,6 @@ module energy_combiner_tb;
         checked = 0;
         @(posedge clk_div2);
         search_start <= 1'b1;
-        #1;
-        div2_before  = div2_edges;
-        gated_before = gated_edges;
         @(posedge clk_div2);
         search_start <= 1'b0;
         start_cycle = int'(core_cycle) + 7 + $urandom_range(1);
@@ -216,30 +187,11 @@ module energy_combiner_tb;
             drive_channel(3);
         join
         repeat (20) @(posedge clk_div2);
-        #1;
-        div2_count  = div2_edges - div2_before;
-        gated_count = gated_edges - gated_before;
         if (checked != expected_count) begin
             $display("ERROR: %0d sums, expected %0d", checked, expected_count);
             errors++;
         end
-        if (test_mode ? gated_count != div2_count
-                      : lockstep ? gated_count != 3 * expected_count
-                                 : gated_count < 3 * expected_count || gated_count > 6 * expected_count) begin
-            $display("ERROR: %0d gated edges of %0d, test_mode %0d, lockstep %0d, %0d hypotheses",
-                     gated_count, div2_count, test_mode, lockstep, expected_count);
-            errors++;
-        end
-        mode = "";
-        if (lockstep) begin
-            mode = {mode, ", lockstep"};
-        end
-        if (test_mode) begin
-            mode = {mode, ", test_mode"};
-        end
-        $display("search of %0d half frames, channels %b%s: %0d sums checked, gate open on %0d of %0d edges (%.3f%%)",
-                 frames, enable, mode, checked, gated_count, div2_count,
-                 100.0 * real'(gated_count) / real'(div2_count));
+        $display("search of %0d half frames, channels %b: %0d sums checked", frames, enable, checked);
     endtask
 
     initial begin
@@ -247,7 +199,6 @@ module energy_combiner_tb;
         long_word      = $test$plusargs("long_word");
         drop_word      = $test$plusargs("drop_word");
         rst_n          = 1'b0;
-        test_mode      = 1'b0;
         search_start   = 1'b0;
         channel_enable = '0;
         half_frames    = '0;
@@ -258,12 +209,9 @@ module energy_combiner_tb;
         energy_root34  = '0;
         repeat (3) @(posedge clk_div2);
         rst_n = 1'b1;
-        run_search(4'b1111, 1, 0);
-        run_search(4'b1011, 2, 0);
-        run_search(4'b0100, 1, 0);
-        run_search(4'b1111, 1, 1);
-        test_mode = 1'b1;
-        run_search(4'b1101, 1, 0);
+        run_search(4'b1111, 1);
+        run_search(4'b1011, 2);
+        run_search(4'b0100, 1);
         if (errors == 0) begin
             $display("PASS energy_combiner_tb");
         end else begin

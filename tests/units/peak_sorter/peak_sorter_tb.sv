@@ -10,7 +10,6 @@ module peak_sorter_tb;
 
     logic              clk;
     logic              rst_n;
-    logic              test_mode;
     logic              search_start;
     logic              final_valid;
     logic [13:0]       final_index;
@@ -27,7 +26,6 @@ module peak_sorter_tb;
     peak_sorter dut (
         .clk              (clk),
         .rst_n            (rst_n),
-        .test_mode        (test_mode),
         .search_start     (search_start),
         .final_valid      (final_valid),
         .final_index      (final_index),
@@ -42,9 +40,6 @@ module peak_sorter_tb;
         .decision_agree   (decision_agree)
     );
 
-    // Stimulus changes on the falling edge. Driven on the rising edge, it
-    // could reach the flip-flops in the same edge but not the clock gate's
-    // latch, which closed before it.
     initial begin
         clk = 1'b0;
         forever begin
@@ -68,31 +63,6 @@ module peak_sorter_tb;
             latency_min <= cycle - done_seen < latency_min ? cycle - done_seen : latency_min;
             latency_max <= cycle - done_seen > latency_max ? cycle - done_seen : latency_max;
         end
-    end
-
-    // ------------------------------------------------------------------------
-    // Gated clock
-    // ------------------------------------------------------------------------
-
-    // edges of the free and the gated clock since the start of a case
-    int                clock_edges;
-    int                datapath_edges;
-    int                clock_total;
-    int                datapath_total;
-    int                busy_start;
-
-    // candidates before the scan shift check
-    logic [23:0][15:0] energy_before;
-    logic [23:0][13:0] index_before;
-
-    always @(posedge clk) begin
-        clock_edges = clock_edges + 1;
-        clock_total = clock_total + 1;
-    end
-
-    always @(posedge dut.datapath_clk) begin
-        datapath_edges = datapath_edges + 1;
-        datapath_total = datapath_total + 1;
     end
 
     // ------------------------------------------------------------------------
@@ -138,7 +108,6 @@ module peak_sorter_tb;
     int  cases;
     bit  corrupt;
     bit  fast_final;
-    bit  open_gate;
     int  agreed;
     int  edge_lag [6] = '{0, 1, 2, 9598, 9599, 4711};
 
@@ -161,13 +130,11 @@ module peak_sorter_tb;
             end
         end
         lag_peak_index <= 14'(lag);
-        @(negedge clk);
-        clock_edges    = 0;
-        datapath_edges = 0;
+        @(posedge clk);
         search_start <= 1'b1;
-        @(negedge clk);
+        @(posedge clk);
         search_start <= 1'b0;
-        repeat (10) @(negedge clk);
+        repeat (10) @(posedge clk);
 
         // hypotheses near the lag peak when spread is set, else in order
         for (int g = 0; g < count; g++) begin
@@ -181,16 +148,16 @@ module peak_sorter_tb;
                 final_energy[r] <= 16'(energy);
                 insert(r, energy, index);
             end
-            @(negedge clk);
+            @(posedge clk);
             final_valid  <= 1'b0;
             final_index  <= 14'($urandom);
             final_energy <= {16'($urandom), 16'($urandom), 16'($urandom)};
             if (g < count - 1) begin
-                repeat (fast_final && cases == 2 && g == 3 ? 2 : $urandom_range(8, 14)) @(negedge clk);
+                repeat (fast_final && cases == 2 && g == 3 ? 2 : $urandom_range(8, 14)) @(posedge clk);
             end
         end
         final_done <= 1'b1;
-        @(negedge clk);
+        @(posedge clk);
         final_done <= 1'b0;
 
         // reference decision, scan order root 0 rank 0 to root 2 rank 7
@@ -222,7 +189,7 @@ module peak_sorter_tb;
         end
 
         while (!decision_valid) begin
-            @(negedge clk);
+            @(posedge clk);
         end
         agreed += expected_agree;
         if (decision_root !== 2'(expected_root) || decision_index !== 14'(expected_index)
@@ -245,63 +212,17 @@ module peak_sorter_tb;
                 end
             end
         end
-        @(negedge clk);
+        @(posedge clk);
         if (decision_valid !== 1'b0) begin
             $display("ERROR: case %0d: decision_valid longer than one cycle", cases);
             errors++;
         end
-
-        // The gate passes the eight clear edges, nine edges for each
-        // hypothesis, 24 scan and three drain edges, one more when the
-        // search starts in a busy sorter, or every edge in scan shift.
-        if (datapath_edges != (open_gate ? clock_edges : 35 + busy_start + 9 * count)) begin
-            $display("ERROR: case %0d: datapath clock rose %0d times in %0d edges, expected %0d",
-                     cases, datapath_edges, clock_edges, open_gate ? clock_edges : 35 + busy_start + 9 * count);
-            errors++;
-        end
-        busy_start = 0;
         cases++;
-    endtask
-
-    // A search left in an insertion, or with final_done in its scan, so that
-    // the next case starts during the insertion or the scan.
-    task automatic abandon_case(int count, bit scan);
-        @(negedge clk);
-        search_start <= 1'b1;
-        @(negedge clk);
-        search_start <= 1'b0;
-        repeat (10) @(negedge clk);
-        for (int g = 0; g < count; g++) begin
-            final_valid  <= 1'b1;
-            final_index  <= 14'($urandom_range(HALF_FRAME - 1));
-            final_energy <= {16'($urandom), 16'($urandom), 16'($urandom)};
-            @(negedge clk);
-            final_valid <= 1'b0;
-            if (g < count - 1) begin
-                repeat (10) @(negedge clk);
-            end
-        end
-        if (scan) begin
-            final_done <= 1'b1;
-            @(negedge clk);
-            final_done <= 1'b0;
-            repeat (12) @(negedge clk);
-        end else begin
-            repeat (2) @(negedge clk);
-        end
-        busy_start = 1;
     endtask
 
     initial begin
         corrupt        = $test$plusargs("corrupt");
         fast_final     = $test$plusargs("fast_final");
-        open_gate      = $test$plusargs("open_gate");
-        test_mode      = open_gate;
-        clock_edges    = 0;
-        datapath_edges = 0;
-        clock_total    = 0;
-        datapath_total = 0;
-        busy_start     = 0;
         errors         = 0;
         cases          = 0;
         agreed         = 0;
@@ -315,7 +236,7 @@ module peak_sorter_tb;
         final_energy   = '0;
         final_done     = 1'b0;
         lag_peak_index = '0;
-        repeat (3) @(negedge clk);
+        repeat (3) @(posedge clk);
         rst_n = 1'b1;
 
         // whole half frames, wide and narrow energies
@@ -336,37 +257,8 @@ module peak_sorter_tb;
             run_case(40, $urandom_range(0, 5), 3000 + i, 0);
         end
 
-        // a new search during an insertion and during the scan
-        abandon_case(5, 1'b0);
-        run_case(40, 30, 200, 16);
-        abandon_case(5, 1'b1);
-        run_case(40, 30, 200, 16);
-
         $display("%0d cases, %0d with agree, decision_valid %0d to %0d cycles after final_done",
                  cases, agreed, latency_min, latency_max);
-        $display("datapath clock: %0d of %0d edges", datapath_total, clock_total);
-
-        // scan shift opens the gate, and an idle sorter keeps its outputs
-        begin
-            energy_before = candidate_energy;
-            index_before  = candidate_index;
-            test_mode     = 1'b1;
-            @(negedge clk);
-            clock_edges    = 0;
-            datapath_edges = 0;
-            repeat (20) @(negedge clk);
-            if (datapath_edges != 20 || clock_edges != 20) begin
-                $display("ERROR: with test_mode the datapath clock rose %0d times in %0d edges",
-                         datapath_edges, clock_edges);
-                errors++;
-            end
-            if (candidate_energy !== energy_before || candidate_index !== index_before) begin
-                $display("ERROR: candidates changed while idle with test_mode");
-                errors++;
-            end
-            test_mode = open_gate;
-        end
-
         if (errors == 0) begin
             $display("PASS peak_sorter_tb");
         end else begin

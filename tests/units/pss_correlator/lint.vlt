@@ -6,5 +6,3 @@ lint_off -rule UNUSEDPARAM -file "*rtl/channel/channel_pkg.sv"
 // assertion flag: 0 from the start of simulation, set by the first reset that
 // reaches the block
 lint_off -rule PROCASSINIT -file "*rtl/channel/window_buffer.sv" -match "*reset_seen*"
-// behavioural kit cells, several to a file
-lint_off -rule DECLFILENAME -file "*tb/cell_models.sv"

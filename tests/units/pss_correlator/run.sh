@@ -29,39 +29,26 @@ for top in window_buffer pss_correlator; do
     verilator --lint-only -Wall -DFUNCTIONAL "$unit/lint.vlt" \
         rtl/channel/channel_pkg.sv rtl/common/sram_64x64.sv \
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        tb/cell_models.sv rtl/common/clock_gate.sv \
         rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv rtl/channel/pss_correlator.sv \
         --top-module "$top" || { echo "LINT FAIL $top"; failures=$((failures + 1)); }
 done
 
-# One simulator per lane count, the package copied with LANES changed. A
-# variant also takes the correlator through a sed edit that spoils it.
-# build_bench LANES [VARIANT EDIT]
+# one simulator per lane count, the package copied with LANES changed
 build_bench() {
-    local lanes=$1 variant=${2:-} edit=${3:-}
-    local directory=$build/lanes$lanes$variant
-    local correlator=rtl/channel/pss_correlator.sv
+    local lanes=$1
+    local directory=$build/lanes$lanes
     mkdir -p "$directory"
     sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" rtl/channel/channel_pkg.sv > "$directory/channel_pkg.sv"
-    if [ -n "$edit" ]; then
-        correlator=$directory/pss_correlator.sv
-        sed "$edit" rtl/channel/pss_correlator.sv > "$correlator"
-        if cmp -s "$correlator" rtl/channel/pss_correlator.sv; then
-            echo "FAIL  variant $variant: the edit changed nothing"
-            failures=$((failures + 1))
-        fi
-    fi
     verilator --binary --timing --assert -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
         --timescale 1ns/1ps -DFUNCTIONAL --top-module tb_pss_correlator --Mdir "$directory/obj" \
         "$directory/channel_pkg.sv" rtl/common/sram_64x64.sv \
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        tb/cell_models.sv rtl/common/clock_gate.sv \
-        rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv "$correlator" \
+        rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv rtl/channel/pss_correlator.sv \
         "$unit/tb_pss_correlator.sv" > "$directory/build.log" 2>&1 \
-        || { echo "BUILD FAIL lanes $lanes$variant, see $directory/build.log"; failures=$((failures + 1)); }
+        || { echo "BUILD FAIL lanes $lanes, see $directory/build.log"; failures=$((failures + 1)); }
 }
 
-# run_case LANES[VARIANT] NAME OUTCOME KIND FIRST COUNT FRAMES SHIFT [plusargs]
+# run_case LANES NAME OUTCOME KIND FIRST COUNT FRAMES SHIFT [plusargs]
 run_case() {
     local lanes=$1 name=$2 outcome=$3 kind=$4 first=$5 count=$6 frames=$7 shift=$8
     shift 8
@@ -80,7 +67,7 @@ run_case() {
         result=pass
     fi
     local summary
-    summary=$(grep -m1 -E "^LANES|Assertion failed|assert|^FAIL" "$directory/$name.log" | head -1)
+    summary=$(grep -m1 -E "^LANES|Assertion failed|assert" "$directory/$name.log" | head -1)
     if [ "$result" = "$outcome" ]; then
         echo "ok    lanes $lanes $name ($outcome expected): $summary"
     else
@@ -97,42 +84,8 @@ for lanes in 2 4; do
     run_case "$lanes" extreme      pass extreme 9700  600 0 20
     run_case "$lanes" search_end   pass random 19300  300 0 11
     run_case "$lanes" frame_wrap   pass random 19300  300 1 31
-    # g = 0 as the first hypothesis after reset, and g = 19,199 at N = 2,
-    # which drains with no in-range hypothesis behind it
-    run_case "$lanes" first_hypothesis pass random  9728  400 0 11 +search_at=127
-    run_case "$lanes" last_hypothesis  pass random 28800  300 1 11
-    run_case "$lanes" test_mode    pass random  9600  400 0 11 +test_mode
     run_case "$lanes" wrong        fail random  9600  400 0 11 +wrong_expected
 done
-
-# A spoiled gate enable must fail a boundary case twice: by the datapath
-# clock check, and by the energies with assertions off.
-# run_spoiled LANES VARIANT NAME KIND FIRST COUNT FRAMES SHIFT [plusargs]
-run_spoiled() {
-    local lanes=$1 variant=$2 name=$3
-    shift 3
-    local directory=$build/lanes$lanes$variant
-    local check fired
-    check=$(grep -n "load condition for in-range data" "$directory/pss_correlator.sv" | cut -d: -f1)
-    run_case "$lanes$variant" "$name" fail "$@"
-    fired=$(grep -o -m1 "pss_correlator.sv:[0-9]*: Assertion failed" "$directory/$name.log" | cut -d: -f2)
-    if [ -z "$fired" ] || [ -z "$check" ] || [ "$fired" -le "$check" ]; then
-        echo "FAIL  lanes $lanes$variant $name: the datapath clock check did not fire"
-        failures=$((failures + 1))
-    fi
-    run_case "$lanes$variant" "${name}_values" fail "$@" +no_assertions
-    if ! grep -q "^FAIL hypothesis" "$directory/${name}_values.log"; then
-        echo "FAIL  lanes $lanes$variant ${name}_values: no energy differs from the model"
-        failures=$((failures + 1))
-    fi
-}
-
-# without the ring's last term the last hypothesis loses its root 34 push
-build_bench 2 _drain "s/|| (|phase_in_range);/|| (|phase_in_range[2:0]);/"
-run_spoiled 2 _drain last_hypothesis random 28800 300 1 11
-# without the sample stage's term g = 0 loses its first tap step
-build_bench 2 _fill "/|| (tap_active \&\& tap_in_range)$/d"
-run_spoiled 2 _fill first_hypothesis random 9728 400 0 11 +search_at=127
 
 # a short interval: queued hypothesis, late once, still within 80 cycles
 run_case 2 late         pass random 9600 500 0 11 +short_at=300 +short_cycles=62 +late=1
@@ -148,7 +101,6 @@ for lanes in 2 4; do
     iverilog -g2012 -DFUNCTIONAL -o "$directory/icarus" -s tb_pss_correlator \
         "$directory/channel_pkg.sv" rtl/common/sram_64x64.sv \
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        tb/cell_models.sv rtl/common/clock_gate.sv \
         rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv rtl/channel/pss_correlator.sv \
         "$unit/tb_pss_correlator.sv" > "$directory/icarus.build.log" 2>&1 \
         || { echo "FAIL  Icarus build, lanes $lanes"; failures=$((failures + 1)); continue; }

@@ -16,7 +16,6 @@ module tb_pss_correlator;
 
     logic        clk;
     logic        rst_n;
-    logic        test_mode;
     logic        dec_toggle;
     logic [17:0] dec_number;
     logic [7:0]  dec_i8;
@@ -55,7 +54,6 @@ module tb_pss_correlator;
     pss_correlator u_pss_correlator (
         .clk            (clk),
         .rst_n          (rst_n),
-        .test_mode      (test_mode),
         .search_run     (search_run),
         .half_frames    (half_frames),
         .energy_shift   (energy_shift),
@@ -90,7 +88,6 @@ module tb_pss_correlator;
     int          short_cycles;
     int          short_count;
     int          expected_late;
-    int          search_at;
     int          errors;
 
     initial begin
@@ -105,10 +102,6 @@ module tb_pss_correlator;
         if (!$value$plusargs("short_cycles=%d", short_cycles)) short_cycles = 60;
         if (!$value$plusargs("short_count=%d", short_count)) short_count = 1;
         if (!$value$plusargs("late=%d", expected_late)) expected_late = 0;
-        if (!$value$plusargs("search_at=%d", search_at)) search_at = TAPS - 1;
-`ifdef VERILATOR
-        if ($test$plusargs("no_assertions")) $assertoff;
-`endif
         $readmemh(samples_file, samples, 0, count - 1);
         if (expected_count > 0) begin
             $readmemh(expected_file, expected, 0, expected_count - 1);
@@ -150,17 +143,16 @@ module tb_pss_correlator;
         dec_i8       = '0;
         dec_q8       = '0;
         search_run   = 1'b0;
-        test_mode    = $test$plusargs("test_mode");
         half_frames  = 3'(frames);
         energy_shift = 5'(shift);
         repeat (8) @(posedge clk);
         rst_n <= 1'b1;
         next_edge = cycle + 16;
 
-        // search from the first sample whose window is complete, or later
+        // search from the first sample whose window is complete
         for (int index = 0; index < count; index++) begin
             while (cycle < next_edge) @(posedge clk);
-            if (index == search_at) begin
+            if (index == TAPS - 1) begin
                 search_run <= 1'b1;
             end
             dec_number          <= 18'(first + index);
@@ -184,9 +176,6 @@ module tb_pss_correlator;
 
     int          checked;
     int          late_count;
-    longint      open_cycles;
-    longint      run_cycles;
-    longint      gated_edges;
     int          valid_length;
     int          late_length;
     longint      worst_latency;
@@ -195,8 +184,6 @@ module tb_pss_correlator;
     // energy_valid and late last two cycles, the energies do not move
     always @(posedge clk) begin
         if (rst_n) begin
-            run_cycles  <= run_cycles + 1;
-            open_cycles <= open_cycles + longint'(u_pss_correlator.datapath_enable);
             if ((^{energy_valid, late, read_enable, sample_written}) === 1'bx) begin
                 $display("FAIL control output unknown after reset");
                 errors = errors + 1;
@@ -230,13 +217,6 @@ module tb_pss_correlator;
                 end
                 late_length <= 0;
             end
-        end
-    end
-
-    // edges that reach the datapath registers
-    always @(posedge u_pss_correlator.datapath_clk) begin
-        if (rst_n) begin
-            gated_edges <= gated_edges + 1;
         end
     end
 
@@ -277,11 +257,6 @@ module tb_pss_correlator;
         end
         $display("LANES %0d: %0d hypotheses, energy_valid rises at most %0d cycles after the toggle is registered, late %0d",
                  LANES, checked, worst_latency, late_count);
-        $display("datapath clock: %0d edges in %0d cycles after reset, enable high in %0d", gated_edges, run_cycles, open_cycles);
-        if (test_mode && gated_edges < run_cycles) begin
-            $display("FAIL test_mode left the datapath clock gated");
-            errors = errors + 1;
-        end
         if (errors == 0) begin
             $display("UNIT PASS");
         end else begin
