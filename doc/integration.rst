@@ -114,9 +114,10 @@ asserted until the clocks run and then releases them.
 After ``rst_n`` the first ``clk_div2`` edge is the second ``clk_core``
 edge after the synchronized core reset releases, and the ``clk_div2`` and
 ``clk_div4`` logic leaves reset 4 and 8 ``clk_core`` edges after the core
-logic. For 2 to 4 ``pclk`` cycles after ``rst_n`` is released, an access
+logic. For 4 to 7 ``pclk`` cycles after ``rst_n`` is released, an access
 to a register behind the ``clk_div2`` crossing still ends with
-``pslverr``. Software that writes START right after reset reads
+``pslverr``, and an access that begins within 10 ``pclk`` cycles of that
+release can take up to 12 wait states. Software that writes START right after reset reads
 STATUS.busy and repeats a write that ended with ``pslverr``. A search
 waits for its own history of samples, so START needs no other delay.
 
@@ -147,9 +148,13 @@ presetn    The APB registers return to their reset values, and both sides of
 =========  ==================================================================
 
 While ``rst_n`` is asserted the divider counter is held, so ``rpt_clk``
-stops. After release, its first edge falls on a fixed ``clk_core`` edge.
-START written while ``rst_adc_n`` is asserted starts a search that ends
-at once with ``adc_reset``.
+stops low. After release, its first edge falls on a fixed ``clk_core``
+edge. A START whose setup phase begins more than one ``pclk`` cycle before
+``rst_adc_n`` is released ends at once with ``adc_reset``, and one that
+begins more than 3 ``pclk`` cycles after the release runs; in between
+either can happen.
+A START write that ``presetn`` interrupts may or may not start a search,
+once at most, with the CONFIG written before it.
 
 4. ADC Interface
 ================
@@ -171,8 +176,8 @@ A search counts its samples from sample zero, the first valid sample
 after the start reaches the ``clk_adc`` domain. The reported timing T is
 a full-rate sample number counted from sample zero, modulo a half frame
 of 153,600 samples. The start crosses two asynchronous boundaries, so
-sample zero follows the completion of the START write by a few
-``clk_adc`` cycles, and the exact number varies.
+sample zero is the first valid sample taken on or after the fourth or
+fifth ``clk_adc`` edge after the START write completes.
 
 To relate T to its own sample count, the SoC can hold every
 ``adcC_valid`` low from before the START write until some time after it
@@ -202,8 +207,11 @@ ID, CONFIG                                no wait state
 CONTROL, STATUS, HYPOTHESES, REPORT       7 to 9 ``pclk`` wait states for the
                                           ``clk_div2`` handshake, up to 12 for
                                           the first access after ``presetn``
+                                          and for one that begins within 10
+                                          ``pclk`` cycles of the release of
+                                          ``rst_n``
 any of those while ``rst_n`` is           ``pslverr`` at once, no effect
-asserted, or for 2 to 4 ``pclk``
+asserted, or for 4 to 7 ``pclk``
 cycles after its release
 unknown address, or write to a read-only  ``pslverr``, reads 0, no effect
 any access while ``presetn`` is asserted  not accepted

@@ -104,10 +104,12 @@ answer in the first access cycle (no wait state). Registers marked div2
 lie behind the ``clk_div2`` crossing. An access to one of them waits for
 the request and acknowledge handshake, 7 to 9 ``pclk`` wait states
 (up to 12 for the first access after ``presetn``). It ends at once with
-``pslverr`` while the search logic is in reset, also when ``rst_n`` is
-asserted during its wait, and for 2 to 4 ``pclk`` cycles after
-``rst_n`` is released. Software that writes START right after reset
-reads STATUS.busy and repeats a write that ended with ``pslverr``.
+``pslverr`` while the search logic is in reset and for 4 to 7 ``pclk``
+cycles after ``rst_n`` is released, and within 4 ``pclk`` cycles with
+``pslverr`` when ``rst_n`` is asserted during its wait. An access that
+begins within 10 ``pclk`` cycles of that release can take up to 12 wait
+states. Software that writes START right after reset reads STATUS.busy
+and repeats a write that ended with ``pslverr``.
 
 ===========  ===========  ====  ======  ========================================
 Offset       Name         Dom   Access  Description
@@ -124,7 +126,8 @@ Offset       Name         Dom   Access  Description
 Any other address, and a write to a read-only register, ends at once
 with ``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
 The transfer is taken in its first selected cycle, so an access whose
-setup phase fell inside ``presetn`` is still answered.
+setup phase fell inside ``presetn`` is still answered. It completes on
+the fourth ``pclk`` edge after ``presetn`` is released.
 
 2.2 CONFIG
 ----------
@@ -143,13 +146,21 @@ Bits     Field           Reset  Description
 Other bits read 0. CONFIG is copied to the ``clk_div2`` side at START,
 and writing it later does not affect a running search.
 
+Each shift puts the largest energy or metric expected near 2^14. An
+energy scales with the square of the input level and a metric with its
+fourth power, so 6 dB more input takes energy_shift 2 higher and
+lag_shift 4 higher. At 500 LSB rms the reference model gives 10 and 6
+for a 10 MHz LTE cell and 13 and 12 for a 1.4 MHz one. The reset values
+suit neither, and with them such a cell is not found.
+
 2.3 CONTROL
 -----------
 
 Writing 1 to START starts a search when STATUS.busy is 0. While busy is
 1, the write is taken and ignored. When a START write and the end of a
 search fall in the same ``clk_div2`` cycle, the search ends first and the
-new search then starts. START with channel_enable = 0 starts nothing.
+new search then starts. START with channel_enable = 0 starts nothing and
+changes no register.
 
 2.4 STATUS
 ----------
@@ -185,6 +196,8 @@ result registers as they fill.
 HYPOTHESES counts the hypotheses that the top has combined since the
 last START, one for each global hypothesis number g of the accumulation.
 It reaches 9,600 N at the end of the accumulation and then holds.
+Hypotheses that a newer sample replaced are not counted. A hypothesis is
+counted within 1.5 us after the last full-rate sample that it reads.
 
 3. Report
 =========
@@ -248,6 +261,8 @@ Word   Bits     Field           Description
 When ``rst_adc_n`` ended the search, words 1 to 28 are 0 and so are
 root, agree and timing_valid in word 0. The status and configuration
 fields of word 0 keep their values. ``rst_adc_n`` asserted after pass 2
-has ended, or during the stream, has no effect on the report. START
-while ``rst_adc_n`` is asserted starts a search that ends at once with
-adc_reset.
+has ended, or during the stream, has no effect on the report.
+A START whose setup phase begins more than one ``pclk`` cycle before
+``rst_adc_n`` is released ends at once with adc_reset, and one that
+begins more than 3 ``pclk`` cycles after the release runs; in between
+either can happen.

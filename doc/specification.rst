@@ -156,6 +156,7 @@ asynchronously by a foreign reset.
   side has left reset. The APB configuration registers keep their values.
   While the search logic is in reset, an APB access to a register behind
   the ``clk_div2`` crossing completes with ``pslverr`` and has no effect.
+  STATUS and HYPOTHESES then read 0.
 
 ``rst_adc_n`` alone
   The clk_adc registers and both sides of every partition's FIFO are
@@ -166,7 +167,8 @@ asynchronously by a foreign reset.
   The APB registers return to their reset values and both sides of the
   APB handshake are cleared. A running search continues undisturbed,
   because the ``clk_div2`` side keeps its own copy of the configuration,
-  taken at START.
+  taken at START. A START write that ``presetn`` interrupts may or may not
+  start a search, once at most, with the CONFIG written before it.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -349,7 +351,8 @@ Candidates
   On the last half frame, the eight largest accumulated energies of each
   root are kept in descending order, with their hypothesis numbers h. A
   new energy enters only if it is greater than the eighth, and it is
-  placed after any equal energy.
+  placed after any equal energy. The lists start empty, so a hypothesis
+  also enters while a list holds fewer than eight.
 
 Long-lag peak
   The top adds the metrics of the enabled partitions for each position
@@ -361,7 +364,8 @@ Decision
   largest energy among the 24 whose h lies from h_lag - 2 to h_lag + 11
   (modulo 9,600). On a tie the lower root, then the lower rank, wins.
   ``agree`` is then 1. If no candidate lies there, h_c = h_lag, the root is
-  that of the largest candidate overall, and ``agree`` is 0. The long-lag
+  that of the largest candidate overall (the lower root on a tie), and
+  ``agree`` is 0. The long-lag
   metric is flat over the PSS symbol and its cyclic prefix, ten positions
   from T - 9 to T, and the window covers that plateau with two positions
   on each side.

@@ -95,7 +95,7 @@ reason = "released while its input and its clear still hold it at 0, so no stage
 scheme = "other"
 from   = ["u_adc_reset.u_sync.sync_stage"]
 to     = ["u_channel*.rst_adc_n"]
-reason = "each partition's FIFO takes the far side's reset into its own synchronizer; those crossings are signed off at the channel level. rst_div4_n is retimed on clk_core at the partition's edge, so it is synchronous here"
+reason = "each partition's FIFO takes the far side's reset into its own synchronizer; those crossings are signed off at the channel level. rst_div4_n is a clk_div4 register here and is retimed on clk_div4 at the partition's edge, so it is synchronous"
 
 [[crossing]]
 scheme = "static"

@@ -61,7 +61,7 @@ reason = "rst_adc_n clears the read side through its two-stage reset synchronize
 scheme = "reset"
 from   = ["rst_div4_n", "div4_reset_q"]
 to     = ["u_sample_fifo.u_write_reset_sync.sync_stage"]
-reason = "rst_div4_n, retimed on clk_core at the partition's edge, clears the write side through its two-stage reset synchronizer, released on clk_adc"
+reason = "rst_div4_n, retimed on clk_div4 at the partition's edge, clears the write side through its two-stage reset synchronizer, released on clk_adc"
 
 [[crossing]]
 scheme = "static"
