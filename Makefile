@@ -75,8 +75,12 @@ $(1)-image:
 	FLOW_LEVEL=$(1) FLOW_STAGE=place $(STAGE) build/$(1)/place.png build/$(1)/place.odb \
 	    flow/image.tcl -- $(GUI) flow/image.tcl
 
+# The placed database against the floorplan and scan targets, its cells
+# grown by the allowance for the clock tree and repair
 $(1)-check:
-	FLOW_LEVEL=$(1) $(OPENROAD) flow/check_floorplan.tcl
+	mkdir -p build/$(1)
+	FLOW_LEVEL=$(1) FLOW_CHECK_GROWTH=$$(PLACE_GROWTH) $(OPENROAD) flow/check_floorplan.tcl \
+	    | tee build/$(1)/check_floorplan.txt; exit $$$${PIPESTATUS[0]}
 
 endef
 
@@ -234,9 +238,34 @@ test-bench:
 # The partition through global placement, the top through synthesis
 test-flow:
 	$(MAKE) channel-place
-	$(MAKE) channel-check
+	$(MAKE) channel-check || $(call open_misses,channel)
+	$(call no_stale_rows,channel)
 	$(MAKE) early-channel
 	$(MAKE) early-cell_search
+
+# A failed floorplan check passes CI only when it ran to its verdict and
+# the pending list names every failed item as LEVEL:floorplan:ITEM with a
+# reason
+PENDING ?= tb/pending
+
+define open_misses
+{ report=build/$(1)/check_floorplan.txt; \
+  grep -q '^check_floorplan: ' $$report || exit 1; \
+  for item in $$(sed -n 's/^FAIL \([a-z]*\):.*/\1/p' $$report | sort -u); do \
+      grep -Eq "^$(1):floorplan:$$item[[:space:]]+[^[:space:]]" $(PENDING) || \
+          { echo "$(1)-check: FAIL, $$item is not listed in $(PENDING)"; exit 1; }; \
+  done; \
+  sed -n 's|^FAIL |$(1)-check: FAIL, listed as open in $(PENDING): |p' $$report; }
+endef
+
+# A row whose item passes must go
+define no_stale_rows
+for item in $$(sed -n 's/^$(1):floorplan:\([a-z]*\).*/\1/p' $(PENDING)); do \
+    if ! grep -q "^FAIL $$item:" build/$(1)/check_floorplan.txt; then \
+        echo "$(1)-check: $(PENDING) lists $(1):floorplan:$$item, which passes"; exit 1; \
+    fi; \
+done
+endef
 
 # ============================================================================
 # Own simulations, outside CI
@@ -284,9 +313,10 @@ $(SIMS_BUILD)/netlist/channel.v: $(CHANNEL_SIM_DB)
 
 # The final databases by default; CHECK_STAGE=place takes the placed ones,
 # with the specification's 15% growth for the clock tree and repair
-CHECK_STAGE ?= final
-CHECK_DIR   ?= build/checks
-CHECK_ROAD  := openroad -no_init -no_splash -threads 2 -exit
+CHECK_STAGE  ?= final
+CHECK_DIR    ?= build/checks
+CHECK_ROAD   := openroad -no_init -no_splash -threads 2 -exit
+PLACE_GROWTH := 15
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_CHANNEL_DB := build/channel/final/channel.odb
@@ -295,7 +325,7 @@ CHECK_GROWTH     := 0
 else
 CHECK_CHANNEL_DB := build/channel/$(CHECK_STAGE).odb
 CHECK_TOP_DB     := build/cell_search/$(CHECK_STAGE).odb
-CHECK_GROWTH     := 15
+CHECK_GROWTH     := $(PLACE_GROWTH)
 endif
 
 .PHONY: own-layout-checks floorplan-report ir-drop ir-power

@@ -522,10 +522,18 @@ words lie in three different SRAMs.
 7.1 Utilization
 ---------------
 
-Utilization is the standard-cell area over the core area less the area
-that the SRAMs and their halos block, measured on the routed layout
-without fill. The partitions are sized for a utilization of 52%. Every
-SRAM keeps a halo of 10 um.
+Utilization is the standard-cell area over the part of the core that
+cells may use, measured on the routed layout without fill. The SRAMs,
+their halos and every hard placement blockage are taken out of the core,
+and an area where they overlap is taken out once. The partition has one
+such blockage, over the macro column north of the 64x64 SRAM, because a
+cell there could reach its logic only around the column. A soft blockage
+stays in, because cells may be legalized there. Every SRAM keeps a halo
+of 10 um. The utilization of a partition must be at most 52%.
+
+A placed partition has no clock tree or repair buffers yet, so it is
+judged with its standard-cell area grown by 15%, the growth that
+Section 7.2 allows for them.
 
 7.2 Partition outline
 ---------------------

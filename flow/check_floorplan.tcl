@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] utilization.tcl]
 
 # The placed database, or another one named in FLOW_CHECK_DB
 set database $build_dir/place.odb
@@ -14,11 +15,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 
-set failures 0
-proc fail {message} {
+# Each failure names its item, which a row of tb/pending can list as
+# LEVEL:floorplan:ITEM
+set failures {}
+proc fail {item message} {
     global failures
-    puts "FAIL $message"
-    incr failures
+    puts "FAIL $item: $message"
+    lappend failures $item
 }
 proc pass {message} {
     puts "ok   $message"
@@ -35,37 +38,42 @@ proc um {value} {
 set die [$block getDieArea]
 lassign [die_size] die_width die_height
 if {abs([um [$die dx]] - $die_width) > 0.01 || abs([um [$die dy]] - $die_height) > 0.01} {
-    fail [format "die %.2f x %.2f um, settings %.2f x %.2f" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+    fail outline [format "die %.2f x %.2f um, settings %.2f x %.2f" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 } else {
     pass [format "die %.2f x %.2f um" $die_width $die_height]
 }
 
-set core       [$block getCoreArea]
-set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area  0.0
-set macro_area 0.0
-set unplaced   0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+# Cells over the core less what the macros, their halos and the hard
+# placement blockages block, as the specification defines it for the routed
+# layout. Cells grow by FLOW_CHECK_GROWTH percent from placement to routing
+# (the clock tree and repair), so a placed database is judged with that
+# growth; the Makefile gives it, and without it the item cannot be judged.
+if {![info exists ::env(FLOW_CHECK_GROWTH)] || ![string is double -strict $::env(FLOW_CHECK_GROWTH)]} {
+    fail utilization "no growth allowance in FLOW_CHECK_GROWTH"
+} elseif {[catch {core_use $block $sram_halo} use]} {
+    fail utilization $use
+} elseif {[dict get $use free] <= 0 || [dict get $use cell_count] == 0} {
+    fail utilization "no free core or no cells"
+} else {
+    set growth      $::env(FLOW_CHECK_GROWTH)
+    set utilization [utilization_of $use $growth]
+    set figures [format "%.1f%% with %g%% growth (cells %.0f um2, measured %.1f%%; core %.0f um2 less %.0f blocked by macros, halos and blockages)" \
+        $utilization $growth [dict get $use cells] [utilization_of $use 0.0] [dict get $use core] [dict get $use blocked]]
+    if {$utilization > $utilization_max} {
+        fail utilization [format "%s, above %.1f%%" $figures $utilization_max]
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        pass "utilization $figures"
     }
+}
+
+set unplaced 0
+foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr unplaced
     }
 }
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-if {$utilization > $utilization_max} {
-    fail [format "utilization %.1f%%, above %.1f%%" $utilization $utilization_max]
-} else {
-    pass [format "utilization %.1f%% (cells %.0f um2, core less macros %.0f um2)" \
-        $utilization $cell_area [expr {$core_area - $macro_area}]]
-}
 if {$unplaced} {
-    fail "$unplaced instances not placed"
+    fail placement "$unplaced instances not placed"
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +81,7 @@ if {$unplaced} {
 # ----------------------------------------------------------------------------
 
 foreach fault [macro_faults] {
-    fail $fault
+    fail macros $fault
 }
 set macros [macro_instances]
 foreach inst $macros {
@@ -103,15 +111,15 @@ foreach inst $macros {
         E [expr {[$box xMax] - [tcl::mathfunc::min {*}$xs]}]]
     set facing [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
     if {$side eq ""} {
-        fail "macro $name has no side in macro_facing"
+        fail macros "macro $name has no side in macro_facing"
     } elseif {$side in {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
         if {[$inst getOrient] ne $side} {
-            fail "macro $name is [$inst getOrient], settings $side"
+            fail macros "macro $name is [$inst getOrient], settings $side"
         } else {
             pass "macro $name $side"
         }
     } elseif {$facing ne $side} {
-        fail "macro $name ([$inst getOrient]) has its pins facing $facing, settings $side"
+        fail macros "macro $name ([$inst getOrient]) has its pins facing $facing, settings $side"
     } else {
         pass "macro $name [$inst getOrient], pins facing $side"
     }
@@ -132,7 +140,7 @@ foreach inst [$block getInsts] {
             [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
             incr intruders
             if {$intruders <= 5} {
-                fail "cell [$inst getName] within the halo of [$macro getName]"
+                fail keepouts "cell [$inst getName] within the halo of [$macro getName]"
             }
         }
     }
@@ -140,7 +148,7 @@ foreach inst [$block getInsts] {
 if {$intruders == 0} {
     pass "no cell within $sram_halo um of a macro"
 } elseif {$intruders > 5} {
-    fail "[expr {$intruders - 5}] more cells within a halo"
+    fail keepouts "[expr {$intruders - 5}] more cells within a halo"
 }
 
 # ----------------------------------------------------------------------------
@@ -171,13 +179,13 @@ foreach bterm [$block getBTerms] {
             set layer [[$box getTechLayer] getName]
             if {$type in {POWER GROUND}} {
                 if {$layer ne $supply_pin_layer} {
-                    fail "supply pin $name on $layer, settings $supply_pin_layer"
+                    fail pins "supply pin $name on $layer, settings $supply_pin_layer"
                     incr misplaced
                 }
                 continue
             }
             if {$layer ni $signal_layer_names} {
-                fail "pin $name on $layer, outside $signal_layers"
+                fail pins "pin $name on $layer, outside $signal_layers"
                 incr misplaced
             }
             lassign [split [pin_region_of $name] :] edge range
@@ -187,13 +195,13 @@ foreach bterm [$block getBTerms] {
                 left   [expr {[$box xMin] == [$die xMin]}] \
                 right  [expr {[$box xMax] == [$die xMax]}]] $edge]
             if {!$on_edge} {
-                fail "pin $name not on the $edge edge"
+                fail pins "pin $name not on the $edge edge"
                 incr misplaced
             } elseif {$range ne "*"} {
                 lassign [split $range -] low high
                 set along [expr {$edge in {bottom top} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
                 if {[um $along] < $low || [um $along] > $high} {
-                    fail "pin $name outside $edge $range"
+                    fail pins "pin $name outside $edge $range"
                     incr misplaced
                 }
             }
@@ -211,17 +219,17 @@ if {$misplaced == 0} {
 set limits [read [open $project_dir/signoff/$level.limits.toml]]
 if {![regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer] ||
     ![regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer]} {
-    fail "no routing layers in signoff/$level.limits.toml"
+    fail layers "no routing layers in signoff/$level.limits.toml"
 } else {
     if {[lindex $signal_layers 1] ne $top_layer} {
-        fail "signal layers end on [lindex $signal_layers 1], limits say $top_layer"
+        fail layers "signal layers end on [lindex $signal_layers 1], limits say $top_layer"
     } else {
         pass "signal layers [join $signal_layers -], as the limits"
     }
     set grid_top [lindex $grid_layers end]
     if {[lsearch [lmap layer [$tech getLayers] {$layer getName}] $grid_top] >
         [lsearch [lmap layer [$tech getLayers] {$layer getName}] $top_supply_layer]} {
-        fail "grid reaches $grid_top, above $top_supply_layer"
+        fail layers "grid reaches $grid_top, above $top_supply_layer"
     }
 }
 
@@ -240,7 +248,7 @@ foreach net [$block getNets] {
     }
 }
 if {[llength $stray]} {
-    fail "supply wires on $stray, outside the grid's layers $grid_layers"
+    fail layers "supply wires on $stray, outside the grid's layers $grid_layers"
 } else {
     pass "supply wires on $grid_layers"
 }
@@ -263,7 +271,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$plain} {
-    fail "$plain flops without scan"
+    fail scan "$plain flops without scan"
 }
 
 # The next scan flop, or the scan_out port, behind a net and its buffers
@@ -307,37 +315,37 @@ for {set chain 0} {$chain < [llength $scan_chain_roots]} {incr chain} {
         set last $item
         set root [clock_root $item]
         if {![root_on_chain $root $chain]} {
-            fail "chain $chain reaches [$item getName] on clock root $root"
+            fail scan "chain $chain reaches [$item getName] on clock root $root"
             break
         }
         if {[[$item findITerm SCE] getNet] ne $enable} {
-            fail "[$item getName] scan enable not on scan_en"
+            fail scan "[$item getName] scan enable not on scan_en"
         }
         set net [[$item findITerm Q] getNet]
         if {$length > $flops} {
-            fail "chain $chain loops"
+            fail scan "chain $chain loops"
             break
         }
     }
     if {$end ne "scan_out\[$chain\]"} {
-        fail "chain $chain does not reach scan_out\[$chain\] ($length flops)"
+        fail scan "chain $chain does not reach scan_out\[$chain\] ($length flops)"
     } elseif {$last ne "" && [is_first_sync_stage $last]} {
-        fail "chain $chain ends on synchronizer first stage [$last getName]"
+        fail scan "chain $chain ends on synchronizer first stage [$last getName]"
     } else {
         pass "chain $chain: $length flops"
     }
     incr chained $length
 }
 if {$chained != $flops} {
-    fail "$chained of $flops scan flops on chains"
+    fail scan "$chained of $flops scan flops on chains"
 } else {
     pass "all $flops scan flops on [llength $scan_chain_roots] chains"
 }
 
 # ----------------------------------------------------------------------------
 
-if {$failures} {
-    puts "check_floorplan: $failures failures in $database"
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] failures ([join [lsort -unique $failures] {, }]) in $database"
     exit 1
 }
 puts "check_floorplan: $database meets the floorplan and scan targets"

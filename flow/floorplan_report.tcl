@@ -3,6 +3,7 @@
 # ============================================================================
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+source $project_dir/flow/utilization.tcl
 
 # Limits of the specification's floorplan section
 set utilization_limit 52.0
@@ -70,45 +71,6 @@ proc open_block {file} {
     return [$chip getBlock]
 }
 
-# Area of the union of rectangles {x0 y0 x1 y1}, clipped to a box, by
-# coordinate compression
-proc union_area {rects clip} {
-    lassign $clip cx0 cy0 cx1 cy1
-    set clipped {}
-    set xs [list $cx0 $cx1]
-    set ys [list $cy0 $cy1]
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        set x0 [expr {max($x0, $cx0)}]
-        set y0 [expr {max($y0, $cy0)}]
-        set x1 [expr {min($x1, $cx1)}]
-        set y1 [expr {min($y1, $cy1)}]
-        if {$x0 >= $x1 || $y0 >= $y1} continue
-        lappend clipped [list $x0 $y0 $x1 $y1]
-        lappend xs $x0 $x1
-        lappend ys $y0 $y1
-    }
-    set xs [lsort -real -unique $xs]
-    set ys [lsort -real -unique $ys]
-    set area 0.0
-    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-        set xa [lindex $xs $i]
-        set xb [lindex $xs [expr {$i + 1}]]
-        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            set ya [lindex $ys $j]
-            set yb [lindex $ys [expr {$j + 1}]]
-            foreach rect $clipped {
-                lassign $rect x0 y0 x1 y1
-                if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
-                    set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
-                    break
-                }
-            }
-        }
-    }
-    return $area
-}
-
 proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
@@ -117,54 +79,22 @@ proc snap_up {value pitch} {
 # Partition utilization
 # ----------------------------------------------------------------------------
 
-# Standard-cell area, fill aside, over the core less the union of the SRAMs
-# and their halos inside it, as the specification derives its 52%
+# Standard-cell area, fill aside, over the core less what the SRAMs, their
+# halos and the hard placement blockages block; a placed database is judged
+# with its cells grown by the allowance for the clock tree and repair
 set channel_settings [read_settings channel]
 set halo [$channel_settings eval {set sram_halo}]
 lassign [$channel_settings eval {set core_margin}] margin_x margin_y
 
 set block [open_block $channel_db]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
-set core  [$block getCoreArea]
 set die   [$block getDieArea]
-set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
-                   [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
-set core_area [expr {([$core dx] / $dbu) * ([$core dy] / $dbu)}]
-
-set cell_area  0.0
-set cells      0
-set unplaced   0
-set macro_area 0.0
-set keepouts   {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {([$master getWidth] / $dbu) * ([$master getHeight] / $dbu)}]
-    if {[$master isBlock]} {
-        set box [$inst getBBox]
-        set macro_area [expr {$macro_area + $area}]
-        lappend keepouts [list [expr {[$box xMin] / $dbu - $halo}] [expr {[$box yMin] / $dbu - $halo}] \
-                               [expr {[$box xMax] / $dbu + $halo}] [expr {[$box yMax] / $dbu + $halo}]]
-        continue
-    }
-    if {[$master getType] eq "CORE_SPACER"} continue
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-    if {![$inst isPlaced]} {
-        incr unplaced
-    }
+if {[catch {core_use $block $halo} use]} {
+    fail $use
+    verdict
 }
-set blocked   [union_area $keepouts $core_box]
-
-# Placement blockages are the flow's choice, outside the definition
-set blockages {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blockages [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-                            [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-}
-set blockage_area [expr {[union_area [concat $keepouts $blockages] $core_box] - $blocked}]
-set halo_area [expr {$blocked - $macro_area}]
-set free_area [expr {$core_area - $blocked}]
+set cell_area [dict get $use cells]
+set blocked   [dict get $use blocked]
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -174,51 +104,68 @@ foreach row [$block getRows] {
 
 puts "partition $channel_db"
 puts [format "  outline          %10.2f x %.2f um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
-puts [format "  core             %10.0f um2" $core_area]
-puts [format "  SRAMs            %10.0f um2 (%d)" $macro_area [llength $keepouts]]
-puts [format "  halos in core    %10.0f um2 (%.1f um)" $halo_area $halo]
-puts [format "  core less both   %10.0f um2" $free_area]
+puts [format "  core             %10.0f um2" [dict get $use core]]
+puts [format "  SRAMs            %10.0f um2 (%d)" [dict get $use macros] [dict get $use macro_count]]
+puts [format "  halos in core    %10.0f um2 (%.1f um)" [dict get $use halos] $halo]
+puts [format "  blockages        %10.0f um2 (%d, beyond the halos)" [dict get $use blockages] [dict get $use blockage_count]]
+puts [format "  free core        %10.0f um2" [dict get $use free]]
+if {[dict get $use soft] > 0} {
+    puts [format "  soft blockages   %10.0f um2 (free, cells may be legalized there)" [dict get $use soft]]
+}
 puts [format "  rows             %10.0f um2" $row_area]
-puts [format "  other blockages  %10.0f um2 (counted as free core)" $blockage_area]
-puts [format "  standard cells   %10.0f um2 (%d, fill aside)" $cell_area $cells]
+puts [format "  standard cells   %10.0f um2 (%d, fill aside)" $cell_area [dict get $use cell_count]]
 
-if {$cells == 0 || $free_area <= 0} {
+if {[dict get $use cell_count] == 0 || [dict get $use free] <= 0} {
     fail "partition has no standard cells or no free core"
     verdict
 }
-if {$unplaced} {
-    fail "$unplaced standard cells not placed"
+if {[dict get $use unplaced]} {
+    fail "[dict get $use unplaced] standard cells not placed"
 }
-set utilization [expr {100.0 * $cell_area / $free_area}]
+set measured    [utilization_of $use 0.0]
+set utilization [utilization_of $use $growth]
+puts [format "  measured         %10.1f %%" $measured]
 puts [format "  cells over rows  %10.1f %%" [expr {100.0 * $cell_area / $row_area}]]
+set judged [format "partition utilization %.1f%%" $utilization]
+if {$growth != 0} {
+    append judged [format " with %.0f%% growth" $growth]
+}
 if {$utilization > $utilization_limit} {
-    fail [format "partition utilization %.1f%%, above %.1f%%" $utilization $utilization_limit]
+    fail [format "%s, above %.1f%%" $judged $utilization_limit]
 } else {
-    pass [format "partition utilization %.1f%%, at most %.1f%%" $utilization $utilization_limit]
+    pass [format "%s, at most %.1f%%" $judged $utilization_limit]
 }
 
 # ----------------------------------------------------------------------------
 # Outline from the measured area
 # ----------------------------------------------------------------------------
 
-# Rows at 52% for the cells and their growth, the SRAMs and their halos
-# unchanged in a west column; the outline at 1:1.5 holds that core inside the
-# level's core margins, on the placement grid
-set grown      [expr {$cell_area * (1.0 + $growth / 100.0)}]
-set needed     [expr {$grown / ($utilization_limit / 100.0) + $blocked}]
+# Rows at 52% for the cells and their growth, with the SRAMs, halos and
+# blockages as measured in a west column, except that a blockage up to the
+# north core edge (the band over the column) takes its width over any
+# change of height; the outline at 1:1.5 holds that core inside the level's
+# core margins, on the placement grid
+set grown       [expr {$cell_area * (1.0 + $growth / 100.0)}]
+set rows_needed [expr {$grown / ($utilization_limit / 100.0)}]
+set needed      [expr {$rows_needed + $blocked}]
+set band_width  [dict get $use north_width]
+set core_height [dict get $use core_height]
 
-# (w - 2 mx) (1.5 w - 2 my) = needed
+# (w - 2 mx - band) (1.5 w - 2 my) = rows + blocked - band * core height
+set constant [expr {$rows_needed + $blocked - $band_width * $core_height}]
 set qa $aspect
-set qb [expr {-(2.0 * $margin_y + 2.0 * $aspect * $margin_x)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $needed}]
+set qb [expr {-(2.0 * $margin_y + $aspect * (2.0 * $margin_x + $band_width))}]
+set qc [expr {2.0 * $margin_y * (2.0 * $margin_x + $band_width) - $constant}]
 set outline_width  [snap_up [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}] $grid_x]
 set outline_height [snap_up [expr {$aspect * $outline_width}] $grid_y]
-set derived_core [expr {($outline_width - 2.0 * $margin_x) * ($outline_height - 2.0 * $margin_y)}]
-set derived_utilization [expr {100.0 * $grown / ($derived_core - $blocked)}]
+set derived_height [expr {$outline_height - 2.0 * $margin_y}]
+set derived_core [expr {($outline_width - 2.0 * $margin_x) * $derived_height}]
+set derived_blocked [expr {$blocked + $band_width * ($derived_height - $core_height)}]
+set derived_utilization [expr {100.0 * $grown / ($derived_core - $derived_blocked)}]
 
 puts [format "  growth           %10.1f %%" $growth]
 puts [format "  cells with growth %9.0f um2" $grown]
-puts [format "  core needed      %10.0f um2" $needed]
+puts [format "  core needed      %10.0f um2 (at this height)" $needed]
 puts [format "  derived outline  %10.2f x %.2f um (core margins %.2f, %.2f)" $outline_width $outline_height $margin_x $margin_y]
 puts [format "  derived util.    %10.1f %%" $derived_utilization]
 
