@@ -405,15 +405,18 @@ flat-timing:
 	done; \
 	exit $$failed
 
-# The limits bind in func at the slow corner; the other runs are reported
+# The limits bind in both modes at the slow corner, with the derates; the
+# other runs are reported. CLOCK_LEVEL=channel takes the partition alone.
+CLOCK_LEVEL ?= flat
+
 clock-report:
 	mkdir -p $(FLAT_DIR)
 	failed=0; \
-	for run in func:slow func:typ func:fast shift:slow; do \
-	    mode=$${run%:*}; corner=$${run#*:}; \
-	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TIMING_STA) flow/clock_report.tcl \
-	        > $(FLAT_DIR)/clock_report_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    tail -1 $(FLAT_DIR)/clock_report_$${mode}_$$corner.log; \
+	for run in func:slow shift:slow func:typ func:fast; do \
+	    mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_DIR)/clock_report_$(CLOCK_LEVEL)_$${mode}_$$corner.log; \
+	    $(FLAT_ENV) CLOCK_LEVEL=$(CLOCK_LEVEL) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(TIMING_STA) flow/clock_report.tcl \
+	        > $$log 2>&1 || failed=1; \
+	    tail -1 $$log; \
 	done; \
 	exit $$failed
 

@@ -693,26 +693,53 @@ The ``clk_core`` trunk delivers the same latency to the clock pins of
 the four partitions. Every sink of the three synchronous clocks, in the
 partitions and at the top, is balanced to one die-wide target, so the
 top's own registers and SRAMs are given the partition pin latency plus
-the partition's internal latency. The limits and their shares at the
-slow corner are given in the following table.
+the partition's internal latency.
 
-===============  ======  =======================================================
-Figure           Limit   Share
-===============  ======  =======================================================
-Insertion delay  5.1 ns  top trunk 2.35 ns, partition 2.45 ns, margin 0.30 ns
-Skew             0.7 ns  top between partition pins 0.12 ns, partition 0.45 ns,
-                         top sinks outside the partitions' range 0.03 ns,
-                         margin 0.10 ns
-===============  ======  =======================================================
+8.1 Limits
+----------
 
-Insertion delay is counted from a clock port to any flop or SRAM. Skew
-is counted within and between the three synchronous clocks, die-wide,
-and is measured on the flat layout as the spread of clock arrivals at
-the sinks. Timing adds derates of 5% on the tree after the last shared
-cell, about 0.15 ns on the 1.5 ns of tree inside a partition. A
-partition balances its three trees to one target latency, because its
-``clk_core`` sinks lie near its north pins and its ``clk_div4`` sinks
-1.4 mm away in the south band.
+The limits hold at the slow corner with the derates of 5% that the
+constraints set, in both modes, as given in the following table. In
+``shift`` every sink is clocked by ``test_clk`` from the ``clk_core``
+port, the ``clk_adc`` and ``pclk`` trees through their clock muxes.
+
+===============  ======  ======  ==============================================
+Figure           Mode    Limit   Sinks
+===============  ======  ======  ==============================================
+Insertion delay  func    5.1 ns  every flop and SRAM, from its clock port
+Insertion delay  shift   5.1 ns  every flop and SRAM, from the clk_core port
+Skew             func    0.7 ns  the sinks of clk_core, clk_div2 and clk_div4
+Skew             shift   0.7 ns  the same sinks, reached from the clk_core port
+                                 through no clock mux
+===============  ======  ======  ==============================================
+
+Insertion delay is the latest late arrival at a sink. Skew is the
+largest late arrival at one sink less the early arrival at another, less
+the difference of late and early arrival at the last pin that their
+clock paths share, which the timer removes as common path pessimism.
+It is measured die-wide on the flat layout over every pair of sinks.
+``make clock-report`` judges both figures in both modes at the slow
+corner and reports the typical and fast corners.
+
+8.2 Shares
+----------
+
+The tree is budgeted without derates, in the shares of the following
+table. The derates add 5% to every arrival, and to the skew of two sinks
+5% of each one's tree below the last pin that they share.
+
+===============  =======================================================
+Figure           Share
+===============  =======================================================
+Insertion delay  top trunk 2.35 ns, partition 2.45 ns, margin 0.30 ns
+Skew             top between partition pins 0.12 ns, partition 0.45 ns,
+                 top sinks outside the partitions' range 0.03 ns,
+                 margin 0.10 ns
+===============  =======================================================
+
+The partition balances its three trees to one target latency, because
+its ``clk_core`` sinks lie near its north pins and its ``clk_div4``
+sinks 1.4 mm away in the south band.
 
 The shares are derived from the measured trees. The top trunk is the
 flat arrival at a partition's sinks less the partition's own arrival at
@@ -723,17 +750,14 @@ partition pins plus the partition's own spread, plus any top sink outside
 the range of the partition sinks. The following table gives insertion
 from the flat clock report on the top's fourth pass (commit fe8310a) and
 the partition's own arrivals (``flow/stage_timing.tcl`` on its final
-database, signed off at d1226e6), both without derates. The shift row
-takes the partition's ``func`` arrivals, since the open gates leave the
-same tree to the same sinks.
+database, signed off at d1226e6), both in ``func`` and without derates.
 
 ==========  =============  ============  ============  =========
-Run         Top trunk ns   Partition ns  Insertion ns  Margin ns
+Corner      Top trunk ns   Partition ns  Insertion ns  Margin ns
 ==========  =============  ============  ============  =========
-func slow   2.206 - 2.306  2.367         4.673         0.427
-func typ    1.569 - 1.631  1.519         3.150         1.950
-func fast   1.168 - 1.269  1.059         2.328         2.772
-shift slow  2.206 - 2.306  2.367         4.673         0.427
+slow        2.206 - 2.306  2.367         4.673         0.427
+typ         1.569 - 1.631  1.519         3.150         1.950
+fast        1.168 - 1.269  1.059         2.328         2.772
 ==========  =============  ============  ============  =========
 
 The skew figures of the same runs are given in the following table. The
@@ -741,28 +765,17 @@ top's own sinks lie inside the range of the partition sinks in every
 run, so they add nothing.
 
 ==========  ===============  ==================  ==============  =======  =========
-Run         Partition pins   Partition spread    Top sinks       Skew     Margin ns
+Corner      Partition pins   Partition spread    Top sinks       Skew     Margin ns
             spread ns        ns                  outside ns      ns
 ==========  ===============  ==================  ==============  =======  =========
-func slow   0.100            0.422               0               0.522    0.178
-func typ    0.062            0.244               0               0.307    0.393
-func fast   0.101            0.164               0               0.265    0.435
-shift slow  0.100            0.422               0               0.522    0.178
+slow        0.100            0.422               0               0.522    0.178
+typ         0.062            0.244               0               0.307    0.393
+fast        0.101            0.164               0               0.265    0.435
 ==========  ===============  ==================  ==============  =======  =========
 
 Each share is the slow-corner figure with a small allowance for the next
 layout: 0.04 ns on the top trunk, 0.08 ns on the partition's insertion,
-0.02 to 0.03 ns on each skew term. The limits bind at the slow corner,
-where the shares leave 0.30 ns of insertion and 0.10 ns of skew. The
-typical and fast corners meet the same limits by more. ``make
-clock-report`` checks the die-wide limits, and the shares are judged
-from its report and the partition's own arrivals.
-
-On the fifth pass (runs/channel_route.rst, Section 12, and
-runs/cell_search_route.rst, Section 11) the partition's own tree reaches
-2.376 ns with a spread of 0.333 ns at the slow corner, within its shares
-of 2.45 and 0.45 ns, and ``make clock-report`` gives 4.714 ns of
-insertion and 0.407 ns of skew die-wide, against 5.1 and 0.7 ns.
+0.02 to 0.03 ns on each skew term.
 
 9. Power
 ========
