@@ -88,11 +88,10 @@ if {[info exists ::env(CLOCK_LEVEL)]} {
     set level $::env(CLOCK_LEVEL)
 }
 switch -- $level {
-    flat    { load_flat_design $check }
-    channel { load_partition $check }
+    flat    { set check "clock_report cell_search"; load_flat_design $check }
+    channel { set check "clock_report channel"; load_partition $check }
     default { verdict $check FAIL "CLOCK_LEVEL=$level, neither flat nor channel" }
 }
-set check "clock_report [expr {$level eq {flat} ? {cell_search} : $level}]"
 set prefix $output_dir/clocks_[expr {$level eq {flat} ? {} : "${level}_"}]${mode}_$corner
 
 # ----------------------------------------------------------------------------

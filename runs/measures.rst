@@ -82,7 +82,7 @@ timer's launch, capture and reconvergence pessimism to 0.1 ps, within
 The top has no database yet, so the die-wide run could not be made. It
 fails on the missing netlist::
 
-    clock_report func slow: FAIL (estimate), missing /var/cache/osumilite-cs/build/cell_search/final/cell_search.v
+    clock_report cell_search shift slow: FAIL, missing /work/wt/checks/build/cell_search/final/cell_search.v
 
 The partition alone (``CLOCK_LEVEL=channel``) was run on its final
 database, extracted into an own folder by ``flow/write_spef.tcl``. Its
@@ -113,9 +113,9 @@ expected to miss 5.1 ns.
 The verdict was seen to fail on bad inputs::
 
     FAIL insertion 2.535 ns, limit 2.5 ns
-    clock_report channel shift slow: FAIL, insertion 2.535 ns (limit 2.5), skew 0.536 ns (limit 0.7) over 4708 of 5185 sinks, with derates, 33 s
-    clock_report func slow: FAIL (estimate), CLOCK_INSERTION_LIMIT=6 is not a limit at or below 5.1 ns
-    clock_report func slow: FAIL, 23136 drivers without parasitics, 0 partly without
+    clock_report channel shift slow: FAIL, insertion 2.535 ns (limit 2.5), skew 0.536 ns (limit 0.7) over 4708 of 5185 sinks, with derates, 32 s
+    clock_report func slow: FAIL, CLOCK_INSERTION_LIMIT=6 is not a limit at or below 5.1 ns
+    clock_report channel func slow: FAIL, 23136 drivers without parasitics, 0 partly without
 
 The last is a copy of the slow SPEF cut after 19,999 nets.
 
