@@ -54,12 +54,13 @@ In ``make test-flow`` a failed ``channel-check`` passes only when the check
 reached its verdict line and the pending list has a row
 ``channel:floorplan:ITEM`` with a reason for every failed item. Both ways
 were run once with ``PENDING`` pointing at a copy of ``tb/pending``, on the
-placed database::
+placed database, through a scratch makefile whose one target holds the
+``channel-check`` lines of ``test-flow``::
 
     channel-check: FAIL, utilization is not listed in tb/pending
-    make: *** [floor-ci] Error 1
+    make: *** [/var/cache/osumilite-cs/checks/probe/ci.mk:3: floor-ci] Error 1
 
-    channel-check: FAIL, listed as open in pending_with_row: utilization: 54.7% with 15% growth (...), above 52.0%
+    channel-check: FAIL, listed as open in /var/cache/osumilite-cs/checks/probe/pending_with_row: utilization: 54.7% with 15% growth (cells 636570 um2, measured 47.5%; core 2252329 um2 less 913531 blocked by macros, halos and blockages), above 52.0%
     floor-ci: passed
 
 A copy with a row for an item that passes (``channel:floorplan:pins``)
