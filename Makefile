@@ -244,7 +244,7 @@ test-flow:
 	$(MAKE) early-cell_search
 
 # A failed floorplan check passes CI only when it ran to its verdict and
-# the pending list names every failed item as LEVEL:floorplan:ITEM with a
+# the pending list names every failed item as floorplan:LEVEL:ITEM with a
 # reason
 PENDING ?= tb/pending
 
@@ -252,7 +252,7 @@ define open_misses
 { report=build/$(1)/check_floorplan.txt; \
   grep -q '^check_floorplan: ' $$report || exit 1; \
   for item in $$(sed -n 's/^FAIL \([a-z]*\):.*/\1/p' $$report | sort -u); do \
-      grep -Eq "^$(1):floorplan:$$item[[:space:]]+[^[:space:]]" $(PENDING) || \
+      grep -Eq "^floorplan:$(1):$$item[[:space:]]+[^[:space:]]" $(PENDING) || \
           { echo "$(1)-check: FAIL, $$item is not listed in $(PENDING)"; exit 1; }; \
   done; \
   sed -n 's|^FAIL |$(1)-check: FAIL, listed as open in $(PENDING): |p' $$report; }
@@ -260,9 +260,9 @@ endef
 
 # A row whose item passes must go
 define no_stale_rows
-for item in $$(sed -n 's/^$(1):floorplan:\([a-z]*\).*/\1/p' $(PENDING)); do \
+for item in $$(sed -n 's/^floorplan:$(1):\([a-z]*\).*/\1/p' $(PENDING)); do \
     if ! grep -q "^FAIL $$item:" build/$(1)/check_floorplan.txt; then \
-        echo "$(1)-check: $(PENDING) lists $(1):floorplan:$$item, which passes"; exit 1; \
+        echo "$(1)-check: $(PENDING) lists floorplan:$(1):$$item, which passes"; exit 1; \
     fi; \
 done
 endef

@@ -593,6 +593,13 @@ margins of 10.08 um and 11.34 um, the outline is therefore 1,243.68 um by
 1,865.64 um on the placement grid (2,320,259 um2). The cells of the fourth
 pass would fill 51.7% of its core.
 
+These derivations counted the placement blockage over the macro column
+as free core. By the definition of Section 7.1 the routed partition on
+this outline fills 53.2% (711,580 of 1,338,798 um2), above the 52%
+limit, and 52% would need an outline of 1,255.20 um by 1,882.86 um. The
+outline is kept, because the partition holds release 1.0's slot in the
+die and the SoC, so the limit is missed.
+
 7.3 Partition bands
 -------------------
 

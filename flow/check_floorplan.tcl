@@ -16,7 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set tech  [[ord::get_db] getTech]
 
 # Each failure names its item, which a row of tb/pending can list as
-# LEVEL:floorplan:ITEM
+# floorplan:LEVEL:ITEM
 set failures {}
 proc fail {item message} {
     global failures

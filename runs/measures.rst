@@ -52,7 +52,7 @@ macro column taller by the added height.
 
 In ``make test-flow`` a failed ``channel-check`` passes only when the check
 reached its verdict line and the pending list has a row
-``channel:floorplan:ITEM`` with a reason for every failed item. Both ways
+``floorplan:channel:ITEM`` with a reason for every failed item. Both ways
 were run once with ``PENDING`` pointing at a copy of ``tb/pending``, on the
 placed database, through a scratch makefile whose one target holds the
 ``channel-check`` lines of ``test-flow``::
@@ -63,7 +63,7 @@ placed database, through a scratch makefile whose one target holds the
     channel-check: FAIL, listed as open in /var/cache/osumilite-cs/checks/probe/pending_with_row: utilization: 54.7% with 15% growth (cells 636570 um2, measured 47.5%; core 2252329 um2 less 913531 blocked by macros, halos and blockages), above 52.0%
     floor-ci: passed
 
-A copy with a row for an item that passes (``channel:floorplan:pins``)
+A copy with a row for an item that passes (``floorplan:channel:pins``)
 failed, and a missing database stopped the check before its verdict line,
 which failed as well.
 
