@@ -6,10 +6,12 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Leaves of at most 8 sinks for the kit's fanout limit; root buffers every
-# 200 um along the trunk
+# Leaves of at most 8 sinks for the kit's fanout limit. Root buffers every
+# 300 um along the trunk: at 200 um the trunk reached the partitions'
+# clk_core pins 2.532 ns after the port at placement, at 300 um 2.148 ns,
+# with the worst clock pin slew 0.236 against 0.232 ns
 set cts_cluster_size    8
-set cts_buffer_distance 200.0
+set cts_buffer_distance 300.0
 set cts_root_buffer     sg13g2_buf_16
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
