@@ -64,8 +64,8 @@ def sort_candidates(energy):
     return best
 
 
-def decide(candidates, lag_index):
-    window = {(lag_index + delta) % HALF_FRAME for delta in range(-WINDOW_BEFORE, WINDOW_AFTER + 1)}
+def decide(candidates, lag_index, before=WINDOW_BEFORE, after=WINDOW_AFTER):
+    window = {(lag_index + delta) % HALF_FRAME for delta in range(-before, after + 1)}
     best = None
     for code, root in enumerate(ROOTS):
         for energy, index in candidates[root]:
@@ -126,7 +126,7 @@ def run_pass(channels, centre, base_offset, step, start_hypothesis):
             "peak": peak, "valid": int(0 < peak < CP_OFFSETS - 1)}
 
 
-def run_search(case, tables, channels=None):
+def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)):
     half_frames = case["half_frames"]
     count = HALF_FRAME * half_frames
     if channels is None:
@@ -156,7 +156,7 @@ def run_search(case, tables, channels=None):
     lag_index = lag_position % HALF_FRAME
 
     # decision
-    coarse, root_code, agree = decide(candidates, lag_index)
+    coarse, root_code, agree = decide(candidates, lag_index, *window)
     centre = 16 * coarse
 
     # prefix passes
