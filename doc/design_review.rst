@@ -112,10 +112,18 @@ from a second one.
      - A step-1 pass covers only plus or minus 16 samples, and a channel
        with its strongest path at 96 samples puts the peak outside.
      - medium
-     - Two passes, step 8 over plus or minus 128, then step 1 around the
-       first result, with edge peaks reported as not valid.
+     - Two passes, step 8 over plus or minus 128 around the decision's
+       PSS peak (SR-1), then step 1 around the first result, with edge
+       peaks reported as not valid.
      - Model case and bench run ``multipath``, with four paths, the last
-       strongest.
+       strongest. The model check ``test_lte_cells_are_found`` searches
+       23 LTE cells of 72 subcarriers through paths at 0, 28, 63 and 96
+       samples. Open: in the sweep of runs/decision_window.rst, 70 of
+       500 such cells are missed with the decision on the PSS peak, 64
+       with timing_valid 0 and 6 with a timing other than the full-range
+       maximum. The misses rise with the power of the three earlier
+       paths (none below half the strongest path's power, 10 of 15 above
+       0.9 of it).
    * - DR-11
      - A faster clock reading a slower one without phase information
        stores each decimated sample four times.
@@ -140,15 +148,24 @@ from a second one.
      - Floorplan check in CI after placement, and the measured
        utilization of the routed partition.
    * - SR-1
-     - The long-lag metric is flat over the PSS symbol and its prefix
-       (137 coherent products, ten equal positions). The first maximum
-       lies nine positions before the PSS peak, so a window of plus or
-       minus two misses the true candidate in most searches.
+     - The long-lag maximum is not the PSS peak. Without noise or data it
+       lies on a plateau of ten positions ending at the PSS peak, and in
+       an LTE cell the data subcarriers in the decimated band and the
+       6-bit long-lag samples move it tens of positions either way, so a
+       window of plus or minus two, or of h_lag - 2 to h_lag + 11, takes
+       a side lobe and pass 1 misses the prefixes.
      - high
      - The root and coarse position come from the best candidate from
-       h_lag - 2 to h_lag + 11, and pass 1 is centred on it.
-     - Model check of the plateau and the window; bench runs
-       ``prefix`` and ``workload``.
+       h_lag - 127 to h_lag + 145, every position at which a cell's
+       long-lag metric can peak (specification, Section 4.8), and pass 1
+       is centred on it.
+     - Model check ``test_lte_cells_are_found`` (89 clean LTE cells of
+       600 and 72 subcarriers, at 25 dB, 60 dB and without noise, and
+       through the four-path channel of DR-10, nine of them missed by
+       the window h_lag - 2 to h_lag + 11), the plateau check, and the
+       ``peak_sorter`` unit test of both window edges and the wrap at
+       9,599. Sweep of 2,000 cells before and after in
+       runs/decision_window.rst. Bench runs ``prefix`` and ``workload``.
    * - SR-2
      - ``presetn`` or ``rst_adc_n`` alone clears far-side copies of a
        toggle or pointer asynchronously and at slightly different times,

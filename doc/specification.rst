@@ -358,13 +358,24 @@ Long-lag peak
 
 Decision
   The coarse position h_c and the root come from the candidate with the
-  largest energy among the 24 whose h lies from h_lag - 2 to h_lag + 11
-  (modulo 9,600). On a tie the lower root, then the lower rank, wins.
-  ``agree`` is then 1. If no candidate lies there, h_c = h_lag, the root is
-  that of the largest candidate overall, and ``agree`` is 0. The long-lag
-  metric is flat over the PSS symbol and its cyclic prefix, ten positions
-  from T - 9 to T, and the window covers that plateau with two positions
-  on each side.
+  largest energy among the 24 whose h lies from h_lag - 127 to
+  h_lag + 145 (modulo 9,600). On a tie the lower root, then the lower
+  rank, wins. ``agree`` is then 1. If no candidate lies there,
+  h_c = h_lag, the root is that of the largest candidate overall, and
+  ``agree`` is 0.
+
+  The window holds every position at which a cell's long-lag metric can
+  peak. With h_P the PSS peak, the PSS symbol and its prefix give 137
+  repeated products from h_P - 9 to h_P + 127, so the metric of window
+  start p holds any of them only for p from h_P - 136 to h_P + 127. A
+  strongest path up to one prefix (9 positions) after the first moves h_P
+  later by as much. Without noise or data the metric is flat from h_P - 9
+  to h_P, and it falls by only about 1.5% per position outside, so the
+  data subcarriers in the decimated band and the 6-bit long-lag samples
+  move its maximum well away from that plateau. Over 10,000 clean LTE
+  cells, h_lag - h_P ranged from -32 to +23 with slowly falling tails
+  (runs/decision_window.rst), so no window fitted to a measured spread
+  holds every cell.
 
 Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.

@@ -12,8 +12,8 @@ from stimulus import ROOTS, adc_samples
 
 SYNC           = 0xA5
 CANDIDATES     = 8
-WINDOW_BEFORE  = 2
-WINDOW_AFTER   = 11
+WINDOW_BEFORE  = 127
+WINDOW_AFTER   = 145
 PASS_START     = (256, 10256)
 
 # full-rate samples that a pass can read after 16 g_s

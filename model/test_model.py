@@ -19,8 +19,9 @@ import numpy as np
 from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FULL, TAPS,
                            pss_coefficients)
 from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text, write_tables
-from search_model import make_channels, prefix_metric, run_search
+from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search
 from stimulus import HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
+from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
 
 REPOSITORY   = Path(__file__).resolve().parent.parent
 CASES_PATH   = REPOSITORY / "tests" / "cases"
@@ -316,9 +317,32 @@ def check_plateau(result, case):
     true_position = (planted_timing(case) - ORIGIN_FULL) % HALF_FRAME_FULL / 16
     assert abs(flat[-1] - true_position) <= 1, (flat, true_position)
     assert abs(flat[0] - (true_position - 9)) <= 1, (flat, true_position)
-    window = {(result["lag_index"] + delta) % HALF_FRAME for delta in range(-2, 12)}
+    window = {(result["lag_index"] + delta) % HALF_FRAME for delta in range(-WINDOW_BEFORE, WINDOW_AFTER + 1)}
     assert round(true_position) % HALF_FRAME in window
     assert result["coarse"] in window
+
+
+# LTE cells of model/sweep_decision.py, seed 4: the first ten draws of every
+# group, then draws whose PSS peak lay outside h_lag - 2 to h_lag + 11
+LTE_SEED       = 4
+LTE_OLD_MISSES = [((600, 25), 17), ((600, 60), 16), ((600, None), 15), ((72, 25), 8),
+                  ((72, 60), 27), ((72, None), 36), (("dr10", None), 24), (("dr10", None), 35),
+                  (("dr10", 25), 30)]
+LTE_CELLS      = [(group, number) for group in GROUPS for number in range(10)] + LTE_OLD_MISSES
+
+
+def check_lte_cells(cells, window=(WINDOW_BEFORE, WINDOW_AFTER)):
+    for group, number in cells:
+        parameters = cell_parameters(LTE_SEED, group, number)
+        case = search_case(parameters["shifts"])
+        result = run_search(case, TABLES, make_lte_channels(parameters, case), window)
+        outcome = judge(result, parameters, len(parameters["paths"]) > 1)
+        assert outcome["found"], (group, number, parameters["timing"], result["timing"], result["agree"],
+                                  outcome["valid"], result["coarse"], result["lag_index"])
+
+
+def test_lte_cells_are_found():
+    check_lte_cells(LTE_CELLS)
 
 
 def test_clean_cells_find_planted_cell():
@@ -364,6 +388,9 @@ def test_checks_fail_on_bad_input():
 
     wrong_tau = dict(CASES["prefix"], tau=CASES["prefix"]["tau"] + 16 * 12)
     expect_failure(check_plateau, result_of("prefix"), wrong_tau)
+
+    for cell in LTE_OLD_MISSES:
+        expect_failure(check_lte_cells, [cell], OLD_WINDOW)
 
 
 # ============================================================================

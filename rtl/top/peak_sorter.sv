@@ -30,9 +30,9 @@ module peak_sorter
     output logic              decision_agree
 );
 
-    // hypotheses h_lag - 2 to h_lag + 11
-    localparam int WINDOW_BEFORE = 2;
-    localparam int WINDOW_SPAN   = 14;
+    // hypotheses h_lag - 127 to h_lag + 145
+    localparam int WINDOW_BEFORE = 127;
+    localparam int WINDOW_SPAN   = 273;
 
     typedef enum logic [2:0] {
         IDLE   = 3'd0,

@@ -8,6 +8,10 @@ module peak_sorter_tb;
 
     import channel_pkg::*;
 
+    // decision window, h_lag - WINDOW_BEFORE to h_lag + WINDOW_AFTER
+    localparam int WINDOW_BEFORE = 127;
+    localparam int WINDOW_AFTER  = 145;
+
     logic              clk;
     logic              rst_n;
     logic              search_start;
@@ -97,7 +101,13 @@ module peak_sorter_tb;
     endfunction
 
     function automatic bit in_window(int index, int lag);
-        return ((index - lag + 2 + HALF_FRAME) % HALF_FRAME) <= 13;
+        return ((index - lag + WINDOW_BEFORE + HALF_FRAME) % HALF_FRAME) <= WINDOW_BEFORE + WINDOW_AFTER;
+    endfunction
+
+    // one of the two hypotheses on each side of a window edge
+    function automatic int edge_index(int lag);
+        int offsets [4] = '{-WINDOW_BEFORE - 1, -WINDOW_BEFORE, WINDOW_AFTER, WINDOW_AFTER + 1};
+        return (lag + HALF_FRAME + offsets[$urandom_range(3)]) % HALF_FRAME;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -109,7 +119,9 @@ module peak_sorter_tb;
     bit  corrupt;
     bit  fast_final;
     int  agreed;
-    int  edge_lag [6] = '{0, 1, 2, 9598, 9599, 4711};
+    int  edge_lag [10] = '{0, 1, WINDOW_BEFORE - 1, WINDOW_BEFORE, WINDOW_BEFORE + 1,
+                           HALF_FRAME - WINDOW_AFTER - 2, HALF_FRAME - WINDOW_AFTER - 1,
+                           HALF_FRAME - WINDOW_AFTER, 9599, 4711};
 
     task automatic run_case(int count, int energy_limit, int lag, int spread);
         int  best_root;
@@ -136,10 +148,11 @@ module peak_sorter_tb;
         search_start <= 1'b0;
         repeat (10) @(posedge clk);
 
-        // hypotheses near the lag peak when spread is set, else in order
+        // hypotheses near the lag peak for spread > 0, on the window edges
+        // for spread < 0, else in order
         for (int g = 0; g < count; g++) begin
-            automatic int index = spread > 0
-                                ? (lag + HALF_FRAME + $urandom_range(2 * spread) - spread) % HALF_FRAME
+            automatic int index = spread > 0 ? (lag + HALF_FRAME + $urandom_range(2 * spread) - spread) % HALF_FRAME
+                                : spread < 0 ? edge_index(lag)
                                 : g % HALF_FRAME;
             final_valid <= 1'b1;
             final_index <= 14'(index);
@@ -249,7 +262,10 @@ module peak_sorter_tb;
 
         // window edges, including the wrap at 9599
         for (int i = 0; i < 300; i++) begin
-            run_case($urandom_range(3, 40), $urandom_range(1, 30), edge_lag[i % 6], 16);
+            run_case($urandom_range(3, 40), $urandom_range(1, 30), edge_lag[i % 10], WINDOW_AFTER + 8);
+        end
+        for (int i = 0; i < 300; i++) begin
+            run_case($urandom_range(2, 12), $urandom_range(1, 30), edge_lag[i % 10], -1);
         end
 
         // no candidate near the lag peak
