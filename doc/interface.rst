@@ -150,7 +150,7 @@ Each shift puts the largest energy or metric expected near 2^14. An
 energy scales with the square of the input level and a metric with its
 fourth power, so 6 dB more input takes energy_shift 2 higher and
 lag_shift 4 higher. At 500 LSB rms the reference model gives 10 and 6
-for a 10 MHz LTE cell and 13 and 12 for a 1.4 MHz one. The reset values
+for a 10 MHz LTE cell and 12 and 11 for a 1.4 MHz one. The reset values
 suit neither, and with them such a cell is not found.
 
 2.3 CONTROL
