@@ -345,6 +345,15 @@ def test_lte_cells_are_found():
     check_lte_cells(LTE_CELLS)
 
 
+# Four-path cells of DR-10, seed 4, that the prefix passes miss after a
+# decision on the PSS peak (timing_valid 0)
+FOUR_PATH_MISSES = [(("dr10", None), 12), (("dr10", None), 14), (("dr10", 25), 14)]
+
+
+def test_four_path_cells_are_found():
+    check_lte_cells(FOUR_PATH_MISSES)
+
+
 def test_clean_cells_find_planted_cell():
     for name in ("prefix", "fullscale8", "reset_core", "reset_adc", "reset_apb", "workload", "backpressure"):
         check_planted_cell(result_of(name), CASES[name])
@@ -448,22 +457,52 @@ def test_coefficients_of_conjugate_roots():
 # Runner without pytest
 # ============================================================================
 
+# A check that fails is still run and printed. It leaves the result passing
+# only while the pending list holds a row model:NAME with a reason, and a
+# row for a check that passes fails the result.
+PENDING = Path(__file__).resolve().parent.parent / "tb" / "pending"
+
+
+def open_checks(path=PENDING):
+    rows = {}
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("model:"):
+            assert len(fields) == 2, f"{path}: {fields[0]} has no reason"
+            rows[fields[0][len("model:"):]] = fields[1]
+    return rows
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]
+    listed = open_checks()
+    unknown = sorted(set(listed) - {name for name, _ in tests})
     passed = 0
     failed = 0
+    missed = 0
+    for name in unknown:
+        failed += 1
+        print(f"FAIL {PENDING.name} lists model:{name}, which is no check")
     for name, function in tests:
         begin = time.time()
         try:
             function()
         except AssertionError as error:
+            if name in listed:
+                missed += 1
+                print(f"FAIL {name}: {error} (listed as open: {listed[name]})")
+            else:
+                failed += 1
+                print(f"FAIL {name}: {error}")
+            continue
+        if name in listed:
             failed += 1
-            print(f"FAIL {name}: {error}")
+            print(f"FAIL {name} passes, but {PENDING.name} lists it as open")
             continue
         passed += 1
         print(f"PASS {name} ({time.time() - begin:.1f} s)")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {missed} failed and listed as open, {failed} failed")
     return 1 if failed else 0
 
 
