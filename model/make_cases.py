@@ -15,7 +15,7 @@ from pathlib import Path
 
 from channel_model import HALF_FRAME_FULL, LAG_FULL
 from search_model import pass_start, run_search
-from stimulus import ROOTS, frequency_step, make_tables
+from stimulus import DOWNLINK_CELLS, ROOTS, frequency_step, make_tables
 
 GENERATOR  = "model/make_cases.py"
 CASES_PATH = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -85,11 +85,18 @@ def write_tables(tables, folder):
     for root in ROOTS:
         write_table(folder / f"pss_root{root}.memh", *tables[root])
     write_table(folder / "rotation.memh", *tables["rotation"])
+    for name in DOWNLINK_CELLS:
+        write_table(folder / f"{name}.memh", *tables[name])
 
 
 def case_text(name, case, result):
     paths = " ".join(f"{delay}:{gain}" for delay, gain in case["paths"])
     gains = " ".join(str(gain) for gain in case["gains"])
+    extra = []
+    if "table" in case:
+        extra.append(f"table          = {case['table']}\n")
+    if "phases" in case:
+        extra.append(f"phases         = {' '.join(str(phase) for phase in case['phases'])}\n")
     lines = [
         header(f"{name}.case"),
         "// half_frames is N (CONFIG.half_frames = N - 1), paths are delay:gain, gains are a_0 .. a_3\n",
@@ -106,6 +113,7 @@ def case_text(name, case, result):
         f"lag_shift      = {case['lag_shift']}\n",
         f"channel_enable = {case['channel_enable']}\n",
         f"s_pause        = {case['s_pause']}\n",
+        *extra,
         f"// frequency step {frequency_step(case['eps']):#010x}, planted timing {planted_timing(case)}\n",
         f"// pass starts g_s {pass_start(case['half_frames'], 0)} and {pass_start(case['half_frames'], 1)}, "
         f"last bench sample used {last_bench_sample(case, result)}\n",

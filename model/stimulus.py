@@ -7,6 +7,7 @@ from fractions import Fraction
 import numpy as np
 
 HALF_FRAME_FULL = 153600
+FRAME_FULL      = 2 * HALF_FRAME_FULL
 SYMBOL_FULL     = 2048
 PSS_PEAK        = 1536
 ROTATION_PEAK   = 2047
@@ -14,6 +15,10 @@ ROTATION_SIZE   = 1024
 NOISE_SALT      = 0x6E6F6973
 UNITY           = 16
 ROOTS           = (25, 29, 34)
+PSS_USEFUL      = 13312
+
+# Clean LTE downlink cells, each a table of two half frames
+DOWNLINK_CELLS = {}
 
 MASK32 = 0xFFFFFFFF
 
@@ -67,6 +72,16 @@ def pss_table(root):
     largest = max(np.abs(signal.real).max(), np.abs(signal.imag).max())
     in_phase   = round_half_away(PSS_PEAK * signal.real / largest)
     quadrature = round_half_away(PSS_PEAK * signal.imag / largest)
+    return in_phase, quadrature
+
+
+# Half frames 0 and 1 of the cell, PSS useful part of the first at PSS_USEFUL
+def downlink_table(seed, root, subcarriers, rms):
+    from lte_signal import half_frame
+
+    signal = rms * np.concatenate([half_frame(seed, index, root, subcarriers) for index in (0, 1)])
+    in_phase   = np.clip(round_half_away(signal.real), -2048, 2047)
+    quadrature = np.clip(round_half_away(signal.imag), -2048, 2047)
     return in_phase, quadrature
 
 
@@ -134,6 +149,19 @@ def cell_signal(bench_index, root, tau, case_seed, tables):
     return in_phase, quadrature
 
 
+# A downlink cell repeats its table every frame
+def downlink_signal(bench_index, tau, table):
+    in_phase, quadrature = table
+    position = (np.asarray(bench_index, dtype=np.int64) - tau + PSS_USEFUL) % FRAME_FULL
+    return in_phase[position], quadrature[position]
+
+
+def cell_of(case, bench_index, tables):
+    if "table" in case:
+        return downlink_signal(bench_index, case["tau"], tables[case["table"]])
+    return cell_signal(bench_index, case["root"], case["tau"], case["case_seed"], tables)
+
+
 def frequency_step(eps_text):
     exact = Fraction(eps_text) * 2**32 / SYMBOL_FULL
     magnitude = int(abs(exact) + Fraction(1, 2))
@@ -149,25 +177,28 @@ def adc_samples(case, first, count, tables):
     path_in_phase   = np.zeros(count, dtype=np.int64)
     path_quadrature = np.zeros(count, dtype=np.int64)
     for delay, gain in case["paths"]:
-        in_phase, quadrature = cell_signal(bench_index - delay, case["root"], case["tau"],
-                                           case["case_seed"], tables)
+        in_phase, quadrature = cell_of(case, bench_index - delay, tables)
         path_in_phase   += gain * in_phase
         path_quadrature += gain * quadrature
     path_in_phase   >>= 4
     path_quadrature >>= 4
 
-    # frequency offset
     cosine, sine = tables["rotation"]
     step = frequency_step(case["eps"])
-    phase = (bench_index * step) & MASK32
-    index = phase >> 22
-    cosine_s = cosine[index]
-    sine_s   = sine[index]
-    rotated_in_phase   = (path_in_phase * cosine_s - path_quadrature * sine_s) >> 11
-    rotated_quadrature = (path_in_phase * sine_s + path_quadrature * cosine_s) >> 11
+    phases = case.get("phases", (0, 0, 0, 0))
 
     samples = []
     for channel in range(4):
+
+        # frequency offset and carrier phase
+        phase = (bench_index * step + phases[channel]) & MASK32
+        index = phase >> 22
+        cosine_s = cosine[index]
+        sine_s   = sine[index]
+        rotated_in_phase   = (path_in_phase * cosine_s - path_quadrature * sine_s) >> 11
+        rotated_quadrature = (path_in_phase * sine_s + path_quadrature * cosine_s) >> 11
+
+        # antenna gain
         gain = case["gains"][channel]
         signal_in_phase   = (rotated_in_phase * gain) >> 4
         signal_quadrature = (rotated_quadrature * gain) >> 4
@@ -186,4 +217,6 @@ def adc_samples(case, first, count, tables):
 def make_tables():
     tables = {root: pss_table(root) for root in ROOTS}
     tables["rotation"] = rotation_table()
+    for name, parameters in DOWNLINK_CELLS.items():
+        tables[name] = downlink_table(**parameters)
     return tables

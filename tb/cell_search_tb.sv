@@ -10,6 +10,7 @@ module cell_search_tb;
 
     // search timeline
     localparam longint HALF_FRAME_FULL = 153600;
+    localparam longint FRAME_FULL      = 2 * HALF_FRAME_FULL;
     localparam longint HISTORY         = 9728;
     localparam longint HALF_FRAME      = 9600;
     localparam longint TAPS            = 128;
@@ -21,6 +22,9 @@ module cell_search_tb;
     localparam longint FIRST_SYMBOL    = 2208;
     localparam longint OTHER_SYMBOL    = 2192;
     localparam longint NOISE_SALT      = 32'h6E6F6973;
+
+    // downlink table: PSS useful part of its first half frame
+    localparam longint PSS_USEFUL      = 13312;
 
     // registers
     localparam logic [11:0] ADDRESS_ID         = 12'h000;
@@ -225,11 +229,23 @@ module cell_search_tb;
     localparam real ADC_PERIOD  = 32.5521;
     localparam real APB_PERIOD  = 20.0;
 
+    // clk_core below the integration range, for a search with replaced
+    // hypotheses, selected by +next_period_ns. Delays resolve to 1 ps, so
+    // the halves are given apart: 8.059 ns is the period nearest 124.09 MHz.
+    localparam real CORE_SLOW_HIGH   = 4.030;
+    localparam real CORE_SLOW_LOW    = 4.029;
+    localparam real CORE_SLOW_PERIOD = CORE_SLOW_HIGH + CORE_SLOW_LOW;
+
     // clk_adc for the overrun, 0.1 ns above half the clk_div4 period: a
     // sample in every second cycle just keeps up with the FIFO read side
     localparam real ADC_FAST_PERIOD = 14.7;
 
     bit     adc_fast       = 1'b0;
+    bit     core_slow      = 1'b0;
+    bit     core_park      = 1'b0;
+    bit     core_parked    = 1'b0;
+    event   core_restart;
+    longint adc_rises      = 0;
 
     real    core_rise_time;
     real    core_fall_time;
@@ -247,19 +263,34 @@ module cell_search_tb;
 
     // The generator keeps the time and count of its own edges, so edges of
     // the forwarded clock can be compared with them in the same time step.
+    // A run parks the clock low and restarts it on core_restart, so that its
+    // phase against clk_adc is set by the run and not by the run's history.
     initial begin
         #1.3;
         forever begin
+            if (core_park) begin
+                core_parked = 1'b1;
+                @(core_restart);
+                core_parked = 1'b0;
+            end
             clk_core       = 1'b1;
             core_rise_time = $realtime;
             core_rises     = core_rises + 1;
             wake_run(CORE_RISE);
             end_pclk_high();
-            #(CORE_PERIOD / 2.0);
+            if (core_slow) begin
+                #(CORE_SLOW_HIGH);
+            end else begin
+                #(CORE_PERIOD / 2.0);
+            end
             clk_core       = 1'b0;
             core_fall_time = $realtime;
             end_pclk_high();
-            #(CORE_PERIOD / 2.0);
+            if (core_slow) begin
+                #(CORE_SLOW_LOW);
+            end else begin
+                #(CORE_PERIOD / 2.0);
+            end
         end
     end
 
@@ -267,6 +298,9 @@ module cell_search_tb;
         #4.7;
         forever begin
             clk_adc = ~clk_adc;
+            if (clk_adc) begin
+                adc_rises++;
+            end
             wake_run(clk_adc ? ADC_RISE : ADC_FALL);
             if (adc_fast) begin
                 #(ADC_FAST_PERIOD / 2.0);
@@ -307,8 +341,13 @@ module cell_search_tb;
     int          case_channel_enable = 15;
     longint      case_pause          = 0;
     longint      cell_amp            = 1;
+    bit          case_table          = 1'b0;
+    string       case_table_name     = "";
+    int unsigned carrier_phase [4]   = '{0, 0, 0, 0};
+    bit          case_expected       = 1'b0;
 
     logic [23:0] pss_table [2048];
+    logic [24:0] cell_table [FRAME_FULL];
     logic [23:0] rotation_table [1024];
     logic [31:0] expected_words [REPORT_WORDS];
 
@@ -412,6 +451,17 @@ module cell_search_tb;
         string  path = {case_folder, "/", name, ".case"};
         string  line;
         int     file;
+
+        // keys that a case may leave out
+        path_count      = 1;
+        path_delay      = '{0, 0, 0, 0};
+        path_gain       = '{16, 0, 0, 0};
+        antenna_gain    = '{16, 16, 16, 16};
+        cell_amp        = 1;
+        case_table      = 1'b0;
+        case_table_name = "";
+        carrier_phase   = '{0, 0, 0, 0};
+
         file = $fopen(path, "r");
         if (file == 0) begin
             stop_run($sformatf("cannot read %s", path));
@@ -446,6 +496,18 @@ module cell_search_tb;
                 "channel_enable": case_channel_enable = int'(numbers[0]);
                 "s_pause":        case_pause          = numbers[0];
                 "cell_amp":       cell_amp            = numbers[0];
+                "table": begin
+                    case_table      = 1'b1;
+                    case_table_name = value;
+                end
+                "phases": begin
+                    if (count != 4) begin
+                        stop_run($sformatf("%s: phases must hold four values", path));
+                    end
+                    for (int channel = 0; channel < 4; channel++) begin
+                        carrier_phase[channel] = numbers[channel][31:0];
+                    end
+                end
                 "paths": begin
                     path_count = count / 2;
                     if (path_count > 4 || count % 2 != 0) begin
@@ -477,14 +539,30 @@ module cell_search_tb;
             stop_run($sformatf("%s: root %0d", path, case_root));
         end
 
-        // tables
+        // tables, and the expected report where the model gives one
         $readmemh($sformatf("%s/pss_root%0d.memh", case_folder, case_root), pss_table);
         $readmemh({case_folder, "/rotation.memh"}, rotation_table);
-        $readmemh({case_folder, "/", name, ".report"}, expected_words);
+        // bit 24 marks an entry that the file did not fill
+        if (case_table) begin
+            for (int entry = 0; entry < FRAME_FULL; entry++) begin
+                cell_table[entry] = 25'h1000000;
+            end
+            $readmemh({case_folder, "/", case_table_name, ".memh"}, cell_table);
+            if (cell_table[FRAME_FULL - 1][24]) begin
+                stop_run($sformatf("%s/%s.memh holds fewer than %0d samples", case_folder, case_table_name, FRAME_FULL));
+            end
+        end
+        file = $fopen({case_folder, "/", name, ".report"}, "r");
+        case_expected = (file != 0);
+        if (case_expected) begin
+            $fclose(file);
+            $readmemh({case_folder, "/", name, ".report"}, expected_words);
+        end
 
-        $display("%s: case %s root %0d tau %0d eps %s (step 0x%08h) paths %0d noise %0d N %0d enable 0x%0h s_pause %0d",
+        $display("%s: case %s root %0d tau %0d eps %s (step 0x%08h) paths %0d noise %0d N %0d enable 0x%0h s_pause %0d%s",
                  test_name, name, case_root, case_tau, case_eps, case_step, path_count, noise_amp,
-                 case_half_frames, case_channel_enable, case_pause);
+                 case_half_frames, case_channel_enable, case_pause,
+                 case_table ? {" table ", case_table_name} : "");
     endtask
 
     function automatic logic [31:0] case_config();
@@ -535,6 +613,14 @@ module cell_search_tb;
         longint useful;
         int unsigned symbol_id;
         int unsigned hashed;
+
+        if (case_table) begin
+            longint entry = relative + PSS_USEFUL;
+            entry      = entry - floor_divide(entry, FRAME_FULL) * FRAME_FULL;
+            in_phase   = longint'($signed(cell_table[entry][23:12]));
+            quadrature = longint'($signed(cell_table[entry][11:0]));
+            return;
+        end
 
         if (position < SYMBOL_FULL) begin
             pss_sample(position, in_phase, quadrature);
@@ -596,20 +682,26 @@ module cell_search_tb;
             sum_quadrature = 0;
         end
 
-        // frequency offset
-        phase              = 32'(index * longint'(case_step));
-        cosine             = longint'($signed(rotation_table[phase >> 22][23:12]));
-        sine               = longint'($signed(rotation_table[phase >> 22][11:0]));
-        rotated_in_phase   = (sum_in_phase * cosine - sum_quadrature * sine) >>> 11;
-        rotated_quadrature = (sum_in_phase * sine + sum_quadrature * cosine) >>> 11;
-
-        // antenna gain and noise
         for (int channel = 0; channel < 4; channel++) begin
-            int unsigned noise = mix(noise_seed + 32'(channel), 32'(index), NOISE_SALT);
-            longint      noise_in_phase   = ((longint'(noise & 32'hFFF) - 2048) * noise_amp) >>> 11;
-            longint      noise_quadrature = ((longint'((noise >> 12) & 32'hFFF) - 2048) * noise_amp) >>> 11;
-            longint      signal_in_phase   = (rotated_in_phase * antenna_gain[channel]) >>> 4;
-            longint      signal_quadrature = (rotated_quadrature * antenna_gain[channel]) >>> 4;
+            int unsigned noise;
+            longint      noise_in_phase;
+            longint      noise_quadrature;
+            longint      signal_in_phase;
+            longint      signal_quadrature;
+
+            // frequency offset and carrier phase
+            phase              = 32'(index * longint'(case_step)) + carrier_phase[channel];
+            cosine             = longint'($signed(rotation_table[phase >> 22][23:12]));
+            sine               = longint'($signed(rotation_table[phase >> 22][11:0]));
+            rotated_in_phase   = (sum_in_phase * cosine - sum_quadrature * sine) >>> 11;
+            rotated_quadrature = (sum_in_phase * sine + sum_quadrature * cosine) >>> 11;
+
+            // antenna gain and noise
+            noise = mix(noise_seed + 32'(channel), 32'(index), NOISE_SALT);
+            noise_in_phase     = ((longint'(noise & 32'hFFF) - 2048) * noise_amp) >>> 11;
+            noise_quadrature   = ((longint'((noise >> 12) & 32'hFFF) - 2048) * noise_amp) >>> 11;
+            signal_in_phase    = (rotated_in_phase * antenna_gain[channel]) >>> 4;
+            signal_quadrature  = (rotated_quadrature * antenna_gain[channel]) >>> 4;
             in_phase[channel]   = 12'(saturate12(signal_in_phase + noise_in_phase));
             quadrature[channel] = 12'(saturate12(signal_quadrature + noise_quadrature));
         end
@@ -963,25 +1055,32 @@ module cell_search_tb;
     // a report within the time that the given number of samples takes
     int     report_goal     = 0;
     real    report_deadline = 0.0;
-    longint report_samples  = 0;
-    string  report_what     = "";
+    bit     report_overdue  = 1'b0;
 
     // The deadline is checked on each clk_adc rise here rather than in the
     // waiting run, which then wakes once per report instead of per sample.
     always @(posedge clk_adc) begin
-        if (reports_received < report_goal && $realtime > report_deadline) begin
-            stop_run($sformatf("%s: no report within %0d samples", report_what, report_samples));
+        if (reports_received < report_goal && $realtime > report_deadline && !report_overdue) begin
+            report_overdue = 1'b1;
+            wake_run(REPORT_END);
         end
     end
 
     // returns on the first clk_adc rise after the report
     task automatic wait_report(int count, longint samples, string what);
         report_deadline = $realtime + real'(samples) * ADC_PERIOD;
-        report_samples  = samples;
-        report_what     = what;
         report_goal     = count;
-        while (reports_received < count) begin
+        report_overdue  = 1'b0;
+        while (reports_received < count && !report_overdue) begin
             wait_for(REPORT_END);
+        end
+        if (report_overdue) begin
+            logic [31:0] status;
+            logic [31:0] hypotheses;
+            apb_read(ADDRESS_STATUS, status);
+            apb_read(ADDRESS_HYPOTHESES, hypotheses);
+            stop_run($sformatf("%s: no report within %0d samples; STATUS 0x%08h, HYPOTHESES %0d", what, samples,
+                               status, hypotheses));
         end
         wait_for(ADC_RISE);
         report_goal = 0;
@@ -1229,7 +1328,6 @@ module cell_search_tb;
         wait_report(1, search_samples(case_half_frames) - (sample_count - zero), "workload");
         check_finished_search("workload");
         check_quiet("workload after its report");
-        finish_run();
     endtask
 
     // the cases that need nothing but one search
@@ -1239,7 +1337,6 @@ module cell_search_tb;
         power_on();
         configure();
         run_case_search(test_name);
-        finish_run();
     endtask
 
     task automatic run_backpressure();
@@ -1253,7 +1350,6 @@ module cell_search_tb;
         if (stalled_cycles < 5) begin
             report_error("rpt_ready was low under a valid word in fewer than five cycles");
         end
-        finish_run();
     endtask
 
     // rst_n alone in mid-traffic during a search, then START in the first
@@ -1333,7 +1429,6 @@ module cell_search_tb;
         wait_report(1, search_samples(case_half_frames), "reset_core");
         check_finished_search("search after rst_n");
         check_quiet("after the search that followed rst_n");
-        finish_run();
     endtask
 
     // rst_adc_n alone during a search; the pointer phase counts the samples
@@ -1519,7 +1614,6 @@ module cell_search_tb;
         check_quiet("after the search that followed rst_adc_n");
         decision_outside_window();
         overrun_search();
-        finish_run();
     endtask
 
     // presetn alone during a search, with a STATUS read in flight
@@ -1577,7 +1671,6 @@ module cell_search_tb;
         check_finished_search("search through presetn");
         expect_register(ADDRESS_CONFIG, CONFIG_RESET, "CONFIG after the search");
         check_quiet("after the search that presetn met");
-        finish_run();
     endtask
 
     // rpt_clk rises only with clk_core, and its gate has settled when the
@@ -1665,7 +1758,6 @@ module cell_search_tb;
             report_error("the first rpt_clk rise after reset does not fall on the same clk_core edge every time");
         end
         $display("%s: %0d rpt_clk rises checked against clk_core", test_name, rpt_rises);
-        finish_run();
     endtask
 
     // register map, error responses, and accesses while rst_n is asserted
@@ -1768,7 +1860,146 @@ module cell_search_tb;
         start_search();
         expect_status_events(4'b0000, 4'b0000, "STATUS after START that follows the overrun");
         end_search_events(4'b0000, 4'b0000, "search after the overrun ended by rst_adc_n");
-        finish_run();
+    endtask
+
+    // ========================================================================
+    // Further search of a run
+    // ========================================================================
+
+    // +next=CASE searches CASE after the run's own checks, at the clk_core
+    // period of +next_period_ns when that is given.
+    string  next_case   = "";
+    real    next_period = CORE_PERIOD;
+
+    // Restart of clk_core against clk_adc, and sample zero after it. At the
+    // slow clock these put the replaced sample on decimated sample 19,454,
+    // the last of hypothesis 9,599 at N = 1 (found by simulation of the
+    // partition's sample path, so they must be found again if it changes).
+    localparam real    RESTART_DELAY  = 3.1;
+    localparam int     RELEASE_CYCLES = 41;
+    localparam longint ZERO_RISES     = 500;
+
+    longint restart_rise = 0;
+
+    // a clean cell at its planted timing, found in the decision window
+    task automatic check_planted_cell(string what);
+        longint planted = case_tau - case_pause;
+        int     code    = (case_root == 25) ? 0 : (case_root == 29) ? 1 : 2;
+        planted = planted - floor_divide(planted, HALF_FRAME_FULL) * HALF_FRAME_FULL;
+        if (longint'(received_words[1][17:0]) != planted || received_words[0][20] !== 1'b1
+            || received_words[0][21] !== 1'b1 || received_words[0][23:22] !== 2'(code)) begin
+            report_error($sformatf("%s: timing %0d, timing_valid %b, agree %b, root code %0d; the cell is at %0d, root code %0d",
+                                   what, received_words[1][17:0], received_words[0][20], received_words[0][21],
+                                   received_words[0][23:22], planted, code));
+        end
+    endtask
+
+    // The clock stops low with rst_n asserted and restarts a fixed time after
+    // a clk_adc rise, and rst_n is released a fixed number of cycles later,
+    // so the sample phase against clk_core no longer depends on the run's
+    // earlier steps.
+    task automatic restart_core_clock(bit slow);
+        rst_n     = 1'b0;
+        core_park = 1'b1;
+        while (!core_parked) begin
+            wait_for(ADC_RISE);
+        end
+        wait_for(ADC_RISE);
+        #(RESTART_DELAY);
+        core_slow    = slow;
+        core_park    = 1'b0;
+        restart_rise = adc_rises;
+        -> core_restart;
+        repeat (RELEASE_CYCLES) wait_for(CORE_RISE);
+        #(1.0);
+        rst_n = 1'b1;
+        $display("%s: clk_core restarted at %0.4f ns on clk_adc rise %0d, rst_n released at %s", test_name,
+                 slow ? CORE_SLOW_PERIOD : CORE_PERIOD, restart_rise, now());
+        #2000;
+    endtask
+
+    // sample zero on clk_adc rise restart_rise + ZERO_RISES, at least 10 us
+    // after START
+    task automatic resume_at_rise();
+        longint zero_rise = restart_rise + ZERO_RISES;
+        if (real'(zero_rise - adc_rises) * ADC_PERIOD < real'(START_WAIT_NS)) begin
+            stop_run($sformatf("START ended at clk_adc rise %0d, too late for sample zero on rise %0d",
+                               adc_rises, zero_rise));
+        end
+        while (adc_rises < zero_rise - 1) begin
+            wait_for(ADC_RISE);
+        end
+        #(ADC_PERIOD / 4.0);
+        $display("%s: search started, sample zero on clk_adc rise %0d, at %s", test_name, zero_rise, now());
+        pause_index = -1;
+    endtask
+
+    // Replaced hypotheses: the search ends and its report and STATUS carry
+    // late for every enabled channel. A queue that stays full completes
+    // one hypothesis every 65 clk_core cycles, so HYPOTHESES lies within
+    // two of 9,600 N times the sample interval over 65 cycles, and below
+    // 9,600 N. The long-lag correlator and the prefix passes keep their pace,
+    // so the long-lag peak is the model's and the cell is found at its timing.
+    task automatic check_late_search(string what);
+        logic [31:0] header = received_words[0];
+        logic [31:0] count;
+        real         expected_count;
+        expected_count = real'(HALF_FRAME * case_half_frames) * 16.0 * ADC_PERIOD / (65.0 * CORE_SLOW_PERIOD);
+        if (header[31:24] !== 8'hA5 || header[18] !== 1'b0 || header[17:14] !== 4'h0
+            || header[13:10] !== 4'(case_channel_enable) || header[9:6] !== 4'(case_channel_enable)
+            || header[5:3] !== 3'(case_half_frames - 1)) begin
+            report_error($sformatf("%s: header 0x%08h, expected sync A5, no adc_reset or overflow, late and enable %h, N-1 %0d",
+                                   what, header, case_channel_enable, case_half_frames - 1));
+        end
+        check_status_after_report(what);
+        apb_read(ADDRESS_HYPOTHESES, count);
+        $display("%s: %s: HYPOTHESES %0d, %0.1f expected from the clock ratio", test_name, what, count, expected_count);
+        if (real'(count) < expected_count - 2.0 || real'(count) > expected_count + 2.0
+            || count >= 32'(HALF_FRAME * case_half_frames)) begin
+            report_error($sformatf("%s: HYPOTHESES %0d, expected %0.1f +- 2 and below %0d", what, count,
+                                   expected_count, HALF_FRAME * case_half_frames));
+        end
+        if (received_words[4] !== expected_words[4]) begin
+            report_error($sformatf("%s: long-lag peak 0x%08h, the model gives 0x%08h", what, received_words[4],
+                                   expected_words[4]));
+        end
+        check_planted_cell(what);
+        check_report_registers(what);
+    endtask
+
+    task automatic run_next_search();
+        bit slow = next_period > CORE_PERIOD + 0.001;
+
+        // the run's own stream stops, and the case counts its samples from 0
+        pause_index = sample_count;
+        repeat (2) wait_for(ADC_RISE);
+        streaming    = 1'b0;
+        sample_count = 0;
+        read_case(next_case);
+        if (!case_expected) begin
+            stop_run($sformatf("case %s has no expected report", next_case));
+        end
+        set_watchdog(ZERO_RISES + case_pause + search_samples(case_half_frames));
+        if (slow) begin
+            restart_core_clock(1'b1);
+        end
+        apb_write(ADDRESS_CONFIG, case_config());
+        expect_register(ADDRESS_CONFIG, case_config(), {next_case, ": CONFIG as written"});
+
+        stream_to_pause();
+        start_search();
+        if (slow) begin
+            resume_at_rise();
+        end else begin
+            resume_stream();
+        end
+        wait_report(reports_received + 1, search_samples(case_half_frames), next_case);
+        if (slow) begin
+            check_late_search(next_case);
+        end else begin
+            check_finished_search(next_case);
+            check_planted_cell(next_case);
+        end
     endtask
 
     // ========================================================================
@@ -1782,6 +2013,8 @@ module cell_search_tb;
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("cases=%s", case_folder));
         void'($value$plusargs("period_ns=%f", period));
+        void'($value$plusargs("next=%s", next_case));
+        void'($value$plusargs("next_period_ns=%f", next_period));
         #1;
         rst_n     = 1'b0;
         rst_adc_n = 1'b0;
@@ -1789,6 +2022,11 @@ module cell_search_tb;
         $display("%s: clk_core %0.4f ns, clk_adc %0.4f ns, pclk %0.4f ns", test_name, CORE_PERIOD, ADC_PERIOD, APB_PERIOD);
         if (period < CORE_PERIOD - 0.001 || period > CORE_PERIOD + 0.001) begin
             stop_run($sformatf("+period_ns=%0.4f, but the bench generates clk_core at %0.4f ns", period, CORE_PERIOD));
+        end
+        if ((next_period < CORE_PERIOD - 0.001 || next_period > CORE_PERIOD + 0.001)
+            && (next_period < CORE_SLOW_PERIOD - 0.001 || next_period > CORE_SLOW_PERIOD + 0.001)) begin
+            stop_run($sformatf("+next_period_ns=%0.4f, but the bench generates clk_core at %0.4f or %0.4f ns",
+                               next_period, CORE_PERIOD, CORE_SLOW_PERIOD));
         end
         case (test_name)
             "workload":     run_workload();
@@ -1805,6 +2043,10 @@ module cell_search_tb;
             "fullscale8":   run_plain_case();
             default:        stop_run($sformatf("unknown run %s", test_name));
         endcase
+        if (next_case != "") begin
+            run_next_search();
+        end
+        finish_run();
     end
 
 endmodule
