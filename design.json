@@ -90,7 +90,7 @@
       "+test=multipath",
       "+test=fullscale8",
       "+test=divider",
-      "+test=registers"
+      "+test=registers +next=late +next_period_ns=8.059"
     ]
   },
   "spec": "doc/specification.rst",

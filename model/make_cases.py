@@ -50,6 +50,11 @@ CASES = {
     # must reach the phase.
     "backpressure": dict(root=29, tau=61237, eps="0.2495", paths=[(0, 16)], gains=[16, 12, 14, 10],
                          noise_seed=1001, noise_amp=600, case_seed=2001, half_frames=1, s_pause=2000),
+    # Clean cell for the search at clk_core 8.059 ns, where the sample that
+    # completes hypothesis 9,599 is replaced; the model's report is that of
+    # the nominal clock
+    "late": dict(root=29, tau=71111, eps="0", paths=[(0, 16)], gains=[16, 16, 16, 16],
+                 noise_seed=1011, noise_amp=0, case_seed=2011, half_frames=1, s_pause=0),
 }
 
 for parameters in CASES.values():
