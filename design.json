@@ -84,7 +84,7 @@
       "+test=reset_adc",
       "+test=reset_apb",
       "+test=backpressure",
-      "+test=cfo07",
+      "+test=cfo07 +next=downlink",
       "+test=cfo10",
       "+test=prefix",
       "+test=multipath",

@@ -50,6 +50,12 @@ CASES = {
     # must reach the phase.
     "backpressure": dict(root=29, tau=61237, eps="0.2495", paths=[(0, 16)], gains=[16, 12, 14, 10],
                          noise_seed=1001, noise_amp=600, case_seed=2001, half_frames=1, s_pause=2000),
+    # LTE downlink at 500 LSB rms and 25 dB SNR, whose long-lag peak lies
+    # 14 positions before the PSS peak
+    "downlink": dict(table="downlink", root=34, tau=126351, eps="0.3043", paths=[(0, 16)],
+                     gains=[16, 16, 16, 16], phases=[988320762, 630045000, 1118575649, 2674078115],
+                     noise_seed=1781766609, noise_amp=34, case_seed=0, half_frames=1, s_pause=0,
+                     energy_shift=10, lag_shift=6),
     # Clean cell for the search at clk_core 8.059 ns, where the sample that
     # completes hypothesis 9,599 is replaced; the model's report is that of
     # the nominal clock

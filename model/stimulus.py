@@ -18,7 +18,9 @@ ROOTS           = (25, 29, 34)
 PSS_USEFUL      = 13312
 
 # Clean LTE downlink cells, each a table of two half frames
-DOWNLINK_CELLS = {}
+DOWNLINK_CELLS = {
+    "downlink": dict(seed=34063, root=34, subcarriers=600, rms=500),
+}
 
 MASK32 = 0xFFFFFFFF
 

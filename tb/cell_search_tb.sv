@@ -43,9 +43,9 @@ module cell_search_tb;
     localparam int PHASE_TOLERANCE = 8;
     localparam int FIRST_CANDIDATE = 5;
 
-    // decision window, h_lag - 2 to h_lag + 11
-    localparam int WINDOW_BEFORE = 2;
-    localparam int WINDOW_SPAN   = 14;
+    // decision window, h_lag - 127 to h_lag + 145
+    localparam int WINDOW_BEFORE = 127;
+    localparam int WINDOW_SPAN   = 273;
 
     // bench limits
     localparam int     APB_WAIT_LIMIT = 200;
