@@ -14,9 +14,11 @@ module energy_accumulator
 
     // combined hypotheses
     input  logic             sum_valid,
-    input  logic [2:0]       sum_half_frame,
     input  logic [13:0]      sum_index,
     input  logic [2:0][17:0] sum_energy,
+
+    // global position of the latest long-lag metric
+    input  logic [16:0]      lag_position,
 
     // accumulated energies of the last half frame, one cycle each
     output logic             final_valid,
@@ -31,6 +33,12 @@ module energy_accumulator
     // four hypotheses per word, 2400 words per root
     localparam int          ROOT_WORDS = HALF_FRAME / 4;
     localparam logic [11:0] LAST_GROUP = 12'(ROOT_WORDS - 1);
+
+    // Without hypothesis 9,599 of the last half frame the accumulation ends
+    // at long-lag position 9,600 N + 8. Energies trail their own long-lag
+    // metric by at most 1 + 80 / (clk_core cycles per decimated sample)
+    // positions, so none is cut off above a clk_core of 19.2 MHz.
+    localparam int END_OFFSET = 8;
 
     // ------------------------------------------------------------------------
     // Scaling by 2 + ceil(log2 N)
@@ -52,34 +60,68 @@ module energy_accumulator
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Half frame of each hypothesis
+    // ------------------------------------------------------------------------
+
+    // A half frame starts with the first hypothesis whose index is below the
+    // one before it, so a lost hypothesis 9,599 does not hold the count back.
+    logic [2:0]  frame;
+    logic [13:0] latest_index;
+    logic [2:0]  arrival_frame;
+
+    assign arrival_frame = sum_index < latest_index ? frame + 3'd1 : frame;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame        <= '0;
+            latest_index <= '0;
+        end else if (search_start) begin
+            frame        <= '0;
+            latest_index <= '0;
+        end else if (sum_valid) begin
+            frame        <= arrival_frame;
+            latest_index <= sum_index;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Input stage
+    // ------------------------------------------------------------------------
+
     logic        input_valid;
+    logic        input_hold;
     logic [13:0] input_index;
+    logic [2:0]  input_frame;
     logic        input_first;
     logic        input_last;
     logic [15:0] input_energy [3];
     logic [1:0]  input_lane;
     logic [11:0] input_group;
 
+    // held while the buffer moves to another group
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_valid  <= 1'b0;
-            input_index  <= '0;
-            input_first  <= 1'b0;
-            input_last   <= 1'b0;
+            input_valid <= 1'b0;
+            input_index <= '0;
+            input_frame <= '0;
             for (int r = 0; r < 3; r++) begin
                 input_energy[r] <= '0;
             end
         end else begin
-            input_valid  <= sum_valid && !search_start;
-            input_index  <= sum_index;
-            input_first  <= sum_half_frame == 3'd0;
-            input_last   <= sum_half_frame == half_frames;
-            for (int r = 0; r < 3; r++) begin
-                input_energy[r] <= shifted[r];
+            input_valid <= sum_valid && !search_start;
+            if (!input_hold) begin
+                input_index <= sum_index;
+                input_frame <= arrival_frame;
+                for (int r = 0; r < 3; r++) begin
+                    input_energy[r] <= shifted[r];
+                end
             end
         end
     end
 
+    assign input_first = input_frame == 3'd0;
+    assign input_last  = input_frame == half_frames;
     assign input_lane  = input_index[1:0];
     assign input_group = input_index[13:2];
 
@@ -98,10 +140,26 @@ module energy_accumulator
     } access_state_t;
 
     access_state_t state;
+    logic [11:0]   group;
+    logic [2:0]    group_frame;
+    logic [3:0]    lane_added;
+    logic          replay;
+    logic          accumulating;
+    logic          other_group;
+    logic          apply;
+    logic          move;
     logic [15:0]   word        [3][4];
     logic [63:0]   word_bits   [3];
     logic [63:0]   loaded_word [3];
     logic [15:0]   updated     [3];
+
+    // A hypothesis of another group than the buffer's comes only after a
+    // lost one. It is held while the buffer moves to its group, and added
+    // once the group is loaded.
+    assign other_group = input_group != group || input_frame != group_frame;
+    assign apply       = state == IDLE && accumulating && (replay || (input_valid && !other_group));
+    assign move        = state == IDLE && accumulating && input_valid && other_group;
+    assign input_hold  = move || replay;
 
     // Each shifted sum is at most 262,140 / 2^(2 + ceil(log2 N)), which is
     // 65,535 / N or less, so N of them fit in 16 bits and no add saturates.
@@ -124,16 +182,31 @@ module energy_accumulator
                     word[r][lane] <= loaded_word[r][16 * lane +: 16];
                 end
             end
-        end else if (input_valid) begin
+        end else if (apply) begin
             for (int r = 0; r < 3; r++) begin
                 word[r][input_lane] <= updated[r];
             end
         end
     end
 
+    // lanes added since the group was loaded
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_added <= '0;
+        end else if (search_start || state == WRITE) begin
+            lane_added <= '0;
+        end else if (apply) begin
+            lane_added[input_lane] <= 1'b1;
+        end
+    end
+
+    // Half frame 0 writes 0 for a lost hypothesis, because its lane still
+    // holds a sum of the group before.
     always_comb begin
         for (int r = 0; r < 3; r++) begin
-            word_bits[r] = {word[r][3], word[r][2], word[r][1], word[r][0]};
+            for (int lane = 0; lane < 4; lane++) begin
+                word_bits[r][16 * lane +: 16] = (lane_added[lane] || group_frame != 3'd0) ? word[r][lane] : '0;
+            end
         end
     end
 
@@ -145,15 +218,28 @@ module energy_accumulator
     // Final energies of the last half frame
     // ------------------------------------------------------------------------
 
+    logic [16:0] end_position;
+    logic        ending;
+
+    assign end_position = 17'(HALF_FRAME) * (17'(half_frames) + 17'd1) + 17'(END_OFFSET);
+    assign ending       = accumulating
+                       && ((final_valid && final_index == 14'(HALF_FRAME - 1)) || lag_position >= end_position);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            final_valid <= 1'b0;
-            final_index <= '0;
-            final_done  <= 1'b0;
+            final_valid  <= 1'b0;
+            final_index  <= '0;
+            final_done   <= 1'b0;
+            accumulating <= 1'b0;
         end else begin
-            final_valid <= input_valid && input_last && !search_start;
+            final_valid <= apply && input_last && !search_start;
             final_index <= input_index;
-            final_done  <= final_valid && final_index == 14'(HALF_FRAME - 1) && !search_start;
+            final_done  <= ending && !search_start;
+            if (search_start) begin
+                accumulating <= 1'b1;
+            end else if (ending) begin
+                accumulating <= 1'b0;
+            end
         end
     end
 
@@ -168,37 +254,65 @@ module energy_accumulator
     // Write back and load
     // ------------------------------------------------------------------------
 
-    logic [11:0] group;
+    logic [11:0] next_group;
+    logic [2:0]  next_frame;
+    logic        pass_zero;
     logic        group_write;
     logic        group_read;
 
+    assign next_group = group == LAST_GROUP ? '0 : group + 12'd1;
+    assign next_frame = group == LAST_GROUP ? group_frame + 3'd1 : group_frame;
+
+    // A group of half frame 0 that a move passes over is written with 0,
+    // since all its hypotheses were lost. Later half frames keep the sums.
+    assign pass_zero = replay && next_frame == 3'd0 && half_frames != 3'd0
+                    && (next_group != input_group || next_frame != input_frame);
+
     // After the fourth hypothesis the group is written, unless it belongs to
     // the last half frame, and the next group is loaded, unless it belongs
-    // to half frame 0 or lies past the last half frame.
+    // to half frame 0 or lies past the last half frame. A move writes the
+    // buffer's group in the same way and then loads the held hypothesis's.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state       <= IDLE;
             group       <= '0;
+            group_frame <= '0;
             group_write <= 1'b0;
             group_read  <= 1'b0;
+            replay      <= 1'b0;
         end else if (search_start) begin
-            state <= IDLE;
+            state       <= IDLE;
+            group       <= '0;
+            group_frame <= '0;
+            replay      <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
-                    if (input_valid && input_lane == 2'd3) begin
+                    replay <= 1'b0;
+                    if (apply && input_lane == 2'd3) begin
                         state       <= WRITE;
                         group       <= input_group;
                         group_write <= !input_last;
                         group_read  <= input_group == LAST_GROUP ? !input_last : !input_first;
+                    end else if (move) begin
+                        state       <= WRITE;
+                        group_write <= group_frame != half_frames;
+                        replay      <= 1'b1;
                     end
                 end
                 WRITE: begin
-                    group <= group == LAST_GROUP ? '0 : group + 12'd1;
-                    if (group_read) begin
-                        state <= READ;
+                    if (pass_zero) begin
+                        group       <= next_group;
+                        group_frame <= next_frame;
+                        group_write <= 1'b1;
                     end else begin
-                        state <= IDLE;
+                        group       <= replay ? input_group : next_group;
+                        group_frame <= replay ? input_frame : next_frame;
+                        if (replay ? !input_first : group_read) begin
+                            state <= READ;
+                        end else begin
+                            state <= IDLE;
+                        end
                     end
                 end
                 READ: begin
@@ -273,9 +387,12 @@ module energy_accumulator
     // Schedule check
     // ------------------------------------------------------------------------
 
-    // hypotheses arrive about 35 cycles apart, the access takes four
+    // Hypotheses arrive about 35 cycles apart. An access takes four cycles,
+    // a move seven and one more for each group of half frame 0 passed over.
     always_ff @(posedge clk) begin
-        no_overlap : assert (!input_valid || state == IDLE);
+        no_overlap : assert (!input_valid || (state == IDLE && !replay));
+        move_ahead : assert (!move || input_frame > group_frame
+                             || (input_frame == group_frame && input_group > group));
     end
 
 endmodule
