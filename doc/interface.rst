@@ -195,9 +195,10 @@ result registers as they fill.
 
 HYPOTHESES counts the hypotheses that the top has combined since the
 last START, one for each global hypothesis number g of the accumulation.
-It reaches 9,600 N at the end of the accumulation and then holds.
-Hypotheses that a newer sample replaced are not counted. A hypothesis is
-counted within 1.5 us after the last full-rate sample that it reads.
+It reaches 9,600 N, less the hypotheses that a newer sample replaced in
+any enabled partition, at the end of the accumulation and then holds. A
+hypothesis is counted within 1.5 us after the last full-rate sample that
+it reads.
 
 3. Report
 =========

@@ -286,7 +286,8 @@ written. While a search runs, the window is read for every decimated
 sample written, also before the first hypothesis of the accumulation. A
 sample that arrives while the previous read is still running sets the
 partition's late status. Its hypothesis then waits for that read and is
-computed in full, and a newer sample replaces a waiting one.
+computed in full, and a newer sample replaces a waiting one, whose
+hypothesis is then never computed (Section 4.8).
 
 4.6 Long-lag correlator
 -----------------------
@@ -347,6 +348,31 @@ Energies
   16 bits and the accumulation cannot saturate. STATUS.saturation and
   the report's saturation flag are kept for software and read 0.
 
+Half frames and words
+  The first hypothesis of a search belongs to half frame 0, and each
+  later one to the half frame of the hypothesis combined before it,
+  unless its h is lower, which starts the next half frame.
+  Hypotheses 4j to 4j + 3 of a half frame share one word per root
+  (Section 6.3). The word is written back after hypothesis 4j + 3, or,
+  if that one was replaced, when a hypothesis of a later word arrives.
+  The last half frame is not written back.
+
+Replaced hypotheses
+  A hypothesis that a newer sample replaced in any enabled partition
+  (Section 4.5) is not combined and adds nothing in its half frame, and
+  half frame 0 writes 0 for it. Its accumulated energy is therefore the
+  sum over the half frames in which it was combined. A hypothesis
+  replaced in the last half frame is no candidate.
+
+End of the accumulation
+  The accumulation ends with hypothesis 9,599 of the last half frame.
+  If that hypothesis was replaced, it ends when the long-lag position of
+  the lowest enabled partition reaches g = 9,600 N + 8, and a hypothesis
+  combined later is ignored. The energies of a hypothesis reach the top
+  at most 1 + 80 / m positions after its own long-lag metric, where m is
+  the number of ``clk_core`` cycles per decimated sample, so the end cuts
+  off no hypothesis while m is above 10 (``clk_core`` above 19.2 MHz).
+
 Candidates
   On the last half frame, the eight largest accumulated energies of each
   root are kept in descending order, with their hypothesis numbers h. A
@@ -391,7 +417,8 @@ Start of a pass
   least two hypotheses ahead of the pass's first window, so all
   partitions begin with the same prefix. The decision is ready a few
   positions after the last hypothesis of the accumulation (g_last about
-  9,600 N), and pass 1's sums at most about 9,760 positions after its
+  9,600 N, or 9,600 N + 9 when hypothesis 9,599 of the last half frame
+  was replaced), and pass 1's sums at most about 9,760 positions after its
   start, so both requests leave about 100 positions of margin. A request
   that came later would start the pass at the first grid prefix still
   ahead of the partition's stream, so partitions could begin on
@@ -447,7 +474,12 @@ Accumulation of four hypotheses    clk_div2  2
 For every four hypotheses the accumulator reads and writes one word of
 each root, which is 6 SRAM accesses. The three words lie in three
 different SRAMs (Section 6.3), so the accesses take one read cycle and
-one write cycle.
+one write cycle. A hypothesis that arrives for a later word than the one
+held, after a replaced hypothesis, is added once the held word is
+written back and its own is loaded. The accumulator is then busy for at
+most 7 ``clk_div2`` cycles, and one more for each word of half frame 0
+in between, which is written with 0. Hypotheses arrive at least 32
+cycles apart.
 
 6. Memories
 ===========
