@@ -1935,22 +1935,21 @@ module cell_search_tb;
     endtask
 
     // Replaced hypotheses: the search ends and its report and STATUS carry
-    // late for every enabled channel. A queue that stays full completes
-    // one hypothesis every 65 clk_core cycles, so HYPOTHESES lies within
-    // two of 9,600 N times the sample interval over 65 cycles, and below
-    // 9,600 N. The long-lag correlator and the prefix passes keep their pace,
-    // so the long-lag peak is the model's and the cell is found at its timing.
+    // late for every enabled channel. Every other hypothesis is computed in
+    // full and the long-lag and prefix correlators keep their pace, and the
+    // replaced hypotheses lie about 172 apart, none near the cell. So the
+    // report is the model's with the late field set. A queue that stays
+    // full completes one hypothesis every 65 clk_core cycles, so HYPOTHESES
+    // lies within two of 9,600 N times the sample interval over 65 cycles.
     task automatic check_late_search(string what);
-        logic [31:0] header = received_words[0];
         logic [31:0] count;
         real         expected_count;
+        bit          agree;
         expected_count = real'(HALF_FRAME * case_half_frames) * 16.0 * ADC_PERIOD / (65.0 * CORE_SLOW_PERIOD);
-        if (header[31:24] !== 8'hA5 || header[18] !== 1'b0 || header[17:14] !== 4'h0
-            || header[13:10] !== 4'(case_channel_enable) || header[9:6] !== 4'(case_channel_enable)
-            || header[5:3] !== 3'(case_half_frames - 1)) begin
-            report_error($sformatf("%s: header 0x%08h, expected sync A5, no adc_reset or overflow, late and enable %h, N-1 %0d",
-                                   what, header, case_channel_enable, case_half_frames - 1));
-        end
+        expected_words[0][13:10] = 4'(case_channel_enable);
+        compare_report(what);
+        check_decision(received_words, what, agree);
+        check_planted_cell(what);
         check_status_after_report(what);
         apb_read(ADDRESS_HYPOTHESES, count);
         $display("%s: %s: HYPOTHESES %0d, %0.1f expected from the clock ratio", test_name, what, count, expected_count);
@@ -1959,11 +1958,6 @@ module cell_search_tb;
             report_error($sformatf("%s: HYPOTHESES %0d, expected %0.1f +- 2 and below %0d", what, count,
                                    expected_count, HALF_FRAME * case_half_frames));
         end
-        if (received_words[4] !== expected_words[4]) begin
-            report_error($sformatf("%s: long-lag peak 0x%08h, the model gives 0x%08h", what, received_words[4],
-                                   expected_words[4]));
-        end
-        check_planted_cell(what);
         check_report_registers(what);
     endtask
 
