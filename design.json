@@ -84,13 +84,13 @@
       "+test=reset_adc",
       "+test=reset_apb",
       "+test=backpressure",
-      "+test=cfo07",
+      "+test=cfo07 +next=downlink",
       "+test=cfo10",
       "+test=prefix",
       "+test=multipath",
       "+test=fullscale8",
       "+test=divider",
-      "+test=registers"
+      "+test=registers +next=late +next_period_ns=8.059"
     ]
   },
   "spec": "doc/specification.rst",
