@@ -287,7 +287,8 @@ sample written, also before the first hypothesis of the accumulation. A
 sample that arrives while the previous read is still running sets the
 partition's late status. Its hypothesis then waits for that read and is
 computed in full, and a newer sample replaces a waiting one, whose
-hypothesis is then never computed (Section 4.8).
+hypothesis is then never computed (Section 4.8). The 80-cycle bound
+holds for every hypothesis that did not wait.
 
 4.6 Long-lag correlator
 -----------------------

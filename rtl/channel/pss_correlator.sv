@@ -679,12 +679,17 @@ module pss_correlator
     // ========================================================================
 
     // Stamps follow each hypothesis from the write of its last sample to
-    // its energies, which must leave within 80 cycles of that write.
+    // its energies, which must leave within 80 cycles of that write. A
+    // hypothesis that waited for the read before it is late and has no
+    // such bound.
     logic [7:0] cycle_count;
     logic [7:0] pending_stamp;
     logic [7:0] read_stamp;
     logic [7:0] tap_stamp;
     logic [7:0] out_stamp;
+    logic       read_waited;
+    logic       tap_waited;
+    logic       out_waited;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -693,22 +698,28 @@ module pss_correlator
             read_stamp    <= '0;
             tap_stamp     <= '0;
             out_stamp     <= '0;
+            read_waited   <= 1'b0;
+            tap_waited    <= 1'b0;
+            out_waited    <= 1'b0;
         end else begin
             cycle_count <= cycle_count + 8'd1;
             if (queue_written) begin
                 pending_stamp <= cycle_count;
             end
             if (start) begin
-                read_stamp <= pending ? pending_stamp : cycle_count;
+                read_stamp  <= pending ? pending_stamp : cycle_count;
+                read_waited <= pending;
             end
             if (start_delay[2]) begin
-                tap_stamp <= read_stamp;
+                tap_stamp  <= read_stamp;
+                tap_waited <= read_waited;
             end
             if (tap_last) begin
-                out_stamp <= tap_stamp;
+                out_stamp  <= tap_stamp;
+                out_waited <= tap_waited;
             end
             if (finish) begin
-                assert (8'(cycle_count - out_stamp) <= 8'd80);
+                assert (out_waited || 8'(cycle_count - out_stamp) <= 8'd80);
             end
 
             // 128 taps divide evenly over 2 or 4 lanes only

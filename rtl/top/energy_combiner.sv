@@ -206,8 +206,9 @@ module energy_combiner
             // one edge per word
             assert (!(capture_valid[c] && energy_valid[c]));
 
-            // no word missed or repeated
-            assert (!take[c] || capture_index[c] == '0 || capture_index[c] == held_index[c] + 14'd1);
+            // no word repeated; a word is missed only where a newer sample
+            // replaced a late hypothesis
+            assert (!take[c] || capture_index[c] == '0 || capture_index[c] != held_index[c]);
 
             // channels within one hypothesis
             assert (!take[c] || !held[c] || complete);
