@@ -364,8 +364,9 @@ proc partition_mean {pins} {
 set gate_pads 0
 
 # Where a gate's own tree is later than the target, the partitions are
-# padded to it and the other gates follow
-set latest_gate [pad_gates $gates $target]
+# padded to it and the other gates follow. The top's registers are padded
+# to top_register_offset before the target.
+set latest_gate [pad_gates $gates [expr {$target - $top_register_offset}]]
 set added 0
 while {$latest_gate > $target + 0.05} {
     if {$added >= $pad_cells_max} {
@@ -378,7 +379,7 @@ while {$latest_gate > $target + 0.05} {
     set partition_mean [partition_mean $partition_pins]
     set target [expr {$partition_mean + $inside}]
     if {$latest_gate <= $target + 0.05} {
-        set latest_gate [pad_gates $gates $target]
+        set latest_gate [pad_gates $gates [expr {$target - $top_register_offset}]]
     }
 }
 puts [format "die-wide target %.3f ns: partition pins %.3f ns plus %.3f ns inside, top registers %.3f ns" \

@@ -40,6 +40,14 @@ proc partition_latency {file {clock clk_core+clk_div2+clk_div4}} {
     return $mean
 }
 
+# The top's registers spread wider than a partition's, so with their mean
+# on the partitions' the die's latest sink was a top register. On the
+# routed top of the 300 um trunk, with derates, the top's clk_div2 sinks
+# spanned 3.964 to 4.693 ns and the partitions' 3.876 to 4.681 ns, and the
+# worst pair (skew 0.722 ns) was a top register late against a partition
+# register early. Their mean is put this far before the partitions' (ns).
+set top_register_offset 0.05
+
 # Delay cell for padding a branch towards the die-wide target, and the
 # largest number of them on one branch
 set pad_cell     sg13g2_buf_16
