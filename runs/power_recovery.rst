@@ -14,8 +14,10 @@ clock pins take 125.83 mW of the die, the SRAMs 13.84 mW and the logic
 155.4 mW at most. Every figure here comes from the release 1.0 build of
 commit 83b1911, from its whole runs with ``--record``
 (``build/signoff-channel`` and ``build/signoff-cell_search`` of that
-build), unless a row says otherwise. Sections 1 to 3 were written before
-any RTL change, and Sections 4 to 6 give the changes chosen from them.
+build), unless a row says otherwise. The clock gates chosen from this
+breakdown, their design review and the first gated partition are
+recorded with their RTL on branch power-1.1; none of them is in the
+design on this branch.
 
 1. Breakdown by Unit and Kind
 =============================
@@ -571,162 +573,3 @@ The saving of whole-unit gating assumes that the unit's data power stays
 as it is. The tree share of a sink is its share of the release 1.0
 tree, not of a tree built around new gates, and no gate was placed or
 timed.
-
-4. Design Review
-================
-
-The gates are a change to the clock architecture, so the plan was
-reviewed before its RTL was written, with the requirements, the
-specification, the first reading of this breakdown and the planned
-gates. The review worked these cases through: the die-wide insertion
-delay (4.883 ns against 5.1 ns, 0.217 ns left) and the partition's tree
-(2.376 ns of its 2.45 ns share), the clock of every gated flop in scan
-shift, the dividers' phase, the gates' enables against the slow
-corner's period, and the function at every port. Its findings CG-1 to
-CG-6 are in doc/design_review.rst, Section 2, each with its fix and the
-test or run that covers it. Among the cases it worked without a fault
-are these:
-
-- Enable timing. A gate's clock arrives 0.59 to 0.94 ns before the
-  leaves that launch its enable, which leaves about 6.0 ns of the
-  ``clk_core`` period for G1's enable and about 27.9 ns of the
-  ``clk_div4`` period for G2 and G3.
-- Scan shift. ``test_mode`` opens every new gate, and the chains stay one
-  for each entry gate, traced through the new gates.
-- Divider phase. The entry gates and their enable pipelines are
-  unchanged, and every gated edge is a ``clk_core`` or ``clk_div4``
-  edge, so no clock and no exception is added.
-- Energy latency. No register is added on the path, so a hypothesis
-  still leaves within 65 + 15 cycles, inside 80.
-- Savings. In-range hypotheses run 10.0 ms of the workload's 25.6 ms,
-  and the offset sums load 8,960 times in about 880,000 ``clk_div4``
-  cycles, both inside the power window, which is the whole run.
-
-5. Changes and Expected Savings
-===============================
-
-The changes are chosen from Section 3 as the following table shows.
-Each gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
-with ``test_mode`` as its test enable, and each expected saving is the
-estimate of Section 3 for the registers that the gate covers.
-
-====  ==============================================  ======  ==========================  ========
-Gate  Registers                                       Flops   Open                        Expected
-====  ==============================================  ======  ==========================  ========
-G1    u_pss_correlator datapath: window word,         817     an in-range hypothesis in   5.50 mW
-      samples and coefficients, products, lane sums,          the datapath (about 39%
-      segment sums, chain, squares, energy ring               of the run)
-G2    u_cp_correlator offset sums, one gate per       1,920   the offset's own events     5.49 mW
-      offset (32 gates)                                       (0.032% of cycles each)
-G3    u_cp_correlator pass datapath: products,        153     a product, tag or event of  0.40 mW
-      running sum, tags, events                               a pass in flight
-====  ==============================================  ======  ==========================  ========
-
-G1's figure is rank 1 of Section 3.2 (7.07 mW for the whole unit outside
-the accumulation) in proportion to the 817 of 1,050 flops that it
-covers. The energy outputs, every tag and all control stay on the free
-clock (review finding CG-3), so the partition's ports are unchanged in
-every cycle. G2 replaces the hold multiplexers of the offset sums. G3 is
-part of rank 7. Together they are expected to bring the partition from
-37.43 mW to about 26.0 mW, and the die to about 127 mW with the top
-unchanged, both below the targets.
-
-6. Trial Clock Tree
-===================
-
-Before the RTL was final, a trial partition with the 32 offset gates of
-``cp_correlator`` alone (G2) was taken from synthesis to global route
-with the flow of commit 34e0b93, at 4 threads, to see what the gates
-cost the tree (review finding CG-1). Synthesis gave 31,283 cells without
-buffers against release 1.0's 35,180, of which ``cp_correlator`` 10,511
-against 14,507.
-
-The tree builder placed the gates in the east strip beside their
-registers (x 1,011 to 1,127 um, y 752 to 873 um) and built a sub-tree
-of four levels under each. Its latency balancer then padded the
-``clk_core`` and ``clk_div2`` branches ahead of their entry gates from
-its own delay estimate, which left the three entry branches 0.27 ns
-apart in the stage's own estimate::
-
-    entry branches: u_clock_gates/u_gate_core/u_cell 2.555 ns, u_clock_gates/u_gate_div2/u_cell 2.413 ns, u_clock_gates/u_gate_div4/u_cell 2.273 ns
-    ...
-    entry branches: u_clock_gates/u_gate_core/u_cell 2.272 ns, u_clock_gates/u_gate_div2/u_cell 2.320 ns, u_clock_gates/u_gate_div4/u_cell 2.273 ns
-
-The tree stage now trims that padding, one buffer at a time, until the
-branches' mean arrivals agree within 0.06 ns. The arrivals of each stage
-at the slow corner, from the stages' own reports, are given in the
-following table.
-
-=====================  ====================  ====================
-Stage                  Release 1.0           Trial, G2 alone
-                       max / spread ns       max / spread ns
-=====================  ====================  ====================
-repair (func, slow)    2.498 / 0.421         2.542 / 0.422
-global route           2.605 / 0.493         2.786 / 0.505
-=====================  ====================  ====================
-
-At global route the trial's ``clk_div4`` branch came out 0.20 ns later
-than ``clk_core`` (means 2.630 and 2.429 ns), where the placement
-estimate had them equal, and 0.18 ns later than release 1.0's at the
-same stage. Release 1.0's tree fell by 0.23 ns from global route to the
-extracted final database, which would put the trial at about 2.56 ns,
-over the partition's share of 2.45 ns and within 0.04 ns of the die's
-5.1 ns. The trial had no overflow at global route, setup slack of
-+0.520 ns or more on every clock and a hold miss of 0.114 ns on two
-``clk_core`` endpoints, which detailed routing's repair had not yet seen.
-
-7. First Gated Partition
-========================
-
-The partition with G1, G2 and G3 (the RTL of commit ff231c6 and
-2368759, the flow of commit 34e0b93) was built from synthesis to its
-final database in a development build with ``make channel-final`` at 8
-threads (08:41 to 10:23 UTC), and its whole run was started with
-``signoff run signoff/channel.toml -j 4`` without ``--record``. It is a
-development build: the top was not laid out on it, and release 1.1 is
-not signed off. The figures are given in the following table.
-
-===================================  ===============  =====================
-Figure                               Release 1.0      First gated partition
-===================================  ===============  =====================
-synthesized cells, no buffers        35,180           31,556
-power at the workload (typical)      37.43 mW         25.07 mW (-33%)
-  of it: tree / flops / SRAMs        15.11 / 13.96 /  10.35 / 8.06 / 3.46 /
-  / logic / gates                    3.46 / 4.89 /    3.15 / 0.05
-                                     0.02
-  u_pss_correlator                   17.84 mW         5.94 mW
-  u_cp_correlator                    9.00 mW          2.40 mW
-setup, extracted, slow               +0.885 / +0.741  +0.655 / +1.429 /
-(clk_core / clk_div2 / clk_div4)     / +0.411 ns      +0.170 ns
-hold, extracted, fast                +0.064 ns        +0.039 ns
-tree, slow, max / spread             2.376 / 0.333    2.471 / 0.546 ns
-whole run                            29 groups PASS   electrical and clocks
-                                                      FAIL, every other group
-                                                      run so far PASS
-===================================  ===============  =====================
-
-The tree's kind of this table counts the cells by name (``clkbuf``,
-``clkload``, ``delaybuf`` and the root buffers), so it is not the same
-measure as Section 1's trace. The whole run's groups up to gatesim were
-read at 12:41 UTC; mutants had not ended when this record was written.
-
-Two checks fail on this build:
-
-- electrical: three pins over the slew limit at the slow corner, the
-  worst the enable of offset gate 3, 3.286 ns against 2.507 ns. Its
-  ``nor4_1`` decode cell stands at y = 548 um and drives 0.127 pF to the
-  gate at y = 926 um, beside its registers. The repair stages did not
-  buffer the net, and why is not yet found.
-- clocks: four clock pins over 150 ps of slew at the typical corner,
-  the worst ``u_halfband_decimator/dec_i8[5]`` at 186.83 ps.
-
-The tree misses the partition's shares of Section 8 of the
-specification (2.45 / 0.45 ns): its ``clk_div4`` branch came out 0.24 ns
-earlier than ``clk_core`` at the extracted final database, where the
-placement estimate that the trim used had them equal. The tree stage now
-corrects each branch's estimate by the difference measured here (commit
-b029929). A second build with the correction reached detailed routing
-with corrected means of 2.160, 2.133 and 2.104 ns and was not judged at
-its final database. The top was not built on the gated partition, so
-the die-wide insertion, skew, power and IR drop of release 1.1 are not
-measured yet.
