@@ -20,7 +20,7 @@ from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FU
                            pss_coefficients)
 from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text, write_tables
 from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search
-from stimulus import HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
+from stimulus import DOWNLINK_CELLS, HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
 from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
 
 REPOSITORY   = Path(__file__).resolve().parent.parent
@@ -410,6 +410,7 @@ def test_committed_files_match_generator():
     folder = Path(tempfile.mkdtemp())
     write_tables(TABLES, folder)
     names = [f"pss_root{root}.memh" for root in ROOTS] + ["rotation.memh"]
+    names += [f"{name}.memh" for name in DOWNLINK_CELLS]
     for name in names:
         committed = CASES_PATH / name
         assert committed.exists(), f"{committed} missing"

@@ -116,16 +116,12 @@ checks hold.
 4. Open
 =======
 
-- ``energy_combiner`` is unchanged. Its half-frame count, and so its
-  ``sum_half_frame`` output, still steps only after hypothesis 9,599.
-  That output is now unread, and its missed-word check fails on every
-  replaced hypothesis, so a testbench case below 137 MHz cannot pass
-  until the check is changed.
-- ``pss_correlator`` checks the 80-cycle energy latency on every
-  hypothesis, which a waiting one exceeds below 137 MHz.
-- The move and the end by long-lag position are reached only by the unit
-  test. The testbench at 137 MHz never loses a hypothesis, so coverage
-  and mutants of that logic at the top wait for a case below 137 MHz.
+- ``energy_combiner``'s half-frame count, and so its ``sum_half_frame``
+  output, still steps only after hypothesis 9,599. That output is now
+  unread. Commit c186678 changed its capture check to forbid a repeated
+  word, and ``pss_correlator``'s latency check to skip a hypothesis that
+  waited, so the testbench's late run (8.059 ns) passes with assertions
+  on (runs/bench_cases.rst, Section 6).
 - The margin of the end (at most 1 + 80 / m positions of delay, with m
   clk_core cycles per decimated sample) was measured at 124.09 MHz only,
   where the energies came at most one position after their long-lag
