@@ -33,17 +33,27 @@ for top in window_buffer pss_correlator; do
         --top-module "$top" || { echo "LINT FAIL $top"; failures=$((failures + 1)); }
 done
 
-# one simulator per lane count, the package copied with LANES changed
+# one simulator per lane count, the package copied with LANES changed; a
+# second argument names a spoiled copy of the correlator, a third its edit
 build_bench() {
-    local lanes=$1
-    local directory=$build/lanes$lanes
+    local lanes=$1 suffix=${2:-} edit=${3:-}
+    local directory=$build/lanes$lanes$suffix
+    local correlator=rtl/channel/pss_correlator.sv
     mkdir -p "$directory"
     sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" rtl/channel/channel_pkg.sv > "$directory/channel_pkg.sv"
+    if [ -n "$edit" ]; then
+        correlator=$directory/pss_correlator.sv
+        sed "$edit" rtl/channel/pss_correlator.sv > "$correlator"
+        if cmp -s "$correlator" rtl/channel/pss_correlator.sv; then
+            echo "FAIL  spoiled copy $suffix is unchanged"
+            failures=$((failures + 1))
+        fi
+    fi
     verilator --binary --timing --assert -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
         --timescale 1ns/1ps -DFUNCTIONAL --top-module tb_pss_correlator --Mdir "$directory/obj" \
         "$directory/channel_pkg.sv" rtl/common/sram_64x64.sv \
         "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv rtl/channel/pss_correlator.sv \
+        rtl/channel/pss_coefficients.sv rtl/channel/window_buffer.sv "$correlator" \
         "$unit/tb_pss_correlator.sv" > "$directory/build.log" 2>&1 \
         || { echo "BUILD FAIL lanes $lanes, see $directory/build.log"; failures=$((failures + 1)); }
 }
@@ -90,8 +100,12 @@ done
 # a short interval: queued hypothesis, late once, still within 80 cycles
 run_case 2 late         pass random 9600 500 0 11 +short_at=300 +short_cycles=62 +late=1
 run_case 4 late         pass random 9600 500 0 11 +short_at=300 +short_cycles=30 +late=1
-# too short: the energy latency assertion must fire
-run_case 2 late_too_far fail random 9600 500 0 11 +short_at=300 +short_cycles=56 +late=1
+# shorter: the waiting hypothesis takes over 80 cycles, which a late one may
+run_case 2 late_too_far pass random 9600 500 0 11 +short_at=300 +short_cycles=56 +late=1
+# with its bound spoiled to 40 cycles, the latency assertion must fire on
+# hypotheses that did not wait
+build_bench 2 _bound40 "s/<= 8'd80)/<= 8'd40)/"
+run_case 2_bound40 bound40 fail random 9600 500 0 11
 # two samples during one read burst: the window write assertion must fire
 run_case 4 lost_write   fail random 9600 500 0 11 +short_at=300 +short_cycles=12 +short_count=2 +late=2
 
