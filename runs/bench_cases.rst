@@ -191,7 +191,63 @@ in 166 s of run time (build/so-bench)::
     PASS  bench
             note: the runs took 166 s in all; over 40 s makes gatesim and mutants slow
 
-7. Open
+7. Late Case over Two Half Frames
+=================================
+
+The late case was also searched with N = 2 (``half_frames = 2`` in
+model/make_cases.py, with the files regenerated). Sample 19,454 then
+completes hypothesis 9,599 of half frame 0, so word 2,399 of half frame
+0 is written with a zero lane when hypothesis 0 of half frame 1
+arrives, and it is read again for half frame 1. The report still equals
+the model's with the late field set::
+
+    registers: late: 29 of 29 report words as expected (header a5703fc8 timing 437915c7 pass 0df30000)
+    registers: late: HYPOTHESES 19089, 19090.0 expected from the clock ratio
+
+With that case all 12 runs passed ``signoff run signoff/cell_search.toml
+--only design,bench -j 3`` in 153 s of run time (build/so-bench). Two
+survivors of the sign-off mutant run in ``energy_accumulator`` were run
+on it with the mutant bench of that run (its netlist mutated.v with
+``+signoff_mutant``). The case also ran on a copy of the RTL without the
+end at the long-lag position. The following table gives the results of
+the late run.
+
+===================================  =======  =======  ==========  =========
+Design                               N        Result   Simulated   CPU
+===================================  =======  =======  ==========  =========
+RTL                                  2        PASS     25.5 ms     13.1 s
+mutant 106, ``pass_zero``            2        PASS     25.5 ms     25.0 s
+mutant 108, ``next_frame`` bit 2     2        PASS     25.5 ms     24.5 s
+no end at the long-lag position      2        PASS     25.5 ms     13.5 s
+no end at the long-lag position      1        FAIL     21 ms       12.6 s
+===================================  =======  =======  ==========  =========
+
+The N = 1 run fails with::
+
+    ERROR registers at 20923.023 us: late: no report within 640640 samples; STATUS 0x00000f01, HYPOTHESES 9544
+
+At N = 2 hypothesis 9,599 of the last half frame is computed and the
+accumulation ends on it. The case therefore stays at N = 1, where it
+checks the end at the long-lag position.
+
+Mutant 106 changes ``pass_zero`` only in a move that passes over a
+whole word, which needs hypotheses 4j to 4j + 3 all replaced. A
+hypothesis takes 65 ``clk_core`` cycles, and decimated samples arrive at
+least 64 cycles apart while ``clk_div4`` stays above the 30.72 Msps of
+the FIFO read side (``clk_core`` above 122.88 MHz). No two samples in a
+row are then replaced, and every partition replaces the same samples,
+since they share their sample timing. Mutant 108 sets ``group_frame``
+4 too high after the write of word 2,399 in half frames 0 to 2. The
+first hypothesis of the next half frame then moves the buffer, which
+writes back the word it has just loaded and loads it again, so that
+hypothesis is added a few cycles later. With it the runs workload (N = 2)
+and fullscale8 (N = 8) make that move in every search and pass. A replaced
+hypothesis changes no step of it, because a move takes the half frame
+from the held hypothesis. Neither mutant was found to change an output
+of ``cell_search`` for any stream that the design accepts. This comes
+from reading the RTL, and no proof was run.
+
+8. Open
 =======
 
 - The clock setting of the late case holds for the partition's present
@@ -203,3 +259,8 @@ in 166 s of run time (build/so-bench)::
 - Not run: coverage, mutants and gate-level simulation of the new runs.
   The partition's configuration (designs/channel.json) lists neither
   changed run.
+- Mutants 106 and 108 of ``energy_accumulator`` survive every run of the
+  bench (Section 7). The unit test, whose losses include a run of ten
+  hypotheses, was not run on them. A skew between the channels' samples,
+  which could make the partitions replace neighbouring hypotheses, was
+  not tried.
