@@ -85,13 +85,13 @@ search_run rises there, so neither s_pause nor the phase of START moves
 the replaced samples. The clock period does, as the following table
 shows.
 
-===========  ===========================  ==========================================
+===========  ============================  ==========================================
 Period       Replaced samples near 19,454  Clock phase (restart delay, release cycle)
-===========  ===========================  ==========================================
+===========  ============================  ==========================================
 8.058 ns     19,389 and 19,565             19,388 to 19,393 over 6 settings
 8.059 ns     19,282, 19,454 and 19,626     19,451 to 19,457 over 6 settings
 8.060 ns     19,447 and 19,615             not tried
-===========  ===========================  ==========================================
+===========  ============================  ==========================================
 
 The bench therefore parks clk_core with rst_n asserted, restarts it at
 8.059 ns 3.1 ns after a clk_adc rise, releases rst_n 41 cycles later and

@@ -465,7 +465,7 @@ charges, and about 0.08 mW for the four accumulator banks instead of
 the timer's way.
 
 3. Candidates
-============
+=============
 
 3.1 Estimate
 ------------
