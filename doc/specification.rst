@@ -638,8 +638,8 @@ pass would fill 51.7% of its core.
 
 These derivations counted the placement blockage over the macro column
 as free core. By the definition of Section 7.1 the routed partition on
-this outline fills 53.2% (711,580 of 1,338,798 um2), above the 52%
-limit, and 52% would need an outline of 1,255.20 um by 1,882.86 um. The
+this outline fills 53.5% (715,797 of 1,338,798 um2), above the 52%
+limit, and 52% would need an outline of 1,258.56 um by 1,887.90 um. The
 outline is kept, because the partition holds release 1.0's slot in the
 die and the SoC, so the limit is missed.
 

@@ -14,16 +14,16 @@ cell_search,synth_cells,21394
 cell_search,timed_endpoints,21292
 cell_search,wire_length_um,3.89356e+06
 channel,bench_hypotheses_per_half_frame,9600
-channel,cell_area_um2,711580
+channel,cell_area_um2,715797
 channel,core_area_um2,2.25233e+06
 channel,die_area_um2,2.32026e+06
 channel,excepted_endpoints,80
 channel,exceptions,8
-channel,hold_slack_ns,0.043393
+channel,hold_slack_ns,0.019755
 channel,max_delays_ns,29.1972
 channel,period_ns,7.2993
-channel,power_mw,37.4329
-channel,setup_slack_ns,0.426407
-channel,synth_cells,38037
+channel,power_mw,37.9233
+channel,setup_slack_ns,0.412517
+channel,synth_cells,38099
 channel,timed_endpoints,31282
-channel,wire_length_um,2.1021e+06
+channel,wire_length_um,2.06629e+06
