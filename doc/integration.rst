@@ -21,12 +21,12 @@ registers are specified in "Interface of cell_search", the behaviour in
 expect at the block's boundary.
 
 Design values are the specification's. Every figure measured on a layout
-names the run that gave it. The figures are those of release 1.0, built
-from commit 83b1911 with an empty build folder (``make signoff
-RELEASE=1``; record runs/release_1_0.rst), on the outline of Section
-8.1, and the views of Section 12 were written from its final databases.
-Where a figure comes from the fifth pass, whose extracted figures the
-release build repeats to the last digit, it says so.
+names the run that gave it. The figures are those of release 1.0.1,
+built from commit 6a40c5d with an empty build folder by the steps of
+``make signoff`` (record runs/release_1_0_1.rst), on release 1.0's
+outline of Section 8.1 and pins, and the views of Section 12 were written
+from its final databases. Where a figure comes from release 1.0 or an
+earlier pass, it says so.
 
 2. Clocks
 =========
@@ -63,30 +63,32 @@ delivers 30.72 Msps.
 Every port budget of Section 7 counts from the clock edge as it reaches
 the block's registers, which follow the edge at the port by the
 insertion delays in the following table. They come from the hand-off run
-on the release 1.0 build (``make handoff-sdc``), with the block's 5% derates,
-in ns. The partitions' registers are reached through the partition's
+on the release 1.0.1 build (``make handoff-sdc``), with the block's 5%
+derates, in ns. For ``clk_core`` the top's registers are those of
+``clk_core``, ``clk_div2`` and ``clk_div4``, and the mean is that of the
+``clk_core`` registers. The partitions' registers are reached through the partition's
 Liberty model, so their figures are estimates.
 
 =========  ======  ======  =====  ===============  =====================
 Port       Mode    Corner  Mean   Top registers    Partition registers
 =========  ======  ======  =====  ===============  =====================
-clk_core   func    slow    4.69   4.45 to 4.92     4.29 to 4.93
-clk_core   func    typ     3.08   2.93 to 3.24     2.79 to 3.31
-clk_core   func    fast    2.18   2.07 to 2.29     1.95 to 2.38
-clk_adc    func    slow    2.46   2.33 to 2.58     2.35 to 2.54
-clk_adc    func    typ     1.59   1.51 to 1.67     1.50 to 1.64
-clk_adc    func    fast    1.12   1.06 to 1.18     1.04 to 1.14
-pclk       func    slow    0.76   0.72 to 0.81     none
-pclk       func    typ     0.48   0.45 to 0.51     none
-pclk       func    fast    0.32   0.30 to 0.34     none
-clk_core   shift   slow    4.81   4.38 to 5.13     4.29 to 4.93
-clk_core   shift   typ     3.16   2.84 to 3.38     2.79 to 3.31
-clk_core   shift   fast    2.23   1.96 to 2.40     1.95 to 2.38
+clk_core   func    slow    4.23   3.93 to 4.55     3.76 to 4.43
+clk_core   func    typ     2.78   2.58 to 2.99     2.48 to 2.95
+clk_core   func    fast    1.96   1.81 to 2.11     1.75 to 2.10
+clk_adc    func    slow    2.77   2.63 to 2.91     2.53 to 2.74
+clk_adc    func    typ     1.76   1.67 to 1.85     1.59 to 1.74
+clk_adc    func    fast    1.21   1.15 to 1.28     1.07 to 1.19
+pclk       func    slow    0.65   0.61 to 0.69     none
+pclk       func    typ     0.41   0.38 to 0.44     none
+pclk       func    fast    0.28   0.26 to 0.31     none
+clk_core   shift   slow    4.27   3.93 to 4.55     3.76 to 4.43
+clk_core   shift   typ     2.80   2.57 to 2.99     2.48 to 2.95
+clk_core   shift   fast    1.97   1.79 to 2.11     1.71 to 2.10
 =========  ======  ======  =====  ===============  =====================
 
-In the same run ``rpt_clk`` leaves its port 4.59 to 5.08 ns after the
-``clk_core`` edge at the slow corner, 3.02 to 3.33 ns at the typical
-corner and 2.13 to 2.36 ns at the fast corner.
+In the same run ``rpt_clk`` leaves its port 4.03 to 4.46 ns after the
+``clk_core`` edge at the slow corner, 2.64 to 2.91 ns at the typical
+corner and 1.86 to 2.05 ns at the fast corner.
 
 The SoC balances the clock of its own registers on each interface
 against the mean at the corner: its APB registers on ``pclk``, and the
@@ -382,20 +384,19 @@ feeds every strap, so the SoC connects to every one.
 
 The power of the testbench's workload run, a sustained search over two
 half frames, is given in the following table. It comes from the whole
-sign-off runs of the release 1.0 build at the typical corner (1.2 V,
+sign-off runs of the release 1.0.1 build at the typical corner (1.2 V,
 25 C), with the activity of the run on each level's final netlist. At
 the top, each partition takes the figure of the partition's own run.
 
 ==================================================  ========
 Part                                                Power mW
 ==================================================  ========
-four partitions, 37.43 mW each                      149.73
-top's standard cells                                22.90
-top's four SRAMs                                    0.01
-whole block                                         172.65
+four partitions, 37.92 mW each                      151.69
+top's standard cells and four SRAMs                 21.37
+whole block                                         173.06
 ==================================================  ========
 
-Leakage is 0.06 mW of the whole. The activity comes from a simulation
+Leakage is about 0.06 mW of the whole. The activity comes from a simulation
 without cell delays, so glitch power is left out. No other corner and no
 other workload was analysed.
 
@@ -409,9 +410,8 @@ the top. The SoC's grid up to the pins adds its own drop to the block's
 in the same way, and the block's 3% leaves it no share, so the SoC
 budgets its grid from its own limit less the block's 36 mV.
 
-The drops of the release 1.0 build are given in the following table.
-They come from a rerun of ``make ir-drop`` on that build's final
-databases, with the power of Section 10.2 (both whole runs' instance
+The drops of the release 1.0.1 build are given in the following table.
+They come from ``make ir-drop`` on that build's final databases, with the power of Section 10.2 (both whole runs' instance
 power) at the typical corner and 1.2 V. A node inside a partition drops
 by the partition's own drop plus the top's drop at the partition's
 supply pins. The die's worst node is the larger of that sum and the
@@ -421,20 +421,19 @@ top's worst node on its own grid, and the check judges it against the
 =================================================  ======  ======  ======
 Figure                                             Share   VDD mV  VSS mV
 =================================================  ======  ======  ======
-partition, worst node                              18 mV   1.42    1.81
-top, at the partitions' supply pins                        0.13    0.16
-top, worst node of its own grid                    18 mV   2.73    2.01
-inside a partition, worst node                             1.55    1.97
-die, worst node                                    36 mV   2.73    2.01
-top's worst node plus the partition's worst node           4.15    3.82
+partition, worst node                              18 mV   1.40    3.43
+top, at the partitions' supply pins                        0.14    0.17
+top, worst node of its own grid                    18 mV   4.20    1.78
+inside a partition, worst node                             1.54    3.60
+die, worst node                                    36 mV   4.20    3.60
+top's worst node plus the partition's worst node           5.60    5.21
 =================================================  ======  ======  ======
 
-On both rails the die's worst node lies on the top's own grid, at
-(1,620, 2,510) um on ``VDD`` and (3,234, 1,902) um on ``VSS``, outside
-the partitions. The last row is therefore only a bound, which no node
+The die's worst node lies on the top's own grid on ``VDD`` and inside a
+partition on ``VSS``. The last row is only a bound, which no node
 reaches. On these figures a
 SoC that holds the block's cells to 3% of the supply, counted from its
-own supply, would have 33.27 mV on ``VDD`` and 33.99 mV on ``VSS`` left
+own supply, would have 31.80 mV on ``VDD`` and 32.40 mV on ``VSS`` left
 for its grid. A later layout may use the block's shares in full, so only
 the specification's 36 mV can be relied on. Both analyses take the
 supply pins as ideal, and the drop along a partition's TopMetal1 pins
@@ -473,7 +472,7 @@ Every register is a scan flop on one of 20 chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and every chain shares ``scan_en``.
 Each chain stays within one clock tree, and no chain ends on the first
 stage of a synchronizer. The chains are given in the following table,
-with their lengths on the final netlists of the release 1.0 build, which
+with their lengths on the final netlists of the release 1.0.1 build, which
 ``make sim-scan-shift`` traced and then shifted a pattern through, each
 chain returning it after exactly its traced length. The top's few
 ``clk_div4`` flops are on its ``clk_core`` chain.
@@ -482,7 +481,7 @@ chain returning it after exactly its traced length. The top's few
 Chain       Level                        Clock in func    Flops
 ==========  ===========================  ===============  ======
 0           top                          clk_core         18
-1           top                          clk_div2         3,199
+1           top                          clk_div2         3,226
 2           top                          clk_adc          14
 3           top                          pclk             94
 4c + 4      u_channel c, c = 0 to 3      clk_core         1,152
@@ -548,10 +547,10 @@ nominal and can read optimistic by up to 5% of the path inside the block
 and of the capture clock's latency.
 
 The model's clock tree paths do not give the insertion delay. In the
-hand-off run of the release 1.0 build they carry 2.18 to 4.62 ns for
-``clk_core`` at the slow corner, against a mean of 4.69 ns in Section
-2.2, and 1.47 to 1.56 ns at the typical corner, against 3.08 ns. Which
-arc of the slow model carries the 4.62 ns was not traced. A clock
+hand-off run of the release 1.0.1 build they carry 1.66 to 4.10 ns for
+``clk_core`` at the slow corner, against a mean of 4.23 ns in Section
+2.2, and 1.16 to 1.23 ns at the typical corner, against 2.78 ns. Which
+arc of the slow model carries the 4.10 ns was not traced. A clock
 tree tool that balances the SoC against the model therefore balances it
 to the wrong figure. The SoC takes the insertion delays from
 Section 2.2 or from ``timing/cell_search_insertion.txt``. In the model

@@ -48,7 +48,7 @@ close to release 1.0's.
 The last line of each whole run::
 
     signoff-channel: 4625 s, SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    TOP_RUN_LINE
+    signoff-cell_search: 3175 s, SIGNOFF PASS cell_search: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 3. Step Times
 =============
@@ -61,7 +61,9 @@ partition views, three corners      06:39:50  2
 top synthesis to final, GDS         07:43:45  63
 partition whole run (record)        07:58:00  77 (4,625 s)
 own checks of the layout            08:20:16  32
-TOP_RUN_ROW
+top whole run (record)              09:11     53 (3,175 s)
+IR drop                             08:48     2
+hand-off views, pictures            08:34     14
 ==================================  ========  ========
 
 4. Figures
@@ -84,9 +86,13 @@ partition cells, synthesis, no buffers      35,153                 35,239
 partition cell area, routed                 711,580 um2            715,797 um2
 partition utilization (Section 7.1)         53.2% (was read as     53.5%, FAIL, listed
                                             51.3%)
-TOP_ROWS
-top setup / hold, extracted (stage)         +0.642 / +0.047 ns     +0.902 / +0.062 ns
-                                            before the ECO
+top whole run                               PASS, 30 groups        PASS, 30 groups
+top setup / hold, sign-off                  +0.243 / +0.074 ns     +0.629 / +0.003 ns
+top power, own cells and SRAMs              22.91 mW               21.37 mW
+die power at the workload                   172.65 mW              173.06 mW
+top mutants, all / control                  passed                 86.7% / 80.0%
+IR drop, die's worst node, VDD / VSS        2.73 / 2.01 mV         4.20 / 3.60 mV
+top setup / hold, extracted, final          not recorded           +0.902 / +0.062 ns
 die-wide insertion, slow, derated           5.13 ns in shift       4.569 ns, PASS
 (func / shift)                              (hand-off run)
 die-wide skew, slow, derated                not measured           0.766 ns, FAIL, listed
