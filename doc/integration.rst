@@ -303,7 +303,7 @@ nothing in shift and take the same budget only to be constrained.
 The die measures 5,135.04 um by 2,732.52 um (14,031,600 um2), with
 partitions of 1,243.68 um by 1,865.64 um, as "LTE Cell Searcher
 (cell_search)", Sections 7.2 and 7.4, derives them. The core lies 4.8 um
-inside the west and east edges. The release 1.0 layout has these
+inside the west and east edges. The release 1.0.1 layout has these
 dimensions in its hand-off LEF, as ``make handoff-readback`` reads it.
 
 8.2 Signal pins
@@ -376,7 +376,7 @@ GDS of the fifth pass they hold only well and implant shapes.
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. Its supply pins
 are the top's TopMetal2 straps, 5 um wide, which run east to west across
 the whole core, with ``VDD`` and ``VSS`` alternating 30 um apart. The
-release 1.0 layout has 46 straps of each net in its hand-off LEF. The IR analysis
+release 1.0.1 layout has 46 straps of each net in its hand-off LEF. The IR analysis
 feeds every strap, so the SoC connects to every one.
 
 10.2 Power at the workload
@@ -530,8 +530,9 @@ Read-back          readback/, one report for each check             handoff-read
 The SoC integrates ``cell_search`` through its own views. The
 partition's views describe the block inside it for an LVS or a flat
 analysis at the SoC, and the block's own constraints, with its inner
-clocks, are in ``constraints/``. The views of the release 1.0 build were
-read back without a fault (runs/handoff_views.rst, Section 8). The
+clocks, are in ``constraints/``. The views of the release 1.0.1 build
+were read back without a fault (runs/release_1_0_1.rst), and they are
+drop-in for release 1.0's: the same outline, pins and view names. The
 read-back also holds each level's LEF to release 1.0's outline and pins
 (``make lef-check``, runs/lef_check.rst), so a later release that
 passes it fits the same place in the SoC.

@@ -64,6 +64,7 @@ own checks of the layout            08:20:16  32
 top whole run (record)              09:11     53 (3,175 s)
 IR drop                             08:48     2
 hand-off views, pictures            08:34     14
+hand-off read-back                  09:19     1
 ==================================  ========  ========
 
 4. Figures
@@ -105,6 +106,19 @@ edge reports                                20 / 18 / 154          20 / 18 / 154
 scan shift, routed netlists                 20 chains, 3,263       20 chains, 3,290
                                             edges                  edges
 ==========================================  =====================  =====================
+
+The hand-off read-back (``make handoff-readback``, 09:19) passed every
+check: LEF, netlists, LVS netlists, GDS, wrapper timing in OpenSTA and
+OpenROAD, and the model's port slacks within their tolerances. Its LEF
+check found both LEFs equal to release 1.0's::
+
+    ok   channel: 854 rows equal release 1.0's, outline 1243.680 1865.640 um, 268 pins
+    ok   cell_search: 895 rows equal release 1.0's, outline 5135.040 2732.520 um, 267 pins
+    lef-check: PASS
+
+On the final commit the unit tests (``tests/units/run_all.sh 3``) gave
+15 passed, 0 failed, and the model checks 15 passed, with
+``test_four_path_cells_are_found`` failed and listed as open.
 
 5. Misses
 =========

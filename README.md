@@ -53,7 +53,7 @@ runs/release_1_0.rst) stays reproducible from its commit.
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
 | Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | PASS at both levels: top lines 99.4%, branches 99.0%, mutants 86.7% and 80.0% (survivors 7, 23, 24, 28, 92, 95 as in release 1.0, and 106 and 108 of the accumulator); partition 93.3% and 95.0% | whole runs |
-| Hand-off views written and read back | every view, LEF as release 1.0's | @@HANDOFF@@ | `make handoff` |
+| Hand-off views written and read back | every view, LEF as release 1.0's | every view written; every read-back PASS (LEF, netlists, LVS netlists, GDS, wrapper timing in OpenSTA and OpenROAD, port slacks of the model within their tolerances); both LEFs equal release 1.0's outline and pins (`make lef-check`: 854 and 895 rows, 268 and 267 pins) | `make handoff` steps |
 | Bench run time, all runs | 40 s | 166 s of run time in the bench group, open | `signoff run --only design,bench` |
 | CI run time | 20 minutes | 6,491 s for the last landed CI before this build, open | CI |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,239 | partition whole run |
