@@ -157,7 +157,7 @@ $(1)-route-image:
 endef
 
 $(eval $(call routing_stages,channel,flow/cts.tcl,,,fill))
-$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_shift))
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_scan))
 
 # ECO on the routed top: the tree builder's cloned clock mux
 # One ECO session a corner on the routed top, each after an extraction of
@@ -181,6 +181,25 @@ cell_search-eco: cell_search-fill
 # u_apb_regs/request_start to start 0.012 ns short at sign-off
 cell_search-eco_shift: cell_search-eco
 	$(call eco_session,eco,eco_shift,fast,shift)
+
+# The last rounds, once the ECOs above have rerouted the clock trunks: the
+# partitions' clock pins padded to the latest at the slow corner, then hold
+# from the scan inputs at the fast corner in scan shift
+define balance_session
+FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_DATABASE=build/cell_search/$(1).odb \
+	    FLOW_OUTPUT_DIR=build/cell_search/eco_spef_$(1) $(STAGE) build/cell_search/eco_spef_$(1)/cell_search_$(3).spef \
+	    build/cell_search/$(1).odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
+	FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/cell_search/$(2).odb \
+	    build/cell_search/$(1).odb build/cell_search/eco_spef_$(1)/cell_search_$(3).spef $(ROUTE_TCL_cell_search) \
+	    flow/cell_search/eco_balance.tcl -- $(OPENROAD) flow/cell_search/eco_balance.tcl
+endef
+
+.PHONY: cell_search-eco_clock cell_search-eco_scan
+cell_search-eco_clock: cell_search-eco_shift
+	$(call balance_session,eco_shift,eco_clock,slow)
+
+cell_search-eco_scan: cell_search-eco_clock
+	$(call balance_session,eco_clock,eco_scan,fast)
 
 # ============================================================================
 # Views of the partition, one session for each corner
