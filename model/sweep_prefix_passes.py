@@ -37,6 +37,9 @@ UPPER_BACK      = 24
 EDGE_MOVE   = 8
 EXTRA_LIMIT = 2
 
+# outlook, one step-1 pass of more offsets ending where attempt 2's does
+WIDE_OFFSETS = 64
+
 
 def start_hypothesis(half_frames, number):
     return HALF_FRAME * half_frames + 256 + PASS_SPACING * number
@@ -104,13 +107,13 @@ class PrefixSums:
         return power(*self.sums(variant))
 
     # one pass as the partition and the top run it
-    def run(self, base, step):
+    def run(self, base, step, count=CP_OFFSETS):
         real, imag = self.sums(self.variant(base))
-        index = base + step * np.arange(CP_OFFSETS) - OFFSETS[0]
+        index = base + step * np.arange(count) - OFFSETS[0]
         metric = power(real[index], imag[index])
         peak = int(np.argmax(metric))
         return dict(base=base, step=step, metric=metric, peak=peak, offset=base + step * peak,
-                    valid=int(0 < peak < CP_OFFSETS - 1), variant=self.variant(base), sums=self)
+                    valid=int(0 < peak < count - 1), variant=self.variant(base), sums=self)
 
     def full_range_offset(self, variant):
         selected = (OFFSETS >= FULL_RANGE[0]) & (OFFSETS <= FULL_RANGE[1])
@@ -225,6 +228,8 @@ def measure(job):
         assert np.array_equal(mine["sums"].starts(mine["base"]), model["starts"]), parameters["seed"]
 
     outcomes = dict(released=found(cell, second))
+    wide_base = int(np.clip(upper_base(first) - (WIDE_OFFSETS - CP_OFFSETS), OFFSETS[0], OFFSETS[-1] + 1 - WIDE_OFFSETS))
+    outcomes[f"wide {WIDE_OFFSETS}"] = found(cell, sets[1].run(wide_base, 1, WIDE_OFFSETS))
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
         outcomes[f"upper {fraction[0]}/{fraction[1]}"] = found(cell, final)
