@@ -136,6 +136,11 @@ def found(cell, final):
                 and final["offset"] == expected_offset(cell, final))
 
 
+# found, and timing_valid of the final pass
+def outcome(cell, final):
+    return found(cell, final), final["valid"]
+
+
 def clamp(base):
     return int(min(max(base, BASES[0]), BASES[-1]))
 
@@ -227,17 +232,17 @@ def measure(job):
         assert np.array_equal(mine["metric"], np.array(model["metric"], dtype=np.int64)), parameters["seed"]
         assert np.array_equal(mine["sums"].starts(mine["base"]), model["starts"]), parameters["seed"]
 
-    outcomes = dict(released=found(cell, second))
+    outcomes = dict(released=outcome(cell, second))
     wide_base = int(np.clip(upper_base(first) - (WIDE_OFFSETS - CP_OFFSETS), OFFSETS[0], OFFSETS[-1] + 1 - WIDE_OFFSETS))
-    outcomes[f"wide {WIDE_OFFSETS}"] = found(cell, sets[1].run(wide_base, 1, WIDE_OFFSETS))
+    outcomes[f"wide {WIDE_OFFSETS}"] = outcome(cell, sets[1].run(wide_base, 1, WIDE_OFFSETS))
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
-        outcomes[f"upper {fraction[0]}/{fraction[1]}"] = found(cell, final)
+        outcomes[f"upper {fraction[0]}/{fraction[1]}"] = outcome(cell, final)
     extra = {}
     for name, base in (("argmax", argmax_base(first)), ("upper", upper_base(first))):
         for limit in range(1, EXTRA_LIMIT + 1):
             final, passes = conditional_passes(sets, base, limit)
-            outcomes[f"{name} +{limit}"] = found(cell, final)
+            outcomes[f"{name} +{limit}"] = outcome(cell, final)
             extra[f"{name} +{limit}"] = passes
 
     return dict(parameters=parameters, outcomes=outcomes, extra=extra,
@@ -272,14 +277,14 @@ def main():
             for row in rows:
                 parameters = row["parameters"]
                 fields = [group_name(parameters["group"]), f"seed {parameters['seed']}"]
-                fields += [f"{name} {int(row['outcomes'][name])}" for name in names]
+                fields += [f"{name} {int(row['outcomes'][name][0])}" for name in names]
                 if row["oracle"]:
                     fields += [f"distance {row['oracle']['distance']:+d}",
                                f"fixed misses {row['oracle']['fixed_misses']}",
                                "relative " + ",".join(str(value) for value in row["oracle"]["relative"])]
                 output.write("  ".join(fields) + "\n")
 
-    # misses per group
+    # misses per group, in parentheses those with timing_valid 1
     print(f"{'group':<20} {'cells':>5}" + "".join(f" {name:>13}" for name in names))
     for group in groups + ["single", "dr10"]:
         if group == "single":
@@ -293,8 +298,11 @@ def main():
             label = group_name(group)
         if not selected:
             continue
-        misses = [sum(not row["outcomes"][name] for row in selected) for name in names]
-        print(f"{label:<20} {len(selected):5d}" + "".join(f" {value:13d}" for value in misses))
+        misses = []
+        for name in names:
+            missed = [row["outcomes"][name][1] for row in selected if not row["outcomes"][name][0]]
+            misses.append(f"{len(missed)} ({sum(missed)})")
+        print(f"{label:<20} {len(selected):5d}" + "".join(f" {value:>13}" for value in misses))
 
     # added step-1 passes, 10,000 positions each
     print("\nadded passes (cells with 1 / with 2, total)")
