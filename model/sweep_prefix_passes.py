@@ -16,9 +16,9 @@ import time
 import numpy as np
 from numpy.lib.stride_tricks import sliding_window_view
 
-from channel_model import CP_OFFSETS, HALF_FRAME, HALF_FRAME_FULL, ORIGIN_FULL, Channel
+from channel_model import CP_OFFSETS, HALF_FRAME, ORIGIN_FULL, Channel
 from lte_signal import received
-from search_model import PASS_SPAN_FULL, prefix_metric, prefix_set, run_pass, run_search, sample_count
+from search_model import PASS_SPAN_FULL, prefix_metric, prefix_set, run_search, sample_count
 from stimulus import make_tables
 from sweep_decision import GROUPS, cell_parameters, circular_error, group_name, search_case
 
@@ -201,11 +201,14 @@ def oracle(cell, sets, first, second):
     hits = np.array([window_hits(cell, sums) for sums in sets])
     fixed_misses = SETS - int(hits.sum(axis=0).max())
 
-    # strongest offsets relative to the first path
-    relative = [circular_error(ORIGIN_FULL + sums.centre + sums.full_range_offset(0),
-                               cell["parameters"]["timing"]) for sums in sets]
+    # offsets relative to the first path
+    def after_first(offset, sums):
+        return circular_error(ORIGIN_FULL + sums.centre + offset, cell["parameters"]["timing"])
+
+    relative = [after_first(sums.full_range_offset(0), sums) for sums in sets]
+    released = (after_first(second["base"], sets[1]), second["peak"], after_first(two, sets[1]))
     return dict(distance=two - one, on_first=found(cell, on_first), fixed_misses=fixed_misses,
-                relative=relative)
+                relative=relative, released=released)
 
 
 # ============================================================================
@@ -279,7 +282,9 @@ def main():
                 fields = [group_name(parameters["group"]), f"seed {parameters['seed']}"]
                 fields += [f"{name} {int(row['outcomes'][name][0])}" for name in names]
                 if row["oracle"]:
-                    fields += [f"distance {row['oracle']['distance']:+d}",
+                    window, peak, maximum = row["oracle"]["released"]
+                    fields += [f"pass 2 from {window:+d} k {peak} maximum {maximum:+d}",
+                               f"distance {row['oracle']['distance']:+d}",
                                f"fixed misses {row['oracle']['fixed_misses']}",
                                "relative " + ",".join(str(value) for value in row["oracle"]["relative"])]
                 output.write("  ".join(fields) + "\n")
