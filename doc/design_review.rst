@@ -123,7 +123,13 @@ from a second one.
        with timing_valid 0 and 6 with a timing other than the full-range
        maximum. The misses rise with the power of the three earlier
        paths (none below half the strongest path's power, 10 of 15 above
-       0.9 of it).
+       0.9 of it). Three pass-2 rules that use only the top's controls
+       were measured in runs/prefix_passes.rst: the best misses 10 of
+       the 500, and the bound for any rule that places pass 2 from pass
+       1's data is about 15 of 500, since the two passes sum prefix sets
+       a half frame apart whose maxima fall on different path corners.
+       One step-1 pass of 64 offsets missed none in the model, a
+       partition change that was not made.
    * - DR-11
      - A faster clock reading a slower one without phase information
        stores each decimated sample four times.
