@@ -157,7 +157,7 @@ $(1)-route-image:
 endef
 
 $(eval $(call routing_stages,channel,flow/cts.tcl,,,fill))
-$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_trim))
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_scan))
 
 # ECO on the routed top: the tree builder's cloned clock mux
 # One ECO session a corner on the routed top, each after an extraction of
@@ -200,17 +200,6 @@ cell_search-eco_clock: cell_search-eco_shift
 
 cell_search-eco_scan: cell_search-eco_clock
 	$(call balance_session,eco_clock,eco_scan,fast)
-
-# The partitions' clock pins trimmed by the size of the buffer that drives
-# each, since the pads above come in steps of about 0.097 ns
-.PHONY: cell_search-eco_trim
-cell_search-eco_trim: cell_search-eco_scan
-	FLOW_LEVEL=cell_search FLOW_CORNER=slow FLOW_DATABASE=build/cell_search/eco_scan.odb \
-	    FLOW_OUTPUT_DIR=build/cell_search/eco_spef_eco_scan $(STAGE) build/cell_search/eco_spef_eco_scan/cell_search_slow.spef \
-	    build/cell_search/eco_scan.odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
-	FLOW_LEVEL=cell_search FLOW_SOURCE=eco_scan FLOW_TARGET=eco_trim $(STAGE) build/cell_search/eco_trim.odb \
-	    build/cell_search/eco_scan.odb build/cell_search/eco_spef_eco_scan/cell_search_slow.spef $(ROUTE_TCL_cell_search) \
-	    flow/cell_search/eco_trim.tcl -- $(OPENROAD) flow/cell_search/eco_trim.tcl
 
 # ============================================================================
 # Views of the partition, one session for each corner

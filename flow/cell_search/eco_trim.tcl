@@ -8,6 +8,12 @@
 # die-wide skew read 0.721 ns against 0.7. A smaller buffer driving a pin
 # adds 0.01 to 0.09 ns there. Each size is tried on the routed wires, and
 # the sizes that bring the four pins closest together are kept.
+#
+# Not in the build. It runs at commit 17f5890 (make cell_search-eco_trim,
+# the final database taken from it). There it brought the pins within
+# 0.019 ns, yet the die-wide skew rose to 0.745 ns: a weaker driver's slew
+# at the pin delays the partition's own tree, by up to 0.09 ns behind
+# sg13g2_buf_2, so the pin arrival is the wrong measure.
 
 source [file join [file dirname [info script]] .. routing.tcl]
 
