@@ -24,9 +24,15 @@ Design values are the specification's. Every figure measured on a layout
 names the run that gave it. The figures are those of release 1.0.1,
 built from commit 6a40c5d with an empty build folder by the steps of
 ``make signoff`` (record runs/release_1_0_1.rst), on release 1.0's
-outline of Section 8.1 and pins, and the views of Section 12 were written
-from its final databases. Where a figure comes from release 1.0 or an
-earlier pass, it says so.
+outline of Section 8.1 and pins. Release 1.0.2 (commit f98aed9, record
+runs/release_1_0_2.rst) changes only the top's routed database, by two
+ECO stages that add three clock pads at the partitions' clk_core pins
+and ten hold cells behind the scan inputs. Its ports, pins, outline and
+partition are release 1.0.1's, and the views of Section 12 were written
+from its final databases. The top's figures of this document are
+release 1.0.1's unless they name release 1.0.2; release 1.0.2 gives a
+workload power of 173.13 mW and the same IR drop. Where a figure comes
+from release 1.0 or an earlier pass, it says so.
 
 2. Clocks
 =========

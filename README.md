@@ -16,15 +16,17 @@ registers are in `doc/interface.rst`, and the integration notes in
 
 ## Targets and measured results
 
-The table gives each target against the figure of the release 1.0.1
-build and the run that gave it. Both levels were built from commit
-6a40c5d with an empty build folder and `THREADS` at 8, by the steps of
-`make signoff` run one at a time; the commits after it change records,
-documents, model checks, one unit test and the pending list, and none
-of the RTL, bench, cases, constraints, flow or sign-off configuration.
-The record of the build, with each step's time and the figures against
-release 1.0's, is runs/release_1_0_1.rst. Release 1.0 (commit 83b1911,
-runs/release_1_0.rst) stays reproducible from its commit.
+The table gives each target against the figure of the release 1.0.2
+build and the run that gave it. The partition's figures come from the
+release 1.0.1 build of commit 6a40c5d (runs/release_1_0_1.rst), and the
+top's from release 1.0.2, the same build with two more ECO stages on
+the routed top, of commit f98aed9 (runs/release_1_0_2.rst). Both were
+built with `THREADS` at 8, by the steps of `make signoff` run one at a
+time. The later commits change records, documents, the pending list, a
+model sweep, and an ECO script that is outside the build
+(`flow/cell_search/eco_trim.tcl`, which runs at commit 17f5890).
+Release 1.0.1 (commit 6a40c5d) and release 1.0 (commit 83b1911,
+runs/release_1_0.rst) stay reproducible from their commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,22 +36,22 @@ runs/release_1_0.rst) stays reproducible from its commit.
 | `channel` utilization, routed, blockages counted as blocked | 52% | 53.5% (715,797 of 1,338,798 um2), and 54.8% placed with 15% growth: FAIL, listed | `make floorplan-report`, `make channel-check` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2, release 1.0's | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.350 / 0.321 ns, PASS | `make channel-route-timing` |
-| `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups (setup +0.629 ns, hold +0.003 ns, 173.06 mW), in 3,175 s | `make signoff-cell_search` |
-| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.629 ns, hold +0.003 ns over 21,454 endpoints, PASS | whole run, slack group |
+| `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups (setup +0.416 ns, hold +0.056 ns, 173.13 mW), in 3,902 s | `make signoff-cell_search` |
+| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.416 ns, hold +0.056 ns over 21,454 endpoints, PASS | whole run, slack group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
-| Power at the workload, typical corner | none | 173.06 mW: four partitions at 37.92 mW each and the top's own cells and SRAMs at 21.37 mW (release 1.0: 172.65 mW) | power groups of both whole runs |
+| Power at the workload, typical corner | none | 173.13 mW: four partitions at 37.92 mW each and the top's own cells and SRAMs at 21.45 mW (release 1.0: 172.65 mW) | power groups of both whole runs |
 | Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 4.20 mV on the top's own grid, VSS 3.60 mV inside a partition, PASS | `make ir-drop` |
-| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.569 ns in both modes, PASS | `make clock-report` |
-| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.766 ns in both modes, FAIL, listed | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0 | setup +0.715 ns (func, slow); hold +0.020 ns in func, -0.026 ns at one scan input in shift at the fast corner: FAIL, listed | `make flat-timing` |
+| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.618 ns in both modes, PASS | `make clock-report` |
+| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.721 ns in both modes, FAIL after three attempts, listed | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0 | setup +0.545 ns (func, slow), hold +0.020 ns (func and shift, fast), PASS | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
 | Channels between partitions | 40 um | 39.84 um, PASS | `make floorplan-report` |
 | Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 3,290 shift edges, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
 | Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists | `make sim-divider-phase` |
 | Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants | `make prove-mutants` |
-| Clean LTE cells found at their timing (model, 2,000 cells of both bandwidths, 25 dB, 60 dB and noiseless) | every cell | every single-path cell found, 0 decisions off the PSS peak; 70 of 500 cells through the four-path channel of DR-10 missed by the prefix passes: FAIL, listed | `model/sweep_decision.py`, `make test-model` |
+| Clean LTE cells found at their timing (model, 2,000 cells of both bandwidths, 25 dB, 60 dB and noiseless) | every cell | every single-path cell found, 0 decisions off the PSS peak; 70 of 500 cells through the four-path channel of DR-10 missed by the prefix passes (10 with the best of three rules measured), FAIL, listed | `model/sweep_decision.py`, `model/sweep_prefix_passes.py`, `make test-model` |
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
 | Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | PASS at both levels: top lines 99.4%, branches 99.0%, mutants 86.7% and 80.0% (survivors 7, 23, 24, 28, 92, 95 as in release 1.0, and 106 and 108 of the accumulator); partition 93.3% and 95.0% | whole runs |
@@ -77,26 +79,35 @@ figures as strictly as their targets:
   (runs/measures.rst).
 
 The top's clock trunk is buffered every 300 um instead of 200 um, which
-brought the die-wide derated insertion from about 5.13 ns to 4.569 ns.
-Both levels' whole runs end SIGNOFF PASS on this build; four own
-checks miss and are listed below, so it is not signed off as a release.
+brought the die-wide derated insertion from about 5.13 ns to 4.6 ns.
+Release 1.0.2 adds two ECO stages on the routed top: the partitions'
+clock pins are padded after the last reroute, and the scan inputs get
+the hold margin that flat timing needs (runs/release_1_0_2.rst). Both
+levels' whole runs end SIGNOFF PASS; three own checks miss and are
+listed below, so the design is not signed off as a release.
 
 Open, each in `tb/pending`:
 - Partition utilization, 53.5% routed against 52%, on release 1.0's
   outline, which was sized with the blockage counted as free.
-- Die-wide skew, 0.766 ns against 0.7 ns with derates: the routed
-  partitions' pins arrive up to 0.14 ns apart, where the tree stage
-  balanced them within 0.05 ns on placement estimates. Two trees were
-  tried (runs/release_1_0_1.rst, Section 5.1).
-- Flat hold in scan shift at the fast corner, -0.026 ns at one scan
-  input of the top (Section 5.2 of that record).
+- Die-wide skew, 0.721 ns against 0.7 ns with derates, after three
+  attempts (the 300 um trunk, the top's registers padded early, the
+  partitions' pins padded after the last reroute). Each partition's own
+  derated spread is 0.521 ns and partitions share only the trunk, so
+  their pins must lie within about 0.04 ns, and pads come in steps of
+  0.097 ns. A trim by driver size put the pins within 0.019 ns but read
+  0.745 ns, since a weak driver's slew delays the partition's tree; it
+  is outside the build (runs/release_1_0_2.rst, Section 4).
 - Cells through the four-path channel of DR-10 whose earlier paths carry
   half of the strongest path's power or more: the two prefix passes sum
   prefix sets half a frame apart, and on the nearly flat multipath
-  metric their maxima lie beyond pass 2's reach (70 of 500 in the
-  model's sweep). The repair needs the partition's pass offsets.
+  metric their maxima lie on different path corners (70 of 500 missed
+  in the model's sweep). Three rules on the top's controls missed 34,
+  13 and 10, and no rule that places pass 2 from pass 1's data can do
+  better than about 15 (runs/prefix_passes.rst). One step-1 pass of 64
+  offsets missed none in the model; it is a partition change that was
+  not made.
 - The release runs (`--release`) of either level were not run for this
-  build.
+  build, since they fail while any item is listed.
 - Two mutants of the top's accumulator (106 and 108) survive; a late
   case at N = 2 kills neither, and above 122.88 MHz, the lowest clk_core
   at which the FIFO keeps up, no two neighbouring hypotheses are
