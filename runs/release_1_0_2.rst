@@ -153,6 +153,11 @@ The clock report, and the hand-off's LEF check, on the same build::
     ok   cell_search: 895 rows equal release 1.0's, outline 5135.040 2732.520 um, 267 pins
     lef-check: PASS
 
+The edge reports gave 20, 18 and 154 relations with no exception
+between registers, and the own simulations on the final netlists
+passed (scan shift through 20 chains and 3,290 edges, outputs known
+after reset, dividers in phase, the three mutant proofs).
+
 ``make handoff`` wrote every view and read each back (463 s), and IR
 drop passed with VDD 4.20 mV on the top's grid and VSS 3.60 mV inside a
 partition. The layout picture (runs/cell_search_layout.png) is drawn
