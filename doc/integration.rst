@@ -218,9 +218,9 @@ CONTROL, STATUS, HYPOTHESES, REPORT       7 to 9 ``pclk`` wait states for the
                                           and for one that begins within 10
                                           ``pclk`` cycles of the release of
                                           ``rst_n``
-any of those while ``rst_n`` is           ``pslverr`` at once, no effect
-asserted, or for 4 to 7 ``pclk``
-cycles after its release
+any of those while ``rst_n`` is           ``pslverr`` at once, or within 4
+asserted, or for 4 to 7 ``pclk``          ``pclk`` cycles of the assertion, no
+cycles after its release                  effect
 unknown address, or write to a read-only  ``pslverr``, reads 0, no effect
 any access while ``presetn`` is asserted  not accepted
 ========================================  =====================================

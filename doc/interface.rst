@@ -105,11 +105,12 @@ lie behind the ``clk_div2`` crossing. An access to one of them waits for
 the request and acknowledge handshake, 7 to 9 ``pclk`` wait states
 (up to 12 for the first access after ``presetn``). It ends at once with
 ``pslverr`` while the search logic is in reset and for 4 to 7 ``pclk``
-cycles after ``rst_n`` is released, and within 4 ``pclk`` cycles with
-``pslverr`` when ``rst_n`` is asserted during its wait. An access that
-begins within 10 ``pclk`` cycles of that release can take up to 12 wait
-states. Software that writes START right after reset reads STATUS.busy
-and repeats a write that ended with ``pslverr``.
+cycles after ``rst_n`` is released, and within 4 ``pclk`` cycles of the
+assertion with ``pslverr``, or in its first access cycle, when ``rst_n``
+is asserted during its wait or in the 4 ``pclk`` cycles before its setup
+phase. An access that begins within 10 ``pclk`` cycles of that release
+can take up to 12 wait states. Software that writes START right after
+reset reads STATUS.busy and repeats a write that ended with ``pslverr``.
 
 ===========  ===========  ====  ======  ========================================
 Offset       Name         Dom   Access  Description
@@ -126,8 +127,9 @@ Offset       Name         Dom   Access  Description
 Any other address, and a write to a read-only register, ends at once
 with ``pslverr``, reads 0 and has no effect. A read of CONTROL returns 0.
 The transfer is taken in its first selected cycle, so an access whose
-setup phase fell inside ``presetn`` is still answered. It completes on
-the fourth ``pclk`` edge after ``presetn`` is released.
+setup phase fell inside ``presetn`` is still answered. An access to ID
+or CONFIG then completes on the fourth ``pclk`` edge after ``presetn`` is
+released, and one to a div2 register by the fifteenth.
 
 2.2 CONFIG
 ----------
