@@ -13,8 +13,10 @@ import sys
 import time
 from pathlib import Path
 
-from channel_model import HALF_FRAME_FULL, LAG_FULL
-from search_model import pass_start, run_search
+import numpy as np
+
+from channel_model import HALF_FRAME, HALF_FRAME_FULL, LAG_FULL, ORIGIN_FULL
+from search_model import pass_start, prefix_metric, prefix_set, run_search
 from stimulus import DOWNLINK_CELLS, ROOTS, frequency_step, make_tables
 
 GENERATOR  = "model/make_cases.py"
@@ -61,6 +63,16 @@ CASES = {
     # the nominal clock
     "late": dict(root=29, tau=71111, eps="0", paths=[(0, 16)], gains=[16, 16, 16, 16],
                  noise_seed=1011, noise_amp=0, case_seed=2011, half_frames=1, s_pause=0),
+    # 20 MHz LTE downlink at about -20 dBFS (213.5 LSB rms) with no noise
+    "lowlevel": dict(table="downlink20", root=34, tau=123911, eps="0.355", paths=[(0, 16)],
+                     gains=[16, 16, 16, 16], phases=[2015638171, 2946800002, 1700395752, 927221153],
+                     noise_seed=1012, noise_amp=0, case_seed=0, half_frames=1, s_pause=0,
+                     energy_shift=6, lag_shift=0, expect="planted"),
+    # DR-10 cell through the four paths of its table, 27.3 dB SNR
+    "fourpath": dict(table="fourpath", root=29, tau=137020, eps="0", paths=[(0, 16)],
+                     gains=[16, 16, 16, 16], phases=[1121762096, 111882850, 2555588410, 2444496614],
+                     noise_seed=30417, noise_amp=26, case_seed=0, half_frames=1, s_pause=0,
+                     energy_shift=14, lag_shift=15, expect="full_range"),
 }
 
 for parameters in CASES.values():
@@ -71,6 +83,40 @@ for parameters in CASES.values():
 
 def planted_timing(case):
     return (case["tau"] - case["s_pause"]) % HALF_FRAME_FULL
+
+
+# Residual timing of the largest prefix metric over offsets -144 to 135
+FULL_RANGE = np.arange(-144, 136)
+
+
+# The final pass's prefixes are required to be the same for every base
+# offset of the full range and the maximum the same for every centre from
+# the first path to the strongest, so that neither the pass rules nor the
+# decision move the expected timing.
+def full_range_timing(case, result):
+    start = pass_start(case["half_frames"], 1)
+    first_path = (planted_timing(case) - ORIGIN_FULL) % HALF_FRAME_FULL
+    last_path = first_path + max(delay for delay, _ in DOWNLINK_CELLS[case["table"]]["paths"])
+    timings = set()
+    for hypothesis in range((first_path + 8) // 16, (last_path + 8) // 16 + 1):
+        centre = 16 * (hypothesis % HALF_FRAME)
+        sets = {tuple(prefix_set(centre, int(base), start)) for base in FULL_RANGE}
+        assert len(sets) == 1, f"the pass-2 prefixes at centre {centre} depend on the base offset"
+        starts = ORIGIN_FULL + np.array(sets.pop())
+        real, imag = prefix_metric(result["channels"], starts, FULL_RANGE)
+        metric = [int(r) * int(r) + int(i) * int(i) for r, i in zip(real, imag)]
+        offset = int(FULL_RANGE[metric.index(max(metric))])
+        timings.add((ORIGIN_FULL + centre + offset) % HALF_FRAME_FULL)
+        if centre == 16 * result["coarse"]:
+            assert np.array_equal(starts, result["second"]["starts"]), "the final pass sums other prefixes"
+    assert len(timings) == 1, f"the full-range maximum depends on the centre: {sorted(timings)}"
+    return timings.pop()
+
+
+def expected_timing(case, result):
+    if case["expect"] == "planted":
+        return planted_timing(case)
+    return full_range_timing(case, result)
 
 
 # Last bench sample that the second pass reads
@@ -108,6 +154,8 @@ def case_text(name, case, result):
         extra.append(f"table          = {case['table']}\n")
     if "phases" in case:
         extra.append(f"phases         = {' '.join(str(phase) for phase in case['phases'])}\n")
+    if "expect" in case:
+        extra.append(f"expect_timing  = {expected_timing(case, result)}\n")
     lines = [
         header(f"{name}.case"),
         "// half_frames is N (CONFIG.half_frames = N - 1), paths are delay:gain, gains are a_0 .. a_3\n",
@@ -137,7 +185,8 @@ def report_text(name, words):
 
 
 def summary_line(name, case, result, seconds):
-    return (f"{name:<13} T {result['timing']:6d} (planted {planted_timing(case):6d})  "
+    expected = f"expected {expected_timing(case, result):6d}" if "expect" in case else f"planted {planted_timing(case):6d}"
+    return (f"{name:<13} T {result['timing']:6d} ({expected})  "
             f"root {result['root']}  agree {result['agree']}  "
             f"k1 {result['first']['peak']:2d}  k2 {result['second']['peak']:2d}  "
             f"o1 {result['offset1']:4d}  o2 {result['offset2']:4d}  phase {result['phase']:6d}  "

@@ -16,10 +16,14 @@ NOISE_SALT      = 0x6E6F6973
 UNITY           = 16
 ROOTS           = (25, 29, 34)
 PSS_USEFUL      = 13312
+PATH_STREAM     = 2
 
-# Clean LTE downlink cells, each a table of two half frames
+# LTE downlink cells, each a table of two half frames
 DOWNLINK_CELLS = {
-    "downlink": dict(seed=34063, root=34, subcarriers=600, rms=500),
+    "downlink":   dict(seed=34063, root=34, subcarriers=600, rms=500),
+    "downlink20": dict(seed=20611, root=34, subcarriers=1200, rms=213.6),
+    "fourpath":   dict(seed=29417, root=29, subcarriers=72, rms=500,
+                       paths=((0, 0.78), (33, 0.93), (67, 0.32), (96, 1.0))),
 }
 
 MASK32 = 0xFFFFFFFF
@@ -78,10 +82,21 @@ def pss_table(root):
 
 
 # Half frames 0 and 1 of the cell, PSS useful part of the first at PSS_USEFUL
-def downlink_table(seed, root, subcarriers, rms):
+def downlink_table(seed, root, subcarriers, rms, paths=None):
     from lte_signal import half_frame
 
-    signal = rms * np.concatenate([half_frame(seed, index, root, subcarriers) for index in (0, 1)])
+    signal = np.concatenate([half_frame(seed, index, root, subcarriers) for index in (0, 1)])
+
+    # The table repeats every frame, so each path is a circular delay. The
+    # paths get random phases and unit total power.
+    if paths is not None:
+        phases = np.random.default_rng([seed, PATH_STREAM]).uniform(0.0, 2.0 * np.pi, size=len(paths))
+        faded = np.zeros_like(signal)
+        for (delay, amplitude), phase in zip(paths, phases):
+            faded += amplitude * np.exp(1j * phase) * np.roll(signal, delay)
+        signal = faded / np.sqrt(sum(amplitude ** 2 for _, amplitude in paths))
+
+    signal = rms * signal
     in_phase   = np.clip(round_half_away(signal.real), -2048, 2047)
     quadrature = np.clip(round_half_away(signal.imag), -2048, 2047)
     return in_phase, quadrature

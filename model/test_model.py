@@ -18,7 +18,8 @@ import numpy as np
 
 from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FULL, TAPS,
                            pss_coefficients)
-from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text, write_tables
+from make_cases import (CASES, GENERATOR, case_text, expected_timing, full_range_timing, planted_timing,
+                        report_text, write_tables)
 from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search
 from stimulus import DOWNLINK_CELLS, HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
 from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
@@ -400,6 +401,18 @@ def test_checks_fail_on_bad_input():
 
     for cell in LTE_OLD_MISSES:
         expect_failure(check_lte_cells, [cell], OLD_WINDOW)
+
+
+# The cases' own timings: the planted one, or the full-range maximum, which
+# the generator refuses when the pass-2 prefixes or the centre would move it
+def test_expected_timings():
+    assert expected_timing(CASES["lowlevel"], result_of("lowlevel")) == planted_timing(CASES["lowlevel"])
+    case = CASES["fourpath"]
+    result = result_of("fourpath")
+    timing = (ORIGIN_FULL + 16 * result["coarse"] + full_range_offset(result)) % HALF_FRAME_FULL
+    assert expected_timing(case, result) == timing, (expected_timing(case, result), timing)
+    expect_failure(full_range_timing, dict(case, tau=case["tau"] - 1500), result)
+    expect_failure(full_range_timing, dict(case, tau=case["tau"] - 1000), result)
 
 
 # ============================================================================
