@@ -85,9 +85,9 @@
       "+test=reset_apb",
       "+test=backpressure",
       "+test=cfo07 +next=downlink",
-      "+test=cfo10",
+      "+test=cfo10 +next=lowlevel",
       "+test=prefix",
-      "+test=multipath",
+      "+test=multipath +next=fourpath",
       "+test=fullscale8",
       "+test=divider",
       "+test=registers +next=late +next_period_ns=8.059"

@@ -344,6 +344,7 @@ module cell_search_tb;
     bit          case_table          = 1'b0;
     string       case_table_name     = "";
     int unsigned carrier_phase [4]   = '{0, 0, 0, 0};
+    longint      case_expect_timing  = -1;
     bit          case_expected       = 1'b0;
 
     logic [23:0] pss_table [2048];
@@ -453,14 +454,15 @@ module cell_search_tb;
         int     file;
 
         // keys that a case may leave out
-        path_count      = 1;
-        path_delay      = '{0, 0, 0, 0};
-        path_gain       = '{16, 0, 0, 0};
-        antenna_gain    = '{16, 16, 16, 16};
-        cell_amp        = 1;
-        case_table      = 1'b0;
-        case_table_name = "";
-        carrier_phase   = '{0, 0, 0, 0};
+        path_count         = 1;
+        path_delay         = '{0, 0, 0, 0};
+        path_gain          = '{16, 0, 0, 0};
+        antenna_gain       = '{16, 16, 16, 16};
+        cell_amp           = 1;
+        case_table         = 1'b0;
+        case_table_name    = "";
+        carrier_phase      = '{0, 0, 0, 0};
+        case_expect_timing = -1;
 
         file = $fopen(path, "r");
         if (file == 0) begin
@@ -496,6 +498,7 @@ module cell_search_tb;
                 "channel_enable": case_channel_enable = int'(numbers[0]);
                 "s_pause":        case_pause          = numbers[0];
                 "cell_amp":       cell_amp            = numbers[0];
+                "expect_timing":  case_expect_timing  = numbers[0];
                 "table": begin
                     case_table      = 1'b1;
                     case_table_name = value;
@@ -1195,9 +1198,22 @@ module cell_search_tb;
         end
     endfunction
 
+    // The case's own timing, which does not come from the model's search
+    // rules, so a model that shares a fault with the design still fails here.
+    task automatic check_expected_timing(string what);
+        if (case_expect_timing < 0) begin
+            return;
+        end
+        if (longint'(received_words[1][17:0]) != case_expect_timing || received_words[0][20] !== 1'b1) begin
+            report_error($sformatf("%s: timing %0d with timing_valid %b; the case expects timing %0d with timing_valid 1",
+                                   what, received_words[1][17:0], received_words[0][20], case_expect_timing));
+        end
+    endtask
+
     task automatic check_finished_search(string what);
         bit agree;
         compare_report(what);
+        check_expected_timing(what);
         check_decision(received_words, what, agree);
         check_status_after_report(what);
         expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), {what, ": HYPOTHESES"});
@@ -1992,7 +2008,9 @@ module cell_search_tb;
             check_late_search(next_case);
         end else begin
             check_finished_search(next_case);
-            check_planted_cell(next_case);
+            if (case_expect_timing < 0) begin
+                check_planted_cell(next_case);
+            end
         end
     endtask
 
@@ -2034,7 +2052,9 @@ module cell_search_tb;
             "cfo10",
             "prefix",
             "multipath",
-            "fullscale8":   run_plain_case();
+            "fullscale8",
+            "lowlevel",
+            "fourpath":     run_plain_case();
             default:        stop_run($sformatf("unknown run %s", test_name));
         endcase
         if (next_case != "") begin
