@@ -325,16 +325,40 @@ The window of offset o before useful start U is t = U + o - 144 to
 U + o - 1.
 
 A pass has a base offset o_0, a step (8 or 1), and a start hypothesis
-g_s. Offset k (0 to 31) is o_k = o_0 + step * k. The pass sums, for each
-offset, the windows of the 70 consecutive grid prefixes whose first
-window (offset o_0) starts at or after full-rate position 16 g_s:
+g_s. A pass at step 8 has 32 offsets and a pass at step 1 has 64, and
+offset k is o_k = o_0 + step * k. The pass sums, for each offset, the
+windows of the 70 consecutive grid prefixes whose first window (offset
+o_0) starts at or after full-rate position 16 g_s:
 
   C_k = sum over the 70 prefixes of sum over the window of P[t]
 
 C_k has 30-bit signed I and Q, which holds 10,080 full-scale products.
-After the pass, the partition sends the 32 sums in order of k, with
-``cp_offset`` = k and one toggle of ``cp_valid`` for each, one word every
-16 ``clk_div4`` cycles. The top combines one offset in about 23
+The sums are kept in the prefix SRAM beside the sample ring
+(Section 6.3).
+
+The products of one prefix form its region, from the first window start
+to the last window end, which is 144 + step * (offsets - 1) products long
+(392 at step 8, 207 at step 1). When the stream reaches the first product
+of a region, the correlator records the ring index of its old sample.
+Once the stream has written the ring word that holds the region's last
+new sample, the region is read back from the ring and its products and
+their running sum are formed in order. Each window start subtracts the
+running sum before it from the offset's sum, and each window end adds the
+running sum through it, by a read and a write of the sum word. The window
+starts of the first prefix of a pass write their values without a read,
+which clears the previous pass.
+
+The ring's writes take precedence over this processing, which takes at
+most 1,311 ``clk_div4`` cycles for a prefix at step 8 and 1,075 at
+step 1. Samples arrive at most once per cycle, and the ring overwrites a
+region's old samples no earlier than 1,400 samples after its processing
+starts. The next prefix is ready at least 2,192 samples later.
+
+After the last prefix is processed, the partition sends the sums in order
+of k, with ``cp_offset`` = k mod 32 and one toggle of ``cp_valid`` for
+each, one word every 16 ``clk_div4`` cycles. At step 1, offsets 32 to 63
+therefore repeat ``cp_offset`` 0 to 31, and the top counts the words of
+the pass for bit 5 of k. The top combines one offset in about 23
 ``clk_div2`` cycles, so the spacing lets it take the four partitions'
 words as they arrive without storing them.
 
@@ -527,7 +551,8 @@ The instances are used as the following table shows.
 Unit                Level      Count  Macro    Clock     Contents
 ==================  =========  =====  =======  ========  =======================================
 window_buffer       channel    4      64x64    clk_core  decimated samples x8 (Section 4.4)
-cp_correlator       channel    4      1024x64  clk_div4  last 4,096 full-rate samples v
+cp_correlator       channel    4      1024x64  clk_div4  last 3,840 full-rate samples v and the
+                                                         sums C_k of the pass (Section 4.7)
 lag_correlator      channel    4      2048x64  clk_div2  ring of decimated samples x6 (Section 4.6)
 energy_accumulator  top        4      2048x64  clk_div2  accumulated energies, 7,200 of 8,192
                                                          words
@@ -553,8 +578,12 @@ accumulator  4 energies, 16 bits    bits 16l + 15 to 16l    whole word
 ===========  =====================  ======================  =========================
 
 Consecutive samples fill lanes 0 upwards and then the next word. The
-prefix ring wraps after 1,024 words, so the sample 2,048 positions back
-lies 512 words away. The long-lag ring wraps after 1,946 words, and bits
+prefix ring holds 3,840 samples in words 0 to 959 and wraps after word
+959. The sample 2,048 positions after ring index i therefore lies at
+index (i + 2,048) mod 3,840, in the same lane. Words 960 to 1,023 of the
+prefix SRAM hold the sums, C_k in word 960 + k, with the 30-bit I in bits
+59 to 30 and the 30-bit Q in bits 29 to 0. Bits 63 to 60 are written as
+0. The long-lag ring wraps after 1,946 words, and bits
 63 to 60 of its words are never written.
 
 The four accumulator SRAMs form one space of 8,192 words. The energy of

@@ -1,5 +1,5 @@
 // ============================================================================
-// cp_correlator.sv - cyclic-prefix correlation at 32 offsets
+// cp_correlator.sv - cyclic-prefix correlation, sums in the prefix SRAM
 // ============================================================================
 
 module cp_correlator
@@ -30,8 +30,9 @@ module cp_correlator
 );
 
     // pass shape
-    localparam int OFFSETS  = 32;
-    localparam int PREFIXES = 70;
+    localparam int PREFIXES      = 70;
+    localparam int OFFSETS_STEP8 = 32;
+    localparam int OFFSETS_STEP1 = 64;
 
     // Grid positions are tracked as the number of the sample whose arrival
     // completes P[t], which is t + 2,048.
@@ -45,9 +46,17 @@ module cp_correlator
     localparam int GAP_LONG  = 2208;
     localparam int GAP_SHORT = 2192;
 
-    // index of a region's last product, the last window's end
-    localparam int REGION_LAST_STEP8 = PREFIX_FULL + 8 * (OFFSETS - 1) - 1;
-    localparam int REGION_LAST_STEP1 = PREFIX_FULL + (OFFSETS - 1) - 1;
+    // products from the first window start to the last window end
+    localparam int REGION_STEP8 = PREFIX_FULL + 8 * (OFFSETS_STEP8 - 1);
+    localparam int REGION_STEP1 = PREFIX_FULL + (OFFSETS_STEP1 - 1);
+
+    // sample ring in words 0 to 959, sums in words 960 to 1023
+    localparam int         RING_SAMPLES = 3840;
+    localparam int         RING_WORDS   = RING_SAMPLES / 4;
+    localparam logic [3:0] SUM_PAGE     = 4'hF;
+
+    // words read out at 13 or 14 of the 16-cycle output spacing
+    localparam logic [3:0] OUTPUT_READ  = 4'd13;
 
     typedef enum logic [2:0] {
         STATE_IDLE,
@@ -55,9 +64,24 @@ module cp_correlator
         STATE_SCAN,
         STATE_WAIT,
         STATE_REGION,
+        STATE_FLUSH,
         STATE_DRAIN,
         STATE_OUTPUT
     } state_t;
+
+    typedef enum logic [1:0] {
+        UPDATE_IDLE,
+        UPDATE_READ,
+        UPDATE_CAPTURE,
+        UPDATE_WRITE
+    } update_t;
+
+    typedef enum logic [1:0] {
+        READ_NONE,
+        READ_OLD,
+        READ_NEW,
+        READ_SUM
+    } read_t;
 
     // ------------------------------------------------------------------------
     // Input capture
@@ -91,6 +115,7 @@ module cp_correlator
     logic [8:0]  base_offset;
     logic        step_one;
     logic        request_new;
+    logic        abort;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,25 +138,36 @@ module cp_correlator
     end
 
     assign request_new = request_sampled ^ request_previous;
+    assign abort       = !run || request_new;
 
     // ------------------------------------------------------------------------
-    // Sample ring, 4,096 samples, four per word
+    // Sample ring, 3,840 samples, four per word
     // ------------------------------------------------------------------------
 
     logic [11:0] ring_pointer;
+    logic [11:0] lag_pointer;
     logic [1:0]  lane;
     logic [9:0]  write_word;
+    logic        ring_write;
     logic [47:0] write_buffer;
-    logic [63:0] old_word;
 
-    assign lane       = ring_pointer[1:0];
-    assign write_word = ring_pointer[11:2];
+    assign lane        = ring_pointer[1:0];
+    assign write_word  = ring_pointer[11:2];
+    assign ring_write  = sample_valid && lane == 2'd3;
+
+    // ring index of the sample 2,048 before the current one
+    assign lag_pointer = (ring_pointer >= 12'(LAG_FULL)) ? ring_pointer - 12'(LAG_FULL)
+                                                         : ring_pointer + 12'(RING_SAMPLES - LAG_FULL);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_pointer <= '0;
         end else if (sample_valid) begin
-            ring_pointer <= ring_pointer + 12'd1;
+            if (ring_pointer == 12'(RING_SAMPLES - 1)) begin
+                ring_pointer <= '0;
+            end else begin
+                ring_pointer <= ring_pointer + 12'd1;
+            end
         end
     end
 
@@ -151,76 +187,6 @@ module cp_correlator
     end
 
     // ------------------------------------------------------------------------
-    // Sample SRAM
-    // ------------------------------------------------------------------------
-
-    logic        sram_enable;
-    logic        sram_write;
-    logic [9:0]  sram_address;
-    logic [63:0] sram_read_data;
-
-    // On lane 1 the word 2,048 samples behind the next group is read. On
-    // lane 3 the group is written with its last sample taken straight from
-    // the input register, and the read word moves to old_word. The SRAM keeps
-    // its output between reads, so the capture is a one-cycle path from the
-    // read clock edge or later.
-    assign sram_enable  = sample_valid && lane[0];
-    assign sram_write   = lane[1];
-    assign sram_address = lane[1] ? write_word : (write_word + 10'd1) ^ 10'h200;
-
-    sram_1024x64 u_sram (
-        .clk        (clk),
-        .enable     (sram_enable),
-        .write      (sram_write),
-        .read       (!sram_write),
-        .address    (sram_address),
-        .write_data ({sample_i, sample_q, write_buffer}),
-        .write_mask ({64{1'b1}}),
-        .read_data  (sram_read_data)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            old_word <= '0;
-        end else if (sample_valid && lane == 2'd3) begin
-            old_word <= sram_read_data;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Products P[t] = v[t] * conj(v[t + 2048])
-    // ------------------------------------------------------------------------
-
-    logic signed [7:0]  old_i;
-    logic signed [7:0]  old_q;
-    logic signed [7:0]  new_i;
-    logic signed [7:0]  new_q;
-    logic signed [16:0] product_real;
-    logic signed [16:0] product_imag;
-
-    always_comb begin
-        case (lane)
-            2'd0:    {old_i, old_q} = old_word[15:0];
-            2'd1:    {old_i, old_q} = old_word[31:16];
-            2'd2:    {old_i, old_q} = old_word[47:32];
-            default: {old_i, old_q} = old_word[63:48];
-        endcase
-    end
-
-    assign new_i = sample_i;
-    assign new_q = sample_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_real <= '0;
-            product_imag <= '0;
-        end else begin
-            product_real <= old_i * new_i + old_q * new_q;
-            product_imag <= old_q * new_i - old_i * new_q;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Pass control
     // ------------------------------------------------------------------------
 
@@ -233,16 +199,18 @@ module cp_correlator
     logic [2:0]  symbol_next;
     logic [6:0]  prefix_count;
     logic [8:0]  region_count;
-    logic [8:0]  region_index;
-    logic [8:0]  region_last;
+    logic [8:0]  region_length;
+    logic [11:0] region_old;
+    logic [9:0]  region_new_word;
     logic [11:0] gap;
     logic        region_product;
-    logic        region_end;
-    logic        output_last;
-    logic [4:0]  output_offset;
+    logic        region_done;
+    logic        launch;
+    logic        engine_busy;
+    logic [5:0]  offset_last;
+    logic [5:0]  output_offset;
     logic [3:0]  output_wait;
-    logic        event_last;
-    logic        event_valid;
+    logic        output_last;
 
     // first window start of d_0 in half frame 0, and the earliest allowed
     assign region_start    = 22'(position) + 22'(signed'(base_offset)) + 22'(REGION_BASE);
@@ -250,15 +218,16 @@ module cp_correlator
     assign stream_position = 22'(sample_number) + 22'(SCAN_MARGIN);
     assign gap             = (symbol == 3'd0) ? 12'(GAP_LONG) : 12'(GAP_SHORT);
     assign symbol_next     = (symbol == 3'd6) ? 3'd0 : symbol + 3'd1;
-    assign region_last     = step_one ? 9'(REGION_LAST_STEP1) : 9'(REGION_LAST_STEP8);
+    assign region_length   = step_one ? 9'(REGION_STEP1) : 9'(REGION_STEP8);
+    assign offset_last     = step_one ? 6'(OFFSETS_STEP1 - 1) : 6'(OFFSETS_STEP8 - 1);
+    assign output_last     = output_offset == offset_last;
 
-    // position of this product within the current prefix's region
-    assign region_index   = (state == STATE_REGION) ? region_count : 9'd0;
-    assign region_product = sample_valid
-                           && ((state == STATE_REGION)
-                               || (state == STATE_WAIT && 22'(sample_number) >= search_position));
-    assign region_end     = region_product && region_index == region_last;
-    assign output_last    = output_offset == 5'(OFFSETS - 1);
+    // the stream reaches the first product, then the region's last new sample
+    assign region_product = sample_valid && state == STATE_WAIT && 22'(sample_number) >= search_position;
+    assign region_done    = sample_valid && state == STATE_REGION && region_count == region_length - 9'd1;
+
+    // processing starts once the word holding that sample is written
+    assign launch = !abort && ring_write && (region_done || state == STATE_FLUSH);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -267,6 +236,7 @@ module cp_correlator
             symbol          <= '0;
             prefix_count    <= '0;
             region_count    <= '0;
+            region_old      <= '0;
             output_offset   <= '0;
             output_wait     <= '0;
         end else if (!run) begin
@@ -274,6 +244,15 @@ module cp_correlator
         end else if (request_new) begin
             state           <= STATE_REDUCE;
             search_position <= region_start;
+        end else if (launch) begin
+            if (prefix_count == 7'(PREFIXES - 1)) begin
+                state <= STATE_DRAIN;
+            end else begin
+                state           <= STATE_WAIT;
+                prefix_count    <= prefix_count + 7'd1;
+                search_position <= search_position + 22'(gap);
+                symbol          <= symbol_next;
+            end
         end else begin
             case (state)
 
@@ -301,44 +280,38 @@ module cp_correlator
                     end
                 end
 
+                // old sample of the first product, 2,048 back in the ring
                 STATE_WAIT: begin
                     if (region_product) begin
                         state        <= STATE_REGION;
                         region_count <= 9'd1;
+                        region_old   <= lag_pointer;
                     end
                 end
 
-                // next prefix after the last window end
                 STATE_REGION: begin
-                    if (region_product) begin
+                    if (sample_valid) begin
                         region_count <= region_count + 9'd1;
                     end
-                    if (region_end) begin
-                        if (prefix_count == 7'(PREFIXES - 1)) begin
-                            state <= STATE_DRAIN;
-                        end else begin
-                            state           <= STATE_WAIT;
-                            prefix_count    <= prefix_count + 7'd1;
-                            search_position <= search_position + 22'(gap);
-                            symbol          <= symbol_next;
-                        end
+                    if (region_done) begin
+                        state <= STATE_FLUSH;
                     end
                 end
 
-                // last accumulator update
+                // last prefix processed
                 STATE_DRAIN: begin
-                    if (event_valid && event_last) begin
+                    if (!engine_busy) begin
                         state         <= STATE_OUTPUT;
                         output_offset <= '0;
-                        output_wait   <= '0;
+                        output_wait   <= OUTPUT_READ;
                     end
                 end
 
                 // one word every 16 cycles, the top's combining rate
                 STATE_OUTPUT: begin
                     output_wait <= output_wait + 4'd1;
-                    if (output_wait == 4'd15) begin
-                        output_offset <= output_offset + 5'd1;
+                    if (output_wait == 4'd0) begin
+                        output_offset <= output_offset + 6'd1;
                         if (output_last) begin
                             state <= STATE_IDLE;
                         end
@@ -352,78 +325,242 @@ module cp_correlator
         end
     end
 
-    // A late start would shift every window of the pass.
-    always_ff @(posedge clk) begin
-        if (state == STATE_WAIT && region_product) begin
-            assert (22'(sample_number) == search_position);
+    // ------------------------------------------------------------------------
+    // Region fetch, old and new words in pairs
+    // ------------------------------------------------------------------------
+
+    // A prefix takes at most 1,311 cycles at step 8 and 1,075 at step 1,
+    // since every cycle is a ring write, an access, a capture, a product or
+    // a pair load. The ring overwrites the old span 1,400 samples after the
+    // start at the earliest.
+
+    read_t       read_kind;
+    logic [63:0] sram_read_data;
+    logic        fetch_request;
+    logic        fetch_grant;
+    logic        fetch_new;
+    logic [9:0]  old_fetch_word;
+    logic [9:0]  new_fetch_word;
+    logic [9:0]  span_first_word;
+    logic [6:0]  pairs_left;
+    logic        engine_clear;
+    logic [63:0] next_old;
+    logic [63:0] next_new;
+    logic        next_valid;
+    logic [63:0] current_old;
+    logic [63:0] current_new;
+    logic        current_valid;
+    logic        current_done;
+    logic        pair_load;
+    logic        forming;
+    logic        advance;
+    logic        step_sum;
+    logic [1:0]  product_lane;
+    logic [8:0]  product_index;
+    logic        tag_valid;
+    logic        update_idle;
+
+    // word of the first new sample, 512 words on in the ring
+    assign region_new_word = (region_old[11:2] < 10'(RING_WORDS - LAG_FULL / 4))
+                             ? region_old[11:2] + 10'(LAG_FULL / 4)
+                             : region_old[11:2] - 10'(RING_WORDS - LAG_FULL / 4);
+
+    assign fetch_request = engine_busy && pairs_left != 7'd0 && !next_valid && read_kind != READ_NEW;
+    assign current_done  = advance && (product_lane == 2'd3 || product_index == region_length - 9'd1);
+    assign pair_load     = next_valid && (!current_valid || current_done);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_busy     <= 1'b0;
+            engine_clear    <= 1'b0;
+            span_first_word <= '0;
+            old_fetch_word  <= '0;
+            new_fetch_word  <= '0;
+            pairs_left      <= '0;
+            fetch_new       <= 1'b0;
+            next_old        <= '0;
+            next_new        <= '0;
+            next_valid      <= 1'b0;
+            current_old     <= '0;
+            current_new     <= '0;
+            current_valid   <= 1'b0;
+        end else if (abort) begin
+            engine_busy   <= 1'b0;
+            pairs_left    <= '0;
+            next_valid    <= 1'b0;
+            current_valid <= 1'b0;
+        end else if (launch) begin
+            engine_busy     <= 1'b1;
+            engine_clear    <= prefix_count == 7'd0;
+            span_first_word <= region_old[11:2];
+            old_fetch_word  <= region_old[11:2];
+            new_fetch_word  <= region_new_word;
+            pairs_left      <= 7'((10'(region_old[1:0]) + 10'(region_length) + 10'd3) >> 2);
+            fetch_new       <= 1'b0;
+            next_valid      <= 1'b0;
+            current_valid   <= 1'b0;
+        end else begin
+            if (engine_busy && !forming && !tag_valid && update_idle) begin
+                engine_busy <= 1'b0;
+            end
+
+            // old word, then new word of the same pair
+            if (fetch_grant) begin
+                fetch_new <= !fetch_new;
+                if (fetch_new) begin
+                    pairs_left     <= pairs_left - 7'd1;
+                    old_fetch_word <= (old_fetch_word == 10'(RING_WORDS - 1)) ? 10'd0 : old_fetch_word + 10'd1;
+                    new_fetch_word <= (new_fetch_word == 10'(RING_WORDS - 1)) ? 10'd0 : new_fetch_word + 10'd1;
+                end
+            end
+
+            // read data captured on the edge after the read
+            if (read_kind == READ_OLD) begin
+                next_old <= sram_read_data;
+            end
+            if (read_kind == READ_NEW) begin
+                next_new   <= sram_read_data;
+                next_valid <= 1'b1;
+            end
+
+            if (pair_load) begin
+                current_old   <= next_old;
+                current_new   <= next_new;
+                current_valid <= 1'b1;
+                next_valid    <= 1'b0;
+            end else if (current_done) begin
+                current_valid <= 1'b0;
+            end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Window starts and ends
+    // Products P[t] = v[t] * conj(v[t + 2048])
     // ------------------------------------------------------------------------
 
-    logic [7:0] end_index;
-    logic       window_start;
-    logic       window_end;
-    logic [4:0] window_offset;
-
-    // ends lie 143 products after the starts of the same offset
-    assign end_index = 8'(region_index - 9'(PREFIX_FULL - 1));
-
-    always_comb begin
-        if (step_one) begin
-            window_start = region_index < 9'(OFFSETS);
-            window_end   = region_index >= 9'(PREFIX_FULL - 1);
-        end else begin
-            window_start = region_index < 9'(8 * OFFSETS) && region_index[2:0] == 3'd0;
-            window_end   = region_index >= 9'(PREFIX_FULL - 1) && end_index[2:0] == 3'd0;
-        end
-        if (window_start) begin
-            window_offset = step_one ? region_index[4:0] : region_index[7:3];
-        end else begin
-            window_offset = step_one ? end_index[4:0] : end_index[7:3];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Running sum within a region
-    // ------------------------------------------------------------------------
-
-    logic               tag_valid;
+    logic signed [7:0]  old_i;
+    logic signed [7:0]  old_q;
+    logic signed [7:0]  new_i;
+    logic signed [7:0]  new_q;
+    logic signed [16:0] product_real;
+    logic signed [16:0] product_imag;
+    logic [7:0]         end_index;
+    logic               window_start;
+    logic               window_end;
+    logic [5:0]         window_offset;
     logic               tag_first;
     logic               tag_start;
     logic               tag_end;
-    logic [4:0]         tag_offset;
-    logic               tag_clear;
-    logic               tag_last;
+    logic [5:0]         tag_offset;
+
+    assign advance = forming && current_valid && (!tag_valid || step_sum);
+
+    always_comb begin
+        case (product_lane)
+            2'd0: begin
+                {old_i, old_q} = current_old[15:0];
+                {new_i, new_q} = current_new[15:0];
+            end
+            2'd1: begin
+                {old_i, old_q} = current_old[31:16];
+                {new_i, new_q} = current_new[31:16];
+            end
+            2'd2: begin
+                {old_i, old_q} = current_old[47:32];
+                {new_i, new_q} = current_new[47:32];
+            end
+            default: begin
+                {old_i, old_q} = current_old[63:48];
+                {new_i, new_q} = current_new[63:48];
+            end
+        endcase
+    end
+
+    // window starts and ends, ends 143 products after the starts
+    assign end_index = 8'(product_index - 9'(PREFIX_FULL - 1));
+
+    always_comb begin
+        if (step_one) begin
+            window_start  = product_index < 9'(OFFSETS_STEP1);
+            window_end    = product_index >= 9'(PREFIX_FULL - 1);
+            window_offset = window_start ? product_index[5:0] : end_index[5:0];
+        end else begin
+            window_start  = product_index < 9'(8 * OFFSETS_STEP8) && product_index[2:0] == 3'd0;
+            window_end    = product_index >= 9'(PREFIX_FULL - 1) && end_index[2:0] == 3'd0;
+            window_offset = window_start ? {1'b0, product_index[7:3]} : {1'b0, end_index[7:3]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forming       <= 1'b0;
+            product_lane  <= '0;
+            product_index <= '0;
+        end else if (abort) begin
+            forming <= 1'b0;
+        end else if (launch) begin
+            forming       <= 1'b1;
+            product_lane  <= region_old[1:0];
+            product_index <= '0;
+        end else if (advance) begin
+            product_lane  <= product_lane + 2'd1;
+            product_index <= product_index + 9'd1;
+            if (product_index == region_length - 9'd1) begin
+                forming <= 1'b0;
+            end
+        end
+    end
+
+    // tags travel with the product
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid    <= 1'b0;
+            tag_first    <= 1'b0;
+            tag_start    <= 1'b0;
+            tag_end      <= 1'b0;
+            tag_offset   <= '0;
+            product_real <= '0;
+            product_imag <= '0;
+        end else if (abort || launch) begin
+            tag_valid <= 1'b0;
+        end else if (advance) begin
+            tag_valid    <= 1'b1;
+            tag_first    <= product_index == 9'd0;
+            tag_start    <= window_start;
+            tag_end      <= window_end;
+            tag_offset   <= window_offset;
+            product_real <= old_i * new_i + old_q * new_q;
+            product_imag <= old_q * new_i - old_i * new_q;
+        end else if (step_sum) begin
+            tag_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Running sum and window events
+    // ------------------------------------------------------------------------
+
+    update_t            update_state;
+    logic               update_grant;
+    logic               sum_read_grant;
+    logic               sum_write_grant;
+    logic [5:0]         event_offset;
+    logic signed [24:0] event_real;
+    logic signed [24:0] event_imag;
     logic signed [24:0] running_real;
     logic signed [24:0] running_imag;
     logic signed [24:0] running_base_real;
     logic signed [24:0] running_base_imag;
     logic signed [24:0] running_next_real;
     logic signed [24:0] running_next_imag;
+    logic signed [29:0] sum_real;
+    logic signed [29:0] sum_imag;
+    logic signed [29:0] updated_real;
+    logic signed [29:0] updated_imag;
 
-    // tags travel with the product
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tag_valid  <= 1'b0;
-            tag_first  <= 1'b0;
-            tag_start  <= 1'b0;
-            tag_end    <= 1'b0;
-            tag_offset <= '0;
-            tag_clear  <= 1'b0;
-            tag_last   <= 1'b0;
-        end else begin
-            tag_valid  <= region_product;
-            tag_first  <= state == STATE_WAIT;
-            tag_start  <= window_start;
-            tag_end    <= window_end;
-            tag_offset <= window_offset;
-            tag_clear  <= prefix_count == 7'd0;
-            tag_last   <= region_end && prefix_count == 7'(PREFIXES - 1);
-        end
-    end
+    // a product with an event waits until the previous update writes
+    assign update_idle = update_state == UPDATE_IDLE;
+    assign step_sum    = tag_valid && (!(tag_start || tag_end) || update_idle || sum_write_grant);
 
     // 392 full-scale products fit in 25 bits
     assign running_base_real = tag_first ? 25'd0 : running_real;
@@ -435,70 +572,91 @@ module cp_correlator
         if (!rst_n) begin
             running_real <= '0;
             running_imag <= '0;
-        end else if (tag_valid) begin
+        end else if (step_sum) begin
             running_real <= running_next_real;
             running_imag <= running_next_imag;
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Offset accumulators
-    // ------------------------------------------------------------------------
-
-    logic [4:0]         event_offset;
-    logic               event_clear;
-    logic signed [24:0] event_real;
-    logic signed [24:0] event_imag;
-    logic signed [29:0] accumulator_real [OFFSETS];
-    logic signed [29:0] accumulator_imag [OFFSETS];
-    logic [4:0]         selected_offset;
-    logic signed [29:0] selected_real;
-    logic signed [29:0] selected_imag;
-    logic signed [29:0] updated_real;
-    logic signed [29:0] updated_imag;
-
-    // a window start subtracts the sum before it, a window end adds the sum
-    // through it
+    // A window start subtracts the sum before it and a window end adds the
+    // sum through it. The first prefix's starts write without a read, which
+    // clears the previous pass.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            event_valid  <= 1'b0;
-            event_last   <= 1'b0;
+            update_state <= UPDATE_IDLE;
             event_offset <= '0;
-            event_clear  <= 1'b0;
             event_real   <= '0;
             event_imag   <= '0;
+            sum_real     <= '0;
+            sum_imag     <= '0;
         end else begin
-            event_valid  <= tag_valid && (tag_start || tag_end);
-            event_last   <= tag_valid && tag_last;
-            event_offset <= tag_offset;
-            event_clear  <= tag_start && tag_clear;
-            event_real   <= tag_start ? -running_base_real : running_next_real;
-            event_imag   <= tag_start ? -running_base_imag : running_next_imag;
-        end
-    end
-
-    // the first prefix's window start replaces the previous pass's sum
-    assign selected_offset = (state == STATE_OUTPUT) ? output_offset : event_offset;
-    assign selected_real   = accumulator_real[selected_offset];
-    assign selected_imag   = accumulator_imag[selected_offset];
-    assign updated_real    = (event_clear ? 30'd0 : selected_real) + 30'(event_real);
-    assign updated_imag    = (event_clear ? 30'd0 : selected_imag) + 30'(event_imag);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int offset = 0; offset < OFFSETS; offset++) begin
-                accumulator_real[offset] <= '0;
-                accumulator_imag[offset] <= '0;
+            if (abort) begin
+                update_state <= UPDATE_IDLE;
+            end else if (step_sum && (tag_start || tag_end)) begin
+                if (tag_start && engine_clear) begin
+                    update_state <= UPDATE_WRITE;
+                end else begin
+                    update_state <= UPDATE_READ;
+                end
+                event_offset <= tag_offset;
+                event_real   <= tag_start ? -running_base_real : running_next_real;
+                event_imag   <= tag_start ? -running_base_imag : running_next_imag;
+            end else begin
+                case (update_state)
+                    UPDATE_READ: begin
+                        if (sum_read_grant) begin
+                            update_state <= UPDATE_CAPTURE;
+                        end
+                    end
+                    UPDATE_CAPTURE: begin
+                        update_state <= UPDATE_WRITE;
+                    end
+                    UPDATE_WRITE: begin
+                        if (sum_write_grant) begin
+                            update_state <= UPDATE_IDLE;
+                        end
+                    end
+                    default: begin
+                    end
+                endcase
             end
-        end else if (event_valid) begin
-            accumulator_real[event_offset] <= updated_real;
-            accumulator_imag[event_offset] <= updated_imag;
+
+            // sum word from a read, or zero for a clearing start
+            if (read_kind == READ_SUM) begin
+                sum_real <= sram_read_data[59:30];
+                sum_imag <= sram_read_data[29:0];
+            end else if (!abort && step_sum && tag_start && engine_clear) begin
+                sum_real <= '0;
+                sum_imag <= '0;
+            end
         end
     end
+
+    assign updated_real = sum_real + 30'(event_real);
+    assign updated_imag = sum_imag + 30'(event_imag);
 
     // ------------------------------------------------------------------------
     // Sums out, one word every 16 cycles
     // ------------------------------------------------------------------------
+
+    logic output_request;
+    logic output_grant;
+    logic output_read_done;
+
+    assign output_request = state == STATE_OUTPUT && !output_read_done
+                            && (output_wait == OUTPUT_READ || output_wait == OUTPUT_READ + 4'd1);
+
+    // ring writes are at least four cycles apart, so one of the two reads
+    // is granted
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_read_done <= 1'b0;
+        end else if (output_grant) begin
+            output_read_done <= 1'b1;
+        end else if (output_wait == 4'd0) begin
+            output_read_done <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -508,9 +666,96 @@ module cp_correlator
             cp_imag   <= '0;
         end else if (run && !request_new && state == STATE_OUTPUT && output_wait == 4'd0) begin
             cp_valid  <= !cp_valid;
-            cp_offset <= output_offset;
-            cp_real   <= selected_real;
-            cp_imag   <= selected_imag;
+            cp_offset <= output_offset[4:0];
+            cp_real   <= sum_real;
+            cp_imag   <= sum_imag;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Prefix SRAM
+    // ------------------------------------------------------------------------
+
+    logic        sram_enable;
+    logic        sram_write;
+    logic [9:0]  sram_address;
+    logic [63:0] sram_write_data;
+
+    // the ring write wins, then the sum update, then the region fetch
+    assign update_grant    = !ring_write && (update_state == UPDATE_READ || update_state == UPDATE_WRITE);
+    assign sum_read_grant  = update_grant && update_state == UPDATE_READ;
+    assign sum_write_grant = update_grant && update_state == UPDATE_WRITE;
+    assign output_grant    = !ring_write && output_request;
+    assign fetch_grant     = !ring_write && !update_grant && fetch_request;
+
+    assign sram_enable = ring_write || update_grant || output_grant || fetch_grant;
+    assign sram_write  = ring_write || sum_write_grant;
+
+    always_comb begin
+        if (ring_write) begin
+            sram_address    = write_word;
+            sram_write_data = {sample_i, sample_q, write_buffer};
+        end else if (state == STATE_OUTPUT) begin
+            sram_address    = {SUM_PAGE, output_offset};
+            sram_write_data = {4'd0, updated_real, updated_imag};
+        end else if (update_grant) begin
+            sram_address    = {SUM_PAGE, event_offset};
+            sram_write_data = {4'd0, updated_real, updated_imag};
+        end else begin
+            sram_address    = fetch_new ? new_fetch_word : old_fetch_word;
+            sram_write_data = {4'd0, updated_real, updated_imag};
+        end
+    end
+
+    sram_1024x64 u_sram (
+        .clk        (clk),
+        .enable     (sram_enable),
+        .write      (sram_write),
+        .read       (!sram_write),
+        .address    (sram_address),
+        .write_data (sram_write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (sram_read_data)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_kind <= READ_NONE;
+        end else if (abort) begin
+            read_kind <= READ_NONE;
+        end else if (sum_read_grant || output_grant) begin
+            read_kind <= READ_SUM;
+        end else if (fetch_grant && fetch_new) begin
+            read_kind <= READ_NEW;
+        end else if (fetch_grant) begin
+            read_kind <= READ_OLD;
+        end else begin
+            read_kind <= READ_NONE;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    // A late start would shift every window of the pass.
+    always_ff @(posedge clk) begin
+        if (region_product) begin
+            assert (22'(sample_number) == search_position);
+        end
+    end
+
+    // The old span must still be in the ring while its prefix is processed.
+    always_ff @(posedge clk) begin
+        if (engine_busy && ring_write) begin
+            assert (write_word != span_first_word);
+        end
+    end
+
+    // The next prefix must not be due before the last one is processed.
+    always_ff @(posedge clk) begin
+        if (launch) begin
+            assert (!engine_busy);
         end
     end
 

@@ -45,7 +45,6 @@ module cp_correlator_tb;
     int          event_index  = 0;
     logic        reset_request;
     int          idle_left;
-    logic        idle_loaded;
     logic        valid_taken;
     logic        valid_before;
     int          sums_taken;
@@ -102,15 +101,11 @@ module cp_correlator_tb;
             cp_base_offset <= '0;
             cp_step        <= 1'b0;
             idle_left      <= 0;
-            idle_loaded    <= 1'b0;
             reset_request  <= 1'b0;
         end else begin
             full_valid <= 1'b0;
             if (reset_request) begin
                 idle_left <= 0;
-            end else if (sample_index < sample_count && !idle_loaded) begin
-                idle_left   <= int'(stimulus[sample_index][39:37]);
-                idle_loaded <= 1'b1;
             end else if (idle_left > 0) begin
                 idle_left <= idle_left - 1;
             end else if (sample_index < sample_count) begin
@@ -137,7 +132,9 @@ module cp_correlator_tb;
                     full_i8      <= stimulus[sample_index][15:8];
                     full_q8      <= stimulus[sample_index][7:0];
                     sample_index <= sample_index + 1;
-                    idle_loaded  <= 1'b0;
+                    if (sample_index + 1 < sample_count) begin
+                        idle_left <= int'(stimulus[sample_index + 1][39:37]);
+                    end
                 end
             end
         end

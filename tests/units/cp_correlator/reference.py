@@ -18,7 +18,7 @@ ORIGIN = 155628
 LAG = 2048
 PREFIX = 144
 HALF_FRAME = 153600
-OFFSETS = 32
+OFFSETS = {8: 32, 1: 64}
 PREFIXES = 70
 NUMBER_ALL_ONES = (1 << 21) - 1
 
@@ -30,6 +30,10 @@ CELL_DELAY = 37
 EVENT_RUN = 0
 EVENT_REQUEST = 1
 EVENT_RESET = 2
+
+# samples from a pass's last window end to the next request, enough for the
+# last prefix's processing and 64 words at 16 cycles each
+PASS_TAIL = 2000
 
 
 def useful_offsets():
@@ -64,13 +68,17 @@ class Pass:
         assert len(self.prefixes) == PREFIXES
 
     def offsets(self):
-        return [self.base_offset + self.step * k for k in range(OFFSETS)]
+        return [self.base_offset + self.step * k for k in range(OFFSETS[self.step])]
 
     def first_arrival(self):
         return self.prefixes[0] + self.base_offset - PREFIX + LAG
 
     def last_arrival(self):
         return self.prefixes[-1] + self.offsets()[-1] - 1 + LAG
+
+    def region_end(self, index):
+        """Arrival of the last new sample of a prefix's region."""
+        return self.prefixes[index] + self.offsets()[-1] - 1 + LAG
 
     def sums(self, v_real, v_imag):
         p_real = v_real[:-LAG] * v_real[LAG:] + v_imag[:-LAG] * v_imag[LAG:]
@@ -87,11 +95,11 @@ class Pass:
                 total_real += int(cumulative_real[last + 1] - cumulative_real[first])
                 total_imag += int(cumulative_imag[last + 1] - cumulative_imag[first])
             assert -(1 << 29) <= total_real < (1 << 29) and -(1 << 29) <= total_imag < (1 << 29)
-            result.append((k, total_real, total_imag))
+            result.append((k % 32, total_real, total_imag))
         return result
 
 
-def signal(generator, length, full_scale_pass):
+def signal(generator, length, full_scale_passes=()):
     """Random 8-bit I/Q with a cyclic prefix before every useful part of the cell."""
     v_real = generator.integers(-128, 128, size=length).astype(np.int64)
     v_imag = generator.integers(-128, 128, size=length).astype(np.int64)
@@ -99,7 +107,7 @@ def signal(generator, length, full_scale_pass):
         if u - PREFIX >= 0 and u + LAG <= length:
             v_real[u - PREFIX:u] = v_real[u + LAG - PREFIX:u + LAG]
             v_imag[u - PREFIX:u] = v_imag[u + LAG - PREFIX:u + LAG]
-    if full_scale_pass is not None:
+    for full_scale_pass in full_scale_passes:
         span = slice(full_scale_pass.first_arrival() - LAG - 10, full_scale_pass.last_arrival() + 10)
         v_real[span] = -128
         v_imag[span] = -128
@@ -136,17 +144,17 @@ def main():
     events.append((pass_a.first_arrival() - 2500, EVENT_REQUEST, 1, pass_a))
     expected_passes.append(pass_a)
 
-    # B: step 1, replaced in mid-pass by B2
+    # B: step 1, replaced by B2 while its tenth prefix is processed
     pass_b = Pass(CELL_POSITION, hypothesis_after(pass_a.last_arrival() + 3000), 24, 1)
-    events.append((pass_a.last_arrival() + 300, EVENT_REQUEST, 1, pass_b))
-    replace = pass_b.first_arrival() + 20000
+    events.append((pass_a.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_b))
+    replace = pass_b.region_end(9) + 150
     pass_b2 = Pass(CELL_POSITION - 16, hypothesis_after(replace + 2500), 37, 1)
     events.append((replace, EVENT_REQUEST, 1, pass_b2))
     expected_passes.append(pass_b2)
 
     # C: abandoned when search_run falls
     pass_c = Pass(CELL_POSITION, hypothesis_after(pass_b2.last_arrival() + 3000), -128, 8)
-    events.append((pass_b2.last_arrival() + 300, EVENT_REQUEST, 1, pass_c))
+    events.append((pass_b2.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_c))
     fall = pass_c.first_arrival() + 20000
     events.append((fall, EVENT_RUN, 0, None))
     events.append((fall + 1000, EVENT_RUN, 1, None))
@@ -156,7 +164,7 @@ def main():
     events.append((fall + 2000, EVENT_REQUEST, 1, pass_c2))
     reset = pass_c2.first_arrival() + 20000
     events.append((reset, EVENT_RESET, 0, None))
-    first = signal(generator, reset, None)
+    first = signal(generator, reset)
 
     # second search after the reset
     later_events = [(0, EVENT_RUN, 1, None)]
@@ -174,9 +182,14 @@ def main():
 
     # E: full-scale samples over every window, widest negative base offset
     pass_e = Pass(CELL_POSITION, hypothesis_after(pass_d.last_arrival() + 3000), -256, 8)
-    later_events.append((pass_d.last_arrival() + 300, EVENT_REQUEST, 1, pass_e))
+    later_events.append((pass_d.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_e))
     later_passes.append(pass_e)
-    second = signal(generator, pass_e.last_arrival() + 600, pass_e)
+
+    # F: full-scale samples, step 1 from the lowest pass-2 base offset
+    pass_f = Pass(CELL_POSITION, hypothesis_after(pass_e.last_arrival() + 3000), -184, 1)
+    later_events.append((pass_e.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_f))
+    later_passes.append(pass_f)
+    second = signal(generator, pass_f.last_arrival() + PASS_TAIL, (pass_e, pass_f))
 
     expected = []
     for one_pass in expected_passes:
@@ -233,7 +246,7 @@ def main():
     peak = max(abs(real) for _, real, _ in expected)
     print(f"reference: {len(lines)} samples, {len(all_events)} events, "
           f"{len(expected)} sums, largest |Re| {peak}")
-    for name, one_pass in zip(("A", "B2", "D", "E"), expected_passes + later_passes):
+    for name, one_pass in zip(("A", "B2", "D", "E", "F"), expected_passes + later_passes):
         print(f"  pass {name}: c {one_pass.position} g_s {one_pass.hypothesis} "
               f"o_0 {one_pass.base_offset} step {one_pass.step} "
               f"arrivals {one_pass.first_arrival()}..{one_pass.last_arrival()}")
