@@ -325,7 +325,7 @@ The window of offset o before useful start U is t = U + o - 144 to
 U + o - 1.
 
 A pass has a base offset o_0, a step (8 or 1), and a start hypothesis
-g_s. A pass at step 8 has 32 offsets and a pass at step 1 has 64, and
+g_s. A pass at step 8 has 32 offsets and a pass at step 1 has 128, and
 offset k is o_k = o_0 + step * k. The pass sums, for each offset, the
 windows of the 70 consecutive grid prefixes whose first window (offset
 o_0) starts at or after full-rate position 16 g_s:
@@ -338,7 +338,7 @@ The sums are kept in the prefix SRAM beside the sample ring
 
 The products of one prefix form its region, from the first window start
 to the last window end, which is 144 + step * (offsets - 1) products long
-(392 at step 8, 207 at step 1). When the stream reaches the first product
+(392 at step 8, 271 at step 1). When the stream reaches the first product
 of a region, the correlator records the ring index of its old sample.
 Once the stream has written the ring word that holds the region's last
 new sample, the region is read back from the ring and its products and
@@ -348,19 +348,51 @@ running sum through it, by a read and a write of the sum word. The window
 starts of the first prefix of a pass write their values without a read,
 which clears the previous pass.
 
-The ring's writes take precedence over this processing, which takes at
-most 1,311 ``clk_div4`` cycles for a prefix at step 8 and 1,075 at
-step 1. Samples arrive at most once per cycle, and the ring overwrites a
-region's old samples no earlier than 1,400 samples after its processing
-starts. The next prefix is ready at least 2,192 samples later.
+A prefix becomes due (its trigger) with the ring write of the word that
+holds its last new sample. The ring's writes take precedence over the
+processing, and every other cycle of it is a fetch read, a fetch capture,
+a pair load, a product, a sum read, capture or write, or one of three
+closing cycles. The following table gives the counts for a prefix with
+the region's first sample in lane 3 of its word (the worst case) and the
+resulting bound, with ring writes in at most one cycle of four.
 
-After the last prefix is processed, the partition sends the sums in order
-of k, with ``cp_offset`` = k mod 32 and one toggle of ``cp_valid`` for
-each, one word every 16 ``clk_div4`` cycles. At step 1, offsets 32 to 63
-therefore repeat ``cp_offset`` 0 to 31, and the top counts the words of
-the pass for bit 5 of k. The top combines one offset in about 23
-``clk_div2`` cycles, so the spacing lets it take the four partitions'
-words as they arrive without storing them.
+===============================  ==========  ==========
+Quantity                         Step 8      Step 1
+===============================  ==========  ==========
+Word pairs fetched               99          69
+Products                         392         271
+Sum updates (3 cycles each)      64          256
+Cycles besides ring writes       983         1,318
+Bound on the processing          1,311       1,758
+===============================  ==========  ==========
+
+The old word j of a region of p word pairs is overwritten
+1,540 - 4 p + 4 j samples after the trigger, which is at least 1,144 + 4 j
+at step 8 and 1,264 + 4 j at step 1. The same count of cycles up to the
+read of each old word stays at least 234 cycles below this at step 8. At
+step 1 it does not cover words 59 and above, so an assertion checks
+every old word read in simulation. The next prefix is due at least 2,192
+samples after a trigger.
+
+The output of a pass starts D samples after the last prefix's trigger,
+with D equal to the bound above (1,311 at step 8, 1,758 at step 1).
+Samples arrive at most once per cycle, so processing has ended by then,
+and the start does not depend on how the ring writes fell during the
+processing. Partitions whose streams differ by a synchronizer cycle
+therefore start their output within that cycle. The first word follows
+the sample that starts the output by 7 ``clk_div4`` cycles. The
+partition sends the sums in order of k, with ``cp_offset`` = k mod 32
+and one toggle of ``cp_valid`` for each, one word every 16 ``clk_div4``
+cycles. At step 1, offsets 32 to 127 therefore repeat ``cp_offset`` 0 to
+31, and the top counts the words of the pass for bits 6 and 5 of k. The
+top combines one offset in about 23 ``clk_div2`` cycles, so the spacing
+lets it take the four partitions' words as they arrive without storing
+them. The output takes 512 ``clk_div4`` cycles at step 8 and 2,048 at
+step 1.
+
+Every pass request sets the first-prefix state and abandons any
+processing, wait or output in progress. When ``search_run`` is low, the
+correlator stays idle and sends nothing.
 
 4.8 Combining and decision
 --------------------------
@@ -551,7 +583,7 @@ The instances are used as the following table shows.
 Unit                Level      Count  Macro    Clock     Contents
 ==================  =========  =====  =======  ========  =======================================
 window_buffer       channel    4      64x64    clk_core  decimated samples x8 (Section 4.4)
-cp_correlator       channel    4      1024x64  clk_div4  last 3,840 full-rate samples v and the
+cp_correlator       channel    4      1024x64  clk_div4  last 3,584 full-rate samples v and the
                                                          sums C_k of the pass (Section 4.7)
 lag_correlator      channel    4      2048x64  clk_div2  ring of decimated samples x6 (Section 4.6)
 energy_accumulator  top        4      2048x64  clk_div2  accumulated energies, 7,200 of 8,192
@@ -578,10 +610,11 @@ accumulator  4 energies, 16 bits    bits 16l + 15 to 16l    whole word
 ===========  =====================  ======================  =========================
 
 Consecutive samples fill lanes 0 upwards and then the next word. The
-prefix ring holds 3,840 samples in words 0 to 959 and wraps after word
-959. The sample 2,048 positions after ring index i therefore lies at
-index (i + 2,048) mod 3,840, in the same lane. Words 960 to 1,023 of the
-prefix SRAM hold the sums, C_k in word 960 + k, with the 30-bit I in bits
+prefix ring holds 3,584 samples in words 0 to 895. Its index starts at 0
+with the first sample after ``rst_div4_n`` and wraps after word 895. The
+sample 2,048 positions after ring index i therefore lies at index
+(i + 2,048) mod 3,584, in the same lane. Words 896 to 1,023 of the
+prefix SRAM hold the sums, C_k in word 896 + k, with the 30-bit I in bits
 59 to 30 and the 30-bit Q in bits 29 to 0. Bits 63 to 60 are written as
 0. The long-lag ring wraps after 1,946 words, and bits
 63 to 60 of its words are never written.

@@ -32,7 +32,7 @@ module cp_correlator
     // pass shape
     localparam int PREFIXES      = 70;
     localparam int OFFSETS_STEP8 = 32;
-    localparam int OFFSETS_STEP1 = 64;
+    localparam int OFFSETS_STEP1 = 128;
 
     // Grid positions are tracked as the number of the sample whose arrival
     // completes P[t], which is t + 2,048.
@@ -50,10 +50,19 @@ module cp_correlator
     localparam int REGION_STEP8 = PREFIX_FULL + 8 * (OFFSETS_STEP8 - 1);
     localparam int REGION_STEP1 = PREFIX_FULL + (OFFSETS_STEP1 - 1);
 
-    // sample ring in words 0 to 959, sums in words 960 to 1023
-    localparam int         RING_SAMPLES = 3840;
+    // sample ring in words 0 to 895, sums in words 896 to 1023
+    localparam int         RING_SAMPLES = 3584;
     localparam int         RING_WORDS   = RING_SAMPLES / 4;
-    localparam logic [3:0] SUM_PAGE     = 4'hF;
+    localparam int         SPARE_WORDS  = RING_WORDS - LAG_FULL / 4;
+    localparam logic [2:0] SUM_PAGE     = 3'b111;
+
+    // Output starts a fixed number of samples after the last prefix's
+    // trigger, so that partitions whose streams differ by a cycle still send
+    // together. Each count is the serial bound on the processing of a prefix
+    // (see the region fetch below), since samples arrive at most once per
+    // cycle.
+    localparam int DRAIN_STEP8 = 1311;
+    localparam int DRAIN_STEP1 = 1758;
 
     // words read out at 13 or 14 of the 16-cycle output spacing
     localparam logic [3:0] OUTPUT_READ  = 4'd13;
@@ -141,7 +150,7 @@ module cp_correlator
     assign abort       = !run || request_new;
 
     // ------------------------------------------------------------------------
-    // Sample ring, 3,840 samples, four per word
+    // Sample ring, 3,584 samples, four per word
     // ------------------------------------------------------------------------
 
     logic [11:0] ring_pointer;
@@ -207,8 +216,11 @@ module cp_correlator
     logic        region_done;
     logic        launch;
     logic        engine_busy;
-    logic [5:0]  offset_last;
-    logic [5:0]  output_offset;
+    logic [6:0]  offset_last;
+    logic [6:0]  output_offset;
+    logic [10:0] drain_count;
+    logic [10:0] drain_last;
+    logic        drain_done;
     logic [3:0]  output_wait;
     logic        output_last;
 
@@ -219,7 +231,8 @@ module cp_correlator
     assign gap             = (symbol == 3'd0) ? 12'(GAP_LONG) : 12'(GAP_SHORT);
     assign symbol_next     = (symbol == 3'd6) ? 3'd0 : symbol + 3'd1;
     assign region_length   = step_one ? 9'(REGION_STEP1) : 9'(REGION_STEP8);
-    assign offset_last     = step_one ? 6'(OFFSETS_STEP1 - 1) : 6'(OFFSETS_STEP8 - 1);
+    assign offset_last     = step_one ? 7'(OFFSETS_STEP1 - 1) : 7'(OFFSETS_STEP8 - 1);
+    assign drain_last      = step_one ? 11'(DRAIN_STEP1 - 1) : 11'(DRAIN_STEP8 - 1);
     assign output_last     = output_offset == offset_last;
 
     // the stream reaches the first product, then the region's last new sample
@@ -229,6 +242,9 @@ module cp_correlator
     // processing starts once the word holding that sample is written
     assign launch = !abort && ring_write && (region_done || state == STATE_FLUSH);
 
+    // sample that starts the output
+    assign drain_done = sample_valid && state == STATE_DRAIN && drain_count == drain_last;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= STATE_IDLE;
@@ -237,6 +253,7 @@ module cp_correlator
             prefix_count    <= '0;
             region_count    <= '0;
             region_old      <= '0;
+            drain_count     <= '0;
             output_offset   <= '0;
             output_wait     <= '0;
         end else if (!run) begin
@@ -246,7 +263,8 @@ module cp_correlator
             search_position <= region_start;
         end else if (launch) begin
             if (prefix_count == 7'(PREFIXES - 1)) begin
-                state <= STATE_DRAIN;
+                state       <= STATE_DRAIN;
+                drain_count <= '0;
             end else begin
                 state           <= STATE_WAIT;
                 prefix_count    <= prefix_count + 7'd1;
@@ -298,12 +316,14 @@ module cp_correlator
                     end
                 end
 
-                // last prefix processed
+                // fixed count of samples after the last trigger
                 STATE_DRAIN: begin
-                    if (!engine_busy) begin
+                    if (drain_done) begin
                         state         <= STATE_OUTPUT;
                         output_offset <= '0;
                         output_wait   <= OUTPUT_READ;
+                    end else if (sample_valid) begin
+                        drain_count <= drain_count + 11'd1;
                     end
                 end
 
@@ -311,7 +331,7 @@ module cp_correlator
                 STATE_OUTPUT: begin
                     output_wait <= output_wait + 4'd1;
                     if (output_wait == 4'd0) begin
-                        output_offset <= output_offset + 6'd1;
+                        output_offset <= output_offset + 7'd1;
                         if (output_last) begin
                             state <= STATE_IDLE;
                         end
@@ -329,10 +349,19 @@ module cp_correlator
     // Region fetch, old and new words in pairs
     // ------------------------------------------------------------------------
 
-    // A prefix takes at most 1,311 cycles at step 8 and 1,075 at step 1,
-    // since every cycle is a ring write, an access, a capture, a product or
-    // a pair load. The ring overwrites the old span 1,400 samples after the
-    // start at the earliest.
+    // Every cycle of a prefix's processing is a ring write, a fetch read, a
+    // fetch capture, a pair load, a product, a sum read, capture or write,
+    // or one of 3 closing cycles. At most 99 pairs, 392 products and 64 sum
+    // updates at step 8 and 69, 271 and 256 at step 1 make 983 and 1,318
+    // cycles besides the ring writes, one in four at most, so a prefix
+    // takes at most 1,311 cycles at step 8 and 1,758 at step 1.
+    //
+    // Old word j of a region with p pairs is overwritten 1,540 - 4p + 4j
+    // samples after the trigger, at least 1,144 + 4j at step 8 and
+    // 1,264 + 4j at step 1. The same count up to the read of each old word
+    // leaves 234 cycles at step 8. At step 1 it exceeds the margin from
+    // word 59 on (by up to 212 cycles at word 68), so there only the
+    // assertion below guards the old span.
 
     read_t       read_kind;
     logic [63:0] sram_read_data;
@@ -341,7 +370,6 @@ module cp_correlator
     logic        fetch_new;
     logic [9:0]  old_fetch_word;
     logic [9:0]  new_fetch_word;
-    logic [9:0]  span_first_word;
     logic [6:0]  pairs_left;
     logic        engine_clear;
     logic [63:0] next_old;
@@ -361,9 +389,9 @@ module cp_correlator
     logic        update_idle;
 
     // word of the first new sample, 512 words on in the ring
-    assign region_new_word = (region_old[11:2] < 10'(RING_WORDS - LAG_FULL / 4))
+    assign region_new_word = (region_old[11:2] < 10'(SPARE_WORDS))
                              ? region_old[11:2] + 10'(LAG_FULL / 4)
-                             : region_old[11:2] - 10'(RING_WORDS - LAG_FULL / 4);
+                             : region_old[11:2] - 10'(SPARE_WORDS);
 
     assign fetch_request = engine_busy && pairs_left != 7'd0 && !next_valid && read_kind != READ_NEW;
     assign current_done  = advance && (product_lane == 2'd3 || product_index == region_length - 9'd1);
@@ -373,7 +401,6 @@ module cp_correlator
         if (!rst_n) begin
             engine_busy     <= 1'b0;
             engine_clear    <= 1'b0;
-            span_first_word <= '0;
             old_fetch_word  <= '0;
             new_fetch_word  <= '0;
             pairs_left      <= '0;
@@ -392,7 +419,6 @@ module cp_correlator
         end else if (launch) begin
             engine_busy     <= 1'b1;
             engine_clear    <= prefix_count == 7'd0;
-            span_first_word <= region_old[11:2];
             old_fetch_word  <= region_old[11:2];
             new_fetch_word  <= region_new_word;
             pairs_left      <= 7'((10'(region_old[1:0]) + 10'(region_length) + 10'd3) >> 2);
@@ -447,11 +473,11 @@ module cp_correlator
     logic [7:0]         end_index;
     logic               window_start;
     logic               window_end;
-    logic [5:0]         window_offset;
+    logic [6:0]         window_offset;
     logic               tag_first;
     logic               tag_start;
     logic               tag_end;
-    logic [5:0]         tag_offset;
+    logic [6:0]         tag_offset;
 
     assign advance = forming && current_valid && (!tag_valid || step_sum);
 
@@ -483,11 +509,11 @@ module cp_correlator
         if (step_one) begin
             window_start  = product_index < 9'(OFFSETS_STEP1);
             window_end    = product_index >= 9'(PREFIX_FULL - 1);
-            window_offset = window_start ? product_index[5:0] : end_index[5:0];
+            window_offset = window_start ? product_index[6:0] : end_index[6:0];
         end else begin
             window_start  = product_index < 9'(8 * OFFSETS_STEP8) && product_index[2:0] == 3'd0;
             window_end    = product_index >= 9'(PREFIX_FULL - 1) && end_index[2:0] == 3'd0;
-            window_offset = window_start ? {1'b0, product_index[7:3]} : {1'b0, end_index[7:3]};
+            window_offset = window_start ? {2'b0, product_index[7:3]} : {2'b0, end_index[7:3]};
         end
     end
 
@@ -544,7 +570,7 @@ module cp_correlator
     logic               update_grant;
     logic               sum_read_grant;
     logic               sum_write_grant;
-    logic [5:0]         event_offset;
+    logic [6:0]         event_offset;
     logic signed [24:0] event_real;
     logic signed [24:0] event_imag;
     logic signed [24:0] running_real;
@@ -651,6 +677,8 @@ module cp_correlator
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             output_read_done <= 1'b0;
+        end else if (abort) begin
+            output_read_done <= 1'b0;
         end else if (output_grant) begin
             output_read_done <= 1'b1;
         end else if (output_wait == 4'd0) begin
@@ -745,10 +773,25 @@ module cp_correlator
         end
     end
 
-    // The old span must still be in the ring while its prefix is processed.
+    // An old word not yet overwritten lies less than 384 words ahead of the
+    // word being filled. Once passed, it lies 384 or more ahead while the
+    // writer is no more than 512 words beyond it, which holds while the
+    // prefix bound holds.
+    logic [9:0] old_lead;
+
+    assign old_lead = (old_fetch_word >= write_word) ? old_fetch_word - write_word
+                                                     : old_fetch_word + 10'(RING_WORDS) - write_word;
+
     always_ff @(posedge clk) begin
-        if (engine_busy && ring_write) begin
-            assert (write_word != span_first_word);
+        if (fetch_grant && !fetch_new) begin
+            assert (old_lead < 10'(SPARE_WORDS));
+        end
+    end
+
+    // Processing must end before the output starts.
+    always_ff @(posedge clk) begin
+        if (!abort && drain_done) begin
+            assert (!engine_busy);
         end
     end
 

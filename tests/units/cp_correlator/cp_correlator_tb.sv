@@ -9,6 +9,8 @@ module cp_correlator_tb;
     localparam int  MAXIMUM_SAMPLES = 1 << 21;
     localparam int  MAXIMUM_EVENTS  = 64;
     localparam int  MAXIMUM_SUMS    = 1024;
+    localparam int  MAXIMUM_STARTS  = 16;
+    localparam int  FIRST_WORD      = 7;
     localparam real HALF_PERIOD_NS  = 7.2995;
     localparam int  REPORTED_ERRORS = 10;
 
@@ -37,10 +39,18 @@ module cp_correlator_tb;
     logic [39:0] stimulus [MAXIMUM_SAMPLES];
     logic [71:0] events   [MAXIMUM_EVENTS];
     logic [71:0] expected [MAXIMUM_SUMS];
+    logic [39:0] starts   [MAXIMUM_STARTS];
 
     int          sample_count;
     int          event_count;
     int          expected_count;
+    int          start_count;
+    int          start_index  = 0;
+    longint      cycle        = 0;
+    longint      start_cycle;
+    logic        valid_div4;
+    int          words_div4;
+    int          start_errors;
     int          sample_index = 0;
     int          event_index  = 0;
     logic        reset_request;
@@ -127,6 +137,9 @@ module cp_correlator_tb;
                     endcase
                     event_index <= event_index + 1;
                 end else begin
+                    if (start_index < start_count && int'(starts[start_index][23:0]) == sample_index) begin
+                        start_cycle = cycle;
+                    end
                     full_valid   <= 1'b1;
                     full_number  <= stimulus[sample_index][36:16];
                     full_i8      <= stimulus[sample_index][15:8];
@@ -138,6 +151,31 @@ module cp_correlator_tb;
                 end
             end
         end
+    end
+
+    // first word of each pass a fixed count of cycles after the sample
+    // that starts the output
+    always @(posedge clk_div4 or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_div4 <= 1'b0;
+        end else begin
+            valid_div4 <= cp_valid;
+            if (valid_div4 != cp_valid) begin
+                if (start_index < start_count && int'(starts[start_index][39:24]) == words_div4) begin
+                    if (cycle - start_cycle != longint'(FIRST_WORD)) begin
+                        start_errors <= start_errors + 1;
+                        $display("error: output start %0d came %0d cycles after its sample, expected %0d",
+                                 start_index, cycle - start_cycle, FIRST_WORD);
+                    end
+                    start_index <= start_index + 1;
+                end
+                words_div4 <= words_div4 + 1;
+            end
+        end
+    end
+
+    always @(posedge clk_div4) begin
+        cycle <= cycle + 1;
     end
 
     // reset in mid-traffic, asserted between clock edges
@@ -186,13 +224,17 @@ module cp_correlator_tb;
         end
         if (!$value$plusargs("samples=%d", sample_count)
             || !$value$plusargs("events=%d", event_count)
-            || !$value$plusargs("expected=%d", expected_count)) begin
-            $fatal(1, "missing +samples, +events or +expected");
+            || !$value$plusargs("expected=%d", expected_count)
+            || !$value$plusargs("starts=%d", start_count)) begin
+            $fatal(1, "missing +samples, +events, +expected or +starts");
         end
         $readmemh({folder, "/stimulus.memh"}, stimulus, 0, sample_count - 1);
         $readmemh({folder, "/events.memh"}, events, 0, event_count - 1);
         $readmemh({folder, "/expected.memh"}, expected, 0, expected_count - 1);
+        $readmemh({folder, "/starts.memh"}, starts, 0, start_count - 1);
         sums_taken = 0;
+        words_div4   = 0;
+        start_errors = 0;
         errors     = 0;
 
         rst_n = 1'b0;
@@ -205,6 +247,11 @@ module cp_correlator_tb;
         if (event_index != event_count) begin
             errors = errors + 1;
             $display("error: %0d of %0d events applied", event_index, event_count);
+        end
+        errors = errors + start_errors;
+        if (start_index != start_count) begin
+            errors = errors + 1;
+            $display("error: %0d of %0d output starts seen", start_index, start_count);
         end
         if (sums_taken != expected_count) begin
             errors = errors + 1;

@@ -18,8 +18,16 @@ ORIGIN = 155628
 LAG = 2048
 PREFIX = 144
 HALF_FRAME = 153600
-OFFSETS = {8: 32, 1: 64}
+OFFSETS = {8: 32, 1: 128}
 PREFIXES = 70
+RING = 3584
+
+# samples from the last prefix's trigger to the output start, and clk_div4
+# edges from the unit's input of that sample to the first cp_valid change
+DRAIN = {8: 1311, 1: 1758}
+FIRST_WORD_CYCLES = 7
+READ_CYCLES = 3
+WORD_CYCLES = 16
 NUMBER_ALL_ONES = (1 << 21) - 1
 
 # signal: a prefix structure at position CELL_POSITION + CELL_DELAY
@@ -32,8 +40,9 @@ EVENT_REQUEST = 1
 EVENT_RESET = 2
 
 # samples from a pass's last window end to the next request, enough for the
-# last prefix's processing and 64 words at 16 cycles each
-PASS_TAIL = 2000
+# drain and 128 words at 16 cycles each
+PASS_TAIL = 4000
+PASS_GAP = 5000
 
 
 def useful_offsets():
@@ -79,6 +88,30 @@ class Pass:
     def region_end(self, index):
         """Arrival of the last new sample of a prefix's region."""
         return self.prefixes[index] + self.offsets()[-1] - 1 + LAG
+
+    def ring_index(self, number):
+        """Ring index of a sample; every search starts SAMPLES_IDLE samples after a reset."""
+        return (SAMPLES_IDLE + number) % RING
+
+    def trigger(self):
+        """Sample whose ring write makes the last prefix due."""
+        last = self.region_end(PREFIXES - 1)
+        return last + 3 - self.ring_index(last) % 4
+
+    def output_start(self):
+        return self.trigger() + DRAIN[self.step]
+
+    def wrapped_regions(self):
+        """Prefixes whose old or new span crosses ring index 3,583 to 0."""
+        region = PREFIX + self.step * (OFFSETS[self.step] - 1)
+        count = 0
+        for u in self.prefixes:
+            first_old = u + self.base_offset - PREFIX
+            for first in (first_old, first_old + LAG):
+                if self.ring_index(first) + region > RING:
+                    count += 1
+                    break
+        return count
 
     def sums(self, v_real, v_imag):
         p_real = v_real[:-LAG] * v_real[LAG:] + v_imag[:-LAG] * v_imag[LAG:]
@@ -134,34 +167,54 @@ def main():
     args = parser.parse_args()
     generator = np.random.default_rng(args.seed)
 
-    # first search: events and passes in its own sample numbers
+    # first search: events and passes in its own sample numbers; an
+    # interrupted pass is expected with the words sent before its end
     events = []
     expected_passes = []
+    quiet = []
+
+    def interrupt(one_pass, words, after_read=False):
+        """Sample before which an event ends a pass's output after the given words.
+
+        The event lands midway between two words, or with after_read just
+        after the next word has been read from the SRAM and before it is sent.
+        """
+        start = one_pass.output_start()
+        if after_read:
+            at = start + READ_CYCLES + WORD_CYCLES * words
+        else:
+            at = start + FIRST_WORD_CYCLES + WORD_CYCLES * (words - 1) + WORD_CYCLES // 2
+        return start, at
 
     # A: step 8 around the cell
     pass_a = Pass(CELL_POSITION, 100, -128, 8)
     events.append((0, EVENT_RUN, 1, None))
     events.append((pass_a.first_arrival() - 2500, EVENT_REQUEST, 1, pass_a))
-    expected_passes.append(pass_a)
+    expected_passes.append((pass_a, None))
 
     # B: step 1, replaced by B2 while its tenth prefix is processed
-    pass_b = Pass(CELL_POSITION, hypothesis_after(pass_a.last_arrival() + 3000), 24, 1)
+    pass_b = Pass(CELL_POSITION, hypothesis_after(pass_a.last_arrival() + PASS_GAP), 24, 1)
     events.append((pass_a.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_b))
     replace = pass_b.region_end(9) + 150
     pass_b2 = Pass(CELL_POSITION - 16, hypothesis_after(replace + 2500), 37, 1)
     events.append((replace, EVENT_REQUEST, 1, pass_b2))
-    expected_passes.append(pass_b2)
+    expected_passes.append((pass_b2, None))
 
-    # C: abandoned when search_run falls
-    pass_c = Pass(CELL_POSITION, hypothesis_after(pass_b2.last_arrival() + 3000), -128, 8)
+    # C: search_run falls after five words, then C3 is requested
+    pass_c = Pass(CELL_POSITION, hypothesis_after(pass_b2.last_arrival() + PASS_GAP), -128, 8)
     events.append((pass_b2.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_c))
-    fall = pass_c.first_arrival() + 20000
+    start, fall = interrupt(pass_c, 5)
+    quiet.append((0, start, fall))
     events.append((fall, EVENT_RUN, 0, None))
     events.append((fall + 1000, EVENT_RUN, 1, None))
+    expected_passes.append((pass_c, 5))
+    pass_c3 = Pass(CELL_POSITION + 8, hypothesis_after(fall + PASS_GAP), -120, 8)
+    events.append((fall + 1200, EVENT_REQUEST, 1, pass_c3))
+    expected_passes.append((pass_c3, None))
 
     # C2: abandoned by a reset
-    pass_c2 = Pass(CELL_POSITION, hypothesis_after(fall + 5000), -128, 8)
-    events.append((fall + 2000, EVENT_REQUEST, 1, pass_c2))
+    pass_c2 = Pass(CELL_POSITION, hypothesis_after(pass_c3.last_arrival() + PASS_GAP), -128, 8)
+    events.append((pass_c3.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_c2))
     reset = pass_c2.first_arrival() + 20000
     events.append((reset, EVENT_RESET, 0, None))
     first = signal(generator, reset)
@@ -178,24 +231,38 @@ def main():
         late_request += 100
     pass_d = Pass(late_position, 0, -200, 8, stream_after=late_request + 400)
     later_events.append((late_request, EVENT_REQUEST, 1, pass_d))
-    later_passes.append(pass_d)
+    later_passes.append((pass_d, None))
 
     # E: full-scale samples over every window, widest negative base offset
-    pass_e = Pass(CELL_POSITION, hypothesis_after(pass_d.last_arrival() + 3000), -256, 8)
+    pass_e = Pass(CELL_POSITION, hypothesis_after(pass_d.last_arrival() + PASS_GAP), -256, 8)
     later_events.append((pass_d.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_e))
-    later_passes.append(pass_e)
+    later_passes.append((pass_e, None))
 
-    # F: full-scale samples, step 1 from the lowest pass-2 base offset
-    pass_f = Pass(CELL_POSITION, hypothesis_after(pass_e.last_arrival() + 3000), -184, 1)
+    # F: full-scale samples, step 1 from a low pass-2 base offset
+    pass_f = Pass(CELL_POSITION, hypothesis_after(pass_e.last_arrival() + PASS_GAP), -232, 1)
     later_events.append((pass_e.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_f))
-    later_passes.append(pass_f)
-    second = signal(generator, pass_f.last_arrival() + PASS_TAIL, (pass_e, pass_f))
+    later_passes.append((pass_f, None))
 
+    # G: replaced by G2 after twenty words, with word 20 already read
+    pass_g = Pass(CELL_POSITION, hypothesis_after(pass_f.last_arrival() + PASS_GAP), -128, 8)
+    later_events.append((pass_f.last_arrival() + PASS_TAIL, EVENT_REQUEST, 1, pass_g))
+    start, restart = interrupt(pass_g, 20, after_read=True)
+    quiet.append((1, start, restart))
+    later_passes.append((pass_g, 20))
+    pass_g2 = Pass(CELL_POSITION, hypothesis_after(restart + PASS_GAP), 16, 1)
+    later_events.append((restart, EVENT_REQUEST, 1, pass_g2))
+    later_passes.append((pass_g2, None))
+    second = signal(generator, pass_g2.last_arrival() + PASS_TAIL, (pass_e, pass_f))
+
+    # expected words, and the sum index and sample number of each output start
     expected = []
-    for one_pass in expected_passes:
-        expected += one_pass.sums(*first)
-    for one_pass in later_passes:
-        expected += one_pass.sums(*second)
+    starts = []
+    for search, passes, samples in ((0, expected_passes, first), (1, later_passes, second)):
+        for one_pass, words in passes:
+            starts.append((len(expected), search, one_pass.output_start()))
+            expected += one_pass.sums(*samples)[:words]
+    wrapped = sum(one_pass.wrapped_regions() for one_pass, _ in expected_passes + later_passes)
+    assert wrapped > 0, "no region crosses the ring's wrap"
     if args.corrupt:
         k, real, imag = expected[len(expected) // 2]
         expected[len(expected) // 2] = (k, real, imag + 1)
@@ -212,12 +279,18 @@ def main():
                   for arrival, kind, run, one_pass in events]
     all_events += [(second_start + arrival, kind, run, one_pass)
                    for arrival, kind, run, one_pass in later_events]
+    search_starts = (first_start, second_start)
 
     args.out.mkdir(parents=True, exist_ok=True)
 
     # stimulus word: idle cycles before the sample, number, I, Q
     idle = generator.choice([0, 1, 2], size=len(lines), p=[0.9, 0.08, 0.02])
     idle[:64] = 0
+
+    # no idle cycles from an output start to the event that ends it, so the
+    # words sent before the event are known
+    for search, start, end in quiet:
+        idle[search_starts[search] + start - 8:search_starts[search] + end + 8] = 0
     with open(args.out / "stimulus.memh", "w") as handle:
         for index, (number, i, q) in enumerate(lines):
             word = (int(idle[index]) << 37) | (number << 16) | ((int(i) & 255) << 8) | (int(q) & 255)
@@ -241,15 +314,24 @@ def main():
             word = (k << 60) | ((real & ((1 << 30) - 1)) << 30) | (imag & ((1 << 30) - 1))
             handle.write(f"{word:018x}\n")
 
+    # output start: first sum index, sample index of the start
+    with open(args.out / "starts.memh", "w") as handle:
+        for index, search, number in starts:
+            handle.write(f"{(index << 24) | (search_starts[search] + number):010x}\n")
+
     with open(args.out / "plusargs.txt", "w") as handle:
-        handle.write(f"+samples={len(lines)} +events={len(all_events)} +expected={len(expected)}\n")
+        handle.write(f"+samples={len(lines)} +events={len(all_events)} +expected={len(expected)} "
+                     f"+starts={len(starts)}\n")
     peak = max(abs(real) for _, real, _ in expected)
     print(f"reference: {len(lines)} samples, {len(all_events)} events, "
-          f"{len(expected)} sums, largest |Re| {peak}")
-    for name, one_pass in zip(("A", "B2", "D", "E", "F"), expected_passes + later_passes):
+          f"{len(expected)} sums, largest |Re| {peak}, {wrapped} regions across the ring's wrap")
+    names = ("A", "B2", "C", "C3", "D", "E", "F", "G", "G2")
+    for name, (one_pass, words) in zip(names, expected_passes + later_passes):
         print(f"  pass {name}: c {one_pass.position} g_s {one_pass.hypothesis} "
               f"o_0 {one_pass.base_offset} step {one_pass.step} "
-              f"arrivals {one_pass.first_arrival()}..{one_pass.last_arrival()}")
+              f"arrivals {one_pass.first_arrival()}..{one_pass.last_arrival()} "
+              f"output from {one_pass.output_start()}"
+              + ("" if words is None else f", ended after {words} words"))
 
 
 if __name__ == "__main__":
