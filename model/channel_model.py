@@ -46,6 +46,11 @@ def decimate(samples):
     return output
 
 
+# x6 from y, rounded to nearest and saturated to 6 bits
+def long_lag_samples(decimated):
+    return np.minimum((decimated + 32) >> 6, 31)
+
+
 # One partition's streams, from its sample zero on
 class Channel:
     def __init__(self, adc_in_phase, adc_quadrature):
@@ -55,8 +60,8 @@ class Channel:
         self.decimated_quadrature = decimate(adc_quadrature)
         self.x8_in_phase          = self.decimated_in_phase >> 4
         self.x8_quadrature        = self.decimated_quadrature >> 4
-        self.x6_in_phase          = self.decimated_in_phase >> 6
-        self.x6_quadrature        = self.decimated_quadrature >> 6
+        self.x6_in_phase          = long_lag_samples(self.decimated_in_phase)
+        self.x6_quadrature        = long_lag_samples(self.decimated_quadrature)
 
     # Energies of hypotheses g = 0 .. count - 1 for every root
     def energies(self, count, energy_shift):

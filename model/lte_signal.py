@@ -22,7 +22,7 @@ CHANNEL_STREAM   = 1
 #       153,600 complex samples of half frame `index` (any integer), slots 0 to
 #       9, with the PSS useful part at sample PSS_USEFUL. Every data symbol has
 #       unit mean power, and the PSS and SSS carry the same power per
-#       subcarrier. subcarriers is 600 (-300..300) or 72 (-36..36), DC empty.
+#       subcarrier. subcarriers is 72, 200, 600 or 1200 (-36..36 to -600..600), DC empty.
 #   cell(seed, count, root, subcarriers, timing, first)
 #       complex samples f = first .. first + count - 1 of the cell whose PSS
 #       useful parts start at f = timing modulo 153,600.
@@ -53,8 +53,8 @@ SSS_SYMBOL    = SYMBOLS_PER_SLOT - 2
 
 
 def data_subcarriers(subcarriers):
-    if subcarriers not in (72, 600):
-        raise ValueError("subcarriers must be 72 or 600")
+    if subcarriers not in (72, 200, 600, 1200):
+        raise ValueError("subcarriers must be 72, 200, 600 or 1200")
     edge = subcarriers // 2
     return np.concatenate((np.arange(-edge, 0), np.arange(1, edge + 1)))
 

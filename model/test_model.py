@@ -17,11 +17,12 @@ from pathlib import Path
 import numpy as np
 
 from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FULL, TAPS,
-                           pss_coefficients)
+                           long_lag_samples, pss_coefficients)
 from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text, write_tables
 from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search
 from stimulus import DOWNLINK_CELLS, HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
 from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
+from sweep_levels import floor_samples
 
 REPOSITORY   = Path(__file__).resolve().parent.parent
 CASES_PATH   = REPOSITORY / "tests" / "cases"
@@ -322,6 +323,13 @@ def check_plateau(result, case):
     assert result["coarse"] in window
 
 
+def with_long_lag(channels, long_lag):
+    for channel in channels.values():
+        channel.x6_in_phase = long_lag(channel.decimated_in_phase)
+        channel.x6_quadrature = long_lag(channel.decimated_quadrature)
+    return channels
+
+
 # LTE cells of model/sweep_decision.py, seed 4: the first ten draws of every
 # group, then draws whose PSS peak lay outside h_lag - 2 to h_lag + 11
 LTE_SEED       = 4
@@ -331,11 +339,12 @@ LTE_OLD_MISSES = [((600, 25), 17), ((600, 60), 16), ((600, None), 15), ((72, 25)
 LTE_CELLS      = [(group, number) for group in GROUPS for number in range(10)] + LTE_OLD_MISSES
 
 
-def check_lte_cells(cells, window=(WINDOW_BEFORE, WINDOW_AFTER)):
+def check_lte_cells(cells, window=(WINDOW_BEFORE, WINDOW_AFTER), long_lag=long_lag_samples):
     for group, number in cells:
         parameters = cell_parameters(LTE_SEED, group, number)
         case = search_case(parameters["shifts"])
-        result = run_search(case, TABLES, make_lte_channels(parameters, case), window)
+        channels = with_long_lag(make_lte_channels(parameters, case), long_lag)
+        result = run_search(case, TABLES, channels, window)
         outcome = judge(result, parameters, len(parameters["paths"]) > 1)
         assert outcome["found"], (group, number, parameters["timing"], result["timing"], result["agree"],
                                   outcome["valid"], result["coarse"], result["lag_index"])
@@ -398,8 +407,9 @@ def test_checks_fail_on_bad_input():
     wrong_tau = dict(CASES["prefix"], tau=CASES["prefix"]["tau"] + 16 * 12)
     expect_failure(check_plateau, result_of("prefix"), wrong_tau)
 
+    # the old window with the long-lag samples of its time
     for cell in LTE_OLD_MISSES:
-        expect_failure(check_lte_cells, [cell], OLD_WINDOW)
+        expect_failure(check_lte_cells, [cell], OLD_WINDOW, floor_samples)
 
 
 # ============================================================================
