@@ -16,13 +16,15 @@ from pathlib import Path
 
 import numpy as np
 
-from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FULL, TAPS,
+from channel_model import (HALF_FRAME, HISTORY, ORIGIN_FULL, PREFIX_FULL, LAG_FULL, TAPS, Channel,
                            long_lag_samples, pss_coefficients)
+from lte_signal import received
 from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text, write_tables
-from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search
+from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search, sample_count
 from stimulus import DOWNLINK_CELLS, HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
 from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
-from sweep_levels import floor_samples
+from sweep_levels import BANDWIDTHS, NOISE, floor_samples
+from sweep_levels import cell_parameters as level_parameters
 
 REPOSITORY   = Path(__file__).resolve().parent.parent
 CASES_PATH   = REPOSITORY / "tests" / "cases"
@@ -363,6 +365,34 @@ def test_four_path_cells_are_found():
     check_lte_cells(FOUR_PATH_MISSES)
 
 
+# Clean cells over input level: one 20 MHz cell at 213.6 LSB rms, and the
+# first draw of model/sweep_levels.py, seed 1, for each bandwidth and noise
+LEVEL_EXAMPLE = dict(seed=8, root=34, timing=123911, offset=0.355, snr_db=None, subcarriers=1200,
+                     level=213.6, paths=((0, 1.0),), shifts=(6, 0))
+LEVEL_SEED    = 1
+LEVEL_GROUPS  = [(bandwidth, level, snr_db) for bandwidth in BANDWIDTHS
+                 for level in (150, 200, 250, 300, 1000, 2000) for snr_db in NOISE]
+
+
+def check_level_cell(parameters, long_lag=long_lag_samples):
+    case = search_case(parameters["shifts"])
+    samples = received(parameters["seed"], sample_count(case), parameters["timing"], parameters["root"],
+                       parameters["subcarriers"], parameters["snr_db"], parameters["offset"],
+                       parameters["paths"], parameters["level"])
+    channels = with_long_lag({channel: Channel(*samples[channel]) for channel in range(4)}, long_lag)
+    result = run_search(case, TABLES, channels)
+    outcome = judge(result, parameters, False)
+    assert outcome["found"], (parameters["subcarriers"], parameters["level"], parameters["snr_db"],
+                              parameters["timing"], result["timing"], result["root"], result["agree"],
+                              outcome["valid"], result["lag_index"])
+
+
+def test_cells_found_over_input_levels():
+    check_level_cell(LEVEL_EXAMPLE)
+    for group in LEVEL_GROUPS:
+        check_level_cell(level_parameters(LEVEL_SEED, group, 0, (0.0, 0.4)))
+
+
 def test_clean_cells_find_planted_cell():
     for name in ("prefix", "fullscale8", "reset_core", "reset_adc", "reset_apb", "workload", "backpressure"):
         check_planted_cell(result_of(name), CASES[name])
@@ -406,6 +436,8 @@ def test_checks_fail_on_bad_input():
 
     wrong_tau = dict(CASES["prefix"], tau=CASES["prefix"]["tau"] + 16 * 12)
     expect_failure(check_plateau, result_of("prefix"), wrong_tau)
+
+    expect_failure(check_level_cell, LEVEL_EXAMPLE, floor_samples)
 
     # the old window with the long-lag samples of its time
     for cell in LTE_OLD_MISSES:
