@@ -55,6 +55,15 @@ module halfband_decimator (
                      + (18'($signed(centre)) <<< 4) - 18'($signed(outer));
     endfunction
 
+    // x8 to x6, rounded to nearest, 126 and 127 saturating to 31
+    function automatic logic [5:0] nearest6(input logic [7:1] value);
+        if (value == 7'b0111111) begin
+            nearest6 = 6'h1F;
+        end else begin
+            nearest6 = value[7:2] + {5'd0, value[1]};
+        end
+    endfunction
+
     // 9-bit value to 8 bits
     function automatic logic [7:0] saturate(input logic [8:0] value);
         if (value[8:7] == 2'b01) begin
@@ -137,12 +146,13 @@ module halfband_decimator (
     // ========================================================================
 
     // Saturating d_raw >> 9 to 8 bits gives exactly sat12(d_raw >> 5) >> 4,
-    // so y is never formed in full, and x6 = x8 >> 2.
+    // so y is never formed in full. (x8 + 2) >> 2 equals (y + 32) >> 6, so
+    // x6 comes from the x8 register and needs no flops of its own.
     assign result_i = saturate(filter_i);
     assign result_q = saturate(filter_q);
 
-    assign dec_i6 = dec_i8[7:2];
-    assign dec_q6 = dec_q8[7:2];
+    assign dec_i6 = nearest6(dec_i8[7:1]);
+    assign dec_q6 = nearest6(dec_q8[7:1]);
 
     // the count reads all ones from reset until the first sample zero
     always_ff @(posedge clk or negedge rst_n) begin

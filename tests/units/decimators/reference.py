@@ -21,9 +21,15 @@ def cic_response():
     return np.convolve(np.convolve(box, box), box)
 
 
+# x6 from y, rounded to nearest and saturated, or the floor of y >> 6 that
+# --old-x6 takes to see the test fail
+def long_lag_sample(y, old):
+    return y >> 6 if old else min(31, (y + 32) >> 6)
+
+
 # specification, Section 4.2, for a segment that starts at sample zero;
 # the first four decimated samples are transient (Section 4.1)
-def decimate(x):
+def decimate(x, old_x6=False):
     length = len(x)
     full = np.convolve(x, cic_response())[:length]
     c = wrap(full[7::8], CIC_WIDTH) >> 9
@@ -35,7 +41,7 @@ def decimate(x):
         d_raw = (-c[2 * n + 1] + 9 * c[2 * n - 1] + 16 * c[2 * n - 2]
                  + 9 * c[2 * n - 3] - c[2 * n - 5])
         y = int(np.clip(d_raw >> 5, -2048, 2047))
-        result.append((n, (y >> 4, y >> 6, d_raw >> 5)))
+        result.append((n, (y >> 4, long_lag_sample(y, old_x6), d_raw >> 5, y)))
     return result
 
 
@@ -85,6 +91,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit, to see the test fail")
+    parser.add_argument("--old-x6", action="store_true",
+                        help="expect x6 = y >> 6, to see the test fail")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -125,16 +133,20 @@ def main():
     # checked 46, n 45:28, x8 I 27:20, x8 Q 19:12, x6 I 11:6, x6 Q 5:0
     words = []
     saturated = 0
+    rounded_up = 0
+    saturated6 = 0
     for segment in range(1, len(lengths)):
         begin = starts[segment]
         end = begin + lengths[segment]
-        result_i = decimate(samples_i[begin:end].astype(np.int64))
-        result_q = decimate(samples_q[begin:end].astype(np.int64))
+        result_i = decimate(samples_i[begin:end].astype(np.int64), args.old_x6)
+        result_q = decimate(samples_q[begin:end].astype(np.int64), args.old_x6)
         for (n, values_i), (_, values_q) in zip(result_i, result_q):
             if values_i is None:
                 words.append(n << 28)
                 continue
             saturated += sum(not -2048 <= v[2] <= 2047 for v in (values_i, values_q))
+            rounded_up += sum((v[3] >> 5) & 1 for v in (values_i, values_q))
+            saturated6 += sum(v[3] >= 2016 for v in (values_i, values_q))
             words.append((1 << 46) | (n << 28)
                          | ((values_i[0] & 0xFF) << 20) | ((values_q[0] & 0xFF) << 12)
                          | ((values_i[1] & 0x3F) << 6) | (values_q[1] & 0x3F))
@@ -148,8 +160,10 @@ def main():
     with open(out / "counts.txt", "w") as handle:
         handle.write(f"+samples={count} +outputs={len(words)}\n")
     print(f"reference: {count} samples, {len(words)} decimated outputs, "
-          f"{saturated} saturated, segments {lengths}")
+          f"{saturated} saturated, {rounded_up} x6 rounded up, {saturated6} x6 saturated, "
+          f"segments {lengths}")
     assert saturated > 0, "stimulus does not reach the half-band saturation"
+    assert rounded_up > 0 and saturated6 > 0, "stimulus does not reach the x6 rounding and saturation"
 
 
 if __name__ == "__main__":

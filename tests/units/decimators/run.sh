@@ -6,17 +6,18 @@
 # Usage: tests/units/decimators/run.sh
 # Runs the reference vectors, the count saturation and a reset in
 # mid-traffic, which must pass, and the vectors with one expected value
-# spoiled, which must fail.
+# spoiled or with x6 = y >> 6 expected, which must fail.
 
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/channel/units/decimators
 
-mkdir -p "$build/vectors" "$build/spoiled"
+mkdir -p "$build/vectors" "$build/spoiled" "$build/old_x6"
 
 python3 "$root/tests/units/decimators/reference.py" --out "$build/vectors"
 python3 "$root/tests/units/decimators/reference.py" --out "$build/spoiled" --corrupt > /dev/null
+python3 "$root/tests/units/decimators/reference.py" --out "$build/old_x6" --old-x6 > /dev/null
 
 # assertions read the asynchronous resets in disable iff
 verilator --binary --timing --timescale 1ns/1ps --assert -j 4 -Wall -Wno-fatal -Wno-SYNCASYNCNET \
@@ -55,5 +56,15 @@ else
     grep -m 2 "expected\|BENCH FAIL" "$build/spoiled.log"
 fi
 
-[ $status -eq 0 ] && echo "decimators: passed, and failed as required on the spoiled run"
+# with the x6 rounding before the mend
+"$build/obj/sim" +test=vectors +folder="$build/old_x6" $(cat "$build/old_x6/counts.txt") \
+    > "$build/old_x6.log" 2>&1 || true
+if grep -q "^BENCH PASS" "$build/old_x6.log"; then
+    echo "decimators: x6 = y >> 6 was not detected"
+    status=1
+else
+    grep -m 2 "expected\|BENCH FAIL" "$build/old_x6.log"
+fi
+
+[ $status -eq 0 ] && echo "decimators: passed, and failed as required on the spoiled runs"
 exit $status
