@@ -149,9 +149,33 @@ and writing it later does not affect a running search.
 Each shift puts the largest energy or metric expected near 2^14. An
 energy scales with the square of the input level and a metric with its
 fourth power, so 6 dB more input takes energy_shift 2 higher and
-lag_shift 4 higher. At 500 LSB rms the reference model gives 10 and 6
-for a 10 MHz LTE cell and 12 and 11 for a 1.4 MHz one. The reset values
-suit neither, and with them such a cell is not found.
+lag_shift 4 higher. For a cell of K data subcarriers at r LSB rms (the
+complex rms of one channel's ADC samples) the shifts are
+
+  energy_shift = round(E_K + 2 log2(r / 500))
+
+  lag_shift = round(L_K + 4 log2(r / 500))
+
+with round() to the nearest integer, and each is taken as 0 where the
+rule gives less. E_K and L_K are the shifts at 500 LSB rms, given in the
+following table. For 72 and 600 subcarriers they are the reference
+model's values.
+For 200 and 1,200 they are the 600-subcarrier values scaled by the PSS's
+share of the power, which takes an energy as 1 / K and a metric as
+1 / K^2, so E_K = 10 + log2(600 / K) and L_K = 6 + 2 log2(600 / K).
+
+=========  ===========  =====  =====
+Bandwidth  Subcarriers  E_K    L_K
+=========  ===========  =====  =====
+1.4 MHz    72           12     11
+3 MHz      200          11.58  9.17
+10 MHz     600          10     6
+20 MHz     1,200        9      4
+=========  ===========  =====  =====
+
+With these shifts a clean cell of each of these bandwidths is found from
+150 to 2,000 LSB rms (specification, Section 4.9). The reset values suit
+none of them, and with them such a cell is not found.
 
 2.3 CONTROL
 -----------

@@ -217,10 +217,18 @@ Half-band decimator
   y[n] = d_raw[n] >> 5, saturated to 12-bit signed (-2048 to 2047).
 
 Outputs
-  The correlators take x8[n] = y[n] >> 4 (8-bit signed). The long-lag
-  correlator takes x6[n] = y[n] >> 6 (6-bit signed). The cyclic-prefix
-  correlator takes the full-rate samples v[f] = x[f] >> 4 (8-bit signed).
-  All shifts are arithmetic and round towards minus infinity.
+  The PSS correlator takes x8[n] = y[n] >> 4 (8-bit signed), and the
+  cyclic-prefix correlator takes the full-rate samples v[f] = x[f] >> 4
+  (8-bit signed). These shifts are arithmetic and round towards minus
+  infinity. The long-lag correlator takes
+
+  x6[n] = min(31, (y[n] + 32) >> 6)  (6-bit signed, -32 to 31)
+
+  which is y[n] / 64 rounded to the nearest integer, halves upwards, and
+  equals min(31, (x8[n] + 2) >> 2). x6 is rounded because it has about
+  1 LSB rms at the lowest input levels (Section 4.9), where the mean of
+  -0.5 LSB on I and Q that rounding towards minus infinity leaves would
+  add a constant to every long-lag product and outweigh the repeated PSS.
 
 Fixed delay
   The chain's group delay is 19.5 full-rate samples. Decimated sample n
@@ -403,8 +411,9 @@ Decision
   to h_P, and it falls by only about 1.5% per position outside, so the
   data subcarriers in the decimated band and the 6-bit long-lag samples
   move its maximum well away from that plateau. Over 10,000 clean LTE
-  cells, h_lag - h_P ranged from -32 to +23 with slowly falling tails
-  (runs/decision_window.rst), so no window fitted to a measured spread
+  cells at 500 LSB rms, h_lag - h_P ranged from -30 to +27 with slowly
+  falling tails, and over 2,000 cells of 150 to 2,000 LSB rms from -30 to
+  +14 (runs/input_levels.rst), so no window fitted to a measured spread
   holds every cell.
 
 Pass 1
@@ -439,6 +448,27 @@ Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate
   sample number, from sample zero and modulo a half frame, of the first
   sample of the PSS symbol's useful part, with o_2 = o_0 + k_2 from pass 2.
+
+4.9 Input levels
+----------------
+
+The search serves input levels from 150 to 2,000 LSB rms, with
+energy_shift and lag_shift set for the cell's level and bandwidth by the
+rule of "Interface of cell_search", Section 2.2. The level is the
+complex rms, sqrt(mean(I^2 + Q^2)), of one channel's ADC samples.
+
+Over this range a clean LTE cell of 72, 200, 600 or 1,200 subcarriers
+(1.4 to 20 MHz) is found. The cell is a fully loaded downlink with QPSK
+on every data subcarrier and the PSS and SSS at the same power per
+subcarrier, received on one path with a frequency offset of at most 0.4
+subcarrier and an SNR of 25 dB or more. Every channel carries it at the
+same level with its own carrier phase. With N = 1 and channel_enable 0xF the report then
+gives agree = 1, the cell's root, timing_valid = 1 and T equal to the
+first sample of its PSS symbol's useful part (Section 4.8).
+
+The ADC clips 0.4% of the samples at 1,000 LSB rms, 3.9% at 1,400 and
+15% at 2,000, which the search tolerates. Below 150 LSB rms the x6 of a
+20 MHz cell has well under 1 LSB rms, and such a cell can be missed.
 
 5. Sizing
 =========
