@@ -191,20 +191,37 @@ correlator's own arithmetic is the same, and fails with ``--corrupt``.
 ``tests/formal/mutants/run.sh`` passes (three proofs, three spoiled
 variants fail), since mutant 92's harness reads ``halfband_decimator``.
 
+``tests/units/run_all.sh 4`` passes all 15 unit tests.
 ``make synth-channel`` gives ``halfband_decimator`` 1,693 cells without
 buffers (1,656 before) and 277 flops, as before, and the partition
 35,323 (35,255 before). ``signoff run signoff/channel.toml --only
 lock,design`` passes its design check (lock not applicable).
 
+``signoff run signoff/channel.toml --only design,bench`` on commit 4cc33b5
+fails all 7 bench runs, each on word 4 alone, and each with exactly the
+word that ``make_cases.py`` now writes::
+
+    fail run/test=workload: BENCH FAIL workload: 1 errors, after: ERROR workload at 25516.866 us: workload: report word 4 is 0x1a4f8df6, expected 0x1a2fcdf6; see ...
+
+In a copy of the same commit whose ``tests/cases`` were written again
+with ``python3 model/make_cases.py``, the bench groups of both levels
+pass (channel 11 of 11 items, cell_search 17 of 17), and
+``python3 model/test_model.py`` ends with 16 passed and the listed miss.
+
 5. Not run
 ==========
 
-The top-level testbench, the signoff bench, coverage and mutants, the
-other unit tests, timing and layout were not run. The bench compares
-word 4 of the report with ``tests/cases``, so it will fail on every run
-until the cases are written again with ``model/make_cases.py``. The
-cyclic-prefix samples v = x >> 4 and the PSS samples x8 = y >> 4 still
-round towards minus infinity. Their offsets were not measured apart, but
-no cell of the sweeps was missed by the energies or the passes. Levels
+Coverage, mutants, gate-level simulation, timing and layout were not
+run. The repository's ``tests/cases`` were not written again, so the
+bench and ``test_committed_files_match_generator`` fail on this branch
+until they are.
+
+The cyclic-prefix samples v = x >> 4 and the PSS samples x8 = y >> 4
+still round towards minus infinity, and their offsets were not measured
+apart. No cell of the sweeps was missed by the energies or the passes.
+For x8 the offset adds the same term to every hypothesis, scaled by the
+segment sums of the coefficients, which are at most 41 for root 25 and
+19 for roots 29 and 34, against sums of magnitudes of 735 and 810 over
+the 128 taps. Levels
 were swept only with one path, with four channels of equal level, and
 with frequency offsets within 0.4 subcarrier.
