@@ -217,18 +217,21 @@ Half-band decimator
   y[n] = d_raw[n] >> 5, saturated to 12-bit signed (-2048 to 2047).
 
 Outputs
-  The PSS correlator takes x8[n] = y[n] >> 4 (8-bit signed), and the
-  cyclic-prefix correlator takes the full-rate samples v[f] = x[f] >> 4
-  (8-bit signed). These shifts are arithmetic and round towards minus
-  infinity. The long-lag correlator takes
+  The PSS correlator takes x8[n] = (y[n] + 8) >> 4, and the cyclic-prefix
+  correlator takes the full-rate samples v[f] = (x[f] + 8) >> 4, both
+  saturated to 8-bit signed (-128 to 127). The long-lag correlator takes
 
   x6[n] = min(31, (y[n] + 32) >> 6)  (6-bit signed, -32 to 31)
 
-  which is y[n] / 64 rounded to the nearest integer, halves upwards, and
-  equals min(31, (x8[n] + 2) >> 2). x6 is rounded because it has about
-  1 LSB rms at the lowest input levels (Section 4.9), where the mean of
-  -0.5 LSB on I and Q that rounding towards minus infinity leaves would
-  add a constant to every long-lag product and outweigh the repeated PSS.
+  All three are rounded to the nearest integer, halves upwards. x6 is
+  formed from y, not from x8, because rounding twice differs by one LSB
+  (y = 24 gives x6 = 0 but (x8 + 2) >> 2 = 1). Rounding towards minus
+  infinity would leave a mean of -0.5 LSB on I and Q, a constant in every
+  product. It matters most for x6, which has about 1 LSB rms at the
+  lowest input levels (Section 4.9), where the constant would outweigh
+  the repeated PSS. In the cyclic-prefix sums it would add 0.5 to every
+  product, and in the PSS energies the same term scaled by each segment's
+  coefficient sum.
 
 Fixed delay
   The chain's group delay is 19.5 full-rate samples. Decimated sample n

@@ -46,6 +46,11 @@ def decimate(samples):
     return output
 
 
+# x8 and v, rounded to nearest and saturated to 8 bits
+def scaled_samples(samples):
+    return np.clip((samples + 8) >> 4, -128, 127)
+
+
 # x6 from y, rounded to nearest and saturated to 6 bits
 def long_lag_samples(decimated):
     return np.minimum((decimated + 32) >> 6, 31)
@@ -54,12 +59,12 @@ def long_lag_samples(decimated):
 # One partition's streams, from its sample zero on
 class Channel:
     def __init__(self, adc_in_phase, adc_quadrature):
-        self.full_in_phase        = adc_in_phase >> 4
-        self.full_quadrature      = adc_quadrature >> 4
+        self.full_in_phase        = scaled_samples(adc_in_phase)
+        self.full_quadrature      = scaled_samples(adc_quadrature)
         self.decimated_in_phase   = decimate(adc_in_phase)
         self.decimated_quadrature = decimate(adc_quadrature)
-        self.x8_in_phase          = self.decimated_in_phase >> 4
-        self.x8_quadrature        = self.decimated_quadrature >> 4
+        self.x8_in_phase          = scaled_samples(self.decimated_in_phase)
+        self.x8_quadrature        = scaled_samples(self.decimated_quadrature)
         self.x6_in_phase          = long_lag_samples(self.decimated_in_phase)
         self.x6_quadrature        = long_lag_samples(self.decimated_quadrature)
 

@@ -16,7 +16,7 @@ import time
 
 import numpy as np
 
-from channel_model import HALF_FRAME, Channel, long_lag_samples
+from channel_model import HALF_FRAME, Channel, long_lag_samples, scaled_samples
 from lte_signal import received
 from search_model import run_search, sample_count
 from stimulus import ROOTS, make_tables
@@ -46,12 +46,19 @@ def shifts(bandwidth, level):
     return max(0, round(energy + 2 * octaves)), max(0, round(lag + 4 * octaves))
 
 
-# x6 from y, before the mend (floor) and now (nearest)
+# x6 from y and x8 or v from y or x, rounded towards minus infinity
 def floor_samples(decimated):
     return decimated >> 6
 
 
-ARITHMETIC = {"floor": floor_samples, "nearest": long_lag_samples}
+def floor_scaled(samples):
+    return samples >> 4
+
+
+# rules for (x8 and v, x6): all floor, x6 alone rounded, all rounded (now)
+ARITHMETIC = {"floor":   (floor_scaled, floor_samples),
+              "x6":      (floor_scaled, long_lag_samples),
+              "nearest": (scaled_samples, long_lag_samples)}
 
 
 def group_name(group):
@@ -84,9 +91,14 @@ def measure(job):
 
     outcomes = {}
     for name in names:
-        for channel in channels.values():
-            channel.x6_in_phase = ARITHMETIC[name](channel.decimated_in_phase)
-            channel.x6_quadrature = ARITHMETIC[name](channel.decimated_quadrature)
+        scaled, long_lag = ARITHMETIC[name]
+        for number, channel in channels.items():
+            channel.full_in_phase   = scaled(samples[number][0])
+            channel.full_quadrature = scaled(samples[number][1])
+            channel.x8_in_phase     = scaled(channel.decimated_in_phase)
+            channel.x8_quadrature   = scaled(channel.decimated_quadrature)
+            channel.x6_in_phase     = long_lag(channel.decimated_in_phase)
+            channel.x6_quadrature   = long_lag(channel.decimated_quadrature)
         result = run_search(case, tables, channels)
         outcome = judge(result, parameters, False)
         outcome.update(lag_index=result["lag_index"], lag_metric=result["lag_metric"],
@@ -102,8 +114,8 @@ def main():
     parser.add_argument("--cells", type=int, default=20, help="cells per bandwidth, level and noise")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--arithmetic", nargs="+", default=["floor", "nearest"], choices=sorted(ARITHMETIC),
-                        help="long-lag sample rules to compare on the same cells")
+    parser.add_argument("--arithmetic", nargs="+", default=["floor", "x6", "nearest"],
+                        choices=sorted(ARITHMETIC), help="scaling rules to compare on the same cells")
     parser.add_argument("--bandwidths", type=int, nargs="+", default=list(BANDWIDTHS))
     parser.add_argument("--levels", type=int, nargs="+", default=list(LEVELS))
     parser.add_argument("--offset", type=float, nargs=2, default=(0.0, 0.4), metavar=("LOW", "HIGH"),

@@ -23,7 +23,7 @@ from make_cases import CASES, GENERATOR, case_text, planted_timing, report_text,
 from search_model import WINDOW_AFTER, WINDOW_BEFORE, make_channels, prefix_metric, run_search, sample_count
 from stimulus import DOWNLINK_CELLS, HALF_FRAME_FULL, ROOTS, adc_samples, frequency_step, make_tables
 from sweep_decision import GROUPS, OLD_WINDOW, cell_parameters, judge, make_lte_channels, search_case
-from sweep_levels import BANDWIDTHS, NOISE, floor_samples
+from sweep_levels import BANDWIDTHS, NOISE, floor_samples, floor_scaled
 from sweep_levels import cell_parameters as level_parameters
 
 REPOSITORY   = Path(__file__).resolve().parent.parent
@@ -393,6 +393,42 @@ def test_cells_found_over_input_levels():
         check_level_cell(level_parameters(LEVEL_SEED, group, 0, (0.0, 0.4)))
 
 
+# Mean of v - x / 16, x8 - y / 16 and x6 - y / 64 on Gaussian noise of
+# 500 LSB rms. Rounding halves upwards leaves +1/32 LSB on v and x8 and
+# +1/128 on x6, the floor about -0.47 and -0.49.
+OFFSET_LIMIT = 0.1
+
+
+def scaling_offsets(scaled=None, long_lag=None):
+    generator = np.random.default_rng(11)
+    adc = np.clip(np.round(generator.normal(0.0, 500.0, (2, 1 << 18))), -2048, 2047).astype(np.int64)
+    channel = Channel(*adc)
+    full = (channel.full_in_phase, channel.full_quadrature)
+    x8 = (channel.x8_in_phase, channel.x8_quadrature)
+    x6 = (channel.x6_in_phase, channel.x6_quadrature)
+    decimated = (channel.decimated_in_phase[4:], channel.decimated_quadrature[4:])
+    if scaled is not None:
+        full = tuple(scaled(samples) for samples in adc)
+        x8 = tuple(scaled(samples) for samples in (channel.decimated_in_phase, channel.decimated_quadrature))
+    if long_lag is not None:
+        x6 = tuple(long_lag(samples) for samples in (channel.decimated_in_phase, channel.decimated_quadrature))
+    offsets = {}
+    for part in range(2):
+        offsets[("v", part)] = float(np.mean(full[part] - adc[part] / 16))
+        offsets[("x8", part)] = float(np.mean(x8[part][4:] - decimated[part] / 16))
+        offsets[("x6", part)] = float(np.mean(x6[part][4:] - decimated[part] / 64))
+    return offsets
+
+
+def check_scaling_offsets(scaled=None, long_lag=None):
+    offsets = scaling_offsets(scaled, long_lag)
+    assert all(abs(offset) < OFFSET_LIMIT for offset in offsets.values()), offsets
+
+
+def test_scaled_samples_have_no_offset():
+    check_scaling_offsets()
+
+
 def test_clean_cells_find_planted_cell():
     for name in ("prefix", "fullscale8", "reset_core", "reset_adc", "reset_apb", "workload", "backpressure"):
         check_planted_cell(result_of(name), CASES[name])
@@ -438,6 +474,8 @@ def test_checks_fail_on_bad_input():
     expect_failure(check_plateau, result_of("prefix"), wrong_tau)
 
     expect_failure(check_level_cell, LEVEL_EXAMPLE, floor_samples)
+    expect_failure(check_scaling_offsets, floor_scaled, None)
+    expect_failure(check_scaling_offsets, None, floor_samples)
 
     # the old window with the long-lag samples of its time
     for cell in LTE_OLD_MISSES:

@@ -216,12 +216,118 @@ run. The repository's ``tests/cases`` were not written again, so the
 bench and ``test_committed_files_match_generator`` fail on this branch
 until they are.
 
-The cyclic-prefix samples v = x >> 4 and the PSS samples x8 = y >> 4
-still round towards minus infinity, and their offsets were not measured
-apart. No cell of the sweeps was missed by the energies or the passes.
-For x8 the offset adds the same term to every hypothesis, scaled by the
-segment sums of the coefficients, which are at most 41 for root 25 and
-19 for roots 29 and 34, against sums of magnitudes of 735 and 810 over
-the 128 taps. Levels
-were swept only with one path, with four channels of equal level, and
-with frequency offsets within 0.4 subcarrier.
+Levels were swept only with one path, with four channels of equal level,
+and with frequency offsets within 0.4 subcarrier.
+
+6. Rounded x8 and v
+===================
+
+6.1 Cause and fix
+-----------------
+
+The same floor remained in the two other scaled samples of Section 4.2,
+x8 = y >> 4 (PSS correlator and window) and v = x >> 4 (cyclic-prefix
+correlator). In the prefix sums the mean of -0.5 LSB adds |b|^2 = 0.5 to
+every product (5,040 in each C_k of a pass) and a phase bias, and in the
+PSS energies it adds a constant times each 32-tap segment's coefficient
+sum. Both are now rounded like x6: x8 = sat8((y + 8) >> 4) and
+v = sat8((x + 8) >> 4). x6 stays min(31, (y + 32) >> 6) from y, since
+rounding it again from the rounded x8 differs (y = 24 gives 0 from y and
+1 from x8).
+
+``halfband_decimator`` now keeps g = (d_raw + 256) >> 8 (10 bits) after
+the weighted sum. x8 is sat8(g >> 1), and x6 is min(31, (g + 3) >> 3)
+formed from x8 and g's low bit, which is kept in one flop beside x8. Both
+equal the specification's values for every d_raw from -73,728 to 73,728
+(a Python loop over all of them, no mismatch). ``cic_decimator`` forms v
+as x[11:4] + x[3], with 2,040 and up at 127 (all 4,096 inputs checked).
+
+6.2 Runs
+--------
+
+All runs are on the working tree of this change, based on commit 85a7a26.
+
+``test_scaled_samples_have_no_offset`` in ``model/test_model.py``
+measures the mean of v - x / 16, x8 - y / 16 and x6 - y / 64 over
+2^18 samples of Gaussian noise at 500 LSB rms and requires less than
+0.1 LSB. The offsets, I and Q, are given in the following table.
+
+=====================  ===============  ===============  ===============
+Rule                   v                x8               x6
+=====================  ===============  ===============  ===============
+Floor                  -0.469 -0.469    -0.469 -0.472    -0.491 -0.491
+Nearest, halves up     +0.031 +0.032    +0.032 +0.036    +0.006 +0.002
+=====================  ===============  ===============  ===============
+
+With the model's rules replaced by the floor, the check failed::
+
+    AssertionError: {('v', 0): -0.46924543380737305, ('x8', 0): -0.468646978021978, ('x6', 0): -0.4913680937118437, ...
+
+``test_checks_fail_on_bad_input`` now runs it with a floor x8 and v and
+with a floor x6, and sees both fail. ``python3 model/test_model.py``
+ended with 16 passed, the listed miss ``test_four_path_cells_are_found``
+and ``test_committed_files_match_generator`` failed (first at
+``workload``), since ``tests/cases`` hold reports of the old rules and
+were not written again.
+
+``sweep_levels.py`` now compares three rules on the same cells: all
+floor (floor), x6 rounded with x8 and v floor (x6, commit 85a7a26) and
+all rounded (nearest). ``python3 model/sweep_levels.py --cells 10 --seed
+1 --jobs 3`` and the same with ``--seed 2`` (800 cells each) printed::
+
+    group                          shifts cells  E max  L max clip %   floor miss/valid      x6 miss/valid nearest miss/valid
+    all                                     800                                47    32            0     0            0     0
+    800 cells, seed 1, 160 s with 3 processes
+    all                                     800                                50    31            0     0            0     0
+    800 cells, seed 2, 147 s with 3 processes
+
+No cell was lost, and with one sample for each of 1,600 cells the sweep
+cannot show a gain either.
+
+``python3 model/sweep_decision.py --cells 25 --seed 1 --jobs 3`` (200
+cells) was run with the channel model of commit 85a7a26 and of this
+change. h_lag - h_P spans -15 to +12 in both, and the window
+h_lag - 127 to h_lag + 145 found every single-path cell in both. The
+four-path cells of DR-10 were missed 4 times before and 5 times after.
+The added miss is DR-10 noiseless, seed 160009, root 29, T 19,667, found
+before and reported after with agree 1, timing_valid 1 and T 32 samples
+late. It belongs to the four-path misses of the prefix passes listed for
+``test_four_path_cells_are_found``, and its cause was not examined.
+
+``tests/units/decimators/run.sh`` expects the rounded x8 and v and
+passes. Its stimulus reaches 935 x8 rounded up and 81 saturated, 159
+samples whose x6 differs when rounded from x8, and 13,835 v rounded up
+and 5,779 saturated. It fails as required with one expected bit flipped and with
+each spoiled rule: x6 = y >> 6 (638 errors), x8 = y >> 4 (604), v = x >> 4
+(6,673) and x6 from x8 (150). ``tests/units/run_all.sh 4`` passed all 15
+unit tests.
+
+``make synth-channel`` gives the cell counts without buffers in the
+following table. The half-band adds 4 flops (281, before 277) and the
+CIC none (412).
+
+=====================  ==============  ==============
+Module                 Commit 85a7a26  This change
+=====================  ==============  ==============
+cic_decimator          3,261           3,330
+halfband_decimator     1,693           1,750
+channel (partition)    35,323          35,391
+=====================  ==============  ==============
+
+With buffers the partition has 38,264 cells (38,157 before). The sum
+of the two decimators grew by 126, and the rest of the partition moved
+by -58 with the synthesis, mostly in ``pss_correlator`` (9,698, before
+9,789).
+
+``tests/formal/mutants/run.sh`` passed (three proofs, three spoiled
+variants fail), and ``signoff run signoff/channel.toml --only design``
+passed its 14 items.
+
+6.3 Not run
+-----------
+
+The bench, coverage, mutants, gate-level simulation, the crossings check
+(it needs the routed database), timing and layout were not run for this
+change. ``tests/cases`` were not
+written again, so ``test_committed_files_match_generator`` and the bench
+groups fail until they are.

@@ -55,6 +55,15 @@ module cic_decimator (
     logic [WIDTH-1:0] comb3_delay_i;
     logic [WIDTH-1:0] comb3_delay_q;
 
+    // v = (x + 8) >> 4, 2,040 and up saturating to 127
+    function automatic logic [7:0] nearest8(input logic [11:0] value);
+        if (value[11:3] == 9'h0FF) begin
+            nearest8 = 8'h7F;
+        end else begin
+            nearest8 = value[11:4] + {7'd0, value[3]};
+        end
+    endfunction
+
     // ========================================================================
     // Sample phase
     // ========================================================================
@@ -99,8 +108,8 @@ module cic_decimator (
         end else begin
             full_valid <= in_valid;
             if (in_valid) begin
-                full_i8 <= in_i[11:4];
-                full_q8 <= in_q[11:4];
+                full_i8 <= nearest8(in_i);
+                full_q8 <= nearest8(in_q);
                 if (in_zero) begin
                     full_number <= '0;
                 end else if (full_number != '1) begin

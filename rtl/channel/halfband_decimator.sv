@@ -37,11 +37,13 @@ module halfband_decimator (
 
     logic        filter_valid;
     logic        filter_first;
-    logic [8:0]  filter_i;
-    logic [8:0]  filter_q;
+    logic [9:0]  filter_i;
+    logic [9:0]  filter_q;
 
     logic [7:0]  result_i;
     logic [7:0]  result_q;
+    logic        half_i;
+    logic        half_q;
 
     // ========================================================================
     // Arithmetic
@@ -55,12 +57,14 @@ module halfband_decimator (
                      + (18'($signed(centre)) <<< 4) - 18'($signed(outer));
     endfunction
 
-    // x8 to x6, rounded to nearest, 126 and 127 saturating to 31
-    function automatic logic [5:0] nearest6(input logic [7:1] value);
-        if (value == 7'b0111111) begin
+    // x6 from x8 and its half bit, rounded to nearest, 31 at the top
+    function automatic logic [5:0] nearest6(input logic [8:0] value);
+        logic [8:0] sum;
+        sum = value + 9'd3;
+        if (!value[8] && sum[8]) begin
             nearest6 = 6'h1F;
         end else begin
-            nearest6 = value[7:2] + {5'd0, value[1]};
+            nearest6 = sum[8:3];
         end
     endfunction
 
@@ -124,7 +128,7 @@ module halfband_decimator (
         end
     end
 
-    // stage 2: weighted sum d_raw, 18 bits, kept from bit 9 up
+    // stage 2: weighted sum d_raw + 256, 18 bits, kept from bit 8 up
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filter_valid <= 1'b0;
@@ -135,8 +139,8 @@ module halfband_decimator (
             filter_valid <= sum_valid;
             if (sum_valid) begin
                 filter_first <= sum_first;
-                filter_i     <= 9'(weighted_sum(inner_sum_i, centre_i, outer_sum_i) >>> 9);
-                filter_q     <= 9'(weighted_sum(inner_sum_q, centre_q, outer_sum_q) >>> 9);
+                filter_i     <= 10'((weighted_sum(inner_sum_i, centre_i, outer_sum_i) + 18'sd256) >>> 8);
+                filter_q     <= 10'((weighted_sum(inner_sum_q, centre_q, outer_sum_q) + 18'sd256) >>> 8);
             end
         end
     end
@@ -145,14 +149,15 @@ module halfband_decimator (
     // Scaling and output
     // ========================================================================
 
-    // Saturating d_raw >> 9 to 8 bits gives exactly sat12(d_raw >> 5) >> 4,
-    // so y is never formed in full. (x8 + 2) >> 2 equals (y + 32) >> 6, so
-    // x6 comes from the x8 register and needs no flops of its own.
-    assign result_i = saturate(filter_i);
-    assign result_q = saturate(filter_q);
+    // y is never formed in full. With g = (d_raw + 256) >> 8, sat8(g >> 1)
+    // equals sat8((y + 8) >> 4), and min(31, (g + 3) >> 3) equals
+    // min(31, (y + 32) >> 6), so x6 needs only g's low bit kept beside x8.
+    // x6 must not be rounded again from x8, which differs by one LSB.
+    assign result_i = saturate(filter_i[9:1]);
+    assign result_q = saturate(filter_q[9:1]);
 
-    assign dec_i6 = nearest6(dec_i8[7:1]);
-    assign dec_q6 = nearest6(dec_q8[7:1]);
+    assign dec_i6 = nearest6({dec_i8, half_i});
+    assign dec_q6 = nearest6({dec_q8, half_q});
 
     // the count reads all ones from reset until the first sample zero
     always_ff @(posedge clk or negedge rst_n) begin
@@ -161,10 +166,14 @@ module halfband_decimator (
             dec_number <= '1;
             dec_i8     <= '0;
             dec_q8     <= '0;
+            half_i     <= 1'b0;
+            half_q     <= 1'b0;
         end else if (filter_valid) begin
             dec_toggle <= !dec_toggle;
             dec_i8     <= result_i;
             dec_q8     <= result_q;
+            half_i     <= filter_i[0];
+            half_q     <= filter_q[0];
             if (filter_first) begin
                 dec_number <= '0;
             end else if (dec_number != '1) begin
@@ -182,7 +191,7 @@ module halfband_decimator (
     // cycles, which gives clk_div2 and clk_core readers one capture each.
     a_word_held: assert property (@(posedge clk) disable iff (!rst_n)
         dec_toggle != $past(dec_toggle)
-        || {dec_number, dec_i8, dec_q8} == $past({dec_number, dec_i8, dec_q8}));
+        || {dec_number, dec_i8, dec_q8, half_i, half_q} == $past({dec_number, dec_i8, dec_q8, half_i, half_q}));
 
     a_toggle_spacing: assert property (@(posedge clk) disable iff (!rst_n)
         !(dec_toggle != $past(dec_toggle) && $past(dec_toggle) != $past(dec_toggle, 2)));

@@ -21,15 +21,25 @@ def cic_response():
     return np.convolve(np.convolve(box, box), box)
 
 
-# x6 from y, rounded to nearest and saturated, or the floor of y >> 6 that
-# --old-x6 takes to see the test fail
-def long_lag_sample(y, old):
-    return y >> 6 if old else min(31, (y + 32) >> 6)
+# x8 and v rounded to nearest and saturated, or the floor that --spoil x8
+# and --spoil v take to see the test fail
+def scaled_sample(value, floor=False):
+    return value >> 4 if floor else max(-128, min(127, (value + 8) >> 4))
+
+
+# x6 from y, rounded to nearest and saturated, or the floor of y >> 6 and
+# the value rounded again from x8 that --spoil x6 and --spoil double take
+def long_lag_sample(y, spoil=None):
+    if spoil == "x6":
+        return y >> 6
+    if spoil == "double":
+        return min(31, (scaled_sample(y) + 2) >> 2)
+    return min(31, (y + 32) >> 6)
 
 
 # specification, Section 4.2, for a segment that starts at sample zero;
 # the first four decimated samples are transient (Section 4.1)
-def decimate(x, old_x6=False):
+def decimate(x, spoil=None):
     length = len(x)
     full = np.convolve(x, cic_response())[:length]
     c = wrap(full[7::8], CIC_WIDTH) >> 9
@@ -41,7 +51,7 @@ def decimate(x, old_x6=False):
         d_raw = (-c[2 * n + 1] + 9 * c[2 * n - 1] + 16 * c[2 * n - 2]
                  + 9 * c[2 * n - 3] - c[2 * n - 5])
         y = int(np.clip(d_raw >> 5, -2048, 2047))
-        result.append((n, (y >> 4, long_lag_sample(y, old_x6), d_raw >> 5, y)))
+        result.append((n, (scaled_sample(y, spoil == "x8"), long_lag_sample(y, spoil), d_raw >> 5, y)))
     return result
 
 
@@ -91,8 +101,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected bit, to see the test fail")
-    parser.add_argument("--old-x6", action="store_true",
-                        help="expect x6 = y >> 6, to see the test fail")
+    parser.add_argument("--spoil", choices=["x6", "x8", "v", "double"],
+                        help="expect x6 = y >> 6, x8 = y >> 4, v = x >> 4, or x6 rounded "
+                             "again from x8, to see the test fail")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -117,7 +128,7 @@ def main():
                     | ((int(samples_i[index]) & 0xFFF) << 12) | (int(samples_q[index]) & 0xFFF))
             handle.write(f"{word:07x}\n")
 
-    # full-rate tap: number 36:16, x >> 4 for I 15:8 and Q 7:0
+    # full-rate tap: number 36:16, v for I 15:8 and Q 7:0
     with open(out / "full.memh", "w") as handle:
         number = FULL_ALL_ONES
         for index in range(count):
@@ -125,8 +136,8 @@ def main():
                 number = 0
             elif number != FULL_ALL_ONES:
                 number += 1
-            word = ((number << 16) | (((int(samples_i[index]) >> 4) & 0xFF) << 8)
-                    | ((int(samples_q[index]) >> 4) & 0xFF))
+            word = ((number << 16) | ((scaled_sample(int(samples_i[index]), args.spoil == "v") & 0xFF) << 8)
+                    | (scaled_sample(int(samples_q[index]), args.spoil == "v") & 0xFF))
             handle.write(f"{word:010x}\n")
 
     # decimated outputs after the first sample zero:
@@ -135,11 +146,14 @@ def main():
     saturated = 0
     rounded_up = 0
     saturated6 = 0
+    rounded_up8 = 0
+    saturated8 = 0
+    double = 0
     for segment in range(1, len(lengths)):
         begin = starts[segment]
         end = begin + lengths[segment]
-        result_i = decimate(samples_i[begin:end].astype(np.int64), args.old_x6)
-        result_q = decimate(samples_q[begin:end].astype(np.int64), args.old_x6)
+        result_i = decimate(samples_i[begin:end].astype(np.int64), args.spoil)
+        result_q = decimate(samples_q[begin:end].astype(np.int64), args.spoil)
         for (n, values_i), (_, values_q) in zip(result_i, result_q):
             if values_i is None:
                 words.append(n << 28)
@@ -147,6 +161,10 @@ def main():
             saturated += sum(not -2048 <= v[2] <= 2047 for v in (values_i, values_q))
             rounded_up += sum((v[3] >> 5) & 1 for v in (values_i, values_q))
             saturated6 += sum(v[3] >= 2016 for v in (values_i, values_q))
+            rounded_up8 += sum((v[3] >> 3) & 1 for v in (values_i, values_q))
+            saturated8 += sum(v[3] >= 2040 for v in (values_i, values_q))
+            double += sum(long_lag_sample(v[3]) != long_lag_sample(v[3], "double")
+                          for v in (values_i, values_q))
             words.append((1 << 46) | (n << 28)
                          | ((values_i[0] & 0xFF) << 20) | ((values_q[0] & 0xFF) << 12)
                          | ((values_i[1] & 0x3F) << 6) | (values_q[1] & 0x3F))
@@ -159,11 +177,19 @@ def main():
 
     with open(out / "counts.txt", "w") as handle:
         handle.write(f"+samples={count} +outputs={len(words)}\n")
+    full_values = np.concatenate([samples_i, samples_q])
+    full_rounded_up = int(np.sum((full_values >> 3) & 1))
+    full_saturated = int(np.sum(full_values >= 2040))
     print(f"reference: {count} samples, {len(words)} decimated outputs, "
-          f"{saturated} saturated, {rounded_up} x6 rounded up, {saturated6} x6 saturated, "
+          f"{saturated} saturated, {rounded_up8} x8 rounded up, {saturated8} x8 saturated, "
+          f"{rounded_up} x6 rounded up, {saturated6} x6 saturated, {double} x6 differing when "
+          f"rounded from x8, {full_rounded_up} v rounded up, {full_saturated} v saturated, "
           f"segments {lengths}")
     assert saturated > 0, "stimulus does not reach the half-band saturation"
+    assert rounded_up8 > 0 and saturated8 > 0, "stimulus does not reach the x8 rounding and saturation"
     assert rounded_up > 0 and saturated6 > 0, "stimulus does not reach the x6 rounding and saturation"
+    assert double > 0, "stimulus does not tell x6 from y and x6 from x8 apart"
+    assert full_rounded_up > 0 and full_saturated > 0, "stimulus does not reach the v rounding and saturation"
 
 
 if __name__ == "__main__":

@@ -6,18 +6,22 @@
 # Usage: tests/units/decimators/run.sh
 # Runs the reference vectors, the count saturation and a reset in
 # mid-traffic, which must pass, and the vectors with one expected value
-# spoiled or with x6 = y >> 6 expected, which must fail.
+# spoiled, with x6 = y >> 6, x8 = y >> 4 or v = x >> 4 expected, or with x6
+# rounded again from x8, which must fail.
 
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/channel/units/decimators
 
-mkdir -p "$build/vectors" "$build/spoiled" "$build/old_x6"
+mkdir -p "$build/vectors" "$build/spoiled"
 
 python3 "$root/tests/units/decimators/reference.py" --out "$build/vectors"
 python3 "$root/tests/units/decimators/reference.py" --out "$build/spoiled" --corrupt > /dev/null
-python3 "$root/tests/units/decimators/reference.py" --out "$build/old_x6" --old-x6 > /dev/null
+for spoil in x6 x8 v double; do
+    mkdir -p "$build/spoil_$spoil"
+    python3 "$root/tests/units/decimators/reference.py" --out "$build/spoil_$spoil" --spoil $spoil > /dev/null
+done
 
 # assertions read the asynchronous resets in disable iff
 verilator --binary --timing --timescale 1ns/1ps --assert -j 4 -Wall -Wno-fatal -Wno-SYNCASYNCNET \
@@ -56,15 +60,18 @@ else
     grep -m 2 "expected\|BENCH FAIL" "$build/spoiled.log"
 fi
 
-# with the x6 rounding before the mend
-"$build/obj/sim" +test=vectors +folder="$build/old_x6" $(cat "$build/old_x6/counts.txt") \
-    > "$build/old_x6.log" 2>&1 || true
-if grep -q "^BENCH PASS" "$build/old_x6.log"; then
-    echo "decimators: x6 = y >> 6 was not detected"
-    status=1
-else
-    grep -m 2 "expected\|BENCH FAIL" "$build/old_x6.log"
-fi
+# with floor x6, x8 or v, or x6 from x8
+for spoil in x6 x8 v double; do
+    "$build/obj/sim" +test=vectors +folder="$build/spoil_$spoil" $(cat "$build/spoil_$spoil/counts.txt") \
+        > "$build/spoil_$spoil.log" 2>&1 || true
+    if grep -q "^BENCH PASS" "$build/spoil_$spoil.log"; then
+        echo "decimators: spoiled rule $spoil was not detected"
+        status=1
+    else
+        echo "spoiled rule $spoil:"
+        grep -m 2 "expected\|BENCH FAIL" "$build/spoil_$spoil.log"
+    fi
+done
 
 [ $status -eq 0 ] && echo "decimators: passed, and failed as required on the spoiled runs"
 exit $status
