@@ -15,8 +15,10 @@ budgets across boundaries and corners, clock and power plans, and the
 design's own hazards. The findings are listed in the following table,
 each with its failing case, its severity, the fix and the test or run
 that covers it. The entries
-DR-1 to DR-13 come from the first review of the architecture and SR-1 to SR-5
-from a second one.
+DR-1 to DR-13 come from the first review of the architecture, SR-1 to SR-5
+from a second one, and CR-1 to CR-8 from the review of the change that
+gave pass 2 its 128 offsets and moved the prefix sums into the prefix
+SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,80 @@ from a second one.
        sums of 30 bits.
      - Bench run ``fullscale8`` and the cyclic-prefix unit test at full
        scale.
+   * - CR-1
+     - Four paths of power 0.99, 0.05, 0.05 and 1.0 at 0, 30, 60 and 96
+       samples hold every pass-1 offset from 0 to 96 within 0.965 of the
+       largest power, so a pass 2 of 64 offsets ending near the upper
+       edge of that plateau holds only part of it, and the data decide
+       where on the plateau the maximum falls.
+     - high
+     - Pass 2 has 128 step-1 offsets from o_u - 104, where o_u is the
+       highest pass-1 offset within 7/8 of the largest power.
+     - Model sweep of four-path cells with the earlier paths at 0.05 to
+       0.99 of the last (runs/prefix_passes.rst), the model check
+       ``test_four_path_cells_are_found`` and bench case ``fourpath``.
+   * - CR-2
+     - ``timing_valid`` also needs 0 < k_1 < 31, so a cell whose plateau
+       reaches pass 1's edge offset is reported invalid though pass 2
+       finds its maximum inside its own offsets.
+     - medium
+     - ``timing_valid`` is pass 2's validity alone, and pass 1's is
+       reported beside it.
+     - ``cp_combiner`` and ``search_control`` unit tests, and the model
+       sweeps of runs/prefix_passes.rst.
+   * - CR-3
+     - A ring of 3,840 samples is not a power of two, so addressing by
+       the sample number's bits would write samples into the words of
+       the sums, and the partner 2,048 samples back is not at a fixed
+       bit offset.
+     - medium
+     - A ring index counts from reset and wraps at 3,584 samples (words
+       0 to 895). The new sample of a product lies 2,048 indices after
+       its old sample, modulo 3,584.
+     - ``cp_correlator`` unit test, whose regions cross the ring's wrap.
+   * - CR-4
+     - The processing time of a prefix depends on where the ring writes
+       fall, which a partition's FIFO synchronizer can move by a cycle,
+       so partitions could send their sums further apart than the top's
+       slack for combining one offset.
+     - medium
+     - Each pass's output starts a fixed number of samples after its
+       last prefix became due, at least the counted worst case of the
+       processing, with an assertion that the processing has ended.
+     - ``cp_correlator`` unit test, which checks the first word's cycle
+       of every pass, and the assertion in every bench run. A bench
+       option that delays one partition's FIFO by a cycle was not made.
+   * - CR-5
+     - A pass cut short by ``rst_adc_n`` and followed at once by START
+       could leave the next request ignored or mix stale sums into the
+       new pass.
+     - medium
+     - Every request restarts the pass at its first prefix and abandons
+       processing and output, and ``search_run`` low stops both.
+     - ``cp_correlator`` unit test, with requests during processing and
+       during output and ``search_run`` low during output.
+   * - CR-6
+     - The processing bound of a prefix was not derived.
+     - low
+     - The non-ring cycles of a prefix are counted (983 at step 8, 1,318
+       at step 1) and the ring writes added (1,311 and 1,758). For step
+       1 this count does not show that old words 59 and above are read
+       before the ring overwrites them, so an assertion checks every
+       old-word read.
+     - Assertions in ``cp_correlator`` in the unit test and every bench
+       run. The largest processing seen in the unit test was 565 cycles
+       at step 8 and 986 at step 1.
+   * - CR-7
+     - One counter for the upper bits of k at the top would mislabel
+       offsets when only some partitions are enabled.
+     - low
+     - Each partition has its own count, cleared at every request.
+     - ``cp_combiner`` unit test.
+   * - CR-8
+     - The prefix SRAM holds the pass sums as well as the samples, which
+       the statement of work does not describe.
+     - low
+     - The ring still holds a symbol and its prefix (3,584 of 2,192
+       samples), and the specification (Sections 6.2 and 6.3) gives the
+       layout.
+     - None, a documentation finding.
