@@ -15,6 +15,9 @@ CANDIDATES     = 8
 WINDOW_BEFORE  = 127
 WINDOW_AFTER   = 145
 PASS_START     = (256, 10256)
+PASS2_OFFSETS  = 64
+PASS2_BACK     = 56
+UPPER_FRACTION = (7, 8)
 
 # full-rate samples that a pass can read after 16 g_s
 PASS_SPAN_FULL = HALF_FRAME_FULL + 2 * 2208 + LAG_FULL + 512
@@ -95,6 +98,13 @@ def strongest_offset(real, imag):
     return metric.index(max(metric)), metric
 
 
+# Highest offset whose power is at least 7/8 of the largest
+def upper_offset(metric, fraction=UPPER_FRACTION):
+    numerator, denominator = fraction
+    largest = max(metric)
+    return max(k for k, value in enumerate(metric) if denominator * value >= numerator * largest)
+
+
 def sample_count(case):
     last_pass = pass_start(case["half_frames"], 1)
     return ORIGIN_FULL + 16 * last_pass + PASS_SPAN_FULL
@@ -117,13 +127,13 @@ def prefix_metric(channels, starts, offsets):
     return real, imag
 
 
-def run_pass(channels, centre, base_offset, step, start_hypothesis):
+def run_pass(channels, centre, base_offset, step, start_hypothesis, count=CP_OFFSETS):
     starts = ORIGIN_FULL + prefix_set(centre, base_offset, start_hypothesis)
-    offsets = base_offset + step * np.arange(CP_OFFSETS)
+    offsets = base_offset + step * np.arange(count)
     real, imag = prefix_metric(channels, starts, offsets)
     peak, metric = strongest_offset(real, imag)
     return {"starts": starts, "offsets": offsets, "real": real, "imag": imag, "metric": metric,
-            "peak": peak, "valid": int(0 < peak < CP_OFFSETS - 1)}
+            "peak": peak, "upper": upper_offset(metric), "valid": int(0 < peak < count - 1)}
 
 
 def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)):
@@ -162,7 +172,8 @@ def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)
     # prefix passes
     first = run_pass(channels, centre, -128, 8, pass_start(half_frames, 0))
     offset1 = int(first["offsets"][first["peak"]])
-    second = run_pass(channels, centre, offset1 - 16, 1, pass_start(half_frames, 1))
+    base2 = int(first["offsets"][first["upper"]]) - PASS2_BACK
+    second = run_pass(channels, centre, base2, 1, pass_start(half_frames, 1), PASS2_OFFSETS)
     offset2 = int(second["offsets"][second["peak"]])
     phase = phase_word(int(second["real"][second["peak"]]), int(second["imag"][second["peak"]]))
     timing = (ORIGIN_FULL + centre + offset2) % HALF_FRAME_FULL
@@ -173,7 +184,7 @@ def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)
                 | ((first["valid"] & second["valid"]) << 20) | (saturation << 19)
                 | (case["channel_enable"] << 6) | ((half_frames - 1) << 3))
     words[1] = (coarse << 18) | timing
-    words[2] = ((second["valid"] << 27) | (first["valid"] << 26) | (first["peak"] << 21)
+    words[2] = ((second["valid"] << 28) | (first["valid"] << 27) | (first["peak"] << 22)
                 | (second["peak"] << 16) | signed_field(phase, 16))
     words[3] = (signed_field(offset1, 9) << 16) | signed_field(offset2, 9)
     words[4] = (lag_metric << 14) | lag_index

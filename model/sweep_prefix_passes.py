@@ -18,7 +18,8 @@ from numpy.lib.stride_tricks import sliding_window_view
 
 from channel_model import CP_OFFSETS, HALF_FRAME, ORIGIN_FULL, Channel
 from lte_signal import received
-from search_model import PASS_SPAN_FULL, prefix_metric, prefix_set, run_search, sample_count
+from search_model import (PASS2_BACK, PASS2_OFFSETS, PASS_SPAN_FULL, prefix_metric, prefix_set,
+                          run_search, sample_count, upper_offset)
 from stimulus import make_tables
 from sweep_decision import GROUPS, cell_parameters, circular_error, group_name, search_case
 
@@ -36,9 +37,6 @@ UPPER_BACK      = 24
 # attempt 3, conditional step-1 passes after an edge result
 EDGE_MOVE   = 8
 EXTRA_LIMIT = 2
-
-# outlook, one step-1 pass of more offsets ending where attempt 2's does
-WIDE_OFFSETS = 64
 
 
 def start_hypothesis(half_frames, number):
@@ -153,6 +151,11 @@ def argmax_base(first):
     return first["offset"] - 16
 
 
+# the released rule, 64 offsets from the upper edge's offset - 56
+def released_base(first):
+    return first["base"] + 8 * upper_offset(first["metric"].tolist()) - PASS2_BACK
+
+
 def upper_base(first, fraction=UPPER_FRACTION):
     numerator, denominator = fraction
     metric = first["metric"]
@@ -229,15 +232,14 @@ def measure(job):
 
     # released passes, checked against the model's own
     first = sets[0].run(-128, 8)
-    second = sets[1].run(argmax_base(first), 1)
+    second = sets[1].run(released_base(first), 1, PASS2_OFFSETS)
     for mine, model in ((first, result["first"]), (second, result["second"])):
         assert mine["peak"] == model["peak"], (parameters["seed"], mine["peak"], model["peak"])
         assert np.array_equal(mine["metric"], np.array(model["metric"], dtype=np.int64)), parameters["seed"]
         assert np.array_equal(mine["sums"].starts(mine["base"]), model["starts"]), parameters["seed"]
 
     outcomes = dict(released=outcome(cell, second))
-    wide_base = int(np.clip(upper_base(first) - (WIDE_OFFSETS - CP_OFFSETS), OFFSETS[0], OFFSETS[-1] + 1 - WIDE_OFFSETS))
-    outcomes[f"wide {WIDE_OFFSETS}"] = outcome(cell, sets[1].run(wide_base, 1, WIDE_OFFSETS))
+    outcomes["o_1 - 16"] = outcome(cell, sets[1].run(argmax_base(first), 1))
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
         outcomes[f"upper {fraction[0]}/{fraction[1]}"] = outcome(cell, final)
