@@ -491,6 +491,7 @@ module cell_search (
         .energy_root25  (energy_root25),
         .energy_root29  (energy_root29),
         .energy_root34  (energy_root34),
+        .status_late    (status_late),
         .sum_valid      (sum_valid),
         .sum_half_frame (sum_half_frame),
         .sum_index      (sum_index),

@@ -20,6 +20,9 @@ module energy_combiner
     input  logic [3:0][15:0] energy_root29,
     input  logic [3:0][15:0] energy_root34,
 
+    // late status pulses, read only by the capture checks
+    input  logic [3:0]       status_late,
+
     // combined hypothesis, one cycle each
     output logic             sum_valid,
     output logic [2:0]       sum_half_frame,
@@ -200,15 +203,48 @@ module energy_combiner
     // Capture checks (DR-11)
     // ------------------------------------------------------------------------
 
+    // A replaced sample is overtaken while the hypothesis before it is
+    // read, and that read sets late. The late pulse reaches the top ahead
+    // of that hypothesis's word, so it allows a skip within the next
+    // LATE_WORDS words of its channel.
+    localparam int LATE_WORDS = 3;
+
+    logic [1:0] late_words [4];
+    logic [3:0] late_credit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < 4; c++) begin
+                late_words[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < 4; c++) begin
+                if (search_start) begin
+                    late_words[c] <= '0;
+                end else if (status_late[c]) begin
+                    late_words[c] <= 2'(LATE_WORDS);
+                end else if (take[c] && late_words[c] != '0) begin
+                    late_words[c] <= late_words[c] - 2'd1;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            late_credit[c] = status_late[c] || late_words[c] != '0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int c = 0; c < 4; c++) begin
 
             // one edge per word
             assert (!(capture_valid[c] && energy_valid[c]));
 
-            // no word repeated; a word is missed only where a newer sample
-            // replaced a late hypothesis
-            assert (!take[c] || capture_index[c] == '0 || capture_index[c] != held_index[c]);
+            // no word repeated, and a word missed only after a late status
+            assert (!take[c] || capture_index[c] == '0 || capture_index[c] == held_index[c] + 14'd1
+                    || (late_credit[c] && capture_index[c] != held_index[c]));
 
             // channels within one hypothesis
             assert (!take[c] || !held[c] || complete);

@@ -25,6 +25,7 @@ module energy_combiner_tb;
     logic [3:0][15:0] energy_root25;
     logic [3:0][15:0] energy_root29;
     logic [3:0][15:0] energy_root34;
+    logic [3:0]       status_late;
     logic             sum_valid;
     logic [2:0]       sum_half_frame;
     logic [13:0]      sum_index;
@@ -41,6 +42,7 @@ module energy_combiner_tb;
         .energy_root25  (energy_root25),
         .energy_root29  (energy_root29),
         .energy_root34  (energy_root34),
+        .status_late    (status_late),
         .sum_valid      (sum_valid),
         .sum_half_frame (sum_half_frame),
         .sum_index      (sum_index),
@@ -73,6 +75,8 @@ module energy_combiner_tb;
     bit          corrupt;
     bit          long_word;
     bit          drop_word;
+    bit          stale_late;
+    bit          drop_all;
     int unsigned core_cycle = 0;
     int          word_count;
     int          start_cycle;
@@ -91,12 +95,32 @@ module energy_combiner_tb;
         endcase
     endfunction
 
+    // A replaced hypothesis is lost in every channel, each of which sends a
+    // late pulse during the word before it (four words before with
+    // +stale_late, too early for the check).
+    int lost;
+
+    task automatic pulse_late(int c);
+        @(posedge clk_div2);
+        status_late[c] <= 1'b1;
+        @(posedge clk_div2);
+        status_late[c] <= 1'b0;
+    endtask
+
     task automatic drive_channel(int c);
         for (int g = 0; g < word_count; g++) begin
             while (core_cycle < start_cycle + g * PERIOD + offset[c][g]) begin
                 @(posedge clk_core);
             end
-            energy_valid[c]  <= !(drop_word && c == 3 && g == 200);
+            if (g == lost - (stale_late ? 4 : 1)) begin
+                fork
+                    pulse_late(c);
+                join_none
+            end
+            if (g == lost) begin
+                continue;
+            end
+            energy_valid[c]  <= !(drop_word && c == 3 && g == 200) && !(drop_all && g == 300);
             energy_index[c]  <= 14'(g % HALF_FRAME);
             energy_root25[c] <= energy[c][g][0];
             energy_root29[c] <= energy[c][g][1];
@@ -128,7 +152,7 @@ module energy_combiner_tb;
 
     always @(posedge clk_div2) begin
         if (sum_valid !== 1'b0) begin
-            g = checked;
+            g = lost >= 0 && checked >= lost ? checked + 1 : checked;
             for (int r = 0; r < 3; r++) begin
                 expected[r] = '0;
                 for (int c = 0; c < 4; c++) begin
@@ -140,7 +164,7 @@ module energy_combiner_tb;
             if (corrupt && g == 100) begin
                 expected[1] += 18'd1;
             end
-            if (g >= expected_count) begin
+            if (g >= word_count - EXTRA) begin
                 $display("ERROR: extra sum at index %0d", sum_index);
                 errors++;
             end else if (sum_index !== 14'(g % HALF_FRAME) || sum_half_frame !== 3'(g / HALF_FRAME)
@@ -161,11 +185,12 @@ module energy_combiner_tb;
     // Searches
     // ------------------------------------------------------------------------
 
-    task automatic run_search(logic [3:0] enable, int frames);
+    task automatic run_search(logic [3:0] enable, int frames, int lost_hypothesis = -1);
         channel_enable = enable;
         half_frames    = 3'(frames - 1);
-        expected_count = HALF_FRAME * frames;
-        word_count     = expected_count + EXTRA;
+        lost           = lost_hypothesis;
+        expected_count = HALF_FRAME * frames - (lost_hypothesis >= 0 ? 1 : 0);
+        word_count     = HALF_FRAME * frames + EXTRA;
         for (int c = 0; c < 4; c++) begin
             for (int g = 0; g < word_count; g++) begin
                 offset[c][g] = $urandom_range(SKEW);
@@ -191,13 +216,17 @@ module energy_combiner_tb;
             $display("ERROR: %0d sums, expected %0d", checked, expected_count);
             errors++;
         end
-        $display("search of %0d half frames, channels %b: %0d sums checked", frames, enable, checked);
+        $display("search of %0d half frames, channels %b, hypothesis %0d lost: %0d sums checked",
+                 frames, enable, lost, checked);
     endtask
 
     initial begin
         corrupt        = $test$plusargs("corrupt");
         long_word      = $test$plusargs("long_word");
         drop_word      = $test$plusargs("drop_word");
+        stale_late     = $test$plusargs("stale_late");
+        drop_all       = $test$plusargs("drop_all");
+        lost           = -1;
         rst_n          = 1'b0;
         search_start   = 1'b0;
         channel_enable = '0;
@@ -207,11 +236,13 @@ module energy_combiner_tb;
         energy_root25  = '0;
         energy_root29  = '0;
         energy_root34  = '0;
+        status_late    = '0;
         repeat (3) @(posedge clk_div2);
         rst_n = 1'b1;
         run_search(4'b1111, 1);
         run_search(4'b1011, 2);
         run_search(4'b0100, 1);
+        run_search(4'b1101, 2, 9700);
         if (errors == 0) begin
             $display("PASS energy_combiner_tb");
         end else begin
