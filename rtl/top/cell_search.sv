@@ -408,9 +408,10 @@ module cell_search (
     logic [16:0]       lag_position;
     logic              pass_start;
     logic              pass_done;
-    logic [4:0]        pass_peak_offset;
+    logic [5:0]        pass_peak_offset;
     logic              pass_peak_valid;
     logic [15:0]       pass_peak_phase;
+    logic [5:0]        pass_upper_offset;
 
     logic [1:0]        root;
     logic              agree;
@@ -419,7 +420,7 @@ module cell_search (
     logic              pass1_valid;
     logic              pass2_valid;
     logic [4:0]        pass1_offset;
-    logic [4:0]        pass2_offset;
+    logic [5:0]        pass2_offset;
     logic [15:0]       phase;
     logic [8:0]        offset2;
     logic              stream_start;
@@ -460,6 +461,7 @@ module cell_search (
         .pass_peak_offset     (pass_peak_offset),
         .pass_peak_valid      (pass_peak_valid),
         .pass_peak_phase      (pass_peak_phase),
+        .pass_upper_offset    (pass_upper_offset),
         .status               (status),
         .hypotheses           (hypotheses),
         .root                 (root),
@@ -549,6 +551,7 @@ module cell_search (
         .clk            (div2_clock),
         .rst_n          (rst_div2_n),
         .pass_start     (pass_start),
+        .pass_step      (ctl_cp_step),
         .channel_enable (channel_enable),
         .cp_valid       (cp_valid),
         .cp_offset      (cp_offset),
@@ -557,7 +560,8 @@ module cell_search (
         .pass_done      (pass_done),
         .peak_offset    (pass_peak_offset),
         .peak_valid     (pass_peak_valid),
-        .peak_phase     (pass_peak_phase)
+        .peak_phase     (pass_peak_phase),
+        .upper_offset   (pass_upper_offset)
     );
 
     // ========================================================================

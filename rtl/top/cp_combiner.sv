@@ -6,8 +6,9 @@ module cp_combiner (
     input  logic             clk,
     input  logic             rst_n,
 
-    // search state, pass_start clears the sums
+    // search state, pass_start clears the sums, a step-1 pass sends 64 words
     input  logic             pass_start,
+    input  logic             pass_step,
     input  logic [3:0]       channel_enable,
 
     // partitions, clk_div4, one toggle of cp_valid per word
@@ -18,12 +19,14 @@ module cp_combiner (
 
     // result, one cycle of pass_done
     output logic             pass_done,
-    output logic [4:0]       peak_offset,
+    output logic [5:0]       peak_offset,
     output logic             peak_valid,
-    output logic [15:0]      peak_phase
+    output logic [15:0]      peak_phase,
+    output logic [5:0]       upper_offset
 );
 
-    localparam logic [4:0] LAST_OFFSET = 5'd31;
+    localparam logic [5:0] LAST_OFFSET      = 6'd31;
+    localparam logic [5:0] LAST_STEP_OFFSET = 6'd63;
 
     // angle units of pi / 2^19, so a full turn wraps the 20-bit angle
     localparam int          ANGLE_BITS = 20;
@@ -65,6 +68,15 @@ module cp_combiner (
 
     combiner_state_t state;
     logic [4:0]      step;
+    logic [5:0]      last_offset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_offset <= LAST_OFFSET;
+        end else if (pass_start) begin
+            last_offset <= pass_step ? LAST_STEP_OFFSET : LAST_OFFSET;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Capture
@@ -102,9 +114,11 @@ module cp_combiner (
     logic [3:0]         added;
     logic [3:0]         consume;
     logic [1:0]         channel;
+    logic [3:0]         upper_half;
+    logic [3:0][5:0]    capture_k;
     logic signed [31:0] sum_real;
     logic signed [31:0] sum_imag;
-    logic [4:0]         sum_offset;
+    logic [5:0]         sum_offset;
     logic               sum_complete;
     logic [31:0]        magnitude_real;
     logic [31:0]        magnitude_imag;
@@ -124,6 +138,27 @@ module cp_combiner (
     end
 
     assign sum_complete = (added | ~channel_enable) == 4'hF;
+
+    // cp_offset carries k mod 32, so each partition's word 31 opens the upper half
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upper_half <= '0;
+        end else if (pass_start) begin
+            upper_half <= '0;
+        end else begin
+            for (int c = 0; c < 4; c++) begin
+                if (consume[c] && capture_offset[c] == 5'd31) begin
+                    upper_half[c] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            capture_k[c] = {upper_half[c], capture_offset[c]};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,7 +182,7 @@ module cp_combiner (
                 added[channel] <= 1'b1;
                 sum_real       <= sum_real + 32'(signed'(capture_real[channel]));
                 sum_imag       <= sum_imag + 32'(signed'(capture_imag[channel]));
-                sum_offset     <= capture_offset[channel];
+                sum_offset     <= capture_k[channel];
             end else if (state == MAGNITUDE) begin
                 sum_real <= magnitude_real;
                 sum_imag <= magnitude_imag;
@@ -211,7 +246,7 @@ module cp_combiner (
     // ------------------------------------------------------------------------
 
     logic [63:0] best_power;
-    logic [4:0]  best_offset;
+    logic [5:0]  best_offset;
     logic [31:0] best_real;
     logic [31:0] best_imag;
     logic        best_negative_real;
@@ -248,6 +283,39 @@ module cp_combiner (
     end
 
     assign best_zero = best_power == '0;
+
+    // ------------------------------------------------------------------------
+    // Upper edge, last offset within 7/8 of the largest power
+    // ------------------------------------------------------------------------
+
+    // 8 P_k >= 7 max(P_k, best) reduces to 8 P_k >= 7 best. The offsets
+    // arrive in order, so the last one taken is the last within 7/8 of the
+    // pass maximum. seven_best follows best_power one cycle late, which
+    // keeps the 67-bit subtraction out of the compare cycle. best_power
+    // changes only in COMPARE, at least 18 cycles before the next one.
+    logic [66:0] seven_best;
+    logic        within_upper;
+    logic [5:0]  upper_k;
+
+    assign within_upper = {power, 3'd0} >= seven_best;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seven_best <= '0;
+        end else begin
+            seven_best <= {best_power, 3'd0} - 67'(best_power);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upper_k <= '0;
+        end else if (pass_start) begin
+            upper_k <= '0;
+        end else if (state == COMPARE && within_upper) begin
+            upper_k <= sum_offset;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Phase by CORDIC vectoring
@@ -290,16 +358,18 @@ module cp_combiner (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pass_done   <= 1'b0;
-            peak_offset <= '0;
-            peak_valid  <= 1'b0;
-            peak_phase  <= '0;
+            pass_done    <= 1'b0;
+            peak_offset  <= '0;
+            peak_valid   <= 1'b0;
+            peak_phase   <= '0;
+            upper_offset <= '0;
         end else begin
             pass_done <= state == FINISH && !pass_start;
             if (state == FINISH) begin
-                peak_offset <= best_offset;
-                peak_valid  <= best_offset != 5'd0 && best_offset != LAST_OFFSET;
-                peak_phase  <= best_zero ? 16'd0 : cordic_angle[ANGLE_BITS-1:4] + 16'(cordic_angle[3]);
+                peak_offset  <= best_offset;
+                peak_valid   <= best_offset != 6'd0 && best_offset != last_offset;
+                peak_phase   <= best_zero ? 16'd0 : cordic_angle[ANGLE_BITS-1:4] + 16'(cordic_angle[3]);
+                upper_offset <= upper_k;
             end
         end
     end
@@ -333,7 +403,7 @@ module cp_combiner (
                     end
                 end
                 COMPARE: begin
-                    if (sum_offset == LAST_OFFSET) begin
+                    if (sum_offset == last_offset) begin
                         state <= NORMALIZE;
                     end else begin
                         state <= SUM;
@@ -369,7 +439,7 @@ module cp_combiner (
             assert (!pending[c] || consume[c] || state == IDLE || cp_valid[c] == toggle_capture[c]);
 
             // the channels deliver the offsets in the same order
-            assert (!consume[c] || added == '0 || capture_offset[c] == sum_offset);
+            assert (!consume[c] || added == '0 || capture_k[c] == sum_offset);
 
         end
     end
