@@ -266,9 +266,11 @@ def check_planted_cell(result, case):
     assert result["first"]["valid"] and result["second"]["valid"]
 
 
+# o_1 = 0 and o_u = +8, since +8 keeps (136/144)^2 of the single path's peak
 def check_exact_prefix(result, case):
     check_planted_cell(result, case)
-    assert result["second"]["peak"] == 16 and result["offset2"] == 0, result["offset2"]
+    assert (result["first"]["peak"], result["first"]["upper"]) == (16, 17), (result["first"]["peak"], result["first"]["upper"])
+    assert result["second"]["peak"] == 48 and result["offset2"] == 0, (result["second"]["peak"], result["offset2"])
 
 
 def check_frequency_offset(result, case, tolerance=1):
