@@ -36,7 +36,7 @@ def circular_error(value, expected):
 
 
 # offset magnitude uniform from low to high subcarrier, either sign
-def cell_parameters(seed, group, number, offsets=(0.0, 0.4)):
+def cell_parameters(seed, group, number, offsets=(0.0, 0.4), amplitudes=(0.3, 0.6)):
     bandwidth, snr_db = group
     generator = np.random.default_rng([seed, GROUPS.index(group), number])
     draw = generator.uniform(-1.0, 1.0)
@@ -46,9 +46,9 @@ def cell_parameters(seed, group, number, offsets=(0.0, 0.4)):
                       offset=float(np.sign(draw) * (offsets[0] + abs(draw) * (offsets[1] - offsets[0]))),
                       snr_db=snr_db, subcarriers=bandwidth, paths=((0, 1.0),), group=group)
     if bandwidth == "dr10":
-        amplitudes = generator.uniform(0.3, 0.6, size=3)
+        earlier = generator.uniform(*amplitudes, size=3)
         phases = generator.uniform(0.0, 2.0 * np.pi, size=3)
-        gains = [complex(a * np.exp(1j * p)) for a, p in zip(amplitudes, phases)] + [1.0]
+        gains = [complex(a * np.exp(1j * p)) for a, p in zip(earlier, phases)] + [1.0]
         parameters.update(subcarriers=72, paths=tuple(zip(DR10_DELAYS, gains)))
     parameters["shifts"] = SHIFTS[bandwidth]
     return parameters

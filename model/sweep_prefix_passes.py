@@ -219,8 +219,8 @@ def oracle(cell, sets, first, second):
 # ============================================================================
 
 def measure(job):
-    seed, group, number = job
-    parameters = cell_parameters(seed, group, number)
+    seed, group, number, amplitudes = job
+    parameters = cell_parameters(seed, group, number, amplitudes=amplitudes)
     case = search_case(parameters["shifts"])
     channels = make_long_channels(parameters, case)
     result = run_search(case, make_tables(), channels)
@@ -265,10 +265,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--four-path-only", action="store_true", help="only the DR-10 groups")
     parser.add_argument("--cells-out", help="file for one line per cell")
+    parser.add_argument("--amplitudes", type=float, nargs=2, default=(0.3, 0.6),
+                        help="range of the earlier paths' amplitudes in the four-path cells")
     arguments = parser.parse_args()
 
     groups = [group for group in GROUPS if group[0] == "dr10" or not arguments.four_path_only]
-    jobs = [(arguments.seed, group, number) for group in groups for number in range(arguments.cells)]
+    jobs = [(arguments.seed, group, number, tuple(arguments.amplitudes))
+            for group in groups for number in range(arguments.cells)]
     processes = min(arguments.jobs, 4)
 
     begin = time.time()
