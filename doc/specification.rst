@@ -243,7 +243,8 @@ The phases of a search are:
 2. Accumulation over N half frames of hypotheses.
 3. Decision on the coarse position and the root (Section 4.8).
 4. Cyclic-prefix pass 1, at a step of 8 samples.
-5. Cyclic-prefix pass 2, at a step of 1 sample around the first result.
+5. Cyclic-prefix pass 2, at a step of 1 sample below the upper edge of
+   the first result.
 6. Report.
 
 4.4 Window buffer
@@ -411,15 +412,33 @@ Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.
 
 Pass 2
-  Centre c = 16 h_c, o_0 = o_1 - 16, step 1, with o_1 = -128 + 8 k_1
-  from pass 1.
+  Centre c = 16 h_c, o_0 = o_u - 56 = 8 k_u - 184, step 1, 64 offsets,
+  with o_u = -128 + 8 k_u from pass 1. Pass 2 therefore covers o_u - 56
+  to o_u + 7, and o_0 lies from -184 to +64.
 
 Pass result
-  The top sums the enabled partitions' C_k, and takes k* as the first
-  offset of the largest Re^2 + Im^2. The result is valid if
-  0 < k* < 31. The phase of the sum at k* is phi = atan2(Im, Re) as a
-  16-bit signed value with 32,768 for pi, accurate to 8 LSB. The
-  fractional frequency offset is -phi / 65,536 subcarrier spacings.
+  The top sums the enabled partitions' C_k and forms P_k = Re^2 + Im^2.
+  It takes k* as the first offset of the largest P_k, and k_u as the
+  last offset whose P_k is at least 7/8 of the largest. The offsets
+  arrive in order of k, so k_u is the last offset for which
+  8 P_k >= 7 max(P_k, largest P so far). The result is valid if
+  0 < k* < K - 1, with K = 32 offsets for pass 1 and 64 for pass 2.
+  The phase of the sum at k* is phi = atan2(Im, Re) as a 16-bit signed
+  value with 32,768 for pi, accurate to 8 LSB. The fractional frequency
+  offset is -phi / 65,536 subcarrier spacings.
+
+  Through a multipath channel the prefix metric is a sum of triangles
+  with corners at the path delays, and it is nearly flat from one path
+  to the next. Pass 1 and pass 2 sum prefixes half a frame apart, so
+  their maxima can lie more than 30 samples apart. The upper edge k_u
+  keeps the later, stronger paths inside pass 2, and the 64 offsets hold
+  the corners of paths up to 56 samples before it
+  (runs/prefix_passes.rst).
+
+  The partition sends pass 1's 32 words in 512 ``clk_div4`` cycles and
+  pass 2's 64 words in 1,024, after processing the last prefix of the
+  pass, which takes up to about 1,000 ``clk_div4`` cycles (56
+  positions).
 
 Start of a pass
   Pass 1 starts at g_s = 9,600 N + 256 and pass 2 at g_s = 9,600 N +
@@ -429,8 +448,18 @@ Start of a pass
   partitions begin with the same prefix. The decision is ready a few
   positions after the last hypothesis of the accumulation (g_last about
   9,600 N, or 9,600 N + 9 when hypothesis 9,599 of the last half frame
-  was replaced), and pass 1's sums at most about 9,760 positions after its
-  start, so both requests leave about 100 positions of margin. A request
+  was replaced), so pass 1's request leaves about 105 positions of
+  margin. Pass 1's last window, with its lag of 2,048 samples, ends at
+  most 156,054 full-rate samples (9,754 positions) after 16 g_s. Its
+  first window starts less than 2,208 samples after 16 g_s, its 70
+  prefixes span at most 151,408 samples, and its offsets and lag add
+  2,439. The processing of the last prefix (56 positions), the 32 words
+  (29 positions) and the top's last sum then bring pass 1's result at
+  most 9,841 positions after g_s on the stream. The long-lag position
+  trails the stream by at least 127, so g_last is then at most
+  g_s + 9,714 against the limit of g_s + 9,864 for pass 2's request,
+  which leaves about 150 positions of margin (23 even if g_last kept
+  up with the stream). A request
   that came later would start the pass at the first grid prefix still
   ahead of the partition's stream, so partitions could begin on
   different prefixes. The margins above keep that from happening.
@@ -959,8 +988,11 @@ DR-8   pss_correlator                 the energies of every hypothesis leave
                                       within the latency of Section 4.5
 DR-11  channel_control,               each decimated sample is taken once
        energy_combiner, cp_combiner   by the window and the long-lag
-                                      correlator, and each partition word
-                                      is captured once at the top
+                                      correlator, each partition word is
+                                      captured once at the top, and a
+                                      partition's energies skip a
+                                      hypothesis only within three words
+                                      of its late status
 =====  =============================  ========================================
 
 12.4 Sign-off

@@ -178,24 +178,104 @@ to two conditional passes 14, with 40 added passes in 30 cells. The
 oracle window missed 17.2 of 500 in expectation. No single-path cell was
 missed by these rules, and the threshold 3/4 missed 22.
 
-5. Open and not run
+5. One pass of 64 offsets
+=========================
+
+5.1 Rule
+--------
+
+Pass 2 now has 64 offsets at step 1 from o_0 = o_u - 56, with
+o_u = -128 + 8 k_u and k_u the highest pass-1 offset whose power is at
+least 7/8 of the largest (the threshold of Section 3.2). Its window ends
+where that of Section 3.2 ends, at o_u + 7, and reaches 32 samples lower.
+The result is valid for 0 < k_2 < 63. The model has the rule since
+commit bc828c5, and ``sweep_prefix_passes.py`` checks its pass 2 against
+``run_search`` on every cell. The column ``o_1 - 16`` keeps the rule of
+release 1.0.2 on the same sums.
+
+5.2 Results
+-----------
+
+The figures come from ``model/sweep_prefix_passes.py --cells 250
+--seed 1`` and ``--seed 2`` at commit bc828c5 (848 s and 812 s with
+three processes), on the cells of Section 2. The following table gives
+the misses, with those whose final pass reported timing_valid 1 in
+parentheses.
+
+====================  =====  ===========  ===========  ===========  ===========
+Group                 Cells  o_1 - 16,    64 offsets,  o_1 - 16,    64 offsets,
+                             seed 1       seed 1       seed 2       seed 2
+====================  =====  ===========  ===========  ===========  ===========
+DR-10, no noise       250    33 (5)       0            33 (5)       0
+DR-10, 25 dB          250    37 (1)       0            38 (4)       0
+Single path           1,500  0            0            0            0
+====================  =====  ===========  ===========  ===========  ===========
+
+The earlier paths of these cells have amplitudes 0.3 to 0.6 of the last.
+DR-10 asks for any amplitude below the last, so ``--amplitudes`` was
+added to the script and ``sweep_prefix_passes.py --cells 250 --seed 3
+--four-path-only --amplitudes 0.6 0.99`` was run with the script of
+commit 90d0f10 (184 s), on 500 four-path cells whose
+earlier paths have amplitudes 0.6 to 0.99. The 64-offset rule missed
+24 of them (3 with timing_valid 1), and the rule of release 1.0.2
+missed 122 (21). With such paths the full-range maximum lay on the
+second path (+28 after the first) in 638 of the 4,000 prefix sets. The
+64 offsets reach only 56 samples below o_u, and o_u lies on the third or
+fourth path, so pass 2 ends on k_2 = 0 in 21 of the misses::
+
+    DR-10, noiseless  seed 360054  released 0  pass 2 from +41 k 0 maximum +28
+    DR-10, 25 dB      seed 370080  released 0  pass 2 from +43 k 0 maximum +35
+
+The misses by the largest earlier amplitude were 2 of 49 cells from 0.6
+to 0.8, 10 of 165 from 0.8 to 0.9 and 12 of 286 from 0.9 to 0.99.
+
+5.3 Top RTL
+-----------
+
+``cp_combiner`` keeps k_u beside the maximum and takes offset k whenever
+8 P_k >= 7 max(P_k, best so far), against a registered 7 best formed by
+a subtraction one cycle after each new maximum. It counts the words of
+each partition for the upper bit of k, since ``cp_offset`` carries
+k mod 32. ``search_control`` forms pass 2's base as 8 k_u - 184 (commit
+4616212). ``cp_combiner`` alone, read by Yosys (``read_slang
+--ignore-assertions``, ``abc -D 14600``) and repaired by OpenROAD at
+14.5986 ns at the slow corner without wires, gave the figures in the
+following table.
+
+=================  ==================  ===================
+Figure             Commit 1365a40      Commit 4616212
+=================  ==================  ===================
+Area               72,434 um2          82,637 um2
+Flip-flops         680                 767
+Worst setup slack  1.52 ns             2.25 ns
+=================  ==================  ===================
+
+``make synth-cell_search`` at commit 4616212 gave 7,305 cells for
+``u_cp_combiner`` (6,814 without buffers) and 23,065 for the top's own
+logic.
+
+6. Open and not run
 ===================
 
-A step-1 pass over more offsets of one prefix set meets the requirement
-in the model. Ending where the window of Section 3.2 ends, one pass of
-64 offsets (k_u's offset - 56 to + 7) missed no cell of seeds 1 and 2,
-neither the 1,000 four-path nor the 3,000 single-path cells. This is a
-partition change (64 complex sums in ``cp_correlator``, twice the words
-to send) and was not designed or costed. The alternative is a DR-10 criterion
-that does not depend on which corner one half frame's data lifts, for
-example a timing within the span of the paths. Neither was measured
-further.
+The 64-offset rule does not meet DR-10 for earlier paths above about
+0.6 of the last (Section 5.2). Covering the second path as well would
+need a pass 2 that spans the paths, about 80 offsets or more, or a DR-10
+criterion that does not depend on which corner one half frame's data
+lifts, for example a timing within the span of the paths. Neither was
+measured.
+
+The partition's 64-word pass 2 is not in this branch, where
+``cp_correlator`` still sends 32 words, so ``cp_combiner`` waits for
+word 63 and a search never ends pass 2. The testbench, its cases and the
+reports of ``tests/cases`` were therefore not run or regenerated with
+the change. ``make test-model`` at commit b366b46 passed 14 checks and
+failed two, ``test_four_path_cells_are_found``, which passes but is
+still listed in ``tb/pending``, and ``test_committed_files_match_generator``,
+whose committed reports hold word 2 in its former layout.
 
 The rules were measured only at N = 1, with frequency offsets within
 0.4 subcarrier and noise of 25 dB or none. The oracle bound is fitted to
 the eight sets it counts. The conditional passes reuse the pass-2 report
-fields, and the report would need the number of passes. ``make
-test-model`` at commit 571c0a7 passed 15 tests and failed
-``test_four_path_cells_are_found``, which stays listed as open. No RTL,
-testbench or synthesis run was made, and ``doc/design_review.rst`` still
-gives the figures of runs/decision_window.rst for DR-10.
+fields, and the report would need the number of passes.
+``doc/design_review.rst`` still gives the figures of
+runs/decision_window.rst for DR-10.
