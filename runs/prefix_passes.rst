@@ -266,9 +266,12 @@ measured.
 
 The partition's 64-word pass 2 is not in this branch, where
 ``cp_correlator`` still sends 32 words, so ``cp_combiner`` waits for
-word 63 and a search never ends pass 2. The testbench, its cases and the
-reports of ``tests/cases`` were therefore not run or regenerated with
-the change. ``make test-model`` at commit b366b46 passed 14 checks and
+word 63 and a search never ends pass 2. ``signoff run
+signoff/cell_search.toml --only design,bench`` at commit 10d30c2 passed
+the design check and the run ``divider``, and the 11 runs that search
+ended with no report (STATUS busy), with no assertion failed. The
+reports of ``tests/cases`` were not regenerated, since the cases belong
+to the testbench. ``make test-model`` at commit b366b46 passed 14 checks and
 failed two, ``test_four_path_cells_are_found``, which passes but is
 still listed in ``tb/pending``, and ``test_committed_files_match_generator``,
 whose committed reports hold word 2 in its former layout.
