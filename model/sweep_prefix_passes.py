@@ -38,6 +38,9 @@ UPPER_BACK      = 24
 EDGE_MOVE   = 8
 EXTRA_LIMIT = 2
 
+# outlook, step-1 passes of more offsets ending where the released one ends
+WIDE_OFFSETS = (80, 96)
+
 
 def start_hypothesis(half_frames, number):
     return HALF_FRAME * half_frames + 256 + PASS_SPACING * number
@@ -240,6 +243,9 @@ def measure(job):
 
     outcomes = dict(released=outcome(cell, second))
     outcomes["o_1 - 16"] = outcome(cell, sets[1].run(argmax_base(first), 1))
+    for count in WIDE_OFFSETS:
+        base = clamp(released_base(first) - (count - PASS2_OFFSETS))
+        outcomes[f"wide {count}"] = outcome(cell, sets[1].run(base, 1, count))
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
         outcomes[f"upper {fraction[0]}/{fraction[1]}"] = outcome(cell, final)
