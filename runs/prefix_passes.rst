@@ -258,11 +258,15 @@ logic.
 ===================
 
 The 64-offset rule does not meet DR-10 for earlier paths above about
-0.6 of the last (Section 5.2). Covering the second path as well would
-need a pass 2 that spans the paths, about 80 offsets or more, or a DR-10
-criterion that does not depend on which corner one half frame's data
-lifts, for example a timing within the span of the paths. Neither was
-measured.
+0.6 of the last (Section 5.2). A pass 2 that also reaches the second
+path was measured in the model alone, with the columns ``wide 80`` and
+``wide 96`` of commit bc759be: passes of 80 and 96 offsets ending at
+o_u + 7. Each missed 1 of the 500 cells with earlier paths 0.6 to 0.99
+(timing_valid 0, same command as in Section 5.2, 183 s), and none of
+the 2,000 cells of ``--cells 250 --seed 1`` (830 s). Such a pass needs
+more sums in the partition than its 64 words. A DR-10 criterion that
+does not depend on which corner one half frame's data lifts, for
+example a timing within the span of the paths, was not measured.
 
 The partition's 64-word pass 2 is not in this branch, where
 ``cp_correlator`` still sends 32 words, so ``cp_combiner`` waits for
