@@ -15,8 +15,8 @@ CANDIDATES     = 8
 WINDOW_BEFORE  = 127
 WINDOW_AFTER   = 145
 PASS_START     = (256, 10256)
-PASS2_OFFSETS  = 64
-PASS2_BACK     = 56
+PASS2_OFFSETS  = 128
+PASS2_BACK     = 104
 UPPER_FRACTION = (7, 8)
 
 # full-rate samples that a pass can read after 16 g_s
@@ -178,13 +178,14 @@ def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)
     phase = phase_word(int(second["real"][second["peak"]]), int(second["imag"][second["peak"]]))
     timing = (ORIGIN_FULL + centre + offset2) % HALF_FRAME_FULL
 
-    # report words
+    # report words, timing_valid from pass 2 alone
+    timing_valid = second["valid"]
     words = [0] * 29
     words[0] = ((SYNC << 24) | (root_code << 22) | (agree << 21)
-                | ((first["valid"] & second["valid"]) << 20) | (saturation << 19)
+                | (timing_valid << 20) | (saturation << 19)
                 | (case["channel_enable"] << 6) | ((half_frames - 1) << 3))
     words[1] = (coarse << 18) | timing
-    words[2] = ((second["valid"] << 28) | (first["valid"] << 27) | (first["peak"] << 22)
+    words[2] = ((second["valid"] << 29) | (first["valid"] << 28) | (first["peak"] << 23)
                 | (second["peak"] << 16) | signed_field(phase, 16))
     words[3] = (signed_field(offset1, 9) << 16) | signed_field(offset2, 9)
     words[4] = (lag_metric << 14) | lag_index
@@ -193,7 +194,7 @@ def run_search(case, tables, channels=None, window=(WINDOW_BEFORE, WINDOW_AFTER)
             words[5 + 8 * code + rank] = (code << 30) | (index << 16) | energy
 
     return {"words": words, "timing": timing, "coarse": coarse, "root": ROOTS[root_code],
-            "agree": agree, "saturation": saturation, "phase": phase,
+            "agree": agree, "saturation": saturation, "phase": phase, "timing_valid": timing_valid,
             "offset1": offset1, "offset2": offset2, "first": first, "second": second,
             "lag_sum": lag_sum, "lag_index": lag_index, "lag_metric": lag_metric,
             "accumulated": accumulated, "candidates": candidates, "per_channel": per_channel,

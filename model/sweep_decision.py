@@ -76,7 +76,7 @@ def full_range_timing(result):
 def judge(result, parameters, multipath):
     expected = full_range_timing(result) if multipath else parameters["timing"]
     error = circular_error(result["timing"], expected)
-    valid = result["first"]["valid"] & result["second"]["valid"]
+    valid = result["timing_valid"]
     found = (result["agree"] == 1 and result["root"] == parameters["root"] and valid == 1
              and abs(error) <= TOLERANCE)
     return dict(found=found, error=error, valid=valid, agree=result["agree"],

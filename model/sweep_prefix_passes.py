@@ -38,8 +38,9 @@ UPPER_BACK      = 24
 EDGE_MOVE   = 8
 EXTRA_LIMIT = 2
 
-# outlook, step-1 passes of more offsets ending where the released one ends
-WIDE_OFFSETS = (80, 96)
+# the previous rule, 64 step-1 offsets from o_u - 56
+NARROW_OFFSETS = 64
+NARROW_BACK    = 56
 
 
 def start_hypothesis(half_frames, number):
@@ -154,9 +155,9 @@ def argmax_base(first):
     return first["offset"] - 16
 
 
-# the released rule, 64 offsets from the upper edge's offset - 56
-def released_base(first):
-    return first["base"] + 8 * upper_offset(first["metric"].tolist()) - PASS2_BACK
+# the released rule, 128 offsets from the upper edge's offset - 104
+def released_base(first, back=PASS2_BACK):
+    return first["base"] + 8 * upper_offset(first["metric"].tolist()) - back
 
 
 def upper_base(first, fraction=UPPER_FRACTION):
@@ -243,9 +244,8 @@ def measure(job):
 
     outcomes = dict(released=outcome(cell, second))
     outcomes["o_1 - 16"] = outcome(cell, sets[1].run(argmax_base(first), 1))
-    for count in WIDE_OFFSETS:
-        base = clamp(released_base(first) - (count - PASS2_OFFSETS))
-        outcomes[f"wide {count}"] = outcome(cell, sets[1].run(base, 1, count))
+    narrow = sets[1].run(released_base(first, NARROW_BACK), 1, NARROW_OFFSETS)
+    outcomes[f"{NARROW_OFFSETS} o_u-{NARROW_BACK}"] = outcome(cell, narrow)
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
         outcomes[f"upper {fraction[0]}/{fraction[1]}"] = outcome(cell, final)

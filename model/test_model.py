@@ -259,6 +259,35 @@ def test_prefix_sets_have_margin():
             assert threshold - (first_window - 2192) >= 64, (name, key, first_window - threshold)
 
 
+# Pass 1's sums against the latest request of pass 2, in positions after 16 g_s
+OUTPUT_DELAY  = 1311
+CLK_DIV4_NS   = 29.197
+POSITION_NS   = 16e3 / 30.72
+LAG_TRAIL     = 127
+REQUEST_AHEAD = 136
+TOP_POSITIONS = 2
+
+
+def request_margin(result, case, delay=OUTPUT_DELAY):
+    g_s = HALF_FRAME * case["half_frames"] + 256
+    first = result["first"]
+    last_sample = int(first["starts"][-1]) - ORIGIN_FULL + int(first["offsets"][-1]) - 1 + LAG_FULL - 16 * g_s
+    trigger = last_sample + 3
+    words = (7 + 32 * 16) * CLK_DIV4_NS / POSITION_NS
+    done = (trigger + delay) / 16 + words + TOP_POSITIONS
+    return (10000 - REQUEST_AHEAD) - (done - LAG_TRAIL)
+
+
+def check_request_margin(result, case, delay=OUTPUT_DELAY):
+    margin = request_margin(result, case, delay)
+    assert margin >= 64, margin
+
+
+def test_pass_two_request_has_margin():
+    for name, case in CASES.items():
+        check_request_margin(result_of(name), case)
+
+
 # ============================================================================
 # Model checks on the cases
 # ============================================================================
@@ -274,7 +303,7 @@ def check_planted_cell(result, case):
 def check_exact_prefix(result, case):
     check_planted_cell(result, case)
     assert (result["first"]["peak"], result["first"]["upper"]) == (16, 17), (result["first"]["peak"], result["first"]["upper"])
-    assert result["second"]["peak"] == 48 and result["offset2"] == 0, (result["second"]["peak"], result["offset2"])
+    assert result["second"]["peak"] == 96 and result["offset2"] == 0, (result["second"]["peak"], result["offset2"])
 
 
 def check_frequency_offset(result, case, tolerance=1):
@@ -441,6 +470,9 @@ def test_checks_fail_on_bad_input():
     expect_failure(check_plateau, result_of("prefix"), wrong_tau)
 
     expect_failure(check_level_cell, LEVEL_EXAMPLE, floor_samples)
+
+    # an output start one pass-2 run later leaves no margin
+    expect_failure(check_request_margin, result_of("prefix"), CASES["prefix"], OUTPUT_DELAY + 2048)
 
     # the old window with the long-lag samples of its time
     for cell in LTE_OLD_MISSES:

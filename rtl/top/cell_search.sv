@@ -408,10 +408,10 @@ module cell_search (
     logic [16:0]       lag_position;
     logic              pass_start;
     logic              pass_done;
-    logic [5:0]        pass_peak_offset;
+    logic [6:0]        pass_peak_offset;
     logic              pass_peak_valid;
     logic [15:0]       pass_peak_phase;
-    logic [5:0]        pass_upper_offset;
+    logic [6:0]        pass_upper_offset;
 
     logic [1:0]        root;
     logic              agree;
@@ -420,7 +420,7 @@ module cell_search (
     logic              pass1_valid;
     logic              pass2_valid;
     logic [4:0]        pass1_offset;
-    logic [5:0]        pass2_offset;
+    logic [6:0]        pass2_offset;
     logic [15:0]       phase;
     logic [8:0]        offset2;
     logic              stream_start;

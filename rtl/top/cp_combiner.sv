@@ -6,7 +6,7 @@ module cp_combiner (
     input  logic             clk,
     input  logic             rst_n,
 
-    // search state, pass_start clears the sums, a step-1 pass sends 64 words
+    // search state, pass_start clears the sums, a step-1 pass sends 128 words
     input  logic             pass_start,
     input  logic             pass_step,
     input  logic [3:0]       channel_enable,
@@ -19,14 +19,14 @@ module cp_combiner (
 
     // result, one cycle of pass_done
     output logic             pass_done,
-    output logic [5:0]       peak_offset,
+    output logic [6:0]       peak_offset,
     output logic             peak_valid,
     output logic [15:0]      peak_phase,
-    output logic [5:0]       upper_offset
+    output logic [6:0]       upper_offset
 );
 
-    localparam logic [5:0] LAST_OFFSET      = 6'd31;
-    localparam logic [5:0] LAST_STEP_OFFSET = 6'd63;
+    localparam logic [6:0] LAST_OFFSET      = 7'd31;
+    localparam logic [6:0] LAST_STEP_OFFSET = 7'd127;
 
     // angle units of pi / 2^19, so a full turn wraps the 20-bit angle
     localparam int          ANGLE_BITS = 20;
@@ -68,7 +68,7 @@ module cp_combiner (
 
     combiner_state_t state;
     logic [4:0]      step;
-    logic [5:0]      last_offset;
+    logic [6:0]      last_offset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -114,11 +114,11 @@ module cp_combiner (
     logic [3:0]         added;
     logic [3:0]         consume;
     logic [1:0]         channel;
-    logic [3:0]         upper_half;
-    logic [3:0][5:0]    capture_k;
+    logic [3:0][1:0]    upper_count;
+    logic [3:0][6:0]    capture_k;
     logic signed [31:0] sum_real;
     logic signed [31:0] sum_imag;
-    logic [5:0]         sum_offset;
+    logic [6:0]         sum_offset;
     logic               sum_complete;
     logic [31:0]        magnitude_real;
     logic [31:0]        magnitude_imag;
@@ -139,16 +139,17 @@ module cp_combiner (
 
     assign sum_complete = (added | ~channel_enable) == 4'hF;
 
-    // cp_offset carries k mod 32, so each partition's word 31 opens the upper half
+    // cp_offset carries k mod 32, so each partition counts its own words 31
+    // for bits 6:5 of k. A common count would mix partitions that lag.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            upper_half <= '0;
+            upper_count <= '0;
         end else if (pass_start) begin
-            upper_half <= '0;
+            upper_count <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
                 if (consume[c] && capture_offset[c] == 5'd31) begin
-                    upper_half[c] <= 1'b1;
+                    upper_count[c] <= upper_count[c] + 2'd1;
                 end
             end
         end
@@ -156,7 +157,7 @@ module cp_combiner (
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            capture_k[c] = {upper_half[c], capture_offset[c]};
+            capture_k[c] = {upper_count[c], capture_offset[c]};
         end
     end
 
@@ -246,7 +247,7 @@ module cp_combiner (
     // ------------------------------------------------------------------------
 
     logic [63:0] best_power;
-    logic [5:0]  best_offset;
+    logic [6:0]  best_offset;
     logic [31:0] best_real;
     logic [31:0] best_imag;
     logic        best_negative_real;
@@ -295,7 +296,7 @@ module cp_combiner (
     // changes only in COMPARE, at least 18 cycles before the next one.
     logic [66:0] seven_best;
     logic        within_upper;
-    logic [5:0]  upper_k;
+    logic [6:0]  upper_k;
 
     assign within_upper = {power, 3'd0} >= seven_best;
 
@@ -367,7 +368,7 @@ module cp_combiner (
             pass_done <= state == FINISH && !pass_start;
             if (state == FINISH) begin
                 peak_offset  <= best_offset;
-                peak_valid   <= best_offset != 6'd0 && best_offset != last_offset;
+                peak_valid   <= best_offset != 7'd0 && best_offset != last_offset;
                 peak_phase   <= best_zero ? 16'd0 : cordic_angle[ANGLE_BITS-1:4] + 16'(cordic_angle[3]);
                 upper_offset <= upper_k;
             end

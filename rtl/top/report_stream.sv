@@ -25,7 +25,7 @@ module report_stream (
     input  logic              pass1_valid,
     input  logic              pass2_valid,
     input  logic [4:0]        pass1_offset,
-    input  logic [5:0]        pass2_offset,
+    input  logic [6:0]        pass2_offset,
     input  logic [15:0]       phase,
     input  logic [8:0]        offset2,
     input  logic [17:0]       lag_peak_metric,
@@ -59,8 +59,8 @@ module report_stream (
     logic [4:0]  word_count;
     logic        load;
 
-    // fields
-    assign timing_valid = pass1_valid && pass2_valid;
+    // fields, pass 1 only places pass 2
+    assign timing_valid = pass2_valid;
     assign offset1      = {1'b0, pass1_offset, 3'd0} - 9'd128;
 
     // word multiplexer, shared by the stream and APB
@@ -73,7 +73,7 @@ module report_stream (
             5'd0: word = {SYNC, root, agree, timing_valid, saturation, adc_reset,
                           overflow, late, channel_enable, half_frames, 3'd0};
             5'd1: word = {coarse_index, timing};
-            5'd2: word = {3'd0, pass2_valid, pass1_valid, pass1_offset,
+            5'd2: word = {2'd0, pass2_valid, pass1_valid, pass1_offset,
                           pass2_offset, phase};
             5'd3: word = {7'd0, offset1, 7'd0, offset2};
             5'd4: word = {lag_peak_metric, lag_peak_index};

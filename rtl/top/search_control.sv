@@ -50,10 +50,10 @@ module search_control
     // cyclic-prefix passes
     output logic        pass_start,
     input  logic        pass_done,
-    input  logic [5:0]  pass_peak_offset,
+    input  logic [6:0]  pass_peak_offset,
     input  logic        pass_peak_valid,
     input  logic [15:0] pass_peak_phase,
-    input  logic [5:0]  pass_upper_offset,
+    input  logic [6:0]  pass_upper_offset,
 
     // status and results
     output logic [11:0] status,
@@ -65,7 +65,7 @@ module search_control
     output logic        pass1_valid,
     output logic        pass2_valid,
     output logic [4:0]  pass1_offset,
-    output logic [5:0]  pass2_offset,
+    output logic [6:0]  pass2_offset,
     output logic [15:0] phase,
     output logic [8:0]  offset2,
 
@@ -75,11 +75,11 @@ module search_control
 );
 
     // pass starts g_s after the accumulation, o_0 of pass 1 = -128,
-    // o_0 of pass 2 = o_u - 56 = 8 k_u - 184
+    // o_0 of pass 2 = o_u - 104 = 8 k_u - 232
     localparam logic [16:0] PASS1_START  = 17'd256;
     localparam logic [16:0] PASS2_START  = 17'd10256;
     localparam logic [8:0]  PASS1_OFFSET = 9'h180;
-    localparam logic [8:0]  PASS2_BASE   = 9'd184;
+    localparam logic [8:0]  PASS2_BASE   = 9'd232;
 
     // T = (t0 + 16 h_c + o_2) mod 153,600, wrapped once ahead
     localparam logic [17:0] ORIGIN_WRAPPED  = 18'(ORIGIN_FULL - HALF_FRAME_FULL);
@@ -294,7 +294,7 @@ module search_control
         end else if (pass1_done) begin
             ctl_cp_request    <= !ctl_cp_request;
             ctl_cp_hypothesis <= accumulation_end + PASS2_START;
-            ctl_cp_offset     <= {pass_upper_offset, 3'd0} - PASS2_BASE;
+            ctl_cp_offset     <= {1'b0, pass_upper_offset[4:0], 3'd0} - PASS2_BASE;
             ctl_cp_step       <= 1'b1;
         end
     end
@@ -314,14 +314,14 @@ module search_control
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass2_valid  <= 1'b0;
-            pass2_offset <= 6'd0;
+            pass2_offset <= 7'd0;
             phase        <= 16'd0;
             offset2      <= 9'd0;
         end else if (pass2_done) begin
             pass2_valid  <= pass_peak_valid;
             pass2_offset <= pass_peak_offset;
             phase        <= pass_peak_phase;
-            offset2      <= ctl_cp_offset + {3'd0, pass_peak_offset};
+            offset2      <= ctl_cp_offset + {2'd0, pass_peak_offset};
         end
     end
 

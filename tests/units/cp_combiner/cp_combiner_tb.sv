@@ -9,7 +9,7 @@ module cp_combiner_tb;
     // smallest word spacing and largest channel skew, in clk_div4 cycles
     localparam int SPACING = 16;
     localparam int SKEW    = 4;
-    localparam int OFFSETS = 64;
+    localparam int OFFSETS = 128;
 
     logic             clk_div2;
     logic             clk_div4;
@@ -22,10 +22,10 @@ module cp_combiner_tb;
     logic [3:0][29:0] cp_real;
     logic [3:0][29:0] cp_imag;
     logic             pass_done;
-    logic [5:0]       peak_offset;
+    logic [6:0]       peak_offset;
     logic             peak_valid;
     logic [15:0]      peak_phase;
-    logic [5:0]       upper_offset;
+    logic [6:0]       upper_offset;
 
     cp_combiner dut (
         .clk            (clk_div2),
@@ -157,7 +157,7 @@ module cp_combiner_tb;
     // kind: 0 random, 1 small with a planted peak, 2 all equal,
     // 3 zero, 4 full scale negative, 5 one vector turned by quarter turns,
     // 6 a planted peak with powers close to 7/8 of it and lower;
-    // planted is the peak offset or -1, step selects 64 offsets
+    // planted is the peak offset or -1, step selects 128 offsets
     task automatic run_pass(logic [3:0] enable, int kind, int planted, bit step = 1'b0);
         longint          sum_real;
         longint          sum_imag;
@@ -174,7 +174,7 @@ module cp_combiner_tb;
 
         channel_enable = enable;
         pass_step      = step;
-        count          = step ? 64 : 32;
+        count          = step ? 128 : 32;
         last           = count - 1;
         spacing        = SPACING + ($urandom_range(3) == 0 ? $urandom_range(8) : 0);
         for (int c = 0; c < 4; c++) begin
@@ -256,7 +256,7 @@ module cp_combiner_tb;
             drive_channel(2);
             drive_channel(3);
         join
-        while (done_count == done_before) begin
+        for (int wait_cycle = 0; wait_cycle < 1000 && done_count == done_before; wait_cycle++) begin
             @(posedge clk_div2);
         end
         done_latency_max = div2_cycle - last_word_cycle > done_latency_max
@@ -266,8 +266,8 @@ module cp_combiner_tb;
         difference = (int'(peak_phase) - expected_phase) & 16'hFFFF;
         difference = difference >= 32768 ? 65536 - difference : difference;
         phase_error_max = difference > phase_error_max ? difference : phase_error_max;
-        if (peak_offset !== 6'(best_offset) || peak_valid !== (best_offset > 0 && best_offset < last)
-            || upper_offset !== 6'(upper)
+        if (peak_offset !== 7'(best_offset) || peak_valid !== (best_offset > 0 && best_offset < last)
+            || upper_offset !== 7'(upper)
             || $isunknown(peak_phase) || difference > 2 || done_count != done_before + 1) begin
             $display("ERROR: pass %0d of %0d: offset %0d valid %0d upper %0d phase %0d, expected %0d %0d %0d %0d, %0d pass_done",
                      passes, count, peak_offset, peak_valid, upper_offset, $signed(peak_phase), best_offset,
@@ -280,6 +280,35 @@ module cp_combiner_tb;
         end
         passes++;
     endtask
+
+    // words 0 to words - 1 of a step-1 pass, then left open
+    task automatic partial_pass(logic [3:0] enable, int words);
+        channel_enable = enable;
+        pass_step      = 1'b1;
+        count          = words;
+        spacing        = SPACING;
+        for (int c = 0; c < 4; c++) begin
+            skew[c] = c;
+            for (int k = 0; k < words; k++) begin
+                word_real[c][k] = random_value(1);
+                word_imag[c][k] = random_value(1);
+            end
+        end
+        @(posedge clk_div2);
+        pass_start <= 1'b1;
+        @(posedge clk_div2);
+        pass_start <= 1'b0;
+        start_cycle = div4_cycle + 3;
+        fork
+            drive_channel(0);
+            drive_channel(1);
+            drive_channel(2);
+            drive_channel(3);
+        join
+    endtask
+
+    int         partial_words [3]  = '{40, 70, 110};
+    logic [3:0] partial_enable [3] = '{4'b1111, 4'b0101, 4'b1101};
 
     initial begin
         corrupt          = $test$plusargs("corrupt");
@@ -304,7 +333,7 @@ module cp_combiner_tb;
         repeat (3) @(posedge clk_div2);
         rst_n = 1'b1;
 
-        // fixed patterns in 32 and 64 offsets
+        // fixed patterns in 32 and 128 offsets
         for (int step = 0; step < 2; step++) begin
             run_pass(4'b1111, 0, -1, step[0]);
             run_pass(4'b1111, 1, 7, step[0]);
@@ -320,13 +349,24 @@ module cp_combiner_tb;
         run_pass(4'b1111, 1, 32, 1'b1);
         run_pass(4'b0110, 1, 62, 1'b1);
         run_pass(4'b1111, 1, 63, 1'b1);
+        run_pass(4'b0001, 1, 64, 1'b1);
+        run_pass(4'b0101, 1, 95, 1'b1);
+        run_pass(4'b1101, 1, 96, 1'b1);
+        run_pass(4'b1111, 1, 126, 1'b1);
+        run_pass(4'b1111, 1, 127, 1'b1);
         run_pass(4'b1111, 1, 0, 1'b1);
+
+        // a request part-way through a step-1 pass clears the upper counts
+        foreach (partial_words[i]) begin
+            partial_pass(partial_enable[i], partial_words[i]);
+            run_pass(partial_enable[i], 1, 33 + 31 * i, 1'b1);
+        end
 
         // random, with passes of either length in any order
         for (int i = 0; i < 200; i++) begin
             random_step = 1'($urandom_range(1));
             random_kind = $urandom_range(2) == 2 ? 6 : $urandom_range(1);
-            run_pass(4'($urandom_range(1, 15)), random_kind, $urandom_range(random_step ? 63 : 31), random_step);
+            run_pass(4'($urandom_range(1, 15)), random_kind, $urandom_range(random_step ? 127 : 31), random_step);
         end
 
         $display("%0d passes, largest phase error %0d LSB, pass_done at most %0d cycles after the last word",

@@ -49,10 +49,10 @@ module search_control_tb;
     logic              decision_agree  = 1'b0;
     logic              pass_start;
     logic              pass_done       = 1'b0;
-    logic [5:0]        pass_peak_offset = 6'd0;
+    logic [6:0]        pass_peak_offset = 7'd0;
     logic              pass_peak_valid  = 1'b0;
     logic [15:0]       pass_peak_phase  = 16'd0;
-    logic [5:0]        pass_upper_offset = 6'd0;
+    logic [6:0]        pass_upper_offset = 7'd0;
     logic [11:0]       status;
     logic [16:0]       hypotheses;
     logic [1:0]        root;
@@ -62,7 +62,7 @@ module search_control_tb;
     logic              pass1_valid;
     logic              pass2_valid;
     logic [4:0]        pass1_offset;
-    logic [5:0]        pass2_offset;
+    logic [6:0]        pass2_offset;
     logic [15:0]       phase;
     logic [8:0]        offset2;
     logic              stream_start;
@@ -228,13 +228,13 @@ module search_control_tb;
         int o2;
         int t;
         o1 = -128 + 8 * k1;
-        o2 = -184 + 8 * ku + k2;
+        o2 = -232 + 8 * ku + k2;
         t  = (155628 + 16 * coarse + o2) % 153600;
-        expected[0] = {8'hA5, root_code, agree_bit, valid1 && valid2, sticky[2],
+        expected[0] = {8'hA5, root_code, agree_bit, valid2, sticky[2],
                        1'b0, sticky[7:4], sticky[11:8], config_value[6:3],
                        config_value[2:0], 3'd0};
         expected[1] = {14'(coarse), 18'(t)};
-        expected[2] = {3'd0, valid2, valid1, 5'(k1), 6'(k2), phase_value};
+        expected[2] = {2'd0, valid2, valid1, 5'(k1), 7'(k2), phase_value};
         expected[3] = {7'd0, offset_of(o1), 7'd0, offset_of(o2)};
         expected[4] = {lag_peak_metric, lag_peak_index};
         for (int i = 0; i < 24; i++) begin
@@ -303,30 +303,30 @@ module search_control_tb;
         // pass 2
         toggle           = ctl_cp_request;
         pass_done         = 1'b1;
-        pass_peak_offset  = 6'(k1);
+        pass_peak_offset  = 7'(k1);
         pass_peak_valid   = k1 > 0 && k1 < 31;
-        pass_upper_offset = 6'(ku);
+        pass_upper_offset = 7'(ku);
         cycles(1);
         pass_done         = 1'b0;
-        pass_upper_offset = 6'($urandom);
+        pass_upper_offset = 7'($urandom);
         check(pass_start === 1'b1, {what, ": pass 2 start"});
         check(ctl_cp_request !== toggle, {what, ": pass 2 request"});
         check(ctl_cp_position === 18'(16 * coarse), {what, ": pass 2 position"});
-        check(ctl_cp_offset === 9'(-184 + 8 * ku) && ctl_cp_step === 1'b1,
+        check(ctl_cp_offset === 9'(-232 + 8 * ku) && ctl_cp_step === 1'b1,
               {what, ": pass 2 offset"});
         check(ctl_cp_hypothesis === 17'(9600 * n + 10256), {what, ": pass 2 start hypothesis"});
         cycles(20);
 
         pass_done        = 1'b1;
-        pass_peak_offset = 6'(k2);
-        pass_peak_valid  = k2 > 0 && k2 < 63;
+        pass_peak_offset = 7'(k2);
+        pass_peak_valid  = k2 > 0 && k2 < 127;
         pass_peak_phase  = 16'hC0DE;
         cycles(1);
         pass_done        = 1'b0;
         check(ctl_search === 4'd0, {what, ": ctl_search low after pass 2"});
 
         make_expected(config_value, 2'd2, 1'b1, coarse, k1, ku, k2, k1 > 0 && k1 < 31,
-                      k2 > 0 && k2 < 63, 16'hC0DE,
+                      k2 > 0 && k2 < 127, 16'hC0DE,
                       {4'b0101 & config_value[6:3], 4'd0, 4'd0});
 
         // report
@@ -355,8 +355,11 @@ module search_control_tb;
 
         // searches with timing at both ends of the half frame
         search({5'd13, 5'd11, 4'hF, 3'd0}, 5000, 17, 18, 19, "search 1");
-        search({5'd13, 5'd11, 4'h5, 3'd7}, 9599, 31, 31, 63, "search wrapping");
+        search({5'd13, 5'd11, 4'h5, 3'd7}, 9599, 31, 31, 126, "search wrapping");
         search({5'd2, 5'd3, 4'h8, 3'd3}, 0, 0, 0, 0, "search at zero");
+        search({5'd13, 5'd11, 4'hF, 3'd1}, 200, 31, 31, 127, "search with pass 2 at its upper edge");
+        search({5'd13, 5'd11, 4'h6, 3'd2}, 1200, 0, 0, 100, "search with pass 1 at its lower edge");
+        search({5'd13, 5'd11, 4'h9, 3'd5}, 6400, 31, 31, 63, "search with pass 1 at its upper edge");
         search({5'd13, 5'd11, 4'h4, 3'd0}, 3000, 3, 29, 31, "search with the upper edge far above");
         stall = 3;
         search({5'd13, 5'd11, 4'hA, 3'd1}, 9560, 16, 16, 62, "search with back-pressure");
