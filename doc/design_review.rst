@@ -113,23 +113,21 @@ from a second one.
        with its strongest path at 96 samples puts the peak outside.
      - medium
      - Two passes, step 8 over plus or minus 128 around the decision's
-       PSS peak (SR-1), then step 1 around the first result, with edge
-       peaks reported as not valid.
+       PSS peak (SR-1), then 128 offsets at step 1 from o_u - 104, with
+       o_u the highest pass-1 offset within 7/8 of the largest power, so
+       pass 2 holds every path corner up to 104 samples below o_u. Edge
+       peaks of pass 2 are reported as not valid, and ``timing_valid``
+       is pass 2's validity alone.
      - Model case and bench run ``multipath``, with four paths, the last
-       strongest. The model check ``test_lte_cells_are_found`` searches
-       23 LTE cells of 72 subcarriers through paths at 0, 28, 63 and 96
-       samples. Open: in the sweep of runs/decision_window.rst, 70 of
-       500 such cells are missed with the decision on the PSS peak, 64
-       with timing_valid 0 and 6 with a timing other than the full-range
-       maximum. The misses rise with the power of the three earlier
-       paths (none below half the strongest path's power, 10 of 15 above
-       0.9 of it). Three pass-2 rules that use only the top's controls
-       were measured in runs/prefix_passes.rst: the best misses 10 of
-       the 500, and the bound for any rule that places pass 2 from pass
-       1's data is about 15 of 500, since the two passes sum prefix sets
-       a half frame apart whose maxima fall on different path corners.
-       One step-1 pass of 64 offsets missed none in the model, a
-       partition change that was not made.
+       strongest, and the model check ``test_four_path_cells_are_found``.
+       ``model/sweep_prefix_passes.py --cells 100 --seed 1`` and
+       ``--cells 100 --seed 3 --amplitudes 0.05 0.99`` at commit ccf85ea
+       missed none of 200 four-path cells (paths at 0, 28, 63 and 96
+       samples, earlier amplitudes 0.3 to 0.6 and 0.05 to 0.99 of the
+       last) and none of 600 single-path cells in each run, where 64
+       offsets from o_u - 56 missed 0 and 11 of the 200
+       (runs/prefix_passes.rst). The bench has not yet run the 128-offset
+       pass.
    * - DR-11
      - A faster clock reading a slower one without phase information
        stores each decimated sample four times.

@@ -262,7 +262,8 @@ Word   Bits     Field           Description
 0      23:22    root            root of the decision
 0      21       agree           a candidate lies in the decision window
                                 around the long-lag peak
-0      20       timing_valid    pass1_valid and pass2_valid
+0      20       timing_valid    pass2_valid, pass 2's peak lies inside
+                                its offsets
 0      19       saturation      as STATUS
 0      18       adc_reset       as STATUS
 0      17:14    overflow        as STATUS
@@ -271,13 +272,13 @@ Word   Bits     Field           Description
 0      5:3      half_frames     N - 1
 1      31:18    coarse          h_c
 1      17:0     timing          T, 0 to 153,599
-2      28       pass2_valid     0 < k_2 < 63
-2      27       pass1_valid     0 < k_1 < 31
-2      26:22    k1              peak offset of pass 1, 0 to 31
-2      21:16    k2              peak offset of pass 2, 0 to 63
+2      29       pass2_valid     0 < k_2 < 127
+2      28       pass1_valid     0 < k_1 < 31
+2      27:23    k1              peak offset of pass 1, 0 to 31
+2      22:16    k2              peak offset of pass 2, 0 to 127
 2      15:0     phase           phi at the peak of pass 2
 3      24:16    offset1         o_1, signed
-3      8:0      offset2         o_2, signed, -184 to +127
+3      8:0      offset2         o_2, signed, -232 to +143
 4      31:14    lag_metric      largest summed long-lag metric
 4      13:0     lag_index       h_lag
 5-28   31:30    root            root code

@@ -393,7 +393,8 @@ the sample that starts the output by 7 ``clk_div4`` cycles. The
 partition sends the sums in order of k, with ``cp_offset`` = k mod 32
 and one toggle of ``cp_valid`` for each, one word every 16 ``clk_div4``
 cycles. At step 1, offsets 32 to 127 therefore repeat ``cp_offset`` 0 to
-31, and the top counts the words of the pass for bits 6 and 5 of k. The
+31. The top counts each partition's words with ``cp_offset`` 31 since
+the request for bits 6 and 5 of k. The
 top combines one offset in about 23 ``clk_div2`` cycles, so the spacing
 lets it take the four partitions' words as they arrive without storing
 them. The output takes 512 ``clk_div4`` cycles at step 8 and 2,048 at
@@ -477,9 +478,9 @@ Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.
 
 Pass 2
-  Centre c = 16 h_c, o_0 = o_u - 56 = 8 k_u - 184, step 1, 64 offsets,
-  with o_u = -128 + 8 k_u from pass 1. Pass 2 therefore covers o_u - 56
-  to o_u + 7, and o_0 lies from -184 to +64.
+  Centre c = 16 h_c, o_0 = o_u - 104 = 8 k_u - 232, step 1, 128 offsets,
+  with o_u = -128 + 8 k_u from pass 1. Pass 2 therefore covers o_u - 104
+  to o_u + 23, o_0 lies from -232 to +16, and o_2 from -232 to +143.
 
 Pass result
   The top sums the enabled partitions' C_k and forms P_k = Re^2 + Im^2.
@@ -487,7 +488,9 @@ Pass result
   last offset whose P_k is at least 7/8 of the largest. The offsets
   arrive in order of k, so k_u is the last offset for which
   8 P_k >= 7 max(P_k, largest P so far). The result is valid if
-  0 < k* < K - 1, with K = 32 offsets for pass 1 and 64 for pass 2.
+  0 < k* < K - 1, with K = 32 offsets for pass 1 and 128 for pass 2.
+  ``timing_valid`` is pass 2's validity alone. Pass 1 only places pass 2,
+  and a plateau that reaches pass 1's edge is still found by pass 2.
   The phase of the sum at k* is phi = atan2(Im, Re) as a 16-bit signed
   value with 32,768 for pi, accurate to 8 LSB. The fractional frequency
   offset is -phi / 65,536 subcarrier spacings.
@@ -496,14 +499,14 @@ Pass result
   with corners at the path delays, and it is nearly flat from one path
   to the next. Pass 1 and pass 2 sum prefixes half a frame apart, so
   their maxima can lie more than 30 samples apart. The upper edge k_u
-  keeps the later, stronger paths inside pass 2, and the 64 offsets hold
-  the corners of paths up to 56 samples before it
-  (runs/prefix_passes.rst).
+  keeps the later, stronger paths inside pass 2, and the 128 offsets
+  hold the corners of paths up to 104 samples before it, which covers
+  every delay of the four-path channel of DR-10 (runs/prefix_passes.rst).
 
-  The partition sends pass 1's 32 words in 512 ``clk_div4`` cycles and
-  pass 2's 64 words in 1,024, after processing the last prefix of the
-  pass, which takes up to about 1,000 ``clk_div4`` cycles (56
-  positions).
+  The partition starts a pass's output D samples after its last prefix
+  became due (Section 4.7, 1,311 at step 8 and 1,758 at step 1) and
+  sends pass 1's 32 words in 512 ``clk_div4`` cycles and pass 2's 128
+  words in 2,048.
 
 Start of a pass
   Pass 1 starts at g_s = 9,600 N + 256 and pass 2 at g_s = 9,600 N +
@@ -518,13 +521,18 @@ Start of a pass
   most 156,054 full-rate samples (9,754 positions) after 16 g_s. Its
   first window starts less than 2,208 samples after 16 g_s, its 70
   prefixes span at most 151,408 samples, and its offsets and lag add
-  2,439. The processing of the last prefix (56 positions), the 32 words
-  (29 positions) and the top's last sum then bring pass 1's result at
-  most 9,841 positions after g_s on the stream. The long-lag position
-  trails the stream by at least 127, so g_last is then at most
-  g_s + 9,714 against the limit of g_s + 9,864 for pass 2's request,
-  which leaves about 150 positions of margin (23 even if g_last kept
-  up with the stream). A request
+  2,439. The word that holds this sample is written at most 3 samples
+  later, and the output starts D = 1,311 samples after that, at most
+  157,368 samples (9,836 positions) after 16 g_s. The 32 words
+  (7 + 31 x 16 cycles after the start, 29 positions) and the top's last
+  sum (2 positions) then bring pass 1's result at most 9,867 positions
+  after g_s on the stream. The long-lag position trails the stream by
+  at least 127, so g_last is then at most g_s + 9,740 against the limit
+  of g_s + 9,864 for pass 2's request, which leaves about 124 positions
+  of margin. The margin therefore relies on that trail, since a g_last
+  that kept up with the stream would be 3 positions late. The model
+  check ``test_pass_two_request_has_margin`` follows the same timeline
+  for every case. A request
   that came later would start the pass at the first grid prefix still
   ahead of the partition's stream, so partitions could begin on
   different prefixes. The margins above keep that from happening.

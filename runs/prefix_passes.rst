@@ -286,3 +286,49 @@ the eight sets it counts. The conditional passes reuse the pass-2 report
 fields, and the report would need the number of passes.
 ``doc/design_review.rst`` still gives the figures of
 runs/decision_window.rst for DR-10.
+
+7. One pass of 128 offsets
+==========================
+
+7.1 Rule
+--------
+
+The partition now sends 128 step-1 words (specification 4.7), so pass 2
+has 128 offsets from o_0 = o_u - 104 = 8 k_u - 232 and ends at o_u + 23.
+It reaches the second path (+28 after the first) even when o_u lies on
+the fourth, which the 64 offsets of Section 5 could not. The result is
+valid for 0 < k_2 < 127, and ``timing_valid`` is pass 2's validity
+alone. Pass 1 only places pass 2, and with its own 0 < k_1 < 31 rule a
+plateau that reached pass 1's edge was reported invalid although pass 2
+had found it. The column ``64 o_u-56`` of the script keeps the rule of
+Section 5 on the same sums.
+
+7.2 Results
+-----------
+
+The figures come from ``model/sweep_prefix_passes.py --cells 100
+--seed 1`` (earlier paths 0.3 to 0.6 of the last, 248 s with four
+processes) and ``--cells 100 --seed 3 --amplitudes 0.05 0.99``, at
+commit ccf85ea. The following table gives the misses, with those whose
+final pass reported timing_valid 1 in parentheses.
+
+====================  =====  ===========  ===========  ===========  ===========
+Group                 Cells  128 offsets  64 offsets   128 offsets  64 offsets
+                             seed 1       seed 1       seed 3       seed 3
+====================  =====  ===========  ===========  ===========  ===========
+DR-10, no noise       100    0            0            0            4 (1)
+DR-10, 25 dB          100    0            0            0            7 (2)
+Single path           600    0            0            0            0
+====================  =====  ===========  ===========  ===========  ===========
+
+The rule of release 1.0.2 (``o_1 - 16``) missed 24 (4) and 53 (8) of
+the 200 four-path cells of seeds 1 and 3 in the same runs.
+
+7.3 Not run
+-----------
+
+The sweeps ran at N = 1 only. The bench was not run with the
+128-offset pass, since the reports of ``tests/cases`` still hold the
+former word 2. ``test_prefix_sets_have_margin`` of ``model/test_model.py``
+fails on ``fullscale8``, whose pass-2 first window now lies 56 samples
+after 16 g_s against the check's 64.
