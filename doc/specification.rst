@@ -254,7 +254,8 @@ The phases of a search are:
 2. Accumulation over N half frames of hypotheses.
 3. Decision on the coarse position and the root (Section 4.8).
 4. Cyclic-prefix pass 1, at a step of 8 samples.
-5. Cyclic-prefix pass 2, at a step of 1 sample around the first result.
+5. Cyclic-prefix pass 2, at a step of 1 sample below the upper edge of
+   the first result.
 6. Report.
 
 4.4 Window buffer
@@ -395,7 +396,8 @@ the sample that starts the output by 7 ``clk_div4`` cycles. The
 partition sends the sums in order of k, with ``cp_offset`` = k mod 32
 and one toggle of ``cp_valid`` for each, one word every 16 ``clk_div4``
 cycles. At step 1, offsets 32 to 127 therefore repeat ``cp_offset`` 0 to
-31, and the top counts the words of the pass for bits 6 and 5 of k. The
+31. The top counts each partition's words with ``cp_offset`` 31 since
+the request for bits 6 and 5 of k. The
 top combines one offset in about 23 ``clk_div2`` cycles, so the spacing
 lets it take the four partitions' words as they arrive without storing
 them. The output takes 512 ``clk_div4`` cycles at step 8 and 2,048 at
@@ -479,15 +481,35 @@ Pass 1
   Centre c = 16 h_c, o_0 = -128, step 8.
 
 Pass 2
-  Centre c = 16 h_c, o_0 = o_1 - 16, step 1, with o_1 = -128 + 8 k_1
-  from pass 1.
+  Centre c = 16 h_c, o_0 = o_u - 104 = 8 k_u - 232, step 1, 128 offsets,
+  with o_u = -128 + 8 k_u from pass 1. Pass 2 therefore covers o_u - 104
+  to o_u + 23, o_0 lies from -232 to +16, and o_2 from -232 to +143.
 
 Pass result
-  The top sums the enabled partitions' C_k, and takes k* as the first
-  offset of the largest Re^2 + Im^2. The result is valid if
-  0 < k* < 31. The phase of the sum at k* is phi = atan2(Im, Re) as a
-  16-bit signed value with 32,768 for pi, accurate to 8 LSB. The
-  fractional frequency offset is -phi / 65,536 subcarrier spacings.
+  The top sums the enabled partitions' C_k and forms P_k = Re^2 + Im^2.
+  It takes k* as the first offset of the largest P_k, and k_u as the
+  last offset whose P_k is at least 7/8 of the largest. The offsets
+  arrive in order of k, so k_u is the last offset for which
+  8 P_k >= 7 max(P_k, largest P so far). The result is valid if
+  0 < k* < K - 1, with K = 32 offsets for pass 1 and 128 for pass 2.
+  ``timing_valid`` is pass 2's validity alone. Pass 1 only places pass 2,
+  and a plateau that reaches pass 1's edge is still found by pass 2.
+  The phase of the sum at k* is phi = atan2(Im, Re) as a 16-bit signed
+  value with 32,768 for pi, accurate to 8 LSB. The fractional frequency
+  offset is -phi / 65,536 subcarrier spacings.
+
+  Through a multipath channel the prefix metric is a sum of triangles
+  with corners at the path delays, and it is nearly flat from one path
+  to the next. Pass 1 and pass 2 sum prefixes half a frame apart, so
+  their maxima can lie more than 30 samples apart. The upper edge k_u
+  keeps the later, stronger paths inside pass 2, and the 128 offsets
+  hold the corners of paths up to 104 samples before it, which covers
+  every delay of the four-path channel of DR-10 (runs/prefix_passes.rst).
+
+  The partition starts a pass's output D samples after its last prefix
+  became due (Section 4.7, 1,311 at step 8 and 1,758 at step 1) and
+  sends pass 1's 32 words in 512 ``clk_div4`` cycles and pass 2's 128
+  words in 2,048.
 
 Start of a pass
   Pass 1 starts at g_s = 9,600 N + 256 and pass 2 at g_s = 9,600 N +
@@ -497,8 +519,23 @@ Start of a pass
   partitions begin with the same prefix. The decision is ready a few
   positions after the last hypothesis of the accumulation (g_last about
   9,600 N, or 9,600 N + 9 when hypothesis 9,599 of the last half frame
-  was replaced), and pass 1's sums at most about 9,760 positions after its
-  start, so both requests leave about 100 positions of margin. A request
+  was replaced), so pass 1's request leaves about 105 positions of
+  margin. Pass 1's last window, with its lag of 2,048 samples, ends at
+  most 156,054 full-rate samples (9,754 positions) after 16 g_s. Its
+  first window starts less than 2,208 samples after 16 g_s, its 70
+  prefixes span at most 151,408 samples, and its offsets and lag add
+  2,439. The word that holds this sample is written at most 3 samples
+  later, and the output starts D = 1,311 samples after that, at most
+  157,368 samples (9,836 positions) after 16 g_s. The 32 words
+  (7 + 31 x 16 cycles after the start, 29 positions) and the top's last
+  sum (2 positions) then bring pass 1's result at most 9,867 positions
+  after g_s on the stream. The long-lag position trails the stream by
+  at least 127, so g_last is then at most g_s + 9,740 against the limit
+  of g_s + 9,864 for pass 2's request, which leaves about 124 positions
+  of margin. The margin therefore relies on that trail, since a g_last
+  that kept up with the stream would be 3 positions late. The model
+  check ``test_pass_two_request_has_margin`` follows the same timeline
+  for every case. A request
   that came later would start the pass at the first grid prefix still
   ahead of the partition's stream, so partitions could begin on
   different prefixes. The margins above keep that from happening.
@@ -1054,8 +1091,11 @@ DR-8   pss_correlator                 the energies of every hypothesis leave
                                       within the latency of Section 4.5
 DR-11  channel_control,               each decimated sample is taken once
        energy_combiner, cp_combiner   by the window and the long-lag
-                                      correlator, and each partition word
-                                      is captured once at the top
+                                      correlator, each partition word is
+                                      captured once at the top, and a
+                                      partition's energies skip a
+                                      hypothesis only within three words
+                                      of its late status
 =====  =============================  ========================================
 
 12.4 Sign-off

@@ -18,7 +18,8 @@ from numpy.lib.stride_tricks import sliding_window_view
 
 from channel_model import CP_OFFSETS, HALF_FRAME, ORIGIN_FULL, Channel
 from lte_signal import received
-from search_model import PASS_SPAN_FULL, prefix_metric, prefix_set, run_search, sample_count
+from search_model import (PASS2_BACK, PASS2_OFFSETS, PASS_SPAN_FULL, prefix_metric, prefix_set,
+                          run_search, sample_count, upper_offset)
 from stimulus import make_tables
 from sweep_decision import GROUPS, cell_parameters, circular_error, group_name, search_case
 
@@ -37,8 +38,9 @@ UPPER_BACK      = 24
 EDGE_MOVE   = 8
 EXTRA_LIMIT = 2
 
-# outlook, one step-1 pass of more offsets ending where attempt 2's does
-WIDE_OFFSETS = 64
+# the previous rule, 64 step-1 offsets from o_u - 56
+NARROW_OFFSETS = 64
+NARROW_BACK    = 56
 
 
 def start_hypothesis(half_frames, number):
@@ -153,6 +155,11 @@ def argmax_base(first):
     return first["offset"] - 16
 
 
+# the released rule, 128 offsets from the upper edge's offset - 104
+def released_base(first, back=PASS2_BACK):
+    return first["base"] + 8 * upper_offset(first["metric"].tolist()) - back
+
+
 def upper_base(first, fraction=UPPER_FRACTION):
     numerator, denominator = fraction
     metric = first["metric"]
@@ -216,8 +223,8 @@ def oracle(cell, sets, first, second):
 # ============================================================================
 
 def measure(job):
-    seed, group, number = job
-    parameters = cell_parameters(seed, group, number)
+    seed, group, number, amplitudes = job
+    parameters = cell_parameters(seed, group, number, amplitudes=amplitudes)
     case = search_case(parameters["shifts"])
     channels = make_long_channels(parameters, case)
     result = run_search(case, make_tables(), channels)
@@ -229,15 +236,16 @@ def measure(job):
 
     # released passes, checked against the model's own
     first = sets[0].run(-128, 8)
-    second = sets[1].run(argmax_base(first), 1)
+    second = sets[1].run(released_base(first), 1, PASS2_OFFSETS)
     for mine, model in ((first, result["first"]), (second, result["second"])):
         assert mine["peak"] == model["peak"], (parameters["seed"], mine["peak"], model["peak"])
         assert np.array_equal(mine["metric"], np.array(model["metric"], dtype=np.int64)), parameters["seed"]
         assert np.array_equal(mine["sums"].starts(mine["base"]), model["starts"]), parameters["seed"]
 
     outcomes = dict(released=outcome(cell, second))
-    wide_base = int(np.clip(upper_base(first) - (WIDE_OFFSETS - CP_OFFSETS), OFFSETS[0], OFFSETS[-1] + 1 - WIDE_OFFSETS))
-    outcomes[f"wide {WIDE_OFFSETS}"] = outcome(cell, sets[1].run(wide_base, 1, WIDE_OFFSETS))
+    outcomes["o_1 - 16"] = outcome(cell, sets[1].run(argmax_base(first), 1))
+    narrow = sets[1].run(released_base(first, NARROW_BACK), 1, NARROW_OFFSETS)
+    outcomes[f"{NARROW_OFFSETS} o_u-{NARROW_BACK}"] = outcome(cell, narrow)
     for fraction in UPPER_FRACTIONS:
         final = sets[1].run(upper_base(first, fraction), 1)
         outcomes[f"upper {fraction[0]}/{fraction[1]}"] = outcome(cell, final)
@@ -263,10 +271,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--four-path-only", action="store_true", help="only the DR-10 groups")
     parser.add_argument("--cells-out", help="file for one line per cell")
+    parser.add_argument("--amplitudes", type=float, nargs=2, default=(0.3, 0.6),
+                        help="range of the earlier paths' amplitudes in the four-path cells")
     arguments = parser.parse_args()
 
     groups = [group for group in GROUPS if group[0] == "dr10" or not arguments.four_path_only]
-    jobs = [(arguments.seed, group, number) for group in groups for number in range(arguments.cells)]
+    jobs = [(arguments.seed, group, number, tuple(arguments.amplitudes))
+            for group in groups for number in range(arguments.cells)]
     processes = min(arguments.jobs, 4)
 
     begin = time.time()
