@@ -512,8 +512,10 @@ def test_checks_fail_on_bad_input():
     # an output start one pass-2 run later leaves no margin
     expect_failure(check_request_margin, result_of("prefix"), CASES["prefix"], OUTPUT_DELAY + 2048)
 
-    # the old window with the long-lag samples of its time
-    for cell in LTE_OLD_MISSES:
+    # The old window with the long-lag samples of its time. Cell 17 of
+    # (600, 25) is found after that window's decision by today's passes,
+    # so it is no bad input.
+    for cell in LTE_OLD_MISSES[1:]:
         expect_failure(check_lte_cells, [cell], OLD_WINDOW, floor_samples)
 
 
