@@ -156,8 +156,25 @@ $(1)-route-image:
 
 endef
 
-$(eval $(call routing_stages,channel,flow/cts.tcl,,,fill))
+$(eval $(call routing_stages,channel,flow/cts.tcl,,,eco))
 $(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_scan))
+
+# Hold on the routed partition, one session a corner, each after an
+# extraction of its source database: $(1) source stage, $(2) target stage,
+# $(3) corner
+define channel_eco_session
+FLOW_LEVEL=channel FLOW_CORNER=$(3) FLOW_DATABASE=build/channel/$(1).odb \
+	    FLOW_OUTPUT_DIR=build/channel/eco_spef_$(1) $(STAGE) build/channel/eco_spef_$(1)/channel_$(3).spef \
+	    build/channel/$(1).odb $(LEVEL_TCL_channel) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
+	FLOW_LEVEL=channel FLOW_CORNER=$(3) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/channel/$(2).odb \
+	    build/channel/$(1).odb build/channel/eco_spef_$(1)/channel_$(3).spef $(ROUTE_TCL_channel) \
+	    flow/channel/eco.tcl -- $(OPENROAD) flow/channel/eco.tcl
+endef
+
+.PHONY: channel-eco
+channel-eco: channel-fill
+	$(call channel_eco_session,fill,eco_slow,slow)
+	$(call channel_eco_session,eco_slow,eco,fast)
 
 # ECO on the routed top: the tree builder's cloned clock mux
 # One ECO session a corner on the routed top, each after an extraction of
