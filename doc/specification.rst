@@ -1057,9 +1057,16 @@ backpressure  report stream with ``rpt_ready`` held low at times, at a
               frequency offset that puts the pass-2 peak's real part
               next to zero
 cfo07         frequency offset of 0.7 subcarrier (DR-1)
-cfo10         frequency offset of 1.0 subcarrier (DR-1)
+cfo10         frequency offset of 1.0 subcarrier (DR-1), then the case
+              ``lowlevel``, a 20 MHz cell at 213.6 LSB rms that must be
+              reported at its planted timing with ``timing_valid`` = 1
+              (Section 4.9)
 prefix        residual timing of exactly 0 (DR-9)
-multipath     four paths, the strongest at 96 samples (DR-10)
+multipath     four paths, the strongest at 96 samples (DR-10), then the
+              case ``fourpath``, paths at 0, 33, 67 and 96 samples of
+              amplitudes 0.78, 0.93, 0.32 and 1.0, which must be reported
+              at the full-range maximum of pass 2's prefix sums with
+              ``timing_valid`` = 1
 fullscale8    full-scale cell over eight half frames (DR-12)
 divider       divider phase after reset, after a second reset and after
               scan shift (DR-7)
