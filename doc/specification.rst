@@ -559,8 +559,9 @@ on every data subcarrier and the PSS and SSS at the same power per
 subcarrier, received on one path with a frequency offset of at most 0.4
 subcarrier and an SNR of 25 dB or more. Every channel carries it at the
 same level with its own carrier phase. With N = 1 and channel_enable
-0xF the report then gives agree = 1, the cell's root, timing_valid = 1 and T equal to the
-first sample of its PSS symbol's useful part (Section 4.8).
+0xF the report then gives agree = 1, the cell's root, timing_valid = 1
+and T equal to the first sample of its PSS symbol's useful part
+(Section 4.8).
 
 The ADC clips 0.4% of the samples at 1,000 LSB rms, 3.9% at 1,400 and
 15% at 2,000, which the search tolerates. Below 150 LSB rms the x6 of a
