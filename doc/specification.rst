@@ -396,11 +396,10 @@ the sample that starts the output by 7 ``clk_div4`` cycles. The
 partition sends the sums in order of k, with ``cp_offset`` = k mod 32
 and one toggle of ``cp_valid`` for each, one word every 16 ``clk_div4``
 cycles. At step 1, offsets 32 to 127 therefore repeat ``cp_offset`` 0 to
-31. The top counts each partition's words with ``cp_offset`` 31 since
-the request for bits 6 and 5 of k. The
-top combines one offset in about 23 ``clk_div2`` cycles, so the spacing
-lets it take the four partitions' words as they arrive without storing
-them. The output takes 512 ``clk_div4`` cycles at step 8 and 2,048 at
+31. For bits 6 and 5 of k, the top counts each partition's words with
+``cp_offset`` 31 since the request. The top combines one offset in
+about 23 ``clk_div2`` cycles, so the spacing lets it take the four
+partitions' words as they arrive without storing them. The output takes 512 ``clk_div4`` cycles at step 8 and 2,048 at
 step 1.
 
 Every pass request sets the first-prefix state and abandons any
@@ -535,10 +534,10 @@ Start of a pass
   of margin. The margin therefore relies on that trail, since a g_last
   that kept up with the stream would be 3 positions late. The model
   check ``test_pass_two_request_has_margin`` follows the same timeline
-  for every case. A request
-  that came later would start the pass at the first grid prefix still
-  ahead of the partition's stream, so partitions could begin on
-  different prefixes. The margins above keep that from happening.
+  for every case. A request that came later would start the pass at the
+  first grid prefix still ahead of the partition's stream, so partitions
+  could begin on different prefixes. The margins above keep that from
+  happening.
 
 Timing
   The final timing is T = (t0 + 16 h_c + o_2) mod 153,600, the full-rate
