@@ -32,7 +32,7 @@ if {[llength $block_views]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-    detailed_placement
+    detailed_placement -max_displacement {2000 400}
     global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
     check_placement -verbose
     connect_supplies

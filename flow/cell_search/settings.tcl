@@ -103,7 +103,10 @@ set macro_strap_metal5 {2.0 20.16 10.08}
 # ----------------------------------------------------------------------------
 
 set utilization_max 52.0
-set place_density   0.55
+# The logic band around the accumulator SRAMs needed 48 extra global
+# routing iterations at 0.55, which stretched its wires by a quarter and
+# left repair buffers that could not be legalized
+set place_density   0.45
 
 # ----------------------------------------------------------------------------
 # Pin regions from the placed partitions and SRAMs
