@@ -327,8 +327,11 @@ the 200 four-path cells of seeds 1 and 3 in the same runs.
 7.3 Not run
 -----------
 
-The sweeps ran at N = 1 only. The bench was not run with the
-128-offset pass, since the reports of ``tests/cases`` still hold the
-former word 2. ``test_prefix_sets_have_margin`` of ``model/test_model.py``
-fails on ``fullscale8``, whose pass-2 first window now lies 56 samples
-after 16 g_s against the check's 64.
+The sweeps ran at N = 1 only. With the cases regenerated (commit
+bd7e444), ``signoff run signoff/cell_search.toml --only design,bench``
+passed every bench run, among them ``fourpath`` (tests/cases), the cell
+of DR-10's review case, reported at its full-range maximum (-26) with
+timing_valid 1. ``test_prefix_sets_have_margin`` of
+``model/test_model.py`` fails on ``fullscale8``, whose pass-2 first
+window now lies 56 samples after 16 g_s against the check's 64, and is
+listed in ``tb/pending``.
