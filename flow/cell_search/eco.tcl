@@ -448,6 +448,10 @@ foreach edit $clock_edits {
 }
 puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers, $clock_pads clock pads, $removed_pads clock pads removed"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
+# The timer is rebuilt before the timing repair: on the top of the
+# 128-offset partition its incremental update after these edits stopped
+# on an index past the end of a delay vector (signal 6)
+sta::network_changed
 if {$setup_corner} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
