@@ -14,16 +14,16 @@ cell_search,synth_cells,22076
 cell_search,timed_endpoints,21454
 cell_search,wire_length_um,3.3385e+06
 channel,bench_hypotheses_per_half_frame,9600
-channel,cell_area_um2,538525
+channel,cell_area_um2,538608
 channel,core_area_um2,2.25233e+06
 channel,die_area_um2,2.32026e+06
 channel,excepted_endpoints,80
 channel,exceptions,8
-channel,hold_slack_ns,0.133381
+channel,hold_slack_ns,0.130994
 channel,max_delays_ns,29.1972
 channel,period_ns,7.2993
-channel,power_mw,32.4418
-channel,setup_slack_ns,0.638057
+channel,power_mw,32.4425
+channel,setup_slack_ns,0.637978
 channel,synth_cells,29983
 channel,timed_endpoints,21766
-channel,wire_length_um,1.59561e+06
+channel,wire_length_um,1.59574e+06

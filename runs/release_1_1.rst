@@ -1,0 +1,124 @@
+.. ============================================================================
+.. release_1_1.rst - the build of release 1.1
+.. ============================================================================
+
+===========
+Release 1.1
+===========
+
+Release 1.1 repairs two faults of release 1.0.2 and lays out both levels
+again on release 1.0's outline, macro places and pins.
+
+* Clean 10 and 20 MHz cells at ordinary input levels were missed. The
+  long-lag samples x6 = y >> 6, rounded towards minus infinity, carried
+  a mean of -0.5 LSB, a constant term in every long-lag product, and at
+  300 LSB rms or less its sum outweighed the PSS. x6, x8 and v are now
+  rounded to nearest and saturated (specification 4.2), and the search
+  serves 150 to 2,000 LSB rms (specification 4.9, runs/input_levels.rst).
+* The prefix passes missed the full-range maximum of the four-path case
+  of DR-10. Pass 2 now has 128 step-1 offsets from o_u - 104, where o_u
+  is the highest pass-1 offset within 7/8 of the largest power, and
+  ``timing_valid`` is pass 2's validity (runs/prefix_passes.rst,
+  Section 7). The partition keeps its pass sums in the prefix SRAM
+  instead of 1,920 flip-flops (specification 4.7, 6.2 and 6.3). The
+  change was reviewed as CR-1 to CR-8 of doc/design_review.rst.
+
+The word-order assertion of ``energy_combiner`` again requires the next
+index, and accepts a skipped one only within three words of that
+partition's late status.
+
+1. Build
+========
+
+Both levels were built at ``THREADS`` 8. The partition's database and
+views are those of commit 02eb517, whose ECO stage added the repair of
+macro inputs near their slew limit (every earlier stage was up to date
+from commit 60751d1 and unchanged by it). The top was built at commit
+ca59ea5. The steps of ``make signoff`` were run one at a time::
+
+    make channel-final channel-views
+    make signoff-channel SIGNOFF_JOBS=7      (beside the top's layout)
+    make cell_search-final
+
+2. Layout Runs
+==============
+
+2.1 Partition
+-------------
+
+The first routed partition met setup with +0.644 ns at the slow corner
+but missed hold at the window SRAM's bit-mask pin ``A_BM[15]`` by
+0.107 ns (slow) and 0.051 ns (fast) after extraction, against +0.184 ns
+for clk_core at global route::
+
+    u_window_buffer/sample_number[0]$_DFF_PN0_ -> u_window_buffer/u_sram/u_macro/A_BM[15]
+      library hold time 0.838, data arrival 2.932, slack -0.107 (VIOLATED)
+
+The partition now has an ECO stage on its routed database like the
+top's (``flow/channel/eco.tcl``), one corner a session on its own
+extraction. Its first whole run then failed electrical on one pin, the
+prefix SRAM's ``A_DIN[36]`` at 0.673 ns of slew against 0.595 (slow, in
+both modes), so the slow session also sizes up the drivers of macro
+inputs within 15% of their slew limit (13 drivers, among them the
+``u_cp_correlator/u_sram/place6336`` buffer of that pin). The two
+sessions changed 8 and 133 cells. The partition's second whole run
+passed.
+
+2.2 Top
+-------
+
+At the placement density of 0.55, global routing needed 48 extra
+iterations and 5.71 m of wire around the accumulator SRAMs, and the
+repair on global routes left 17 buffers that the legalizer could not
+place (DPL-0036). At 0.45 it needed 13 iterations and 4.07 m, against
+4.56 m for release 1.0.1.
+
+The slow ECO session then stopped twice in the timer's required-time
+propagation, at its first timing update after the edits (an index past
+the end of a delay vector, signal 6). The stop did not depend on the
+removal of clock pads, nor on gate cloning and pin swaps. With the
+timer rebuilt by ``sta::network_changed`` between the edits and the
+repair, the session went on.
+
+3. Figures
+==========
+
+The partition's figures are set against release 1.0.1's in the
+following table.
+
+==========================================  =====================  =====================
+Figure                                      Release 1.0.1          Release 1.1
+==========================================  =====================  =====================
+partition whole run                         PASS, 29 groups,       PASS, 29 groups,
+                                            4,625 s                3,704 s
+partition setup / hold, sign-off            +0.413 / +0.020 ns     +0.638 / +0.131 ns
+partition setup, extracted, slow            +0.934 / +0.825 /      +1.026 / +1.315 /
+(clk_core / clk_div2 / clk_div4)            +0.403 ns              +0.652 ns
+partition hold, extracted, fast             +0.035 ns              +0.150 ns
+partition tree, insertion / spread          2.350 / 0.321 ns       2.139 / 0.310 ns
+partition power at the workload             37.92 mW               32.44 mW
+partition cells, synthesis, no buffers      35,239                 28,077
+partition cell area, sign-off               715,797 um2            538,608 um2
+partition utilization, placed with growth   54.8%, FAIL            41.1%, PASS
+partition mutants, all / control            93.3% / 95.0%          93.3% / 90.0%
+partition lines / branches covered          not recorded           99.25% / 98.30%
+==========================================  =====================  =====================
+
+The partition's whole run::
+
+    signoff-channel: 3704 s, SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The model checks (``python3 model/test_model.py``) passed 19 checks and
+failed ``test_prefix_sets_have_margin``, which is listed: pass 2 of
+``fullscale8`` now begins with its first window 56 samples after
+16 g_s, against the check's 64. The unit tests (``tests/units/run_all.sh
+4``) passed all 15, and ``signoff run signoff/cell_search.toml --only
+design,bench`` passed every bench run of the top on the new RTL.
+
+4. Not Run
+==========
+
+At the time of this record the top's layout was still running, so its
+whole run, flat timing, the clock report, IR drop, the edge reports, the
+own simulations on the routed netlists and the hand-off views were not
+run for this build. The release runs (``--release``) were not run.

@@ -16,26 +16,27 @@ registers are in `doc/interface.rst`, and the integration notes in
 
 ## Targets and measured results
 
-The table gives each target against the figure of the release 1.0.2
-build and the run that gave it. The partition's figures come from the
-release 1.0.1 build of commit 6a40c5d (runs/release_1_0_1.rst), and the
-top's from release 1.0.2, the same build with two more ECO stages on
-the routed top, of commit f98aed9 (runs/release_1_0_2.rst). Both were
-built with `THREADS` at 8, by the steps of `make signoff` run one at a
-time. The later commits change records, documents, the pending list, a
-model sweep, and an ECO script that is outside the build
-(`flow/cell_search/eco_trim.tcl`, which runs at commit 17f5890).
-Release 1.0.1 (commit 6a40c5d) and release 1.0 (commit 83b1911,
-runs/release_1_0.rst) stay reproducible from their commits.
+The table gives each target against the figure of the release 1.1
+build and the run that gave it (runs/release_1_1.rst). The partition's
+figures come from its build at commit 02eb517. The top of release 1.1
+was being laid out at commit ca59ea5 when these figures were written,
+so its rows still give release 1.0.2's figures (commit f98aed9,
+runs/release_1_0_2.rst), which were measured on the former RTL and do
+not hold for release 1.1. Both levels are built with `THREADS` at 8, by
+the steps of `make signoff` run one at a time. Release 1.0.2 (commit
+f98aed9), release 1.0.1 (commit 6a40c5d) and release 1.0 (commit
+83b1911) stay reproducible from their commits. The ECO script
+`flow/cell_search/eco_trim.tcl` is outside the build and runs at commit
+17f5890.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.413 ns, hold +0.020 ns, 37.92 mW), in 4,625 s | `make signoff-channel` |
-| `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +0.934 / +0.825 / +0.403 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
-| `channel` hold, fast corner | >= 0 | +0.035 ns | `make channel-route-timing` |
-| `channel` utilization, routed, blockages counted as blocked | 52% | 53.5% (715,797 of 1,338,798 um2), and 54.8% placed with 15% growth: FAIL, listed | `make floorplan-report`, `make channel-check` |
+| `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.638 ns, hold +0.131 ns, 32.44 mW), in 3,704 s | `make signoff-channel` |
+| `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +1.026 / +1.315 / +0.652 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
+| `channel` hold, fast corner | >= 0 | +0.150 ns | `make channel-route-timing` |
+| `channel` utilization, placed with 15% growth, blockages counted as blocked | 52% | 41.1% (35.7% measured), PASS | `make channel-check` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2, release 1.0's | goals group of the whole run |
-| `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.350 / 0.321 ns, PASS | `make channel-route-timing` |
+| `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.139 / 0.310 ns, PASS | `make channel-route-timing` |
 | `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups (setup +0.416 ns, hold +0.056 ns, 173.13 mW), in 3,902 s | `make signoff-cell_search` |
 | `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.416 ns, hold +0.056 ns over 21,454 endpoints, PASS | whole run, slack group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
@@ -51,69 +52,63 @@ runs/release_1_0.rst) stay reproducible from their commits.
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
 | Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists | `make sim-divider-phase` |
 | Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants | `make prove-mutants` |
-| Clean LTE cells found at their timing (model, 2,000 cells of both bandwidths, 25 dB, 60 dB and noiseless) | every cell | every single-path cell found, 0 decisions off the PSS peak; 70 of 500 cells through the four-path channel of DR-10 missed by the prefix passes (10 with the best of three rules measured), FAIL, listed | `model/sweep_decision.py`, `model/sweep_prefix_passes.py`, `make test-model` |
+| Clean LTE cells found at their timing (model) | every cell | 0 of 4,000 single-path cells of 72 to 1,200 subcarriers at 150 to 2,000 LSB rms, 25 dB and noiseless (268 missed by release 1.0.2's rounding); 0 of 400 cells through the four-path channel of DR-10 with the earlier paths at 0.3 to 0.6 and at 0.05 to 0.99 of the last, and 0 of 1,200 single-path cells, PASS | `model/sweep_levels.py`, `model/sweep_prefix_passes.py`, `make test-model` |
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
-| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | PASS at both levels: top lines 99.4%, branches 99.0%, mutants 86.7% and 80.0% (survivors 7, 23, 24, 28, 92, 95 as in release 1.0, and 106 and 108 of the accumulator); partition 93.3% and 95.0% | whole runs |
+| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top not yet run for release 1.1 | whole runs |
 | Hand-off views written and read back | every view, LEF as release 1.0's | every view written; every read-back PASS (LEF, netlists, LVS netlists, GDS, wrapper timing in OpenSTA and OpenROAD, port slacks of the model within their tolerances); both LEFs equal release 1.0's outline and pins (`make lef-check`: 854 and 895 rows, 268 and 267 pins) | `make handoff` steps |
 | Bench run time, all runs | 40 s | 166 s of run time in the bench group, open | `signoff run --only design,bench` |
 | CI run time | 20 minutes | 6,491 s for the last landed CI before this build, open | CI |
-| Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 35,239 | partition whole run |
+| Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 28,077 | partition whole run |
 
 ## Status
 
-Release 1.0.1 repairs three faults of release 1.0 and measures three
-figures as strictly as their targets:
+Release 1.1 repairs two faults of release 1.0.2 (runs/release_1_1.rst):
 
-- The decision takes the best candidate from h_lag - 127 to h_lag + 145,
-  every position at which a cell's long-lag metric can peak, where
-  release 1.0's window (h_lag - 2 to h_lag + 11) missed the PSS peak of
-  clean LTE cells (specification 4.8, runs/decision_window.rst).
-- The accumulator counts its own half frames, ends the accumulation at
-  hypothesis 9,599 or at long-lag position 9,600 N + 8, and moves to a
-  word's group whether or not lane 3 came, so a replaced late
-  hypothesis no longer stops the search (runs/late_samples.rst).
-- Utilization counts the blockage over the macro column as blocked, and
-  the placed partition is judged by it with its growth; the clock
-  report judges derated insertion and skew in both modes
-  (runs/measures.rst).
+- Clean 10 and 20 MHz cells at 300 LSB rms or less were missed, because
+  the long-lag samples, rounded towards minus infinity, put a constant
+  term into every long-lag product. x6, x8 and v are now rounded to
+  nearest and saturated, and the search serves 150 to 2,000 LSB rms
+  (specification 4.2 and 4.9, runs/input_levels.rst).
+- The prefix passes missed the full-range maximum of cells through the
+  four-path channel of DR-10. Pass 2 has 128 step-1 offsets from
+  o_u - 104, and `timing_valid` is pass 2's validity. The partition keeps
+  its pass sums in the prefix SRAM, which also brought its utilization
+  from 54.8% to 41.1% (specification 4.7 and 4.8, runs/prefix_passes.rst,
+  review CR-1 to CR-8 in doc/design_review.rst).
 
-The top's clock trunk is buffered every 300 um instead of 200 um, which
-brought the die-wide derated insertion from about 5.13 ns to 4.6 ns.
-Release 1.0.2 adds two ECO stages on the routed top: the partitions'
-clock pins are padded after the last reroute, and the scan inputs get
-the hold margin that flat timing needs (runs/release_1_0_2.rst). Both
-levels' whole runs end SIGNOFF PASS; three own checks miss and are
-listed below, so the design is not signed off as a release.
+The partition's whole run ends SIGNOFF PASS. The top of release 1.1 was
+still being laid out when this was written, so its whole run and the
+own checks of the top and of the flat design (clock report, flat
+timing, IR drop, edge reports, routed-netlist simulations, hand-off)
+were not run for it. The release runs (`--release`) were not run.
 
 Open, each in `tb/pending`:
-- Partition utilization, 53.5% routed against 52%, on release 1.0's
-  outline, which was sized with the blockage counted as free.
-- Die-wide skew, 0.721 ns against 0.7 ns with derates, after three
-  attempts (the 300 um trunk, the top's registers padded early, the
-  partitions' pins padded after the last reroute). Each partition's own
-  derated spread is 0.521 ns and partitions share only the trunk, so
-  their pins must lie within about 0.04 ns, and pads come in steps of
-  0.097 ns. A trim by driver size put the pins within 0.019 ns but read
-  0.745 ns, since a weak driver's slew delays the partition's tree; it
-  is outside the build (runs/release_1_0_2.rst, Section 4).
-- Cells through the four-path channel of DR-10 whose earlier paths carry
-  half of the strongest path's power or more: the two prefix passes sum
-  prefix sets half a frame apart, and on the nearly flat multipath
-  metric their maxima lie on different path corners (70 of 500 missed
-  in the model's sweep). Three rules on the top's controls missed 34,
-  13 and 10, and no rule that places pass 2 from pass 1's data can do
-  better than about 15 (runs/prefix_passes.rst). One step-1 pass of 64
-  offsets missed none in the model; it is a partition change that was
-  not made.
-- The release runs (`--release`) of either level were not run for this
-  build, since they fail while any item is listed.
-- Two mutants of the top's accumulator (106 and 108) survive; a late
-  case at N = 2 kills neither, and above 122.88 MHz, the lowest clk_core
-  at which the FIFO keeps up, no two neighbouring hypotheses are
-  replaced, which 106 needs (runs/bench_cases.rst, Section 7).
+- Die-wide skew, 0.721 ns against 0.7 ns with derates, measured on
+  release 1.0.2 after three attempts (the 300 um trunk, the top's
+  registers padded early, the partitions' pins padded after the last
+  reroute). A trim by driver size put the pins within 0.019 ns but read
+  0.745 ns, since a weak driver's slew delays the partition's tree
+  (runs/release_1_0_2.rst, Section 4).
+- The model check `test_prefix_sets_have_margin`: pass 2 of the case
+  `fullscale8` begins 56 samples after its pass start against the
+  check's 64, since pass 2's base now reaches o_u - 104.
+
+Also open or not done:
+- Two mutants of the top's accumulator (106 and 108) survived in
+  release 1.0.2; a late case at N = 2 kills neither, and above
+  122.88 MHz no two neighbouring hypotheses are replaced, which 106
+  needs (runs/bench_cases.rst, Section 7).
 - CI takes over the 20-minute aim, most of it in the mutants groups,
-  and the bench's runs take 166 s against the 40 s goal.
+  and the bench's runs take 195 s at the top and 96 s in the partition
+  against the 40 s goal.
+- For step-1 passes the counted processing bound of a prefix does not
+  show that old sample words 59 and above are read before the ring
+  overwrites them; an assertion checks every old-word read in
+  simulation (review CR-6, specification 4.7).
+- No bench option delays one partition's FIFO by a cycle against the
+  others, so the fixed output start of the prefix passes (review CR-4)
+  is tested only in the unit test.
 - The ECO's repair commands size the nets that they make on wire-load
   models (`EST-0027`), so the ECO keeps the extraction alone and judges
   its result on its own extraction after the reroute
@@ -127,11 +122,12 @@ Open, each in `tb/pending`:
 - The top's DRC leaves out the kit's extra rules (`[decks] extra_rules =
   false`), as the tool's release of over 10,000 cells does; the
   partition's run checks them on its own layout.
-- The partition is about twice its planned size (runs/sizing.rst).
 - A weakness found by reasoning: where a divided clock's retiming flop in
   a partition starts at 1 and its reset port at 0, a zero-delay,
   two-state simulation never resets that domain, since its clock is
   gated off during reset.
+- The partition has 28,077 cells from synthesis against the planned
+  17,000 (runs/sizing.rst).
 - Repeated code: `duplicates` lists pairs of places that share runs of
   six or more lines, most of them instance port lists; none was
   reduced.
