@@ -73,12 +73,22 @@ repair on global routes left 17 buffers that the legalizer could not
 place (DPL-0036). At 0.45 it needed 13 iterations and 4.07 m, against
 4.56 m for release 1.0.1.
 
-The slow ECO session then stopped twice in the timer's required-time
+The slow ECO session then stopped in the timer's required-time
 propagation, at its first timing update after the edits (an index past
 the end of a delay vector, signal 6). The stop did not depend on the
 removal of clock pads, nor on gate cloning and pin swaps. With the
 timer rebuilt by ``sta::network_changed`` between the edits and the
-repair, the session went on.
+repair, the session went on, but that call also dropped the
+constraints: every slack then read infinite, so its repair did nothing
+(commit ca59ea5). The ECO now calls ``sta::network_changed_non_sdc``
+and stops if no constrained path is left. With it the session
+repaired hold (251 cells changed), yet its own report after the
+reroute gave clk_div2 arrivals of 2.56 to 2.85 ns, where a fresh
+session at the slow corner reads about 3.9 to 4.1 ns, so the rebuilt
+timer did not keep the slow corner's delays and that session's figures
+are not taken. The next fresh slow session (``eco_clock``) read setup
++0.462 ns and hold +0.336 ns before its own edits, against -0.341 ns of
+setup before the slow ECO.
 
 3. Figures
 ==========

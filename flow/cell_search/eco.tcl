@@ -448,10 +448,20 @@ foreach edit $clock_edits {
 }
 puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers, $clock_pads clock pads, $removed_pads clock pads removed"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
-# The timer is rebuilt before the timing repair: on the top of the
-# 128-offset partition its incremental update after these edits stopped
-# on an index past the end of a delay vector (signal 6)
-sta::network_changed
+# The timer's graph is rebuilt before the timing repair: on the top of
+# the 128-offset partition its incremental update after these edits
+# stopped on an index past the end of a delay vector (signal 6). A full
+# network_changed drops the constraints as well, after which every slack
+# read infinite, so the rebuild keeps them and is checked.
+sta::network_changed_non_sdc
+proc require_constrained {} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$slack > 1e6} {
+        error "no constrained path left in the timer (worst setup slack $slack ns)"
+    }
+    return $slack
+}
+puts [format "worst setup slack %.3f ns after the edits" [require_constrained]]
 if {$setup_corner} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
@@ -539,6 +549,7 @@ write_db $build_dir/$target.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 adjust_rc -cc_factor $scale -gndc_factor $scale
+require_constrained
 electrical_misses
 puts [format "worst hold slack %.3f ns at the %s corner" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
 if {$corner eq "slow"} {
