@@ -34,7 +34,7 @@ Both levels were built at ``THREADS`` 8. The partition's database and
 views are those of commit 02eb517, whose ECO stage added the repair of
 macro inputs near their slew limit (every earlier stage was up to date
 from commit 60751d1 and unchanged by it). The top was built at commit
-ca59ea5. The steps of ``make signoff`` were run one at a time::
+1b15156. The steps of ``make signoff`` were run one at a time::
 
     make channel-final channel-views
     make signoff-channel SIGNOFF_JOBS=7      (beside the top's layout)
@@ -125,10 +125,50 @@ failed ``test_prefix_sets_have_margin``, which is listed: pass 2 of
 4``) passed all 15, and ``signoff run signoff/cell_search.toml --only
 design,bench`` passed every bench run of the top on the new RTL.
 
-4. Not Run
+4. Top Figures
+==============
+
+The top's figures are set against release 1.0.2's in the following
+table.
+
+==========================================  =====================  =====================
+Figure                                      Release 1.0.2          Release 1.1
+==========================================  =====================  =====================
+top setup / hold, extracted                 +0.545 / +0.062 ns     +0.777 / +0.059 ns
+(``make cell_search-route-timing``)         (flat)                 (clk_div2, slow / fast)
+flat timing, func slow setup                +0.545 ns              +0.463 ns
+flat timing, worst hold                     +0.020 ns              +0.031 ns (shift fast)
+die-wide insertion, slow, derated           4.618 ns, PASS         4.585 ns, PASS
+die-wide skew, slow, derated                0.721 ns, FAIL         0.713 ns, FAIL
+partition clk_core pins (eco_clock)         2.020 to 2.085 ns      2.187 to 2.273 ns
+IR drop, VDD / VSS                          4.20 / 3.60 mV         3.42 / 3.09 mV
+edge reports, channel / top / flat          20 / 18 / 154, PASS    20 / 18 / 154, PASS
+scan shift, routed netlists                 20 chains, 3,290       20 chains, 3,388
+                                            edges                  edges
+hand-off views and read-back                PASS, 463 s            PASS, 493 s
+==========================================  =====================  =====================
+
+The clock report::
+
+    clock_report cell_search func slow: FAIL, insertion 4.585 ns (limit 5.1), skew 0.713 ns (limit 0.7) over 15834 of 17850 sinks, with derates, 202 s
+      late         4.585 ns at u_channel3/u_window_buffer/u_sram/u_macro/A_CLK
+      early        3.781 ns at u_channel1/u_cp_correlator/cp_real[16]$_DFFE_PN0P_/CLK
+
+The skew stays listed. ``eco_clock`` left the partitions' pins 0.086 ns
+apart, with pads of 0.096 ns.
+
+The own simulations (``make own-sims``) passed: outputs known after
+every reset, the five gate sets in phase on the RTL and on both routed
+netlists, 20 chains over 3,388 shift edges, and the three mutant proofs
+with their spoiled variants failing. The floorplan report put the
+routed partition at 40.2% against 52% and the channels between
+partitions at 39.84 um, PASS.
+
+5. Not Run
 ==========
 
-At the time of this record the top's layout was still running, so its
-whole run, flat timing, the clock report, IR drop, the edge reports, the
-own simulations on the routed netlists and the hand-off views were not
-run for this build. The release runs (``--release``) were not run.
+When this record was written the top's whole run had passed 27 groups
+(among them slack, electrical, bench, coverage, power, IR, LVS and
+DRC) and its mutants, levels and goals groups were still running. The
+release runs (``--release``) were not run, since they fail while an
+item is listed.

@@ -17,15 +17,12 @@ registers are in `doc/interface.rst`, and the integration notes in
 ## Targets and measured results
 
 The table gives each target against the figure of the release 1.1
-build and the run that gave it (runs/release_1_1.rst). The partition's
-figures come from its build at commit 02eb517. The top of release 1.1
-was being laid out at commit ca59ea5 when these figures were written,
-so its rows still give release 1.0.2's figures (commit f98aed9,
-runs/release_1_0_2.rst), which were measured on the former RTL and do
-not hold for release 1.1. Both levels are built with `THREADS` at 8, by
-the steps of `make signoff` run one at a time. Release 1.0.2 (commit
-f98aed9), release 1.0.1 (commit 6a40c5d) and release 1.0 (commit
-83b1911) stay reproducible from their commits. The ECO script
+build and the run that gave it (runs/release_1_1.rst). Both levels were
+built with `THREADS` at 8, by the steps of `make signoff` run one at a
+time: the partition from commit 02eb517 and the top from commit
+1b15156, which differ only in the top's ECO script. Release 1.0.2
+(commit f98aed9), release 1.0.1 (commit 6a40c5d) and release 1.0
+(commit 83b1911) stay reproducible from their commits. The ECO script
 `flow/cell_search/eco_trim.tcl` is outside the build and runs at commit
 17f5890.
 
@@ -37,28 +34,28 @@ f98aed9), release 1.0.1 (commit 6a40c5d) and release 1.0 (commit
 | `channel` utilization, placed with 15% growth, blockages counted as blocked | 52% | 41.1% (35.7% measured), PASS | `make channel-check` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2, release 1.0's | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.139 / 0.310 ns, PASS | `make channel-route-timing` |
-| `cell_search` whole run | PASS | SIGNOFF PASS, 30 groups (setup +0.416 ns, hold +0.056 ns, 173.13 mW), in 3,902 s | `make signoff-cell_search` |
-| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.416 ns, hold +0.056 ns over 21,454 endpoints, PASS | whole run, slack group |
-| `cell_search` slew, capacitance, fanout | Liberty limits | 0 / 0 / 0 pins over, PASS | whole run, electrical group |
+| `cell_search` whole run | PASS | 27 groups passed so far, among them slack, electrical, bench, coverage, power, IR, LVS and DRC; mutants, levels and goals still running when this was written | `make signoff-cell_search` |
+| `cell_search` setup / hold, extracted, every corner | >= 0 | setup +0.777 ns (clk_div2, slow), hold +0.059 ns (clk_div2, fast); the whole run's slack group PASS | `make cell_search-route-timing`, whole run |
+| `cell_search` slew, capacitance, fanout | Liberty limits | electrical group PASS (19 of 19) | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
-| Power at the workload, typical corner | none | 173.13 mW: four partitions at 37.92 mW each and the top's own cells and SRAMs at 21.45 mW (release 1.0: 172.65 mW) | power groups of both whole runs |
-| Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 4.20 mV on the top's own grid, VSS 3.60 mV inside a partition, PASS | `make ir-drop` |
-| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.618 ns in both modes, PASS | `make clock-report` |
-| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.721 ns in both modes, FAIL after three attempts, listed | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0 | setup +0.545 ns (func, slow), hold +0.020 ns (func and shift, fast), PASS | `make flat-timing` |
+| Power at the workload, typical corner | none | partitions 32.44 mW each (release 1.0.2: 37.92 mW); the die's total is in the top's whole run | power groups of both whole runs |
+| Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 3.42 mV on the top's own grid, VSS 3.09 mV inside a partition, PASS | `make ir-drop` |
+| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.585 ns in both modes, PASS | `make clock-report` |
+| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.713 ns in both modes, FAIL, listed (0.721 ns in release 1.0.2, after three attempts) | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0 | setup +0.463 ns (func, slow), hold +0.031 ns (shift, fast), PASS | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
-| Channels between partitions | 40 um | 39.84 um, PASS | `make floorplan-report` |
-| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 3,290 shift edges, PASS | `make sim-scan-shift` |
+| Channels between partitions | 40 um | 39.84 um, PASS; partition utilization routed 40.2% | `make floorplan-report` |
+| Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 3,388 shift edges, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
 | Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists | `make sim-divider-phase` |
-| Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants | `make prove-mutants` |
+| Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants that fail | `make prove-mutants` |
 | Clean LTE cells found at their timing (model) | every cell | 0 of 4,000 single-path cells of 72 to 1,200 subcarriers at 150 to 2,000 LSB rms, 25 dB and noiseless (268 missed by release 1.0.2's rounding); 0 of 400 cells through the four-path channel of DR-10 with the earlier paths at 0.3 to 0.6 and at 0.05 to 0.99 of the last, and 0 of 1,200 single-path cells, PASS | `model/sweep_levels.py`, `model/sweep_prefix_passes.py`, `make test-model` |
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
-| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top not yet run for release 1.1 | whole runs |
-| Hand-off views written and read back | every view, LEF as release 1.0's | every view written; every read-back PASS (LEF, netlists, LVS netlists, GDS, wrapper timing in OpenSTA and OpenROAD, port slacks of the model within their tolerances); both LEFs equal release 1.0's outline and pins (`make lef-check`: 854 and 895 rows, 268 and 267 pins) | `make handoff` steps |
-| Bench run time, all runs | 40 s | 166 s of run time in the bench group, open | `signoff run --only design,bench` |
-| CI run time | 20 minutes | 6,491 s for the last landed CI before this build, open | CI |
+| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top coverage group PASS, its mutants group still running when this was written | whole runs |
+| Hand-off views written and read back | every view, LEF as release 1.0's | every view written and read back, PASS (LEF, netlists, LVS netlists, GDS, ports), in 493 s; both LEFs equal release 1.0's outline and pins | `make handoff`, `make lef-check` |
+| Bench run time, all runs | 40 s | 195 s at the top, 96 s in the partition, open | whole runs, bench group |
+| CI run time | 20 minutes | 3,778 s for the last landed CI before this build, open | CI |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 28,077 | partition whole run |
 
 ## Status
@@ -77,17 +74,18 @@ Release 1.1 repairs two faults of release 1.0.2 (runs/release_1_1.rst):
   from 54.8% to 41.1% (specification 4.7 and 4.8, runs/prefix_passes.rst,
   review CR-1 to CR-8 in doc/design_review.rst).
 
-The partition's whole run ends SIGNOFF PASS. The top of release 1.1 was
-still being laid out when this was written, so its whole run and the
-own checks of the top and of the flat design (clock report, flat
-timing, IR drop, edge reports, routed-netlist simulations, hand-off)
-were not run for it. The release runs (`--release`) were not run.
+The partition's whole run ends SIGNOFF PASS. On the top, every group of
+its whole run that had ended when this was written passed, and flat
+timing, IR drop, the edge reports, the routed-netlist simulations and
+the hand-off views pass. The die-wide skew misses by 0.013 ns and is
+listed. The release runs (`--release`) were not run, since they fail
+while an item is listed.
 
 Open, each in `tb/pending`:
-- Die-wide skew, 0.721 ns against 0.7 ns with derates, measured on
-  release 1.0.2 after three attempts (the 300 um trunk, the top's
+- Die-wide skew, 0.713 ns against 0.7 ns with derates (0.721 ns on
+  release 1.0.2, after three attempts (the 300 um trunk, the top's
   registers padded early, the partitions' pins padded after the last
-  reroute). A trim by driver size put the pins within 0.019 ns but read
+  reroute)). A trim by driver size put the pins within 0.019 ns but read
   0.745 ns, since a weak driver's slew delays the partition's tree
   (runs/release_1_0_2.rst, Section 4).
 - The model check `test_prefix_sets_have_margin`: pass 2 of the case
@@ -96,7 +94,7 @@ Open, each in `tb/pending`:
 
 Also open or not done:
 - Two mutants of the top's accumulator (106 and 108) survived in
-  release 1.0.2; a late case at N = 2 kills neither, and above
+  release 1.0.2, whose numbering release 1.1's RTL may change; a late case at N = 2 kills neither, and above
   122.88 MHz no two neighbouring hypotheses are replaced, which 106
   needs (runs/bench_cases.rst, Section 7).
 - CI takes over the 20-minute aim, most of it in the mutants groups,
