@@ -134,8 +134,8 @@ table.
 ==========================================  =====================  =====================
 Figure                                      Release 1.0.2          Release 1.1
 ==========================================  =====================  =====================
-top setup / hold, extracted                 +0.545 / +0.062 ns     +0.777 / +0.059 ns
-(``make cell_search-route-timing``)         (flat)                 (clk_div2, slow / fast)
+top hold, extracted, fast                   +0.062 ns              +0.059 ns (clk_div2)
+(``make cell_search-route-timing``)
 flat timing, func slow setup                +0.545 ns              +0.463 ns
 flat timing, worst hold                     +0.020 ns              +0.031 ns (shift fast)
 die-wide insertion, slow, derated           4.618 ns, PASS         4.585 ns, PASS
