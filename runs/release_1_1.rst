@@ -164,11 +164,26 @@ with their spoiled variants failing. The floorplan report put the
 routed partition at 40.2% against 52% and the channels between
 partitions at 39.84 um, PASS.
 
-5. Not Run
+5. Top Whole Run
+================
+
+The top's whole run passed 29 groups and failed mutants::
+
+    signoff-cell_search: 3376 s, SIGNOFF FAIL cell_search (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
+    FAIL  mutants      1 of 2 items passed, 3368 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+Sign-off setup +0.463 ns and hold +0.031 ns over 22,042 endpoints, and
+151.58 mW at the workload (173.13 mW in release 1.0.2). Survivors 7, 23,
+24 and 95 are those of earlier releases. Survivor 29
+(``u_lag_combiner.capture_metric`` never reset) and survivor 30
+(``u_cp_correlator.engine_busy`` held at 1 where it is cleared) are new
+with this RTL, and no test was written for them in this build. The
+control set passed, with survivors 92, 93, 95, 105, 107 and 110. The
+miss is listed in ``tb/pending``.
+
+6. Not Run
 ==========
 
-When this record was written the top's whole run had passed 27 groups
-(among them slack, electrical, bench, coverage, power, IR, LVS and
-DRC) and its mutants, levels and goals groups were still running. The
-release runs (``--release``) were not run, since they fail while an
-item is listed.
+The release runs (``--release``) were not run, since they fail while
+an item is listed. ``make signoff`` was not run as one command.

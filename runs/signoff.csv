@@ -1,18 +1,18 @@
 name,figure,value
 cell_search,bench_hypotheses_per_half_frame,9600
-cell_search,cell_area_um2,463840
+cell_search,cell_area_um2,479477
 cell_search,core_area_um2,1.39494e+07
 cell_search,die_area_um2,1.40316e+07
 cell_search,excepted_endpoints,397
 cell_search,exceptions,19
-cell_search,hold_slack_ns,0.056428
+cell_search,hold_slack_ns,0.030695
 cell_search,max_delays_ns,51.0951
 cell_search,period_ns,7.2993
-cell_search,power_mw,173.134
-cell_search,setup_slack_ns,0.416216
-cell_search,synth_cells,22076
-cell_search,timed_endpoints,21454
-cell_search,wire_length_um,3.3385e+06
+cell_search,power_mw,151.584
+cell_search,setup_slack_ns,0.463048
+cell_search,synth_cells,23509
+cell_search,timed_endpoints,22042
+cell_search,wire_length_um,3.41148e+06
 channel,bench_hypotheses_per_half_frame,9600
 channel,cell_area_um2,538608
 channel,core_area_um2,2.25233e+06

@@ -34,11 +34,11 @@ time: the partition from commit 02eb517 and the top from commit
 | `channel` utilization, placed with 15% growth, blockages counted as blocked | 52% | 41.1% (35.7% measured), PASS | `make channel-check` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2, release 1.0's | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.139 / 0.310 ns, PASS | `make channel-route-timing` |
-| `cell_search` whole run | PASS | 27 groups passed so far, among them slack, electrical, bench, coverage, power, IR, LVS and DRC; mutants, levels and goals still running when this was written | `make signoff-cell_search` |
-| `cell_search` setup / hold, extracted, every corner | >= 0 | setup +0.777 ns (clk_div2, slow), hold +0.059 ns (clk_div2, fast); the whole run's slack group PASS | `make cell_search-route-timing`, whole run |
+| `cell_search` whole run | PASS | SIGNOFF FAIL: 29 groups passed (setup +0.463 ns, hold +0.031 ns, 151.58 mW), mutants failed at 83.3% against 85%, listed, in 3,376 s | `make signoff-cell_search` |
+| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.463 ns, hold +0.031 ns over 22,042 endpoints, PASS | whole run, slack group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | electrical group PASS (19 of 19) | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
-| Power at the workload, typical corner | none | partitions 32.44 mW each (release 1.0.2: 37.92 mW); the die's total is in the top's whole run | power groups of both whole runs |
+| Power at the workload, typical corner | none | 151.58 mW with the partitions at 32.44 mW each (release 1.0.2: 173.13 mW) | power groups of both whole runs |
 | Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 3.42 mV on the top's own grid, VSS 3.09 mV inside a partition, PASS | `make ir-drop` |
 | Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.585 ns in both modes, PASS | `make clock-report` |
 | Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.713 ns in both modes, FAIL, listed (0.721 ns in release 1.0.2, after three attempts) | `make clock-report` |
@@ -52,7 +52,7 @@ time: the partition from commit 02eb517 and the top from commit
 | Clean LTE cells found at their timing (model) | every cell | 0 of 4,000 single-path cells of 72 to 1,200 subcarriers at 150 to 2,000 LSB rms, 25 dB and noiseless (268 missed by release 1.0.2's rounding); 0 of 400 cells through the four-path channel of DR-10 with the earlier paths at 0.3 to 0.6 and at 0.05 to 0.99 of the last, and 0 of 1,200 single-path cells, PASS | `model/sweep_levels.py`, `model/sweep_prefix_passes.py`, `make test-model` |
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
-| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top coverage group PASS, its mutants group still running when this was written | whole runs |
+| Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top coverage PASS, mutants 83.3% (25 of 30) FAIL, listed, and control PASS; new survivors 29 and 30 | whole runs |
 | Hand-off views written and read back | every view, LEF as release 1.0's | every view written and read back, PASS (LEF, netlists, LVS netlists, GDS, ports), in 493 s; both LEFs equal release 1.0's outline and pins | `make handoff`, `make lef-check` |
 | Bench run time, all runs | 40 s | 195 s at the top, 96 s in the partition, open | whole runs, bench group |
 | CI run time | 20 minutes | 3,778 s for the last landed CI before this build, open | CI |
@@ -74,8 +74,9 @@ Release 1.1 repairs two faults of release 1.0.2 (runs/release_1_1.rst):
   from 54.8% to 41.1% (specification 4.7 and 4.8, runs/prefix_passes.rst,
   review CR-1 to CR-8 in doc/design_review.rst).
 
-The partition's whole run ends SIGNOFF PASS. On the top, every group of
-its whole run that had ended when this was written passed, and flat
+The partition's whole run ends SIGNOFF PASS. The top's whole run passes
+29 groups and fails mutants at 83.3% against 85%: two survivors are new
+with release 1.1's RTL, and no test was yet written for them. Flat
 timing, IR drop, the edge reports, the routed-netlist simulations and
 the hand-off views pass. The die-wide skew misses by 0.013 ns and is
 listed. The release runs (`--release`) were not run, since they fail
@@ -88,6 +89,10 @@ Open, each in `tb/pending`:
   reroute)). A trim by driver size put the pins within 0.019 ns but read
   0.745 ns, since a weak driver's slew delays the partition's tree
   (runs/release_1_0_2.rst, Section 4).
+- The top's mutants, 83.3% (25 of 30) against 85%. Survivors 29
+  (`u_lag_combiner.capture_metric` never reset) and 30
+  (`u_cp_correlator.engine_busy` held at 1 where it is cleared) are new,
+  beside 7, 23, 24 and 95 as before; each needs a better test.
 - The model check `test_prefix_sets_have_margin`: pass 2 of the case
   `fullscale8` begins 56 samples after its pass start against the
   check's 64, since pass 2's base now reaches o_u - 104.
