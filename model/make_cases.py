@@ -45,7 +45,7 @@ CASES = {
     "multipath": dict(root=34, tau=77777, eps="0", paths=[(0, 3), (24, 5), (48, 8), (96, 14)],
                       gains=[16, 16, 16, 16], noise_seed=1006, noise_amp=200, case_seed=2006,
                       half_frames=1, s_pause=1000),
-    "fullscale8": dict(root=29, tau=11111, eps="0", paths=[(0, 16)], gains=[21, 21, 21, 21],
+    "fullscale8": dict(root=29, tau=10111, eps="0", paths=[(0, 16)], gains=[21, 21, 21, 21],
                        noise_seed=1007, noise_amp=0, case_seed=2007, half_frames=8, s_pause=500),
     # The offset puts the pass-2 peak's real part just below zero and the
     # last offset's above it, so the peak's sign, not another offset's,
