@@ -194,7 +194,8 @@ module cell_search_tb;
         PCLK_RISE,
         APB_COMPLETION,
         TARGET_SAMPLE,
-        REPORT_END
+        REPORT_END,
+        REPORT_HELD
     } wake_source;
 
     wake_source awaited = NO_SOURCE;
@@ -246,6 +247,7 @@ module cell_search_tb;
     bit     core_parked    = 1'b0;
     event   core_restart;
     longint adc_rises      = 0;
+    real    adc_rise_time  = 0.0;
 
     real    core_rise_time;
     real    core_fall_time;
@@ -300,6 +302,7 @@ module cell_search_tb;
             clk_adc = ~clk_adc;
             if (clk_adc) begin
                 adc_rises++;
+                adc_rise_time = $realtime;
             end
             wake_run(clk_adc ? ADC_RISE : ADC_FALL);
             if (adc_fast) begin
@@ -857,6 +860,7 @@ module cell_search_tb;
 
     bit          backpressure      = 1'b0;
     bit          receiver_stalled  = 1'b0;
+    int          hold_at_word      = -1;
     int unsigned ready_pattern     = 32'hACE1_2468;
     int          ready_hold        = 0;
     int          report_word_count = 0;
@@ -920,6 +924,11 @@ module cell_search_tb;
         // ready and not ready in turn, each for 1 to 8 cycles
         if (receiver_stalled) begin
             rpt_ready <= 1'b0;
+        end else if (report_word_count == hold_at_word) begin
+            rpt_ready <= 1'b0;
+            if (rpt_valid) begin
+                wake_run(REPORT_HELD);
+            end
         end else if (!backpressure) begin
             rpt_ready <= 1'b1;
         end else if (ready_hold > 0) begin
@@ -1632,6 +1641,144 @@ module cell_search_tb;
         overrun_search();
     endtask
 
+    // START soon after a short rst_adc_n, with the ADC stream running
+    // throughout, so that sample zero follows the START rule; the report's
+    // timing then gives sample zero back
+    longint zero_fourth  = 0;
+    real    release_time = 0.0;
+
+    // START, and the sample taken on the fourth clk_adc edge after its
+    // write completes
+    task automatic start_in_stream(string what);
+        real    completion;
+        longint first_rise;
+        start_search();
+        completion = $realtime;
+        if (!streaming || pause_index >= 0) begin
+            stop_run($sformatf("%s: the stream must run across START", what));
+        end
+        if (adc_rise_time == completion) begin
+            stop_run($sformatf("%s: a clk_adc rise falls in the time step of the START completion", what));
+        end
+        wait_for(ADC_RISE);
+        if ($realtime == completion) begin
+            stop_run($sformatf("%s: a clk_adc rise falls in the time step of the START completion", what));
+        end
+
+        // at this wake the sample of the edge has not been driven yet
+        zero_fourth = sample_count + 2;
+        $display("%s: %s completed at %0.3f ns, the 4th and 5th clk_adc edges take samples %0d and %0d",
+                 test_name, what, completion, zero_fourth, zero_fourth + 1);
+    endtask
+
+    // the report of a search that ran, its sample zero from T
+    task automatic check_zero_by_timing(longint fourth, string what);
+        logic [31:0] header = received_words[0];
+        longint      timing = longint'(received_words[1][17:0]);
+        longint      zero   = ((case_tau - timing) % HALF_FRAME_FULL + HALF_FRAME_FULL) % HALF_FRAME_FULL;
+        longint      fourth_wrapped = fourth % HALF_FRAME_FULL;
+        longint      shift  = ((zero - fourth) % HALF_FRAME_FULL + HALF_FRAME_FULL) % HALF_FRAME_FULL;
+        bit          agree;
+        if (shift > HALF_FRAME_FULL / 2) begin
+            shift = shift - HALF_FRAME_FULL;
+        end
+        $display("%s: %s: T %0d gives sample zero %0d, %0d from the 4th-edge sample %0d (header %08h)",
+                 test_name, what, timing, zero, shift, fourth_wrapped, header);
+        if (header[31:24] !== 8'hA5 || header[20] !== 1'b1 || header[18] !== 1'b0) begin
+            report_error($sformatf("%s: header 0x%08h, expected sync A5, timing_valid and no adc_reset", what, header));
+        end
+        if (shift != 0 && shift != 1) begin
+            report_error($sformatf("%s: T %0d puts sample zero at %0d, not at %0d or %0d as the START rule allows (modulo %0d)",
+                                   what, timing, zero, fourth_wrapped, (fourth + 1) % HALF_FRAME_FULL, HALF_FRAME_FULL));
+        end
+        check_decision(received_words, what, agree);
+    endtask
+
+    task automatic run_adc_reset_start();
+        int     start_delay = 4;
+        int     phase       = 0;
+        int     first       = 1;
+        int     in_stream   = 0;
+        int     after_rise  = 0;
+        longint first_fourth;
+        logic [31:0] value;
+        void'($value$plusargs("start_delay=%d", start_delay));
+        void'($value$plusargs("phase=%d", phase));
+        void'($value$plusargs("first=%d", first));
+        void'($value$plusargs("in_stream=%d", in_stream));
+        void'($value$plusargs("after_rise=%d", after_rise));
+        read_case(case_name);
+        if (case_expect_timing < 0 && !case_expected) begin
+            stop_run("the case gives no timing to compare");
+        end
+        set_watchdog(2 * search_samples(case_half_frames) + 100000);
+        power_on();
+        configure();
+        streaming   = 1'b1;
+        pause_index = -1;
+        wait_sample(64);
+
+        // a first search leaves the start request toggle high
+        if (first != 0) begin
+            if (in_stream != 0) begin
+                hold_at_word = REPORT_WORDS - 1;
+            end
+            start_in_stream("first START");
+            first_fourth = zero_fourth;
+            if (in_stream != 0) begin
+                wait_for(REPORT_HELD);
+                $display("%s: first report held before its last word at %s", test_name, now());
+            end else begin
+                wait_report(1, search_samples(case_half_frames), "first search");
+                check_zero_by_timing(first_fourth, "first search");
+            end
+        end
+        repeat (phase) wait_for(ADC_RISE);
+
+        // rst_adc_n for one clk_div2 period, released 0.5 ns before a
+        // clk_adc rise, or 0.5 ns after it
+        wait_for(ADC_FALL);
+        if (after_rise != 0) begin
+            #(ADC_PERIOD / 2.0 - 14.1);
+        end else begin
+            #(ADC_PERIOD / 2.0 - 15.1);
+        end
+        rst_adc_n = 1'b0;
+        #14.6;
+        rst_adc_n = 1'b1;
+        release_time = $realtime;
+        $display("%s: rst_adc_n pulsed for 14.6 ns, released at %s; START setup from the pclk rise %0d after it",
+                 test_name, now(), start_delay);
+
+        // START setup phase from the start_delay-th pclk rise, more than
+        // start_delay - 1 cycles after the release; from the fourth rise on
+        // the search must run
+        repeat (start_delay) wait_for(PCLK_RISE);
+        $display("%s: START setup phase begins %0.3f ns after the release", test_name, $realtime - release_time);
+        hold_at_word = -1;
+        start_in_stream("START after rst_adc_n");
+        if (first != 0 && in_stream != 0) begin
+            wait_report(1, 20000, "first search");
+            check_zero_by_timing(first_fourth, "first search");
+        end
+        apb_read(ADDRESS_STATUS, value);
+        if (value[3] === 1'b1 && start_delay < 4) begin
+            $display("%s: STATUS 0x%08h, the START ended with adc_reset", test_name, value);
+            wait_report(first + 1, 20000, "report of the START ended by rst_adc_n");
+            check_adc_reset_report("START ended by rst_adc_n");
+            return;
+        end
+        if (value[0] !== 1'b1 || value[3] !== 1'b0) begin
+            report_error($sformatf("STATUS 0x%08h after the START that followed rst_adc_n, expected busy, no adc_reset", value));
+        end
+
+        wait_report(first + 1, search_samples(case_half_frames), "search after rst_adc_n");
+        check_zero_by_timing(zero_fourth, "search after rst_adc_n");
+        check_status_after_report("search after rst_adc_n");
+        expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), "search after rst_adc_n: HYPOTHESES");
+        check_report_registers("search after rst_adc_n");
+    endtask
+
     // presetn alone during a search, with a STATUS read in flight
     task automatic run_reset_apb();
         logic [31:0] value;
@@ -2045,6 +2192,7 @@ module cell_search_tb;
             "reset_core":   run_reset_core();
             "reset_adc":    run_reset_adc();
             "reset_apb":    run_reset_apb();
+            "adc_reset_start": run_adc_reset_start();
             "backpressure": run_backpressure();
             "divider":      run_divider();
             "registers":    run_registers();

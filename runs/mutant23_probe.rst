@@ -1,0 +1,148 @@
+.. ============================================================================
+.. mutant23_probe.rst - START after a short rst_adc_n, against mutant 23
+.. ============================================================================
+
+=====================================
+Probe of Top Mutant 23 (START Timing)
+=====================================
+
+1. Mutant and Probe
+===================
+
+Mutant 23 of the top's draw holds ``div2_ready`` at 1 in
+``adc_start_sync``, so ``handshake_clear`` no longer waits after
+``rst_adc_n`` until the ``clk_div2`` side reports, through the
+``clear_done`` output of ``reset_bridge``, that it has cleared its start
+request toggle. The bench run ``test=adc_reset_start`` of
+``tb/cell_search_tb.sv`` looks for a difference at the ports. It keeps the
+ADC stream valid on every ``clk_adc`` cycle across ``rst_adc_n`` and
+START, and pulses ``rst_adc_n`` for 14.6 ns (one ``clk_div2`` period),
+released 0.5 ns before or after a ``clk_adc`` rise. START then follows
+with its setup phase from a chosen ``pclk`` rise after the release. The
+case is ``prefix`` (clean cell, tau 40,148, N = 1), whose model report
+gives T = tau - s, where s is the bench index of sample zero.
+
+The checks come from the integration notes alone. Sample zero must be the
+sample taken on the fourth or fifth ``clk_adc`` rise after the START write
+completes, so T must equal tau minus one of those two indices, modulo
+153,600, and the header must carry sync 0xA5, timing_valid and no
+adc_reset. A START whose setup begins more than 3 ``pclk`` cycles after
+the release must run (STATUS busy, adc_reset clear). One that begins
+earlier may instead end with adc_reset, and its report is then checked as
+in ``reset_adc``. The decision, STATUS after the report, HYPOTHESES and
+REPORT are checked as in the other runs.
+
+The run takes these plusargs, none of which is in design.json:
+
+===============  =======  =====================================================
+Plusarg          Default  Meaning
+===============  =======  =====================================================
+start_delay      4        START setup from this ``pclk`` rise after the release
+after_rise       0        1 releases 0.5 ns after a ``clk_adc`` rise
+phase            0        ``clk_adc`` cycles waited before the pulse
+first            1        1 runs a whole search first, leaving the toggle high
+in_stream        0        1 pulses ``rst_adc_n`` while that search's report
+                          is held before its last word
+===============  =======  =====================================================
+
+2. Commands
+===========
+
+The mutant bench was built as the sign-off tool's own build of its last
+top run (``bench0/build.log.cmd`` under
+``/var/cache/osumilite-cs/build/signoff-cell_search/mutants``), with the
+same files and flags, only the testbench and its include path taken from
+this tree, and the object folder in ``build/mut``. The RTL bench takes the
+files of design.json with the same flags and SRAM models, in
+``build/rtl``. Each run was::
+
+    bench +verilator+seed+1 +verilator+rand+reset+1 +test=adc_reset_start
+          +case=prefix +period_ns=7.2993 [+signoff_mutant=23] PLUSARGS
+
+from the top of this tree. The sweep of Section 3 ran on the bench before
+its error message gave indices modulo 153,600. The five points of
+Section 4 were run again on the bench as committed.
+
+3. Results
+==========
+
+The sweep with ``first=0`` took start_delay 1 to 10, after_rise 0 and 1,
+and phase 0 to 3, eight runs at each delay on each design. Its results
+are given in the following table, where the shift is the index of sample
+zero less that of the fourth-rise sample.
+
+===========  ====================  ==================  ====================
+start_delay  Setup after release   RTL                 Mutant 23
+===========  ====================  ==================  ====================
+1            4 to 18 ns            4 fail (shift 2,    8 pass (4 adc_reset,
+                                   3), 4 adc_reset     4 shift 0 or 1)
+2            24 to 38 ns           6 fail (shift 2,    8 pass (2 adc_reset)
+                                   3), 2 adc_reset
+3            44 to 58 ns           6 fail (shift 2,    8 pass
+                                   3), 2 pass
+4            64 to 78 ns           4 fail (shift 2),   8 pass
+                                   4 pass
+5            84 to 98 ns           1 fail (shift 2),   8 pass
+                                   7 pass
+6 to 10      104 to 198 ns         40 pass             40 pass
+===========  ====================  ==================  ====================
+
+With ``first=1`` (one whole search before the pulse, toggle high),
+in_stream 0 and 1, start_delay 4 and 5, after_rise 0 and 1 and phase 0
+and 2, the RTL failed 5 of 16 runs and the mutant passed all 16. Every
+failure is a shift of 2. The first search of each of those runs, with no
+reset near its START, put sample zero on the fourth rise (shift 0) in
+both designs.
+
+No run catches mutant 23. Without the gate the request synchronizer
+samples the new toggle as soon as it arrives, as it does for a START far
+from any reset, so sample zero keeps to the fourth or fifth rise. The old
+toggle never reaches the ``clk_adc`` side: it is cleared about three
+``clk_div2`` edges after the assertion, and the request synchronizer
+takes its first sample no earlier than the third ``clk_adc`` rise after
+the release.
+
+4. Finding
+==========
+
+The RTL misses the sample-zero rule of the integration notes (Section
+4.2) for a START that begins up to about 90 ns after ``rst_adc_n`` is
+released, including STARTs that must run. The five points run on the
+committed bench are given in the following table.
+
+==============================================  ==============  ================
+Plusargs                                        RTL             Mutant 23
+==============================================  ==============  ================
+first=0 start_delay=4 after_rise=1 phase=0      FAIL, zero 76   PASS, zero 75
+first=0 start_delay=4 after_rise=0 phase=0      PASS, zero 75   PASS, zero 75
+first=0 start_delay=1 after_rise=1 phase=0      PASS, adc_reset PASS, adc_reset
+first=1 in_stream=0 start_delay=4 after_rise=1  FAIL            PASS
+first=1 in_stream=1 start_delay=4 after_rise=1  FAIL            PASS
+==============================================  ==============  ================
+
+The RTL's line of the first point::
+
+    ERROR adc_reset_start at 20566.228 us: search after rst_adc_n: T 40072
+    puts sample zero at 76, not at 74 or 75 as the START rule allows
+    (modulo 153600)
+
+A trace of the RTL at that point, with ``div2_ready`` forced to 1 for
+comparison, shows the cause. The setup phase begins 69.5 ns after the
+release. ``clear_done`` rises at 3,702.4 ns and the request toggle at
+3,717.0 ns, but ``div2_ready`` rises two ``clk_adc`` edges after
+``clear_done``, so the request synchronizer is still cleared at the rise
+of 3,748.2 ns and first takes the toggle at 3,780.7 ns. Sample zero moves
+from the fifth rise to the sixth. With ``div2_ready`` forced, the toggle
+is taken at 3,748.2 ns and sample zero is on the fifth rise, as in the
+mutant's run.
+
+Either the START rule needs an exception for a START soon after
+``rst_adc_n``, or the design must meet it there. Neither the RTL nor the
+documents were changed by this probe.
+
+5. Not Checked
+==============
+
+Only the clock periods of the bench were run, so the window of about
+90 ns holds for them alone. The probe is not in the plusargs of
+design.json, so the sign-off tool does not run it.
