@@ -86,7 +86,7 @@
       "+test=backpressure",
       "+test=cfo07 +next=downlink",
       "+test=cfo10 +next=lowlevel",
-      "+test=prefix",
+      "+test=prefix +then=adc_reset_start",
       "+test=multipath +next=fourpath",
       "+test=fullscale8",
       "+test=divider",

@@ -185,7 +185,11 @@ after the start reaches the ``clk_adc`` domain. The reported timing T is
 a full-rate sample number counted from sample zero, modulo a half frame
 of 153,600 samples. The start crosses two asynchronous boundaries, so
 sample zero is the first valid sample taken on or after the fourth or
-fifth ``clk_adc`` edge after the START write completes.
+fifth ``clk_adc`` edge after the START write completes. After
+``rst_adc_n`` the ``clk_adc`` side ignores start requests until the
+``clk_div2`` side reports that it has cleared its own, so a START whose
+setup phase begins less than 6 ``pclk`` cycles after the release can
+take sample zero up to three ``clk_adc`` edges later.
 
 To relate T to its own sample count, the SoC can hold every
 ``adcC_valid`` low from before the START write until some time after it

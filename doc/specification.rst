@@ -1061,7 +1061,11 @@ cfo10         frequency offset of 1.0 subcarrier (DR-1), then the case
               ``lowlevel``, a 20 MHz cell at 213.6 LSB rms that must be
               reported at its planted timing with ``timing_valid`` = 1
               (Section 4.9)
-prefix        residual timing of exactly 0 (DR-9)
+prefix        residual timing of exactly 0 (DR-9), then the same case
+              started 4 ``pclk`` cycles after a 14.6 ns ``rst_adc_n``,
+              with the ADC stream running across both, its sample zero
+              found from T against the START rule of "Integration of
+              cell_search", Section 4.2
 multipath     four paths, the strongest at 96 samples (DR-10), then the
               case ``fourpath``, paths at 0, 33, 67 and 96 samples of
               amplitudes 0.78, 0.93, 0.32 and 1.0, which must be reported

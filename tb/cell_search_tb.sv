@@ -1672,7 +1672,7 @@ module cell_search_tb;
     endtask
 
     // the report of a search that ran, its sample zero from T
-    task automatic check_zero_by_timing(longint fourth, string what);
+    task automatic check_zero_by_timing(longint fourth, int late_edges, string what);
         logic [31:0] header = received_words[0];
         longint      timing = longint'(received_words[1][17:0]);
         longint      zero   = ((case_tau - timing) % HALF_FRAME_FULL + HALF_FRAME_FULL) % HALF_FRAME_FULL;
@@ -1687,11 +1687,65 @@ module cell_search_tb;
         if (header[31:24] !== 8'hA5 || header[20] !== 1'b1 || header[18] !== 1'b0) begin
             report_error($sformatf("%s: header 0x%08h, expected sync A5, timing_valid and no adc_reset", what, header));
         end
-        if (shift != 0 && shift != 1) begin
-            report_error($sformatf("%s: T %0d puts sample zero at %0d, not at %0d or %0d as the START rule allows (modulo %0d)",
-                                   what, timing, zero, fourth_wrapped, (fourth + 1) % HALF_FRAME_FULL, HALF_FRAME_FULL));
+        if (shift < 0 || shift > 1 + late_edges) begin
+            report_error($sformatf("%s: T %0d puts sample zero at %0d, not from %0d to %0d as the START rule allows (modulo %0d)",
+                                   what, timing, zero, fourth_wrapped, (fourth + 1 + late_edges) % HALF_FRAME_FULL,
+                                   HALF_FRAME_FULL));
         end
         check_decision(received_words, what, agree);
+    endtask
+
+    // rst_adc_n for one clk_div2 period, then START from the start_delay-th
+    // pclk rise after the release; a first report may still be held
+    task automatic adc_reset_then_start(int start_delay, int after_rise, int phase, bit report_held,
+                                        longint held_fourth);
+        int          reports    = reports_received + (report_held ? 1 : 0);
+        int          late_edges = 0;
+        logic [31:0] value;
+        repeat (phase) wait_for(ADC_RISE);
+
+        // released 0.5 ns before a clk_adc rise, or 0.5 ns after it
+        wait_for(ADC_FALL);
+        if (after_rise != 0) begin
+            #(ADC_PERIOD / 2.0 - 14.1);
+        end else begin
+            #(ADC_PERIOD / 2.0 - 15.1);
+        end
+        rst_adc_n = 1'b0;
+        #14.6;
+        rst_adc_n = 1'b1;
+        release_time = $realtime;
+        $display("%s: rst_adc_n pulsed for 14.6 ns, released at %s; START setup from the pclk rise %0d after it",
+                 test_name, now(), start_delay);
+
+        // From the fourth rise on, the setup phase begins more than 3 cycles
+        // after the release, so the search must run. Within 6 cycles of the
+        // release, sample zero may come up to three clk_adc edges later.
+        repeat (start_delay) wait_for(PCLK_RISE);
+        $display("%s: START setup phase begins %0.3f ns after the release", test_name, $realtime - release_time);
+        late_edges   = ($realtime - release_time < 6.0 * APB_PERIOD) ? 3 : 0;
+        hold_at_word = -1;
+        start_in_stream("START after rst_adc_n");
+        if (report_held) begin
+            wait_report(reports, 20000, "first search");
+            check_zero_by_timing(held_fourth, 0, "first search");
+        end
+        apb_read(ADDRESS_STATUS, value);
+        if (value[3] === 1'b1 && start_delay < 4) begin
+            $display("%s: STATUS 0x%08h, the START ended with adc_reset", test_name, value);
+            wait_report(reports + 1, 20000, "report of the START ended by rst_adc_n");
+            check_adc_reset_report("START ended by rst_adc_n");
+            return;
+        end
+        if (value[0] !== 1'b1 || value[3] !== 1'b0) begin
+            report_error($sformatf("STATUS 0x%08h after the START that followed rst_adc_n, expected busy, no adc_reset", value));
+        end
+
+        wait_report(reports + 1, search_samples(case_half_frames), "search after rst_adc_n");
+        check_zero_by_timing(zero_fourth, late_edges, "search after rst_adc_n");
+        check_status_after_report("search after rst_adc_n");
+        expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), "search after rst_adc_n: HYPOTHESES");
+        check_report_registers("search after rst_adc_n");
     endtask
 
     task automatic run_adc_reset_start();
@@ -1700,8 +1754,7 @@ module cell_search_tb;
         int     first       = 1;
         int     in_stream   = 0;
         int     after_rise  = 0;
-        longint first_fourth;
-        logic [31:0] value;
+        longint first_fourth = 0;
         void'($value$plusargs("start_delay=%d", start_delay));
         void'($value$plusargs("phase=%d", phase));
         void'($value$plusargs("first=%d", first));
@@ -1730,53 +1783,10 @@ module cell_search_tb;
                 $display("%s: first report held before its last word at %s", test_name, now());
             end else begin
                 wait_report(1, search_samples(case_half_frames), "first search");
-                check_zero_by_timing(first_fourth, "first search");
+                check_zero_by_timing(first_fourth, 0, "first search");
             end
         end
-        repeat (phase) wait_for(ADC_RISE);
-
-        // rst_adc_n for one clk_div2 period, released 0.5 ns before a
-        // clk_adc rise, or 0.5 ns after it
-        wait_for(ADC_FALL);
-        if (after_rise != 0) begin
-            #(ADC_PERIOD / 2.0 - 14.1);
-        end else begin
-            #(ADC_PERIOD / 2.0 - 15.1);
-        end
-        rst_adc_n = 1'b0;
-        #14.6;
-        rst_adc_n = 1'b1;
-        release_time = $realtime;
-        $display("%s: rst_adc_n pulsed for 14.6 ns, released at %s; START setup from the pclk rise %0d after it",
-                 test_name, now(), start_delay);
-
-        // START setup phase from the start_delay-th pclk rise, more than
-        // start_delay - 1 cycles after the release; from the fourth rise on
-        // the search must run
-        repeat (start_delay) wait_for(PCLK_RISE);
-        $display("%s: START setup phase begins %0.3f ns after the release", test_name, $realtime - release_time);
-        hold_at_word = -1;
-        start_in_stream("START after rst_adc_n");
-        if (first != 0 && in_stream != 0) begin
-            wait_report(1, 20000, "first search");
-            check_zero_by_timing(first_fourth, "first search");
-        end
-        apb_read(ADDRESS_STATUS, value);
-        if (value[3] === 1'b1 && start_delay < 4) begin
-            $display("%s: STATUS 0x%08h, the START ended with adc_reset", test_name, value);
-            wait_report(first + 1, 20000, "report of the START ended by rst_adc_n");
-            check_adc_reset_report("START ended by rst_adc_n");
-            return;
-        end
-        if (value[0] !== 1'b1 || value[3] !== 1'b0) begin
-            report_error($sformatf("STATUS 0x%08h after the START that followed rst_adc_n, expected busy, no adc_reset", value));
-        end
-
-        wait_report(first + 1, search_samples(case_half_frames), "search after rst_adc_n");
-        check_zero_by_timing(zero_fourth, "search after rst_adc_n");
-        check_status_after_report("search after rst_adc_n");
-        expect_register(ADDRESS_HYPOTHESES, 32'(HALF_FRAME * case_half_frames), "search after rst_adc_n: HYPOTHESES");
-        check_report_registers("search after rst_adc_n");
+        adc_reset_then_start(start_delay, after_rise, phase, first != 0 && in_stream != 0, first_fourth);
     endtask
 
     // presetn alone during a search, with a STATUS read in flight
@@ -2030,8 +2040,11 @@ module cell_search_tb;
     // ========================================================================
 
     // +next=CASE searches CASE after the run's own checks, at the clk_core
-    // period of +next_period_ns when that is given.
+    // period of +next_period_ns when that is given. +then=adc_reset_start
+    // then searches the run's case again, started 4 pclk cycles after a
+    // short rst_adc_n with the stream running.
     string  next_case   = "";
+    string  then_step   = "";
     real    next_period = CORE_PERIOD;
 
     // Restart of clk_core against clk_adc, and sample zero after it. At the
@@ -2174,6 +2187,7 @@ module cell_search_tb;
         void'($value$plusargs("period_ns=%f", period));
         void'($value$plusargs("next=%s", next_case));
         void'($value$plusargs("next_period_ns=%f", next_period));
+        void'($value$plusargs("then=%s", then_step));
         #1;
         rst_n     = 1'b0;
         rst_adc_n = 1'b0;
@@ -2207,6 +2221,12 @@ module cell_search_tb;
         endcase
         if (next_case != "") begin
             run_next_search();
+        end
+        if (then_step == "adc_reset_start") begin
+            set_watchdog(search_samples(case_half_frames) + 100000);
+            adc_reset_then_start(4, 1, 0, 1'b0, 0);
+        end else if (then_step != "") begin
+            stop_run($sformatf("unknown step +then=%s", then_step));
         end
         finish_run();
     end
