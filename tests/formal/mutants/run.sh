@@ -28,7 +28,7 @@ limit=180
 failed=0
 start=$(date +%s)
 
-for mutant in 28 92 95; do
+for mutant in 29 30 92 95; do
     for task in proof spoiled; do
         name=mutant${mutant}_$task
         log=$build/$name.log
@@ -74,4 +74,4 @@ if [ $failed -ne 0 ]; then
     echo "FAIL mutants: see $build, $total s"
     exit 1
 fi
-echo "PASS mutants: 3 proofs PASS, 3 spoiled variants FAIL, $total s"
+echo "PASS mutants: 4 proofs PASS, 4 spoiled variants FAIL, $total s"

@@ -1,5 +1,5 @@
 # ============================================================================
-# mutant28.sby - proof of mutant 28 and its spoiled variant
+# mutant29.sby - proof of mutant 29 and its spoiled variant
 # ============================================================================
 
 [tasks]
@@ -18,17 +18,17 @@ timeout 120
 smtbmc yices
 
 [script]
-proof:   read_slang rtl/channel/channel_pkg.sv rtl/top/lag_combiner.sv mutant28.sv
-spoiled: read_slang -DSPOIL rtl/channel/channel_pkg.sv rtl/top/lag_combiner.sv mutant28.sv
-hierarchy -top mutant28
+proof:   read_slang rtl/channel/channel_pkg.sv rtl/top/lag_combiner.sv mutant29.sv
+spoiled: read_slang -DSPOIL rtl/channel/channel_pkg.sv rtl/top/lag_combiner.sv mutant29.sv
+hierarchy -top mutant29
 
 # The unit's own assertions expect the input timing of the partition, which
 # the free inputs do not keep, so they are removed.
 chformal -remove a:src=*/lag_combiner.sv:*
 
-prep -top mutant28
+prep -top mutant29
 
 [files]
 # from the repository root, linked by run.sh, so rtl/ is read in place
 rtl
-tests/formal/mutants/mutant28.sv
+tests/formal/mutants/mutant29.sv

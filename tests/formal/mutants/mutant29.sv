@@ -1,8 +1,8 @@
 // ============================================================================
-// mutant28.sv - lag_combiner capture_metric without its reset
+// mutant29.sv - lag_combiner capture_metric without its reset
 // ============================================================================
 
-module mutant28
+module mutant29
     import channel_pkg::*;
 (
     input logic             clk,
