@@ -1145,8 +1145,8 @@ sim-divider-phase      tests/gate/divider_phase      the five gate sets' divided
                                                      phase with clk_core after reset, in scan
                                                      shift and after leaving it (DR-7)
 prove-mutants          tests/formal/mutants          k-induction proofs that the surviving
-                                                     mutants 28 and 95 change no port and 92
-                                                     only the CIC's own, each proof with a
+                                                     mutants 29, 30 and 95 change no port and
+                                                     92 only the CIC's own, each proof with a
                                                      spoiled variant that must fail
 flat-timing            flow/flat_timing.tcl          both levels' netlists and parasitics
                                                      timed as one design, every mode and

@@ -265,12 +265,13 @@ The harnesses are kept in ``tests/formal/mutants``, one SystemVerilog
 file and one SymbiYosys file per mutant, and read the RTL in place. Each
 SymbiYosys file also holds a spoiled variant of its proof, in which one
 assertion (under ``SPOIL``) is made too strong, checked by a bounded run
-of 40 steps. ``make prove-mutants`` runs the three proofs and the three
-spoiled variants into ``build/formal/mutants``. It fails unless every
-proof ends PASS and every spoiled variant ends FAIL on its spoiled
-assertion, and it also fails on a missing tool, a status that cannot be
-read, an UNKNOWN or a run past its limit of 120 s. The target is part of
-``make own-sims``. On the RTL of commit 32501a2 it took 7 s::
+of 40 steps. ``make prove-mutants`` ran the three proofs and the three
+spoiled variants (four of each since Section 6) into
+``build/formal/mutants``. It fails unless every proof ends PASS and
+every spoiled variant ends FAIL on its spoiled assertion, and it also
+fails on a missing tool, a status that cannot be read, an UNKNOWN or a
+run past its limit of 120 s. The target is part of ``make own-sims``. On
+the RTL of commit 32501a2 it took 7 s::
 
     PASS mutant28_proof: proved by k-induction, 1 s
     PASS mutant28_spoiled: FAIL on the spoiled assertion at step 3, 1 s
@@ -378,3 +379,198 @@ input of the unit as free, which covers every input sequence that the
 partition or the top can apply. They cover the RTL in functional and
 scan mode alike, because ``test_mode`` only changes which clock and
 reset reach the unit, and both are free in the proofs.
+
+6. Survivors 29 and 30 of Release 1.1
+=====================================
+
+The numbers in Sections 2 to 5 are those of release 1.0.2's draw.
+Release 1.1's whole run of the top (``runs/release_1_1.rst``, Section 5)
+drew the mutants anew. Its mutant 29 is the change that was 28 before,
+while its own mutant 28 is another change, which the tool proved
+equivalent. Mutants 92 and 95 are the same changes as before. They now
+lie at lines 218 and 195, because the rounding function ``nearest8``
+added nine lines above them. The run's four survivors with a proof are
+given in the following table.
+
+======  ==================================================================
+Mutant  Change, as release 1.1's run lists it
+======  ==================================================================
+29      ``rtl/top/lag_combiner.sv:38: u_lag_combiner.capture_metric is
+        never reset``
+30      ``rtl/channel/cp_correlator.sv:430:
+        u_channel1.u_cp_correlator.engine_busy stuck at 1 in
+        'engine_busy <= 1'b0;'``
+92      ``rtl/channel/cic_decimator.sv:218:
+        u_channel3.u_cic_decimator.cic_valid is never reset``
+95      ``rtl/channel/cic_decimator.sv:195:
+        u_channel0.u_cic_decimator.stage_decimate[3] stuck at 1 as the
+        condition of 'end else if (stage_decimate[3]) begin', in the logic
+        of u_channel0.u_cic_decimator.comb2_delay_q``
+======  ==================================================================
+
+The harness of mutant 28 was renamed ``mutant29`` with its spoiled
+assertion ``mutant29.spoiled``, and its proof is unchanged. The proofs
+of 92 and 95 read the RTL in place and pass on release 1.1's RTL as
+they stand.
+
+6.1 Mutant 30
+-------------
+
+With the mutation, ``engine_busy`` is set by a prefix's launch and is
+cleared only by reset and abort, so it stays high after the prefix is
+processed. The unit reads the bit only in ``fetch_request``, besides
+its assertions, which mutants are run without. The unchanged design
+keeps ``pairs_left`` at 0 whenever ``engine_busy`` is low. ``forming``
+is set with ``engine_busy`` at launch and falls only at the last
+product. That product lies in the last pair, whose new-word fetch has
+already brought ``pairs_left`` to 0, and ``engine_busy`` is cleared only
+while ``forming`` is low. A shadow register ``mutant_busy``, reset 0,
+cleared by abort and set by launch with the priority of the real block,
+therefore gives the real ``fetch_request`` in every cycle, and the
+mutated unit follows the same trajectory.
+
+The harness ``mutant30`` instantiates ``cp_correlator`` with its
+``sram_1024x64`` wrapper from ``rtl/``. The SRAM macro inside the
+wrapper is declared as an empty module in the SymbiYosys file, read as a
+blackbox and cut (``cutpoint -blackbox``), so its read data is free. No
+PDK file is read. The read data reaches only the datapath, which feeds
+no property and is removed by Yosys before the proof. The proof asserts
+the properties of the following table. The three ghost registers beside
+the shadow hold the region length and first lane taken at launch and
+count the pairs loaded since.
+
+===================  ==================================================
+Assertion            Property
+===================  ==================================================
+``read_equal``       ``fetch_request`` equals ``mutant_busy``,
+                     ``pairs_left != 0``, ``!next_valid`` and
+                     ``read_kind != READ_NEW`` together
+``busy_shadowed``    ``engine_busy`` implies ``mutant_busy``
+``forming_busy``     ``forming`` implies ``engine_busy``
+``pairs_forming``    ``pairs_left != 0`` implies ``forming``
+``pairs_bound``      while forming, ``pairs_left`` plus the pairs loaded
+                     plus one for a pair in flight (``next_valid`` or a
+                     ``READ_NEW`` capture) is at most the launch's
+                     pair count, (first lane + length + 3) / 4
+``lane_follows``     while forming, ``product_lane`` is the low two bits
+                     of first lane + ``product_index``
+``current_pair``     while forming with ``current_valid``, at least one
+                     pair is loaded and first lane + ``product_index``
+                     lies in the last one
+``between_pairs``    while forming without ``current_valid``, no pair is
+                     loaded and ``product_index`` is 0, or first lane +
+                     ``product_index`` is the first lane of the next pair
+``length_kept``      while forming without abort, ``region_length``
+                     equals its value at launch
+===================  ==================================================
+
+The pair count is a bound and not an equality, because a new-word
+grant in the cycle of an output read gets ``read_kind`` READ_SUM, so
+that pair is never captured. With an equality the induction fails on
+such a state in STATE_OUTPUT. Each of the five strengthening
+assertions and ``forming_busy`` was removed once, and the induction
+then failed. Two more that were tried (``product_index`` below the
+length, and ``next_valid`` never beside a pending READ_NEW) are not
+needed and were left out.
+
+The proof assumes one property of the partition, while ``rst_n`` is
+high: if ``cp_step`` differs from the unit's ``step_one``, then
+``cp_request`` differs from its ``request_sampled``. A change of
+``step_one`` therefore comes with ``request_new``, whose abort clears
+the engine on the next edge. The assumption rests on the following
+RTL, which was read:
+
+- ``rtl/channel/channel_control.sv``, lines 84 to 99, registers
+  ``cp_request``, ``cp_position``, ``cp_hypothesis``, ``cp_base_offset``
+  and ``cp_step`` in one stage with one reset to 0.
+- ``rtl/top/search_control.sv``, lines 281 to 299, writes
+  ``ctl_cp_step`` only in the ``decided`` and ``pass1_done`` branches,
+  both of which toggle ``ctl_cp_request``, and resets both to 0.
+- ``rtl/top/cell_search.sv``, lines 107 to 119, takes the partitions'
+  clk_div2 and clk_div4 resets from the one ``rst_n``.
+
+The unit samples on clk_div4 what ``channel_control`` registers on
+clk_div2, so two toggles within one clk_div4 period would hide a step
+change. The top's two toggles of a search are a pass apart, because
+``pass1_done`` waits for the combiner's ``pass_done`` of pass 1. This
+was read from the RTL and not proved. Without the assumption the
+property is false, since a step change from 8 to 1 in mid-prefix
+shortens ``region_length`` and ends ``forming`` with pairs left.
+
+A bounded run from reset cannot reach a launch in the time limit. A
+region takes at least 271 samples, which is 542 steps with
+``multiclock on``. smtbmc with yices reached step 73 in 120 s, and with
+the first 540 steps skipped it had not decided step 540 after 900 s.
+``abc bmc3`` reached step 332 in 900 s. The spoiled variant therefore
+frees ``region_count`` (``cutpoint``), so that a launch can follow
+within a few edges, and leaves the engine unchanged. Its assertion is
+the equality without the ``read_kind`` term, which fails at step 17,
+in the cycle after the first new-word grant. Its failure shows the
+property is sensitive on a launch reached in that freed model, not in
+a trace of the unchanged unit from reset.
+
+6.2 Run
+-------
+
+``tests/formal/mutants/run.sh`` at commit 36fba50, on release 1.1's
+RTL, took 7 s::
+
+    PASS mutant29_proof: proved by k-induction, 0 s
+    PASS mutant29_spoiled: FAIL on the spoiled assertion at step 3, 1 s
+    PASS mutant30_proof: proved by k-induction, 0 s
+    PASS mutant30_spoiled: FAIL on the spoiled assertion at step 17, 2 s
+    PASS mutant92_proof: proved by k-induction, 0 s
+    PASS mutant92_spoiled: FAIL on the spoiled assertion at step 28, 3 s
+    PASS mutant95_proof: proved by k-induction, 0 s
+    PASS mutant95_spoiled: FAIL on the spoiled assertion at step 23, 1 s
+    PASS mutants: 4 proofs PASS, 4 spoiled variants FAIL, 7 s
+
+With the shadow register of mutant 30 also cleared while ``forming`` is
+low (``u_cp_correlator.abort || !u_cp_correlator.forming``), the same
+script failed::
+
+    FAIL mutant30_proof: ended UNKNOWN (sby exit 4), see build/formal/mutants/mutant30_proof.log
+    FAIL mutant30_spoiled: failed on another assertion than the spoiled one, see build/formal/mutants/mutant30_spoiled.log
+    FAIL mutants: see build/formal/mutants, 7 s
+
+The induction failed on ``busy_shadowed``, and the spoiled run failed
+at step 13 on ``busy_shadowed``, ``read_equal`` and ``mutant30.spoiled``
+together. With the assumption removed, the script failed with the same
+two lines for mutant 30, the induction on ``length_kept`` and the
+spoiled run at step 13 on ``length_kept`` alone. A trace from reset in
+which ``pairs_forming`` itself fails needs 271 products or more and was
+not run. The harness was restored after each change, and the passing
+run above was made after both.
+
+The results are given in the following table.
+
+======  ======================================  ====================================  =====================
+Mutant  Proved property                         Consequence                           Spoiled assertion
+======  ======================================  ====================================  =====================
+29      as mutant 28 in Section 5               No output of ``lag_combiner`` can     fails at step 3 when
+                                                change, so no test at any port can    the enable term is
+                                                catch it.                             left out (channel 0)
+30      ``fetch_request`` with ``engine_busy``  No output of ``cp_correlator`` can    fails at step 17 when
+        replaced by the mutant register         change while ``cp_step`` changes      the ``read_kind`` term
+        equals the real one in every cycle.     only with a toggle of                 is left out, with the
+        ``engine_busy`` implies the mutant      ``cp_request``, which the top and     region count freed
+        register, and ``pairs_left`` is 0       the partition keep, so no test at
+        whenever ``forming`` is low.            any port can catch it.
+======  ======================================  ====================================  =====================
+
+The status of the two mutants before and after this follow-up is given
+in the following table.
+
+======  ==============================  ==============================================
+Mutant  Before                          After
+======  ==============================  ==============================================
+29      survivor, proved as 28 of       survivor, proved unobservable at every port
+        release 1.0.2's draw
+30      survivor, new with release 1.1  survivor, proved unobservable at every port
+                                        under the partition's request assumption
+======  ==============================  ==============================================
+
+The top's count in release 1.1's run is unchanged by the proofs, 83.3%
+(25 of 30) against 85%, and the miss stays listed in ``tb/pending``. No
+test was added to the top's bench for mutants 29 and 30, because none
+can catch them at the ports.

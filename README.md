@@ -48,7 +48,7 @@ time: the partition from commit 02eb517 and the top from commit
 | Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 3,388 shift edges, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
 | Dividers in phase after reset and after shift | DR-7 | PASS on the RTL and on both final netlists | `make sim-divider-phase` |
-| Surviving mutants 28 and 95 unobservable at the ports, 92 only at the CIC's | proof | PASS, 3 proofs and 3 spoiled variants that fail | `make prove-mutants` |
+| Surviving mutants 29, 30 and 95 unobservable at the ports (30 with the partition's request timing), 92 only at the CIC's | proof | PASS, 4 proofs and 4 spoiled variants that fail | `make prove-mutants` |
 | Clean LTE cells found at their timing (model) | every cell | 0 of 4,000 single-path cells of 72 to 1,200 subcarriers at 150 to 2,000 LSB rms, 25 dB and noiseless (268 missed by release 1.0.2's rounding); 0 of 400 cells through the four-path channel of DR-10 with the earlier paths at 0.3 to 0.6 and at 0.05 to 0.99 of the last, and 0 of 1,200 single-path cells, PASS | `model/sweep_levels.py`, `model/sweep_prefix_passes.py`, `make test-model` |
 | A search whose late sample was replaced ends and reports | every search | the bench's late run (clk_core 8.059 ns, hypothesis 9,599 replaced) reports all 29 words with late 0xF, PASS | whole run, bench group |
 | Hypotheses per half frame (bench, run workload) | >= 9,600 | 9,600 | bench group |
