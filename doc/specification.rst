@@ -1078,6 +1078,11 @@ registers     register map, error responses, accesses while ``rst_n``
               is asserted, and overflow and late status cleared at START
 ============  ==============================================================
 
+The run ``adc_reset_start`` repeats the second search of ``prefix`` on
+the case given by ``+case``, with the START on the ``pclk`` rise given by
+``+start_delay`` after the release, and with ``+first=0`` no search
+before it. It is not among the sign-off runs.
+
 12.2 Reference model and unit tests
 -----------------------------------
 

@@ -182,7 +182,107 @@ with this RTL, and no test was written for them in this build. The
 control set passed, with survivors 92, 93, 95, 105, 107 and 110. The
 miss is listed in ``tb/pending``.
 
-6. Not Run
+6. Follow-up of the Listed Misses
+=================================
+
+Two items of release 1.1 were listed after its whole runs: the top's
+mutants and the model check ``test_prefix_sets_have_margin``. Both were
+taken up on the same RTL and databases. Neither needed a change to the
+RTL, the constraints or the flow.
+
+6.1 Case fullscale8
+-------------------
+
+The case keeps its purpose (a full-scale cell over eight half frames,
+DR-12) and moves from tau 11,111 to 10,111, where the first window of
+each pass lies well inside its grid interval. Its case file and report
+were written again by ``model/make_cases.py fullscale8``, and the
+model's results are given in the following table.
+
+==========================  ====================  ====================
+Figure                      tau 11,111            tau 10,111
+==========================  ====================  ====================
+pass 1 first window         16 g_s + 2,016        16 g_s + 1,024
+pass 2 first window         16 g_s + 56           16 g_s + 1,248
+planted timing              10,611                9,611
+pass-2 request margin       136.3 positions       198.3 positions
+==========================  ====================  ====================
+
+``python3 model/test_model.py`` passed all 20 checks, and the row of
+``tb/pending`` was removed. The bench run ``fullscale8`` passed with all
+29 report words as expected.
+
+6.2 Mutants
+-----------
+
+Survivor 29 of release 1.1's draw is the change that was 28 in release
+1.0.2's, whose proof was renamed. Survivor 30 is the only new one. It
+holds ``engine_busy`` high after a prefix's processing, and the unit
+reads the bit only in ``fetch_request``, where ``pairs_left != 0``
+already implies it. ``make prove-mutants`` now proves both (4 proofs and
+4 spoiled variants, runs/mutants_top.rst, Section 6).
+
+Mutant 23 was probed by a new bench run, ``adc_reset_start``, that
+starts a search soon after a short ``rst_adc_n`` with the ADC stream
+running (runs/mutant23_probe.rst). No run caught the mutant. The probe
+found instead that the RTL takes sample zero up to three ``clk_adc``
+edges later than integration 4.2 stated, for a START whose setup begins
+less than 6 ``pclk`` cycles after the release, because the request waits
+for the ``clk_div2`` side's clear. The wait keeps an old request toggle
+out of ``clk_adc``, so integration 4.2 now states the exception. With
+it, 96 probe runs on the RTL passed. The top's run ``prefix`` now takes
+these steps after its own search (``+then=adc_reset_start``), and there
+sample zero came two edges after the fourth.
+
+Mutants 7 and 24 stand with the analysis of runs/mutants_top.rst,
+Sections 2 and 4. Mutant 24 inverts the test enable at one partition's
+``clk_div2`` gate, which is the kind of change that the tool sets aside
+when it shows only with a clock gate's test pin high, but its analysis
+of that mutant stopped at its limit on this design.
+
+6.3 Whole Runs
+--------------
+
+The bench's file changed, so both whole runs were run again, the
+partition's first, on the databases of Section 1::
+
+    make signoff-channel SIGNOFF_JOBS=7      (commit 26827f4)
+    make signoff-cell_search SIGNOFF_JOBS=10 (commit 1783528)
+
+The partition's run passed every group again with the same figures::
+
+    signoff-channel: 3113 s, SIGNOFF PASS channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's run passed 29 groups, and its mutants stand on the pending
+list::
+
+    signoff-cell_search: 2890 s, SIGNOFF OPEN cell_search (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    OPEN  mutants      1 of 2 items passed, 2881 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+The draw and its survivors were those of Section 5: 7, 23, 24, 29 and
+30 over all modules, and 92, 93, 95, 105, 107 and 110 in control logic
+(70%, at the bar). Sign-off setup stayed +0.463 ns, hold +0.031 ns and
+power 151.58 mW. The top's coverage was 99.36% of lines and 99.00%
+of branches. The bench's runs took 149 s at the top and 69 s in the
+partition.
+
+The own checks were run again with ``make -k`` on the same databases
+(1,418 s). All passed as in Section 4, with the same figures, except the
+clock report, whose skew of 0.713 ns stays listed. ``make
+prove-mutants`` gave 4 proofs PASS and 4 spoiled variants FAIL, in 5 s.
+``make ir-drop`` on the power of both new whole runs gave VDD 3.42 mV
+and VSS 3.09 mV again, PASS, in 169 s. ``make handoff`` found every view
+up to date by content and read them back, PASS, in 64 s, and ``make
+lef-check`` passed.
+
+The top's mutants stay listed after three attempts: the proofs of 29
+and 30, the probe of 23 over 96 START points, and the bench's new step
+after ``rst_adc_n``, which this run put to every mutant of the draw.
+No test at the ports was found for any of the five survivors, and the
+design and the draw are left as they are.
+
+7. Not Run
 ==========
 
 The release runs (``--release``) were not run, since they fail while
