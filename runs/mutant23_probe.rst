@@ -55,7 +55,7 @@ in_stream        0        1 pulses ``rst_adc_n`` while that search's report
 
 The mutant bench was built as the sign-off tool's own build of its last
 top run (``bench0/build.log.cmd`` under
-``/var/cache/osumilite-cs/build/signoff-cell_search/mutants``), with the
+``build/signoff-cell_search/mutants``), with the
 same files and flags, only the testbench and its include path taken from
 this tree, and the object folder in ``build/mut``. The RTL bench takes the
 files of design.json with the same flags and SRAM models, in
@@ -158,9 +158,11 @@ than 6 ``pclk`` cycles after ``rst_adc_n`` is released can take sample
 zero up to three ``clk_adc`` edges later, and the probe's check allows a
 shift of 0 to 4 for such a START (0 or 1 otherwise). The RTL was not
 changed. The sweep of Section 3 and the first=1 points, 96 runs, were run
-again on the RTL with the amended check (the sign-off tool's RTL bench
-build of commit 26827f4, ``build/so-bench-r13/bench/obj/bench``), and all
-96 ended ``BENCH PASS``. The shifts were 0 in 30 runs, 1 in 34, 2 in 18
+again on the RTL with the amended check, each as in Section 2 without
+``+signoff_mutant``. The bench was the sign-off tool's RTL build at
+commit 26827f4 (``signoff run signoff/cell_search.toml --only
+design,bench --out build/so-bench-r13``, binary
+``build/so-bench-r13/bench/obj/bench``). All 96 ended ``BENCH PASS``. The shifts were 0 in 30 runs, 1 in 34, 2 in 18
 and 3 in 8, and 6 runs ended with adc_reset. Every shift of 2 or 3 came
 at start_delay 5 or less.
 
