@@ -563,6 +563,56 @@ signoff:
 	exit $$failed
 
 # ============================================================================
+# Strict antenna deck, outside CI
+# ============================================================================
+
+# The kit's antenna deck with a diode or driver counted only from the metal
+# that joins it (flow/antenna_strict.sh) on each level's final GDS, which
+# holds the SRAMs' and the partitions' own layout. Each marked gate is named
+# from the level's database (flow/antenna_map.tcl); a mark inside a
+# partition at the top is named again from the partition's database.
+# antenna-strict-cases runs the same steps on three small layouts whose
+# verdicts are known (tests/antenna/make_cases.py).
+ANTENNA_DIR     ?= build/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_MAP     := openroad -no_init -no_splash -threads 1 -exit flow/antenna_map.tcl
+
+.PHONY: antenna-strict antenna-strict-channel antenna-strict-cell_search antenna-strict-cases
+
+antenna-strict: antenna-strict-channel antenna-strict-cell_search
+
+antenna-strict-channel antenna-strict-cell_search: antenna-strict-%:
+	flow/antenna_strict.sh build/$*/final/$*.gds $* $(ANTENNA_DIR)/$* $(ANTENNA_THREADS)
+	dir=$(ANTENNA_DIR)/$*; \
+	python3 flow/antenna_report.py $$dir/antenna.lyrdb $$dir/markers.tsv | tee $$dir/verdict.txt; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ]; then \
+	    ANTENNA_DB=build/$*/final/$*.odb ANTENNA_MARKERS=$$dir/markers.tsv ANTENNA_MAPPED=$$dir/mapped.tsv \
+	        $(ANTENNA_MAP) > $$dir/map.log || exit 2; \
+	    awk -F'\t' 'NR == 1 || $$7 == "channel" {print $$1 "\t" $$10 "\t" $$11 "\t" $$4 "\t" $$5}' \
+	        $$dir/mapped.tsv > $$dir/inside_channel.tsv; \
+	    if [ $$(wc -l < $$dir/inside_channel.tsv) -gt 1 ]; then \
+	        ANTENNA_DB=$(CHANNEL_FINAL).odb ANTENNA_MARKERS=$$dir/inside_channel.tsv \
+	            ANTENNA_MAPPED=$$dir/mapped_channel.tsv $(ANTENNA_MAP) >> $$dir/map.log || exit 2; \
+	    fi; \
+	    awk -F'\t' 'NR > 1 {print "  " $$1, $$4, $$6 "/" $$8, "net " $$9, $$7, $$10, $$11}' $$dir/mapped*.tsv \
+	        | sort -k2,2nr | head -40; \
+	fi; \
+	exit $$status
+
+antenna-strict-cases:
+	$(PYTHON_EXE) tests/antenna/make_cases.py $(ANTENNA_DIR)/cases
+	for case in nodiode:1 m1diode:0 m4diode:1; do \
+	    name=$${case%:*}; expected=$${case#*:}; dir=$(ANTENNA_DIR)/cases/$$name; \
+	    flow/antenna_strict.sh $(ANTENNA_DIR)/cases/$$name.gds antenna_case $$dir 2 || exit 1; \
+	    python3 flow/antenna_report.py $$dir/antenna.lyrdb $$dir/markers.tsv; status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        echo "antenna-strict-cases: $$name gave status $$status, expected $$expected"; exit 1; \
+	    fi; \
+	done; \
+	echo "antenna-strict-cases: PASS, 3 cases as expected"
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 

@@ -9,10 +9,11 @@ load_routed_stage repair slow
 set_route_adjustments
 
 # ----------------------------------------------------------------------------
-# Diodes at the ports
+# Diodes at the ports and at the macros' pins
 # ----------------------------------------------------------------------------
 
 protect_input_ports
+protect_macro_pins antenna_macro
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -32,6 +33,7 @@ if {[llength $block_views]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    protect_macro_pins antenna_macro
     detailed_placement -max_displacement {2000 400}
     global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repaired.rpt
     check_placement -verbose

@@ -97,6 +97,82 @@ proc protect_input_ports {} {
     puts "antenna diodes at input ports: $count"
 }
 
+# Diodes at the edges of macros. Neither an SRAM's LEF nor the abstract of
+# a hardened block shows the wires and gates inside it, so check_antennas
+# cannot judge a net that crosses such an edge: an SRAM's own wire takes up
+# to 41% of the limit, and a block's driver may join its pin only on a
+# higher metal than the wire that a gate outside sees. A diode goes beside
+# each signal input of every SRAM and hardened block, and beside each cell
+# input that one of their outputs drives, unless a diode of the same net
+# already stands within diode_reach of it. The procedure is called again
+# after every step that adds cells on such nets, and places only what is
+# missing. Clock nets are left to the tree; the number of their pins is
+# printed. Returns the number of diodes placed.
+proc protect_macro_pins {prefix} {
+    global antenna_diode diode_reach
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    if {$master eq "NULL"} {
+        error "no master $antenna_diode"
+    }
+    set reach [expr {round($diode_reach * [$block getDbUnitsPerMicron])}]
+
+    # Places that need a diode, as net and pin box
+    set places {}
+    set clock_pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                incr clock_pins
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lappend places [list $net [$iterm getBBox]]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set cell [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && ![$cell isBlock] && [$cell getName] ne $antenna_diode} {
+                        lappend places [list $net [$load getBBox]]
+                    }
+                }
+            }
+        }
+    }
+
+    set count 0
+    set index 0
+    foreach place $places {
+        lassign $place net box
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set covered 0
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {[[$other getMaster] getName] ne $antenna_diode} continue
+            lassign [$other getLocation] dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} continue
+        while {[$block findInst ${prefix}_$index] ne "NULL"} {
+            incr index
+        }
+        set name ${prefix}_$index
+        set diode [odb::dbInst_create $block $master $name]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+    }
+    puts "antenna diodes at macro pins: $count placed for [llength $places] pins, $clock_pins clock pins left to the tree"
+    return $count
+}
+
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------

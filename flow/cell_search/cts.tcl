@@ -532,38 +532,13 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Antenna diodes at the partitions
+# Antenna diodes at the partitions and SRAMs
 # ----------------------------------------------------------------------------
 
-# The partition's abstract carries no antenna values: a diode goes beside
-# each of its input pins and beside each gate that one of its outputs drives
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$iterm isInputSignal]} {
-            set places [list [$iterm getBBox]]
-        } else {
-            set places {}
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} {
-                    lappend places [$load getBBox]
-                }
-            }
-        }
-        foreach box $places {
-            set diode [odb::dbInst_create $block $diode_master antenna_partition_$diodes]
-            $diode setLocation [$box xMin] [$box yMin]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-            incr diodes
-        }
-    }
-}
-puts "antenna diodes at partition pins: $diodes"
+# Neither the partition's abstract nor an SRAM's LEF shows the wires and
+# gates inside, so diodes go beside their inputs and the cells that their
+# outputs drive (routing.tcl)
+protect_macro_pins antenna_partition
 
 detailed_placement
 check_placement -verbose

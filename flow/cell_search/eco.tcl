@@ -466,6 +466,7 @@ if {$setup_corner} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin_eco
+protect_macro_pins antenna_eco_${target}
 
 # Only new and resized cells move in legalization
 set unchanged {}

@@ -131,6 +131,7 @@ if {$corner eq "fast"} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 puts "ECO: $clock_pads clock pads"
+protect_macro_pins antenna_eco_${target}
 
 # Only new and resized cells move in legalization
 set unchanged {}

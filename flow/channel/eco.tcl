@@ -117,6 +117,7 @@ foreach edit $edits {
     }
 }
 repair_timing -hold -hold_margin $hold_margin_eco
+protect_macro_pins antenna_eco_${target}
 
 # Cells as routed stay where they are
 set unchanged {}

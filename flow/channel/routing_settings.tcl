@@ -61,6 +61,9 @@ set cap_margin   40
 set slew_margin  20
 
 set antenna_diode  sg13g2_antennanp
+# A macro pin counts as protected by a diode of its net this near (um,
+# Manhattan, from the pin to the diode's origin)
+set diode_reach    25.0
 set fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
 set port_buffer    sg13g2_buf_4
 
