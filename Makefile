@@ -157,7 +157,10 @@ $(1)-route-image:
 endef
 
 $(eval $(call routing_stages,channel,flow/cts.tcl,,,eco))
-$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,eco_scan))
+# The top's final database comes from its last balance session, or with
+# TOP_FINAL_SOURCE=eco_antenna from the antenna ECO below
+TOP_FINAL_SOURCE ?= eco_scan
+$(eval $(call routing_stages,cell_search,flow/cell_search/cts.tcl,build/channel/channel_slow_clock_arrivals.txt,$(CHANNEL_VIEWS)/channel.lef $(CHANNEL_FINAL).gds,$(TOP_FINAL_SOURCE)))
 
 # Hold on the routed partition, one session a corner, each after an
 # extraction of its source database: $(1) source stage, $(2) target stage,
@@ -217,6 +220,21 @@ cell_search-eco_clock: cell_search-eco_shift
 
 cell_search-eco_scan: cell_search-eco_clock
 	$(call balance_session,eco_clock,eco_scan,fast)
+
+# Diodes at the marks of the strict antenna deck on the routed top
+# (flow/cell_search/antenna_targets.tsv, written by make antenna-targets
+# from make antenna-strict-cell_search on the final database taken from
+# eco_scan). The list names the cells of one database, so the stage is
+# outside the default build: make cell_search-final TOP_FINAL_SOURCE=eco_antenna
+.PHONY: cell_search-eco_antenna antenna-targets
+cell_search-eco_antenna: cell_search-eco_scan
+	FLOW_LEVEL=cell_search FLOW_SOURCE=eco_scan FLOW_TARGET=eco_antenna $(STAGE) build/cell_search/eco_antenna.odb \
+	    build/cell_search/eco_scan.odb flow/cell_search/antenna_targets.tsv $(ROUTE_TCL_cell_search) \
+	    flow/cell_search/eco_antenna.tcl -- $(OPENROAD) flow/cell_search/eco_antenna.tcl
+
+antenna-targets:
+	python3 flow/antenna_targets.py $(ANTENNA_DIR)/cell_search $(CHANNEL_VIEWS)/channel.lef \
+	    flow/cell_search/antenna_targets.tsv
 
 # ============================================================================
 # Views of the partition, one session for each corner

@@ -346,8 +346,11 @@ all signal pins               265   102 south, 163 north, none east     Metal2
 ============================  ====  ==================================  =======  =====================
 
 The LEF gives the antenna gate and diffusion areas of every pin. Every
-input reaches a port buffer and an ``sg13g2_antennanp`` diode. The supply
-pins are given in Section 10.1.
+input reaches a port buffer and an ``sg13g2_antennanp`` diode. Inside the
+block, each signal input of an SRAM or partition has a diode beside it,
+as has each cell that an SRAM or partition output drives, so that a net
+across a macro's edge meets the rule in the GDS, where the macro's own
+wires and gates count too. The supply pins are given in Section 10.1.
 
 9. Routing Layers
 =================

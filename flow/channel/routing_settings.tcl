@@ -62,8 +62,11 @@ set slew_margin  20
 
 set antenna_diode  sg13g2_antennanp
 # A macro pin counts as protected by a diode of its net this near (um,
-# Manhattan, from the pin to the diode's origin)
-set diode_reach    25.0
+# Manhattan, from the pin to the diode's origin). With 25 um, legalization
+# left some of the partition's SRAM-pin diodes farther (46 of them 30 to
+# 59 um), each ECO session placed those again, and the added load put three
+# SRAM data inputs over their slew limit (0.614 ns against 0.595)
+set diode_reach    60.0
 set fill_cells     {sg13g2_fill_1 sg13g2_fill_2}
 set port_buffer    sg13g2_buf_4
 
