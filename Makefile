@@ -568,7 +568,7 @@ signoff:
 	channel_release=""; \
 	if [ "$(RELEASE)" = 1 ]; then $(MAKE) --no-print-directory release-channel & channel_release=$$!; fi; \
 	for target in channel-check cell_search-check spef-channel spef-cell_search flat-timing clock-report \
-	              edge-report-flat edge-report own-sims floorplan-report; do \
+	              edge-report-flat edge-report own-sims floorplan-report antenna-strict; do \
 	    $(MAKE) $$target EDGE_STAGE=final || failed=1; \
 	done; \
 	wait $$top_run || failed=1; \
@@ -600,6 +600,7 @@ ANTENNA_MAP     := openroad -no_init -no_splash -threads 1 -exit flow/antenna_ma
 antenna-strict: antenna-strict-channel antenna-strict-cell_search
 
 antenna-strict-channel antenna-strict-cell_search: antenna-strict-%:
+	rm -f $(addprefix $(ANTENNA_DIR)/$*/,markers.tsv mapped.tsv mapped_channel.tsv inside_channel.tsv verdict.txt)
 	flow/antenna_strict.sh build/$*/final/$*.gds $* $(ANTENNA_DIR)/$* $(ANTENNA_THREADS)
 	dir=$(ANTENNA_DIR)/$*; \
 	python3 flow/antenna_report.py $$dir/antenna.lyrdb $$dir/markers.tsv | tee $$dir/verdict.txt; \

@@ -3,13 +3,13 @@
 # ============================================================================
 #
 # The strict deck (make antenna-strict-cell_search) counts a diode or a
-# driver only from the metal that joins it, which check_antennas does not.
-# On the top's routed database it marked four gates at ratios of 200.3 to
-# 210.4: two of the top's cells whose drivers join them only on a higher
-# metal, and two gates inside u_channel2 on partition inputs, where the
-# top's wire into the pin adds to the partition's own. Each target of
-# flow/cell_search/antenna_targets.tsv gets a diode beside its pin, placed
-# as near as legalization allows, and its net is routed again.
+# driver only from the metal that joins it, which check_antennas does not,
+# so a routed top can pass the flow's antenna repair and still carry gates
+# over the limit: cells whose drivers join them only on a higher metal,
+# and gates inside a partition whose port wire the top's wire adds to.
+# Each target of flow/cell_search/antenna_targets.tsv gets a diode beside
+# its pin, placed as near as legalization allows, and its net is routed
+# again (runs/antenna_repair.rst).
 #
 # Outside the default build (make cell_search-final
 # TOP_FINAL_SOURCE=eco_antenna). A target whose pin or net is not found
