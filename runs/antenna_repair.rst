@@ -123,8 +123,9 @@ top's Metal4 into the pin adds to the partition's own.
 cells' inputs, and the two partition pins of u_channel2, since the
 partition's gates are reached through them), and
 ``flow/cell_search/eco_antenna.tcl`` placed a diode beside each and
-routed its net again (``make cell_search-final
-TOP_FINAL_SOURCE=eco_antenna``, commit 027ad85). Legalization put the
+routed its net again (``make cell_search-final`` with the final stage
+taken from ``eco_antenna``, the flow of commit 027ad85, where this is
+``TOP_FINAL_SOURCE=eco_antenna``). Legalization put the
 diodes 3.1 and 9.2 um from the two cells and 18.9 and 39.3 um from the
 two pins.
 
