@@ -147,7 +147,7 @@ $(1)-route-timing:
 	for corner in slow typ fast; do \
 	    FLOW_LEVEL=$(1) FLOW_STAGE=final/$(1) FLOW_CORNER=$$$$corner $(STAGE) \
 	        build/$(1)/$(1)_$$$${corner}_setup.txt build/$(1)/final/$(1).odb $$(ROUTE_TCL_$(1)) \
-	        flow/stage_timing.tcl -- $(OPENROAD) flow/stage_timing.tcl || exit 1; \
+	        flow/extracted.tcl flow/stage_timing.tcl -- $(OPENROAD) flow/stage_timing.tcl || exit 1; \
 	done
 
 $(1)-route-image:
@@ -189,7 +189,7 @@ FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_DATABASE=build/cell_search/$(1).odb
 	    build/cell_search/$(1).odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
 	FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_MODE=$(if $(4),$(4),func) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/cell_search/$(2).odb \
 	    build/cell_search/$(1).odb build/cell_search/eco_spef_$(1)/cell_search_$(3).spef $(ROUTE_TCL_cell_search) \
-	    flow/cell_search/eco.tcl -- $(OPENROAD) flow/cell_search/eco.tcl
+	    flow/extracted.tcl flow/cell_search/eco.tcl -- $(OPENROAD) flow/cell_search/eco.tcl
 endef
 
 .PHONY: cell_search-eco cell_search-eco_shift
@@ -211,7 +211,7 @@ FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_DATABASE=build/cell_search/$(1).odb
 	    build/cell_search/$(1).odb $(LEVEL_TCL_cell_search) flow/write_spef.tcl -- $(OPENROAD) flow/write_spef.tcl
 	FLOW_LEVEL=cell_search FLOW_CORNER=$(3) FLOW_SOURCE=$(1) FLOW_TARGET=$(2) $(STAGE) build/cell_search/$(2).odb \
 	    build/cell_search/$(1).odb build/cell_search/eco_spef_$(1)/cell_search_$(3).spef $(ROUTE_TCL_cell_search) \
-	    flow/cell_search/eco_balance.tcl -- $(OPENROAD) flow/cell_search/eco_balance.tcl
+	    flow/extracted.tcl flow/cell_search/eco_balance.tcl -- $(OPENROAD) flow/cell_search/eco_balance.tcl
 endef
 
 .PHONY: cell_search-eco_clock cell_search-eco_scan

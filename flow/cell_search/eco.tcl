@@ -13,13 +13,14 @@
 # the one it writes. Only the nets whose pins changed are routed again.
 
 source [file join [file dirname [info script]] .. routing.tcl]
+source [file join [file dirname [info script]] .. extracted.tcl]
 
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_SOURCE)
 set target $::env(FLOW_TARGET)
 # The functional mode, or scan shift for its hold alone (FLOW_MODE=shift)
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-load_routed_stage $source $corner $mode
+load_stage $source $corner
 set block [ord::get_db_block]
 
 # The tree builder's clones of the clock muxes (flow/routing.tcl); the tree
@@ -33,8 +34,8 @@ set touched [remove_cloned_muxes]
 # The routed database's own extraction, from a session of its own: an
 # extraction in this session reorders the routed wires, and the detailed
 # router then stopped on them (DRT-1010, non-orthogonal wires on nets that
-# the ECO had not touched)
-read_spef $build_dir/eco_spef_$source/${design_name}_$corner.spef
+# the ECO had not touched). The SDC is read after it (flow/extracted.tcl).
+read_extraction_and_constraints $build_dir/eco_spef_$source/${design_name}_$corner.spef $mode
 
 # Slew and load misses by the timer's counts; fanout from its report, since
 # sta::max_fanout_violation_count stopped with signal 11 on this database
@@ -352,6 +353,97 @@ if {$corner eq "slow" && $mode eq "func"} {
     }
 }
 
+# Clock pins, in the slow session only. Sign-off holds every register,
+# SRAM and partition clock pin to 150 ps at the typical corner. On release
+# 1.1.1's routed top the tree's leaf clknet_1_1__leaf_adc_clock_regs
+# (sg13g2_buf_16) drove five synchronizer flops within 250 um of it and the
+# two flops of u_adc_start_sync/u_search_capture 410 and 680 um east, where
+# the placer had drawn them to their data; the farther clock pin read
+# 150.31 ps at the typical corner and 199.3 ps at the slow one. The slow
+# corner's slew was 1.29 to 1.37 times the typical one at the three worst
+# clock pins there, so clock_sink_slew at the slow corner stands for about
+# 140 ps at the typical. A pin over it, and each other pin of its net that
+# lies nearer to it than to the net's driver, get a buffer of their own at
+# their centre, which takes the long wire off the leaf's far end.
+set clock_sink_slew    0.180
+set clock_split_buffer sg13g2_buf_8
+
+# The timer's pin of a database pin
+proc timer_pin {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+        error "no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# Clock pins of registers, SRAMs and partitions over a slew, worst first:
+# {pin slew} for each, pin the timer's
+proc clock_sinks_over {limit} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_(buf|inv|dlygate|mux|antenna|lgcp|slgcp)} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm getIoType] ne "INPUT"} continue
+            set pin [timer_pin $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                lappend pins [list $pin $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $pins]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
+}
+
+if {$corner eq "slow" && $mode eq "func"} {
+    sta::worst_slack_cmd max
+    set over [clock_sinks_over $clock_sink_slew]
+    puts "clock pins over $clock_sink_slew ns at the slow corner: [llength $over]"
+    set split_nets [dict create]
+    foreach entry $over {
+        lassign $entry pin slew
+        puts [format "clock pin %s: %.4f ns" [get_full_name $pin] $slew]
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend split_nets [[$iterm getNet] getName] $iterm
+    }
+    dict for {net_name far} $split_nets {
+        set net [$block findNet $net_name]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "clock net $net_name has no driver to split from"
+        }
+        set driver_box [$driver getBBox]
+        set taken {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set box [$iterm getBBox]
+            set nearest [tcl::mathfunc::min {*}[lmap pin $far {manhattan $box [$pin getBBox]}]]
+            if {$nearest < [manhattan $box $driver_box]} {
+                lappend taken [timer_pin $iterm]
+                set sum_x [expr {$sum_x + [$box xCenter]}]
+                set sum_y [expr {$sum_y + [$box yCenter]}]
+            }
+        }
+        set x [ord::dbu_to_microns [expr {round($sum_x / [llength $taken])}]]
+        set y [ord::dbu_to_microns [expr {round($sum_y / [llength $taken])}]]
+        puts [format "clock net %s: %s at (%.1f, %.1f) takes %s" $net_name $clock_split_buffer $x $y \
+            [join [lmap pin $taken {get_full_name $pin}] {, }]]
+        lappend clock_edits [list clock_split $net_name $taken $x $y]
+    }
+}
+
 # Setup, in the slow session only. On the third pass the routed top missed
 # setup by 0.789 ns at the slow corner (34 endpoints of clk_div2): SRAM
 # outputs through detoured wires of up to 2.1 ns behind a sg13g2_buf_2, a
@@ -390,6 +482,7 @@ set slew_buffers 0
 set net_buffers 0
 set clock_pads 0
 set removed_pads 0
+set clock_splits 0
 foreach edit $edits {
     switch [lindex $edit 0] {
         resize {
@@ -433,6 +526,22 @@ foreach edit $clock_edits {
                     -buffer_name eco_${target}_clock_pad_$clock_pads
             }
         }
+        clock_split {
+            lassign $edit - net_name pins x y
+            incr clock_splits
+            insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins -location [list $x $y] \
+                -buffer_name eco_${target}_clock_split_$clock_splits -net_name eco_${target}_clock_split_net_$clock_splits
+            # Each pin is now on the new net, whose name the command
+            # prefixes and numbers, and that net is a clock net
+            set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            foreach pin $pins {
+                if {[[sta::sta_to_db_pin $pin] getNet] ne $new_net || [$new_net getName] eq $net_name} {
+                    error "the split of $net_name left [get_full_name $pin] on [[[sta::sta_to_db_pin $pin] getNet] getName]"
+                }
+            }
+            $new_net setSigType CLOCK
+            puts "clock net $net_name: [llength $pins] pins on [$new_net getName]"
+        }
         pad_remove {
             lassign $edit - iterm pads
             foreach pad $pads {
@@ -446,7 +555,7 @@ foreach edit $clock_edits {
         }
     }
 }
-puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers, $clock_pads clock pads, $removed_pads clock pads removed"
+puts "ECO: [dict size $resized] drivers sized up, $slew_buffers buffers ahead of macro pins, $net_buffers behind drivers, $clock_pads clock pads, $removed_pads clock pads removed, $clock_splits clock nets split"
 repair_design -slew_margin $slew_margin_eco -cap_margin $cap_margin_eco
 # The timer's graph is rebuilt before the timing repair: on the top of
 # the 128-offset partition its incremental update after these edits
@@ -550,9 +659,21 @@ write_db $build_dir/$target.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 adjust_rc -cc_factor $scale -gndc_factor $scale
+# The timer sees the extraction once it is read back as SPEF
+write_spef $build_dir/${target}_check.spef
+read_spef $build_dir/${target}_check.spef
 require_constrained
 electrical_misses
 puts [format "worst hold slack %.3f ns at the %s corner" [sta::time_sta_ui [sta::worst_slack_cmd min]] $corner]
+if {$corner eq "slow" && $mode eq "func"} {
+    set over [clock_sinks_over $clock_sink_slew]
+    puts -nonewline "clock pins over $clock_sink_slew ns at the slow corner after the ECO: [llength $over]"
+    if {[llength $over]} {
+        lassign [lindex $over 0] pin slew
+        puts -nonewline [format ", worst %s at %.4f ns" [get_full_name $pin] $slew]
+    }
+    puts ""
+}
 if {$corner eq "slow"} {
     set all [::clock_arrival::latencies {}]
     foreach clock $balanced_clocks {

@@ -12,16 +12,18 @@
 # margin that flat timing needs (scan_input_hold_gap below).
 
 source [file join [file dirname [info script]] .. routing.tcl]
+source [file join [file dirname [info script]] .. extracted.tcl]
 
 set corner $::env(FLOW_CORNER)
 set source $::env(FLOW_SOURCE)
 set target $::env(FLOW_TARGET)
 set mode   [expr {$corner eq "slow" ? "func" : "shift"}]
-load_routed_stage $source $corner $mode
+load_stage $source $corner
 set block [ord::get_db_block]
 
-# The source database's own extraction, from a session of its own
-read_spef $build_dir/eco_spef_$source/${design_name}_$corner.spef
+# The source database's own extraction, from a session of its own, and the
+# SDC after it (flow/extracted.tcl)
+read_extraction_and_constraints $build_dir/eco_spef_$source/${design_name}_$corner.spef $mode
 sta::worst_slack_cmd max
 
 # Mean of the early and late arrival of the rising clock edge at a pin
