@@ -223,8 +223,9 @@ the partition's; its last group ended at 3,478 s) passed 27 groups,
 Both misses are of this layout; release 1.1's top passed both. The last
 ECO session had repaired hold in scan shift at the fast corner to
 +0.03 ns on its own extraction and read +0.031 ns as its worst after
-its reroute. Neither was repaired in this release; each is listed in
-``tb/pending``, added after the run had begun. Coverage (lines 99.36%,
+its reroute. Neither was repaired on this layout; each was listed in
+``tb/pending``, added after the run had begun, and Section 5 repairs
+both. Coverage (lines 99.36%,
 branches 99.00%) passed, and the mutants kept release 1.1's five
 survivors (7, 23, 24, 29, 30) and six control survivors.
 
@@ -233,10 +234,128 @@ read VDD 3.98 mV on the top's own grid and VSS 3.15 mV inside a
 partition (PASS), and ``make handoff`` and ``make lef-check`` passed,
 both LEFs equal to release 1.0's outline and pins.
 
-5. Not Run
+5. The Top's ECO Again (commit 41d8186)
+=======================================
+
+Both misses of Section 4.2 were traced on the final database of commit
+027ad85 and mended in the ECO stages; only the top was laid out again.
+
+5.1 Output hold at ``prdata[1]``
+--------------------------------
+
+The shift SDC budgets every output from the register nearest
+``test_clk``'s mean arrival (``at_mean_arrival``), and which register
+that is depends on the parasitics loaded when the SDC is read. Two
+OpenROAD sessions on that database at the fast corner in scan shift,
+with sign-off's SPEF, differed only in the order of ``read_sdc`` and
+``read_spef``::
+
+    SDC, then SPEF: reference u_apb_regs/response[22]           1.731 ns, prdata[1] hold +0.0265 ns
+    SPEF, then SDC: reference u_peak_sorter/decision_index[11]  1.760 ns, prdata[1] hold -0.0027 ns (sign-off's)
+
+Every ECO session of the top read the SDC first, so each repaired
+output hold against the wrong budget. ``flow/extracted.tcl`` now reads
+the SPEF and then the SDC; ``eco.tcl``, ``eco_balance.tcl`` and
+``stage_timing.tcl`` use it. The extraction of ``stage_timing.tcl``
+stays nominal, since the partition's clock arrivals that it writes set
+the top's tree: with the order changed, those arrivals came out
+byte-equal to the old ones, and the top's clock-tree stage was rebuilt
+identically from them. With the SDC read after the SPEF, the scan-shift
+session of ``eco.tcl`` began at -0.023 ns where it had read -0.001 ns.
+Its repair, which runs after ``repair_design`` and with it on wire-load
+models (``EST-0027``; it saw -0.124 ns at
+``u_div4_reset/u_sync/sync_stage[0]/RESET_B``), ended at +0.080 ns on
+its own view and at -0.024 ns on the extraction read back after its
+reroute; the last session (``eco_balance.tcl``), which calls no
+``repair_design``, repaired the rest.
+
+5.2 Clock slew at ``u_search_capture``
+--------------------------------------
+
+The tree's leaf ``clknet_1_1__leaf_adc_clock_regs`` (``sg13g2_buf_16``
+at x 1,789 um) drove five synchronizer flops 210 to 255 um west of it
+and the two flops of ``u_adc_start_sync/u_search_capture`` 411 and
+681 um east, which the placer had drawn towards their data. With sign-
+off's SPEF, the clock pins of register, SRAM and partition read::
+
+    pin                                                   typical    slow
+    u_adc_start_sync/u_search_capture/sync_stage[0]/CLK   150.3 ps   199.3 ps
+    u_channel0/clk_adc                                    136.5 ps   175.9 ps
+    u_adc_start_sync/u_search_capture/sync_stage[1]/CLK   131.6 ps   180.8 ps
+
+The slow ECO session (``eco.tcl``) now gives each such pin over
+0.180 ns at the slow corner, with the pins of its net that lie nearer to
+it than to the net's driver, a ``sg13g2_buf_8`` at their centre. Here it
+took both ``u_search_capture`` flops off the leaf. A first run of the
+stage named the pins by their database names, which the timer did not
+find, so ``insert_buffer`` buffered nothing and warned only; the session
+now passes the timer's pins and stops if a pin is not moved to the new
+net. Each ``eco.tcl`` session now reads its closing extraction back as
+SPEF, since its closing figures had been timed on wire-load models.
+
+5.3 Results
+-----------
+
+``make cell_search-final`` at commit 41d8186 ran the five ECO sessions,
+the final stage and the GDS (47 minutes). The slow session made
+342 new or changed cells (one clock split) and read no clock pin over
+0.180 ns after its reroute; the last session read +0.031 ns of hold.
+The top's whole run (``make signoff-cell_search SIGNOFF_JOBS=8``; the
+partition's run of Section 4.1 stands, as its GDS is unchanged; last
+group at 3,846 s) ended::
+
+    PASS  slack        42 of 42 items passed, 604 s
+    PASS  clocks       19 of 19 items passed, 1135 s
+    OPEN  mutants      1 of 2 items passed, 3846 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    figures: ... power_mw=151.56 period_ns=7.2993 setup_slack_ns=0.37662 hold_slack_ns=0.029926 timed_endpoints=22042 ...
+    SIGNOFF OPEN cell_search (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Worst output hold is now +0.0299 ns at ``prdata[20]`` (shift, fast),
+and the worst clock pin slew 78.4 ps (``u_cp_combiner/sum_real[16]``,
+typical). The mutants kept the same five survivors (7, 23, 24, 29, 30)
+and six control survivors; the bench's runs took 214 s.
+
+The own checks on the new top (``make -k channel-route-timing
+channel-check cell_search-check spef-channel spef-cell_search
+flat-timing clock-report edge-report-flat edge-report own-sims
+floorplan-report EDGE_STAGE=final``) passed::
+
+    flat_timing func slow: PASS, setup 0.377 ns (TNS 0.000, 0 failing), hold 0.382 ns (TNS 0.000, 0 failing), 0 unconstrained, 171 s
+    flat_timing shift fast: PASS, setup 18.027 ns (TNS 0.000, 0 failing), hold 0.042 ns (TNS 0.000, 0 failing), 0 unconstrained, 133 s
+    clock_report cell_search func slow: PASS, insertion 4.378 ns (limit 5.1), skew 0.674 ns (limit 0.7) over 15834 of 17850 sinks, with derates, 123 s
+    edge_report flat func slow: PASS, 154 relations, 0 exceptions between registers, 0 multicycle paths, 134 s
+    PASS scan_shift: 20 chains, 3388 edges in verilator; trace 6 s, build 116 s, simulation 0 s
+    PASS mutants: 4 proofs PASS, 4 spoiled variants FAIL, 7 s
+    floorplan-report: PASS
+
+The partition's route timing, now read with the SDC after the SPEF,
+gives setup +1.021 / +1.394 / +0.558 ns (clk_core / clk_div2 / clk_div4,
+slow) and hold +0.146 ns (fast). ``make ir-drop`` read VDD 3.98 mV and
+VSS 3.15 mV (PASS), and ``make handoff`` (326 s) and ``make lef-check`` passed, both
+LEFs equal to release 1.0's outline and pins.
+
+The strict deck marks the same gate as before (``make
+antenna-strict-cell_search``, 4 threads, 33 minutes beside the whole
+run)::
+
+    antenna_report: FAIL 10 markers on 2 gates, worst Ant.b_Metal3 202.0 at (1771.050, 2435.540)
+    Ant.b_Metal3  202.0  m1_ratio=2.4 m2_ratio=7.0 m3_ratio=192.6
+
+Its ratio of 202.0 is within the 220 that may stand in this counting
+and over the 200 at which the check fails; it stays listed. The
+antenna ECO was not run on this layout.
+
+6. Not Run
 ==========
 
-- The antenna ECO on the second build's top, and a whole run of a top
-  taken from it.
+- The antenna ECO on the second build's top, or on the layout of
+  Section 5, and a whole run of a top taken from it.
 - The strict deck on any database but the final ones named above.
+- The partition's ECO with the SDC read after its SPEF in the build: a
+  session of it on the partition's fill database, outside the build,
+  read setup 0.011 ns lower before its edits and wrote another
+  database, so the partition was not laid out again.
+- ``make signoff`` as one command from an empty build folder at commit
+  41d8186.
 - The release runs (``--release``), which fail while an item is listed.

@@ -21,32 +21,39 @@ build and the run that gave it (runs/antenna_repair.rst). Release 1.1.1
 lays out release 1.1's RTL again with antenna diodes at the edges of the
 SRAMs and partitions. Both levels were built with `THREADS` at 8 from
 commit 027ad85, from an empty build folder, by the steps of `make
-signoff` run one at a time. Release 1.1 (partition from commit 02eb517,
-top from commit 1b15156, whole runs at commits 26827f4 and 1783528),
-release 1.0.2 (commit f98aed9), release 1.0.1 (commit 6a40c5d) and
-release 1.0 (commit 83b1911) stay reproducible from their commits. The
-ECO script `flow/cell_search/eco_trim.tcl` is outside the build and runs
-at commit 17f5890.
+signoff` run one at a time; the top's ECO stages, from its first ECO
+session on, were then run again at commit 41d8186 on the same build
+folder, whose stages before them it rebuilt identically, and the top's
+whole run and own checks are of that layout. Release 1.1 (partition
+from commit 02eb517, top from commit 1b15156, whole runs at commits
+26827f4 and 1783528), release 1.0.2 (commit f98aed9), release 1.0.1
+(commit 6a40c5d) and release 1.0 (commit 83b1911) stay reproducible from
+their commits. Two ECO scripts are outside the build:
+`flow/cell_search/eco_trim.tcl` runs at commit 17f5890, and
+`flow/cell_search/eco_antenna.tcl` with its target list
+`flow/cell_search/antenna_targets.tsv`, which names the cells of one
+database, at commit 027ad85.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `channel` whole run | PASS | SIGNOFF PASS, 29 groups (setup +0.551 ns, hold +0.137 ns, 32.44 mW), last group at 4,664 s at `-j 6` beside the top's layout | `make signoff-channel` |
-| `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +1.021 / +1.406 / +0.569 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
+| `channel` setup, extracted, slow corner | 137 / 68.5 / 34.25 MHz | WNS +1.021 / +1.394 / +0.558 ns (clk_core / clk_div2 / clk_div4) | `make channel-route-timing` |
 | `channel` hold, fast corner | >= 0 | +0.146 ns | `make channel-route-timing` |
 | `channel` utilization, placed with 15% growth, blockages counted as blocked | 52% | 41.1% (35.7% measured), PASS | `make channel-check` |
 | `channel` outline | 2,325,000 um2 | 1,243.68 x 1,865.64 um, 2,320,259 um2, release 1.0's | goals group of the whole run |
 | `channel` insertion delay / spread of its three trees (shares) | 2.45 / 0.45 ns | 2.135 / 0.343 ns, PASS | `make channel-route-timing` |
-| `cell_search` whole run | PASS | SIGNOFF FAIL: 27 groups passed (setup +0.368 ns, 151.56 mW); slack fails by 0.0027 ns of output hold at `prdata[1]` (shift, fast), clocks by 0.31 ps of clock slew at one pin (typical), both listed after the run began; mutants 83.3% against 85%, listed; last group at 3,478 s at `-j 8` | `make signoff-cell_search` |
-| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.368 ns, hold -0.0027 ns over 22,042 endpoints (one output, `prdata[1]`, in shift at the fast corner), FAIL, listed | whole run, slack group |
+| `cell_search` whole run | PASS | SIGNOFF OPEN: 29 groups passed; mutants 83.3% against 85%, listed; last group at 3,846 s at `-j 8` | `make signoff-cell_search` |
+| `cell_search` setup / hold, sign-off, both modes, every corner | >= 0 | setup +0.377 ns, hold +0.030 ns (output `prdata[20]`, shift, fast) over 22,042 endpoints, PASS | whole run, slack group |
+| `cell_search` clock slew at register and SRAM clock pins, typical corner | 150 ps | 78.4 ps, PASS | whole run, clocks group |
 | `cell_search` slew, capacitance, fanout | Liberty limits | electrical group PASS (19 of 19) | whole run, electrical group |
 | `cell_search` die | 14,066,000 um2 | 5,135.04 x 2,732.52 um, 14,031,600 um2 | goals group of the whole run |
-| Power at the workload, typical corner | none | 151.56 mW with the partitions at 32.44 mW each (release 1.1: 151.58 mW) | power groups of both whole runs |
+| Power at the workload, typical corner | none | 151.56 mW with the partitions at 32.44 mW each | power groups of both whole runs |
 | Static IR drop, die's worst node | 3% (36 mV) per rail | VDD 3.98 mV on the top's own grid, VSS 3.15 mV inside a partition, PASS | `make ir-drop` |
-| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.376 ns in both modes, PASS | `make clock-report` |
-| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.671 ns in both modes, PASS (release 1.1: 0.713 ns) | `make clock-report` |
-| Flat timing of both levels, every mode and corner | >= 0 | setup +0.368 ns (func, slow), hold +0.010 ns (shift, fast), PASS | `make flat-timing` |
+| Die-wide insertion delay, slow corner, derated, func and shift | 5.1 ns | 4.378 ns in both modes, PASS | `make clock-report` |
+| Die-wide skew, slow corner, derated, func and shift | 0.7 ns | 0.674 ns in both modes, PASS | `make clock-report` |
+| Flat timing of both levels, every mode and corner | >= 0 | setup +0.377 ns (func, slow), hold +0.042 ns (shift, fast), PASS | `make flat-timing` |
 | Synchronous paths at their real edge relation, no false path | every relation | channel 20, top 18, flat 154 relations, 0 exceptions between registers, PASS | `make edge-report EDGE_STAGE=final`, `make edge-report-flat` |
-| Antenna ratio in the GDS, macros' own layout included, a diode or driver counted only from the metal that joins it | technology LEF, 200 | partition: no gate marked, PASS; top: one gate at 202.0 from Metal3 on, open, listed (the antenna ECO cleared the first build's four, 200.3 to 210.4, but was not run on this build) | `make antenna-strict` |
+| Antenna ratio in the GDS, macros' own layout included, a diode or driver counted only from the metal that joins it | technology LEF, 200 (the check's limit) | partition: no gate marked, PASS; top: one gate at 202.0 against 200 from Metal3 on, FAIL, listed | `make antenna-strict` |
 | Channels between partitions | 40 um | 39.84 um, PASS; partition utilization routed 40.6% | `make floorplan-report` |
 | Scan shift through all 20 chains, routed netlists | every chain | 20 chains, 3,388 shift edges, PASS | `make sim-scan-shift` |
 | Outputs known after each reset (Icarus) | no X or Z | 8 outputs known after every reset, PASS | `make sim-reset-known` |
@@ -58,8 +65,8 @@ at commit 17f5890.
 | Coverage and mutants, top and partition | 90%; 85% of 30 and 70% of 20 | partition lines 99.25%, branches 98.30%, mutants 93.3% and 90.0%, PASS; top lines 99.36%, branches 99.00%, PASS, mutants 83.3% (25 of 30) open, listed, control 70.0%, PASS; none of the top's five survivors changes a port (29 and 30 proved) | whole runs |
 | Hand-off views written and read back | every view, LEF as release 1.0's | every view written and read back, PASS (LEF, netlists, LVS netlists, GDS, ports); both LEFs equal release 1.0's outline and pins | `make handoff`, `make lef-check` |
 | Sample zero of a START soon after `rst_adc_n` (integration 4.2) | 4th or 5th `clk_adc` edge, up to 3 later within 6 `pclk` cycles of the release | the run prefix's second search (6th edge, 61 ns after the release) PASS; 96 probe runs over 1 to 10 `pclk` cycles, shifts 0 to 3, PASS | bench group, runs/mutant23_probe.rst |
-| Bench run time, all runs | 40 s | 209 s at the top, 100 s in the partition, beside other runs, open | whole runs, bench group |
-| CI run time | 20 minutes | 3,534 s for the CI of release 1.1, open | CI |
+| Bench run time, all runs | 40 s | 214 s at the top, 100 s in the partition, beside other runs, open | whole runs, bench group |
+| CI run time | 20 minutes | 3,763 s for the CI of commit e64f16b, open | CI |
 | Partition cells, synthesis, no buffers | planned 17,000 (limit 34,000) | 28,077 | partition whole run |
 
 ## Status
@@ -77,20 +84,24 @@ SRAM and partition and beside each cell that their outputs drive, and
 or driver only from the metal that joins it.
 
 The partition's GDS passes that deck, and its whole run ends SIGNOFF
-PASS. On the top the deck marks one gate at 202.0, from Metal3 on, a
-register's input whose driver is not joined to it by Metal3 or below;
-the antenna ECO
-(`TOP_FINAL_SOURCE=eco_antenna`) cleared all four such marks of a first
-build, but was not run on this one. The top's whole run passes 27 groups and ends SIGNOFF FAIL on two
-misses of this layout that its pending rows, added while it ran, now
-list: output hold at `prdata[1]` 0.0027 ns short in scan shift at the
-fast corner, and 150.31 ps of clock slew against 150 at one
-synchronizer's clock pin at the typical corner. Its mutants stay at
-83.3% against 85%, listed. Flat timing, IR drop, the edge reports, the
-routed-netlist simulations, the mutant proofs and the hand-off views
-pass. The die-wide skew
-passes for the first time (0.671 ns against 0.7). The release runs
-(`--release`) were not run, since they fail while an item is listed.
+PASS. On the top the deck marks one gate at 202.0 against the check's
+200, from Metal3 on: a register's input whose driver is not joined to
+it by Metal3 or below. A ratio of up to 220 may stand in this
+counting; the check fails at 200, and the gate is listed. The
+top's whole run passes 29 groups, slack and clocks among them, and ends
+SIGNOFF OPEN on its mutants alone, 83.3% against 85%, listed. Flat
+timing, the clock report, IR drop, the edge reports, the routed-netlist
+simulations, the mutant proofs and the hand-off views pass. The release
+runs (`--release`) were not run, since they fail while an item is
+listed.
+
+The top's ECO sessions read the SDC after the SPEF of the database that
+they repair, as sign-off does (`flow/extracted.tcl`), since the SDC
+takes each port budget at the register nearest its clock's mean arrival
+as the parasitics then loaded place it. The slow ECO session gives each
+register, SRAM or partition clock pin over 0.180 ns of slew at the slow
+corner, with the pins of its net nearer to it than to the net's driver,
+a buffer of its own (runs/antenna_repair.rst, Section 5).
 
 Release 1.1 repaired two faults of release 1.0.2 (runs/release_1_1.rst):
 
@@ -115,11 +126,9 @@ it (runs/mutant23_probe.rst).
 
 Open, each in `tb/pending`:
 - The strict antenna deck marks one gate of the top at 202.0 against
-  200 (above).
-- Output hold at `prdata[1]`, -0.0027 ns in scan shift at the fast
-  corner, and clock slew at `u_adc_start_sync/u_search_capture/sync_stage[0]`,
-  150.31 ps against 150 at the typical corner, both of release 1.1.1's
-  new top layout and not repaired in it (release 1.1's top passed both).
+  200 (above). The antenna ECO is outside the build, since its target
+  list names one database's cells; the build has no ECO that takes
+  its targets from the build's own strict deck.
 - The top's mutants, 83.3% (25 of 30) against 85%, after three
   attempts. Survivor 29 (`u_lag_combiner.capture_metric` never reset)
   is release 1.0.2's 28, and survivor 30 (`u_cp_correlator.engine_busy`
@@ -138,8 +147,26 @@ Also open or not done:
   122.88 MHz no two neighbouring hypotheses are replaced, which 106
   needs (runs/bench_cases.rst, Section 7).
 - CI takes over the 20-minute aim, most of it in the mutants groups,
-  and the bench's runs take 195 s at the top and 96 s in the partition
-  against the 40 s goal.
+  and the bench's runs over their 40 s goal (table).
+- The partition's ECO (`flow/channel/eco.tcl`) still reads the SDC
+  before its SPEF, so its port budgets may count from another register
+  than sign-off's. It was left so, since with the SDC read after the
+  SPEF its first session read setup 0.011 ns lower and wrote another
+  database, which would lay out the signed-off partition and the top
+  again. Its whole run passes (hold +0.137 ns).
+- `make signoff` as one command from an empty build folder was not run
+  at commit 41d8186; its stages were run one at a time (above).
+- The closing figures of the top's last two ECO sessions
+  (`eco_balance.tcl`) come from an extraction that is not read back as
+  SPEF; only sign-off's figures are taken for the result.
+- The hold repair of `eco.tcl` runs after `repair_design`, which warns
+  that it times on wire-load models (`EST-0027`). In the scan shift
+  session the repair then saw -0.124 ns (at
+  `u_div4_reset/u_sync/sync_stage[0]/RESET_B`) where the session had
+  read -0.023 ns on its extraction, repaired to +0.080 ns on its own
+  view, and read -0.024 ns on its read-back extraction after the
+  reroute. The last session (`eco_balance.tcl`, fast, scan shift), which
+  calls no `repair_design`, leaves +0.030 ns at sign-off.
 - For step-1 passes the counted processing bound of a prefix does not
   show that old sample words 59 and above are read before the ring
   overwrites them; an assertion checks every old-word read in
@@ -149,7 +176,7 @@ Also open or not done:
   is tested only in the unit test.
 - The ECO's repair commands size the nets that they make on wire-load
   models (`EST-0027`), so the ECO keeps the extraction alone and judges
-  its result on its own extraction after the reroute
+  its result on its own extraction after the reroute, read back as SPEF
   (runs/cell_search_route.rst, Section 11.3).
 - The timing views from `write_timing_model` carry no derates, and the
   top's sign-off times a partition's `clk_div2` and `clk_div4` flops
@@ -200,9 +227,10 @@ files in a run-time copy that counts a diode or a driver only from the
 metal that joins it to the gate (over half an hour at the top), and
 names each marked gate; `make antenna-strict-cases` shows it failing on
 two small layouts with unprotected gates and passing on a protected one.
-Where it marks the top, `make antenna-targets` lists the marks for the
-antenna ECO that `make cell_search-final TOP_FINAL_SOURCE=eco_antenna`
-takes. `make handoff`, after the top's whole run, writes
+Where it marks the top, `make antenna-targets` lists that database's
+marks for the antenna ECO outside the build, which `make
+cell_search-final TOP_FINAL_SOURCE=eco_antenna` takes (run at commit
+027ad85). `make handoff`, after the top's whole run, writes
 the views for integration into `build/handoff` and reads them back
 (doc/integration.rst, Section 12), failing if either level's LEF
 leaves release 1.0's outline and pins (`make lef-check`,
